@@ -1,0 +1,137 @@
+.. ============================================================================
+.. design_review.rst  Review findings and their coverage
+.. ============================================================================
+
+=========================
+KAHAYAN-SBM Design Review
+=========================
+
+-----------
+1 Findings
+-----------
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Every finding below comes
+with a concrete failing case and was fixed in the plan unless stated
+otherwise. No requirement was eased. The findings are listed below.
+
+====  ==============================  =========  ==============================  ========================
+No.   Failing case                    Severity   Fix or reason                   Covered by
+====  ==============================  =========  ==============================  ========================
+R1    Ports 0 and 5 start express     serious    One open cut-through frame a    ordering, config (mask
+      frames to one express queue 10             queue. Frames that complete     change mid-frame),
+      ns apart. Both writers link                while it is open go onto the    Murphi order check
+      cell by cell, the chain                    pending chain, spliced when it
+      becomes A0 B0 A1 B1, and the               ends. Cut-through is decided
+      reader sends both as one                   once, at a frame's first cell.
+      frame. A stored frame can also
+      be spliced into an express
+      frame when the express mask
+      changes.
+R2    A reader reads and frees tail   serious    A tail cell is kept until its   limits, Murphi ownership
+      cell X of an open cut-through              successor is linked or its      check
+      frame. X is given to frame G,              frame has ended. A reader
+      and the next enqueue writes                taking the last cell empties
+      X.next and corrupts G, or an               the queue in that cycle, and
+      abort marks G's first cell and             an enqueue onto an empty queue
+      G's cells leak.                            writes no link entry.
+R3    A reader waits at the tail of   serious    The queue table keeps the tail  errors
+      an aborted cut-through frame,              cell's last flag and count. A
+      or of the only stored frame of             reader at a tail takes them
+      a queue. The rule that no                  there, and takes the next
+      reader reads a tail's link                 pointer and aborted end from
+      entry hides the last flag,                 the writers' enqueue and abort
+      count and aborted end, so the              events.
+      frame never ends or runs into
+      the next one.
+R4    Each reader must push one word  serious    Egress FIFOs of 16 words (4     saturate
+      a core cycle at saturation.                cells).                         (cells_out_per_4_cycles
+      The credit loop of an 8-word                                               at least 2.0)
+      egress FIFO is 8.6 to 9.8 core
+      cycles, so only 1.63 to 1.86
+      cells leave every 4 cycles.
+R5    rst_core_n alone is asserted    serious    rst_core_n is synchronized      resets
+      while port 5 sends a frame.                into each group, which then
+      Group B stays out of reset,                holds tready low, discards its
+      accepts up to 4 cells into a               FIFOs and closes each open
+      core in reset and leaves the               egress frame with one abort
+      egress frame open, so the MAC              beat.
+      row joins it to the next one.
+R6    A configuration frame clears    moderate   The disable passes through      config (disable
+      group A's enable while port 2              clk_pga first. tready drops     mid-frame), group_stop
+      is mid-frame on pga_out.                   and open egress frames end      (disable while stopped)
+      tready and tvalid fall at any              with abort, then the reset
+      phase of clk_pga, and the                  asserts. With clk_pga stopped
+      frame has no tlast.                        the reset asserts after 64
+                                                 core cycles.
+R7    The north band of 200 um x 3.8  serious    Bands sized from their          trial placement, band
+      mm was to hold 7,740 flops and             contents, with logic in the     utilization in the
+      about 14,700 cells, 75% dense              channels and the south band.    floorplan check
+      against 52% on average.                    First estimate 4.0 x 1.0 mm,
+                                                 north band 260 um, spine 320
+                                                 um, set again at the trial
+                                                 synthesis.
+R8    The figure of 1.84 times line   moderate   The specification states both   saturate with 65-byte
+      rate assumes full cells. With              ratios. The 2 cells in and 2    frames
+      65-byte frames line rate is                out every 4 cycles stand.
+      0.307 cells a cycle, and the
+      capacity is 1.63 times line
+      rate.
+R9    The latency table left out the  minor      Table corrected. With the       latency
+      SRAM pin registers, the                    delayed write pointer of the    (express_latency_cycles
+      reader's bank announcement and             second review it is 28.9 core   at most 30)
+      the MAC row's sampling edge.               cycles.
+      The worst case is 26.9 core
+      cycles, not 25.0.
+R10   Metal5 runs east to west, so    minor      Crossings use the channels on   global route congestion
+      it cannot carry north-south                Metal2 and Metal4, or           map of the channels
+      signals over the SRAM rows.                TopMetal1 over the SRAMs.
+====  ==============================  =========  ==============================  ========================
+
+-------------------
+2 Second review
+-------------------
+
+A second review of the plan worked through the stream interfaces, the clock
+stop and the reset crossings. Its cases are listed below.
+
+====  ================================  =========  ==================================  ================
+No.   Failing case                      Severity   Status                              Covered by
+====  ================================  =========  ==================================  ================
+1     One egress tready serves every    serious    Open, listed in the specification.  none
+      port and class of a group. Cells             A ready for each port and class,
+      of a preempted frame fill the                with credit for the cells in
+      MAC row's buffer for its port,               flight, would fix it.
+      the MAC row holds tready low,
+      and an express frame waiting
+      behind them in the egress FIFO
+      never leaves.
+2     The latency budget assumes that   moderate   Open, listed. The specification     latency
+      the beats of a cell arrive back              and the interface state the
+      to back, while a gigabit port                assumption.
+      alone gives one beat every four
+      group cycles.
+3     A group clock that stops without  serious    Fixed. The core detects the         group_stop
+      a reset leaves that group's                  stopped clock and holds the group
+      cells, frame records and banks               in reset until the clock returns.
+      held, and blocks the other
+      group's express traffic.
+4     After a group reset the packer    serious    Fixed. tuser carries a first-beat   resets, config
+      cannot tell the first beat of a              flag, and stray beats are
+      frame from a later beat of a                 discarded.
+      frame cut by the reset.
+5     A preemptable-tagged ingress      serious    Fixed. A frame is cut through only  preempt
+      frame to an express class is cut             when its ingress express flag is
+      through. Express frames of the               also set.
+      same port preempt it, its cells
+      arrive late, and the egress MAC
+      underruns.
+6     A group reset asserted            serious    Fixed. The core clear is asserted   resets,
+      asynchronously into the core                 synchronously, and the ingress      group_stop
+      reaches shared core logic at any             write pointer is delayed two more
+      phase and corrupts it.                       core cycles so that the clear
+                                                   blocks pops first.
+====  ================================  =========  ==================================  ================
+
+Cases 1 and 2 remain open and are stated as known limits in the
+KAHAYAN-SBM Specification.

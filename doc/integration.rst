@@ -1,0 +1,209 @@
+.. ============================================================================
+.. integration.rst  Notes for the chip top-level owner
+.. ============================================================================
+
+=======================================
+KAHAYAN-SBM Integration Notes
+=======================================
+
+-----------
+1 The block
+-----------
+
+KAHAYAN-SBM is a flat hard block of about 4.0 mm x 1.0 mm in IHP SG13G2, with
+the top module ``kahayan_sbm``. It holds every frame in flight of the
+eight-port switch. The MAC row abuts its north edge and the egress scheduler
+its south edge. The behaviour at the ports is defined in the KAHAYAN-SBM
+Interface, and the sizes and budgets are derived in the KAHAYAN-SBM
+Specification.
+
+The block routes on Metal1 to Metal5 and TopMetal1. TopMetal2 is left to the
+chip, both for signals and for the power grid.
+
+----------------
+2 Pins and edges
+----------------
+
+The pins are grouped by edge as listed below. Layers and exact positions are
+given in the abstract LEF.
+
+=================  =====  =====================================================
+Edge               Pins   Ports
+=================  =====  =====================================================
+north, west half   95     clk_pga, rst_pga_n and the ``pga_`` streams
+north, east half   95     clk_pgb, rst_pgb_n and the ``pgb_`` streams
+south, centre      2      clk_core, rst_core_n
+south              211    sch_gate_open, sch_gate_next, sch_deq_valid,
+                          sch_deq_queue, sch_deq_ready, sch_q_ready,
+                          sch_free_cells
+south, flanks      19     clk_scan, scan_en, scan_mode, scan_in, scan_out
+=================  =====  =====================================================
+
+Every output is driven directly by a flip-flop, and every input goes to a
+register near its pin. The block takes its share of each boundary path as
+given below, and the chip must deliver the rest.
+
+==================  ==========  =======================================================
+Interface           Clock       Budget outside the block
+==================  ==========  =======================================================
+group inputs        own group   valid 3.2 ns after the clock edge at the pin
+group outputs       own group   required 3.2 ns before the next clock edge at the pin
+scheduler inputs    clk_core    valid 4.3 ns after the clock edge at the pin
+scheduler outputs   clk_core    required 4.3 ns before the next clock edge at the pin
+every port, shift   clk_scan    10 ns in and 10 ns out of the 40 ns period
+==================  ==========  =======================================================
+
+The budgets assume a driver of sg13g2_buf_4 strength and a load of 10 fF at
+every port.
+
+--------
+3 Clocks
+--------
+
+The clocks and their sources are listed below. The three functional clocks are
+asynchronous to each other, and the block needs no phase relation between
+them.
+
+=========  ========  ========================  ======================================
+Clock      Period    Source                    Insertion delay inside the block
+=========  ========  ========================  ======================================
+clk_core   8.695 ns  chip clock generator      at most 3.0 ns, skew at most 0.6 ns
+clk_pga    8.0 ns    group A PHY side          at most 2.7 ns, skew at most 0.5 ns
+clk_pgb    8.0 ns    group B PHY side          at most 2.7 ns, skew at most 0.5 ns
+clk_scan   40.0 ns   tester, shift only        not balanced against the others
+=========  ========  ========================  ======================================
+
+The group clock must be the clock with which the MAC row launches and samples
+the group's streams, and it reaches the block's pin with the same phase as at
+the MAC row's registers. The chip balances the MAC row's clock tree against
+the insertion delay of the block, which the Liberty model gives.
+
+A group clock may stop at any phase, for example on link loss or when the
+group is disabled, and restart after any interval. Its source must stop and
+restart without runt pulses. A group clock that shows no edge for 16 core
+cycles (139 ns) is taken as stopped, and the block holds that group in reset
+until the clock returns.
+
+---------------------
+4 Reset sequencing
+---------------------
+
+The resets rst_core_n, rst_pga_n and rst_pgb_n are active low and can be
+asserted asynchronously in any order and at any time. Each is released inside
+the block through a synchronizer of its own domain, so the chip needs no
+release timing. Every assertion must last at least 16 cycles of each running
+clock that it clears, and 150 ns covers this at the nominal frequencies.
+
+At power-up all three resets are asserted together, and clk_core must run
+for at least 16 cycles before rst_core_n is released. The resets can be
+released in any order. A group whose clock is not yet running is held
+in reset by the block until its clock is seen. After rst_core_n is released,
+the configuration is at its defaults, with both groups enabled.
+
+The chip reset controller can reset one group alone, for example after a link
+loss, while the core and the other group carry traffic. rst_pga_n and
+rst_pgb_n must also reset the MAC row's side of their group's streams, because
+the block sends no closing beat for an egress frame left open by that reset.
+A core reset alone is also allowed, and the block then closes every open
+egress frame with an abort beat.
+
+In scan mode the reset synchronizers are bypassed and each domain follows its
+reset pin. The three resets must then be held high while the chains shift.
+
+----------------------------
+5 Obligations of the MAC row
+----------------------------
+
+The MAC row must meet the points below.
+
+* Every frame carries first on its first beat, together with its dest and tc.
+  err is set on the tlast beat of a frame that must not be forwarded.
+* Beats are tagged with the port and with the express flag of their 802.3br
+  context, and tlast marks the end of the whole frame, not of a fragment.
+* tkeep on a tlast beat is 0001, 0011, 0111 or 1111.
+* The 30-cycle latency of cut-through express frames holds only when the
+  8 beats of a frame's first cell are sent back to back. A MAC row that
+  spaces them adds the spacing.
+* The egress stream is demultiplexed by (port, express) from pga_out_tuser.
+  Cells of different contexts interleave at cell boundaries, and tlast ends a
+  frame of one context only.
+* A tlast beat with abort set ends a frame that must be discarded. The data of
+  that beat is undefined. A frame already being sent on the line must be ended
+  as invalid, for example with a bad FCS.
+* pga_out_tvalid can be low between any two beats, including inside a
+  cut-through frame, so the MAC row buffers enough of each express frame to
+  avoid underrun.
+* One pga_out_tready serves every context of the group. The MAC row must not
+  hold it low for a preemptable context while an express frame may be waiting,
+  because the block cannot pass an express frame around cells already in its
+  egress FIFO. This is a known limit of the block.
+
+Configuration frames enter on global port 7 (group B, port 3). The MAC row or
+the management path behind that port must make sure that only trusted sources
+can send them.
+
+---------------
+6 Scan and test
+---------------
+
+The block has full scan with 8 chains that never cross a clock domain. The
+chains are listed below.
+
+=========  ============  ===========================================
+Chains     Domain        Pins
+=========  ============  ===========================================
+0 to 3     clk_core      scan_in[3:0], scan_out[3:0]
+4 and 5    clk_pga       scan_in[5:4], scan_out[5:4]
+6 and 7    clk_pgb       scan_in[7:6], scan_out[7:6]
+=========  ============  ===========================================
+
+The modes are set by the test pins as listed below.
+
+=========  =======  ===========================================================
+scan_mode  scan_en  Mode
+=========  =======  ===========================================================
+0          0        functional
+1          1        shift, every domain on clk_scan at 25 MHz
+1          0        capture on clk_scan, not separately constrained
+=========  =======  ===========================================================
+
+The block is signed off in the functional and shift modes. The SRAM BIST
+inputs are tied off inside the block and no memory test port is brought out.
+
+----------------
+7 Hand-off views
+----------------
+
+The Makefile of the block builds the views below from a clean checkout into
+the build tree (make handoff). They come from the best routed database, and
+the README states whether it is signed off.
+
+==================  ===========================================================
+View                Content
+==================  ===========================================================
+GDS                 full layout, Metal1 to TopMetal1
+abstract LEF        outline, pins, and obstructions on Metal1 to TopMetal1
+Liberty             timing model of the block at the slow and fast corners
+netlist             routed Verilog netlist with the scan chains stitched
+SPEF                extracted parasitics at the slow and fast corners
+SDC (func)          clocks clk_core, clk_pga and clk_pgb, port budgets,
+                    crossings
+SDC (shift)         clock clk_scan, port budgets of the shift mode
+==================  ===========================================================
+
+Timing exceptions in the SDC cover only the crossings, each with its reason.
+The Gray pointers are bounded by set_max_delay of 8.0 ns, one group period.
+
+---------
+8 Power
+---------
+
+The supply pins of the block are on TopMetal1. The chip grid reaches them from
+TopMetal2 and must keep 5 um between TopMetal2 lines that are wider than 5 um
+and run side by side for more than 50 um (rule TM2.bR of the kit), in straps
+and rings as well.
+
+The block meets a static IR drop of 3% on each rail, measured from its own
+supply pins. In a hierarchy the drops of the levels add, so the chip grid must
+keep its own drop to the block's pins within the chip's total limit less the
+3% taken by the block.

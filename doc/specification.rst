@@ -1,0 +1,690 @@
+.. ============================================================================
+.. specification.rst  Architecture, budgets and floorplan of the buffer
+.. ============================================================================
+
+=========================
+KAHAYAN-SBM Specification
+=========================
+
+--------
+1 Design
+--------
+
+KAHAYAN-SBM is the shared cell buffer of an eight-port gigabit TSN switch, and
+the switch has only this one buffer for every frame in flight. Frames from two
+port groups are cut into 32-byte cells, spread over single-port SRAM banks by a
+hashed bank mapper, linked into 64 queues and read out on the dequeues of the
+egress scheduler. The block is flat, with the top module ``kahayan_sbm``, in
+IHP SG13G2 with the kit's standard cells and SRAMs. Its core runs at 115 MHz.
+It was first estimated at about 32,000 standard cells and ten SRAM macros. The
+unit estimates of section 2 add to about 41,000 cells, within the ceiling of
+64,000.
+
+The ports, registers and stream rules are defined in the KAHAYAN-SBM
+Interface. This document describes how the block meets them.
+
+1.1 Data flow
+~~~~~~~~~~~~~
+
+A frame passes through the units below in order.
+
+#. The ingress packer of the group collects beats into the context
+   {port, express} and writes each complete cell, with its header, into the
+   ingress FIFO.
+#. The cell writer of that group pops the cell in the core domain. It admits
+   the cell against the port limit, gets a bank and slot from the bank mapper,
+   writes the 4 words of the cell and links the cell into a chain.
+#. A complete frame, or a cut-through frame cell by cell, is linked onto the
+   tail of its queue in the queue table, which raises sch_q_ready.
+#. A dequeue from the scheduler starts a frame in the egress reader of the
+   destination group. The reader follows the chain through the link RAM, reads
+   each cell, frees it and pushes tagged 64-bit words into the egress FIFO.
+#. The egress unpacker of the group turns the words into beats with tkeep,
+   tlast and tuser.
+
+The two groups are mirror images, and the core has one writer and one reader
+for each group.
+
+1.2 Parameters and sizes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight banks are planned, and 6 to 8 are accepted after the trial synthesis.
+Throughput holds with fewer banks and the capacity scales. The main sizes
+follow from the cell of 32 bytes and the bank macro of 512 words of 64 bits.
+
+================================  =====================  ======================
+Quantity                          Derivation             Value (8 banks)
+================================  =====================  ======================
+words a cell                      32 B / 8 B             4
+cells a bank                      512 / 4                128 (7-bit slot)
+cells in the buffer               128 x NUM_BANKS        1,024 (768 with 6)
+buffer size                       1,024 x 32 B           32 KB
+cell address                      {bank, slot}           10 bits
+link entries                      one a cell, 2 x 512    1,024
+queues                            8 ports x 8 classes    64
+ingress contexts                  4 ports x 2, a group   8
+egress contexts                   4 ports x 2 classes    8
+================================  =====================  ======================
+
+-------
+2 Units
+-------
+
+Each unit is one module in one file. The flop and cell counts are estimates
+and are replaced by the counts of the trial synthesis.
+
+========================  ======  ======  ========================================  ======  ======
+Unit                      Copies  Domain  Function                                  Flops   Cells
+========================  ======  ======  ========================================  ======  ======
+sbm_ingress_packer        2       group   8 contexts with a partial cell and        2,000   4,000
+                                          frame state each, whole cells to the
+                                          ingress FIFO
+sbm_async_fifo (ingress)  2       both    4 cells of 273 bits, Gray pointers        1,150   2,000
+sbm_async_fifo (egress)   2       both    16 words of 74 bits (4 cells), Gray       1,240   2,000
+                                          pointers
+sbm_egress_unpacker       2       group   words to beats, tkeep, tlast, closing     100     250
+                                          beats
+sbm_cell_writer           2       core    pops cells, 8 frame records, admission,   400     1,200
+                                          4-word burst, enqueue or splice
+sbm_bank_mapper           1       core    seeded hash, bank and slot of both        100     600
+                                          groups in one cycle
+sbm_free_map              8       core    128-bit free bitmap, registered first     140     600
+                                          free slot
+sbm_gate_reserve          1       core    bank reservation mask from gate state     80      400
+                                          and queue heads
+sbm_bank_port             8       core    bank ownership, address, write and read   140     300
+                                          registers at the SRAM pins
+sbm_queue_table           1       core    64 entries of head, tail, tail last and   4,300   10,000
+                                          count, open frame, pending chain, ready
+                                          frames, and the queue status
+sbm_link_ctrl             1       core    link RAM ports, masked writes,            150     500
+                                          read-after-write forwarding
+sbm_egress_reader         2       core    8 contexts, cell reads, free on read,     300     1,200
+                                          discard mode
+sbm_reclaim               1       core    walks chains of dropped or reset frames   60      300
+                                          and frees their cells
+sbm_config                1       core    in-band configuration from port 7         250     800
+wrappers                  many    all     sbm_bank_ram, sbm_link_ram,               60      150
+                                          sbm_clock_gate, sbm_clock_mux, sbm_sync,
+                                          sbm_reset_sync
+========================  ======  ======  ========================================  ======  ======
+
+The flop and cell columns are for one copy, and for all wrappers together.
+The cell column includes the flops. The total is about 17,000 flops and
+41,000 cells.
+
+-----------------------
+3 Memories and formats
+-----------------------
+
+3.1 Memories
+~~~~~~~~~~~~
+
+The memories are listed below. The A_DLY and B_DLY pins of the SRAMs are tied
+high and their BIST inputs are tied off.
+
+===========  ===============================  =========  =======================
+Memory       Macro or storage                 Copies     Content
+===========  ===============================  =========  =======================
+bank RAM     RM_IHPSG13_1P_512x64_c2_bm_bist  NUM_BANKS  128 cells of 4 words
+link RAM     RM_IHPSG13_2P_512x16_c2_bm_bist  2          one entry a cell, RAM 0
+                                                         for banks 0 to 3, RAM 1
+                                                         for banks 4 to 7
+queue table  flops                            1          64 entries
+free maps    flops                            NUM_BANKS  128 bits, 1 = free
+===========  ===============================  =========  =======================
+
+A cell at bank b and slot s occupies words 4s to 4s+3 of bank b, and word w of
+the cell holds bytes 8w to 8w+7. The cell address is {bank[2:0], slot[6:0]}.
+The link entry of a cell is at address {bank[1:0], slot[6:0]} of link RAM
+bank[2]. Port A of each link RAM writes and port B reads.
+
+3.2 Link entry
+~~~~~~~~~~~~~~
+
+Each cell has one 16-bit link entry with the fields below.
+
+=======  ======  ==============================================================
+Bits     Field   Meaning
+=======  ======  ==============================================================
+[9:0]    next    address of the next cell of the chain
+[10]     last    cell is the last of a complete frame
+[15:11]  count   bytes in the cell, 0 meaning 32
+=======  ======  ==============================================================
+
+A cell that is not the last of its frame is always full, so it has last 0 and
+count 0. Last 0 with a non-zero count therefore marks the aborted end of a
+frame. A full cell that becomes an aborted end is written with count 31. The
+reader then sends the cell up to its 31st byte and puts tlast and abort on the
+beat that holds it. The content of an abort beat is undefined at the port, so
+the missing byte is not seen.
+
+3.3 Records between the groups and the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO records are defined in ``sbm_pkg``. An ingress cell record holds the
+fields below.
+
+==========  =====  ============================================================
+Field       Bits   Meaning
+==========  =====  ============================================================
+data        256    the cell, byte 0 in [7:0]
+context_id  3      {port[1:0], express}
+dest_queue  6      queue 8 x dest + tc, valid on the first cell
+first       1      first cell of the frame
+last        1      last cell of the frame
+count       5      bytes in the cell, 0 meaning 32
+err         1      frame errored, valid on the last cell
+==========  =====  ============================================================
+
+An egress word record holds the fields below.
+
+==========  =====  ============================================================
+Field       Bits   Meaning
+==========  =====  ============================================================
+data        64     one word, byte 0 in [7:0]
+bytes       4      valid bytes from byte 0, 1 to 8
+port        2      destination port within the group
+express     1      class of the egress context
+cell_end    1      last word of a cell
+frame_end   1      last word of the frame
+aborted     1      frame ends aborted, read only with frame_end
+==========  =====  ============================================================
+
+-----------
+4 Operation
+-----------
+
+4.1 Ingress
+~~~~~~~~~~~
+
+The packer keeps 8 contexts for its group. Each holds a partial cell of up to 8
+beats, the queue taken from the first beat and whether a frame is open. The
+eighth beat of a cell, or the last beat of a frame, writes the whole cell and
+its header into the ingress FIFO in the same group cycle. A beat with first
+set on an open context closes the old frame with err and opens the new one. A
+beat with first clear on a closed context is discarded.
+
+4.2 Write
+~~~~~~~~~
+
+The writer pops a cell, checks the destination's cell count against
+PORT_LIMIT, obtains a bank and slot from the mapper and writes the 4 words in
+4 consecutive core cycles. It keeps one frame record for each of the 8 ingress
+contexts of its group.
+
+Cut-through is decided once, at the first cell of a frame. A frame that is
+tagged express, goes to an express queue and finds the queue without an open
+frame opens the queue and is linked into it cell by cell. Every other frame
+builds a private chain. When that frame completes without error it is spliced
+onto the queue tail with one link write. If the queue is open at that moment,
+the frame is appended to the pending chain of the queue instead. The pending
+chain is spliced with one link write when the open frame ends or is aborted, so
+at most one frame in a queue is incomplete at any time. Frames of both groups
+that complete in the same core cycle into one queue are linked group A first.
+
+Configuration frames are recognized at their first cell from global port 7 and
+EtherType 0x88B5. The writer hands the first cell to sbm_config, which applies
+its writes before the next cell of either group is popped, and discards the
+remaining cells of the frame.
+
+4.3 Bank choice
+~~~~~~~~~~~~~~~
+
+In one core cycle the mapper picks group A's bank, and then group B's bank from
+the banks left, from an 8-bit eligibility vector. A bank is eligible when its
+registered first free slot is valid, it is not owned for the next 4 cycles and
+no reader has announced it. The seeded hash of queue and cell sequence gives
+the preferred bank. Banks in the gate reservation mask are skipped unless no
+other bank is eligible. The mask marks the banks that hold the head cells of
+queues whose gate is closed now and open next (sch_gate_open low and
+sch_gate_next high), so that those cells can be read without waiting for a
+writer.
+
+Both choices are made in one cycle because each feeds the next, so the path is
+kept to an 8-bit priority pick. The hash and the mask are registered in the
+cycle before. The first free slot of a bank is recomputed from its 128-bit
+bitmap during the 4 cycles in which the bank is busy, so no 128-bit search lies
+in the one-cycle path.
+
+A cell is dropped for lack of space only when no bank has a free slot. When
+free slots exist but every bank holding them is owned or announced, the writer
+waits.
+
+4.4 Bank ownership
+~~~~~~~~~~~~~~~~~~
+
+A bank serves one cell burst of 4 cycles at a time. Readers announce their next
+bank 2 cycles ahead and take priority, and writers choose only banks that no
+reader has announced. When both readers announce one bank, reader A wins on
+even core cycles and reader B on odd ones, and the loser serves another of its
+contexts. A writer waits for a reader only when no other bank with a free slot
+is eligible.
+
+4.5 Dequeue and read
+~~~~~~~~~~~~~~~~~~~~
+
+A dequeue names a queue. The reader of the destination group puts it into the
+one-entry pending slot of the egress context (port, class) and opens the
+context when its previous frame has ended. The reader reads the link entry and
+then the 4 words of each cell, frees each cell after its last word and pushes
+tagged words into the egress FIFO. Cells of the active contexts of a reader
+interleave at cell boundaries.
+
+The reader keeps 4 words of room in the egress FIFO for each cell it starts, so
+a cell is never split by a full FIFO. sch_deq_ready falls only while an
+accepted dequeue waits for a pending slot that is still occupied.
+
+4.6 Link hazards
+~~~~~~~~~~~~~~~~
+
+The two-port link RAM does not resolve a read and a write of one address in the
+same cycle. sbm_link_ctrl detects that case and returns the write data to the
+reader.
+
+No reader reads the link entry of the tail cell of a queue, because the writer
+may not have written it yet. The queue table keeps the last flag and the count
+of each tail cell. A reader at a tail takes them from there, and takes the next
+pointer or the aborted end only from the enqueue and abort events of the
+writers. A cell is freed after its last word is read, but a tail cell is kept
+until its successor is linked or its frame has ended. Otherwise a slot could be
+reused while the old link entry is still to be written.
+
+When the reader takes the last cell of a queue, the queue becomes empty in that
+cycle. An enqueue or splice onto an empty queue loads the head and writes no
+link entry.
+
+4.7 Drops and aborts
+~~~~~~~~~~~~~~~~~~~~
+
+A frame is dropped at a cell when its destination port holds PORT_LIMIT cells
+or no bank has a free slot, and at its last cell on err. sbm_reclaim walks the
+private chain of a dropped stored frame and frees its cells. A cut-through
+frame instead gets the aborted end in the link entry of its tail cell and in
+the queue table. The abort is passed to the readers like an enqueue, and the
+frame leaves with abort set on its last beat.
+
+4.8 Group reset
+~~~~~~~~~~~~~~~
+
+While a group is held in reset, the core sides of its two FIFOs are cleared
+and the writer closes the frame records of the group. Stored partial frames go
+to sbm_reclaim and open cut-through frames are aborted. The reader of the group
+enters discard mode, in which it follows its chains and frees the cells without
+pushing words, also for frames dequeued during the reset. Frames still in the
+queues for the group's ports are kept. The writer pops no cell from the group
+until reclaim has finished. The egress unpacker keeps one flag an egress
+context for an open frame. These flags are cleared only by rst_pga_n or
+rst_pgb_n, so a frame left open by a stopped clock is closed with an abort beat
+when the group leaves reset.
+
+----------------------------
+5 Latency and throughput
+----------------------------
+
+5.1 Latency
+~~~~~~~~~~~
+
+The worst-case latency of an uncontended cut-through express frame is budgeted
+in the table below. It is counted from the first beat sampled at the port to
+the first beat sampled by the MAC row. Core cycles are counted from c0, the
+cycle in which the writer sees the cell after the delayed write pointer. The
+figure assumes that the 8 beats of the first cell arrive back to back. A MAC
+row that spaces them adds the spacing.
+
+========  =========  ================================================================
+Cycles    Time       Step
+========  =========  ================================================================
+8 group   64.0 ns    beats 0 to 7 sampled, cell written into the ingress FIFO
+3 core    26.1 ns    write pointer through the two-flop synchronizer, worst phase
+2 core    17.4 ns    write pointer delay behind the group reset clear
+3 core    26.1 ns    c1 hash register, c2 bank choice, c3 write pin registers and
+                     enqueue
+4 core    34.8 ns    c4 to c7 burst, c4 sch_q_ready, c5 dequeue sampled, c6 head
+                     lookup and bank announcement
+4 core    34.8 ns    c7 read pin registers, c8 word 0 read, c9 register at the pins,
+                     c10 transit register, c11 egress FIFO write
+3 group   24.0 ns    write pointer through the two-flop synchronizer, worst phase
+3 group   24.0 ns    unpacker register, output register, MAC row sampling edge
+total     251.1 ns   16 core cycles and 14 group cycles
+========  =========  ================================================================
+
+The total is 16 core cycles (139.1 ns) and 14 group cycles (112.0 ns), which
+is 28.9 core cycles against the limit of 30. The margin is 1.1 core cycles
+(9.7 ns), which is room for one more register in either domain but not for
+two.
+
+5.2 Throughput
+~~~~~~~~~~~~~~
+
+Each writer and each reader moves one cell every 4 core cycles, because a cell
+is 4 words and a bank takes one word a cycle. The block therefore moves
+2 cells in and 2 cells out every 4 core cycles, or 0.5 cells a core cycle each
+way.
+
+Eight ports at 1 Gb/s carry 8.695 bytes in a core cycle. With full cells and no
+framing overhead this is 0.272 cells a core cycle each way, so the capacity is
+1.84 times line rate. The worst frame length is 65 bytes, which takes 3 cells
+in 85 byte times (with 20 bytes of preamble and gap). Line rate is then
+0.307 cells a core cycle, and the capacity is 1.63 times line rate.
+
+A group stream at 125 MHz carries 4 bytes a group cycle, which is line rate
+for 4 ports. The saturate run therefore drives the group clocks at 4.0 ns.
+
+5.3 FIFO depths
+~~~~~~~~~~~~~~~
+
+The ingress FIFO holds 4 cells. A freed entry is seen by the group after the
+write pointer crosses (3 core cycles), the writer pops (up to 4 core cycles)
+and the read pointer crosses back (3 group cycles), about 85 ns in all. The
+writer takes one cell every 34.8 ns, so 2.4 cells are in flight in the loop
+and 4 entries cover it.
+
+The egress FIFO holds 16 words (4 cells). At saturation each reader pushes one
+word a core cycle, and the credit loop through both pointer synchronizers is
+8.6 to 9.8 core cycles. At least 10 words are needed, and 16 is the next
+power of two for Gray pointers. The margin is 6 words.
+
+-----------------------------------------
+6 Clocks, resets, crossings and test
+-----------------------------------------
+
+6.1 Clocks
+~~~~~~~~~~
+
+The SDC clocks are given below. The port budgets follow from the requirements
+and from the register placed at every port.
+
+=========  ========  ==========  =============  =======================================
+Clock      Period    Setup unc.  Max insertion  Port budget left inside the block
+=========  ========  ==========  =============  =======================================
+clk_core   8.695 ns  0.26 ns     3.0 ns         8.695 - 4.3 - 0.26 = 4.14 ns each way
+clk_pga    8.0 ns    0.24 ns     2.7 ns         8.0 - 3.2 - 0.24 = 4.56 ns each way
+clk_pgb    8.0 ns    0.24 ns     2.7 ns         8.0 - 3.2 - 0.24 = 4.56 ns each way
+clk_scan   40.0 ns   1.0 ns      not limited    40 - 10 - 10 = 20 ns for the path
+=========  ========  ==========  =============  =======================================
+
+Hold uncertainty is 50 ps on every clock. Every port is driven by
+sg13g2_buf_4 and loaded with 10 fF in every mode. The skew limits are 0.6 ns
+on the core clock and 0.5 ns on the group clocks.
+
+The bank read path is the tightest inside the core. Clock to DOUT of the bank
+macro is 6.31 to 6.73 ns at the slow corner, which leaves about 0.9 ns for
+setup, OCV and wire, so the read register is placed at the macro pins and the
+SRAM clock pins are made early by useful skew.
+
+6.2 Crossings
+~~~~~~~~~~~~~
+
+The crossings are listed below. Every set_max_delay is at most 8.0 ns, one
+group clock period.
+
+=================================  ================  ===================================
+Crossing                           From, to          Method
+=================================  ================  ===================================
+ingress FIFO pointers              group, core       Gray code, two flops, set_max_delay
+                                                     8.0 ns
+egress FIFO pointers               core, group       Gray code, two flops, set_max_delay
+                                                     8.0 ns
+FIFO storage read                  writer, reader    data held stable by the pointers
+group reset into the core          group pin, core   asynchronous capture, synchronous
+                                                     assertion and release
+core reset into each group         core pin, group   sbm_reset_sync on the group clock
+GROUP_ENABLE into the group        core, group       sbm_sync, then the group reset
+group clock counter                group, core       Gray code, sbm_sync, stop detection
+=================================  ================  ===================================
+
+6.3 Resets
+~~~~~~~~~~
+
+Each domain has its own sbm_reset_sync of two flops with asynchronous
+assertion. The raw reset of a group combines rst_pgX_n, its configured enable
+and its clock stop detection. It feeds the group's own synchronizer and a core
+synchronizer that clears the core side of the group's two FIFOs, closes its
+frame records and starts sbm_reclaim. The core reset comes only from
+rst_core_n, because the configuration lives in the core. rst_core_n also
+reaches each group through a synchronizer on the group clock. While the core
+is in reset, each group holds tready low, discards its FIFO contents and closes
+each open egress frame with one abort beat.
+
+The group reset is captured asynchronously in the core but asserted to the
+core logic on a core clock edge. An asynchronous assertion would reach shared
+core logic (the mapper, queue table and free maps) at an arbitrary phase and
+could corrupt it. The synchronized ingress write pointer is delayed by two more
+core cycles, so that the clear reaches the writer before a pointer value that
+the group reset has changed. The 2 cycles are included in the latency budget.
+
+A configured disable passes through the group clock first. The group drops
+tready and closes its open egress frames with abort, and then its reset
+asserts. If that has not happened within 64 core cycles, the reset is asserted
+asynchronously. Clearing group B's enable in-band is ignored, so that port 7
+cannot lock out the configuration.
+
+The minimum reset length is 16 cycles of every running clock that the reset
+must clear. The longest sequence it must clear is the two-flop synchronizer,
+the two-cycle write pointer delay and a pointer synchronizer on the far side,
+at most 7 cycles of either clock, so 16 cycles leave more than twice that. At
+nominal frequencies 16 core cycles are 139 ns, so 150 ns covers every reset. The reset tree of the core is built like
+a clock tree from a synchronizer at the south centre, for recovery and removal
+along the full length of the block.
+
+6.4 Clock stop
+~~~~~~~~~~~~~~
+
+A 3-bit Gray counter in each group domain advances on every group clock edge,
+outside the group's internal reset, and is sampled in the core through
+sbm_sync. When it shows no change for 16 core cycles, the group is taken as
+stopped and held in reset until a change is seen again. A stopped group then
+never holds a bank, a queue or a pending chain that the other group needs.
+
+A single toggle flop would not do. It runs at half the group clock, and a
+toggle within 115 / 32 = 3.6 MHz of 115 MHz aliases to a signal that stays
+still for 16 samples, which is any group clock period between 4.2 and 4.5 ns.
+The counter repeats only every 8 group cycles. The sampled value stays still
+for 16 core cycles only when a core period is within 1/16 of a multiple of
+8 group periods, which needs a group period of 1.09 ns (8.695 / 8) or a
+fraction of it, or when the group period is above 16 core cycles (139 ns). No
+legal clock comes near either.
+
+6.5 Scan
+~~~~~~~~
+
+Full scan uses sg13g2_sdfrbpq flops. In test mode (scan_mode high)
+sbm_clock_mux gives all three domain clocks clk_scan, and the reset
+synchronizers are bypassed to their pins. Chains never cross a domain, so no
+lockup latches are needed, and no chain ends on the first stage of a
+synchronizer. Chains 0 to 3 are on clk_core, 4 and 5 on clk_pga and 6 and 7 on
+clk_pgb. With about 3,300 flops in each group domain and 10,400 in the core,
+the chains hold about 1,650 and 2,600 flops, and one load takes about 104 us
+at 25 MHz.
+
+Clock gates are sbm_clock_gate cells (sg13g2_slgcp_1) with SCE driven by
+scan_en. They are placed on the packer context words, the free bitmaps, the
+queue table entries and the configuration registers.
+
+-----------
+7 Floorplan
+-----------
+
+The sizes in this section are first estimates, set again at the trial
+synthesis. The derivation of the floorplan is given in full in the
+KAHAYAN-SBM Physical Design.
+
+7.1 Outline
+~~~~~~~~~~~
+
+The outline is four times as long as it is high. Utilization is standard-cell
+area over core area less macro area, 52% at the start. The macro and cell
+areas give the core size as follows.
+
+===================================  ================================  ==========
+Item                                 Derivation                        Area
+===================================  ================================  ==========
+bank macros                          8 x 784.48 um x 191.34 um         1.201 mm2
+link macros                          2 x 402.61 um x 219.77 um         0.177 mm2
+scan flops                           17,000 x 63.5 um2                 1.080 mm2
+other cells                          24,000 x about 10.9 um2           0.262 mm2
+core area                            1.378 + 1.34 / 0.52               3.96 mm2
+===================================  ================================  ==========
+
+The core is therefore about 4.0 mm x 1.0 mm, with 51% utilization outside the
+macros.
+
+7.2 Bands
+~~~~~~~~~
+
+The block is divided into bands running east to west, listed from north to
+south below. Each band is sized from its own contents, and logic also fills
+the channels between the SRAMs and the south band, so that no region is much
+denser than 52%.
+
+==========  ======  ============================================================
+Band        Height  Contents
+==========  ======  ============================================================
+north       260 um  group A west, group B east: port registers, packers, FIFO
+                    storage, unpackers, group reset and clock muxes
+SRAM row N  191 um  banks 0 to 3 in R0, pins facing south, channels of about
+                    170 um between them and at the ends
+spine       320 um  bank ports at both pin edges, writers west of centre,
+                    mapper, free maps, link RAMs and queue table at the centre,
+                    readers east of centre, configuration
+SRAM row S  191 um  banks 4 to 7 in MX, pins facing north
+south       38 um   scheduler port registers, core clock root and reset
+                    synchronizer
+==========  ======  ============================================================
+
+The heights add to 1,000 um. A row holds 4 banks of 784.48 um, so 862 um of
+the 4.0 mm are left for 5 channels of 172 um. The channels of one row have an
+area of 5 x 172 um x 191 um = 0.165 mm2.
+
+The north band holds about 9,000 flops and 16,500 cells, 0.65 mm2 in all.
+Alone its 1.04 mm2 would be 63% full, and with the channels of row N it is
+1.21 mm2 and 54%. The spine holds about 8,600 flops and 24,600 cells,
+0.72 mm2, in 1.10 mm2 left beside the link RAMs. With the channels of row S
+and the south band it has 1.42 mm2 and is 51% full.
+
+7.3 Macros, routing and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks stay in R0 or MX because their signal pins lie on Metal2 along one
+edge, and both rows face the spine. The read registers sit at the pins. The
+link RAMs sit side by side at the centre of the spine, 805 um wide, and leave
+50 um above and below them in the 320 um spine.
+
+Metal5 runs east to west, so signals between the bands cross the SRAM rows in
+the channels on Metal2 and Metal4, or over the SRAMs on TopMetal1 only. The
+core clock enters at the south centre and runs on a trunk along the spine,
+2.0 mm to either end, and its leaves reach the north band through the
+channels. The block routes up to TopMetal1 and its supply pins are on
+TopMetal1. TopMetal2 is left to the chip. The grid uses Metal5 straps over the
+Metal4 supply pins of the SRAMs, and the static IR drop limit is 3% on each
+rail.
+
+7.4 Pins
+~~~~~~~~
+
+The north edge carries 95 pins a group, 190 in all, with group A on the west
+half and group B on the east half, which is one pin every 21 um. The south edge
+carries 232 pins: clk_core and rst_core_n at the centre, the scheduler ports
+(211 pins) and the test ports, with the scan chains of each domain on the
+flank nearest that domain's logic.
+
+-------------------
+8 Verification plan
+-------------------
+
+The specification and a transaction-level SystemVerilog reference model come
+before the RTL. The self-checking testbench is written from the KAHAYAN-SBM
+Interface by an author other than the RTL author, and scores every egress
+frame against the model. The queue protocol and the write and read pipeline
+are model-checked in Murphi before the queue RTL is written, as described in
+the KAHAYAN-SBM Protocol Models. Each counterexample found there becomes a
+bench case.
+
+8.1 Bench runs
+~~~~~~~~~~~~~~
+
+The bench runs are listed below with the figures they print.
+
+==========  ===================================================================
+Run         Content
+==========  ===================================================================
+workload    all 8 ports at line rate, nominal clocks, activity for power
+saturate    group clocks at 4.0 ns, buffer prefilled, many queues, full-cell
+            and 65-byte frames, prints FIGURE cells_in_per_4_cycles and
+            cells_out_per_4_cycles (goal at least 2.0 each)
+latency     idle block, random clock phases, prints FIGURE
+            express_latency_cycles for the worst frame (goal at most 30)
+preempt     802.3br interleaving of express and preemptable contexts,
+            preemptable-tagged frames to express classes
+limits      port limits and a full buffer, with a slow cut-through frame
+            caught up by its reader while the buffer fills to its last cells
+config      every register, EXPRESS_MASK change mid-frame, group A disabled
+            mid-frame in both directions
+errors      err, first beats on open contexts, stray beats, aborts while the
+            reader waits, a queue holding one frame
+group_stop  clock of group A stopped at a random phase with traffic on both
+            groups, reset asserted and released, clock restarted, also a
+            stop without a reset and a disable while stopped
+resets      each reset alone, together, at its minimum length, from a random
+            state, in each cycle of a crossing, with an access in the first
+            cycle after each release
+ordering    ports of both groups sending to one queue at once, completions in
+            one cycle, both readers on one bank
+==========  ===================================================================
+
+The group_stop run checks the exit criterion of the block. Group B loses and
+reorders nothing, the next frame of group A arrives intact, and after drain
+sch_free_cells reads 128 x NUM_BANKS.
+
+8.2 Runs for the design review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each finding of the design review is covered by the run listed below. The
+findings themselves are kept in the KAHAYAN-SBM Design Review.
+
+========  ==================================================================
+Finding   Run or check
+========  ==================================================================
+R1        ordering, config (mask change mid-frame), Murphi order check
+R2        limits, Murphi ownership check
+R3        errors (abort while the reader waits, one frame in a queue)
+R4        saturate (cells_out_per_4_cycles)
+R5        resets (core reset alone in mid-traffic)
+R6        config (disable mid-frame), group_stop (disable while stopped)
+R7        trial placement, band utilization in the floorplan check
+R8        saturate with 65-byte frames
+R9        latency (express_latency_cycles)
+R10       global route congestion map of the channels
+second 1  none, open (section 9)
+second 2  latency, with the assumption stated in section 5.1
+second 3  group_stop (stop without a reset)
+second 4  resets, config
+second 5  preempt
+second 6  resets, group_stop
+========  ==================================================================
+
+8.3 Other checks
+~~~~~~~~~~~~~~~~
+
+A scan shift simulation passes a pattern through every chain. A short
+four-state simulation in Icarus checks that no control output is unknown after
+reset. The sign-off command checks the bench on RTL and netlists, coverage and
+mutants, equivalence, crossings, timing in both modes at the slow and fast
+corners, and the physical checks.
+
+--------------
+9 Known limits
+--------------
+
+The two items below remain open. They are also listed in the KAHAYAN-SBM
+Design Review.
+
+* One pga_out_tready serves every port and class of a group. If cells of a
+  preempted frame fill the MAC row's buffer for that port while an express
+  frame waits behind them in the egress FIFO, the group stream stops. A
+  ready for each port and class, with credit for the cells in flight, would
+  remove this.
+* The latency of 30 core cycles assumes back-to-back beats in the first cell.
+  A gigabit port alone gives one beat every four group cycles, so the figure
+  holds only when the MAC row forwards a cell at the stream rate.
