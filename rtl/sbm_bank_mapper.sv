@@ -1,0 +1,537 @@
+// ============================================================================
+// sbm_bank_mapper.sv  Bank and slot choice for both writers
+// ============================================================================
+
+module sbm_bank_mapper #(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // Writer requests, index 0 = group A
+  input  logic [1:0]                  request_valid,
+  input  logic [1:0][2:0]             request_bank,
+  input  logic [1:0][2:0]             request_port,
+
+  output logic [1:0]                  choice_valid,
+  output logic [1:0][2:0]             choice_bank,
+  output logic [1:0][6:0]             choice_slot,
+  output logic [1:0]                  choice_drop,
+  output logic [1:0]                  commit_ok,
+  input  logic [1:0]                  commit,
+
+  // Reader cell reads
+  output logic [NUM_BANKS-1:0]        read_free,
+  input  logic [1:0]                  read_request,
+  input  logic [1:0]                  announce_valid,
+  input  logic [1:0][2:0]             announce_bank,
+  input  logic [1:0][2:0]             read_bank,
+  input  logic [1:0][6:0]             read_slot,
+  output logic [1:0]                  read_grant,
+
+  // Freed cells from reader A, reader B and reclaim, held until taken
+  input  logic [2:0]                  free_valid,
+  input  logic [2:0][9:0]             free_cell,
+  input  logic [2:0][2:0]             free_port,
+  output logic [2:0]                  free_taken,
+
+  input  logic [7:0][10:0]            port_limit,
+
+  input  logic [63:0]                 sch_gate_open,
+  input  logic [63:0]                 sch_gate_next,
+  input  logic [63:0]                 queue_nonempty,
+  input  logic [63:0][2:0]            queue_head_bank,
+
+  // Bank port starts, owner 0/1 writer A/B, 2/3 reader A/B
+  output logic [NUM_BANKS-1:0]        start_valid,
+  output logic [NUM_BANKS-1:0][1:0]   start_owner,
+  output logic [NUM_BANKS-1:0][6:0]   start_slot,
+
+  output logic [10:0]                 free_cells
+);
+
+  localparam logic [10:0] TOTAL_CELLS = 11'(128 * NUM_BANKS);
+
+  // ==========================================================================
+  // Free maps and gate reservation
+  // ==========================================================================
+
+  logic [NUM_BANKS-1:0]       first_valid;
+  logic [NUM_BANKS-1:0][6:0]  first_slot;
+  logic [NUM_BANKS-1:0]       reserve_mask;
+  logic [NUM_BANKS-1:0]         change_valid;
+  logic [NUM_BANKS-1:0]         change_free;
+  logic [NUM_BANKS-1:0][6:0]    change_slot;
+  logic [NUM_BANKS-1:0][127:0]  bitmap;
+  logic                         search_valid;
+  logic [2:0]                   search_bank;
+  logic                         search_found;
+  logic [6:0]                   search_slot;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_free_map
+    sbm_free_map free_map (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .change_valid (change_valid[bank]),
+      .change_free  (change_free[bank]),
+      .change_slot  (change_slot[bank]),
+      .search_done  (search_valid && search_bank == 3'(bank)),
+      .search_found (search_found),
+      .search_slot  (search_slot),
+      .bitmap       (bitmap[bank]),
+      .first_valid  (first_valid[bank]),
+      .first_slot   (first_slot[bank])
+    );
+  end
+
+  sbm_gate_reserve #(
+    .NUM_BANKS (NUM_BANKS)
+  ) gate_reserve (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .sch_gate_open   (sch_gate_open),
+    .sch_gate_next   (sch_gate_next),
+    .queue_nonempty  (queue_nonempty),
+    .queue_head_bank (queue_head_bank),
+    .reserve_mask    (reserve_mask)
+  );
+
+  // ==========================================================================
+  // Bank occupancy
+  // ==========================================================================
+
+  // busy_count holds the pin cycles still taken after this one. A start in
+  // cycle t owns the pins in t+1 to t+4.
+  logic [NUM_BANKS-1:0][1:0] busy_count;
+  logic [NUM_BANKS-1:0]      in_choice;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      in_choice[bank] = (choice_valid[0] && choice_bank[0] == 3'(bank))
+                     || (choice_valid[1] && choice_bank[1] == 3'(bank));
+      read_free[bank] = busy_count[bank] == 2'd0 && !in_choice[bank];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_count <= '0;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (start_valid[bank]) begin
+          busy_count[bank] <= 2'd3;
+        end else if (busy_count[bank] != 2'd0) begin
+          busy_count[bank] <= busy_count[bank] - 2'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bank choice
+  // ==========================================================================
+
+  // A choice made now owns the pins from the cycle after next, so a bank
+  // with one busy cycle left is already eligible.
+  logic [NUM_BANKS-1:0] eligible;
+  logic [NUM_BANKS-1:0] open_banks;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      eligible[bank] = first_valid[bank] && busy_count[bank] <= 2'd1 && !in_choice[bank]
+                    && !(announce_valid[0] && announce_bank[0] == 3'(bank))
+                    && !(announce_valid[1] && announce_bank[1] == 3'(bank));
+    end
+    open_banks = eligible & ~reserve_mask;
+  end
+
+  // Reserved banks are taken only when no other bank is eligible. Writer B
+  // takes the first two candidates of each pool in parallel with writer A
+  // and drops A's bank afterwards, to keep the chain short.
+  logic       open_found_a;
+  logic [2:0] open_first_a;
+  logic       any_found_a;
+  logic [2:0] any_first_a;
+  logic       pick_valid_a;
+  logic [2:0] pick_bank_a;
+
+  always_comb begin
+    logic       unused_found;
+    logic [2:0] unused_bank;
+    pick_two(open_banks, request_bank[0], open_found_a, open_first_a, unused_found, unused_bank);
+    pick_two(eligible, request_bank[0], any_found_a, any_first_a, unused_found, unused_bank);
+    pick_valid_a = any_found_a;
+    pick_bank_a  = open_found_a ? open_first_a : any_first_a;
+  end
+
+  logic       open_found_b;
+  logic [2:0] open_first_b;
+  logic       open_second_found_b;
+  logic [2:0] open_second_b;
+  logic       any_found_b;
+  logic [2:0] any_first_b;
+  logic       any_second_found_b;
+  logic [2:0] any_second_b;
+  logic       pick_valid_b;
+  logic [2:0] pick_bank_b;
+  logic       take_a;
+
+  always_comb begin
+    pick_two(open_banks, request_bank[1], open_found_b, open_first_b, open_second_found_b, open_second_b);
+    pick_two(eligible, request_bank[1], any_found_b, any_first_b, any_second_found_b, any_second_b);
+    if (!take_a) begin
+      pick_valid_b = any_found_b;
+      pick_bank_b  = open_found_b ? open_first_b : any_first_b;
+    end else if (open_found_b && open_first_b != pick_bank_a) begin
+      pick_valid_b = 1'b1;
+      pick_bank_b  = open_first_b;
+    end else if (open_second_found_b) begin
+      pick_valid_b = 1'b1;
+      pick_bank_b  = open_second_b;
+    end else if (any_found_b && any_first_b != pick_bank_a) begin
+      pick_valid_b = 1'b1;
+      pick_bank_b  = any_first_b;
+    end else begin
+      pick_valid_b = any_second_found_b;
+      pick_bank_b  = any_second_b;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Admission
+  // --------------------------------------------------------------------------
+
+  // Cells are counted from the choice, and given back when the choice is not
+  // committed, so no commit of this cycle enters the check.
+  logic [7:0][10:0] port_cells;
+  logic [1:0][2:0]  choice_port;
+  logic [10:0]      port_used_a;
+  logic [10:0]      port_used_b;
+  logic [10:0]      limit_b;
+  logic [1:0]       drop;
+  logic             drop_b_alone;
+  logic             drop_b_after_a;
+
+  always_comb begin
+    port_used_a    = port_cells[request_port[0]];
+    port_used_b    = port_cells[request_port[1]];
+    limit_b        = port_limit[request_port[1]];
+    drop[0]        = port_used_a >= port_limit[request_port[0]] || free_cells == 11'd0;
+    drop_b_alone   = port_used_b >= limit_b || free_cells == 11'd0;
+    drop_b_after_a = (request_port[0] == request_port[1] ? port_used_b + 11'd1 >= limit_b : port_used_b >= limit_b)
+                  || free_cells <= 11'd1;
+    take_a         = request_valid[0] && !drop[0] && pick_valid_a;
+    drop[1]        = take_a ? drop_b_after_a : drop_b_alone;
+  end
+
+  // --------------------------------------------------------------------------
+  // Choice registers
+  // --------------------------------------------------------------------------
+
+  logic [1:0]      take;
+  logic [1:0][2:0] take_bank;
+  logic [1:0]      release_choice;
+
+  assign take[0]      = take_a;
+  assign take[1]      = request_valid[1] && !drop[1] && pick_valid_b;
+  assign take_bank[0] = pick_bank_a;
+  assign take_bank[1] = pick_bank_b;
+
+  assign release_choice = choice_valid & ~commit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_valid <= '0;
+      choice_bank  <= '0;
+      choice_slot  <= '0;
+      choice_port  <= '0;
+      choice_drop  <= '0;
+    end else begin
+      for (int writer = 0; writer < 2; writer++) begin
+        choice_valid[writer] <= take[writer];
+        choice_drop[writer]  <= request_valid[writer] && drop[writer];
+        choice_bank[writer]  <= take_bank[writer];
+        choice_slot[writer]  <= first_slot[take_bank[writer]];
+        choice_port[writer]  <= request_port[writer];
+      end
+    end
+  end
+
+  // A reader start in the choice cycle takes the bank first, and the choice
+  // is then withdrawn here and made again.
+  always_comb begin
+    for (int writer = 0; writer < 2; writer++) begin
+      commit_ok[writer] = choice_valid[writer] && busy_count[choice_bank[writer]] == 2'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Reader arbitration
+  // ==========================================================================
+
+  logic odd_cycle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_cycle <= 1'b0;
+    end else begin
+      odd_cycle <= !odd_cycle;
+    end
+  end
+
+  logic same_bank;
+
+  assign same_bank     = read_request[0] && read_request[1] && read_bank[0] == read_bank[1];
+  assign read_grant[0] = read_request[0] && !(same_bank && odd_cycle);
+  assign read_grant[1] = read_request[1] && !(same_bank && !odd_cycle);
+
+  // ==========================================================================
+  // Bank starts
+  // ==========================================================================
+
+  always_comb begin
+    start_valid = '0;
+    start_owner = '0;
+    start_slot  = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int writer = 0; writer < 2; writer++) begin
+        if (commit[writer] && choice_bank[writer] == 3'(bank)) begin
+          start_valid[bank] = 1'b1;
+          start_owner[bank] = 2'(writer);
+          start_slot[bank]  = choice_slot[writer];
+        end
+      end
+      for (int reader = 0; reader < 2; reader++) begin
+        if (read_grant[reader] && read_bank[reader] == 3'(bank)) begin
+          start_valid[bank] = 1'b1;
+          start_owner[bank] = 2'(2 + reader);
+          start_slot[bank]  = read_slot[reader];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Free port
+  // ==========================================================================
+
+  // One free is taken a cycle, in turn, and never on a bank that a writer
+  // allocates from in the same cycle, so each bitmap sees one change.
+  logic [1:0] free_turn;
+  logic       free_found;
+  logic [1:0] free_source;
+  logic       free_go;
+  logic [9:0] freed_cell;
+  logic [2:0] freed_port;
+
+  always_comb begin
+    free_found  = 1'b0;
+    free_source = free_turn;
+    for (int step = 2; step >= 0; step--) begin
+      for (int source = 0; source < 3; source++) begin
+        if ((int'(free_turn) + step) % 3 == source && free_valid[source]) begin
+          free_found  = 1'b1;
+          free_source = 2'(source);
+        end
+      end
+    end
+    freed_cell = free_cell[free_source];
+    freed_port = free_port[free_source];
+    free_go    = free_found
+              && !(commit[0] && choice_bank[0] == freed_cell[9:7])
+              && !(commit[1] && choice_bank[1] == freed_cell[9:7]);
+    free_taken = '0;
+    free_taken[free_source] = free_go;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_turn <= '0;
+    end else if (free_go) begin
+      free_turn <= (free_source == 2'd2) ? 2'd0 : free_source + 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      change_valid[bank] = free_go && freed_cell[9:7] == 3'(bank);
+      change_free[bank]  = 1'b1;
+      change_slot[bank]  = freed_cell[6:0];
+      for (int writer = 0; writer < 2; writer++) begin
+        if (commit[writer] && choice_bank[writer] == 3'(bank)) begin
+          change_valid[bank] = 1'b1;
+          change_free[bank]  = 1'b0;
+          change_slot[bank]  = choice_slot[writer];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // First-slot search
+  // ==========================================================================
+
+  // One search a cycle serves every bank. A bank allocated in cycle t is
+  // searched in t+1, or in t+2 when both writers allocate in t, and is not
+  // offered again before t+3, so the search is always current.
+  logic       queued_valid;
+  logic [2:0] queued_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_valid <= 1'b0;
+      search_bank  <= '0;
+      queued_valid <= 1'b0;
+      queued_bank  <= '0;
+    end else begin
+      search_valid <= commit[0] || commit[1] || queued_valid;
+      search_bank  <= queued_valid ? queued_bank : (commit[0] ? choice_bank[0] : choice_bank[1]);
+      queued_valid <= (commit[0] && commit[1]) || (queued_valid && (commit[0] || commit[1]));
+      queued_bank  <= queued_valid ? (commit[0] ? choice_bank[0] : choice_bank[1]) : choice_bank[1];
+    end
+  end
+
+  logic [127:0]     search_bits;
+  logic [31:0]      quad_any;
+  logic [31:0][1:0] quad_index;
+  logic [7:0]       group_any;
+  logic [7:0][3:0]  group_index;
+  logic [1:0]       half_any;
+  logic [1:0][5:0]  half_index;
+
+  assign search_bits = bitmap[search_bank];
+
+  always_comb begin
+    for (int quad = 0; quad < 32; quad++) begin
+      quad_any[quad]   = |search_bits[4*quad +: 4];
+      quad_index[quad] = lowest4(search_bits[4*quad +: 3]);
+    end
+    for (int group = 0; group < 8; group++) begin
+      logic [1:0] pick;
+      pick               = lowest4(quad_any[4*group +: 3]);
+      group_any[group]   = |quad_any[4*group +: 4];
+      group_index[group] = {pick, quad_index[4*group + int'(pick)]};
+    end
+    for (int half = 0; half < 2; half++) begin
+      logic [1:0] pick;
+      pick             = lowest4(group_any[4*half +: 3]);
+      half_any[half]   = |group_any[4*half +: 4];
+      half_index[half] = {pick, group_index[4*half + int'(pick)]};
+    end
+    search_found = |half_any;
+    search_slot  = half_any[0] ? {1'b0, half_index[0]} : {1'b1, half_index[1]};
+  end
+
+  // Lowest set bit of four, given the lower three; 3 when none is set.
+  function automatic logic [1:0] lowest4(input logic [2:0] bits);
+    lowest4 = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+  endfunction
+
+  // ==========================================================================
+  // Cell counts
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_cells <= '0;
+      free_cells <= TOTAL_CELLS;
+    end else begin
+      port_cells <= port_cells_next(port_cells);
+      free_cells <= free_cells_next(free_cells);
+    end
+  end
+
+  function automatic logic [7:0][10:0] port_cells_next(input logic [7:0][10:0] cells);
+    port_cells_next = cells;
+    for (int port = 0; port < 8; port++) begin
+      for (int writer = 0; writer < 2; writer++) begin
+        if (take[writer] && request_port[writer] == 3'(port)) begin
+          port_cells_next[port] = port_cells_next[port] + 11'd1;
+        end
+        if (release_choice[writer] && choice_port[writer] == 3'(port)) begin
+          port_cells_next[port] = port_cells_next[port] - 11'd1;
+        end
+      end
+      if (free_go && freed_port == 3'(port)) begin
+        port_cells_next[port] = port_cells_next[port] - 11'd1;
+      end
+    end
+  endfunction
+
+  function automatic logic [10:0] free_cells_next(input logic [10:0] cells);
+    free_cells_next = cells;
+    for (int writer = 0; writer < 2; writer++) begin
+      if (take[writer]) begin
+        free_cells_next = free_cells_next - 11'd1;
+      end
+      if (release_choice[writer]) begin
+        free_cells_next = free_cells_next + 11'd1;
+      end
+    end
+    if (free_go) begin
+      free_cells_next = free_cells_next + 11'd1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Priority pick
+  // ==========================================================================
+
+  // First and second candidate at or after the preferred bank, with wrap.
+  // The candidates are rotated so that the preferred bank comes first.
+  task automatic pick_two(
+    input  logic [NUM_BANKS-1:0] candidates,
+    input  logic [2:0]           preferred,
+    output logic                 first_found,
+    output logic [2:0]           first,
+    output logic                 second_found,
+    output logic [2:0]           second
+  );
+    logic [7:0]             rotated;
+    logic [7:0]             rest;
+    logic [2:0]             first_step;
+    logic [2:0]             second_step;
+    rotated      = 8'(NUM_BANKS'({candidates, candidates} >> preferred));
+    rest         = rotated & (rotated - 8'd1);
+    first_found  = rotated != 8'd0;
+    second_found = rest != 8'd0;
+    first_step   = lowest8(rotated[6:0]);
+    second_step  = lowest8(rest[6:0]);
+    first        = wrap_bank(4'(preferred) + 4'(first_step));
+    second       = wrap_bank(4'(preferred) + 4'(second_step));
+  endtask
+
+  function automatic logic [2:0] wrap_bank(input logic [3:0] index);
+    wrap_bank = (index >= 4'(NUM_BANKS)) ? 3'(index - 4'(NUM_BANKS)) : 3'(index);
+  endfunction
+
+  // Lowest set bit of eight, given the lower seven; 7 when none is set.
+  function automatic logic [2:0] lowest8(input logic [6:0] bits);
+    logic [1:0] low;
+    logic [1:0] high;
+    low  = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+    high = bits[4] ? 2'd0 : bits[5] ? 2'd1 : bits[6] ? 2'd2 : 2'd3;
+    lowest8 = (bits[3:0] != 4'd0) ? {1'b0, low} : {1'b1, high};
+  endfunction
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_check
+    logic [3:0] hits;
+    always_comb begin
+      for (int source = 0; source < 2; source++) begin
+        hits[source]     = commit[source] && choice_bank[source] == 3'(bank);
+        hits[2 + source] = read_grant[source] && read_bank[source] == 3'(bank);
+      end
+    end
+    one_start_a_bank : assert property (@(posedge clk)
+      (hits & (hits - 4'd1)) == 4'd0);
+    start_on_idle_bank : assert property (@(posedge clk)
+      !(start_valid[bank] && busy_count[bank] != 2'd0));
+  end
+
+endmodule

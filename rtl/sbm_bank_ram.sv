@@ -1,0 +1,37 @@
+// ============================================================================
+// sbm_bank_ram.sv  Cell bank, 512 x 64 single-port SRAM
+// ============================================================================
+
+module sbm_bank_ram (
+  input  logic        clk,
+  input  logic        memory_enable,
+  input  logic        write_enable,
+  input  logic        read_enable,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Cells are always written as whole words, so the bit mask is tied high.
+  // BIST pins are tied off because the block has no memory BIST.
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_ram (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule

@@ -1,0 +1,638 @@
+// ============================================================================
+// sbm_egress_reader.sv  Frame reads for the dequeues of one group
+// ============================================================================
+
+module sbm_egress_reader
+  import sbm_pkg::*;
+  import sbm_core_pkg::*;
+#(
+  parameter int NUM_BANKS = 8,
+  parameter bit GROUP     = 1'b0
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       group_clear,
+
+  // Dequeues
+  input  logic                       deliver_valid,
+  input  logic [2:0]                 deliver_context,
+  input  logic [4:0]                 deliver_queue,
+  output logic [7:0]                 slot_busy,
+
+  // Queue table
+  output logic [4:0]                 lookup_queue,
+  input  logic [9:0]                 lookup_head,
+  input  logic [9:0]                 lookup_tail,
+  input  logic                       lookup_tail_last,
+  input  logic [4:0]                 lookup_tail_count,
+  input  logic                       lookup_busy,
+  output logic                       start_valid,
+  output logic [4:0]                 start_queue,
+  output logic                       done_valid,
+  output logic [4:0]                 done_queue,
+  output logic                       done_has_next,
+  output logic [9:0]                 done_next,
+  input  sbm_notice_t                notice,
+
+  // Link reads
+  output logic                       link_read_valid,
+  output logic [9:0]                 link_read_address,
+  input  logic                       link_read_grant,
+  input  logic                       link_result_valid,
+  input  logic [15:0]                link_result_entry,
+
+  // Cell reads
+  input  logic [NUM_BANKS-1:0]       read_free,
+  output logic                       read_request,
+  output logic [2:0]                 read_bank,
+  output logic [6:0]                 read_slot,
+  input  logic                       read_grant,
+  output logic                       announce_valid,
+  output logic [2:0]                 announce_bank,
+  input  logic [NUM_BANKS-1:0][63:0] bank_data,
+
+  output logic                       free_valid,
+  output logic [9:0]                 free_cell,
+  output logic [2:0]                 free_port,
+  input  logic                       free_taken,
+
+  // Egress FIFO
+  output logic                       fifo_push,
+  output sbm_egress_word_t           fifo_word,
+  input  logic [4:0]                 fifo_free
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE      = 3'd0,
+    STATE_LOOKUP    = 3'd1,
+    STATE_LINK      = 3'd2,
+    STATE_LINK_WAIT = 3'd3,
+    STATE_READY     = 3'd4,
+    STATE_PARKED    = 3'd5,
+    STATE_RELEASE   = 3'd6,
+    STATE_ABORT_END = 3'd7
+  } state_t;
+
+  // ==========================================================================
+  // Contexts, index {port[1:0], express}
+  // ==========================================================================
+
+  state_t [7:0]     state;
+  logic [7:0]       pending;
+  logic [7:0][4:0]  pending_queue;
+  logic [7:0][4:0]  queue_index;
+  logic [7:0][9:0]  cell_address;
+  logic [7:0][9:0]  next_cell;
+  logic [7:0]       has_next;
+  logic [7:0]       last;
+  logic [7:0][4:0]  count;
+  logic [7:0]       aborted;
+  logic [7:0]       open_tail;
+  logic [7:0]       discard;
+
+  assign slot_busy = pending;
+
+  // ==========================================================================
+  // Lookup select, one cycle ahead
+  // ==========================================================================
+
+  logic       select_valid;
+  logic [2:0] select_context;
+  logic       select_start;
+  logic [4:0] select_queue;
+  logic [9:0] select_cell;
+  logic [2:0] lookup_pointer;
+  logic [7:0] lookup_wanted;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      lookup_wanted[index] = ((state[index] == STATE_IDLE && pending[index])
+                              || state[index] == STATE_LOOKUP)
+                          && !(select_valid && select_context == 3'(index));
+    end
+  end
+
+  logic       lookup_found;
+  logic [2:0] lookup_choice;
+
+  always_comb begin
+    rotate_pick(lookup_wanted, lookup_pointer, lookup_found, lookup_choice);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid   <= 1'b0;
+      select_context <= '0;
+      select_start   <= 1'b0;
+      select_queue   <= '0;
+      select_cell    <= '0;
+      lookup_pointer <= '0;
+    end else if (lookup_found) begin
+      select_valid   <= 1'b1;
+      select_context <= lookup_choice;
+      select_start   <= state[lookup_choice] == STATE_IDLE;
+      select_queue   <= (state[lookup_choice] == STATE_IDLE) ? pending_queue[lookup_choice]
+                                                             : queue_index[lookup_choice];
+      select_cell    <= cell_address[lookup_choice];
+      lookup_pointer <= lookup_choice + 3'd1;
+    end else if (deliver_valid && state[deliver_context] == STATE_IDLE) begin
+      select_valid   <= 1'b1;
+      select_context <= deliver_context;
+      select_start   <= 1'b1;
+      select_queue   <= deliver_queue;
+    end else begin
+      select_valid   <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Lookup
+  // ==========================================================================
+
+  assign lookup_queue = select_queue;
+
+  logic       lookup_go;
+  logic [9:0] lookup_cell;
+  logic       lookup_at_tail;
+  logic       lookup_ends;
+
+  assign lookup_go      = select_valid && !(select_start && lookup_busy);
+  assign lookup_cell    = select_start ? lookup_head : select_cell;
+  assign lookup_at_tail = lookup_cell == lookup_tail;
+  assign lookup_ends    = lookup_tail_last || lookup_tail_count != 5'd0;
+
+  assign start_valid = lookup_go && select_start;
+  assign start_queue = select_queue;
+
+  // Express cut-through: a head cell at the tail of its queue carries all
+  // its information in the table, so it may be read in the lookup cycle.
+  // A notice for it arrives one cycle later and finds it parked.
+  logic fast_wanted;
+
+  assign fast_wanted = lookup_go && lookup_at_tail;
+
+  // ==========================================================================
+  // Link reads
+  // ==========================================================================
+
+  logic [7:0] link_wanted;
+  logic       link_found;
+  logic [2:0] link_choice;
+  logic [2:0] link_pointer;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      link_wanted[index] = state[index] == STATE_LINK;
+    end
+    rotate_pick(link_wanted, link_pointer, link_found, link_choice);
+  end
+
+  assign link_read_valid   = link_found;
+  assign link_read_address = cell_address[link_choice];
+
+  logic [1:0]       link_tag_valid;
+  logic [1:0][2:0]  link_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_tag_valid <= '0;
+      link_tag       <= '0;
+      link_pointer   <= '0;
+    end else begin
+      link_tag_valid <= {link_tag_valid[0], link_found && link_read_grant};
+      link_tag       <= {link_tag[0], link_choice};
+      if (link_found && link_read_grant) begin
+        link_pointer <= link_choice + 3'd1;
+      end
+    end
+  end
+
+  sbm_link_entry_t link_entry;
+
+  assign link_entry = link_result_entry;
+
+  // ==========================================================================
+  // Notices
+  // ==========================================================================
+
+  // A notice names the old tail cell, so it only matches a context that
+  // holds that cell at the tail of its queue.
+  logic [7:0] noticed;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      noticed[index] = notice.valid && notice.queue_id == {GROUP, queue_index[index]}
+                    && notice.after == cell_address[index];
+    end
+  end
+
+  // ==========================================================================
+  // Actions
+  // ==========================================================================
+
+  // Each cell read owns the word pipeline for four cycles, so reads are
+  // started at most every fourth cycle.
+  logic       pipe_free;
+  logic [4:0] in_flight;
+  logic       credit;
+
+  assign credit = {1'b0, fifo_free} >= {1'b0, in_flight} + 6'd4;
+
+  logic [7:0] action_wanted;
+  logic [7:0] bank_ready;
+  logic       action_found;
+  logic [2:0] action_choice;
+  logic [2:0] action_pointer;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      bank_ready[index] = read_free[cell_address[index][9:7]];
+      unique case (state[index])
+        STATE_READY:     action_wanted[index] = (discard[index] || (bank_ready[index] && pipe_free && credit))
+                                             && !(free_valid && !open_tail[index]);
+        STATE_RELEASE:   action_wanted[index] = !free_valid;
+        STATE_ABORT_END: action_wanted[index] = (discard[index] || (pipe_free && credit)) && !free_valid;
+        default:         action_wanted[index] = 1'b0;
+      endcase
+    end
+    rotate_pick(action_wanted, action_pointer, action_found, action_choice);
+  end
+
+  logic discard_start;
+
+  assign discard_start = select_start ? group_clear : (discard[select_context] || group_clear);
+
+  logic fast_go;
+  logic acting;
+  logic [2:0] acting_context;
+  logic acting_reads;
+
+  assign read_request = action_found ? (state[action_choice] == STATE_READY && !discard[action_choice])
+                                     : (fast_wanted && !discard_start && read_free[lookup_cell[9:7]] && pipe_free && credit
+                                        && !lookup_ends);
+  assign read_bank    = action_found ? cell_address[action_choice][9:7] : lookup_cell[9:7];
+  assign read_slot    = action_found ? cell_address[action_choice][6:0] : lookup_cell[6:0];
+
+  assign fast_go        = !action_found && read_request && read_grant;
+  assign acting         = (action_found && (!read_request || read_grant)) || fast_go;
+  assign acting_context = action_found ? action_choice : select_context;
+  assign acting_reads   = read_request && read_grant;
+
+  // The bank of the next context in turn is announced, so that writers
+  // avoid it and are not withdrawn when the read starts.
+  logic [7:0] waiting_reads;
+  logic       waiting_found;
+  logic [2:0] waiting_choice;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      waiting_reads[index] = state[index] == STATE_READY && !discard[index]
+                          && !(acting && acting_context == 3'(index));
+    end
+    rotate_pick(waiting_reads, action_pointer, waiting_found, waiting_choice);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      announce_valid <= 1'b0;
+      announce_bank  <= '0;
+    end else begin
+      announce_valid <= waiting_found;
+      announce_bank  <= cell_address[waiting_choice][9:7];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cell information of the acting context
+  // --------------------------------------------------------------------------
+
+  state_t     act_state;
+  logic       act_last;
+  logic [4:0] act_count;
+  logic       act_aborted;
+  logic       act_ends;
+  logic       act_open;
+  logic       act_has_next;
+  logic [9:0] act_next;
+  logic [9:0] act_cell;
+  logic [4:0] act_queue;
+
+  always_comb begin
+    if (fast_go) begin
+      act_state    = STATE_READY;
+      act_last     = lookup_tail_last;
+      act_count    = lookup_tail_count;
+      act_aborted  = 1'b0;
+      act_ends     = 1'b0;
+      act_open     = 1'b1;
+      act_has_next = 1'b0;
+      act_next     = '0;
+      act_cell     = lookup_cell;
+      act_queue    = select_queue;
+    end else begin
+      act_state    = state[action_choice];
+      act_last     = last[action_choice];
+      act_count    = count[action_choice];
+      act_aborted  = aborted[action_choice];
+      act_ends     = last[action_choice] || aborted[action_choice];
+      act_open     = open_tail[action_choice];
+      act_has_next = has_next[action_choice] || (noticed[action_choice] && notice.has_next);
+      act_next     = noticed[action_choice] ? notice.next : next_cell[action_choice];
+      act_cell     = cell_address[action_choice];
+      act_queue    = queue_index[action_choice];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frees and frame ends
+  // --------------------------------------------------------------------------
+
+  // The tail cell of an open frame is kept until its successor is linked,
+  // because the writer still writes its link entry. A free waits in its
+  // register until the mapper takes it.
+  logic frees;
+
+  assign frees = acting && !(act_state == STATE_READY && act_open);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_cell  <= '0;
+      free_port  <= '0;
+    end else if (frees) begin
+      free_valid <= 1'b1;
+      free_cell  <= act_cell;
+      free_port  <= {GROUP, acting_context[2:1]};
+    end else if (free_taken) begin
+      free_valid <= 1'b0;
+    end
+  end
+
+  assign done_valid    = acting && (act_state == STATE_ABORT_END || (act_state == STATE_READY && act_ends));
+  assign done_queue    = act_queue;
+  assign done_has_next = act_has_next;
+  assign done_next     = act_next;
+
+  // ==========================================================================
+  // Word pipeline
+  // ==========================================================================
+
+  typedef struct packed {
+    logic       push;
+    logic [2:0] bank;
+    logic [3:0] bytes;
+    logic [1:0] port;
+    logic       express;
+    logic       cell_end;
+    logic       frame_end;
+    logic       aborted;
+  } token_t;
+
+  logic       generate_valid;
+  logic [1:0] generate_word;
+  logic [1:0] generate_last_word;
+  logic [3:0] generate_last_bytes;
+  logic [2:0] generate_bank;
+  logic [2:0] generate_context;
+  logic       generate_frame_end;
+  logic       generate_aborted;
+  logic       generate_end_word;
+
+  assign pipe_free = !generate_valid || generate_word == 2'd3;
+
+  // Words of the cell: a last or aborted cell of count c pushes ceil(c / 8)
+  // words, every other cell pushes four.
+  logic [1:0] words_last;
+  logic [3:0] bytes_last;
+  logic       act_end_word;
+  logic       act_pushes;
+
+  always_comb begin
+    words_last = 2'd3;
+    bytes_last = 4'd8;
+    if ((act_last || act_aborted) && act_count != 5'd0) begin
+      words_last = 2'((act_count - 5'd1) >> 3);
+      bytes_last = 4'(act_count - {words_last, 3'd0});
+    end
+  end
+
+  assign act_end_word = act_state == STATE_ABORT_END;
+  assign act_pushes   = acting && (acting_reads || (act_end_word && !discard[acting_context]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generate_valid      <= 1'b0;
+      generate_word       <= '0;
+      generate_last_word  <= '0;
+      generate_last_bytes <= '0;
+      generate_bank       <= '0;
+      generate_context    <= '0;
+      generate_frame_end  <= 1'b0;
+      generate_aborted    <= 1'b0;
+      generate_end_word   <= 1'b0;
+    end else if (act_pushes) begin
+      generate_valid      <= 1'b1;
+      generate_word       <= act_end_word ? 2'd3 : 2'd0;
+      generate_last_word  <= act_end_word ? 2'd3 : words_last;
+      generate_last_bytes <= act_end_word ? 4'd1 : bytes_last;
+      generate_bank       <= act_cell[9:7];
+      generate_context    <= acting_context;
+      generate_frame_end  <= act_end_word || act_ends;
+      generate_aborted    <= act_end_word || act_aborted;
+      generate_end_word   <= act_end_word;
+    end else if (generate_valid) begin
+      generate_valid <= generate_word != 2'd3;
+      generate_word  <= generate_word + 2'd1;
+    end
+  end
+
+  token_t token_pins;
+  token_t token_ram;
+  token_t token_register;
+  logic   token_push;
+
+  always_comb begin
+    token_pins.push      = generate_valid && (generate_end_word || generate_word <= generate_last_word);
+    token_pins.bank      = generate_bank;
+    token_pins.bytes     = (generate_word == generate_last_word) ? generate_last_bytes : 4'd8;
+    token_pins.port      = generate_context[2:1];
+    token_pins.express   = generate_context[0];
+    token_pins.cell_end  = generate_word == generate_last_word;
+    token_pins.frame_end = generate_word == generate_last_word && generate_frame_end;
+    token_pins.aborted   = generate_word == generate_last_word && generate_aborted;
+  end
+
+  // The bank read register holds the word two cycles after its pin cycle,
+  // and the transit register one cycle later.
+  sbm_egress_word_t transit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_ram      <= '0;
+      token_register <= '0;
+      token_push     <= 1'b0;
+    end else begin
+      token_ram      <= token_pins;
+      token_register <= token_ram;
+      token_push     <= token_register.push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    transit.data      <= bank_data[token_register.bank];
+    transit.bytes     <= token_register.bytes;
+    transit.port      <= token_register.port;
+    transit.express   <= token_register.express;
+    transit.cell_end  <= token_register.cell_end;
+    transit.frame_end <= token_register.frame_end;
+    transit.aborted   <= token_register.aborted;
+  end
+
+  // Words are dropped while the group is cleared but still leave the count.
+  assign fifo_push = token_push && !group_clear;
+  assign fifo_word = transit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + (act_pushes ? (act_end_word ? 5'd1 : 5'(words_last) + 5'd1) : 5'd0)
+                             - {4'd0, token_push};
+    end
+  end
+
+  // ==========================================================================
+  // Context updates
+  // ==========================================================================
+
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= '{default: STATE_IDLE};
+      pending        <= '0;
+      pending_queue  <= '0;
+      queue_index    <= '0;
+      cell_address   <= '0;
+      next_cell      <= '0;
+      has_next       <= '0;
+      last           <= '0;
+      count          <= '0;
+      aborted        <= '0;
+      open_tail      <= '0;
+      discard        <= '0;
+      action_pointer <= '0;
+    end else begin
+      if (acting) begin
+        action_pointer <= acting_context + 3'd1;
+      end
+
+      for (int index = 0; index < 8; index++) begin
+        if (group_clear && state[index] != STATE_IDLE) begin
+          discard[index] <= 1'b1;
+        end
+
+        // Dequeue into the pending slot
+        if (deliver_valid && deliver_context == 3'(index)) begin
+          pending[index]       <= 1'b1;
+          pending_queue[index] <= deliver_queue;
+        end
+
+        // Lookup
+        if (lookup_go && select_context == 3'(index)) begin
+          if (select_start) begin
+            pending[index]     <= 1'b0;
+            queue_index[index] <= select_queue;
+            cell_address[index] <= lookup_head;
+            discard[index]     <= group_clear;
+          end
+          if (lookup_at_tail) begin
+            state[index]     <= STATE_READY;
+            last[index]      <= lookup_tail_last;
+            count[index]     <= lookup_tail_count;
+            aborted[index]   <= !lookup_tail_last && lookup_tail_count != 5'd0;
+            open_tail[index] <= !lookup_ends;
+            has_next[index]  <= 1'b0;
+          end else begin
+            state[index] <= STATE_LINK;
+          end
+        end
+
+        // Link read issued and returned
+        if (link_found && link_read_grant && link_choice == 3'(index)) begin
+          state[index] <= STATE_LINK_WAIT;
+        end
+        if (link_result_valid && link_tag_valid[1] && link_tag[1] == 3'(index)) begin
+          state[index]     <= STATE_READY;
+          last[index]      <= link_entry.last;
+          count[index]     <= link_entry.count;
+          aborted[index]   <= !link_entry.last && link_entry.count != 5'd0;
+          open_tail[index] <= 1'b0;
+          has_next[index]  <= 1'b1;
+          next_cell[index] <= link_entry.next;
+        end
+
+        // Notices for a cell at its queue tail
+        if (noticed[index] && (state[index] == STATE_READY || state[index] == STATE_PARKED)) begin
+          has_next[index]  <= notice.has_next;
+          next_cell[index] <= notice.next;
+          if (open_tail[index]) begin
+            open_tail[index] <= 1'b0;
+            aborted[index]   <= notice.aborted;
+          end
+          if (state[index] == STATE_PARKED) begin
+            state[index] <= notice.aborted ? STATE_ABORT_END : STATE_RELEASE;
+          end
+        end
+
+        // Action
+        if (acting && acting_context == 3'(index)) begin
+          if (fast_go) begin
+            pending[index]      <= 1'b0;
+            queue_index[index]  <= select_queue;
+            cell_address[index] <= lookup_cell;
+            open_tail[index]    <= 1'b1;
+            has_next[index]     <= 1'b0;
+            discard[index]      <= 1'b0;
+          end
+          if (act_state == STATE_ABORT_END || (act_state == STATE_READY && act_ends)) begin
+            state[index] <= STATE_IDLE;
+          end else if (act_state == STATE_RELEASE || (act_state == STATE_READY && !act_open)) begin
+            state[index]        <= STATE_LOOKUP;
+            cell_address[index] <= act_next;
+          end else if (noticed[index] && !fast_go) begin
+            state[index] <= notice.aborted ? STATE_ABORT_END : STATE_RELEASE;
+          end else begin
+            state[index] <= STATE_PARKED;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Rotating pick
+  // ==========================================================================
+
+  // Lowest wanted index at or after first, else the lowest overall.
+  task automatic rotate_pick(
+    input  logic [7:0] wanted,
+    input  logic [2:0] first,
+    output logic       found,
+    output logic [2:0] chosen
+  );
+    logic [7:0] upper;
+    upper  = wanted & ~((8'd1 << first) - 8'd1);
+    found  = wanted != 8'd0;
+    chosen = (upper != 8'd0) ? lowest8(upper[6:0]) : lowest8(wanted[6:0]);
+  endtask
+
+  // Lowest set bit of eight, given the lower seven; 7 when none is set.
+  function automatic logic [2:0] lowest8(input logic [6:0] bits);
+    logic [1:0] low;
+    logic [1:0] high;
+    low  = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+    high = bits[4] ? 2'd0 : bits[5] ? 2'd1 : bits[6] ? 2'd2 : 2'd3;
+    lowest8 = (bits[3:0] != 4'd0) ? {1'b0, low} : {1'b1, high};
+  endfunction
+
+endmodule

@@ -1,0 +1,179 @@
+// ============================================================================
+// sbm_link_ctrl.sv  Link RAM ports, arbitration and forwarding
+// ============================================================================
+
+module sbm_link_ctrl (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Writes, never two to one RAM in a cycle
+  input  logic [1:0]       write_valid,
+  input  logic [1:0][9:0]  write_address,
+  input  logic [1:0][15:0] write_entry,
+
+  // Reads from reader A, reader B and reclaim
+  input  logic [2:0]       read_valid,
+  input  logic [2:0][9:0]  read_address,
+  output logic [2:0]       read_grant,
+
+  // Read results, two cycles after the grant
+  output logic [2:0]       result_valid,
+  output logic [2:0][15:0] result_entry
+);
+
+  // ==========================================================================
+  // Write pin registers
+  // ==========================================================================
+
+  logic [1:0]       pin_write;
+  logic [1:0][8:0]  pin_write_address;
+  logic [1:0][15:0] pin_write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_write <= '0;
+    end else begin
+      for (int ram = 0; ram < 2; ram++) begin
+        pin_write[ram] <= (write_valid[0] && write_address[0][9] == ram[0])
+                       || (write_valid[1] && write_address[1][9] == ram[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int ram = 0; ram < 2; ram++) begin
+      if (write_valid[1] && write_address[1][9] == ram[0]) begin
+        pin_write_address[ram] <= write_address[1][8:0];
+        pin_write_data[ram]    <= write_entry[1];
+      end else begin
+        pin_write_address[ram] <= write_address[0][8:0];
+        pin_write_data[ram]    <= write_entry[0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read arbitration
+  // ==========================================================================
+
+  // Priority rotates over the three requesters each cycle.
+  logic [1:0] rotation;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation <= '0;
+    end else begin
+      rotation <= (rotation == 2'd2) ? 2'd0 : rotation + 2'd1;
+    end
+  end
+
+  logic [1:0]      ram_read;
+  logic [1:0][8:0] ram_read_address;
+  logic [1:0][1:0] ram_reader;
+
+  // A requester wins its RAM unless a requester earlier in the rotation
+  // wants the same RAM.
+  logic [2:0] first_in_turn;
+
+  always_comb begin
+    for (int requester = 0; requester < 3; requester++) begin
+      first_in_turn[requester] = 1'b1;
+      for (int other = 0; other < 3; other++) begin
+        if (other != requester && read_valid[other]
+            && read_address[other][9] == read_address[requester][9]
+            && ahead(rotation, other, requester)) begin
+          first_in_turn[requester] = 1'b0;
+        end
+      end
+      read_grant[requester] = read_valid[requester] && first_in_turn[requester];
+    end
+    for (int ram = 0; ram < 2; ram++) begin
+      ram_read[ram]         = 1'b0;
+      ram_read_address[ram] = read_address[0][8:0];
+      ram_reader[ram]       = 2'd0;
+      for (int requester = 0; requester < 3; requester++) begin
+        if (read_grant[requester] && read_address[requester][9] == ram[0]) begin
+          ram_read[ram]         = 1'b1;
+          ram_read_address[ram] = read_address[requester][8:0];
+          ram_reader[ram]       = 2'(requester);
+        end
+      end
+    end
+  end
+
+  // Order of the requesters in the rotation: rotation names the first.
+  function automatic logic ahead(input logic [1:0] turn, input int first, input int second);
+    int first_place;
+    int second_place;
+    first_place  = (first - int'(turn) + 3) % 3;
+    second_place = (second - int'(turn) + 3) % 3;
+    ahead        = first_place < second_place;
+  endfunction
+
+  // ==========================================================================
+  // RAMs
+  // ==========================================================================
+
+  // The macro returns undefined data when a cell is read in the cycle its
+  // entry is written, so the write data is kept and returned instead.
+  logic [1:0]       forward;
+  logic [1:0][15:0] forward_data;
+  logic [1:0]       read_done;
+  logic [1:0][1:0]  read_owner;
+  logic [1:0][15:0] ram_data;
+
+  for (genvar ram = 0; ram < 2; ram++) begin : g_ram
+    sbm_link_ram link_ram (
+      .clk           (clk),
+      .write_enable  (pin_write[ram]),
+      .write_address (pin_write_address[ram]),
+      .write_data    (pin_write_data[ram]),
+      .write_mask    (16'hffff),
+      .read_enable   (ram_read[ram]),
+      .read_address  (ram_read_address[ram]),
+      .read_data     (ram_data[ram])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= '0;
+    end else begin
+      read_done <= ram_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int ram = 0; ram < 2; ram++) begin
+      forward[ram]      <= pin_write[ram] && pin_write_address[ram] == ram_read_address[ram];
+      forward_data[ram] <= pin_write_data[ram];
+      read_owner[ram]   <= ram_reader[ram];
+    end
+  end
+
+  // ==========================================================================
+  // Result registers
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+    end else begin
+      for (int requester = 0; requester < 3; requester++) begin
+        result_valid[requester] <= (read_done[0] && read_owner[0] == 2'(requester))
+                                || (read_done[1] && read_owner[1] == 2'(requester));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int requester = 0; requester < 3; requester++) begin
+      if (read_done[1] && read_owner[1] == 2'(requester)) begin
+        result_entry[requester] <= forward[1] ? forward_data[1] : ram_data[1];
+      end else begin
+        result_entry[requester] <= forward[0] ? forward_data[0] : ram_data[0];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,687 @@
+// ============================================================================
+// sbm_queue_table.sv  Queue heads, tails, pending chains and dequeues
+// ============================================================================
+
+module sbm_queue_table
+  import sbm_core_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic [7:0]             express_mask,
+
+  // Writer events
+  input  logic [1:0]             event_valid,
+  input  sbm_event_t [1:0]       event_in,
+  output logic [1:0]             event_accept,
+  output logic                   event_converted,
+
+  // Link writes
+  output logic [1:0]             link_write_valid,
+  output logic [1:0][9:0]        link_write_address,
+  output logic [1:0][15:0]       link_write_entry,
+
+  // Dropped chains
+  output logic                   reclaim_valid,
+  output logic [9:0]             reclaim_head,
+  output logic [9:0]             reclaim_tail,
+  output logic [2:0]             reclaim_port,
+  input  logic                   reclaim_ready,
+
+  // Appends and aborts, one cycle after the table changed
+  output sbm_notice_t            notice_out,
+
+  // Reader lookups, starts and frame ends, queues 0-31 for A, 32-63 for B
+  input  logic [1:0][4:0]        lookup_queue,
+  output logic [1:0][9:0]        lookup_head,
+  output logic [1:0][9:0]        lookup_tail,
+  output logic [1:0]             lookup_tail_last,
+  output logic [1:0][4:0]        lookup_tail_count,
+  output logic [1:0]             lookup_busy,
+
+  input  logic [1:0]             start_valid,
+  input  logic [1:0][4:0]        start_queue,
+
+  input  logic [1:0]             done_valid,
+  input  logic [1:0][4:0]        done_queue,
+  input  logic [1:0]             done_has_next,
+  input  logic [1:0][9:0]        done_next,
+
+  // Dequeues
+  input  logic                   sch_deq_valid,
+  input  logic [5:0]             sch_deq_queue,
+  output logic                   sch_deq_ready,
+  output logic [63:0]            sch_q_ready,
+
+  input  logic [1:0][7:0]        slot_busy,
+  output logic [1:0]             deliver_valid,
+  output logic [1:0][2:0]        deliver_context,
+  output logic [1:0][4:0]        deliver_queue,
+
+  output logic [63:0]            queue_nonempty,
+  output logic [63:0][2:0]       queue_head_bank
+);
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  logic [63:0][9:0]  head;
+  logic [63:0][9:0]  tail;
+  logic [63:0]       tail_last;
+  logic [63:0][4:0]  tail_count;
+  logic [63:0]       empty;
+  logic [63:0]       open;
+  logic [63:0][3:0]  owner;
+  logic [63:0]       busy;
+  logic [63:0][10:0] frames;
+
+  // Pending chains, one for each writer context that can hold a queue open
+  logic [15:0]       pending_valid;
+  logic [15:0][9:0]  pending_head;
+  logic [15:0][9:0]  pending_tail;
+  logic [15:0][4:0]  pending_count;
+  logic [15:0][10:0] pending_frames;
+
+  // Counted dequeue of the last cycle, not yet taken off frames
+  logic              pending_dequeue;
+  logic [5:0]        pending_queue;
+
+  // ==========================================================================
+  // Event engine
+  // ==========================================================================
+
+  // Two link writes to one RAM take two cycles. The first cycle issues the
+  // first write only and the table changes in the second.
+  logic        second_phase;
+  logic        phase_writer;
+  logic        writer;
+  sbm_event_t  current;
+  logic        current_valid;
+
+  assign writer        = second_phase ? phase_writer : !event_valid[0];
+  assign current       = event_in[writer];
+  assign current_valid = event_valid[writer];
+
+  // --------------------------------------------------------------------------
+  // Entry lookup
+  // --------------------------------------------------------------------------
+
+  logic [9:0]  queue_tail;
+  logic        queue_tail_last;
+  logic [4:0]  queue_tail_count;
+  logic        queue_empty;
+  logic        queue_open;
+  logic [3:0]  queue_owner;
+  logic [10:0] queue_frames;
+  logic [3:0]  pending_index;
+  logic        chain_valid;
+  logic [9:0]  chain_head;
+  logic [9:0]  chain_tail;
+  logic [4:0]  chain_count;
+  logic [10:0] chain_frames;
+
+  assign queue_tail       = tail[current.queue_id];
+  assign queue_tail_last  = tail_last[current.queue_id];
+  assign queue_tail_count = tail_count[current.queue_id];
+  assign queue_empty      = empty[current.queue_id];
+  assign queue_open       = open[current.queue_id];
+  assign queue_owner      = owner[current.queue_id];
+  assign queue_frames     = frames[current.queue_id];
+
+  assign pending_index = queue_owner;
+  assign chain_valid   = pending_valid[pending_index];
+  assign chain_head    = pending_head[pending_index];
+  assign chain_tail    = pending_tail[pending_index];
+  assign chain_count   = pending_count[pending_index];
+  assign chain_frames  = pending_frames[pending_index];
+
+  // --------------------------------------------------------------------------
+  // Decisions
+  // --------------------------------------------------------------------------
+
+  logic            is_link;
+  logic            is_first;
+  logic            is_next;
+  logic            is_last;
+  logic            is_abort;
+  logic            is_done;
+  logic            is_drop;
+
+  assign is_link  = current.kind == EVENT_LINK;
+  assign is_first = current.kind == EVENT_CT_FIRST;
+  assign is_next  = current.kind == EVENT_CT_NEXT;
+  assign is_last  = current.kind == EVENT_CT_LAST;
+  assign is_abort = current.kind == EVENT_CT_ABORT;
+  assign is_done  = current.kind == EVENT_SF_DONE;
+  assign is_drop  = current.kind == EVENT_SF_DROP;
+
+  logic            converted;
+  logic            opens;
+  logic            joins_tail;
+  logic            to_pending;
+  logic            takes_pending;
+
+  assign converted     = is_first && queue_open;
+  assign opens         = is_first && !queue_open;
+  assign joins_tail    = (opens || (is_done && !queue_open)) && !queue_empty;
+  assign to_pending    = is_done && queue_open;
+  assign takes_pending = (is_last || is_abort) && chain_valid;
+
+  // --------------------------------------------------------------------------
+  // Link writes
+  // --------------------------------------------------------------------------
+
+  logic            first_write;
+  logic [9:0]      first_address;
+  sbm_link_entry_t first_entry;
+  logic            second_write;
+  logic [9:0]      second_address;
+  sbm_link_entry_t second_entry;
+
+  always_comb begin
+    first_write   = 1'b0;
+    first_address = queue_tail;
+    first_entry   = '{count: 5'd0, last: 1'b0, next: current.tail};
+    if (is_link || (is_done && current.has_previous)) begin
+      first_write   = 1'b1;
+      first_address = current.previous;
+    end else if (opens && !queue_empty) begin
+      first_write   = 1'b1;
+      first_entry   = '{count: queue_tail_count, last: queue_tail_last, next: current.tail};
+    end else if (is_next || is_last) begin
+      first_write   = 1'b1;
+    end else if (is_abort && chain_valid) begin
+      first_write   = 1'b1;
+      first_entry   = '{count: ABORT_MARK, last: 1'b0, next: chain_head};
+    end
+  end
+
+  always_comb begin
+    second_write   = 1'b0;
+    second_address = queue_tail;
+    second_entry   = '{count: queue_tail_count, last: queue_tail_last, next: current.head};
+    if (is_last && chain_valid) begin
+      second_write   = 1'b1;
+      second_address = current.tail;
+      second_entry   = '{count: current.count, last: 1'b1, next: chain_head};
+    end else if (to_pending && chain_valid) begin
+      second_write   = 1'b1;
+      second_address = chain_tail;
+      second_entry   = '{count: chain_count, last: 1'b1, next: current.head};
+    end else if (is_done && !queue_open && !queue_empty) begin
+      second_write   = 1'b1;
+    end
+  end
+
+  logic split;
+  logic accept;
+
+  assign split  = first_write && second_write && first_address[9] == second_address[9];
+  // An event waits one cycle when the dequeue of the last cycle is still to
+  // be taken off the same frame count.
+  logic count_busy;
+  logic event_ready;
+
+  assign count_busy  = pending_dequeue && pending_queue == current.queue_id;
+  assign event_ready = current_valid && !(is_drop && !reclaim_ready) && !count_busy;
+  assign accept      = event_ready && !(split && !second_phase);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_phase <= 1'b0;
+      phase_writer <= 1'b0;
+    end else begin
+      second_phase <= second_phase ? !accept : (event_ready && split);
+      phase_writer <= writer;
+    end
+  end
+
+  always_comb begin
+    link_write_valid      = '0;
+    link_write_address[0] = first_address;
+    link_write_entry[0]   = first_entry;
+    link_write_address[1] = second_address;
+    link_write_entry[1]   = second_entry;
+    link_write_valid[0] = first_write && !second_phase && event_ready;
+    link_write_valid[1] = second_write && (second_phase || !split) && accept;
+  end
+
+  assign event_accept[0] = accept && !writer;
+  assign event_accept[1] = accept && writer;
+  assign event_converted = converted;
+
+  assign reclaim_valid = current_valid && is_drop;
+  assign reclaim_head  = current.head;
+  assign reclaim_tail  = current.tail;
+  assign reclaim_port  = current.queue_id[5:3];
+
+  // --------------------------------------------------------------------------
+  // New entry values
+  // --------------------------------------------------------------------------
+
+  logic        set_tail;
+  logic [9:0]  new_tail;
+  logic        new_tail_last;
+  logic [4:0]  new_tail_count;
+  logic        set_head;
+  logic [9:0]  new_head;
+  logic        set_open;
+  logic        clear_open;
+  logic        set_frames;
+  logic [10:0] new_frames;
+
+  always_comb begin
+    set_tail       = 1'b0;
+    new_tail       = current.tail;
+    new_tail_last  = 1'b0;
+    new_tail_count = 5'd0;
+    set_head       = 1'b0;
+    new_head       = current.tail;
+    set_open       = 1'b0;
+    clear_open     = 1'b0;
+    set_frames     = 1'b0;
+    new_frames     = queue_frames + 11'd1;
+
+    if (opens) begin
+      set_tail   = 1'b1;
+      set_head   = queue_empty;
+      set_open   = 1'b1;
+      set_frames = 1'b1;
+    end
+
+    if (is_next) begin
+      set_tail = 1'b1;
+    end
+
+    if (is_last) begin
+      set_tail       = 1'b1;
+      new_tail_last  = 1'b1;
+      new_tail_count = current.count;
+      clear_open     = 1'b1;
+    end
+
+    if (is_abort) begin
+      set_tail       = 1'b1;
+      new_tail       = queue_tail;
+      new_tail_count = ABORT_MARK;
+      clear_open     = 1'b1;
+    end
+
+    if (takes_pending) begin
+      new_tail       = chain_tail;
+      new_tail_last  = 1'b1;
+      new_tail_count = chain_count;
+      set_frames     = 1'b1;
+      new_frames     = queue_frames + chain_frames;
+    end
+
+    if (is_done && !queue_open) begin
+      set_tail       = 1'b1;
+      new_tail_last  = 1'b1;
+      new_tail_count = current.count;
+      set_head       = queue_empty;
+      new_head       = current.head;
+      set_frames     = 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reader notice
+  // --------------------------------------------------------------------------
+
+  sbm_notice_t notice;
+
+  always_comb begin
+    notice.valid    = accept && (joins_tail || is_next || is_last || is_abort);
+    notice.aborted  = is_abort;
+    notice.queue_id = current.queue_id;
+    notice.after    = queue_tail;
+    notice.has_next = !is_abort || chain_valid;
+    notice.next     = is_abort ? chain_head : (is_done ? current.head : current.tail);
+  end
+
+  // The readers get the notice from a register. A reader that ends its frame
+  // in the cycle of an append is merged here with the unregistered notice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_out <= '0;
+    end else begin
+      notice_out <= notice;
+    end
+  end
+
+  // ==========================================================================
+  // Dequeues
+  // ==========================================================================
+
+  logic       dequeue;
+  logic       counted;
+  logic [2:0] dequeue_context;
+  logic       hold_valid;
+  logic [5:0] hold_queue;
+  logic [2:0] hold_context;
+  logic       hold_free;
+  logic       new_free;
+
+  // The dequeue arrives late in the cycle, so it is counted from the hits
+  // of the entries and not through a 64-way multiplexer.
+  logic [63:0] dequeue_hits;
+  logic [63:0] ready_next;
+
+  assign dequeue         = sch_deq_valid && sch_deq_ready;
+  assign counted         = |dequeue_hits;
+  assign dequeue_context = {sch_deq_queue[4:3], express_mask[sch_deq_queue[2:0]]};
+  assign hold_free       = !slot_busy[hold_queue[5]][hold_context];
+  assign new_free        = !slot_busy[sch_deq_queue[5]][dequeue_context];
+
+  always_comb begin
+    deliver_valid   = '0;
+    deliver_context = '0;
+    deliver_queue   = '0;
+    for (int reader = 0; reader < 2; reader++) begin
+      if (hold_valid) begin
+        deliver_valid[reader]   = hold_free && hold_queue[5] == reader[0];
+        deliver_context[reader] = hold_context;
+        deliver_queue[reader]   = hold_queue[4:0];
+      end else begin
+        deliver_valid[reader]   = counted && new_free && sch_deq_queue[5] == reader[0];
+        deliver_context[reader] = dequeue_context;
+        deliver_queue[reader]   = sch_deq_queue[4:0];
+      end
+    end
+  end
+
+  logic hold_next;
+
+  assign hold_next = hold_valid ? !hold_free : (counted && !new_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid    <= 1'b0;
+      hold_queue    <= '0;
+      hold_context  <= '0;
+      sch_deq_ready <= 1'b0;
+    end else begin
+      hold_valid    <= hold_next;
+      sch_deq_ready <= !hold_next;
+      if (!hold_valid) begin
+        hold_queue   <= sch_deq_queue;
+        hold_context <= dequeue_context;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry write values
+  // ==========================================================================
+
+  // The event entry is written whole from these values, so an entry needs
+  // no multiplexer of its own for the fields that only events change. Every
+  // event that sets the frame count adds at least one frame.
+  logic [9:0]      write_tail;
+  logic            write_tail_last;
+  logic [4:0]      write_tail_count;
+  logic            write_open;
+  logic [3:0]      write_owner;
+  logic            write_frames_zero;
+  logic            write_frames_one;
+  logic [1:0][9:0] done_head;
+  logic [1:0]      done_empty;
+
+  always_comb begin
+    write_tail        = set_tail ? new_tail : queue_tail;
+    write_tail_last   = set_tail ? new_tail_last : queue_tail_last;
+    write_tail_count  = set_tail ? new_tail_count : queue_tail_count;
+    write_open        = set_open || (queue_open && !clear_open);
+    write_owner       = set_open ? current.owner : queue_owner;
+    write_frames_zero = 1'b0;
+    write_frames_one  = queue_frames == 11'd0 && (!takes_pending || chain_frames == 11'd1);
+  end
+
+  // A reader that ends its frame at the tail empties the queue, unless a
+  // chain is appended behind that tail in the same cycle.
+  always_comb begin
+    for (int reader = 0; reader < 2; reader++) begin
+      done_head[reader]  = done_has_next[reader] ? done_next[reader] : notice.next;
+      done_empty[reader] = !done_has_next[reader]
+                        && !(notice.valid && !notice.aborted
+                             && notice.queue_id == {reader[0], done_queue[reader]});
+    end
+  end
+
+  // ==========================================================================
+  // Dequeue count
+  // ==========================================================================
+
+  // A counted dequeue is taken from the frame count one cycle later, through
+  // one shared decrement. sch_q_ready already excludes it in that cycle.
+  logic [10:0] decrement_frames;
+  logic        decrement_zero;
+  logic        decrement_one;
+  logic        decrement_apply;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_dequeue <= 1'b0;
+      pending_queue   <= '0;
+    end else begin
+      pending_dequeue <= counted;
+      pending_queue   <= sch_deq_queue;
+    end
+  end
+
+  assign decrement_frames = frames[pending_queue] - 11'd1;
+  assign decrement_zero   = decrement_frames == 11'd0;
+  assign decrement_one    = decrement_frames == 11'd1;
+  assign decrement_apply  = pending_dequeue;
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  for (genvar queue_index = 0; queue_index < 64; queue_index++) begin : g_entry
+    localparam int         READER = queue_index / 32;
+    localparam logic [4:0] LOCAL  = 5'(queue_index % 32);
+
+    logic        event_hit;
+    logic        dequeue_hit;
+    logic        start_hit;
+    logic        done_hit;
+    logic        frames_write;
+    logic        decrement_write;
+    logic        head_write;
+    logic        event_clk;
+    logic        head_clk;
+    logic        frames_clk;
+    logic        entry_zero;
+    logic        entry_one;
+    logic        zero_next;
+    logic        one_next;
+    logic [9:0]  entry_head;
+    logic [9:0]  entry_tail;
+    logic        entry_tail_last;
+    logic [4:0]  entry_tail_count;
+    logic        entry_empty;
+    logic        entry_open;
+    logic [3:0]  entry_owner;
+    logic        entry_busy;
+    logic [10:0] entry_frames;
+
+    assign event_hit    = accept && current.queue_id == 6'(queue_index);
+    assign dequeue_hit  = dequeue && sch_q_ready[queue_index] && sch_deq_queue == 6'(queue_index);
+    assign start_hit    = start_valid[READER] && start_queue[READER] == LOCAL;
+    assign done_hit     = done_valid[READER] && done_queue[READER] == LOCAL;
+    assign frames_write    = event_hit && set_frames;
+    assign decrement_write = decrement_apply && pending_queue == 6'(queue_index);
+    assign head_write      = (event_hit && set_head) || done_hit;
+
+    assign dequeue_hits[queue_index] = dequeue_hit;
+
+    // The count keeps zero and one flags, so that the dequeue of this cycle
+    // can be taken off sch_q_ready without a subtractor per entry.
+    always_comb begin
+      if (frames_write) begin
+        zero_next = write_frames_zero;
+        one_next  = write_frames_one;
+      end else if (decrement_write) begin
+        zero_next = decrement_zero;
+        one_next  = decrement_one;
+      end else begin
+        zero_next = entry_zero;
+        one_next  = entry_one;
+      end
+      ready_next[queue_index] = !zero_next && !(one_next && dequeue_hit);
+    end
+
+    sbm_clock_gate event_gate (
+      .clk       (clk),
+      .enable    (event_hit),
+      .scan_en   (scan_en),
+      .gated_clk (event_clk)
+    );
+
+    sbm_clock_gate head_gate (
+      .clk       (clk),
+      .enable    (head_write),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    sbm_clock_gate frames_gate (
+      .clk       (clk),
+      .enable    (frames_write || decrement_write),
+      .scan_en   (scan_en),
+      .gated_clk (frames_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_tail       <= '0;
+        entry_tail_last  <= 1'b0;
+        entry_tail_count <= '0;
+        entry_open       <= 1'b0;
+        entry_owner      <= '0;
+      end else begin
+        entry_tail       <= write_tail;
+        entry_tail_last  <= write_tail_last;
+        entry_tail_count <= write_tail_count;
+        entry_open       <= write_open;
+        entry_owner      <= write_owner;
+      end
+    end
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_head  <= '0;
+        entry_empty <= 1'b1;
+      end else begin
+        entry_head  <= done_hit ? done_head[READER] : new_head;
+        entry_empty <= done_hit && done_empty[READER];
+      end
+    end
+
+    always_ff @(posedge frames_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_frames <= '0;
+        entry_zero   <= 1'b1;
+        entry_one    <= 1'b0;
+      end else begin
+        entry_frames <= frames_write ? new_frames : decrement_frames;
+        entry_zero   <= zero_next;
+        entry_one    <= one_next;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_busy <= 1'b0;
+      end else begin
+        entry_busy <= start_hit || (entry_busy && !done_hit);
+      end
+    end
+
+    assign head[queue_index]       = entry_head;
+    assign tail[queue_index]       = entry_tail;
+    assign tail_last[queue_index]  = entry_tail_last;
+    assign tail_count[queue_index] = entry_tail_count;
+    assign empty[queue_index]      = entry_empty;
+    assign open[queue_index]       = entry_open;
+    assign owner[queue_index]      = entry_owner;
+    assign busy[queue_index]       = entry_busy;
+    assign frames[queue_index]     = entry_frames;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sch_q_ready <= '0;
+    end else begin
+      sch_q_ready <= ready_next;
+    end
+  end
+
+  // ==========================================================================
+  // Pending chains
+  // ==========================================================================
+
+  for (genvar chain = 0; chain < 16; chain++) begin : g_pending
+    logic        chain_write;
+    logic        chain_clk;
+    logic        slot_valid;
+    logic [9:0]  slot_head;
+    logic [9:0]  slot_tail;
+    logic [4:0]  slot_count;
+    logic [10:0] slot_frames;
+
+    assign chain_write = accept && (to_pending || takes_pending) && pending_index == 4'(chain);
+
+    sbm_clock_gate chain_gate (
+      .clk       (clk),
+      .enable    (chain_write),
+      .scan_en   (scan_en),
+      .gated_clk (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid  <= 1'b0;
+        slot_head   <= '0;
+        slot_tail   <= '0;
+        slot_count  <= '0;
+        slot_frames <= '0;
+      end else begin
+        slot_valid  <= to_pending;
+        slot_head   <= chain_valid ? chain_head : current.head;
+        slot_tail   <= current.tail;
+        slot_count  <= current.count;
+        slot_frames <= chain_valid ? chain_frames + 11'd1 : 11'd1;
+      end
+    end
+
+    assign pending_valid[chain]  = slot_valid;
+    assign pending_head[chain]   = slot_head;
+    assign pending_tail[chain]   = slot_tail;
+    assign pending_count[chain]  = slot_count;
+    assign pending_frames[chain] = slot_frames;
+  end
+
+  // ==========================================================================
+  // Reader lookups and status
+  // ==========================================================================
+
+  always_comb begin
+    for (int reader = 0; reader < 2; reader++) begin
+      lookup_head[reader]       = head[{reader[0], lookup_queue[reader]}];
+      lookup_tail[reader]       = tail[{reader[0], lookup_queue[reader]}];
+      lookup_tail_last[reader]  = tail_last[{reader[0], lookup_queue[reader]}];
+      lookup_tail_count[reader] = tail_count[{reader[0], lookup_queue[reader]}];
+      lookup_busy[reader]       = busy[{reader[0], lookup_queue[reader]}];
+    end
+    for (int queue_index = 0; queue_index < 64; queue_index++) begin
+      queue_nonempty[queue_index]  = !empty[queue_index];
+      queue_head_bank[queue_index] = head[queue_index][9:7];
+    end
+  end
+
+endmodule
