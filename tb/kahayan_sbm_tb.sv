@@ -1,0 +1,2037 @@
+// ============================================================================
+// kahayan_sbm_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+module kahayan_sbm_tb;
+
+  import sbm_ref_model::*;
+
+  localparam int NUM_INGRESS = 16;
+  localparam int NUM_EGRESS  = 16;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+  string    test_name     = "workload";
+  int       seed          = 1;
+  real      core_ns       = 8.695;
+  real      group_ns[2]   = '{8.0, 8.0};
+  real      scan_ns       = 40.0;
+  real      core_phase    = 0.0;
+  real      group_phase[2] = '{0.0, 0.0};
+  bit       options_ready = 0;
+
+  longint unsigned rng_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int unsigned random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  logic     clk_core      = 1'b0;
+  logic     clk_pga       = 1'b0;
+  logic     clk_pgb       = 1'b0;
+  logic     clk_scan      = 1'b0;
+  bit       group_run[2]  = '{1'b1, 1'b1};
+  real      edge_due[3]   = '{0.0, 0.0, 0.0};
+
+  initial begin : core_clock
+    wait (options_ready);
+    #(core_phase);
+    forever begin
+      edge_due[2] = $realtime + core_ns / 2.0;
+      #(core_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // A stopped group clock holds its level. The next edge after a restart
+  // comes on the generator's own half-period grid, so no runt pulse is made.
+  initial begin : group_a_clock
+    wait (options_ready);
+    #(group_phase[0]);
+    forever begin
+      edge_due[0] = $realtime + group_ns[0] / 2.0;
+      #(group_ns[0] / 2.0);
+      if (group_run[0]) clk_pga = ~clk_pga;
+    end
+  end
+
+  initial begin : group_b_clock
+    wait (options_ready);
+    #(group_phase[1]);
+    forever begin
+      edge_due[1] = $realtime + group_ns[1] / 2.0;
+      #(group_ns[1] / 2.0);
+      if (group_run[1]) clk_pgb = ~clk_pgb;
+    end
+  end
+
+  initial begin : scan_clock
+    wait (options_ready);
+    forever begin
+      #(scan_ns / 2.0);
+      clk_scan = ~clk_scan;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic        rst_core_n     = 1'b1;
+  logic        rst_pga_n      = 1'b1;
+  logic        rst_pgb_n      = 1'b1;
+
+  logic [31:0] in_tdata[2]    = '{32'h0, 32'h0};
+  logic [3:0]  in_tkeep[2]    = '{4'h0, 4'h0};
+  logic        in_tlast[2]    = '{1'b0, 1'b0};
+  logic        in_tvalid[2]   = '{1'b0, 1'b0};
+  logic [10:0] in_tuser[2]    = '{11'h0, 11'h0};
+  logic        out_tready[2]  = '{1'b0, 1'b0};
+
+  logic [63:0] sch_gate_open  = '0;
+  logic [63:0] sch_gate_next  = '0;
+  logic        sch_deq_valid  = 1'b0;
+  logic [5:0]  sch_deq_queue  = '0;
+  logic        scan_en        = 1'b0;
+  logic        scan_mode      = 1'b0;
+  logic [7:0]  scan_in        = '0;
+
+  wire         pga_in_tready;
+  wire [31:0]  pga_out_tdata;
+  wire [3:0]   pga_out_tkeep;
+  wire         pga_out_tlast;
+  wire         pga_out_tvalid;
+  wire [3:0]   pga_out_tuser;
+  wire         pgb_in_tready;
+  wire [31:0]  pgb_out_tdata;
+  wire [3:0]   pgb_out_tkeep;
+  wire         pgb_out_tlast;
+  wire         pgb_out_tvalid;
+  wire [3:0]   pgb_out_tuser;
+  wire         sch_deq_ready;
+  wire [63:0]  sch_q_ready;
+  wire [10:0]  sch_free_cells;
+  wire [7:0]   scan_out;
+
+  kahayan_sbm dut (
+    .clk_pga        (clk_pga),
+    .rst_pga_n      (rst_pga_n),
+    .pga_in_tdata   (in_tdata[0]),
+    .pga_in_tkeep   (in_tkeep[0]),
+    .pga_in_tlast   (in_tlast[0]),
+    .pga_in_tvalid  (in_tvalid[0]),
+    .pga_in_tuser   (in_tuser[0]),
+    .pga_in_tready  (pga_in_tready),
+    .pga_out_tdata  (pga_out_tdata),
+    .pga_out_tkeep  (pga_out_tkeep),
+    .pga_out_tlast  (pga_out_tlast),
+    .pga_out_tvalid (pga_out_tvalid),
+    .pga_out_tuser  (pga_out_tuser),
+    .pga_out_tready (out_tready[0]),
+    .clk_pgb        (clk_pgb),
+    .rst_pgb_n      (rst_pgb_n),
+    .pgb_in_tdata   (in_tdata[1]),
+    .pgb_in_tkeep   (in_tkeep[1]),
+    .pgb_in_tlast   (in_tlast[1]),
+    .pgb_in_tvalid  (in_tvalid[1]),
+    .pgb_in_tuser   (in_tuser[1]),
+    .pgb_in_tready  (pgb_in_tready),
+    .pgb_out_tdata  (pgb_out_tdata),
+    .pgb_out_tkeep  (pgb_out_tkeep),
+    .pgb_out_tlast  (pgb_out_tlast),
+    .pgb_out_tvalid (pgb_out_tvalid),
+    .pgb_out_tuser  (pgb_out_tuser),
+    .pgb_out_tready (out_tready[1]),
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .sch_gate_open  (sch_gate_open),
+    .sch_gate_next  (sch_gate_next),
+    .sch_deq_valid  (sch_deq_valid),
+    .sch_deq_queue  (sch_deq_queue),
+    .sch_deq_ready  (sch_deq_ready),
+    .sch_q_ready    (sch_q_ready),
+    .sch_free_cells (sch_free_cells),
+    .clk_scan       (clk_scan),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  sbm_model    model          = new();
+  int          next_id        = 1;
+  bit          checks_on      = 1'b0;
+  bit          finishing      = 1'b0;
+
+  // ingress drivers
+  sbm_frame    send_queue[NUM_INGRESS][$];
+  sbm_frame    sending[NUM_INGRESS];
+  sbm_frame    left_open[NUM_INGRESS];
+  bit          last_was_cut[NUM_INGRESS];
+  int          beat_index[NUM_INGRESS];
+  real         beat_ready_at[NUM_INGRESS];
+  real         port_ready_at[8];
+  int          held_context[2]  = '{-1, -1};
+  int          last_context[2]  = '{-1, -1};
+  int          queued_cells     = 0;
+  bit          line_rate        = 1'b0;
+  bit          express_first    = 1'b0;
+  int          sticky_percent   = 0;
+  logic [31:0] next_tdata[2]    = '{32'h0, 32'h0};
+  logic [3:0]  next_tkeep[2]    = '{4'h0, 4'h0};
+  logic        next_tlast[2]    = '{1'b0, 1'b0};
+  logic        next_tvalid[2]   = '{1'b0, 1'b0};
+  logic [10:0] next_tuser[2]    = '{11'h0, 11'h0};
+
+  // traffic generator
+  bit          traffic_on       = 1'b0;
+  bit [15:0]   traffic_contexts = '1;
+  bit [7:0]    traffic_dests    = '1;
+  bit [7:0]    traffic_classes  = '1;
+  int          traffic_length   = 0;
+  int          length_low       = 60;
+  int          length_high      = 600;
+  int          err_percent      = 0;
+  int          cut_percent      = 0;
+  int          stray_percent    = 0;
+  int          gap_high         = 0;
+  int          cell_cap         = 600;
+  int          traffic_depth    = 1;
+
+  // egress monitors, indexed by {dest port, express}
+  bit          mon_open[NUM_EGRESS];
+  bit          mon_cut[NUM_EGRESS];
+  int          mon_beats[NUM_EGRESS];
+  byte unsigned mon_bytes[NUM_EGRESS][$];
+  int          mon_queue[NUM_EGRESS];
+  int          mon_epoch[NUM_EGRESS];
+  real         mon_first[NUM_EGRESS];
+  frame_list_t mon_cands[NUM_EGRESS];
+  frame_list_t reset_cands[NUM_EGRESS];
+  int          cell_context[2]  = '{-1, -1};
+  int          cell_left[2]     = '{0, 0};
+  int          out_ready_percent[2] = '{100, 100};
+  int          ready_force[2]   = '{0, 0};
+  logic        next_out_tready[2]   = '{1'b0, 1'b0};
+  int          abort_open[2]    = '{0, 0};
+  bit          close_due[NUM_EGRESS];
+  bit          hold_prev_valid[2] = '{1'b0, 1'b0};
+  logic [40:0] hold_prev_beat[2]  = '{41'h0, 41'h0};
+  int          hold_check_off[2]  = '{0, 0};
+
+  // group state seen by the checks
+  bit          group_disabled[2]  = '{1'b0, 1'b0};
+  int          down_count[2]      = '{0, 0};
+  real         down_unsure_until[2] = '{0.0, 0.0};
+  int          core_low_edges[2]  = '{0, 0};
+
+  // scheduler
+  bit          sched_on         = 1'b0;
+  int          sched_percent    = 100;
+  int          sched_cap        = 2;
+  bit [63:0]   sched_hold       = '0;
+  int          group_hold[2]    = '{0, 0};
+  bit          sched_all_hold   = 1'b0;
+  bit          deq_class[64];
+  int          force_queue      = -1;
+  int          force_kind       = 0;
+  int          forced_count     = 0;
+  logic        next_deq_valid   = 1'b0;
+  logic [5:0]  next_deq_queue   = '0;
+  int          deq_kind         = 0;
+  int          next_deq_kind    = 0;
+  int          deq_rule_off     = 0;
+  real         deq_rule_from    = 0.0;
+  real         bounds_from      = 1.0e12;
+  int          core_edges_low   = 0;
+  longint      core_cycles      = 0;
+
+  localparam int DEQ_NORMAL  = 0;
+  localparam int DEQ_IGNORED = 1;
+  localparam int DEQ_SILENT  = 2;
+  int          probe_percent    = 3;
+
+  // statistics
+  bit          counting         = 1'b0;
+  longint      cells_in_count   = 0;
+  longint      cells_out_count  = 0;
+  longint      frames_in        = 0;
+  longint      frames_out       = 0;
+  longint      frames_aborted   = 0;
+  real         latency_max      = 0.0;
+  bit          latency_on       = 1'b0;
+  longint      idle_edges[2]    = '{0, 0};
+  longint      stall_edges[2]   = '{0, 0};
+  longint      taken_edges[2]   = '{0, 0};
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic string context_name(int e);
+    string kind = "preemptable";
+    if (e % 2 == 1) kind = "express";
+    return $sformatf("port %0d %s", e / 2, kind);
+  endfunction
+
+  // ==========================================================================
+  // Frames
+  // ==========================================================================
+  function automatic sbm_frame new_frame(int gport, bit express, int dest, int tc, int length);
+    sbm_frame f = new();
+    f.id      = next_id++;
+    f.group   = gport / 4;
+    f.port    = gport % 4;
+    f.express = express;
+    f.dest    = dest;
+    f.tc      = tc;
+    f.data    = new[length];
+    foreach (f.data[i]) f.data[i] = 8'(random32());
+    if (length > 0) f.data[0] = f.id[7:0];
+    if (length > 1) f.data[1] = f.id[15:8];
+    if (length > 2) f.data[2] = f.id[23:16];
+    // Data frames on port 7 must never look like configuration frames.
+    if (gport == 7 && length > 12 && f.data[12] == 8'h88) f.data[12] = 8'h87;
+    return f;
+  endfunction
+
+  function automatic int random_length();
+    int pick = random_range(0, 99);
+    if (traffic_length == 1) begin
+      case (random_range(0, 3))
+        0: return 32;
+        1: return 64;
+        2: return 65;
+        default: return 96;
+      endcase
+    end
+    if (traffic_length == 2) begin
+      if (pick < 6) return random_range(1, 40);
+      if (pick < 60) return random_range(60, 128);
+      if (pick < 85) return random_range(129, 512);
+      if (pick < 92) return 32 * random_range(1, 8);
+      return random_range(513, 1518);
+    end
+    return random_range(length_low, length_high);
+  endfunction
+
+  function automatic void send(sbm_frame f);
+    int c = f.ingress_context();
+    send_queue[c].push_back(f);
+    queued_cells += f.num_cells();
+    last_was_cut[c] = f.cut_after > 0;
+  endfunction
+
+  function automatic sbm_frame send_new(int gport, bit express, int dest, int tc, int length);
+    sbm_frame f = new_frame(gport, express, dest, tc, length);
+    send(f);
+    return f;
+  endfunction
+
+  function automatic int context_load(int c);
+    return send_queue[c].size() + (sending[c] != null ? 1 : 0);
+  endfunction
+
+  function automatic bit ingress_idle();
+    for (int c = 0; c < NUM_INGRESS; c++) begin
+      if (context_load(c) > 0) return 0;
+    end
+    return !in_tvalid[0] && !in_tvalid[1];
+  endfunction
+
+  // ==========================================================================
+  // Configuration frames
+  // ==========================================================================
+  // Writes whose six bytes do not all lie within the frame are not done.
+  function automatic sbm_frame config_frame(bit [15:0] address[3], bit [31:0] value[3], int length);
+    sbm_frame     f = new_frame(7, chance(50), random_range(0, 7), random_range(0, 7), 32);
+    byte unsigned full[];
+    f.config_frame = 1;
+    f.err          = chance(20);
+    f.data[12]     = 8'h88;
+    f.data[13]     = 8'hB5;
+    for (int w = 0; w < 3; w++) begin
+      f.data[14 + 6 * w] = address[w][15:8];
+      f.data[15 + 6 * w] = address[w][7:0];
+      f.data[16 + 6 * w] = value[w][31:24];
+      f.data[17 + 6 * w] = value[w][23:16];
+      f.data[18 + 6 * w] = value[w][15:8];
+      f.data[19 + 6 * w] = value[w][7:0];
+    end
+    full   = f.data;
+    f.data = new[length];
+    foreach (f.data[i]) f.data[i] = i < 32 ? full[i] : 8'(random32());
+    return f;
+  endfunction
+
+  task automatic send_config_sized(bit [15:0] address[3], bit [31:0] value[3], int length);
+    sbm_frame f = config_frame(address, value, length);
+    send(f);
+    while (!(f.started && f.t_first_cell > 0.0)) @(posedge clk_core);
+    #(model.config_ns + 20.0 * core_ns);
+  endtask
+
+  task automatic send_config(bit [15:0] address[3], bit [31:0] value[3]);
+    send_config_sized(address, value, random_range(32, 80));
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] value);
+    bit [15:0] addresses[3];
+    bit [31:0] values[3];
+    addresses = '{address, 16'h0000, 16'h0000};
+    values    = '{value, random32(), random32()};
+    send_config(addresses, values);
+  endtask
+
+  // The core takes the writes of the first cell when it pops that cell.
+  function automatic void apply_config(sbm_frame f, real now);
+    bit       enable_written = 0;
+    bit [1:0] enable_value   = 2'b11;
+    for (int w = 0; w < 3; w++) begin
+      bit [15:0] address;
+      bit [31:0] value;
+      if (20 + 6 * w > f.data.size()) break;
+      address = {f.data[14 + 6 * w], f.data[15 + 6 * w]};
+      value   = {f.data[16 + 6 * w], f.data[17 + 6 * w], f.data[18 + 6 * w], f.data[19 + 6 * w]};
+      if (address == 16'h0001) begin
+        enable_written = 1;
+        enable_value   = value[1:0];
+      end else if (address == 16'h0002) begin
+        model.write_mask(value[7:0], now);
+      end else if (address >= 16'h0010 && address <= 16'h0017) begin
+        model.port_limit[3'(address - 16'h0010)] = int'(value[10:0]);
+      end
+    end
+    if (enable_written) begin
+      if (!enable_value[0] && !group_disabled[0] && !disable_pending) disable_group_a(now);
+      if (enable_value[0] && (group_disabled[0] || disable_pending)) enable_group_a();
+    end
+  endfunction
+
+  bit disable_pending = 1'b0;
+
+  function automatic void disable_group_a(real now);
+    disable_pending       = 1;
+    model.group_unsure[0] = 1;
+    model.group_hit(0, now, 0);
+    if (down_count[0] == 0) begin
+      down_unsure_until[0] = now + model.config_ns + 5.0 * core_ns;
+    end
+    down_count[0]++;
+    group_hold[0]++;
+    abort_open[0]++;
+    ready_force[0]++;
+    hold_check_off[0]++;
+    deq_rule_off++;
+    fork
+      finish_disable();
+    join_none
+  endfunction
+
+  // Dequeues still waiting when the disable has surely acted may yet leave
+  // whole after the enable, so they are settled only then.
+  task automatic finish_disable();
+    #(model.config_ns);
+    model.group_hit(0, $realtime, 1);
+    model.group_unsure[0] = 0;
+    model.flush_group(0, $realtime, model.config_ns + 10.0 * core_ns);
+    for (int e = 0; e < 8; e++) begin
+      if (mon_open[e] && group_run[0]) fail($sformatf("egress frame of %s still open after group A was disabled",
+                                                      context_name(e)));
+    end
+    group_disabled[0] = 1;
+    disable_pending   = 0;
+  endtask
+
+  function automatic void enable_group_a();
+    group_disabled[0] = 0;
+    fork
+      finish_enable();
+    join_none
+  endfunction
+
+  task automatic finish_enable();
+    #(model.config_ns);
+    model.group_hit_end(0, $realtime);
+    wait_core(200);
+    model.settle_maybe(0);
+    down_count[0]--;
+    group_hold[0]--;
+    abort_open[0]--;
+    ready_force[0]--;
+    hold_check_off[0]--;
+    deq_rule_off--;
+  endtask
+
+  // ==========================================================================
+  // Ingress drivers
+  // ==========================================================================
+  function automatic bit has_beat(int c, real now);
+    if (sending[c] == null && send_queue[c].size() == 0) return 0;
+    if (now < beat_ready_at[c]) return 0;
+    if (line_rate && now < port_ready_at[c / 2]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void ingress_accept(int g, real now);
+    int       c    = held_context[g];
+    sbm_frame f    = sending[c];
+    int       k    = beat_index[c];
+    int       size = f.data.size();
+    bit       last = (k == f.num_beats() - 1) && f.cut_after == 0;
+    bit       cell_end = (k % 8 == 7) || last;
+
+    frames_in += last ? 1 : 0;
+    if (k == 0 && !f.stray) begin
+      if (left_open[c] != null) begin
+        model.truncate(left_open[c], now);
+        left_open[c] = null;
+      end
+      if (!f.config_frame) model.first_beat(f, now);
+      else f.started = 1;
+      // A group takes beats for a few cycles after a core reset asserts,
+      // until the reset has passed its synchronizer. Such a frame is lost.
+      if (!rst_core_n && !f.config_frame) model.break_frame(f, now);
+    end
+    if (cell_end) begin
+      if (counting) cells_in_count++;
+      if (f.config_frame) begin
+        if (k / 8 == 0) begin
+          f.t_first_cell = now;
+          apply_config(f, now);
+        end
+      end else if (!f.stray) begin
+        model.cell_in(f, k / 8, last, now);
+      end
+    end
+    if (last && !f.config_frame && !f.stray) model.last_beat(f, now);
+
+    beat_index[c]++;
+    beat_ready_at[c] = now + f.beat_gap * group_ns[g];
+    port_ready_at[c / 2] = now + 32.0 + (last ? 160.0 : 0.0);
+    if (last || (f.cut_after > 0 && k + 1 == f.cut_after) || (f.stray && k + 1 == f.num_beats())) begin
+      if (f.cut_after > 0 && !f.config_frame && !f.stray) left_open[c] = f;
+      queued_cells -= f.num_cells();
+      sending[c] = null;
+    end
+    last_context[g] = c;
+    if (size < 0) fail("negative frame size");
+  endfunction
+
+  function automatic void ingress_pick(int g, real now);
+    int       avail[$];
+    int       c;
+    sbm_frame f;
+    int       k;
+    bit       last;
+    int       bytes;
+    logic [31:0] data;
+
+    for (int i = 8 * g; i < 8 * g + 8; i++) begin
+      if (has_beat(i, now)) avail.push_back(i);
+    end
+    if (avail.size() == 0) begin
+      next_tvalid[g] = 0;
+      next_tdata[g]  = random32();
+      return;
+    end
+    c = avail[random_range(0, avail.size() - 1)];
+    if (sticky_percent > 0 && last_context[g] >= 0 && has_beat(last_context[g], now) && chance(sticky_percent))
+      c = last_context[g];
+    // 802.3br: an express frame of a port goes ahead of its preemptable frame.
+    if (express_first && c % 2 == 0 && has_beat(c + 1, now)) c = c + 1;
+
+    if (sending[c] == null) begin
+      sending[c]    = send_queue[c].pop_front();
+      beat_index[c] = 0;
+    end
+    f     = sending[c];
+    k     = beat_index[c];
+    last  = (k == f.num_beats() - 1) && f.cut_after == 0;
+    bytes = f.data.size() - 4 * k;
+    data  = random32();
+    for (int b = 0; b < 4; b++) begin
+      if (4 * k + b < f.data.size()) data[8 * b +: 8] = f.data[4 * k + b];
+    end
+    held_context[g]  = c;
+    next_tvalid[g]   = 1;
+    next_tdata[g]    = data;
+    next_tlast[g]    = last && !f.stray ? 1'b1 : (f.stray && k + 1 == f.num_beats());
+    next_tkeep[g]    = last ? (bytes >= 4 ? 4'hF : bytes == 3 ? 4'h7 : bytes == 2 ? 4'h3 : 4'h1) : 4'(random32());
+    next_tuser[g]    = 11'(random32());
+    next_tuser[g][10]  = k == 0 && !f.stray;
+    next_tuser[g][2]   = f.express;
+    next_tuser[g][1:0] = 2'(f.port);
+    if (k == 0 && !f.stray) begin
+      next_tuser[g][8:6] = 3'(f.tc);
+      next_tuser[g][5:3] = 3'(f.dest);
+    end
+    if (last) next_tuser[g][9] = f.err;
+  endfunction
+
+  // ==========================================================================
+  // Egress monitors
+  // ==========================================================================
+  function automatic string queue_text(frame_list_t cands);
+    string text = "";
+    foreach (cands[i]) text = {text, " ", cands[i].describe()};
+    return text;
+  endfunction
+
+  function automatic bit is_prefix(sbm_frame f, int e, int length);
+    if (length > f.data.size()) return 0;
+    for (int i = 0; i < length; i++) begin
+      if (mon_bytes[e][i] != f.data[i]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int first_difference(sbm_frame f, int e);
+    for (int i = 0; i < mon_bytes[e].size(); i++) begin
+      if (i >= f.data.size() || mon_bytes[e][i] != f.data[i]) return i;
+    end
+    return mon_bytes[e].size();
+  endfunction
+
+  // Ends the frame open on egress context e. A frame cut by a reset of its
+  // own group (truncated) has no end beat. The bytes before an abort beat are
+  // a prefix of the frame, and the abort beat itself carries nothing.
+  function automatic void egress_close(int e, bit aborted, bit truncated, int end_bytes);
+    int          g       = e / 8;
+    int          length  = mon_bytes[e].size();
+    int          prefix  = aborted ? length - end_bytes : length;
+    bit          current = mon_epoch[e] == model.epoch;
+    frame_list_t cands   = current ? model.candidates(mon_queue[e]) : mon_cands[e];
+    sbm_frame    hit     = null;
+
+    foreach (cands[i]) begin
+      sbm_frame f = cands[i];
+      if (hit != null) break;
+      if (!aborted && !truncated) begin
+        if (f.allow_whole && length == f.data.size() && is_prefix(f, e, length)) hit = f;
+      end else if (truncated) begin
+        if (is_prefix(f, e, length)) hit = f;
+      end else if ((f.allow_abort || abort_open[g] > 0 || !current) && is_prefix(f, e, prefix)) begin
+        hit = f;
+      end
+    end
+
+    if (hit == null) begin
+      if (cands.size() == 0) begin
+        fail($sformatf("frame of %0d bytes left %s from queue %0d, which holds no frame that may leave",
+                       length, context_name(e), mon_queue[e]));
+      end else begin
+        string note = "";
+        if (aborted) note = " (aborted)";
+        if (truncated) note = " (cut by reset)";
+        fail($sformatf("frame of %0d bytes%s left %s from queue %0d and matches no frame that may leave; it differs from %s at byte %0d; candidates:%s",
+                       length, note, context_name(e),
+                       mon_queue[e], cands[0].describe(), first_difference(cands[0], e), queue_text(cands)));
+      end
+    end else begin
+      if (hit.cut == CUT_NO && hit.complete && mon_first[e] <= hit.t_last_in)
+        fail($sformatf("%s started to leave before its last beat arrived, but it is stored and forwarded",
+                       hit.describe()));
+      if (hit.cut == CUT_NO && !hit.complete && !truncated && !aborted)
+        fail($sformatf("%s left whole before its last beat arrived", hit.describe()));
+      hit.t_first_out = mon_first[e];
+      if (latency_on) begin
+        real cycles = (mon_first[e] - hit.t_first_in) / core_ns;
+        if (cycles > latency_max) latency_max = cycles;
+      end
+      if (current) model.resolve(hit, !truncated);
+    end
+    if (aborted || truncated) frames_aborted++;
+    frames_out++;
+    mon_open[e] = 0;
+    mon_bytes[e].delete();
+    model.finish_output(e);
+  endfunction
+
+  function automatic void egress_beat(int g, logic [31:0] data, logic [3:0] keep, logic last, logic [3:0] user,
+                                      real now);
+    int e        = 2 * (4 * g + int'(user[1:0])) + int'(user[2]);
+    bit aborted  = user[3];
+    int bytes    = 4;
+    string name  = g == 0 ? "pga" : "pgb";
+
+    if (!last && keep != 4'hF) fail($sformatf("%s_out_tkeep is %b on a beat without tlast", name, keep));
+    if (last && keep != 4'h1 && keep != 4'h3 && keep != 4'h7 && keep != 4'hF)
+      fail($sformatf("%s_out_tkeep is %b on a tlast beat", name, keep));
+    if (aborted && !last) fail($sformatf("%s_out_tuser abort is set on a beat without tlast", name));
+    if (cell_left[g] > 0 && cell_context[g] != e && abort_open[g] == 0)
+      fail($sformatf("%s beat of %s came inside a cell of %s", name, context_name(e), context_name(cell_context[g])));
+    if (core_low_edges[g] >= 4 && !(last && aborted))
+      fail($sformatf("%s sent a data beat while rst_core_n is low", name));
+
+    if (last) bytes = keep == 4'hF ? 4 : keep == 4'h7 ? 3 : keep == 4'h3 ? 2 : 1;
+
+    // The first beat of a context that a clock stop left open closes that frame.
+    if (close_due[e]) begin
+      close_due[e] = 0;
+      if (mon_open[e]) fail($sformatf("bench error: %s open while a close beat is due", context_name(e)));
+      if (!(last && aborted && keep == 4'b0001))
+        fail($sformatf("first beat of %s after the clock stop is not the abort beat closing its open frame",
+                       context_name(e)));
+      cell_left[g] = 0;
+      return;
+    end
+
+    // A frame may still start from the egress FIFO just after a core reset
+    // asserts. It is one of the frames dequeued before the reset.
+    if (!mon_open[e]) begin
+      mon_queue[e] = model.start_output(e);
+      mon_epoch[e] = model.epoch;
+      if (mon_queue[e] < 0 && core_low_edges[g] > 0 && reset_cands[e].size() > 0) begin
+        mon_cands[e] = reset_cands[e];
+        mon_epoch[e] = model.epoch - 1;
+      end else if (mon_queue[e] < 0) begin
+        fail($sformatf("frame left %s, which has no dequeue waiting", context_name(e)));
+        return;
+      end else begin
+        mon_cands[e] = model.candidates(mon_queue[e]);
+      end
+      mon_open[e]  = 1;
+      mon_beats[e] = 0;
+      mon_first[e] = now;
+      mon_bytes[e].delete();
+    end
+
+    if (mon_beats[e] % 8 == 0) begin
+      cell_context[g] = e;
+      cell_left[g]    = 8;
+    end
+    cell_left[g]--;
+    if (last) cell_left[g] = 0;
+    if (counting && (cell_left[g] == 0)) cells_out_count++;
+    mon_beats[e]++;
+    for (int b = 0; b < bytes; b++) mon_bytes[e].push_back(data[8 * b +: 8]);
+    if (last) egress_close(e, aborted, 0, bytes);
+  endfunction
+
+  // A reset of the group ends its egress frames without an end beat. After a
+  // clock stop the group still owes each of them an abort beat.
+  function automatic void egress_cut(int g, bit pin);
+    for (int e = 8 * g; e < 8 * g + 8; e++) begin
+      if (mon_open[e]) begin
+        egress_close(e, 0, 1, 0);
+        close_due[e] = !pin;
+      end
+      if (pin) close_due[e] = 0;
+    end
+    cell_left[g] = 0;
+  endfunction
+
+  // ==========================================================================
+  // Group clock edges
+  // ==========================================================================
+  task automatic group_edge(int g);
+    real         now        = $realtime;
+    logic        in_ready   = g == 0 ? pga_in_tready  : pgb_in_tready;
+    logic        out_valid  = g == 0 ? pga_out_tvalid : pgb_out_tvalid;
+    logic [31:0] out_data   = g == 0 ? pga_out_tdata  : pgb_out_tdata;
+    logic [3:0]  out_keep   = g == 0 ? pga_out_tkeep  : pgb_out_tkeep;
+    logic        out_last   = g == 0 ? pga_out_tlast  : pgb_out_tlast;
+    logic [3:0]  out_user   = g == 0 ? pga_out_tuser  : pgb_out_tuser;
+    logic        group_rst  = g == 0 ? rst_pga_n      : rst_pgb_n;
+    logic [40:0] out_beat   = {out_data, out_keep, out_last, out_user};
+    string       name       = g == 0 ? "pga" : "pgb";
+
+    if (!rst_core_n) core_low_edges[g]++;
+    else core_low_edges[g] = 0;
+
+    if (checks_on) begin
+      if (!group_rst && in_ready) fail($sformatf("%s_in_tready is high while rst_%s_n is low", name, name));
+      if (!group_rst && out_valid) fail($sformatf("%s_out_tvalid is high while rst_%s_n is low", name, name));
+      if (core_low_edges[g] >= 3 && in_ready) fail($sformatf("%s_in_tready is high while rst_core_n is low", name));
+      if (group_disabled[g] && in_ready) fail($sformatf("%s_in_tready is high while the group is disabled", name));
+      if (group_disabled[g] && out_valid) fail($sformatf("%s_out_tvalid is high while the group is disabled", name));
+      if (hold_check_off[g] == 0 && group_rst && rst_core_n && hold_prev_valid[g]) begin
+        if (!out_valid) fail($sformatf("%s_out_tvalid fell before its beat was taken", name));
+        else if (out_beat != hold_prev_beat[g]) fail($sformatf("%s egress beat changed before it was taken", name));
+      end
+    end
+    hold_prev_valid[g] = out_valid && !out_tready[g];
+    hold_prev_beat[g]  = out_beat;
+
+    if (counting) begin
+      if (!in_tvalid[g]) idle_edges[g]++;
+      else if (!in_ready) stall_edges[g]++;
+      else taken_edges[g]++;
+    end
+    if (in_tvalid[g] && in_ready) ingress_accept(g, now);
+    if (!(in_tvalid[g] && !in_ready)) ingress_pick(g, now);
+
+    if (checks_on && out_valid && out_tready[g]) egress_beat(g, out_data, out_keep, out_last, out_user, now);
+    next_out_tready[g] = ready_force[g] > 0 || chance(out_ready_percent[g]);
+  endtask
+
+  always @(posedge clk_pga) group_edge(0);
+  always @(posedge clk_pgb) group_edge(1);
+
+  // Inputs change at the falling edge, away from every sampling edge.
+  always @(negedge clk_pga) begin
+    in_tvalid[0]  = next_tvalid[0];
+    in_tdata[0]   = next_tdata[0];
+    in_tkeep[0]   = next_tkeep[0];
+    in_tlast[0]   = next_tlast[0];
+    in_tuser[0]   = next_tuser[0];
+    out_tready[0] = next_out_tready[0];
+  end
+
+  always @(negedge clk_pgb) begin
+    in_tvalid[1]  = next_tvalid[1];
+    in_tdata[1]   = next_tdata[1];
+    in_tkeep[1]   = next_tkeep[1];
+    in_tlast[1]   = next_tlast[1];
+    in_tuser[1]   = next_tuser[1];
+    out_tready[1] = next_out_tready[1];
+  end
+
+  // ==========================================================================
+  // Core clock edges: scheduler and status checks
+  // ==========================================================================
+  function automatic void check_status(real now);
+    logic [63:0] ready = sch_q_ready;
+    int          free  = int'(sch_free_cells);
+    int          stored = 0;
+    int          busiest = 0;
+
+    for (int q = 0; q < 64; q++) begin
+      int may_count  = model.may_ready[q] - model.pending[q] - model.lost[q];
+      int sure_count = model.sure_ready[q] - model.pending[q] - model.lost[q];
+      if (ready[q] && may_count < 1)
+        fail($sformatf("sch_q_ready[%0d] is high, but the queue holds no frame that may start (%s)", q,
+                       model.queue_state(q)));
+      if (!ready[q] && sure_count >= 1 && model.cut_block[q] == 0)
+        fail($sformatf("sch_q_ready[%0d] is low, but the queue has held a complete frame for %0.0f ns (%s)", q,
+                       model.settle_ns, model.queue_state(q)));
+      if (model.pending[q] + model.lost[q] == 0) stored += model.sure_cells[q];
+    end
+    if (free < TOTAL_CELLS - model.used_high)
+      fail($sformatf("sch_free_cells is %0d, but at most %0d cells can be in use", free, model.used_high));
+    if (free > TOTAL_CELLS - stored)
+      fail($sformatf("sch_free_cells is %0d, but %0d cells hold stored frames", free, stored));
+
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      if (model.outstanding[e] > busiest) busiest = model.outstanding[e];
+    end
+    if (!sch_deq_ready && deq_rule_off == 0 && now >= deq_rule_from && busiest < 2)
+      fail("sch_deq_ready is low, but no reader context has a dequeue waiting");
+  endfunction
+
+  function automatic bit may_dequeue(int q, logic [63:0] ready, bit taken_now, int taken_queue, real now);
+    bit unsure;
+    int e;
+    if (taken_now && taken_queue == q) return 0;
+    if (sched_hold[q] || group_hold[q / 32] > 0 || sched_all_hold) return 0;
+    e = model.egress_context(q, now, unsure);
+    if (unsure) return 0;
+    if (model.pending[q] > 0 && deq_class[q] != bit'(e % 2)) return 0;
+    if (model.outstanding[e] >= sched_cap) return 0;
+    return 1;
+  endfunction
+
+  // A dequeue is served when sch_q_ready of its queue is high in the cycle it
+  // is taken, and ignored otherwise. The scheduler mostly dequeues ready
+  // queues, and now and then probes one that is not ready.
+  always @(posedge clk_core) core_edge();
+
+  task automatic core_edge();
+    real         now   = $realtime;
+    logic [63:0] ready = sch_q_ready;
+    bit          taken = sch_deq_valid && sch_deq_ready;
+    int          choices[$];
+    int          probes[$];
+
+    core_cycles++;
+    model.advance(now);
+    if (checks_on) begin
+      if (!rst_core_n) begin
+        core_edges_low++;
+        if (sch_deq_ready) fail("sch_deq_ready is high while rst_core_n is low");
+        if (core_edges_low >= 2 && ready != 0) fail("sch_q_ready is not zero while rst_core_n is low");
+        if (core_edges_low >= 2 && int'(sch_free_cells) != TOTAL_CELLS)
+          fail($sformatf("sch_free_cells is %0d while rst_core_n is low", sch_free_cells));
+      end else begin
+        core_edges_low = 0;
+        if (now >= bounds_from) check_status(now);
+      end
+    end
+
+    // dequeue taken at this edge
+    if (taken) begin
+      int q = int'(sch_deq_queue);
+      if (!ready[q]) begin
+        deq_rule_from = now + 4.0 * core_ns;
+      end else if (down_count[q / 32] > 0 && now >= down_unsure_until[q / 32]) begin
+        model.silent_dequeue(q);
+        deq_rule_from = now + 32.0 * core_ns;
+      end else if (down_count[q / 32] > 0) begin
+        bit unsure;
+        deq_class[q] = bit'(model.egress_context(q, now, unsure) % 2);
+        model.dequeue(q, now);
+        model.mark_maybe(model.egress_context(q, now, unsure));
+      end else begin
+        bit unsure;
+        deq_class[q] = bit'(model.egress_context(q, now, unsure) % 2);
+        model.dequeue(q, now);
+      end
+      if (deq_kind != DEQ_NORMAL) begin
+        force_queue = -1;
+        forced_count++;
+      end
+    end
+
+    // next dequeue
+    if (sch_deq_valid && !taken) begin
+      next_deq_valid = 1;
+    end else if (force_queue >= 0) begin
+      next_deq_valid = 1;
+      next_deq_queue = 6'(force_queue);
+      next_deq_kind  = force_kind;
+    end else begin
+      next_deq_valid = 0;
+      next_deq_kind  = DEQ_NORMAL;
+      if (sched_on && rst_core_n && chance(sched_percent)) begin
+        for (int q = 0; q < 64; q++) begin
+          if (may_dequeue(q, ready, taken, int'(sch_deq_queue), now)) begin
+            if (ready[q]) choices.push_back(q);
+            else probes.push_back(q);
+          end
+        end
+        if (probes.size() > 0 && chance(probe_percent)) begin
+          next_deq_valid = 1;
+          next_deq_queue = 6'(probes[random_range(0, probes.size() - 1)]);
+        end else if (choices.size() > 0) begin
+          next_deq_valid = 1;
+          next_deq_queue = 6'(choices[random_range(0, choices.size() - 1)]);
+        end
+      end
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    sch_deq_valid = next_deq_valid;
+    sch_deq_queue = next_deq_queue;
+    deq_kind      = next_deq_kind;
+    if (core_cycles % 32 == 0) begin
+      sch_gate_open = {random32(), random32()};
+      sch_gate_next = {random32(), random32()};
+    end
+  end
+
+  always @(posedge clk_scan) scan_in <= 8'(random32());
+
+  // ==========================================================================
+  // Traffic generator
+  // ==========================================================================
+  function automatic int random_member(bit [7:0] members);
+    int pick[$];
+    for (int i = 0; i < 8; i++) if (members[i]) pick.push_back(i);
+    if (pick.size() == 0) return 0;
+    return pick[random_range(0, pick.size() - 1)];
+  endfunction
+
+  always @(posedge clk_core) traffic_edge();
+
+  task automatic traffic_edge();
+    if (traffic_on) begin
+      for (int c = 0; c < NUM_INGRESS; c++) begin
+        if (traffic_contexts[c] && send_queue[c].size() < traffic_depth) begin
+          int length = random_length();
+          int cells  = (length + 31) / 32;
+          if (model.used_high + queued_cells + cells <= cell_cap) begin
+            if (stray_percent > 0 && !last_was_cut[c] && chance(stray_percent)) begin
+              sbm_frame stray = new_frame(c / 2, c % 2 == 1, 0, 0, random_range(1, 40));
+              stray.stray = 1;
+              send(stray);
+            end else begin
+              sbm_frame f = new_frame(c / 2, c % 2 == 1, random_member(traffic_dests), random_member(traffic_classes), length);
+              f.err      = chance(err_percent);
+              f.beat_gap = random_range(0, gap_high);
+              if (f.num_beats() > 2 && chance(cut_percent)) f.cut_after = random_range(1, f.num_beats() - 1);
+              send(f);
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // Moves an asynchronous change away from every clock edge.
+  task automatic clear_of_edges();
+    for (int tries = 0; tries < 20; tries++) begin
+      bit close = 0;
+      for (int k = 0; k < 3; k++) begin
+        real gap = edge_due[k] - $realtime;
+        if (gap < 0.15 && gap > -0.15) close = 1;
+      end
+      if (!close) break;
+      #(0.31);
+    end
+  endtask
+
+  function automatic real min_reset_ns();
+    real longest = core_ns;
+    if (group_ns[0] > longest) longest = group_ns[0];
+    if (group_ns[1] > longest) longest = group_ns[1];
+    return 16.0 * longest + 0.5;
+  endfunction
+
+  task automatic wait_ingress_idle(real limit_ns);
+    real start = $realtime;
+    while (!ingress_idle()) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit_ns) begin
+        fail("ingress frames could not be sent in time (in_tready held low)");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_resolved(sbm_frame f, real limit_ns);
+    real start = $realtime;
+    while (!f.resolved) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s never left", f.describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_complete(sbm_frame f);
+    send(f);
+    while (!f.complete && !f.resolved) @(posedge clk_core);
+    wait_core(150);
+  endtask
+
+  // Waits until nothing for port p is queued, stored or held by a reclaim.
+  task automatic wait_port_empty(int p, real limit_ns);
+    real start = $realtime;
+    bit  busy  = 1;
+    while (busy) begin
+      @(posedge clk_core);
+      busy = model.port_used_high[p] != 0;
+      for (int c = 0; c < NUM_INGRESS; c++) begin
+        if (sending[c] != null) busy = busy || sending[c].dest == p;
+        foreach (send_queue[c][i]) busy = busy || send_queue[c][i].dest == p;
+      end
+      for (int tc = 0; tc < 8; tc++) busy = busy || model.may_ready[8 * p + tc] != 0 || model.pending[8 * p + tc] != 0;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("bench error: port %0d did not empty", p));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until queue q is empty and no frame that must leave is left for it.
+  task automatic wait_queue_idle(int q, real limit_ns);
+    real start = $realtime;
+    int  quiet = 0;
+    while (quiet < 200) begin
+      bit busy = sch_q_ready[q] || model.pending[q] != 0;
+      @(posedge clk_core);
+      for (int c = 0; c < NUM_INGRESS; c++) begin
+        if (sending[c] != null) busy = busy || sending[c].queue_number() == q;
+        foreach (send_queue[c][i]) busy = busy || send_queue[c][i].queue_number() == q;
+        foreach (model.lists[q * NUM_INGRESS + c][i]) busy = busy || !model.lists[q * NUM_INGRESS + c][i].allow_absent;
+      end
+      quiet = busy ? 0 : quiet + 1;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("bench error: queue %0d did not empty", q));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_free(int expected, real limit_ns);
+    real start = $realtime;
+    int  stable = 0;
+    while (stable < 40) begin
+      @(posedge clk_core);
+      if (int'(sch_free_cells) == expected) stable++;
+      else stable = 0;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("sch_free_cells is %0d, expected %0d", sch_free_cells, expected));
+        return;
+      end
+    end
+  endtask
+
+  // Closes any frame left open at an ingress port, so that no partial frame
+  // stays in the buffer at the end.
+  task automatic close_open_frames();
+    for (int c = 0; c < NUM_INGRESS; c++) begin
+      if (last_was_cut[c] || left_open[c] != null) begin
+        void'(send_new(c / 2, c % 2 == 1, random_range(0, 7), random_range(0, 6), random_range(4, 64)));
+      end
+    end
+  endtask
+
+  task automatic drain(real limit_ns);
+    real start = $realtime;
+    int  quiet = 0;
+    traffic_on = 0;
+    close_open_frames();
+    wait_ingress_idle(limit_ns);
+    sched_on         = 1;
+    sched_percent    = 100;
+    sched_hold       = '0;
+    sched_all_hold   = 0;
+    out_ready_percent = '{100, 100};
+    while (quiet < 400) begin
+      bit busy = sch_q_ready != 0;
+      @(posedge clk_core);
+      for (int e = 0; e < NUM_EGRESS; e++) busy = busy || mon_open[e] || model.outstanding[e] > 0;
+      quiet = busy ? 0 : quiet + 1;
+      if ($realtime - start > limit_ns) begin
+        string text = "";
+        for (int e = 0; e < NUM_EGRESS; e++)
+          if (mon_open[e] || model.outstanding[e] > 0)
+            text = {text, $sformatf(" %s: open %0d, dequeued %0d;", context_name(e), mon_open[e],
+                                    model.outstanding[e])};
+        fail($sformatf("drain did not finish: sch_q_ready %h;%s", sch_q_ready, text));
+        return;
+      end
+    end
+  endtask
+
+  task automatic final_checks();
+    wait_free(TOTAL_CELLS, 20000.0);
+    if (sch_q_ready != 0) fail($sformatf("sch_q_ready is %h after the drain", sch_q_ready));
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      if (mon_open[e]) fail($sformatf("egress frame of port %0d still open at the end", e / 2));
+    end
+    model.end_check();
+  endtask
+
+  task automatic dequeue_forced(int q, int kind, real limit_ns);
+    real start = $realtime;
+    int  count = forced_count;
+    force_queue = q;
+    force_kind  = kind;
+    while (forced_count == count) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("forced dequeue of queue %0d was not taken", q));
+        force_queue = -1;
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets and clock stops
+  // ==========================================================================
+  function automatic void group_down_begin(int g, real now, bit pin);
+    if (down_count[g] == 0) begin
+      down_unsure_until[g] = now + 5.0 * core_ns;
+    end
+    down_count[g]++;
+    group_hold[g]++;
+    hold_check_off[g]++;
+    deq_rule_off++;
+    egress_cut(g, pin);
+    model.group_hit(g, now, 1);
+    model.flush_group(g, now, 4.5 * core_ns);
+    for (int c = 8 * g; c < 8 * g + 8; c++) left_open[c] = null;
+  endfunction
+
+  // Dequeues that might have left whole are settled well after the release.
+  task automatic group_down_end(int g);
+    model.group_hit_end(g, $realtime);
+    fork
+      begin
+        wait_core(200);
+        model.settle_maybe(g);
+        down_count[g]--;
+        group_hold[g]--;
+        hold_check_off[g]--;
+        deq_rule_off--;
+      end
+    join_none
+  endtask
+
+  task automatic set_group_reset(int g, logic level);
+    if (g == 0) rst_pga_n = level;
+    else rst_pgb_n = level;
+  endtask
+
+  // A frame is made to wait at the port, so that the first cycle after the
+  // release offers a transfer.
+  task automatic offer_frame(int g);
+    int c = 8 * g + random_range(0, 7);
+    if (context_load(c) == 0 && !last_was_cut[c])
+      void'(send_new(c / 2, c % 2 == 1, random_range(0, 7), random_range(0, 6), random_range(8, 200)));
+  endtask
+
+  task automatic group_reset(int g, real length_ns);
+    clear_of_edges();
+    set_group_reset(g, 1'b0);
+    group_down_begin(g, $realtime, 1);
+    #(length_ns);
+    offer_frame(g);
+    clear_of_edges();
+    set_group_reset(g, 1'b1);
+    group_down_end(g);
+  endtask
+
+  function automatic void core_down_begin();
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      reset_cands[e].delete();
+      foreach (model.pending_queue[e][i]) begin
+        frame_list_t cands = model.candidates(model.pending_queue[e][i]);
+        foreach (cands[k]) reset_cands[e].push_back(cands[k]);
+      end
+    end
+    model.core_reset();
+    abort_open[0]++;
+    abort_open[1]++;
+    ready_force[0]++;
+    ready_force[1]++;
+    hold_check_off[0]++;
+    hold_check_off[1]++;
+    deq_rule_off++;
+    bounds_from = 1.0e12;
+    force_queue = -1;
+    for (int c = 0; c < NUM_INGRESS; c++) left_open[c] = null;
+  endfunction
+
+  task automatic core_down_end();
+    bounds_from = $realtime + 8.0 * core_ns;
+    fork
+      begin
+        #(40.0 * (group_ns[0] > group_ns[1] ? group_ns[0] : group_ns[1]));
+        for (int e = 0; e < NUM_EGRESS; e++) begin
+          if (mon_open[e] && mon_epoch[e] != model.epoch && group_run[e / 8] && down_count[e / 8] == 0)
+            fail($sformatf("egress frame of %s was not ended with abort after the core reset", context_name(e)));
+        end
+        abort_open[0]--;
+        abort_open[1]--;
+        ready_force[0]--;
+        ready_force[1]--;
+        hold_check_off[0]--;
+        hold_check_off[1]--;
+        deq_rule_off--;
+      end
+    join_none
+  endtask
+
+  // The first core cycle after the release offers a dequeue, which meets
+  // empty queues and must be ignored.
+  task automatic core_reset(real length_ns);
+    clear_of_edges();
+    rst_core_n = 1'b0;
+    core_down_begin();
+    #(length_ns);
+    offer_frame(0);
+    offer_frame(1);
+    force_queue = random_range(0, 63);
+    force_kind  = DEQ_IGNORED;
+    clear_of_edges();
+    rst_core_n = 1'b1;
+    core_down_end();
+  endtask
+
+  task automatic all_resets(real length_ns);
+    clear_of_edges();
+    rst_core_n = 1'b0;
+    rst_pga_n  = 1'b0;
+    rst_pgb_n  = 1'b0;
+    core_down_begin();
+    group_down_begin(0, $realtime, 1);
+    group_down_begin(1, $realtime, 1);
+    #(length_ns);
+    offer_frame(0);
+    offer_frame(1);
+    clear_of_edges();
+    rst_core_n = 1'b1;
+    rst_pga_n  = 1'b1;
+    rst_pgb_n  = 1'b1;
+    core_down_end();
+    group_down_end(0);
+    group_down_end(1);
+  endtask
+
+  // A stop longer than the detection time puts the group in reset.
+  task automatic stop_group_clock(int g);
+    #(random_range(0, 7999) / 1000.0);
+    group_run[g] = 0;
+    group_down_begin(g, $realtime, 0);
+  endtask
+
+  task automatic start_group_clock(int g);
+    group_run[g] = 1;
+    group_down_end(g);
+  endtask
+
+  // ==========================================================================
+  // Common traffic set-ups
+  // ==========================================================================
+  task automatic traffic_mix(int cap);
+    traffic_contexts = '1;
+    traffic_dests    = '1;
+    traffic_classes  = '1;
+    traffic_length   = 2;
+    err_percent      = 0;
+    cut_percent      = 0;
+    stray_percent    = 0;
+    gap_high         = 0;
+    cell_cap         = cap;
+    traffic_depth    = 1;
+    traffic_on       = 1;
+  endtask
+
+  task automatic scheduler(int percent, int cap, int ready_percent);
+    sched_on          = 1;
+    sched_percent     = percent;
+    sched_cap         = cap;
+    out_ready_percent = '{ready_percent, ready_percent};
+  endtask
+
+  function automatic string ratio(longint count, real window_ns);
+    return $sformatf("%0.2f", 4.0 * real'(count) * core_ns / window_ns);
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- workload
+  task automatic test_workload();
+    real start;
+    line_rate = 1;
+    sticky_percent = 60;
+    traffic_mix(700);
+    traffic_depth = 2;
+    scheduler(100, 2, 100);
+    #(3000.0);
+    start = $realtime;
+    counting = 1;
+    #(20000.0);
+    counting = 0;
+    $display("FIGURE line_rate_cells_in_per_4_cycles %s", ratio(cells_in_count, $realtime - start));
+    $display("FIGURE line_rate_cells_out_per_4_cycles %s", ratio(cells_out_count, $realtime - start));
+    drain(60000.0);
+  endtask
+
+  // ---------------------------------------------------------------- saturate
+  task automatic test_saturate();
+    real   start;
+    string cells_in;
+    string cells_out;
+
+    // prefill over many queues
+    traffic_mix(420);
+    traffic_length = 1;
+    traffic_depth  = 2;
+    traffic_classes = 8'b1011_0111;
+    sched_on = 0;
+    out_ready_percent = '{100, 100};
+    while (!(model.used_high >= 400)) @(posedge clk_core);
+    traffic_on = 0;
+    wait_ingress_idle(20000.0);
+    wait_core(150);
+
+    // flood
+    cell_cap = 900;
+    traffic_classes = '1;
+    traffic_depth = 3;
+    traffic_on = 1;
+    scheduler(100, 2, 100);
+    wait_core(400);
+    start = $realtime;
+    counting = 1;
+    wait_core(3000);
+    counting = 0;
+    cells_in  = ratio(cells_in_count, $realtime - start);
+    cells_out = ratio(cells_out_count, $realtime - start);
+    for (int g = 0; g < 2; g++)
+      $display("group %0d ingress edges: %0d taken, %0d refused, %0d idle", g, taken_edges[g], stall_edges[g],
+               idle_edges[g]);
+    $display("FIGURE cells_in_per_4_cycles %s", cells_in);
+    $display("FIGURE cells_out_per_4_cycles %s", cells_out);
+    if (cells_in.atoreal() < 2.0) fail($sformatf("%s cells in every 4 core cycles, below 2 at saturation", cells_in));
+    if (cells_out.atoreal() < 2.0) fail($sformatf("%s cells out every 4 core cycles, below 2 at saturation", cells_out));
+    drain(60000.0);
+  endtask
+
+  // ---------------------------------------------------------------- latency
+  task automatic test_latency();
+    sbm_frame f;
+    string    figure;
+    scheduler(100, 4, 100);
+    latency_on = 1;
+    for (int i = 0; i < 24; i++) begin
+      wait_core(random_range(20, 40));
+      repeat (random_range(0, 7)) @(posedge clk_pga);
+      f = send_new(random_range(0, 7), 1, random_range(0, 7), 7, random_range(64, 256));
+      wait_resolved(f, 20000.0);
+      if (f.cut != CUT_YES) fail($sformatf("bench error: %s was not sure to cut through", f.describe()));
+    end
+    latency_on = 0;
+    figure = $sformatf("%0.2f", latency_max);
+    $display("FIGURE express_latency_cycles %s", figure);
+    if (figure.atoreal() > 30.0) fail($sformatf("express latency %s core cycles, above 30", figure));
+    drain(20000.0);
+  endtask
+
+  // ---------------------------------------------------------------- preempt
+  task automatic test_preempt();
+    express_first = 1;
+    traffic_mix(600);
+    traffic_on = 0;
+    scheduler(70, 2, 85);
+    fork
+      begin
+        real stop_at = $realtime + 16000.0;
+        while ($realtime < stop_at) begin
+          @(posedge clk_core);
+          for (int c = 0; c < NUM_INGRESS; c++) begin
+            if (context_load(c) < 2 && model.used_high + queued_cells < 600) begin
+              sbm_frame f;
+              if (c % 2 == 1) begin
+                f = new_frame(c / 2, 1, random_range(0, 7), chance(70) ? 7 : random_range(0, 6),
+                              chance(10) ? random_range(1, 59) : random_range(60, 200));
+              end else begin
+                f = new_frame(c / 2, 0, random_range(0, 7), chance(35) ? 7 : random_range(0, 6),
+                              random_range(120, 1518));
+                f.beat_gap = chance(30) ? random_range(1, 3) : 0;
+              end
+              send(f);
+            end
+          end
+        end
+      end
+    join
+    drain(80000.0);
+  endtask
+
+  // ---------------------------------------------------------------- limits
+  task automatic send_settled(sbm_frame f);
+    send(f);
+    while (!(f.complete || f.resolved)) @(posedge clk_core);
+    wait_free(TOTAL_CELLS - model.exact_used, 30000.0);
+  endtask
+
+  task automatic test_limits();
+    bit [15:0] addresses[3];
+    bit [31:0] values[3];
+    int        expected_stored;
+    sbm_frame  f;
+    int        free;
+    int        q;
+
+    scheduler(100, 2, 100);
+    sched_all_hold = 1;
+
+    // per-port limits 3 + p, with a no-write slot and two unknown addresses
+    addresses = '{16'h0010, 16'h0000, 16'h0011};
+    values    = '{32'd3, 32'd0, 32'd4};
+    send_config(addresses, values);
+    addresses = '{16'h0012, 16'h0018, 16'h0013};
+    values    = '{32'd5, 32'd0, 32'd6};
+    send_config(addresses, values);
+    addresses = '{16'h0014, 16'h0015, 16'h1010};
+    values    = '{32'd7, 32'd8, 32'd0};
+    send_config(addresses, values);
+    addresses = '{16'h0016, 16'h0017, 16'h0110};
+    values    = '{32'hFFFF_F809, 32'd10, 32'd1};
+    send_config(addresses, values);
+    for (int p = 0; p < 8; p++) begin
+      if (model.port_limit[p] != 3 + p) fail($sformatf("bench error: limit of port %0d is %0d", p, model.port_limit[p]));
+    end
+    model.exact_total = 1;
+    model.exact_port  = '1;
+
+    for (int p = 0; p < 8; p++) begin
+      expected_stored = 0;
+      for (int n = 0; n <= (3 + p) / 2; n++) begin
+        f = new_frame(random_range(0, 7), 0, p, random_range(0, 7), 64);
+        send_settled(f);
+        if (n < (3 + p) / 2 && f.bad != BAD_NONE) fail("bench error: frame under the port limit was dropped");
+        if (n == (3 + p) / 2 && f.bad != BAD_SURE) fail("bench error: frame over the port limit was kept");
+      end
+      f = new_frame(random_range(0, 7), chance(50), p, random_range(0, 6), random_range(1, 32));
+      send_settled(f);
+    end
+
+    // a cut-through frame meets the limit of port 6 and is aborted
+    sched_all_hold = 0;
+    wait_core(100);
+    wait_free(TOTAL_CELLS, 30000.0);
+    drain(30000.0);
+    sched_all_hold = 1;
+    f = new_frame(1, 1, 6, 7, 12 * 32);
+    send_settled(f);
+    if (f.cut != CUT_YES || f.bad != BAD_SURE) fail("bench error: cut-through frame at the port limit");
+    sched_all_hold = 0;
+    wait_resolved(f, 20000.0);
+    wait_free(TOTAL_CELLS, 30000.0);
+
+    // limits back to 1024
+    for (int p = 0; p < 8; p += 3) begin
+      addresses = '{16'(16'h0010 + p), 16'(16'h0011 + p), 16'(16'h0012 + (p == 6 ? 1 : p))};
+      values    = '{32'd1024, 32'd1024, 32'd1024};
+      send_config(addresses, values);
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (model.port_limit[p] != TOTAL_CELLS) fail($sformatf("bench error: limit of port %0d not restored", p));
+    end
+
+    // fill the buffer from both groups at once
+    model.exact_total = 0;
+    model.exact_port  = '0;
+    sched_all_hold    = 1;
+    traffic_mix(1000);
+    traffic_classes = 8'h7F;
+    length_low      = 32;
+    length_high     = 256;
+    traffic_length  = 0;
+    traffic_depth   = 2;
+    while (!(model.used_high + queued_cells >= 990)) @(posedge clk_core);
+    traffic_on = 0;
+    wait_ingress_idle(40000.0);
+    wait_core(200);
+    model.exact_used  = model.used_high;
+    for (int p = 0; p < 8; p++) model.exact_port_used[p] = model.port_used_high[p];
+    model.exact_total = 1;
+    model.exact_port  = '1;
+    wait_free(TOTAL_CELLS - model.exact_used, 30000.0);
+    free = TOTAL_CELLS - model.exact_used;
+
+    // frames that do not fit, and one that fits exactly
+    f = new_frame(random_range(0, 7), 0, random_range(0, 7), random_range(0, 6), 32 * (free + 2));
+    send_settled(f);
+    f = new_frame(random_range(0, 7), 0, random_range(0, 7), random_range(0, 6), 32 * free);
+    send_settled(f);
+    wait_free(0, 30000.0);
+    f = new_frame(random_range(0, 3), 0, random_range(0, 7), random_range(0, 6), 20);
+    send(f);
+    f = new_frame(random_range(4, 7), 1, random_range(0, 7), random_range(0, 6), 40);
+    send_settled(f);
+
+    // free one stored frame, then abort a cut-through frame at the full buffer
+    q = -1;
+    for (int i = 0; i < 64 && q < 0; i++) begin
+      if (model.sure_ready[i] > 0 && i % 8 != 7) q = i;
+    end
+    sched_hold     = '1;
+    sched_hold[q]  = 0;
+    sched_all_hold = 0;
+    while (!(model.pending[q] > 0)) @(posedge clk_core);
+    sched_hold = '1;
+    while (!(model.pending[q] == 0)) @(posedge clk_core);
+    wait_free(TOTAL_CELLS - model.exact_used, 30000.0);
+    free = TOTAL_CELLS - model.exact_used;
+    f = new_frame(random_range(0, 7), 1, random_range(0, 7), 7, 32 * (free + 2));
+    send_settled(f);
+    if (free > 0 && (f.cut != CUT_YES || f.bad != BAD_SURE)) fail("bench error: cut-through frame at the full buffer");
+
+    model.exact_total = 0;
+    model.exact_port  = '0;
+    drain(60000.0);
+  endtask
+
+  // ---------------------------------------------------------------- config
+  task automatic test_config();
+    bit [15:0] addresses[3];
+    bit [31:0] values[3];
+    sbm_frame  f;
+    sbm_frame  g;
+
+    traffic_mix(500);
+    traffic_contexts = 16'h3FFF;
+    traffic_classes  = 8'h7E;
+    traffic_length   = 0;
+    length_low       = 8;
+    length_high      = 300;
+    gap_high         = 2;
+    scheduler(60, 2, 90);
+    #(2000.0);
+
+    // class 0 becomes express
+    addresses = '{16'h0002, 16'h0003, 16'h0000};
+    values    = '{32'h0000_0081, random32(), random32()};
+    send_config(addresses, values);
+    f = new_frame(2, 1, 5, 0, 6 * 32 + 5);
+    f.err = 1;
+    f.beat_gap = 2;
+    send(f);
+    g = send_new(6, 1, 1, 0, 150);
+    void'(send_new(3, 0, 5, 0, 90));
+    wait_resolved(f, 30000.0);
+    if (f.cut != CUT_YES) fail("bench error: frame to class 0 was not sure to cut through");
+    wait_resolved(g, 30000.0);
+
+    // no class is express
+    write_register(16'h0002, 32'h0000_0000);
+    f = new_frame(1, 1, 6, 7, 4 * 32);
+    f.err = 1;
+    send(f);
+    g = send_new(5, 1, 2, 7, 100);
+    wait_resolved(g, 30000.0);
+    while (!(f.complete)) @(posedge clk_core);
+    if (f.cut != CUT_NO) fail("bench error: frame to class 7 was not stored and forwarded");
+
+    // default mask and a new hash seed
+    addresses = '{16'h0003, 16'h0002, 16'h0004};
+    values    = '{random32(), 32'h0000_0080, 32'hFFFF_FFFF};
+    send_config(addresses, values);
+
+    // port 3 limited to five cells through the configuration
+    traffic_dests = 8'b1111_0111;
+    wait_port_empty(3, 40000.0);
+    write_register(16'h0013, 32'd5);
+    for (int tc = 0; tc < 8; tc++) sched_hold[24 + tc] = 1;
+    model.exact_port_used[3] = 0;
+    model.exact_port[3]      = 1;
+    f = new_frame(0, 0, 3, 1, 3 * 32);
+    send_complete(f);
+    f = new_frame(4, 0, 3, 2, 3 * 32);
+    send_complete(f);
+    if (f.bad != BAD_SURE) fail("bench error: frame over the limit of port 3 was kept");
+    f = new_frame(5, 0, 3, 1, 2 * 32);
+    send_complete(f);
+    model.exact_port[3] = 0;
+    write_register(16'h0013, 32'd1024);
+    f = new_frame(1, 0, 3, 4, 40 * 32);
+    send_complete(f);
+    sched_hold    = '0;
+    traffic_dests = '1;
+    wait_resolved(f, 40000.0);
+
+    // group A disabled with frames open in both directions
+    traffic_dests    = '1;
+    traffic_contexts = 16'h3FFF;
+    length_low       = 200;
+    length_high      = 700;
+    gap_high         = 3;
+    out_ready_percent[0] = 30;
+    #(4000.0);
+    write_register(16'h0001, 32'h0000_0002);
+    if (!group_disabled[0]) fail("bench error: group A not disabled");
+    #(2000.0);
+    for (int q = 0; q < 32; q++) begin
+      if (sch_q_ready[q] && model.may_ready[q] - model.pending[q] - model.lost[q] > 0) begin
+        dequeue_forced(q, DEQ_SILENT, 5000.0);
+        break;
+      end
+    end
+    #(1000.0);
+
+    // group A enabled again, then a disable of group B that is ignored
+    length_low  = 8;
+    length_high = 300;
+    gap_high    = 1;
+    write_register(16'h0001, 32'h0000_0003);
+    #(3000.0);
+    out_ready_percent[0] = 90;
+    write_register(16'h0001, 32'h0000_0001);
+    #(3000.0);
+    addresses = '{16'h0001, 16'h0002, 16'h0001};
+    values    = '{32'h0000_0000, 32'h0000_0080, 32'h0000_0003};
+    send_config(addresses, values);
+    #(3000.0);
+    drain(80000.0);
+  endtask
+
+  // ---------------------------------------------------------------- errors
+  task automatic test_errors();
+    sbm_frame f;
+    sbm_frame g;
+    int       q;
+
+    traffic_mix(600);
+    traffic_length = 0;
+    length_low     = 1;
+    length_high    = 600;
+    err_percent    = 15;
+    cut_percent    = 5;
+    stray_percent  = 5;
+    gap_high       = 1;
+    scheduler(80, 2, 85);
+    #(8000.0);
+
+    // abort while the reader waits at the tail, then another frame to the queue
+    traffic_classes = 8'h7F;
+    wait_queue_idle(47, 40000.0);
+    f = new_frame(1, 1, 5, 7, 10 * 32 + 3);
+    f.err      = 1;
+    f.beat_gap = 6;
+    send(f);
+    while (!(f.complete)) @(posedge clk_core);
+    g = send_new(4, 1, 5, 7, 100);
+    wait_resolved(f, 30000.0);
+    wait_resolved(g, 30000.0);
+    if (f.cut != CUT_YES) fail("bench error: errored frame was not sure to cut through");
+
+    // a cut-through frame ended by the next first beat of its context
+    wait_queue_idle(55, 40000.0);
+    f = new_frame(2, 1, 6, 7, 12 * 32);
+    f.cut_after = 30;
+    f.beat_gap  = 4;
+    send(f);
+    g = send_new(2, 1, 6, 7, 100);
+    wait_resolved(f, 30000.0);
+    wait_resolved(g, 30000.0);
+
+    // a queue holding one frame, then dequeues of empty queues
+    traffic_dests = 8'b1111_1011;
+    wait_core(300);
+    q = 8 * 2 + 4;
+    wait_queue_idle(q, 40000.0);
+    sched_hold[q] = 1;
+    f = send_new(5, 0, 2, 4, 200);
+    while (!(f.complete)) @(posedge clk_core);
+    wait_core(120);
+    sched_hold[q] = 0;
+    wait_resolved(f, 20000.0);
+    wait_core(20);
+    sched_hold[q] = 1;
+    dequeue_forced(q, DEQ_IGNORED, 2000.0);
+    dequeue_forced(q + 1, DEQ_IGNORED, 2000.0);
+    wait_core(100);
+    sched_hold[q] = 0;
+    traffic_dests   = '1;
+    traffic_classes = '1;
+    #(8000.0);
+    drain(80000.0);
+  endtask
+
+  // ---------------------------------------------------------------- group_stop
+  task automatic test_group_stop();
+    sbm_frame f;
+    sbm_frame extra[$];
+
+    traffic_mix(600);
+    traffic_length = 0;
+    length_low     = 40;
+    length_high    = 400;
+    scheduler(80, 2, 90);
+    #(3000.0);
+
+    // a short stop goes unnoticed
+    group_run[0] = 0;
+    #(5.0 * core_ns);
+    group_run[0] = 1;
+    #(2000.0);
+
+    // a long stop without reset while group A cuts a frame through to port 6
+    traffic_classes = 8'h7F;
+    wait_queue_idle(55, 40000.0);
+    f = new_frame(1, 1, 6, 7, 20 * 32);
+    f.beat_gap = 3;
+    send(f);
+    while (!(mon_open[13] && mon_beats[13] >= 12)) @(posedge clk_core);
+    stop_group_clock(0);
+    for (int i = 0; i < 3; i++) extra.push_back(send_new(5, 1, 6, 7, random_range(64, 200)));
+    foreach (extra[i]) begin
+      real start = $realtime;
+      while (!extra[i].resolved && $realtime - start < 20000.0) @(posedge clk_core);
+      if (!extra[i].resolved) fail($sformatf("%s held while group A is stopped", extra[i].describe()));
+    end
+    if (mon_open[13]) fail("frame cut through from stopped group A was not ended");
+    for (int q = 0; q < 32; q++) begin
+      if (sch_q_ready[q] && model.may_ready[q] - model.pending[q] - model.lost[q] > 0) begin
+        dequeue_forced(q, DEQ_SILENT, 5000.0);
+        break;
+      end
+    end
+
+    // disable while stopped, restart, enable
+    $display("DBG %0t disable", $realtime);
+    write_register(16'h0001, 32'h0000_0002);
+    #(1000.0);
+    $display("DBG %0t start", $realtime);
+    start_group_clock(0);
+    #(1500.0);
+    $display("DBG %0t enable", $realtime);
+    write_register(16'h0001, 32'h0000_0003);
+    $display("DBG %0t enabled", $realtime);
+    traffic_classes = '1;
+    #(3000.0);
+
+    // stop, reset while stopped, release, restart
+    stop_group_clock(0);
+    #(1000.0);
+    clear_of_edges();
+    rst_pga_n = 1'b0;
+    egress_cut(0, 1);
+    #(500.0);
+    clear_of_edges();
+    rst_pga_n = 1'b1;
+    #(500.0);
+    start_group_clock(0);
+    #(4000.0);
+    drain(80000.0);
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic sweep_frame(int g, int phase, bit core);
+    sbm_frame f = new_frame(4 * g + random_range(0, 3), chance(50), 4 * (1 - g) + random_range(0, 3), 2, 32);
+    send(f);
+    while (!(f.complete)) @(posedge clk_core);
+    #(0.2 + 5.0 * phase);
+    if (core) core_reset(min_reset_ns());
+    else group_reset(g, min_reset_ns());
+    wait_core(150);
+  endtask
+
+  task automatic sweep_dequeue(int g, int phase, bit core);
+    int       q = 8 * (4 * g + random_range(0, 3)) + 3;
+    sbm_frame f = new_frame(4 * (1 - g) + random_range(0, 3), 0, q / 8, 3, 64);
+    sched_hold = '1;
+    send(f);
+    while (!(f.complete)) @(posedge clk_core);
+    wait_core(130);
+    sched_hold[q] = 0;
+    while (!(model.pending[q] > 0)) @(posedge clk_core);
+    sched_hold = '1;
+    #(0.3 + 15.0 * phase);
+    if (core) core_reset(min_reset_ns());
+    else group_reset(g, min_reset_ns());
+    wait_core(150);
+    sched_hold = '0;
+    wait_core(150);
+  endtask
+
+  task automatic test_resets();
+    traffic_mix(500);
+    traffic_length = 0;
+    length_low     = 20;
+    length_high    = 300;
+    scheduler(80, 2, 90);
+    #(2000.0);
+    group_reset(0, min_reset_ns());
+    #(2000.0);
+    group_reset(1, min_reset_ns());
+    #(2000.0);
+    core_reset(min_reset_ns());
+    #(2000.0);
+    all_resets(min_reset_ns());
+    #(2000.0);
+
+    // a long reset of group A, with a dequeue for it that is freed
+    clear_of_edges();
+    rst_pga_n = 1'b0;
+    group_down_begin(0, $realtime, 1);
+    #(500.0);
+    for (int q = 0; q < 32; q++) begin
+      if (sch_q_ready[q] && model.may_ready[q] - model.pending[q] - model.lost[q] > 0) begin
+        dequeue_forced(q, DEQ_SILENT, 3000.0);
+        break;
+      end
+    end
+    #(1000.0);
+    offer_frame(0);
+    clear_of_edges();
+    rst_pga_n = 1'b1;
+    group_down_end(0);
+    #(2000.0);
+
+    // resets at each phase of the crossings
+    traffic_on = 0;
+    drain(60000.0);
+    for (int phase = 0; phase < 8; phase++) sweep_frame(phase % 2, phase, 0);
+    for (int phase = 0; phase < 8; phase++) sweep_dequeue(phase % 2, phase, 0);
+    for (int phase = 0; phase < 8; phase++) sweep_frame(phase % 2, phase, 1);
+    for (int phase = 0; phase < 8; phase++) sweep_dequeue(phase % 2, phase, 1);
+    traffic_on = 1;
+    #(3000.0);
+    drain(60000.0);
+  endtask
+
+  // ---------------------------------------------------------------- ordering
+  task automatic test_ordering();
+    sbm_frame f;
+    sbm_frame g;
+    sbm_frame last_frame;
+
+    scheduler(100, 2, 100);
+
+    // two groups cut through to one queue at once
+    for (int i = 0; i < 12; i++) begin
+      void'(send_new(1, 1, 3, 7, random_range(64, 400)));
+      void'(send_new(6, 1, 3, 7, random_range(64, 400)));
+    end
+    wait_ingress_idle(40000.0);
+    drain(40000.0);
+
+    // express mask changes while frames are arriving
+    f = new_frame(0, 1, 2, 5, 12 * 32);
+    f.beat_gap = 3;
+    send(f);
+    while (!(f.cells_in >= 2)) @(posedge clk_core);
+    write_register(16'h0002, 32'h0000_00A0);
+    g = send_new(5, 1, 2, 5, 300);
+    while (!(f.complete && g.complete)) @(posedge clk_core);
+    if (f.cut != CUT_NO) fail("bench error: frame to class 5 was not stored and forwarded");
+    f = new_frame(2, 1, 6, 7, 14 * 32);
+    f.beat_gap = 3;
+    send(f);
+    while (!(f.cells_in >= 2)) @(posedge clk_core);
+    sched_hold[55] = 1;
+    write_register(16'h0002, 32'h0000_0020);
+    sched_hold[55] = 0;
+    g = send_new(4, 1, 6, 7, 200);
+    wait_resolved(f, 40000.0);
+    wait_resolved(g, 40000.0);
+    write_register(16'h0002, 32'h0000_0080);
+
+    // a slow cut-through frame read as it arrives, while the buffer fills
+    sched_hold = '0;
+    for (int q = 0; q < 16; q++) sched_hold[q] = 1;
+    traffic_mix(985);
+    traffic_dests    = 8'b0000_0011;
+    traffic_classes  = 8'h7F;
+    traffic_contexts = 16'hFF3F;
+    traffic_length   = 0;
+    length_low       = 32;
+    length_high      = 400;
+    traffic_depth    = 2;
+    f = new_frame(4, 1, 7, 7, 19 * 32 + 7);
+    f.beat_gap = 4;
+    send(f);
+    for (int i = 0; i < 4; i++) last_frame = send_new(random_range(0, 2), chance(50), 7, 7, random_range(40, 300));
+    wait_resolved(f, 60000.0);
+    wait_resolved(last_frame, 60000.0);
+    traffic_on = 0;
+    wait_ingress_idle(40000.0);
+    sched_hold = '0;
+    drain(60000.0);
+
+    // many contexts into few queues
+    traffic_mix(600);
+    traffic_dests   = 8'b1000_0010;
+    traffic_classes = 8'b1000_0001;
+    traffic_length  = 0;
+    length_low      = 4;
+    length_high     = 300;
+    gap_high        = 1;
+    traffic_depth   = 3;
+    scheduler(50, 2, 80);
+    #(10000.0);
+    drain(60000.0);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin : main
+    string period_text;
+    real   limit_ns = 400000.0;
+    bit    random_start;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%s", period_text)) core_ns = period_text.atoreal();
+    rng_state = rng_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    repeat (4) void'(random32());
+    if (test_name == "saturate") group_ns = '{4.0, 4.0};
+    core_phase     = random_range(0, 999) * core_ns / 1000.0;
+    group_phase[0] = random_range(0, 999) * group_ns[0] / 1000.0;
+    group_phase[1] = random_range(0, 999) * group_ns[1] / 1000.0;
+    model.core_ns   = core_ns;
+    model.settle_ns = 100.0 * core_ns;
+    model.config_ns = 150.0 * core_ns;
+    foreach (deq_class[q]) deq_class[q] = 0;
+    random_start = test_name == "resets";
+
+    // power-on reset
+    // The clocks run a few cycles with the resets released, so that every
+    // reset synchronizer output is high before the resets assert. Registers
+    // on gated clocks are then reset by a falling edge whatever the start state.
+    options_ready = 1;
+    #(6.0 * core_ns);
+    clear_of_edges();
+    rst_core_n = 1'b0;
+    rst_pga_n  = 1'b0;
+    rst_pgb_n  = 1'b0;
+    #(2.0 * core_ns);
+    checks_on = 1;
+    if (random_start) begin
+      #(min_reset_ns() - 2.0 * core_ns);
+      clear_of_edges();
+      rst_pga_n = 1'b1;
+      #(random_range(0, 20));
+      clear_of_edges();
+      rst_core_n = 1'b1;
+      #(random_range(0, 20));
+      clear_of_edges();
+      rst_pgb_n = 1'b1;
+    end else begin
+      #(20.0 * core_ns);
+      clear_of_edges();
+      rst_core_n = 1'b1;
+      rst_pga_n  = 1'b1;
+      rst_pgb_n  = 1'b1;
+    end
+    bounds_from = $realtime + 8.0 * core_ns;
+    wait_core(10);
+
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s did not finish in %0.0f ns", test_name, limit_ns));
+      end
+    join_none
+
+    case (test_name)
+      "workload":   test_workload();
+      "saturate":   test_saturate();
+      "latency":    test_latency();
+      "preempt":    test_preempt();
+      "limits":     test_limits();
+      "config":     test_config();
+      "errors":     test_errors();
+      "group_stop": test_group_stop();
+      "resets":     test_resets();
+      "ordering":   test_ordering();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (model.failures == 0) final_checks();
+
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("test %s seed %0d: %0d frames in, %0d out, %0d of them aborted or cut", test_name, seed, frames_in,
+             frames_out, frames_aborted);
+    if (model.failures == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+  always @(posedge clk_core) begin
+    if (model.failures > 0 && !finishing) begin
+      finishing = 1;
+      $display("test %s seed %0d stopped at the first failure", test_name, seed);
+      $finish;
+    end
+  end
+
+endmodule
