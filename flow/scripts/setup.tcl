@@ -1,0 +1,183 @@
+# ============================================================================
+# setup.tcl  Shared queries of the kahayan_sbm flow scripts
+# ============================================================================
+
+set ::bank_master        RM_IHPSG13_1P_512x64_c2_bm_bist
+set ::link_master        RM_IHPSG13_2P_512x16_c2_bm_bist
+set ::functional_clocks  {clk_core clk_pga clk_pgb}
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Rounds down to a multiple of step counted from origin, all in microns
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The first bus index in a hierarchical name, e.g. 3 in gen_bank[3].u_ram
+proc instance_index {name} {
+  if {[regexp {\[(\d+)\\?\]} $name -> index]} {
+    return $index
+  }
+  if {[regexp {_(\d+)(\.|$)} $name -> index]} {
+    return $index
+  }
+  error "no index in the instance name $name"
+}
+
+# Instances of one master, ordered by their index
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [instance_index [$inst getName]] $inst]
+    }
+  }
+  set found [lsort -integer -index 0 $found]
+  set indices [lmap entry $found {lindex $entry 0}]
+  if {[llength [lsort -unique $indices]] != [llength $indices]} {
+    error "instances of $master_name share an index: $indices"
+  }
+  return [lmap entry $found {lindex $entry 1}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+
+# Chains 0-3 shift clk_core, 4-5 clk_pga and 6-7 clk_pgb. Each chain enters
+# and leaves on the south flank nearest to its own logic.
+proc chain_domain {chain} {
+  return [lindex {clk_core clk_core clk_core clk_core clk_pga clk_pga clk_pgb clk_pgb} $chain]
+}
+
+proc chain_side {chain} {
+  return [lindex {west west east east west west east east} $chain]
+}
+
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Functional clock ports that reach a net. A clock gate is followed through
+# its clock pin only, any other cell through all of its inputs, and a
+# register output ends the search.
+proc clock_roots {net} {
+  if {[info exists ::clock_roots_cache($net)]} {
+    return $::clock_roots_cache($net)
+  }
+  set roots {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in $::functional_clocks} {
+      lappend roots [$bterm getName]
+    }
+  }
+  set driver [output_iterm $net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    set inputs {}
+    if {$clock_pin eq "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+    } elseif {[[$driver getMTerm] getName] eq "GCLK"} {
+      set inputs [list $clock_pin]
+    }
+    foreach iterm $inputs {
+      set input_net [$iterm getNet]
+      if {$input_net ne "NULL"} {
+        lappend roots {*}[clock_roots $input_net]
+      }
+    }
+  }
+  set ::clock_roots_cache($net) [lsort -unique $roots]
+  return $::clock_roots_cache($net)
+}
+
+# The functional clock of a register, or an empty string
+proc register_domain {inst} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    return ""
+  }
+  set roots [clock_roots [$clock_pin getNet]]
+  if {[llength $roots] != 1} {
+    return ""
+  }
+  return [lindex $roots 0]
+}
+
+proc is_scan_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+}
+
+# A register that samples a port, a constant or another domain directly is
+# the first stage of a synchroniser, and no chain may end on it.
+proc is_first_stage {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [output_iterm $net]
+  if {$driver eq ""} {
+    return 1
+  }
+  set source [$driver getInst]
+  if {[[$source getMaster] findMTerm CLK] ne "NULL"} {
+    return [expr {[register_domain $source] ne $domain}]
+  }
+  return [is_tie $source]
+}
+
+# A cell with an output and no signal input drives a constant
+proc is_tie {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ----------------------------------------------------------------------------
+# Sessions outside ORFS
+# ----------------------------------------------------------------------------
+
+# The flow's two corners with the standard cells and both SRAMs
+proc read_corner_libraries {} {
+  set cells "$::env(FLOW_HOME)/platforms/ihp-sg13g2/lib"
+  set srams "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+  define_corners slow fast
+  read_liberty -corner slow $cells/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach master [list $::bank_master $::link_master] {
+    read_liberty -corner slow $srams/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $srams/${master}_fast_1p32V_m55C.lib
+  }
+}

@@ -1,0 +1,104 @@
+# ============================================================================
+# flow.mk  Physical design stages of kahayan_sbm on ORFS
+# ============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_WORK      := $(CURDIR)/build/flow/work
+FLOW_VARIANT   ?= base
+FLOW_RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(FLOW_VARIANT)
+FLOW_LOGS      := $(FLOW_WORK)/logs/ihp-sg13g2/kahayan_sbm/$(FLOW_VARIANT)
+FLOW_REPORTS   := build/flow/reports/$(FLOW_VARIANT)
+NUM_CORES      := 8
+IHP_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEFS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+LAYOUT_LEFS    := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(SRAM_LEFS)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEFS)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         PROJECT_ROOT=$(CURDIR) \
+         WORK_HOME=$(FLOW_WORK) \
+         FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(NUM_CORES) \
+         $(if $(FLOW_VERILOG),VERILOG_FILES="$(abspath $(FLOW_VERILOG))") \
+         $(FLOW_ARGS)
+
+PLACED_ODB     := $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_ODB  := $(FLOW_RESULTS)/2_floorplan.odb
+OPENROAD        = PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
+                  openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: synth synth-modules floorplan place cts route gds flow-clean
+.PHONY: check-floorplan check-floorplan-bad check-constraints report-place layout-image early ci-place
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage saves its database, and ORFS restarts from the first stage whose
+# inputs changed.
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+gds:
+	$(ORFS) finish
+
+# Per-module cell counts from a synthesis that keeps every module
+synth-modules:
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=modules FLOW_ARGS="SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0"
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/kahayan_sbm/$(FLOW_VARIANT)
+
+# ----------------------------------------------------------------------------
+# Checks of the placed database
+# ----------------------------------------------------------------------------
+
+check-floorplan:
+	CHECK_ODB=$(PLACED_ODB) CHECK_START_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check on a copy of the placed database with bank 0 mirrored and a
+# group A pin moved east. It must fail.
+check-floorplan-bad:
+	@mkdir -p $(FLOW_REPORTS)
+	SPOIL_IN=$(PLACED_ODB) SPOIL_OUT=$(FLOW_REPORTS)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
+	! CHECK_ODB=$(FLOW_REPORTS)/spoiled.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-constraints:
+	@mkdir -p $(FLOW_REPORTS)
+	CHECK_ODB=$(PLACED_ODB) $(OPENROAD) flow/scripts/check_constraints.tcl 2>&1 \
+	  | tee $(FLOW_REPORTS)/check_constraints.log
+	! grep -E "not found|no valid objects|UNCONSTRAINED|Error" $(FLOW_REPORTS)/check_constraints.log
+
+report-place:
+	@mkdir -p $(FLOW_REPORTS)
+	CHECK_ODB=$(PLACED_ODB) $(OPENROAD) flow/scripts/report_place.tcl 2>&1 | tee $(FLOW_REPORTS)/place_timing.txt
+
+layout-image:
+	@mkdir -p build/flow/images
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_DEF=$(FLOW_REPORTS)/placed.def $(OPENROAD) flow/scripts/write_def.tcl
+	klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(FLOW_REPORTS)/placed.def \
+	  -rd "lefs=$(LAYOUT_LEFS)" -rd layer_map=$(IHP_PLATFORM)/sg13g2.map \
+	  -rd layer_properties=$(IHP_PLATFORM)/sg13g2.lyp -rd png=build/flow/images/$(FLOW_VARIANT)_placed.png -rd width=2400 -rd mode=placement
+
+early:
+	signoff run signoff/kahayan_sbm.toml --early $(PLACED_ODB) --out build/flow/early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci-place: place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-constraints early
