@@ -7,7 +7,7 @@ CONFIG  := signoff/$(TOP).toml
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all bench mutants coverage ci signoff clean
+.PHONY: all bench mutants coverage ci ci-function signoff clean
 
 all: place
 
@@ -27,3 +27,15 @@ coverage:
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The function checks and the flow through placement run side by side, six
+# and eight threads, so that CI stays near twenty minutes.
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-place

@@ -135,3 +135,32 @@ No.   Failing case                      Severity   Status                       
 
 Cases 1 and 2 remain open and are stated as known limits in the
 KAHAYAN-SBM Specification.
+
+----------------------------
+3 Changes after the reviews
+----------------------------
+
+The changes below came from the trial placement and the saturate run. They
+change the architecture and have not yet had an independent review, which is
+open.
+
+====  ==================================  ====================================  ================
+No.   Failing case                        Change                                Test or run
+====  ==================================  ====================================  ================
+C1    At 4.0 ns group clocks the ingress  The ingress FIFO holds 8 cells in     saturate
+      FIFO of 4 cells ran empty in 2 to   place of 4. The two extra delay
+      3% of the core cycles, because the  stages of case 6 lengthen the loop
+      write pointer now reaches the core  to about 3.2 cells.
+      5 cycles after the write.
+C2    The stream inputs reached the       The packer registers each beat at     workload,
+      ingress FIFO storage in one group   the pins, so a cell enters the FIFO   latency
+      cycle after a 3.2 ns input budget,  one group cycle after its last beat.
+      and missed timing by 0.64 ns.       The unpacker keeps one register in
+                                          place of two, so the latency budget
+                                          holds.
+C3    tready low while the ingress FIFO   tready falls only while a completed   workload,
+      was full refused beats of other     cell waits for room in the FIFO.      saturate
+      ports that could still be packed,
+      and lost 14% of the beats with
+      four ports sending beat by beat.
+====  ==================================  ====================================  ================

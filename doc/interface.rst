@@ -126,8 +126,8 @@ A beat is transferred on a rising edge of the group clock at which tvalid and
 tready are both high. The MAC row can leave tvalid low between any two beats
 and must hold a beat stable until it is taken. The block holds tready low
 while the logic of the group is in reset for any reason (section 7), and while
-the ingress FIFO is full. It never refuses a beat for any other reason, and
-beats of dropped frames are taken and discarded.
+a completed cell waits for room in the ingress FIFO. It never refuses a beat
+for any other reason, and beats of dropped frames are taken and discarded.
 
 tkeep is read only on tlast beats, where it must be 0001, 0011, 0111 or 1111.
 Other values are not allowed, and the bench does not drive them.
@@ -405,8 +405,9 @@ Clearing bit 0 of GROUP_ENABLE first passes the disable through clk_pga. Group
 A drops pga_in_tready, closes every open egress frame with an abort beat
 (section 4.3), and then enters reset (section 7.2). If this has not happened
 within 64 core cycles, because clk_pga is stopped or the MAC row holds
-pga_out_tready low, the reset is asserted anyway, and any abort beat not yet
-sent is lost. Setting bit 0 again releases the reset through the group's own
+pga_out_tready low, the reset is asserted anyway, and an abort beat not yet
+sent goes out as the first beat of its context after the group leaves reset
+(section 7.3). Setting bit 0 again releases the reset through the group's own
 synchronizer.
 
 ----------------------
@@ -487,7 +488,9 @@ MAC row never joins it to the next frame of the same context.
 Cause                             Closing
 ================================  =============================================
 core reset                        abort beat during the core reset
-GROUP_ENABLE bit cleared          abort beat before the group reset asserts
+GROUP_ENABLE bit cleared          abort beat before the group reset asserts,
+                                  or after it leaves reset if the disable
+                                  timed out
 group clock stopped               abort beat as the first beat of the context
                                   after the group leaves reset
 rst_pga_n or rst_pgb_n            none, the MAC row side of the group is reset

@@ -79,7 +79,7 @@ Unit                      Copies  Domain  Function                              
 sbm_ingress_packer        2       group   8 contexts with a partial cell and        2,000   4,000
                                           frame state each, whole cells to the
                                           ingress FIFO
-sbm_async_fifo (ingress)  2       both    4 cells of 273 bits, Gray pointers        1,150   2,000
+sbm_async_fifo (ingress)  2       both    8 cells of 273 bits, Gray pointers        1,150   2,000
 sbm_async_fifo (egress)   2       both    16 words of 74 bits (4 cells), Gray       1,240   2,000
                                           pointers
 sbm_egress_unpacker       2       group   words to beats, tkeep, tlast, closing     100     250
@@ -374,11 +374,15 @@ for 4 ports. The saturate run therefore drives the group clocks at 4.0 ns.
 5.3 FIFO depths
 ~~~~~~~~~~~~~~~
 
-The ingress FIFO holds 4 cells. A freed entry is seen by the group after the
-write pointer crosses (3 core cycles), the writer pops (up to 4 core cycles)
-and the read pointer crosses back (3 group cycles), about 85 ns in all. The
-writer takes one cell every 34.8 ns, so 2.4 cells are in flight in the loop
-and 4 entries cover it.
+The ingress FIFO holds 8 cells. A new cell is seen by the core 5 core cycles
+after it is written (2 synchronizer stages and the 2 extra delay stages of
+section 6.3, plus the pop register), the writer pops one cell every 4 core
+cycles, and a freed entry is seen by the group after the read pointer crosses
+back (3 group cycles). The loop is about 110 ns, or 3.2 cells at the writer's
+rate of one cell every 34.8 ns. The saturate run found the FIFO of 4 cells
+empty in 2 to 3% of the core cycles, which cost the same share of the
+ingress throughput, and 8 entries, the next power of two for Gray pointers,
+left it never empty.
 
 The egress FIFO holds 16 words (4 cells). At saturation each reader pushes one
 word a core cycle, and the credit loop through both pointer synchronizers is

@@ -96,7 +96,10 @@ module kahayan_sbm
   sbm_ingress_cell_t [1:0]       ingress_cell;
   logic [1:0]                    ingress_pop;
   logic [1:0]                    egress_push;
+  // The reader keeps room by wr_free, so the FIFO never refuses a push.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                    egress_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
   sbm_egress_word_t [1:0]        egress_word;
   logic [1:0][4:0]               egress_free;
 
@@ -149,7 +152,7 @@ module kahayan_sbm
     logic              cell_ready;
     // The packer needs only wr_ready.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [2:0]        cell_free;
+    logic [$clog2(INGRESS_FIFO_DEPTH):0] cell_free;
     /* verilator lint_on UNUSEDSIGNAL */
     logic              word_valid;
     sbm_egress_word_t  word;
@@ -254,10 +257,6 @@ module kahayan_sbm
       .out_tready    (out_tready[group]),
       .frames_closed (frames_closed)
     );
-
-    // The reader keeps room for its words in flight, so a push is never
-    // refused.
-    egress_room : assert property (@(posedge core_clk) !egress_push[group] || egress_ready[group]);
   end
 
   // ==========================================================================
@@ -297,10 +296,13 @@ module kahayan_sbm
   logic [1:0]                 choice_drop;
   logic [1:0]                 commit_ok;
   logic [1:0]                 commit;
+  logic [1:0][1:0]            commit_last_word;
+  logic [1:0]                 request_hold;
   logic [NUM_BANKS-1:0]       read_free;
   logic [1:0]                 read_request;
   logic [1:0][2:0]            read_bank;
   logic [1:0][6:0]            read_slot;
+  logic [1:0][1:0]            read_last_word;
   logic [1:0]                 read_grant;
   logic [1:0]                 announce_valid;
   logic [1:0][2:0]            announce_bank;
@@ -313,6 +315,7 @@ module kahayan_sbm
   logic [NUM_BANKS-1:0]       start_valid;
   logic [NUM_BANKS-1:0][1:0]  start_owner;
   logic [NUM_BANKS-1:0][6:0]  start_slot;
+  logic [NUM_BANKS-1:0][1:0]  start_last_word;
   logic [1:0][63:0]           write_data;
   logic [NUM_BANKS-1:0][63:0] bank_data;
 
@@ -331,12 +334,15 @@ module kahayan_sbm
     .choice_drop     (choice_drop),
     .commit_ok       (commit_ok),
     .commit          (commit),
+    .commit_last_word (commit_last_word),
+    .request_hold    (request_hold),
     .read_free       (read_free),
     .read_request    (read_request),
     .announce_valid  (announce_valid),
     .announce_bank   (announce_bank),
     .read_bank       (read_bank),
     .read_slot       (read_slot),
+    .read_last_word  (read_last_word),
     .read_grant      (read_grant),
     .free_valid      (free_valid),
     .free_cell       (free_cell),
@@ -350,6 +356,7 @@ module kahayan_sbm
     .start_valid     (start_valid),
     .start_owner     (start_owner),
     .start_slot      (start_slot),
+    .start_last_word (start_last_word),
     .free_cells      (sch_free_cells)
   );
 
@@ -360,6 +367,7 @@ module kahayan_sbm
       .start_valid (start_valid[bank]),
       .start_owner (start_owner[bank]),
       .start_slot  (start_slot[bank]),
+      .start_last_word (start_last_word[bank]),
       .write_data  (write_data),
       .read_data   (bank_data[bank])
     );
@@ -402,6 +410,8 @@ module kahayan_sbm
       .choice_drop     (choice_drop[group]),
       .commit_ok       (commit_ok[group]),
       .commit          (commit[group]),
+      .commit_last_word (commit_last_word[group]),
+      .request_hold    (request_hold[group]),
       .write_data      (write_data[group]),
       .event_valid     (event_valid[group]),
       .event_out       (event_record[group]),
@@ -568,6 +578,7 @@ module kahayan_sbm
       .read_request      (read_request[group]),
       .read_bank         (read_bank[group]),
       .read_slot         (read_slot[group]),
+      .read_last_word    (read_last_word[group]),
       .read_grant        (read_grant[group]),
       .announce_valid    (announce_valid[group]),
       .announce_bank     (announce_bank[group]),

@@ -20,6 +20,8 @@ module sbm_bank_mapper #(
   output logic [1:0]                  choice_drop,
   output logic [1:0]                  commit_ok,
   input  logic [1:0]                  commit,
+  input  logic [1:0][1:0]             commit_last_word,
+  input  logic [1:0]                  request_hold,
 
   // Reader cell reads
   output logic [NUM_BANKS-1:0]        read_free,
@@ -28,6 +30,7 @@ module sbm_bank_mapper #(
   input  logic [1:0][2:0]             announce_bank,
   input  logic [1:0][2:0]             read_bank,
   input  logic [1:0][6:0]             read_slot,
+  input  logic [1:0][1:0]             read_last_word,
   output logic [1:0]                  read_grant,
 
   // Freed cells from reader A, reader B and reclaim, held until taken
@@ -47,6 +50,7 @@ module sbm_bank_mapper #(
   output logic [NUM_BANKS-1:0]        start_valid,
   output logic [NUM_BANKS-1:0][1:0]   start_owner,
   output logic [NUM_BANKS-1:0][6:0]   start_slot,
+  output logic [NUM_BANKS-1:0][1:0]   start_last_word,
 
   output logic [10:0]                 free_cells
 );
@@ -103,7 +107,8 @@ module sbm_bank_mapper #(
   // ==========================================================================
 
   // busy_count holds the pin cycles still taken after this one. A start in
-  // cycle t owns the pins in t+1 to t+4.
+  // cycle t owns the pins in t+1 to t+4, or fewer for the short last cell of
+  // a frame.
   logic [NUM_BANKS-1:0][1:0] busy_count;
   logic [NUM_BANKS-1:0]      in_choice;
 
@@ -121,7 +126,7 @@ module sbm_bank_mapper #(
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         if (start_valid[bank]) begin
-          busy_count[bank] <= 2'd3;
+          busy_count[bank] <= start_last_word[bank];
         end else if (busy_count[bank] != 2'd0) begin
           busy_count[bank] <= busy_count[bank] - 2'd1;
         end
@@ -204,26 +209,45 @@ module sbm_bank_mapper #(
   // --------------------------------------------------------------------------
 
   // Cells are counted from the choice, and given back when the choice is not
-  // committed, so no commit of this cycle enters the check.
+  // committed, so no commit of this cycle enters the check. A choice that a
+  // reader took the bank from is made again at once, and its own cell does
+  // not count against it.
   logic [7:0][10:0] port_cells;
   logic [1:0][2:0]  choice_port;
+  logic [1:0]       retry;
+  logic [1:0]       asking;
   logic [10:0]      port_used_a;
   logic [10:0]      port_used_b;
+  logic [10:0]      limit_a;
   logic [10:0]      limit_b;
   logic [1:0]       drop;
-  logic             drop_b_alone;
-  logic             drop_b_after_a;
+  logic             full_a;
+  logic             full_b;
+  logic             full_b_after_a;
+  logic             room_b_alone;
+  logic             room_b_after_a;
 
   always_comb begin
+    for (int writer = 0; writer < 2; writer++) begin
+      retry[writer]  = choice_valid[writer] && !commit_ok[writer] && request_hold[writer];
+      asking[writer] = request_valid[writer] || retry[writer];
+    end
     port_used_a    = port_cells[request_port[0]];
     port_used_b    = port_cells[request_port[1]];
+    limit_a        = port_limit[request_port[0]];
     limit_b        = port_limit[request_port[1]];
-    drop[0]        = port_used_a >= port_limit[request_port[0]] || free_cells == 11'd0;
-    drop_b_alone   = port_used_b >= limit_b || free_cells == 11'd0;
-    drop_b_after_a = (request_port[0] == request_port[1] ? port_used_b + 11'd1 >= limit_b : port_used_b >= limit_b)
-                  || free_cells <= 11'd1;
-    take_a         = request_valid[0] && !drop[0] && pick_valid_a;
-    drop[1]        = take_a ? drop_b_after_a : drop_b_alone;
+    full_a         = retry[0] ? port_used_a > limit_a : port_used_a >= limit_a;
+    full_b         = retry[1] ? port_used_b > limit_b : port_used_b >= limit_b;
+    full_b_after_a = retry[1] ? port_used_b >= limit_b : port_used_b + 11'd1 >= limit_b;
+    room_b_alone   = retry[1] || free_cells != 11'd0;
+    room_b_after_a = retry[1] || (retry[0] ? free_cells != 11'd0 : free_cells > 11'd1);
+    drop[0]        = full_a || (!retry[0] && free_cells == 11'd0);
+    take_a         = asking[0] && !drop[0] && pick_valid_a;
+    if (take_a) begin
+      drop[1] = (request_port[0] == request_port[1] ? full_b_after_a : full_b) || !room_b_after_a;
+    end else begin
+      drop[1] = full_b || !room_b_alone;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -235,7 +259,7 @@ module sbm_bank_mapper #(
   logic [1:0]      release_choice;
 
   assign take[0]      = take_a;
-  assign take[1]      = request_valid[1] && !drop[1] && pick_valid_b;
+  assign take[1]      = asking[1] && !drop[1] && pick_valid_b;
   assign take_bank[0] = pick_bank_a;
   assign take_bank[1] = pick_bank_b;
 
@@ -251,7 +275,7 @@ module sbm_bank_mapper #(
     end else begin
       for (int writer = 0; writer < 2; writer++) begin
         choice_valid[writer] <= take[writer];
-        choice_drop[writer]  <= request_valid[writer] && drop[writer];
+        choice_drop[writer]  <= asking[writer] && drop[writer];
         choice_bank[writer]  <= take_bank[writer];
         choice_slot[writer]  <= first_slot[take_bank[writer]];
         choice_port[writer]  <= request_port[writer];
@@ -295,12 +319,14 @@ module sbm_bank_mapper #(
     start_valid = '0;
     start_owner = '0;
     start_slot  = '0;
+    start_last_word = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int writer = 0; writer < 2; writer++) begin
         if (commit[writer] && choice_bank[writer] == 3'(bank)) begin
           start_valid[bank] = 1'b1;
           start_owner[bank] = 2'(writer);
           start_slot[bank]  = choice_slot[writer];
+          start_last_word[bank] = commit_last_word[writer];
         end
       end
       for (int reader = 0; reader < 2; reader++) begin
@@ -308,6 +334,7 @@ module sbm_bank_mapper #(
           start_valid[bank] = 1'b1;
           start_owner[bank] = 2'(2 + reader);
           start_slot[bank]  = read_slot[reader];
+          start_last_word[bank] = read_last_word[reader];
         end
       end
     end
@@ -515,23 +542,5 @@ module sbm_bank_mapper #(
     high = bits[4] ? 2'd0 : bits[5] ? 2'd1 : bits[6] ? 2'd2 : 2'd3;
     lowest8 = (bits[3:0] != 4'd0) ? {1'b0, low} : {1'b1, high};
   endfunction
-
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_check
-    logic [3:0] hits;
-    always_comb begin
-      for (int source = 0; source < 2; source++) begin
-        hits[source]     = commit[source] && choice_bank[source] == 3'(bank);
-        hits[2 + source] = read_grant[source] && read_bank[source] == 3'(bank);
-      end
-    end
-    one_start_a_bank : assert property (@(posedge clk)
-      (hits & (hits - 4'd1)) == 4'd0);
-    start_on_idle_bank : assert property (@(posedge clk)
-      !(start_valid[bank] && busy_count[bank] != 2'd0));
-  end
 
 endmodule

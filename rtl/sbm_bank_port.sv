@@ -9,6 +9,7 @@ module sbm_bank_port (
   input  logic             start_valid,
   input  logic [1:0]       start_owner,
   input  logic [6:0]       start_slot,
+  input  logic [1:0]       start_last_word,
 
   input  logic [1:0][63:0] write_data,
 
@@ -19,28 +20,31 @@ module sbm_bank_port (
   // Burst sequencing
   // --------------------------------------------------------------------------
 
-  logic       pin_valid;
-  logic [1:0] pin_word;
-  logic [6:0] pin_slot;
-  logic [1:0] pin_owner;
+  logic        pin_valid;
+  logic [1:0]  pin_word;
+  logic [1:0]  pin_last_word;
+  logic [6:0]  pin_slot;
+  logic [1:0]  pin_owner;
   logic [63:0] pin_data;
-  logic       data_source;
+  logic        data_source;
 
   assign data_source = start_valid ? start_owner[0] : pin_owner[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_valid <= 1'b0;
-      pin_word  <= '0;
-      pin_slot  <= '0;
-      pin_owner <= '0;
+      pin_valid     <= 1'b0;
+      pin_word      <= '0;
+      pin_last_word <= '0;
+      pin_slot      <= '0;
+      pin_owner     <= '0;
     end else if (start_valid) begin
-      pin_valid <= 1'b1;
-      pin_word  <= 2'd0;
-      pin_slot  <= start_slot;
-      pin_owner <= start_owner;
+      pin_valid     <= 1'b1;
+      pin_word      <= 2'd0;
+      pin_last_word <= start_last_word;
+      pin_slot      <= start_slot;
+      pin_owner     <= start_owner;
     end else if (pin_valid) begin
-      pin_valid <= pin_word != 2'd3;
+      pin_valid <= pin_word != pin_last_word;
       pin_word  <= pin_word + 2'd1;
     end
   end

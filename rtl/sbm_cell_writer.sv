@@ -29,6 +29,8 @@ module sbm_cell_writer
   input  logic               choice_drop,
   input  logic               commit_ok,
   output logic               commit,
+  output logic [1:0]         commit_last_word,
+  output logic               request_hold,
 
   output logic [63:0]        write_data,
 
@@ -99,7 +101,7 @@ module sbm_cell_writer
   assign sequence_number = ingress.first ? 4'd0 : record_sequence;
   assign has_chain       = record_active && record_mode != MODE_DROP;
 
-  // Config frames need bytes 12 and 13 in the first ingress.
+  // Config frames need bytes 12 and 13 in the first cell.
   always_comb begin
     is_config = 1'b0;
     if (GROUP && ingress.first && ingress.context_id[2:1] == 2'd3) begin
@@ -112,7 +114,7 @@ module sbm_cell_writer
   assign is_stale   = !ingress.first && !record_active;
   assign is_restart = ingress.first && record_active;
   assign is_discard = is_stale || (!ingress.first && record_active && record_mode == MODE_DROP);
-  assign is_error   = !is_restart && !is_discard && ingress.last && ingress.err;
+  assign is_error   = !is_restart && !is_discard && !is_config && ingress.last && ingress.err;
   assign is_store   = !is_restart && !is_discard && !is_config && !is_error;
 
   // ==========================================================================
@@ -132,16 +134,20 @@ module sbm_cell_writer
   // Burst data
   // ==========================================================================
 
-  // Words 1 to 3 are kept from the pop until their pin cycles.
+  // Words 1 to 3 are kept from the pop until their pin cycles. A last cell
+  // writes only the words that hold bytes, so its burst is shorter.
   logic [2:0][63:0] burst_words;
   logic [1:0]       burst_left;
+  logic [1:0]       burst_word;
   logic             burst_clk;
 
+  assign commit_last_word = (ingress.last && ingress.count != 5'd0) ? 2'((ingress.count - 5'd1) >> 3) : 2'd3;
+
   always_comb begin
-    unique case (burst_left)
-      2'd3:    write_data = burst_words[0];
+    unique case (burst_word)
+      2'd1:    write_data = burst_words[0];
       2'd2:    write_data = burst_words[1];
-      2'd1:    write_data = burst_words[2];
+      2'd3:    write_data = burst_words[2];
       default: write_data = ingress.data[63:0];
     endcase
   end
@@ -149,10 +155,13 @@ module sbm_cell_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_left <= '0;
+      burst_word <= '0;
     end else if (commit) begin
-      burst_left <= 2'd3;
+      burst_left <= commit_last_word;
+      burst_word <= (commit_last_word != 2'd0) ? 2'd1 : 2'd0;
     end else if (burst_left != 2'd0) begin
       burst_left <= burst_left - 2'd1;
+      burst_word <= (burst_left != 2'd1) ? burst_word + 2'd1 : 2'd0;
     end
   end
 
@@ -224,12 +233,15 @@ module sbm_cell_writer
   // A choice or a drop answers the request of the last cycle, made for the
   // cell that is still at the head, so neither looks at the cell again.
   assign act_drop = choice_drop && event_free && active;
-  assign commit   = choice_valid && commit_ok && event_free && burst_left == 2'd0 && active;
+  assign commit   = choice_valid && commit_ok && event_free && burst_left == 2'd0 && active && ingress_valid;
+
+  assign request_hold = active;
 
   // Requests are registered so that the mapper starts its pick from flops.
-  // A withdrawn or unused choice is asked for again one cycle later.
+  // The mapper repeats a choice that a reader took the bank from by itself.
+  // Any other unused choice is asked for again one cycle later.
   assign request_next = ingress_valid && is_store && !ingress_pop && !request_valid && !commit && !act_drop
-                     && active && burst_left <= 2'd2;
+                     && !(choice_valid && !commit_ok) && active && burst_left <= 2'd2;
 
   assign ingress_pop = act_discard || act_config || act_error || act_drop || commit;
 

@@ -46,6 +46,7 @@ module sbm_egress_reader
   output logic                       read_request,
   output logic [2:0]                 read_bank,
   output logic [6:0]                 read_slot,
+  output logic [1:0]                 read_last_word,
   input  logic                       read_grant,
   output logic                       announce_valid,
   output logic [2:0]                 announce_bank,
@@ -273,6 +274,15 @@ module sbm_egress_reader
   assign read_bank    = action_found ? cell_address[action_choice][9:7] : lookup_cell[9:7];
   assign read_slot    = action_found ? cell_address[action_choice][6:0] : lookup_cell[6:0];
 
+  // Only the words that hold bytes are read, so the bank is busy for fewer
+  // cycles at the short last cell of a frame.
+  logic       choice_short;
+  logic [1:0] choice_last_word;
+
+  assign choice_short     = (last[action_choice] || aborted[action_choice]) && count[action_choice] != 5'd0;
+  assign choice_last_word = choice_short ? 2'((count[action_choice] - 5'd1) >> 3) : 2'd3;
+  assign read_last_word   = action_found ? choice_last_word : 2'd3;
+
   assign fast_go        = !action_found && read_request && read_grant;
   assign acting         = (action_found && (!read_request || read_grant)) || fast_go;
   assign acting_context = action_found ? action_choice : select_context;
@@ -398,7 +408,7 @@ module sbm_egress_reader
   logic       generate_aborted;
   logic       generate_end_word;
 
-  assign pipe_free = !generate_valid || generate_word == 2'd3;
+  assign pipe_free = !generate_valid || generate_word == generate_last_word;
 
   // Words of the cell: a last or aborted cell of count c pushes ceil(c / 8)
   // words, every other cell pushes four.
@@ -441,7 +451,7 @@ module sbm_egress_reader
       generate_aborted    <= act_end_word || act_aborted;
       generate_end_word   <= act_end_word;
     end else if (generate_valid) begin
-      generate_valid <= generate_word != 2'd3;
+      generate_valid <= generate_word != generate_last_word;
       generate_word  <= generate_word + 2'd1;
     end
   end

@@ -30,7 +30,7 @@ package sbm_pkg;
   localparam int CELL_ADDR_WIDTH   = 10;
   localparam int MAX_CELLS         = 1024;
 
-  localparam int INGRESS_FIFO_DEPTH = 4;
+  localparam int INGRESS_FIFO_DEPTH = 8;
   localparam int EGRESS_FIFO_DEPTH  = 16;
 
   // --------------------------------------------------------------------------

@@ -76,9 +76,9 @@ module sbm_queue_table
   logic [63:0][3:0]  owner;
   logic [63:0]       busy;
   logic [63:0][10:0] frames;
+  logic [63:0]       has_pending;
 
   // Pending chains, one for each writer context that can hold a queue open
-  logic [15:0]       pending_valid;
   logic [15:0][9:0]  pending_head;
   logic [15:0][9:0]  pending_tail;
   logic [15:0][4:0]  pending_count;
@@ -131,7 +131,7 @@ module sbm_queue_table
   assign queue_frames     = frames[current.queue_id];
 
   assign pending_index = queue_owner;
-  assign chain_valid   = pending_valid[pending_index];
+  assign chain_valid   = has_pending[current.queue_id];
   assign chain_head    = pending_head[pending_index];
   assign chain_tail    = pending_tail[pending_index];
   assign chain_count   = pending_count[pending_index];
@@ -216,9 +216,17 @@ module sbm_queue_table
   end
 
   logic split;
+  logic two_phase;
   logic accept;
 
-  assign split  = first_write && second_write && first_address[9] == second_address[9];
+  // A pending chain adds its frame count, which takes a cycle of its own, so
+  // such an event also takes two cycles.
+  logic [10:0] splice_sum;
+  logic        splice_one;
+  logic        splice_fresh;
+
+  assign split     = first_write && second_write && first_address[9] == second_address[9];
+  assign two_phase = split || takes_pending;
   // An event waits one cycle when the dequeue of the last cycle is still to
   // be taken off the same frame count.
   logic count_busy;
@@ -226,14 +234,26 @@ module sbm_queue_table
 
   assign count_busy  = pending_dequeue && pending_queue == current.queue_id;
   assign event_ready = current_valid && !(is_drop && !reclaim_ready) && !count_busy;
-  assign accept      = event_ready && !(split && !second_phase);
+  assign accept      = event_ready && !(two_phase && !second_phase) && !(takes_pending && !splice_fresh);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      splice_sum   <= '0;
+      splice_one   <= 1'b0;
+      splice_fresh <= 1'b0;
+    end else begin
+      splice_sum   <= queue_frames + chain_frames;
+      splice_one   <= queue_frames == 11'd0 && chain_frames == 11'd1;
+      splice_fresh <= !count_busy;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_phase <= 1'b0;
       phase_writer <= 1'b0;
     end else begin
-      second_phase <= second_phase ? !accept : (event_ready && split);
+      second_phase <= second_phase ? !accept : (event_ready && two_phase);
       phase_writer <= writer;
     end
   end
@@ -252,7 +272,7 @@ module sbm_queue_table
   assign event_accept[1] = accept && writer;
   assign event_converted = converted;
 
-  assign reclaim_valid = current_valid && is_drop;
+  assign reclaim_valid = accept && is_drop;
   assign reclaim_head  = current.head;
   assign reclaim_tail  = current.tail;
   assign reclaim_port  = current.queue_id[5:3];
@@ -314,7 +334,7 @@ module sbm_queue_table
       new_tail_last  = 1'b1;
       new_tail_count = chain_count;
       set_frames     = 1'b1;
-      new_frames     = queue_frames + chain_frames;
+      new_frames     = splice_sum;
     end
 
     if (is_done && !queue_open) begin
@@ -425,6 +445,7 @@ module sbm_queue_table
   logic [4:0]      write_tail_count;
   logic            write_open;
   logic [3:0]      write_owner;
+  logic            write_has_pending;
   logic            write_frames_zero;
   logic            write_frames_one;
   logic [1:0][9:0] done_head;
@@ -436,8 +457,9 @@ module sbm_queue_table
     write_tail_count  = set_tail ? new_tail_count : queue_tail_count;
     write_open        = set_open || (queue_open && !clear_open);
     write_owner       = set_open ? current.owner : queue_owner;
+    write_has_pending = to_pending || (chain_valid && !takes_pending);
     write_frames_zero = 1'b0;
-    write_frames_one  = queue_frames == 11'd0 && (!takes_pending || chain_frames == 11'd1);
+    write_frames_one  = takes_pending ? splice_one : queue_frames == 11'd0;
   end
 
   // A reader that ends its frame at the tail empties the queue, unless a
@@ -506,6 +528,7 @@ module sbm_queue_table
     logic        entry_empty;
     logic        entry_open;
     logic [3:0]  entry_owner;
+    logic        entry_has_pending;
     logic        entry_busy;
     logic [10:0] entry_frames;
 
@@ -558,47 +581,49 @@ module sbm_queue_table
 
     always_ff @(posedge event_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_tail       <= '0;
-        entry_tail_last  <= 1'b0;
-        entry_tail_count <= '0;
-        entry_open       <= 1'b0;
-        entry_owner      <= '0;
+        entry_tail        <= '0;
+        entry_tail_last   <= 1'b0;
+        entry_tail_count  <= '0;
+        entry_open        <= 1'b0;
+        entry_owner       <= '0;
+        entry_has_pending <= 1'b0;
       end else begin
-        entry_tail       <= write_tail;
-        entry_tail_last  <= write_tail_last;
-        entry_tail_count <= write_tail_count;
-        entry_open       <= write_open;
-        entry_owner      <= write_owner;
+        entry_tail        <= write_tail;
+        entry_tail_last   <= write_tail_last;
+        entry_tail_count  <= write_tail_count;
+        entry_open        <= write_open;
+        entry_owner       <= write_owner;
+        entry_has_pending <= write_has_pending;
       end
     end
 
     always_ff @(posedge head_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_head  <= '0;
-        entry_empty <= 1'b1;
+        entry_head        <= '0;
+        entry_empty       <= 1'b1;
       end else begin
-        entry_head  <= done_hit ? done_head[READER] : new_head;
-        entry_empty <= done_hit && done_empty[READER];
+        entry_head        <= done_hit ? done_head[READER] : new_head;
+        entry_empty       <= done_hit && done_empty[READER];
       end
     end
 
     always_ff @(posedge frames_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_frames <= '0;
-        entry_zero   <= 1'b1;
-        entry_one    <= 1'b0;
+        entry_frames      <= '0;
+        entry_zero        <= 1'b1;
+        entry_one         <= 1'b0;
       end else begin
-        entry_frames <= frames_write ? new_frames : decrement_frames;
-        entry_zero   <= zero_next;
-        entry_one    <= one_next;
+        entry_frames      <= frames_write ? new_frames : decrement_frames;
+        entry_zero        <= zero_next;
+        entry_one         <= one_next;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_busy <= 1'b0;
+        entry_busy        <= 1'b0;
       end else begin
-        entry_busy <= start_hit || (entry_busy && !done_hit);
+        entry_busy        <= start_hit || (entry_busy && !done_hit);
       end
     end
 
@@ -609,6 +634,7 @@ module sbm_queue_table
     assign empty[queue_index]      = entry_empty;
     assign open[queue_index]       = entry_open;
     assign owner[queue_index]      = entry_owner;
+    assign has_pending[queue_index] = entry_has_pending;
     assign busy[queue_index]       = entry_busy;
     assign frames[queue_index]     = entry_frames;
   end
@@ -628,13 +654,12 @@ module sbm_queue_table
   for (genvar chain = 0; chain < 16; chain++) begin : g_pending
     logic        chain_write;
     logic        chain_clk;
-    logic        slot_valid;
     logic [9:0]  slot_head;
     logic [9:0]  slot_tail;
     logic [4:0]  slot_count;
     logic [10:0] slot_frames;
 
-    assign chain_write = accept && (to_pending || takes_pending) && pending_index == 4'(chain);
+    assign chain_write = accept && to_pending && pending_index == 4'(chain);
 
     sbm_clock_gate chain_gate (
       .clk       (clk),
@@ -645,13 +670,11 @@ module sbm_queue_table
 
     always_ff @(posedge chain_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_valid  <= 1'b0;
         slot_head   <= '0;
         slot_tail   <= '0;
         slot_count  <= '0;
         slot_frames <= '0;
       end else begin
-        slot_valid  <= to_pending;
         slot_head   <= chain_valid ? chain_head : current.head;
         slot_tail   <= current.tail;
         slot_count  <= current.count;
@@ -659,7 +682,6 @@ module sbm_queue_table
       end
     end
 
-    assign pending_valid[chain]  = slot_valid;
     assign pending_head[chain]   = slot_head;
     assign pending_tail[chain]   = slot_tail;
     assign pending_count[chain]  = slot_count;

@@ -268,6 +268,7 @@ module kahayan_sbm_tb;
   localparam int DEQ_IGNORED = 1;
   localparam int DEQ_SILENT  = 2;
   int          probe_percent    = 3;
+  int          silent_queue     = 0;
 
   // statistics
   bit          counting         = 1'b0;
@@ -657,7 +658,8 @@ module kahayan_sbm_tb;
         real cycles = (mon_first[e] - hit.t_first_in) / core_ns;
         if (cycles > latency_max) latency_max = cycles;
       end
-      if (current) model.resolve(hit, !truncated);
+      // A frame closed early by a reset or a disable is freed some time later.
+      if (current) model.resolve(hit, !truncated && !(aborted && abort_open[g] > 0));
     end
     if (aborted || truncated) frames_aborted++;
     frames_out++;
@@ -816,7 +818,7 @@ module kahayan_sbm_tb;
     int          busiest = 0;
 
     for (int q = 0; q < 64; q++) begin
-      int may_count  = model.may_ready[q] - model.pending[q] - model.lost[q];
+      int may_count  = model.may_ready[q] - model.pending[q] - model.lost_min[q];
       int sure_count = model.sure_ready[q] - model.pending[q] - model.lost[q];
       if (ready[q] && may_count < 1)
         fail($sformatf("sch_q_ready[%0d] is high, but the queue holds no frame that may start (%s)", q,
@@ -1065,10 +1067,34 @@ module kahayan_sbm_tb;
       end
       quiet = busy ? 0 : quiet + 1;
       if ($realtime - start > limit_ns) begin
-        fail($sformatf("bench error: queue %0d did not empty", q));
+        fail($sformatf("bench error: queue %0d did not empty (ready %0d, %s)", q, sch_q_ready[q], model.queue_state(q)));
         return;
       end
     end
+  endtask
+
+  // Class 6 is taken out of the traffic, so that a queue of group A can be
+  // made to hold exactly one frame for a dequeue while the group is in reset.
+  task automatic prepare_silent_queue();
+    traffic_classes[6] = 1'b0;
+    silent_queue       = 8 * random_range(0, 3) + 6;
+    wait_queue_idle(silent_queue, 40000.0);
+  endtask
+
+  task automatic free_silently(int q);
+    real      start = $realtime;
+    sbm_frame f;
+    f = send_new(random_range(4, 7), chance(50), q / 8, 6, random_range(40, 200));
+    while (!sch_q_ready[q]) begin
+      @(posedge clk_core);
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("%s never became ready", f.describe()));
+        return;
+      end
+    end
+    dequeue_forced(q, DEQ_SILENT, 5000.0);
+    if (!f.resolved) fail($sformatf("bench error: %s was not taken by the dequeue", f.describe()));
+    traffic_classes[6] = 1'b1;
   endtask
 
   task automatic wait_free(int expected, real limit_ns);
@@ -1634,17 +1660,13 @@ module kahayan_sbm_tb;
     length_low       = 200;
     length_high      = 700;
     gap_high         = 3;
+    prepare_silent_queue();
     out_ready_percent[0] = 30;
     #(4000.0);
     write_register(16'h0001, 32'h0000_0002);
     if (!group_disabled[0]) fail("bench error: group A not disabled");
     #(2000.0);
-    for (int q = 0; q < 32; q++) begin
-      if (sch_q_ready[q] && model.may_ready[q] - model.pending[q] - model.lost[q] > 0) begin
-        dequeue_forced(q, DEQ_SILENT, 5000.0);
-        break;
-      end
-    end
+    free_silently(silent_queue);
     #(1000.0);
 
     // group A enabled again, then a disable of group B that is ignored
@@ -1745,7 +1767,8 @@ module kahayan_sbm_tb;
     #(2000.0);
 
     // a long stop without reset while group A cuts a frame through to port 6
-    traffic_classes = 8'h7F;
+    prepare_silent_queue();
+    traffic_classes = 8'h3F;
     wait_queue_idle(55, 40000.0);
     f = new_frame(1, 1, 6, 7, 20 * 32);
     f.beat_gap = 3;
@@ -1759,12 +1782,7 @@ module kahayan_sbm_tb;
       if (!extra[i].resolved) fail($sformatf("%s held while group A is stopped", extra[i].describe()));
     end
     if (mon_open[13]) fail("frame cut through from stopped group A was not ended");
-    for (int q = 0; q < 32; q++) begin
-      if (sch_q_ready[q] && model.may_ready[q] - model.pending[q] - model.lost[q] > 0) begin
-        dequeue_forced(q, DEQ_SILENT, 5000.0);
-        break;
-      end
-    end
+    free_silently(silent_queue);
 
     // disable while stopped, restart, enable
     $display("DBG %0t disable", $realtime);
@@ -1840,16 +1858,12 @@ module kahayan_sbm_tb;
     #(2000.0);
 
     // a long reset of group A, with a dequeue for it that is freed
+    prepare_silent_queue();
     clear_of_edges();
     rst_pga_n = 1'b0;
     group_down_begin(0, $realtime, 1);
     #(500.0);
-    for (int q = 0; q < 32; q++) begin
-      if (sch_q_ready[q] && model.may_ready[q] - model.pending[q] - model.lost[q] > 0) begin
-        dequeue_forced(q, DEQ_SILENT, 3000.0);
-        break;
-      end
-    end
+    free_silently(silent_queue);
     #(1000.0);
     offer_frame(0);
     clear_of_edges();

@@ -65,6 +65,7 @@ package sbm_ref_model;
     int           used_cells    = 0;
     bit           retiring      = 0;
     bit           dead          = 0;
+    sbm_frame     open_blocker  = null;
 
     function int queue_number();
       return 8 * dest + tc;
@@ -129,6 +130,7 @@ package sbm_ref_model;
     int           cut_block[NUM_QUEUES];
     int           pending[NUM_QUEUES];
     int           lost[NUM_QUEUES];
+    int           lost_min[NUM_QUEUES];
 
     // egress contexts {dest port, express}
     int           pending_queue[NUM_CONTEXTS][$];
@@ -149,6 +151,8 @@ package sbm_ref_model;
     real          unblock_time[$];
     sbm_frame     release_frame[$];
     real          release_time[$];
+    sbm_frame     recheck_frame[$];
+    real          recheck_time[$];
 
     function new();
       clear();
@@ -169,6 +173,7 @@ package sbm_ref_model;
         cut_block[q]  = 0;
         pending[q]    = 0;
         lost[q]       = 0;
+        lost_min[q]   = 0;
       end
       for (int e = 0; e < NUM_CONTEXTS; e++) begin
         pending_queue[e].delete();
@@ -192,6 +197,8 @@ package sbm_ref_model;
       unblock_time.delete();
       release_frame.delete();
       release_time.delete();
+      recheck_frame.delete();
+      recheck_time.delete();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -327,24 +334,29 @@ package sbm_ref_model;
         f.cut = CUT_NO;
         return;
       end
+      // A frame whose queue was opened well before is stored and forwarded if
+      // the open frame is still arriving when this first cell has surely been
+      // taken. That is known only settle_ns later.
       foreach (blockers[q][i]) begin
         sbm_frame other = blockers[q][i];
         if (other == f) continue;
+        open_maybe = 1;
         if (other.cut == CUT_YES && !other.complete && other.hit == HIT_NONE &&
             now - other.t_first_cell >= settle_ns) begin
-          open_sure = 1;
-        end else begin
-          open_maybe = 1;
+          open_sure      = 1;
+          f.open_blocker = other;
+        end else if (other.cut == CUT_YES && now - other.t_first_cell < settle_ns) begin
           // Either first cell may reach the core first, so neither is sure to cut through.
-          if (other.cut == CUT_YES && now - other.t_first_cell < settle_ns) begin
-            other.cut = CUT_MAYBE;
-            update(other);
-          end
+          other.cut = CUT_MAYBE;
+          update(other);
         end
       end
-      if (open_sure) f.cut = CUT_NO;
-      else if (open_maybe || unsure) f.cut = CUT_MAYBE;
+      if (open_maybe || unsure) f.cut = CUT_MAYBE;
       else f.cut = CUT_YES;
+      if (open_sure) begin
+        recheck_frame.push_back(f);
+        recheck_time.push_back(now + settle_ns);
+      end
     endfunction
 
     function void drop(sbm_frame f, int index);
@@ -505,6 +517,7 @@ package sbm_ref_model;
           end else begin
             pending[q]--;
             lost[q]++;
+            lost_min[q]++;
             outstanding[e]--;
           end
         end
@@ -529,6 +542,7 @@ package sbm_ref_model;
           void'(pending_maybe[e].pop_front());
           pending[q]--;
           lost[q]++;
+          lost_min[q]++;
           outstanding[e]--;
         end
       end
@@ -562,6 +576,15 @@ package sbm_ref_model;
           update(f);
         end
       end
+      while (recheck_time.size() > 0 && recheck_time[0] <= now) begin
+        sbm_frame f     = recheck_frame.pop_front();
+        sbm_frame other = f.open_blocker;
+        void'(recheck_time.pop_front());
+        if (!f.dead && f.cut == CUT_MAYBE && !other.complete && other.hit == HIT_NONE && other.cut == CUT_YES) begin
+          f.cut = CUT_NO;
+          update(f);
+        end
+      end
       while (release_time.size() > 0 && release_time[0] <= now) begin
         sbm_frame f = release_frame.pop_front();
         void'(release_time.pop_front());
@@ -587,9 +610,22 @@ package sbm_ref_model;
       outstanding[e]++;
     endfunction
 
-    // A dequeue accepted while the destination group is in reset.
+    // A dequeue accepted while the destination group is in reset. When the
+    // queue holds a single frame it is known which one is freed.
     function void silent_dequeue(int q);
-      lost[q]++;
+      int       total = 0;
+      sbm_frame only  = null;
+      for (int c = 0; c < NUM_CONTEXTS; c++) begin
+        total += lists[q * NUM_CONTEXTS + c].size();
+        if (lists[q * NUM_CONTEXTS + c].size() > 0) only = lists[q * NUM_CONTEXTS + c][0];
+      end
+      if (total == 1) begin
+        pending[q]++;
+        resolve(only, 0);
+      end else begin
+        lost[q]++;
+        lost_min[q]++;
+      end
     endfunction
 
     function int start_output(int e);
@@ -652,11 +688,15 @@ package sbm_ref_model;
       end
       for (int j = 0; j < pos; j++) begin
         sbm_frame skipped = lists[idx].pop_front();
+        // A lost dequeue may have taken a frame that was also allowed to be
+        // absent, so lost counts at most, and lost_min at least, the frames
+        // in the lists that such dequeues took.
         if (!skipped.allow_absent) begin
           if (lost[q] > 0) lost[q]--;
           else fail($sformatf("%s is missing, %s of the same port and queue left after it",
                               skipped.describe(), f.describe()));
         end
+        if (lost_min[q] > 0) lost_min[q]--;
         release_frame.push_back(skipped);
         release_time.push_back($realtime + reclaim_ns);
         retire(skipped);
