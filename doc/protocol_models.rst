@@ -89,9 +89,9 @@ machine.
 ================  ==========================================  ===========  ========  =========
 Model             Size                                        States       Time      Result
 ================  ==========================================  ===========  ========  =========
-sbm_messages      2 x 2 cells, 2 queues, 2 groups of 2        5,123,332    129 s     no error
+sbm_messages      2 x 2 cells, 2 queues, 2 groups of 2        5,123,332    139 s     no error
                   contexts, 2 reader contexts
-sbm_pipeline      2 x 2 cells, 1 queue, 2 groups of 1         7,783,834    88 s      no error
+sbm_pipeline      2 x 2 cells, 1 queue, 2 groups of 1         7,783,834    87 s      no error
                   context, 1 reader context, 3 cells a
                   group
 ================  ==========================================  ===========  ========  =========
