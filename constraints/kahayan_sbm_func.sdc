@@ -86,17 +86,11 @@ set_false_path -hold -from $reset_ports
 # Test ports
 # ----------------------------------------------------------------------------
 
-# The scan ports carry no function while scan_en is low, and shift mode
-# times them against clk_scan. Here each chain's ports count from its own
-# clock, and their hold checks are dropped because nothing samples them.
-foreach {clock chains} {clk_core {0 1 2 3} clk_pga {4 5} clk_pgb {6 7}} {
-  set chain_outside [at_mean_arrival $clock]
-  foreach chain $chains {
-    set_input_delay  {*}$chain_outside 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_outside 0.0 [get_ports "scan_out\[$chain\]"]
-  }
-}
-set_false_path -hold -from [get_ports scan_in*]
+# The scan chains carry no function while scan_en is low, and shift mode
+# times them against clk_scan. The tester holds scan_in low in functional
+# operation, and scan_out is only bounded here because nothing samples it.
+set_case_analysis 0 [get_ports scan_in*]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -217,9 +217,9 @@ check-floorplan-bad       the same check on a spoiled copy, which must fail
 check-constraints         both SDC files on the placed database: every name matches,
                           every endpoint is constrained
 report-place              slow-corner slack per clock and the worst paths
-layout-image              PNG of the placed database
+layout-image              cell density picture of the placed database (PNG)
 early                     signoff's early check of the placed database
-ci-place                  place and every check above but the reports
+ci-place                  place, then check-floorplan, check-constraints and early
 ========================  ============================================================
 
 The floorplan check holds the placed design to these targets: starting

@@ -318,6 +318,19 @@ context for an open frame. These flags are cleared only by rst_pga_n or
 rst_pgb_n, so a frame left open by a stopped clock is closed with an abort beat
 when the group leaves reset.
 
+4.9 Ownership and ordering rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell ownership, ordering and replay rules were checked by two Murphi
+models before the queue RTL was finished. The 16 rules that the models had to
+decide (queue head, held tail, abort at a held tail, reader before writer in
+one cycle, link write timing and ports, cut-through decision, pending splice,
+reclaim, bank claims, waiting for a bank, free on read and group reset) are
+stated in KAHAYAN-SBM Protocol Models, section 4, and bind this design. The
+RTL arbitrates in places where neither model ran (writer events taken one at a
+time by the queue table, rotating link read priority, a queue of chains in
+sbm_reclaim), so the models cover the rules and not that arbitration.
+
 ----------------------------
 5 Latency and throughput
 ----------------------------

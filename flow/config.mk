@@ -2,100 +2,104 @@
 # config.mk  ORFS configuration of the flat kahayan_sbm block
 # ============================================================================
 
-export DESIGN_NAME      = kahayan_sbm
-export DESIGN_NICKNAME  = kahayan_sbm
-export PLATFORM         = ihp-sg13g2
+export DESIGN_NAME                    =  kahayan_sbm
+export DESIGN_NICKNAME                =  kahayan_sbm
+export PLATFORM                       =  ihp-sg13g2
 
-export PROJECT_ROOT    ?= $(realpath $(dir $(DESIGN_CONFIG))..)
-export FLOW_SCRIPTS     = $(PROJECT_ROOT)/flow/scripts
+export PROJECT_ROOT                   ?= $(realpath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS                   =  $(PROJECT_ROOT)/flow/scripts
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-SRAM_DIR                = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MASTERS            = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+SRAM_DIR                              =  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS                          =  RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
-export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
-export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LEFS                =  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS                 =  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS           =  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS           =  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS            =  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-export CORNERS              = slow fast
+export CORNERS                        =  slow fast
 
 # Synthesis maps against the slow corner, which is the one that binds setup.
-export LIB_FILES            = $(SLOW_LIB_FILES)
+export LIB_FILES                      =  $(SLOW_LIB_FILES)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export VERILOG_FILES       ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-export SYNTH_HDL_FRONTEND   = slang
-export SDC_FILE             = $(PROJECT_ROOT)/constraints/kahayan_sbm_func.sdc
+export VERILOG_FILES                  ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND             =  slang
+export SDC_FILE                       =  $(PROJECT_ROOT)/constraints/kahayan_sbm_func.sdc
 
-export ABC_CLOCK_PERIOD_IN_PS = 8695
-export ABC_AREA             = 1
-export REMOVE_ABC_BUFFERS   = 1
+# ORFS drops SDC_FILE after synthesis, and the scan and clock scripts read
+# the constraints again, so they get the path under a name of their own.
+export SDC_SOURCE                     =  $(SDC_FILE)
+
+export ABC_CLOCK_PERIOD_IN_PS         =  8695
+export ABC_AREA                       =  1
+export REMOVE_ABC_BUFFERS             =  1
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
 # Core 4,248.96 x 1,062.18 um and band heights, derived in doc/physical.rst
-export DIE_AREA             = 0 0 4269.12 1077.30
-export CORE_AREA            = 10.08 7.56 4259.04 1069.74
-export NORTH_BAND_HEIGHT    = 350
-export SOUTH_BAND_HEIGHT    = 30
+export DIE_AREA                       =  0 0 4269.12 1077.30
+export CORE_AREA                      =  10.08 7.56 4259.04 1069.74
+export NORTH_BAND_HEIGHT              =  350
+export SOUTH_BAND_HEIGHT              =  30
 
-export BANK_HALO_PINS       = 40
-export BANK_HALO_SIDES      = 20
-export CHANNEL_MOUTH_DEPTH  = 40
+export BANK_HALO_PINS                 =  40
+export BANK_HALO_SIDES                =  20
+export CHANNEL_MOUTH_DEPTH            =  40
 
-export MAKE_TRACKS          = $(FLOW_SCRIPTS)/tracks.tcl
-export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/route_layers.tcl
-export MIN_ROUTING_LAYER    = Metal2
-export MAX_ROUTING_LAYER    = TopMetal1
+export MAKE_TRACKS                    =  $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL                  =  $(FLOW_SCRIPTS)/route_layers.tcl
+export MIN_ROUTING_LAYER              =  Metal2
+export MAX_ROUTING_LAYER              =  TopMetal1
 
-export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_replace.tcl
-export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/pins.tcl
-export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
-export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_FLOORPLAN_TCL             =  $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS                 =  $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL            =  $(FLOW_SCRIPTS)/floorplan.tcl
+export PDN_TCL                        =  $(FLOW_SCRIPTS)/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY        = 0.60
+export PLACE_DENSITY                  =  0.60
 
 # The routability loop of the placer took 13 of the 24 minutes to placement
 # and did not converge. Congestion is judged by a global route instead.
-export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_RESIZE_TCL       = $(FLOW_SCRIPTS)/test_nets.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
-export SKIP_REPORT_METRICS ?= 1
+export GPL_ROUTABILITY_DRIVEN         =  0
+export POST_GLOBAL_PLACE_TCL          =  $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL                 =  $(FLOW_SCRIPTS)/test_nets.tcl
+export POST_DETAIL_PLACE_TCL          =  $(FLOW_SCRIPTS)/connect_supplies.tcl
+export SKIP_REPORT_METRICS            ?= 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 # The kit's Liberty limits every net to a fanout of 8, clock nets included.
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+export CTS_CLUSTER_SIZE               =  8
+export CTS_CLUSTER_DIAMETER           =  60
+export CTS_BUF_DISTANCE               =  100
 
 # Port budgets follow the built tree, so timing is repaired after the SDC
 # is read again in the clock script.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL         = $(FLOW_SCRIPTS)/clock.tcl
-export SDC_SOURCE           = $(SDC_FILE)
-export HOLD_SLACK_MARGIN    = 0.05
-export SETUP_SLACK_MARGIN   = 0.0
+export SKIP_CTS_REPAIR_TIMING         =  1
+export POST_CTS_TCL                   =  $(FLOW_SCRIPTS)/clock.tcl
+export HOLD_SLACK_MARGIN              =  0.05
+export SETUP_SLACK_MARGIN             =  0.0
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL           =  $(FLOW_SCRIPTS)/global_route.tcl
+

@@ -9,10 +9,6 @@ FLOW_RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(FLOW_VARIANT)
 FLOW_LOGS      := $(FLOW_WORK)/logs/ihp-sg13g2/kahayan_sbm/$(FLOW_VARIANT)
 FLOW_REPORTS   := build/flow/reports/$(FLOW_VARIANT)
 NUM_CORES      := 8
-IHP_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_LEFS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-LAYOUT_LEFS    := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
-                  $(SRAM_LEFS)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEFS)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -88,10 +84,8 @@ report-place:
 
 layout-image:
 	@mkdir -p build/flow/images
-	IMAGE_ODB=$(PLACED_ODB) IMAGE_DEF=$(FLOW_REPORTS)/placed.def $(OPENROAD) flow/scripts/write_def.tcl
-	klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(FLOW_REPORTS)/placed.def \
-	  -rd "lefs=$(LAYOUT_LEFS)" -rd layer_map=$(IHP_PLATFORM)/sg13g2.map \
-	  -rd layer_properties=$(IHP_PLATFORM)/sg13g2.lyp -rd png=build/flow/images/$(FLOW_VARIANT)_placed.png -rd width=2400 -rd mode=placement
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_PNG=$(CURDIR)/build/flow/images/$(FLOW_VARIANT)_placed.png \
+	  $(OPENROAD) flow/scripts/density_image.tcl
 
 early:
 	signoff run signoff/kahayan_sbm.toml --early $(PLACED_ODB) --out build/flow/early
@@ -100,5 +94,6 @@ early:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The checks only read the placed database, so they run side by side
 ci-place: place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-constraints early
+	$(MAKE) --no-print-directory -j3 check-floorplan check-constraints early

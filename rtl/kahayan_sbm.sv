@@ -316,6 +316,8 @@ module kahayan_sbm
   logic [NUM_BANKS-1:0][1:0]  start_owner;
   logic [NUM_BANKS-1:0][6:0]  start_slot;
   logic [NUM_BANKS-1:0][1:0]  start_last_word;
+  logic [NUM_BANKS-1:0]       write_start;
+  logic [NUM_BANKS-1:0]       write_source;
   logic [1:0][63:0]           write_data;
   logic [NUM_BANKS-1:0][63:0] bank_data;
 
@@ -357,6 +359,8 @@ module kahayan_sbm
     .start_owner     (start_owner),
     .start_slot      (start_slot),
     .start_last_word (start_last_word),
+    .write_start     (write_start),
+    .write_source    (write_source),
     .free_cells      (sch_free_cells)
   );
 
@@ -368,6 +372,8 @@ module kahayan_sbm
       .start_owner (start_owner[bank]),
       .start_slot  (start_slot[bank]),
       .start_last_word (start_last_word[bank]),
+      .write_start  (write_start[bank]),
+      .write_source (write_source[bank]),
       .write_data  (write_data),
       .read_data   (bank_data[bank])
     );

@@ -51,6 +51,8 @@ module sbm_bank_mapper #(
   output logic [NUM_BANKS-1:0][1:0]   start_owner,
   output logic [NUM_BANKS-1:0][6:0]   start_slot,
   output logic [NUM_BANKS-1:0][1:0]   start_last_word,
+  output logic [NUM_BANKS-1:0]        write_start,
+  output logic [NUM_BANKS-1:0]        write_source,
 
   output logic [10:0]                 free_cells
 );
@@ -157,18 +159,17 @@ module sbm_bank_mapper #(
   // and drops A's bank afterwards, to keep the chain short.
   logic       open_found_a;
   logic [2:0] open_first_a;
-  logic       any_found_a;
   logic [2:0] any_first_a;
   logic       pick_valid_a;
   logic [2:0] pick_bank_a;
 
   always_comb begin
     logic       unused_found;
+    logic       unused_second;
     logic [2:0] unused_bank;
-    pick_two(open_banks, request_bank[0], open_found_a, open_first_a, unused_found, unused_bank);
-    pick_two(eligible, request_bank[0], any_found_a, any_first_a, unused_found, unused_bank);
-    pick_valid_a = any_found_a;
-    pick_bank_a  = open_found_a ? open_first_a : any_first_a;
+    pick_two(open_banks, request_bank[0], open_found_a, open_first_a, unused_second, unused_bank);
+    pick_two(eligible, request_bank[0], unused_found, any_first_a, unused_second, unused_bank);
+    pick_bank_a = open_found_a ? open_first_a : any_first_a;
   end
 
   logic       open_found_b;
@@ -187,22 +188,28 @@ module sbm_bank_mapper #(
     pick_two(open_banks, request_bank[1], open_found_b, open_first_b, open_second_found_b, open_second_b);
     pick_two(eligible, request_bank[1], any_found_b, any_first_b, any_second_found_b, any_second_b);
     if (!take_a) begin
-      pick_valid_b = any_found_b;
-      pick_bank_b  = open_found_b ? open_first_b : any_first_b;
+      pick_bank_b = open_found_b ? open_first_b : any_first_b;
     end else if (open_found_b && open_first_b != pick_bank_a) begin
-      pick_valid_b = 1'b1;
-      pick_bank_b  = open_first_b;
+      pick_bank_b = open_first_b;
     end else if (open_second_found_b) begin
-      pick_valid_b = 1'b1;
-      pick_bank_b  = open_second_b;
+      pick_bank_b = open_second_b;
     end else if (any_found_b && any_first_b != pick_bank_a) begin
-      pick_valid_b = 1'b1;
-      pick_bank_b  = any_first_b;
+      pick_bank_b = any_first_b;
     end else begin
-      pick_valid_b = any_second_found_b;
-      pick_bank_b  = any_second_b;
+      pick_bank_b = any_second_b;
     end
   end
+
+  // Whether a writer gets a bank depends only on how many are eligible, since
+  // writer A picks an eligible bank. The takes and the cell counts use these
+  // counts and do not wait for the bank numbers.
+  logic any_eligible;
+  logic two_eligible;
+
+  assign any_eligible = eligible != '0;
+  assign two_eligible = (eligible & (eligible - NUM_BANKS'(1))) != '0;
+  assign pick_valid_a = any_eligible;
+  assign pick_valid_b = take_a ? two_eligible : any_eligible;
 
   // --------------------------------------------------------------------------
   // Admission
@@ -315,14 +322,33 @@ module sbm_bank_mapper #(
   // Bank starts
   // ==========================================================================
 
+  // A reader start is decoded per bank from the requests, which gives the
+  // same result as the read grant with fewer levels.
+  logic [1:0][NUM_BANKS-1:0] read_hit;
+  logic [1:0]                read_first;
+
+  assign read_first = {odd_cycle, !odd_cycle};
+
   always_comb begin
-    start_valid = '0;
-    start_owner = '0;
-    start_slot  = '0;
+    for (int reader = 0; reader < 2; reader++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        read_hit[reader][bank] = read_request[reader] && read_bank[reader] == 3'(bank);
+      end
+    end
+  end
+
+  always_comb begin
+    start_valid     = '0;
+    start_owner     = '0;
+    start_slot      = '0;
     start_last_word = '0;
+    write_start     = '0;
+    write_source    = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int writer = 0; writer < 2; writer++) begin
         if (commit[writer] && choice_bank[writer] == 3'(bank)) begin
+          write_start[bank]  = 1'b1;
+          write_source[bank] = writer[0];
           start_valid[bank] = 1'b1;
           start_owner[bank] = 2'(writer);
           start_slot[bank]  = choice_slot[writer];
@@ -330,7 +356,7 @@ module sbm_bank_mapper #(
         end
       end
       for (int reader = 0; reader < 2; reader++) begin
-        if (read_grant[reader] && read_bank[reader] == 3'(bank)) begin
+        if (read_hit[reader][bank] && !(read_hit[1 - reader][bank] && read_first[1 - reader])) begin
           start_valid[bank] = 1'b1;
           start_owner[bank] = 2'(2 + reader);
           start_slot[bank]  = read_slot[reader];
@@ -470,36 +496,43 @@ module sbm_bank_mapper #(
     end
   end
 
+  // The changes of a cycle are known late, so every possible count is formed
+  // from the register and the change of the cycle only selects one.
   function automatic logic [7:0][10:0] port_cells_next(input logic [7:0][10:0] cells);
-    port_cells_next = cells;
     for (int port = 0; port < 8; port++) begin
-      for (int writer = 0; writer < 2; writer++) begin
-        if (take[writer] && request_port[writer] == 3'(port)) begin
-          port_cells_next[port] = port_cells_next[port] + 11'd1;
-        end
-        if (release_choice[writer] && choice_port[writer] == 3'(port)) begin
-          port_cells_next[port] = port_cells_next[port] - 11'd1;
-        end
-      end
-      if (free_go && freed_port == 3'(port)) begin
-        port_cells_next[port] = port_cells_next[port] - 11'd1;
-      end
+      logic [1:0]        added;
+      logic [1:0]        removed;
+      logic signed [3:0] change;
+      added   = 2'(take[0] && request_port[0] == 3'(port))
+              + 2'(take[1] && request_port[1] == 3'(port));
+      removed = 2'(release_choice[0] && choice_port[0] == 3'(port))
+              + 2'(release_choice[1] && choice_port[1] == 3'(port))
+              + 2'(free_go && freed_port == 3'(port));
+      change  = $signed({2'b00, added}) - $signed({2'b00, removed});
+      port_cells_next[port] = step_count(cells[port], change);
     end
   endfunction
 
   function automatic logic [10:0] free_cells_next(input logic [10:0] cells);
-    free_cells_next = cells;
-    for (int writer = 0; writer < 2; writer++) begin
-      if (take[writer]) begin
-        free_cells_next = free_cells_next - 11'd1;
-      end
-      if (release_choice[writer]) begin
-        free_cells_next = free_cells_next + 11'd1;
-      end
-    end
-    if (free_go) begin
-      free_cells_next = free_cells_next + 11'd1;
-    end
+    logic [1:0]        added;
+    logic [1:0]        removed;
+    logic signed [3:0] change;
+    added   = 2'(release_choice[0]) + 2'(release_choice[1]) + 2'(free_go);
+    removed = 2'(take[0]) + 2'(take[1]);
+    change  = $signed({2'b00, added}) - $signed({2'b00, removed});
+    free_cells_next = step_count(cells, change);
+  endfunction
+
+  function automatic logic [10:0] step_count(input logic [10:0] cells, input logic signed [3:0] change);
+    unique case (change)
+      -4'sd3:  step_count = cells - 11'd3;
+      -4'sd2:  step_count = cells - 11'd2;
+      -4'sd1:  step_count = cells - 11'd1;
+      4'sd1:   step_count = cells + 11'd1;
+      4'sd2:   step_count = cells + 11'd2;
+      4'sd3:   step_count = cells + 11'd3;
+      default: step_count = cells;
+    endcase
   endfunction
 
   // ==========================================================================

@@ -10,6 +10,8 @@ module sbm_bank_port (
   input  logic [1:0]       start_owner,
   input  logic [6:0]       start_slot,
   input  logic [1:0]       start_last_word,
+  input  logic             write_start,
+  input  logic             write_source,
 
   input  logic [1:0][63:0] write_data,
 
@@ -28,7 +30,9 @@ module sbm_bank_port (
   logic [63:0] pin_data;
   logic        data_source;
 
-  assign data_source = start_valid ? start_owner[0] : pin_owner[0];
+  // The data source follows the writer starts only. A read start leaves
+  // pin_data unused, so the read grant stays off the data path.
+  assign data_source = write_start ? write_source : pin_owner[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

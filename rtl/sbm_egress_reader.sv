@@ -289,7 +289,9 @@ module sbm_egress_reader
   assign acting_reads   = read_request && read_grant;
 
   // The bank of the next context in turn is announced, so that writers
-  // avoid it and are not withdrawn when the read starts.
+  // avoid it and are not withdrawn when the read starts. The context picked
+  // now is skipped even when its read is not granted, to keep the read grant
+  // off this path.
   logic [7:0] waiting_reads;
   logic       waiting_found;
   logic [2:0] waiting_choice;
@@ -297,7 +299,7 @@ module sbm_egress_reader
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       waiting_reads[index] = state[index] == STATE_READY && !discard[index]
-                          && !(acting && acting_context == 3'(index));
+                          && !(action_found && action_choice == 3'(index));
     end
     rotate_pick(waiting_reads, action_pointer, waiting_found, waiting_choice);
   end
@@ -327,8 +329,10 @@ module sbm_egress_reader
   logic [9:0] act_cell;
   logic [4:0] act_queue;
 
+  // Every use of these values is qualified by acting, so the fast path is
+  // selected whenever no action is found, without waiting for the grant.
   always_comb begin
-    if (fast_go) begin
+    if (!action_found) begin
       act_state    = STATE_READY;
       act_last     = lookup_tail_last;
       act_count    = lookup_tail_count;
@@ -502,12 +506,18 @@ module sbm_egress_reader
   assign fifo_push = token_push && !group_clear;
   assign fifo_word = transit;
 
+  // act_pushes comes late, so it only selects between the two sums.
+  logic [4:0] in_flight_left;
+  logic [4:0] in_flight_pushed;
+
+  assign in_flight_left   = in_flight - {4'd0, token_push};
+  assign in_flight_pushed = in_flight_left + (act_end_word ? 5'd1 : 5'(words_last) + 5'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + (act_pushes ? (act_end_word ? 5'd1 : 5'(words_last) + 5'd1) : 5'd0)
-                             - {4'd0, token_push};
+      in_flight <= act_pushes ? in_flight_pushed : in_flight_left;
     end
   end
 

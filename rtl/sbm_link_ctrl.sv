@@ -70,9 +70,11 @@ module sbm_link_ctrl (
   logic [1:0]      ram_read;
   logic [1:0][8:0] ram_read_address;
   logic [1:0][1:0] ram_reader;
+  logic [1:0]      ram_written;
 
   // A requester wins its RAM unless a requester earlier in the rotation
-  // wants the same RAM.
+  // wants the same RAM. Each address is compared with the pending write
+  // before the arbitration picks one.
   logic [2:0] first_in_turn;
 
   always_comb begin
@@ -91,11 +93,13 @@ module sbm_link_ctrl (
       ram_read[ram]         = 1'b0;
       ram_read_address[ram] = read_address[0][8:0];
       ram_reader[ram]       = 2'd0;
+      ram_written[ram]      = read_address[0][8:0] == pin_write_address[ram];
       for (int requester = 0; requester < 3; requester++) begin
         if (read_grant[requester] && read_address[requester][9] == ram[0]) begin
           ram_read[ram]         = 1'b1;
           ram_read_address[ram] = read_address[requester][8:0];
           ram_reader[ram]       = 2'(requester);
+          ram_written[ram]      = read_address[requester][8:0] == pin_write_address[ram];
         end
       end
     end
@@ -145,7 +149,7 @@ module sbm_link_ctrl (
 
   always_ff @(posedge clk) begin
     for (int ram = 0; ram < 2; ram++) begin
-      forward[ram]      <= pin_write[ram] && pin_write_address[ram] == ram_read_address[ram];
+      forward[ram]      <= pin_write[ram] && ram_written[ram];
       forward_data[ram] <= pin_write_data[ram];
       read_owner[ram]   <= ram_reader[ram];
     end

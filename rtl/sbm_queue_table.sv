@@ -77,6 +77,8 @@ module sbm_queue_table
   logic [63:0]       busy;
   logic [63:0][10:0] frames;
   logic [63:0]       has_pending;
+  // Bank bit of the pending chain tail, for the split check
+  logic [63:0]       pending_bank;
 
   // Pending chains, one for each writer context that can hold a queue open
   logic [15:0][9:0]  pending_head;
@@ -221,32 +223,111 @@ module sbm_queue_table
 
   // A pending chain adds its frame count, which takes a cycle of its own, so
   // such an event also takes two cycles.
+  logic [10:0] splice_queue_frames;
+  logic [10:0] splice_chain_frames;
   logic [10:0] splice_sum;
   logic        splice_one;
   logic        splice_fresh;
 
-  assign split     = first_write && second_write && first_address[9] == second_address[9];
-  assign two_phase = split || takes_pending;
   // An event waits one cycle when the dequeue of the last cycle is still to
   // be taken off the same frame count.
   logic count_busy;
   logic event_ready;
 
-  assign count_busy  = pending_dequeue && pending_queue == current.queue_id;
-  assign event_ready = current_valid && !(is_drop && !reclaim_ready) && !count_busy;
-  assign accept      = event_ready && !(two_phase && !second_phase) && !(takes_pending && !splice_fresh);
+  assign count_busy = pending_dequeue && pending_queue == current.queue_id;
+
+  // --------------------------------------------------------------------------
+  // Acceptance of each record
+  // --------------------------------------------------------------------------
+
+  // Both records are judged in parallel from their own table reads, and the
+  // writer select only picks the result. Only the bank bit of each link
+  // write address is needed to find a split.
+  logic [1:0] candidate_ready;
+  logic [1:0] candidate_split;
+  logic [1:0] candidate_takes;
+
+  for (genvar source = 0; source < 2; source++) begin : g_candidate
+    sbm_event_t event_record;
+    logic       entry_open;
+    logic       entry_empty;
+    logic       entry_pending;
+    logic       tail_bank;
+    logic       chain_bank;
+    logic       first_bank_write;
+    logic       first_bank;
+    logic       second_bank_write;
+    logic       second_bank;
+
+    assign event_record  = event_in[source];
+    assign entry_open    = open[event_record.queue_id];
+    assign entry_empty   = empty[event_record.queue_id];
+    assign entry_pending = has_pending[event_record.queue_id];
+    assign tail_bank     = tail[event_record.queue_id][9];
+    assign chain_bank    = pending_bank[event_record.queue_id];
+
+    always_comb begin
+      logic record_link;
+      logic record_first;
+      logic record_next;
+      logic record_last;
+      logic record_abort;
+      logic record_done;
+      logic record_drop;
+
+      record_link  = event_record.kind == EVENT_LINK;
+      record_first = event_record.kind == EVENT_CT_FIRST;
+      record_next  = event_record.kind == EVENT_CT_NEXT;
+      record_last  = event_record.kind == EVENT_CT_LAST;
+      record_abort = event_record.kind == EVENT_CT_ABORT;
+      record_done  = event_record.kind == EVENT_SF_DONE;
+      record_drop  = event_record.kind == EVENT_SF_DROP;
+
+      first_bank_write = 1'b1;
+      first_bank       = tail_bank;
+      if (record_link || (record_done && event_record.has_previous)) begin
+        first_bank = event_record.previous[9];
+      end else if (!(record_first && !entry_open && !entry_empty) && !record_next && !record_last
+                   && !(record_abort && entry_pending)) begin
+        first_bank_write = 1'b0;
+      end
+
+      second_bank_write = 1'b1;
+      second_bank       = tail_bank;
+      if (record_last && entry_pending) begin
+        second_bank = event_record.tail[9];
+      end else if (record_done && entry_open && entry_pending) begin
+        second_bank = chain_bank;
+      end else if (!(record_done && !entry_open && !entry_empty)) begin
+        second_bank_write = 1'b0;
+      end
+
+      candidate_split[source] = first_bank_write && second_bank_write && first_bank == second_bank;
+      candidate_takes[source] = (record_last || record_abort) && entry_pending;
+      candidate_ready[source] = event_valid[source] && !(record_drop && !reclaim_ready)
+                             && !(pending_dequeue && pending_queue == event_record.queue_id);
+    end
+  end
+
+  assign split       = candidate_split[writer];
+  assign two_phase   = split || candidate_takes[writer];
+  assign event_ready = candidate_ready[writer];
+  assign accept      = event_ready && !(two_phase && !second_phase) && !(candidate_takes[writer] && !splice_fresh);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      splice_sum   <= '0;
-      splice_one   <= 1'b0;
-      splice_fresh <= 1'b0;
+      splice_queue_frames <= '0;
+      splice_chain_frames <= '0;
+      splice_fresh        <= 1'b0;
     end else begin
-      splice_sum   <= queue_frames + chain_frames;
-      splice_one   <= queue_frames == 11'd0 && chain_frames == 11'd1;
-      splice_fresh <= !count_busy;
+      splice_queue_frames <= queue_frames;
+      splice_chain_frames <= chain_frames;
+      splice_fresh        <= !count_busy;
     end
   end
+
+  assign splice_sum = splice_queue_frames + splice_chain_frames;
+  assign splice_one = splice_queue_frames == 11'd0 && splice_chain_frames == 11'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -446,20 +527,22 @@ module sbm_queue_table
   logic            write_open;
   logic [3:0]      write_owner;
   logic            write_has_pending;
+  logic            write_pending_bank;
   logic            write_frames_zero;
   logic            write_frames_one;
   logic [1:0][9:0] done_head;
   logic [1:0]      done_empty;
 
   always_comb begin
-    write_tail        = set_tail ? new_tail : queue_tail;
-    write_tail_last   = set_tail ? new_tail_last : queue_tail_last;
-    write_tail_count  = set_tail ? new_tail_count : queue_tail_count;
-    write_open        = set_open || (queue_open && !clear_open);
-    write_owner       = set_open ? current.owner : queue_owner;
-    write_has_pending = to_pending || (chain_valid && !takes_pending);
-    write_frames_zero = 1'b0;
-    write_frames_one  = takes_pending ? splice_one : queue_frames == 11'd0;
+    write_tail         = set_tail ? new_tail : queue_tail;
+    write_tail_last    = set_tail ? new_tail_last : queue_tail_last;
+    write_tail_count   = set_tail ? new_tail_count : queue_tail_count;
+    write_open         = set_open || (queue_open && !clear_open);
+    write_owner        = set_open ? current.owner : queue_owner;
+    write_has_pending  = to_pending || (chain_valid && !takes_pending);
+    write_pending_bank = to_pending ? current.tail[9] : pending_bank[current.queue_id];
+    write_frames_zero  = 1'b0;
+    write_frames_one   = takes_pending ? splice_one : queue_frames == 11'd0;
   end
 
   // A reader that ends its frame at the tail empties the queue, unless a
@@ -529,6 +612,7 @@ module sbm_queue_table
     logic        entry_open;
     logic [3:0]  entry_owner;
     logic        entry_has_pending;
+    logic        entry_pending_bank;
     logic        entry_busy;
     logic [10:0] entry_frames;
 
@@ -581,19 +665,21 @@ module sbm_queue_table
 
     always_ff @(posedge event_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_tail        <= '0;
-        entry_tail_last   <= 1'b0;
-        entry_tail_count  <= '0;
-        entry_open        <= 1'b0;
-        entry_owner       <= '0;
-        entry_has_pending <= 1'b0;
+        entry_tail         <= '0;
+        entry_tail_last    <= 1'b0;
+        entry_tail_count   <= '0;
+        entry_open         <= 1'b0;
+        entry_owner        <= '0;
+        entry_has_pending  <= 1'b0;
+        entry_pending_bank <= 1'b0;
       end else begin
-        entry_tail        <= write_tail;
-        entry_tail_last   <= write_tail_last;
-        entry_tail_count  <= write_tail_count;
-        entry_open        <= write_open;
-        entry_owner       <= write_owner;
-        entry_has_pending <= write_has_pending;
+        entry_tail         <= write_tail;
+        entry_tail_last    <= write_tail_last;
+        entry_tail_count   <= write_tail_count;
+        entry_open         <= write_open;
+        entry_owner        <= write_owner;
+        entry_has_pending  <= write_has_pending;
+        entry_pending_bank <= write_pending_bank;
       end
     end
 
@@ -635,6 +721,7 @@ module sbm_queue_table
     assign open[queue_index]       = entry_open;
     assign owner[queue_index]      = entry_owner;
     assign has_pending[queue_index] = entry_has_pending;
+    assign pending_bank[queue_index] = entry_pending_bank;
     assign busy[queue_index]       = entry_busy;
     assign frames[queue_index]     = entry_frames;
   end
@@ -659,6 +746,8 @@ module sbm_queue_table
     logic [4:0]  slot_count;
     logic [10:0] slot_frames;
 
+    // Only the chain of the queue owner is written, so each chain counts its
+    // own frames instead of going through the chain select.
     assign chain_write = accept && to_pending && pending_index == 4'(chain);
 
     sbm_clock_gate chain_gate (
@@ -675,10 +764,10 @@ module sbm_queue_table
         slot_count  <= '0;
         slot_frames <= '0;
       end else begin
-        slot_head   <= chain_valid ? chain_head : current.head;
+        slot_head   <= chain_valid ? slot_head : current.head;
         slot_tail   <= current.tail;
         slot_count  <= current.count;
-        slot_frames <= chain_valid ? chain_frames + 11'd1 : 11'd1;
+        slot_frames <= chain_valid ? slot_frames + 11'd1 : 11'd1;
       end
     end
 

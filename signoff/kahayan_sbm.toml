@@ -4,8 +4,88 @@
 include = "signoff/kahayan_sbm.limits.toml"
 design  = "design.json"
 
+# ----------------------------------------------------------------------------
+# Files from the flow
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/work/results/ihp-sg13g2/kahayan_sbm/base/1_2_yosys.v"
+odb   = "build/flow/work/results/ihp-sg13g2/kahayan_sbm/base/6_final.odb"
+gds   = "build/flow/work/results/ihp-sg13g2/kahayan_sbm/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kahayan_sbm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kahayan_sbm_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "registers are swapped for scan registers at the floorplan and stitched into chains after global placement; scan_out is tied low in the RTL"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Test mode comes first: shift bypasses every reset synchroniser and clocks
+# all three domains from clk_scan.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_pga_n", "rst_pgb_n"]
+reason = "in scan shift the reset pins reach the registers directly through the synchroniser bypass, driven by the tester"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_pga_n", "rst_pgb_n"]
+reason = "reset pins from the chip reset controller, asserted asynchronously and released through each domain's own sbm_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["g_group*.group_ctrl.group_allow"]
+reason = "a disable or a stopped group clock asserts the group reset from the core; the group's u_group_rst synchroniser releases it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_group*.ingress_fifo.wr_gray", "g_group*.ingress_fifo.rd_gray",
+          "g_group*.egress_fifo.wr_gray", "g_group*.egress_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_group*.group_ctrl.clock_gray"]
+reason = "3-bit Gray counter of the group clock, sampled by the core's clock-stop detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_group*.group_ctrl.drain_request", "g_group*.group_ctrl.drain_done"]
+reason = "level handshake of a group disable, each level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_group*.ingress_fifo.gen_entry*.entry_data", "g_group*.egress_fifo.gen_entry*.entry_data"]
+reason = "FIFO words, read only after the Gray write pointer that covers them has passed its synchroniser"

@@ -103,7 +103,6 @@ package sbm_ref_model;
   // ==========================================================================
   class sbm_model;
 
-    real          core_ns         = 8.695;
     real          settle_ns       = 870.0;
     real          reclaim_ns      = 5000.0;
     real          config_ns       = 1300.0;
@@ -754,10 +753,6 @@ package sbm_ref_model;
         end
       end
       return text;
-    endfunction
-
-    function int stored_cells();
-      return exact_used;
     endfunction
 
   endclass
