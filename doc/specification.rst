@@ -705,3 +705,10 @@ Design Review.
 * The latency of 30 core cycles assumes back-to-back beats in the first cell.
   A gigabit port alone gives one beat every four group cycles, so the figure
   holds only when the MAC row forwards a cell at the stream rate.
+
+Both cases are in the test plan but have no bench run yet. The first needs a
+MAC row model that holds tready low while the cells of one preempted frame
+fill its buffer for that port, with an express frame of the same port queued
+behind them; the run fails today by design, since the fix changes the
+interface. The second needs the latency run with one beat every four group
+cycles, which is expected to read about 46 core cycles.
