@@ -141,8 +141,8 @@ KAHAYAN-SBM Specification.
 ----------------------------
 
 The changes below came from the trial placement and the saturate run. They
-change the architecture and have not yet had an independent review, which is
-open.
+change the architecture, and were reviewed again from the requirements and the
+specification alone.
 
 ====  ==================================  ====================================  ================
 No.   Failing case                        Change                                Test or run
@@ -164,3 +164,29 @@ C3    tready low while the ingress FIFO   tready falls only while a completed   
       and lost 14% of the beats with
       four ports sending beat by beat.
 ====  ==================================  ====================================  ================
+
+The review of these changes found the faults below. Each names the fix or the
+reason it is still open.
+
+====  ==================================  =========  ====================================  ================
+No.   Failing case                        Severity   Fix or reason                         Test or run
+====  ==================================  =========  ====================================  ================
+C4    The 8-cell FIFOs add about 0.15     serious    Fixed in the flow. The outline is     floorplan check
+      mm2, so the fixed outline reads                now computed from the synthesised
+      57% at the start, not 52%, and                 area at 52% (the core sizing
+      the north band is too dense.                   script). Unit table corrected.
+C5    A first beat on an open context     serious    Open. A bench case with the FIFO      not yet run
+      while the FIFO is full cannot                  full and a beat in the next cycle
+      leave the pin register, yet                    is in the test plan. The fix is to
+      tready is still high in the next               drop the closed frame's partial
+      cycle, so the next beat may be                 data at once and send a header-only
+      lost or overwrite it.                          close record later.
+C6    tready can fall only at the edge    moderate   Fixed in the interface: one more      workload
+      after a beat that completes a                  beat can be taken after such a
+      cell without room.                             beat.
+C7    The latency table left out the c0   moderate   Fixed in the specification. The       latency
+      pop cycle. The worst case is 29.9              margin is 0.1 core cycle, so no
+      core cycles, not 28.9.                         register can be added on the path.
+C8    Three texts still described the     minor      Fixed in the specification and the    none
+      old write cycle and tready rule.               interface.
+====  ==================================  =========  ====================================  ================

@@ -125,9 +125,12 @@ scan_out         out  8      chain outputs, low in the RTL, connected when the
 A beat is transferred on a rising edge of the group clock at which tvalid and
 tready are both high. The MAC row can leave tvalid low between any two beats
 and must hold a beat stable until it is taken. The block holds tready low
-while the logic of the group is in reset for any reason (section 7), and while
-a completed cell waits for room in the ingress FIFO. It never refuses a beat
-for any other reason, and beats of dropped frames are taken and discarded.
+while the logic of the group is in reset for any reason (section 7), while a
+disable of the group is under way (section 6.4), and from the edge after a
+beat that completes a cell finding no room in the ingress FIFO, until that
+cell is written. One more beat can therefore be taken after such a beat. The
+block never refuses a beat for any other reason, and beats of dropped frames
+are taken and discarded.
 
 tkeep is read only on tlast beats, where it must be 0001, 0011, 0111 or 1111.
 Other values are not allowed, and the bench does not drive them.
@@ -463,8 +466,8 @@ A group reset (from its pin, its enable or a stopped clock) has these effects:
 * Frames still queued for its ports stay queued, and sch_q_ready does not
   change for them.
 * The core takes no cell from the group until its partial frames have been
-  reclaimed. in_tready can rise before that, and falls again when the FIFO
-  fills.
+  reclaimed. in_tready can rise before that, and falls again as section 3.1
+  states, once a completed cell finds the FIFO full.
 * The core and the other group lose and reorder nothing.
 
 A core reset has these effects:

@@ -79,7 +79,7 @@ Unit                      Copies  Domain  Function                              
 sbm_ingress_packer        2       group   8 contexts with a partial cell and        2,000   4,000
                                           frame state each, whole cells to the
                                           ingress FIFO
-sbm_async_fifo (ingress)  2       both    8 cells of 273 bits, Gray pointers        1,150   2,000
+sbm_async_fifo (ingress)  2       both    8 cells of 273 bits, Gray pointers        2,240   3,800
 sbm_async_fifo (egress)   2       both    16 words of 74 bits (4 cells), Gray       1,240   2,000
                                           pointers
 sbm_egress_unpacker       2       group   words to beats, tkeep, tlast, closing     100     250
@@ -201,7 +201,7 @@ aborted     1      frame ends aborted, read only with frame_end
 The packer keeps 8 contexts for its group. Each holds a partial cell of up to 8
 beats, the queue taken from the first beat and whether a frame is open. The
 eighth beat of a cell, or the last beat of a frame, writes the whole cell and
-its header into the ingress FIFO in the same group cycle. A beat with first
+its header into the ingress FIFO one group cycle later, from the pin register. A beat with first
 set on an open context closes the old frame with err and opens the new one. A
 beat with first clear on a closed context is discarded.
 
@@ -348,9 +348,11 @@ row that spaces them adds the spacing.
 ========  =========  ================================================================
 Cycles    Time       Step
 ========  =========  ================================================================
-8 group   64.0 ns    beats 0 to 7 sampled, cell written into the ingress FIFO
+9 group   72.0 ns    beats 0 to 7 sampled into the pin register, cell written into
+                     the ingress FIFO one group cycle after the last beat
 3 core    26.1 ns    write pointer through the two-flop synchronizer, worst phase
 2 core    17.4 ns    write pointer delay behind the group reset clear
+1 core    8.7 ns     c0 pop register
 3 core    26.1 ns    c1 hash register, c2 bank choice, c3 write pin registers and
                      enqueue
 4 core    34.8 ns    c4 to c7 burst, c4 sch_q_ready, c5 dequeue sampled, c6 head
@@ -358,14 +360,17 @@ Cycles    Time       Step
 4 core    34.8 ns    c7 read pin registers, c8 word 0 read, c9 register at the pins,
                      c10 transit register, c11 egress FIFO write
 3 group   24.0 ns    write pointer through the two-flop synchronizer, worst phase
-3 group   24.0 ns    unpacker register, output register, MAC row sampling edge
-total     251.1 ns   16 core cycles and 14 group cycles
+2 group   16.0 ns    unpacker output register, MAC row sampling edge
+total     259.8 ns   17 core cycles and 14 group cycles
 ========  =========  ================================================================
 
-The total is 16 core cycles (139.1 ns) and 14 group cycles (112.0 ns), which
-is 28.9 core cycles against the limit of 30. The margin is 1.1 core cycles
-(9.7 ns), which is room for one more register in either domain but not for
-two.
+The total is 17 core cycles (147.8 ns) and 14 group cycles (112.0 ns), which
+is 29.9 core cycles against the limit of 30. The margin is 0.1 core cycle
+(1 ns), so no register can be added in either domain on this path. The
+latency run measures 27.69 core cycles, because random clock phases seldom
+meet the worst phase of both synchronizers. Computing the bank hash in c0
+from the header of the FIFO entry, which is stable while it waits, would win
+one core cycle back.
 
 5.2 Throughput
 ~~~~~~~~~~~~~~

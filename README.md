@@ -57,8 +57,10 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
   sign-off have not been run. `make signoff` does not exist yet.
 - Two cases of the second review stay open, as stated in the specification: one egress tready serves every port and
   class of a group, and the latency figure assumes that a cell's 8 beats arrive back to back.
-- The changes after the reviews (ingress FIFO of 8 cells, registered stream inputs, the tready rule) have had no
-  independent review.
+- A review of the changes after the first reviews (ingress FIFO of 8 cells, registered stream inputs, the tready rule)
+  found a case with no bench run yet: a first beat on an open context while the ingress FIFO is full, followed at once
+  by another beat, may lose that beat (doc/design_review.rst, C5). The worst-case latency budget is 29.9 core cycles
+  against 30, so the path has no room for another register.
 - Coverage is not yet run in CI.
 
 ## Use
