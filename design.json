@@ -85,7 +85,8 @@
       "+test=errors +seed=7",
       "+test=group_stop +seed=8",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=ordering +seed=10"
+      "+test=ordering +seed=10",
+      "+test=scan_clock +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,52 +21,54 @@ bank rows through their pin edges.
 =============
 
 Starting utilization is the standard cell area over the core area less the
-macro area, and the specification sets it to 52%. The figures below come from
-the trial synthesis of the full RTL, with every flip-flop counted as its scan
-twin (63.5 um2 against 49.0 um2).
+macro area, and the specification sets it to 52%. The core is sized by
+``flow/scripts/core_size.tcl`` before the floorplan is made, from the
+synthesised netlist as the floorplan will hold it: without the synthesis
+buffers, with every flip-flop counted as its scan twin (63.5 um2 against
+49.0 um2) and with one tie cell for each tied pin. The derivation for the
+current RTL is given below.
 
-=================================  ==============  ======================
+=================================  ==============  ===========================================
 Item                               Value           Source
-=================================  ==============  ======================
-Standard cells after synthesis     1.379 mm2       flow synthesis, no buffers
-Scan registers                     17,205          +14.5 um2 each, 0.250 mm2
-Standard cells at the floorplan    1.629 mm2       before tie cells
-Free area at 52%                   3.133 mm2       1.629 / 0.52
+=================================  ==============  ===========================================
+Logic cells                        1.483 mm2       flow synthesis, 76,626 cells, no buffers
+Scan registers                     0.286 mm2       19,719 registers at +14.5 um2
+Tie cells                          0.027 mm2       3,737 tied pins at 7.26 um2
+Standard cells at the floorplan    1.796 mm2       sum of the above
+Free area at 52%                   3.454 mm2       1.796 / 0.52
 Macros                             1.378 mm2       8 x 784.48 x 191.34 + 2 x 402.61 x 219.77
-Core area                          4.510 mm2       free area plus macros
-Core height                        1,062.18 um     sqrt(4.510 / 4), 281 rows of 3.78 um
-Core width                         4,248.96 um     4 x height, 8,852 sites of 0.48 um
-=================================  ==============  ======================
+Core area                          4.832 mm2       free area plus macros
+Core height                        1,099.98 um     sqrt(4.832 / 4), rounded up to 291 rows of 3.78 um
+Core width                         4,400.16 um     4 x height, rounded up to 9,167 sites of 0.48 um
+=================================  ==============  ===========================================
 
-The floorplan database then reads 1.656 mm2 of cells, the tie cells
-included, over 3.135 mm2 of free area, or 52.8%.
+The floorplan database then reads 51.9%. The die adds 10.08 um on the east
+and west and 7.56 um on the north and south for the pins.
 
 1.2 Bands
 =========
 
-Each band is sized from the logic that belongs in it, with the buffers that
-placement adds for the kit's fanout limit of 8 counted in (about 13% of the
-area). The group band and the channels of row N hold both groups' packers,
-FIFOs, unpackers and group control. The spine, the channels of row S and the
-south band hold the rest of the core. The bands are listed below with their
-free area, so that each reaches the same density as the whole block.
+The south band is 30.24 um (8 rows) for the scheduler port registers, which
+leaves 687.06 um between it and the two SRAM rows. The north band takes 60%
+of that height and the spine the rest. The share follows the placed cells:
+the group logic, with the FIFOs that both sides use, and the core logic that
+the placer draws towards them hold 58% to 60% of the placed area in every
+run so far. The bands are listed below with their free area.
 
 ============  ==========  ==============================================  ==============
 Band          Height um   Contents                                        Free area mm2
 ============  ==========  ==============================================  ==============
-North         352.98      group A west, group B east                      1.488
-Row N         191.34      banks 0-1, link RAM 0, banks 2-3 (R0)           0.136
-Spine         296.28      bank ports, writers, mapper, free maps, link    1.259
+North         413.46      group A west, group B east                      1.808
+Row N         191.34      banks 0-1, link RAM 0, banks 2-3 (R0)           0.164
+Spine         273.60      bank ports, writers, mapper, free maps, link    1.204
                           control, queue table, readers, configuration
-Row S         191.34      banks 4-5, link RAM 1, banks 6-7 (MX)           0.136
-South         30.24       scheduler port registers, clock root, reset     0.117
+Row S         191.34      banks 4-5, link RAM 1, banks 6-7 (MX)           0.164
+South         30.24       scheduler port registers, clock root, reset     0.122
                           synchronizer
 ============  ==========  ==============================================  ==============
 
-The group side takes 0.966 mm2 once placed and gets 1.624 mm2, and the core
-side takes 0.899 mm2 and gets 1.512 mm2, so both sit at 59.5% after
-placement. A channel is (4,248.96 - 4 x 784.48 - 402.61) / 6 = 118.07 um
-wide, at each end and between the macros of a row.
+A channel is (4,400.16 - 4 x 784.48 - 402.61) / 6 = 143.27 um wide, at each
+end and between the macros of a row.
 
 1.3 Macros
 ==========
@@ -91,16 +93,16 @@ placement leaves it free and buffers may still use it.
 Pins are assigned to edge segments by ``flow/scripts/pins.tcl``, and the
 placer orders them within their segment. The segments are listed below.
 
-=====================================  ======  ======================================
-Pins                                   Edge    Segment
-=====================================  ======  ======================================
-clk_pga, rst_pga_n, pga_*              north   west half, 40 um from the corner
-clk_pgb, rst_pgb_n, pgb_*              north   east half, 40 um from the corner
-clk_core, rst_core_n                   south   centre, 40 um wide
-sch_*, clk_scan, scan_en, scan_mode    south   all but the 300 um flanks
-scan_in, scan_out of chains 0, 1, 4, 5 south   west flank
-scan_in, scan_out of chains 2, 3, 6, 7 south   east flank
-=====================================  ======  ======================================
+========================================  ======  ==================================
+Pins                                      Edge    Segment
+========================================  ======  ==================================
+clk_pga, rst_pga_n, pga_*                 north   west half, 40 um from the corner
+clk_pgb, rst_pgb_n, pgb_*                 north   east half, 40 um from the corner
+clk_core, rst_core_n                      south   centre, 40 um wide
+sch_*, clk_scan, scan_en, scan_mode       south   all but the 300 um flanks
+scan_in, scan_out of chains 0, 1, 4, 5    south   west flank
+scan_in, scan_out of chains 2, 3, 6, 7    south   east flank
+========================================  ======  ==================================
 
 Vertical pins are on Metal2 and the supply pins on TopMetal1. Signals are
 routed on Metal2 to TopMetal1. Metal5 runs east to west, so wires between the
@@ -190,8 +192,11 @@ counter, drain handshake)
 FIFO storage to the reading clock        8.0 ns, no hold
 group_allow to the group reset           8.0 ns, no hold
 synchronizer
-scan_in and scan_out                     no hold
+scan_out                                 8.0 ns, no hold
 =======================================  =====================================
+
+scan_mode, scan_en and scan_in are held at 0 by case analysis in the
+functional mode.
 
 In shift mode every clock mux passes clk_scan at 40 ns, scan_mode and scan_en
 are held at 1, and every port has 10 ns in and out.
@@ -227,3 +232,34 @@ utilization 52% within 1.5 points, placed utilization at most 62% overall
 and 68% in any band, empty keep-outs, pins on their edges, SRAM rows in R0
 and MX, eight chains of one domain each, signal layers up to TopMetal1,
 nothing on TopMetal2, and every supply pin on its net.
+
+-----------------------
+7 Results at placement
+-----------------------
+
+The figures below come from run 005, built from an empty build folder with
+the RTL of that run. Timing is at the slow corner with ideal clocks, 5% OCV,
+the specification's uncertainties and every register in its scan version.
+
+=============================  ==============  ==============
+Figure                         Value           Target
+=============================  ==============  ==============
+Logic cells (no buffers)       76,626          96,000 at most
+Starting utilization           51.9%           52%
+Placed utilization             58.1%           62% at most
+North band                     67.3%           68% at most
+Spine                          52.3%           68% at most
+WNS clk_core                   -3.030 ns       -0.43 ns
+TNS clk_core                   -4,570 ns
+WNS clk_pga                    +0.083 ns       -0.4 ns
+WNS clk_pgb                    +0.101 ns       -0.4 ns
+Global route overflow          0 (run 002)     0
+ci-place, empty build folder   22 min 33 s     under 20 min
+=============================  ==============  ==============
+
+The core misses by logic depth: the writers' enqueue events reach the tail of
+every queue entry through 35 cells in one cycle. The placer keeps core logic
+near the group FIFOs, so the north band runs 15 points above the spine. The
+clock tree, routing and the shift mode after the tree have not been run to
+completion yet.
+

@@ -47,10 +47,13 @@ export REMOVE_ABC_BUFFERS             =  1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 4,248.96 x 1,062.18 um and band heights, derived in doc/physical.rst
+# The core script replaces these with an outline at START_UTILIZATION of
+# the synthesised netlist. The north band takes NORTH_BAND_SHARE of the
+# height between the south band and the two SRAM rows (doc/physical.rst).
 export DIE_AREA                       =  0 0 4269.12 1077.30
 export CORE_AREA                      =  10.08 7.56 4259.04 1069.74
-export NORTH_BAND_HEIGHT              =  350
+export START_UTILIZATION              =  0.52
+export NORTH_BAND_SHARE               =  0.60
 export SOUTH_BAND_HEIGHT              =  30
 
 export BANK_HALO_PINS                 =  40
@@ -62,6 +65,7 @@ export FASTROUTE_TCL                  =  $(FLOW_SCRIPTS)/route_layers.tcl
 export MIN_ROUTING_LAYER              =  Metal2
 export MAX_ROUTING_LAYER              =  TopMetal1
 
+export PRE_FLOORPLAN_TCL              =  $(FLOW_SCRIPTS)/core_size.tcl
 export POST_FLOORPLAN_TCL             =  $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS                 =  $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL            =  $(FLOW_SCRIPTS)/floorplan.tcl

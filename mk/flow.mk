@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 FLOW_WORK      := $(CURDIR)/build/flow/work
 FLOW_VARIANT   ?= base
 FLOW_RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(FLOW_VARIANT)
@@ -10,7 +11,7 @@ FLOW_LOGS      := $(FLOW_WORK)/logs/ihp-sg13g2/kahayan_sbm/$(FLOW_VARIANT)
 FLOW_REPORTS   := build/flow/reports/$(FLOW_VARIANT)
 NUM_CORES      := 8
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          PROJECT_ROOT=$(CURDIR) \
          WORK_HOME=$(FLOW_WORK) \

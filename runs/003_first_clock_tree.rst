@@ -54,7 +54,7 @@ twins and one tie cell for each tied pin, and sets the core to 52% of that
 area plus the macros, four times as long as high. The north band takes a
 share of 0.60 of the height between the south band and the SRAM rows,
 which matches the share of the placed cells that the placer keeps in the
-group band. Run 004 repeats the flow from an empty build folder.
+group band. Run 005 repeats the flow from an empty build folder.
 
 The clock tree repair in ``flow/scripts/clock.tcl`` was not reached, so
 insertion delay and skew are not known yet.

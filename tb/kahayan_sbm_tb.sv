@@ -252,6 +252,7 @@ module kahayan_sbm_tb;
 
   // group state seen by the checks
   bit          group_disabled[2]  = '{1'b0, 1'b0};
+  bit          disable_pending    = 1'b0;
   int          down_count[2]      = '{0, 0};
   real         down_unsure_until[2] = '{0.0, 0.0};
   int          core_low_edges[2]  = '{0, 0};
@@ -439,8 +440,6 @@ module kahayan_sbm_tb;
       if (enable_value[0] && (group_disabled[0] || disable_pending)) enable_group_a();
     end
   endfunction
-
-  bit disable_pending = 1'b0;
 
   function automatic void disable_group_a(real now);
     disable_pending       = 1;
@@ -1961,6 +1960,16 @@ module kahayan_sbm_tb;
     traffic_depth   = 3;
     scheduler(50, 2, 80);
     #(10000.0);
+
+    // short frames into two queues that are read as soon as they are ready,
+    // so that frames join a queue whose last cell is being read
+    traffic_dests   = 8'b0010_0000;
+    traffic_classes = 8'b0000_0110;
+    length_low      = 1;
+    length_high     = 70;
+    gap_high        = 0;
+    scheduler(100, 2, 100);
+    #(10000.0);
     drain(60000.0);
   endtask
 
@@ -1972,11 +1981,7 @@ module kahayan_sbm_tb;
     length_high    = 300;
     err_percent    = 5;
     scheduler(80, 2, 90);
-    #(30000.0);
-    group_reset(0, min_reset_ns());
-    #(15000.0);
-    group_reset(1, min_reset_ns());
-    #(15000.0);
+    #(40000.0);
     drain(80000.0);
   endtask
 

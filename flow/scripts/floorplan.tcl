@@ -67,8 +67,10 @@ set link_width  [microns [$link_master getWidth]]
 set link_height [microns [$link_master getHeight]]
 
 set channel     [expr {($core_ux - $core_lx - $per_row * $bank_width - $link_width) / ($per_row + 2)}]
-set north_y     [snap_down [expr {$core_uy - $::env(NORTH_BAND_HEIGHT) - $bank_height}] $core_ly $row_height]
 set south_y     [snap_up [expr {$core_ly + $::env(SOUTH_BAND_HEIGHT)}] $core_ly $row_height]
+set logic_height [expr {$core_uy - $south_y - 2 * $bank_height}]
+set north_height [expr {$::env(NORTH_BAND_SHARE) * $logic_height}]
+set north_y     [snap_down [expr {$core_uy - $north_height - $bank_height}] $core_ly $row_height]
 set spine_ly    [expr {$south_y + $bank_height}]
 set spine_uy    $north_y
 if {$spine_ly - $link_height < $core_ly} {
