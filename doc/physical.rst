@@ -116,9 +116,9 @@ SRAMs on TopMetal1. TopMetal2 is left to the chip.
 Each domain clock enters through its own ``sbm_clock_mux``, which selects
 clk_scan in test mode. The core clock enters at the south centre and its tree
 spans the full length of the spine. Its leaves reach the bank ports at both
-pin edges and the channels. The group clocks enter in the middle of their own
-half of the north edge and stay in the group band, apart from the egress FIFO
-storage, which is written by the core.
+pin edges and the channels. The group clocks enter on their own half of
+the north edge and serve mostly the group band. The egress FIFO storage is
+clocked by the core, which writes it.
 
 The kit's Liberty limits every net to a fanout of 8, clock nets included, so
 the tree builder clusters at most 8 sinks (CTS_CLUSTER_SIZE) within 60 um,
@@ -126,6 +126,21 @@ with buffers every 100 um on the trunks. Timing is not repaired inside the
 tree step. ``flow/scripts/clock.tcl`` marks the tree as built, reads the SDC
 again so that the port budgets count from the registers' mean clock arrival,
 and then repairs setup and hold with a hold margin of 50 ps.
+
+The first tree (run 006) met neither limit. The latencies it gave at the
+slow corner, before timing repair, are listed below.
+
+==========  ===============  ===============  =========  ====================
+Clock       Min latency ns   Max latency ns   Spread ns  Limit (latency/skew)
+==========  ===============  ===============  =========  ====================
+clk_core    2.02             5.42             3.40       3.0 / 0.6
+clk_pga     1.07             2.96             1.89       2.7 / 0.5
+==========  ===============  ===============  =========  ====================
+
+The tree builder balances the gated branches of the packers, the FIFO entries
+and the queue table against the free branches only coarsely, and the core
+trunk runs 2.2 mm from the south centre to each end. A trunk of its own along
+the spine, with taps at the channels, is the planned fix.
 
 Each domain's reset is released by its own ``sbm_reset_sync``. The core reset
 synchronizer lies at the south centre beside the clock root. Recovery and
@@ -231,7 +246,10 @@ The floorplan check holds the placed design to these targets: starting
 utilization 52% within 1.5 points, placed utilization at most 62% overall
 and 68% in any band, empty keep-outs, pins on their edges, SRAM rows in R0
 and MX, eight chains of one domain each, signal layers up to TopMetal1,
-nothing on TopMetal2, and every supply pin on its net.
+nothing on TopMetal2, every supply pin on its net by name, and each supply
+grid in one piece. The spoiled copy of ``check-floorplan-bad`` is not part
+of ``ci-place``. It mirrors bank 0 and moves pga_in_tvalid to the east half,
+and the check must fail on it.
 
 -----------------------
 7 Results at placement
@@ -254,8 +272,16 @@ TNS clk_core                   -4,570 ns
 WNS clk_pga                    +0.083 ns       -0.4 ns
 WNS clk_pgb                    +0.101 ns       -0.4 ns
 Global route overflow          0 (run 002)     0
-ci-place, empty build folder   22 min 33 s     under 20 min
+ci-place, empty build folder   21 min 55 s     under 20 min
 =============================  ==============  ==============
+
+Of the 21 min 55 s of ``ci-place``, synthesis took 3 min 56 s, the
+floorplan 1 min 16 s, global placement 8 min 43 s (54 s without pins and
+7 min 49 s timing driven), repair and detailed placement 4 min 45 s, and the
+three checks side by side 3 min 15 s. Global placement with a single
+timing-driven pass took 4 min 54 s but left clk_core at -4.884 ns, and
+without timing-driven placement clk_core ended at -16.6 ns, so neither was
+kept.
 
 The core misses by logic depth: the writers' enqueue events reach the tail of
 every queue entry through 35 cells in one cycle. The placer keeps core logic

@@ -37,6 +37,13 @@ The floorplan check passed::
    ok   starting utilization 51.9%
    FLOORPLAN CHECK PASSED
 
+The spoiled copy (make check-floorplan-bad) failed as it must::
+
+   FAIL bank 0 is MX at y 311.4, expected R0 at y 502.74
+   FAIL 4593 cells in macro keep-outs
+   FAIL pin pga_in_tvalid at (4320.4, 1114.7) on Metal2 is on the wrong side
+   FLOORPLAN CHECK FAILED: 8
+
 ``signoff run --early`` passed lock, sdc, constrained and exceptions. Placed
 timing::
 
@@ -57,8 +64,10 @@ tails, 35 cells deep.
 
 The whole run took 22 min 33 s, of which global placement took 435 s on a
 loaded machine. A run with timing-driven placement turned off took 61 s for
-global placement but ended at -16.6 ns on clk_core, so that setting was not
-kept.
+global placement but ended at -16.6 ns on clk_core, and one with a single
+timing-driven pass (-timing_driven_net_reweight_overflow 64) took 4 min 54 s
+but ended at -4.884 ns, so neither setting was kept. A repeat of this run
+from an empty build folder gave the same figures in 21 min 55 s.
 
 4 Figures
 =========

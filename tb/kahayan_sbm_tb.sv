@@ -1792,15 +1792,11 @@ module kahayan_sbm_tb;
     free_silently(silent_queue);
 
     // disable while stopped, restart, enable
-    $display("DBG %0t disable", $realtime);
     write_register(16'h0001, 32'h0000_0002);
     #(1000.0);
-    $display("DBG %0t start", $realtime);
     start_group_clock(0);
     #(1500.0);
-    $display("DBG %0t enable", $realtime);
     write_register(16'h0001, 32'h0000_0003);
-    $display("DBG %0t enabled", $realtime);
     traffic_classes = '1;
     #(3000.0);
 

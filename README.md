@@ -16,21 +16,21 @@ The MAC row abuts the north edge and the scheduler the south edge.
 
 The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through placement
 exist at full size. The clock tree, routing, GDS and the whole sign-off run have not been run yet, and the core
-clock misses timing at placement. The figures below come from commit 30fe79c (bench and mutants by `signoff run`,
-flow figures from run 004 in runs/).
+clock misses timing at placement. The figures below come from commit 32164e2 (bench and mutants from a clean CI run,
+flow figures from run 005 in runs/). The picture is from run 004.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, ten runs on the RTL | all pass | all pass | `make bench` |
+| Bench, eleven runs on the RTL | all pass | all pass at the listed seeds; resets fails on 10 of 25 other seeds | `make ci`, commit 32164e2 |
 | Cells in per 4 core cycles (saturate) | at least 2.0 | 2.05 | bench run saturate |
 | Cells out per 4 core cycles (saturate) | at least 2.0 | 2.11 | bench run saturate |
 | Express cut-through latency | at most 30 core cycles | 27.69 | bench run latency |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), 16 of 20 | `make mutants`, commit a6990af |
-| Synthesised cells (no buffers) | 32,000 planned, synthesis may hold 1.5 x 64,000 | 76,636 (19,719 flops) | run 004 |
-| Starting utilization | 52% | 57.3% (fails; the outline now follows synthesis) | run 004 |
-| Outline ratio | 4:1 | 4.0:1 (4,248.96 x 1,062.18 um core) | floorplan |
-| Placed WNS clk_core, slow corner | about -0.43 ns at placement, 0 at sign-off | -3.052 ns, TNS -5,971 ns | run 004 |
-| Placed WNS clk_pga / clk_pgb | about -0.4 ns at placement, 0 at sign-off | +0.267 / +0.676 ns | run 004 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | `make ci`, commit 32164e2 |
+| Synthesised cells (no buffers) | 32,000 planned, synthesis may hold 1.5 x 64,000 | 76,626 (19,719 flops) | run 005 |
+| Starting utilization | 52% | 51.9% (placed 58.1%, north band 67.3%) | run 005 |
+| Outline ratio | 4:1 | 4.0:1 (4,400.16 x 1,099.98 um core) | run 005 |
+| Placed WNS clk_core, slow corner | about -0.43 ns at placement, 0 at sign-off | -3.030 ns, TNS -4,570 ns | run 005 |
+| Placed WNS clk_pga / clk_pgb | about -0.4 ns at placement, 0 at sign-off | +0.083 / +0.101 ns | run 005 |
 | Setup and hold uncertainty | 0.26 / 0.24 / 1.0 ns, 50 ps | in the SDC | `signoff run --early` |
 | Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | not run | clock tree not built |
 | Recovery, removal | met | not run | clock tree not built |
@@ -42,12 +42,14 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 
 ## Open items
 
-- The core clock misses timing at placement by 3.05 ns: the worst paths run 36 cells from the writers' event
-  registers to the 64 queue table entries, and 2,366 endpoints are deeper than 22 levels (runs/ record 004). A register
+- The core clock misses timing at placement by 3.03 ns: the worst paths run 35 cells from the writers' event
+  registers to the 64 queue table entries, and 2,366 endpoints are deeper than 22 levels (runs/ records 004 and 005). A register
   stage in the queue table's event path and in the reader's read request is the next RTL change.
-- The floorplan check fails on run 004: starting utilization 57.3%, placed 63.8% and the north band 74.9%, because the
-  fixed outline predates the deeper ingress FIFOs. The outline is being made to follow the synthesised area.
-- Mutants: 24 of 30 caught against a bar of 26 (listed in signoff/pending). Survivors in bank steering and the hash seed
+- The resets run fails on 10 of 25 seeds tried (2, 6, 8, 12, 15, 18, 19, 20, 21, 23). design.json runs seed 9, which
+  passes. Two RTL faults are open: a dequeue waiting in a reader's pending slot across rst_pgb_n leaves after the
+  release instead of being freed, and a stored frame completed near a group reset never becomes ready. Both stand in
+  signoff/pending.
+- Mutants: 25 of 30 caught against a bar of 26 (listed in signoff/pending). Survivors in bank steering and the hash seed
   decode change only the bank choice, which no port shows; the others (link forwarding, scan clock mux, the writer's restart case, the reader's
   last-word logic) need sharper bench cases.
 - The trial synthesis gives about 2.4 times the planned 32,000 cells. Eight banks are kept, because six banks gave
