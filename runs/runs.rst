@@ -21,7 +21,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 003  none        placement  -2.781  not read     not read   not run   not routed  63.9  not read
 004  30fe79c     placement  -3.052  -5,971       -0.263     not run   not routed  63.8  76,636 (19,719)
 005  32164e2     placement  -3.030  -4,570       not read   not run   not routed  58.1  76,626 (19,719)
-006  none        CTS        -1.460  not read     not read   not run   not routed  not read  76,626 (19,719)
+006  none        CTS        -1.460  not read     not read   not run   not routed  n/a   76,626 (19,719)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails. The group clocks
