@@ -107,3 +107,11 @@ export SETUP_SLACK_MARGIN             =  0.0
 
 export PRE_GLOBAL_ROUTE_TCL           =  $(FLOW_SCRIPTS)/global_route.tcl
 
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Decap cells placed as fill after routing can break spacing to the wires,
+# so the fill is the plain filler cells only.
+export FILL_CELLS                     =  sg13g2_fill_1 sg13g2_fill_2
+

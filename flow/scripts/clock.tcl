@@ -14,7 +14,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-repair_timing_helper
+# A short first pass can cap the repair with CTS_REPAIR_ARGS (for example
+# -max_passes), so that a run with far missed timing still reaches routing.
+set repair_args {}
+if { [info exists ::env(CTS_REPAIR_ARGS)] } {
+  set repair_args $::env(CTS_REPAIR_ARGS)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 global_connect
