@@ -457,12 +457,16 @@ rst_pgb_n        16 group B cycles and 16 core cycles
 A group reset (from its pin, its enable or a stopped clock) has these effects:
 
 * The group's in_tready and out_tvalid are low until after the release.
-* Cells in its ingress FIFO are discarded. Its partial ingress frames are
-  reclaimed if stored, or aborted if cut through, and the abort beat appears
-  at the destination port, which can be in either group.
-* Frames in its egress FIFO and frames that its egress contexts are sending
-  are freed without further output. Frames dequeued for its ports while it is
-  in reset are freed without output.
+* Cells in its ingress FIFO are discarded, except a cell that the core takes
+  within 3 core cycles of the assertion of rst_pga_n or rst_pgb_n, which is
+  stored as usual. Its partial ingress frames are reclaimed if stored, or
+  aborted if cut through, and the abort beat appears at the destination port,
+  which can be in either group.
+* Frames in its egress FIFO, frames that its egress contexts are sending and
+  frames waiting in their pending slots are freed without further output. A
+  frame that waits in a pending slot during the reset is freed even when its
+  context reaches it only after the release. Frames dequeued for its ports
+  while it is in reset are freed without output.
 * Frames still queued for its ports stay queued, and sch_q_ready does not
   change for them.
 * The core takes no cell from the group until its partial frames have been

@@ -311,7 +311,9 @@ While a group is held in reset, the core sides of its two FIFOs are cleared
 and the writer closes the frame records of the group. Stored partial frames go
 to sbm_reclaim and open cut-through frames are aborted. The reader of the group
 enters discard mode, in which it follows its chains and frees the cells without
-pushing words, also for frames dequeued during the reset. Frames still in the
+pushing words, also for frames dequeued during the reset. A frame that waits in
+a pending slot while the group is cleared is marked, and is discarded when it
+starts, which can be after the clear has ended. Frames still in the
 queues for the group's ports are kept. The writer pops no cell from the group
 until reclaim has finished. The egress unpacker keeps one flag an egress
 context for an open frame. These flags are cleared only by rst_pga_n or
@@ -475,6 +477,14 @@ core logic (the mapper, queue table and free maps) at an arbitrary phase and
 could corrupt it. The synchronized ingress write pointer is delayed by two more
 core cycles, so that the clear reaches the writer before a pointer value that
 the group reset has changed. The 2 cycles are included in the latency budget.
+
+The entries of the ingress FIFO have no reset. A pin reset of a group reaches
+the write side at once but the writer only 3 core edges later, and in between
+the writer can still pop the cell at the head. A reset of the entries would
+hand it an all-zero record, which looks like the next cell of context 0 and
+would be linked into the open frame of that context under the port count of
+another frame. Without the reset the cell is the one that was written, and its
+frame is completed or closed by the clear like any other.
 
 A configured disable passes through the group clock first. The group drops
 tready and closes its open egress frames with abort, and then its reset

@@ -105,6 +105,9 @@ module sbm_async_fifo #(
   // whether or not a push comes, and a push only moves the pointer. This
   // keeps the late push out of the entry enables, which come from registers
   // and gate each entry's clock.
+  // The entries have no reset. A write side reset must leave the entries
+  // that the read side can still see as they are, because the read side
+  // learns of that reset only some cycles later.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic             entry_enable;
     logic             entry_clk;
@@ -119,12 +122,8 @@ module sbm_async_fifo #(
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        entry_data <= '0;
-      end else begin
-        entry_data <= wr_data;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_data <= wr_data;
     end
 
     assign storage[entry] = entry_data;

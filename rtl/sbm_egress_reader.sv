@@ -81,6 +81,7 @@ module sbm_egress_reader
   state_t [7:0]     state;
   logic [7:0]       pending;
   logic [7:0][4:0]  pending_queue;
+  logic [7:0]       pending_discard;
   logic [7:0][4:0]  queue_index;
   logic [7:0][9:0]  cell_address;
   logic [7:0][9:0]  next_cell;
@@ -261,7 +262,8 @@ module sbm_egress_reader
 
   logic discard_start;
 
-  assign discard_start = select_start ? group_clear : (discard[select_context] || group_clear);
+  assign discard_start = select_start ? (group_clear || pending_discard[select_context])
+                                      : (discard[select_context] || group_clear);
 
   logic fast_go;
   logic acting;
@@ -531,6 +533,7 @@ module sbm_egress_reader
       state          <= '{default: STATE_IDLE};
       pending        <= '0;
       pending_queue  <= '0;
+      pending_discard <= '0;
       queue_index    <= '0;
       cell_address   <= '0;
       next_cell      <= '0;
@@ -552,9 +555,14 @@ module sbm_egress_reader
         end
 
         // Dequeue into the pending slot
+        // A frame that waits in the slot during a group clear is freed
+        // without output when it starts, even after the clear has ended.
         if (deliver_valid && deliver_context == 3'(index)) begin
-          pending[index]       <= 1'b1;
-          pending_queue[index] <= deliver_queue;
+          pending[index]         <= 1'b1;
+          pending_queue[index]   <= deliver_queue;
+          pending_discard[index] <= group_clear;
+        end else if (group_clear && pending[index]) begin
+          pending_discard[index] <= 1'b1;
         end
 
         // Lookup
@@ -563,7 +571,7 @@ module sbm_egress_reader
             pending[index]     <= 1'b0;
             queue_index[index] <= select_queue;
             cell_address[index] <= lookup_head;
-            discard[index]     <= group_clear;
+            discard[index]     <= group_clear || pending_discard[index];
           end
           if (lookup_at_tail) begin
             state[index]     <= STATE_READY;
