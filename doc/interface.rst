@@ -471,7 +471,12 @@ A group reset (from its pin, its enable or a stopped clock) has these effects:
   change for them.
 * The core takes no cell from the group until its partial frames have been
   reclaimed. in_tready can rise before that, and falls again as section 3.1
-  states, once a completed cell finds the FIFO full.
+  states, once a completed cell finds the FIFO full. Reclaim frees one cell
+  every 4 core cycles, and every 7 at most while the readers use the link
+  RAM, so the first cell after the release waits up to 7 core cycles for each
+  cell that the group's partial frames held. Chains of frames that either
+  group dropped in the meantime are walked first and add 7 core cycles a
+  cell.
 * The core and the other group lose and reorder nothing.
 
 A core reset has these effects:
