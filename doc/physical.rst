@@ -251,6 +251,48 @@ grid in one piece. The spoiled copy of ``check-floorplan-bad`` is not part
 of ``ci-place``. It mirrors bank 0 and moves pga_in_tvalid to the east half,
 and the check must fail on it.
 
+6.1 Own checks of the final layout
+==================================
+
+The checks below cover the targets that the sign-off command does not
+measure. ``make signoff`` runs them after the sign-off command, through
+``make own-checks`` (``mk/checks.mk``). Each reads the results of the base
+variant unless its make variables point elsewhere, writes one line of
+figures for each item to build/checks/NAME.txt and fails when an input is
+missing or a report cannot be read. Each check has a twin NAME-bad, which
+plants one fault in a copy of its input and passes only when the check
+reports that fault (``make own-checks-bad``).
+
+============  ================================================  ==========================  =========================
+Target        Measure                                           Limit                       Planted fault
+============  ================================================  ==========================  =========================
+scan-shift    random bits through every chain of the final      each bit out after exactly  core clock mux select
+              netlist (Verilator), scan_mode and scan_en high,  the traced chain length     held low
+              length traced in the netlist
+xcheck        four-state simulation of the final netlist        never X or Z                reset of the register
+              (Icarus), 400 ns of reset and 2 us idle, control                              behind sch_free_cells[3]
+              outputs sampled on every edge from 200 ns on                                  tied off
+clock-tree    late rise arrival at every register and macro     clk_core 3.0 and 0.6 ns,    one core register clocked
+              clock pin, one corner a session, both modes       group clocks 2.7 and 0.5    from the clock mux
+reset-timing  worst recovery slack (slow) and removal slack     not negative                clk_core uncertainty of
+              (fast) from each reset source, both modes                                     8.0 ns setup, 4.0 ns hold
+outline       cell area over core area less macros, core        52% within 1.5 points,      core a fifth lower
+              width over height                                 4:1 within 1%
+top-metal     shapes on TopMetal2 and TopVia2 in the final GDS  none                        TopMetal2 strap
+clock-slew    slew at every clock network pin, both modes and   the SDC clock-path limit,   limit of 50 ps
+              corners                                           not applicable without one
+============  ================================================  ==========================  =========================
+
+Skew is the spread of the late arrivals at one corner, so the 5% derates do
+not count as skew, while insertion delay includes them. In shift mode the
+latency counts from clk_scan, whose route to each clock mux is part of it.
+The xcheck samples pga_in_tready, pga_out_tvalid, pgb_in_tready,
+pgb_out_tvalid, sch_deq_ready, sch_q_ready and sch_free_cells. The register
+outputs of the kit's Verilog models get 100 ps in that run, because with
+zero delay a register behind a longer clock branch samples the new value of
+one behind a shorter branch. Neither SDC sets a clock-path transition limit,
+so clock-slew reports itself not applicable in every mode and corner.
+
 -----------------------
 7 Results at placement
 -----------------------

@@ -6,9 +6,14 @@ SIGNOFF_OUT    := build/signoff/full
 
 .PHONY: signoff signoff-only
 
-# The whole flow to GDS, then every check in both modes at both corners.
+# The whole flow to GDS, then every check of the sign-off command in both
+# modes at both corners, then the project's own checks. Both sets run to the
+# end, and a failure of either fails the target.
 signoff: gds
-	$(MAKE) --no-print-directory signoff-only
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-only || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-only:
 	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
