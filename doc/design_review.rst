@@ -128,9 +128,10 @@ No.   Failing case                      Severity   Status                       
       underruns.
 6     A group reset asserted            serious    Fixed. The core clear is asserted   resets,
       asynchronously into the core                 synchronously, and the ingress      group_stop
-      reaches shared core logic at any             write pointer is delayed two more
-      phase and corrupts it.                       core cycles so that the clear
-                                                   blocks pops first.
+      reaches shared core logic at any             write pointer is delayed one more
+      phase and corrupts it.                       core cycle so that the clear
+                                                   blocks pops no later than the
+                                                   changed pointer.
 ====  ================================  =========  ==================================  ================
 
 Cases 1 and 2 remain open and are stated as known limits in the

@@ -332,7 +332,8 @@ the dequeue). The following rules apply:
   its frame is freed without output.
 * sch_deq_ready is registered. It falls only while an accepted dequeue waits
   for the pending slot of its egress context, so at most one accepted dequeue
-  waits at a time.
+  waits at a time. An ignored dequeue waits for an occupied slot in the same
+  way, and is dropped when the slot frees.
 * sch_deq_ready is low while the core is in reset.
 
 ----------------

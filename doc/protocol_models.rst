@@ -70,7 +70,8 @@ bank choice                c1, for pins in c3 to c6
 bank choice register       c2
 word 0 at the pins         c3, operation issued to the link slot
 words 1 to 3 at the pins   c4 to c6
-queue table change         first writer link slot at or after c3
+queue table change         first operation slot at or after c3 in which the
+                           queue was not changed in the cycle before
 link write at RAM pins     one cycle after the queue table change
 reader lookup and claim    t, for pins in t+2 to t+5
 cell freed                 end of t+5, the last word at the pins
@@ -206,12 +207,14 @@ the specification must state each of them.
    write on one address in one cycle, and sbm_link_ctrl must return the write
    data (section 5.3).
 #. **Link write port.** At most one link write reaches a link RAM in a cycle,
-   and writer operations on one queue take effect one at a time, group A
-   first. The model meets this with a fixed schedule: writer A owns the link
-   slot in even core cycles and writer B in odd ones. A cell needs at most
-   two operations (a link and a commit, or an enqueue and a pending splice),
-   so one operation register and one follow-up register per writer suffice.
-   Without a schedule two writes meet (section 5.4).
+   and writer operations take effect one at a time, group A first. The queue
+   table decides an operation one cycle before it writes the entry, so an
+   operation on a queue that was changed in the cycle before waits one cycle.
+   The model applies an operation in the cycle of the entry write, which the
+   wait makes equal to the decision. A cell needs at most two operations (a
+   link and a commit, or an enqueue and a pending splice), so one operation
+   register and one follow-up register per writer suffice. Without the one
+   operation a cycle two writes meet (section 5.4).
 #. **Link read port.** At most one link read reaches a link RAM in a cycle.
    In the model the reader context of queue q reads in cycles of parity q,
    and sbm_reclaim reads in any cycle that no reader uses.
@@ -405,8 +408,10 @@ The pipeline model also leaves out the following:
 * dequeues delayed by the scheduler, group and core resets, port limits and
   errors other than on the last cell;
 * other arbitrations of the link ports than the schedules of rules 6 and 7
-  (the queue table RTL serializes writer events and sbm_link_ctrl rotates
-  read priority, which the model does not run);
+  (sbm_link_ctrl rotates read priority, which the model does not run);
+* the register between an accepted dequeue and its reader, and the decision
+  cycle of the queue table ahead of the entry write, which only delay what
+  the model does;
 * reads of fewer than 4 words at a short last cell.
 
 ---------

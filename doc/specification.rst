@@ -213,6 +213,13 @@ PORT_LIMIT, obtains a bank and slot from the mapper and writes the 4 words in
 4 consecutive core cycles. It keeps one frame record for each of the 8 ingress
 contexts of its group.
 
+The writer asks the mapper for a bank already in the cycle in which the write
+pointer shows a new cell in an empty ingress FIFO, one cycle before the cell
+can be popped. The header of the FIFO entry has passed the synchronizer by
+then and does not change. The choice is used only when the cell is valid in
+the next cycle, so a request for a pointer that a group reset has changed
+lapses without effect.
+
 Cut-through is decided once, at the first cell of a frame. A frame that is
 tagged express, goes to an express queue and finds the queue without an open
 frame opens the queue and is linked into it cell by cell. Every other frame
@@ -239,7 +246,8 @@ the preferred bank. Banks in the gate reservation mask are skipped unless no
 other bank is eligible. The mask marks the banks that hold the head cells of
 queues whose gate is closed now and open next (sch_gate_open low and
 sch_gate_next high), so that those cells can be read without waiting for a
-writer.
+writer. The mask is rebuilt over 8 cycles, one destination port a cycle, from
+gate bits registered one cycle before.
 
 Both choices are made in one cycle because each feeds the next, so the path is
 kept to an 8-bit priority pick. The hash and the mask are registered in the
@@ -251,12 +259,23 @@ A cell is dropped for lack of space only when no bank has a free slot. When
 free slots exist but every bank holding them is owned or announced, the writer
 waits.
 
+The slot is read from the offer of the chosen bank in the commit cycle. An
+offer changes while it is valid only to another free slot of the same bank,
+and no other writer allocates from that bank in between. The cell counts of
+the ports and sch_free_cells count committed cells, and the admission adds the
+choices of the cycle to them. Whether a port is full with 0 to 3 more cells is
+kept in registers, so that the choices of a cycle only select among them. The
+counts themselves follow one cycle later. A freed cell is taken into a
+register of the mapper and applied to its bitmap and the counts in a later
+cycle, never in a cycle in which a writer allocates from the same bank.
+
 4.4 Bank ownership
 ~~~~~~~~~~~~~~~~~~
 
 A bank serves one cell burst of 4 cycles at a time. Readers announce their next
 bank 2 cycles ahead and take priority, and writers choose only banks that no
-reader has announced. When both readers announce one bank, reader A wins on
+reader has announced. A read request comes from a register, and a writer
+does not commit to a bank that a read request names in the same cycle. When both readers announce one bank, reader A wins on
 even core cycles and reader B on odd ones, and the loser serves another of its
 contexts. A writer waits for a reader only when no other bank with a free slot
 is eligible.
@@ -264,23 +283,38 @@ is eligible.
 4.5 Dequeue and read
 ~~~~~~~~~~~~~~~~~~~~
 
-A dequeue names a queue. The reader of the destination group puts it into the
-one-entry pending slot of the egress context (port, class) and opens the
-context when its previous frame has ended. The reader reads the link entry and
-then the 4 words of each cell, frees each cell after its last word and pushes
-tagged words into the egress FIFO. Cells of the active contexts of a reader
-interleave at cell boundaries.
+A dequeue names a queue. It is counted in sch_q_ready in the next cycle, and
+it reaches the reader of the destination group from a register one cycle
+after it was accepted. The reader puts it into the one-entry pending slot of
+the egress context (port, class) and opens the context when its previous
+frame has ended. The reader reads the link entry and then the 4 words of each
+cell, frees each cell after its last word and pushes tagged words into the
+egress FIFO. Cells of the active contexts of a reader interleave at cell
+boundaries.
+
+A reader picks its next action (a cell read, a release of a held tail cell, an
+end word or a discard) one cycle ahead into a register, and a cell read is
+granted by the mapper in the next cycle, when the context is updated. The pick
+leaves out the context that acts in the current cycle and reserves the word
+pipeline, the room in the egress FIFO and the free registers for it. A head
+cell found at the tail of its queue is picked in the cycle of its lookup.
+Link reads are requested from a register as well, and a lookup that misses
+the tail loads its own request when the register is free. Freed cells wait in
+two registers of the reader until the mapper takes them.
 
 The reader keeps 4 words of room in the egress FIFO for each cell it starts, so
 a cell is never split by a full FIFO. sch_deq_ready falls only while an
-accepted dequeue waits for a pending slot that is still occupied.
+accepted dequeue waits for a pending slot that is still occupied. The wait is
+decided from the occupied slots alone, so an ignored dequeue waits in the same
+way and is dropped when the slot frees.
 
 4.6 Link hazards
 ~~~~~~~~~~~~~~~~
 
 The two-port link RAM does not resolve a read and a write of one address in the
 same cycle. sbm_link_ctrl detects that case and returns the write data to the
-reader.
+reader. The read data of each link RAM is registered at the macro pins, and
+the forward and requester selects follow that register.
 
 No reader reads the link entry of the tail cell of a queue, because the writer
 may not have written it yet. The queue table keeps the last flag and the count
@@ -329,9 +363,44 @@ decide (queue head, held tail, abort at a held tail, reader before writer in
 one cycle, link write timing and ports, cut-through decision, pending splice,
 reclaim, bank claims, waiting for a bank, free on read and group reset) are
 stated in KAHAYAN-SBM Protocol Models, section 4, and bind this design. The
-RTL arbitrates in places where neither model ran (writer events taken one at a
-time by the queue table, rotating link read priority, a queue of chains in
-sbm_reclaim), so the models cover the rules and not that arbitration.
+RTL arbitrates in places where neither model ran (rotating link read
+priority, a queue of chains in sbm_reclaim), so the models cover the rules and
+not that arbitration. The pipeline model takes writer events one at a time,
+group A first, with the wait of section 4.10.
+
+4.10 Queue table pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue table takes one writer event a cycle in two stages. In the first
+cycle it selects the event (group A first), reads the entry through the
+one-hot queue kept with the event, decides, raises sch_q_ready for an event
+that adds a frame and registers the new entry values and the link writes. In
+the second cycle the entry is written from those registers and the link
+writes go to the link controller, so they reach the RAM pins one cycle after
+the entry has changed. The stage adds the cases below, and each is handled as
+stated.
+
+===============================  ==============================================
+Case                             Handling
+===============================  ==============================================
+event on a queue whose update    The event waits one cycle, so a decision never
+is being written                 reads a stale entry.
+reader empties a queue in the    The decision took the queue as not empty, so
+decision cycle of an append      the update loads the head with the appended
+                                 cell when it finds the entry empty.
+reader empties a queue in the    The reader's frame end is merged with the
+cycle of the update              update, and the head is the appended cell.
+dequeue counted in the decision  The frame count of the update is the base of
+cycle                            the decrement in the update cycle.
+reader notice                    The notice is registered twice, so it arrives
+                                 in the cycle in which the changed entry becomes
+                                 visible to the lookups, two cycles after the
+                                 decision.
+===============================  ==============================================
+
+A first cell that finds its queue open is stored instead of cut through. The
+writer learns it one cycle after the acceptance, and takes no cell in that
+cycle.
 
 ----------------------------
 5 Latency and throughput
@@ -353,14 +422,15 @@ Cycles    Time       Step
 9 group   72.0 ns    beats 0 to 7 sampled into the pin register, cell written into
                      the ingress FIFO one group cycle after the last beat
 3 core    26.1 ns    write pointer through the two-flop synchronizer, worst phase
-2 core    17.4 ns    write pointer delay behind the group reset clear
-1 core    8.7 ns     c0 pop register
-3 core    26.1 ns    c1 hash register, c2 bank choice, c3 write pin registers and
-                     enqueue
-4 core    34.8 ns    c4 to c7 burst, c4 sch_q_ready, c5 dequeue sampled, c6 head
-                     lookup and bank announcement
-4 core    34.8 ns    c7 read pin registers, c8 word 0 read, c9 register at the pins,
-                     c10 transit register, c11 egress FIFO write
+1 core    8.7 ns     write pointer delay behind the group reset clear
+1 core    8.7 ns     c0 cell arriving, hash and request register
+3 core    26.1 ns    c1 bank choice, c2 write pin registers, c3 word 0 written and
+                     enqueue decided
+4 core    34.8 ns    c4 table update and sch_q_ready, c5 dequeue sampled, c6
+                     dequeue register to the reader, c7 head lookup and read pick
+5 core    43.5 ns    c8 read grant and read pin registers, c9 word 0 read, c10
+                     register at the pins, c11 transit register, c12 egress FIFO
+                     write
 3 group   24.0 ns    write pointer through the two-flop synchronizer, worst phase
 2 group   16.0 ns    unpacker output register, MAC row sampling edge
 total     259.8 ns   17 core cycles and 14 group cycles
@@ -369,10 +439,11 @@ total     259.8 ns   17 core cycles and 14 group cycles
 The total is 17 core cycles (147.8 ns) and 14 group cycles (112.0 ns), which
 is 29.9 core cycles against the limit of 30. The margin is 0.1 core cycle
 (1 ns), so no register can be added in either domain on this path. The
-latency run measures 27.69 core cycles, because random clock phases seldom
-meet the worst phase of both synchronizers. Computing the bank hash in c0
-from the header of the FIFO entry, which is stable while it waits, would win
-one core cycle back.
+request for a bank in the cycle in which the cell arrives and the single
+extra pointer delay won two cycles, which pay for the registered read
+request and the registered dequeue. The latency run measures 28.52 core
+cycles, because random clock phases seldom meet the worst phase of both
+synchronizers.
 
 5.2 Throughput
 ~~~~~~~~~~~~~~
@@ -394,12 +465,12 @@ for 4 ports. The saturate run therefore drives the group clocks at 4.0 ns.
 5.3 FIFO depths
 ~~~~~~~~~~~~~~~
 
-The ingress FIFO holds 8 cells. A new cell is seen by the core 5 core cycles
-after it is written (2 synchronizer stages and the 2 extra delay stages of
-section 6.3, plus the pop register), the writer pops one cell every 4 core
-cycles, and a freed entry is seen by the group after the read pointer crosses
-back (3 group cycles). The loop is about 110 ns, or 3.2 cells at the writer's
-rate of one cell every 34.8 ns. The saturate run found the FIFO of 4 cells
+The ingress FIFO holds 8 cells. A new cell is seen by the core 4 core cycles
+after it is written (2 synchronizer stages, the extra delay stage of section
+6.3 and the valid register), the writer pops one cell every 4 core cycles, and
+a freed entry is seen by the group after the read pointer crosses back
+(3 group cycles). The loop is about 100 ns, or 2.9 cells at the writer's rate
+of one cell every 34.8 ns. The saturate run found the FIFO of 4 cells
 empty in 2 to 3% of the core cycles, which cost the same share of the
 ingress throughput, and 8 entries, the next power of two for Gray pointers,
 left it never empty.
@@ -474,9 +545,21 @@ each open egress frame with one abort beat.
 The group reset is captured asynchronously in the core but asserted to the
 core logic on a core clock edge. An asynchronous assertion would reach shared
 core logic (the mapper, queue table and free maps) at an arbitrary phase and
-could corrupt it. The synchronized ingress write pointer is delayed by two more
-core cycles, so that the clear reaches the writer before a pointer value that
-the group reset has changed. The 2 cycles are included in the latency budget.
+could corrupt it. The synchronized ingress write pointer is delayed by one more
+core cycle before the valid register of the read side. The clear then reaches
+the writer 3 core edges after the pin, and a pointer value that the group
+reset has changed reaches it 4 edges after, or 3 when the two synchronizers
+resolve one cycle apart. The writer gates every pop and choice with the clear
+in the same cycle, so the equal case is safe. The delay cycle is included in
+the latency budget.
+
+The entries of the ingress FIFO have no reset. A pin reset of a group reaches
+the write side at once but the writer only 3 core edges later, and in between
+the writer can still pop the cell at the head. A reset of the entries would
+hand it an all-zero record, which looks like the next cell of context 0 and
+would be linked into the open frame of that context under the port count of
+another frame. Without the reset the cell is the one that was written, and its
+frame is completed or closed by the clear like any other.
 
 The entries of the ingress FIFO have no reset. A pin reset of a group reaches
 the write side at once but the writer only 3 core edges later, and in between

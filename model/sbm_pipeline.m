@@ -169,6 +169,7 @@ var
   in_flight     : array [Group] of array [Queue] of Count;
   budget        : array [Group] of 0..CELL_BUDGET;
   ready_seen    : array [Queue] of boolean;
+  update_busy   : array [Queue] of boolean;
   draining      : boolean;
   stall         : 0..STALL_LIMIT;
 
@@ -178,6 +179,7 @@ var
   claimed         : array [Bank] of boolean;
   bank_pins       : array [Bank] of boolean;
   tail_taken      : array [Queue] of boolean;
+  updated         : array [Queue] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Small helpers
@@ -561,6 +563,26 @@ begin
     ExecuteCell(g, writer[g].operation.header);
     ClearOperation(writer[g].operation);
   endif;
+end;
+
+-- The queue table writes an entry one cycle after its decision, and an
+-- operation on that queue waits in the meantime
+procedure TryOperation(g: Group);
+var q: Queue;
+begin
+  if writer[g].follow.valid then
+    q := writer[g].frame.queue;
+  elsif writer[g].operation.valid then
+    q := writer[g].operation.header.queue;
+  else
+    return;
+  endif;
+  if update_busy[q] then
+    cover "operation waits for the update of its queue" true;
+    return;
+  endif;
+  ExecuteOperation(g);
+  updated[q] := true;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -1119,6 +1141,8 @@ begin
     queue_table[q].ready_frames := 0;
     ready_seen[q] := false;
     tail_taken[q] := false;
+    update_busy[q] := false;
+    updated[q] := false;
 
     undefine reader[q];
     reader[q].slot := false;
@@ -1237,17 +1261,17 @@ ruleset input_a: Input; input_b: Input do
     endif;
     ReclaimCycle();
 
-    -- Writer pins and link slots, writer 0 in even cycles
+    -- Writer pins and link slots, one operation a cycle, writer 0 first
     WriterPins(0);
     WriterPins(1);
     if FAULT = 4 then
       ExecuteOperation(0);
       ExecuteOperation(1);
     elsif FAULT != 3 then
-      if even_cycle then
-        ExecuteOperation(0);
+      if writer[0].follow.valid | writer[0].operation.valid then
+        TryOperation(0);
       else
-        ExecuteOperation(1);
+        TryOperation(1);
       endif;
     endif;
 
@@ -1301,6 +1325,8 @@ ruleset input_a: Input; input_b: Input do
     for q: Queue do
       ready_seen[q] := queue_table[q].ready_frames > 0;
       tail_taken[q] := false;
+      update_busy[q] := updated[q];
+      updated[q] := false;
     endfor;
     even_cycle := !even_cycle;
 

@@ -93,6 +93,7 @@ module kahayan_sbm
   logic [1:0]                    group_enable;
   logic [1:0]                    group_clear;
   logic [1:0]                    ingress_valid;
+  logic [1:0]                    ingress_arriving;
   sbm_ingress_cell_t [1:0]       ingress_cell;
   logic [1:0]                    ingress_pop;
   logic [1:0]                    egress_push;
@@ -150,9 +151,10 @@ module kahayan_sbm
     logic              cell_push;
     sbm_ingress_cell_t cell_record;
     logic              cell_ready;
-    // The packer needs only wr_ready.
+    // The packer needs only wr_ready, and the unpacker only rd_valid.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [$clog2(INGRESS_FIFO_DEPTH):0] cell_free;
+    logic              word_arriving;
     /* verilator lint_on UNUSEDSIGNAL */
     logic              word_valid;
     sbm_egress_word_t  word;
@@ -202,7 +204,7 @@ module kahayan_sbm
     sbm_async_fifo #(
       .WIDTH          (INGRESS_CELL_WIDTH),
       .DEPTH          (INGRESS_FIFO_DEPTH),
-      .EXTRA_RD_DELAY (2)
+      .EXTRA_RD_DELAY (1)
     ) ingress_fifo (
       .scan_en  (scan_en),
       .wr_clk   (group_clk),
@@ -215,9 +217,10 @@ module kahayan_sbm
       .rd_clk   (core_clk),
       .rd_rst_n (core_rst_n),
       .rd_clear (group_clear[group]),
-      .rd_pop   (ingress_pop[group]),
-      .rd_valid (ingress_valid[group]),
-      .rd_data  (ingress_cell[group])
+      .rd_pop      (ingress_pop[group]),
+      .rd_valid    (ingress_valid[group]),
+      .rd_arriving (ingress_arriving[group]),
+      .rd_data     (ingress_cell[group])
     );
 
     sbm_async_fifo #(
@@ -236,9 +239,10 @@ module kahayan_sbm
       .rd_clk   (group_clk),
       .rd_rst_n (group_fifo_rst_n),
       .rd_clear (1'b0),
-      .rd_pop   (word_pop),
-      .rd_valid (word_valid),
-      .rd_data  (word)
+      .rd_pop      (word_pop),
+      .rd_valid    (word_valid),
+      .rd_arriving (word_arriving),
+      .rd_data     (word)
     );
 
     sbm_egress_unpacker unpacker (
@@ -316,7 +320,7 @@ module kahayan_sbm
   logic [NUM_BANKS-1:0][1:0]  start_owner;
   logic [NUM_BANKS-1:0][6:0]  start_slot;
   logic [NUM_BANKS-1:0][1:0]  start_last_word;
-  logic [NUM_BANKS-1:0]       write_start;
+  logic [NUM_BANKS-1:0]       write_chosen;
   logic [NUM_BANKS-1:0]       write_source;
   logic [1:0][63:0]           write_data;
   logic [NUM_BANKS-1:0][63:0] bank_data;
@@ -359,7 +363,7 @@ module kahayan_sbm
     .start_owner     (start_owner),
     .start_slot      (start_slot),
     .start_last_word (start_last_word),
-    .write_start     (write_start),
+    .write_chosen    (write_chosen),
     .write_source    (write_source),
     .free_cells      (sch_free_cells)
   );
@@ -372,7 +376,7 @@ module kahayan_sbm
       .start_owner (start_owner[bank]),
       .start_slot  (start_slot[bank]),
       .start_last_word (start_last_word[bank]),
-      .write_start  (write_start[bank]),
+      .write_chosen (write_chosen[bank]),
       .write_source (write_source[bank]),
       .write_data  (write_data),
       .read_data   (bank_data[bank])
@@ -385,6 +389,7 @@ module kahayan_sbm
 
   logic [1:0]              event_valid;
   sbm_event_t [1:0]        event_record;
+  logic [1:0][63:0]        event_hot;
   logic [1:0]              event_accept;
   logic                    event_converted;
   logic                    reclaim_idle;
@@ -405,6 +410,7 @@ module kahayan_sbm
       .scan_en         (scan_en),
       .group_clear     (group_clear[group]),
       .ingress_valid   (ingress_valid[group]),
+      .ingress_arriving (ingress_arriving[group]),
       .ingress         (ingress_cell[group]),
       .ingress_pop     (ingress_pop[group]),
       .request_valid   (request_valid[group]),
@@ -421,6 +427,7 @@ module kahayan_sbm
       .write_data      (write_data[group]),
       .event_valid     (event_valid[group]),
       .event_out       (event_record[group]),
+      .event_hot       (event_hot[group]),
       .event_accept    (event_accept[group]),
       .event_converted (event_converted),
       .express_mask    (express_mask),
@@ -467,7 +474,9 @@ module kahayan_sbm
   logic [1:0]       done_has_next;
   logic [1:0][9:0]  done_next;
   logic [1:0][7:0]  slot_busy;
+  logic [1:0][7:0]  context_idle;
   logic [1:0]       deliver_valid;
+  logic [1:0]       deliver_start;
   logic [1:0][2:0]  deliver_context;
   logic [1:0][4:0]  deliver_queue;
 
@@ -478,6 +487,7 @@ module kahayan_sbm
     .express_mask       (express_mask),
     .event_valid        (event_valid),
     .event_in           (event_record),
+    .event_hot          (event_hot),
     .event_accept       (event_accept),
     .event_converted    (event_converted),
     .link_write_valid   (link_write_valid),
@@ -506,7 +516,9 @@ module kahayan_sbm
     .sch_deq_ready      (sch_deq_ready),
     .sch_q_ready        (sch_q_ready),
     .slot_busy          (slot_busy),
+    .context_idle       (context_idle),
     .deliver_valid      (deliver_valid),
+    .deliver_start      (deliver_start),
     .deliver_context    (deliver_context),
     .deliver_queue      (deliver_queue),
     .queue_nonempty     (queue_nonempty),
@@ -559,9 +571,11 @@ module kahayan_sbm
       .rst_n             (core_rst_n),
       .group_clear       (group_clear[group]),
       .deliver_valid     (deliver_valid[group]),
+      .deliver_start     (deliver_start[group]),
       .deliver_context   (deliver_context[group]),
       .deliver_queue     (deliver_queue[group]),
       .slot_busy         (slot_busy[group]),
+      .context_idle      (context_idle[group]),
       .lookup_queue      (lookup_queue[group]),
       .lookup_head       (lookup_head[group]),
       .lookup_tail       (lookup_tail[group]),

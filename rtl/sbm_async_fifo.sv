@@ -24,6 +24,7 @@ module sbm_async_fifo #(
   input  logic                     rd_clear,
   input  logic                     rd_pop,
   output logic                     rd_valid,
+  output logic                     rd_arriving,
   output logic [WIDTH-1:0]         rd_data
 );
 
@@ -55,6 +56,7 @@ module sbm_async_fifo #(
   logic     push;
 
   pointer_t rd_binary;
+  logic [DEPTH-1:0] rd_select;
   pointer_t rd_gray;
   pointer_t rd_binary_next;
   pointer_t wr_gray_synced;
@@ -146,9 +148,10 @@ module sbm_async_fifo #(
   );
 
   // Extra write pointer delay
-  // The ingress FIFO holds the synchronized write pointer back two more core
-  // cycles. A group reset zeroes the write side at once, and the delay makes
-  // sure the core clear is already blocking pops when that jump arrives.
+  // The ingress FIFO holds the synchronized write pointer back one more core
+  // cycle before rd_valid. A group reset zeroes the write side at once, and
+  // the delay makes sure the core clear is blocking pops no later than the
+  // cycle in which that jump arrives.
   if (EXTRA_RD_DELAY > 0) begin : gen_delay
     pointer_t wr_gray_delay [EXTRA_RD_DELAY];
 
@@ -174,23 +177,40 @@ module sbm_async_fifo #(
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_binary <= '0;
+      rd_select <= DEPTH'(1);
       rd_gray   <= '0;
       rd_valid  <= 1'b0;
     end else if (rd_clear) begin
       rd_binary <= '0;
+      rd_select <= DEPTH'(1);
       rd_gray   <= '0;
       rd_valid  <= 1'b0;
     end else begin
       rd_binary <= rd_binary_next;
       rd_gray   <= to_gray(rd_binary_next);
       rd_valid  <= to_gray(rd_binary_next) != wr_gray_visible;
+      if (pop) begin
+        rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
+      end
     end
   end
+
+  // An entry is arriving in the cycle before rd_valid rises on an empty
+  // FIFO. Its data has passed the synchronizer already, so it may be looked
+  // at, but it may only be popped with rd_valid.
+  assign rd_arriving = !rd_valid && rd_gray != wr_gray_visible;
 
   // Read data crosses from the write clock. An entry is only read after its
   // pointer has passed the synchronizer, so the path takes the same
   // set_max_delay as the pointers. While the FIFO is empty the head entry is
-  // being rewritten, and rd_data means nothing without rd_valid.
-  assign rd_data = storage[rd_binary[ADDR_WIDTH-1:0]];
+  // being rewritten, and rd_data means nothing without rd_valid. The entry
+  // is selected by a one-hot copy of the read pointer, so that no pointer bit
+  // drives the select of every data bit.
+  always_comb begin
+    rd_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      rd_data = rd_data | (storage[entry] & {WIDTH{rd_select[entry]}});
+    end
+  end
 
 endmodule

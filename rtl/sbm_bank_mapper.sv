@@ -51,7 +51,7 @@ module sbm_bank_mapper #(
   output logic [NUM_BANKS-1:0][1:0]   start_owner,
   output logic [NUM_BANKS-1:0][6:0]   start_slot,
   output logic [NUM_BANKS-1:0][1:0]   start_last_word,
-  output logic [NUM_BANKS-1:0]        write_start,
+  output logic [NUM_BANKS-1:0]        write_chosen,
   output logic [NUM_BANKS-1:0]        write_source,
 
   output logic [10:0]                 free_cells
@@ -66,10 +66,12 @@ module sbm_bank_mapper #(
   logic [NUM_BANKS-1:0]       first_valid;
   logic [NUM_BANKS-1:0][6:0]  first_slot;
   logic [NUM_BANKS-1:0]       reserve_mask;
-  logic [NUM_BANKS-1:0]         change_valid;
-  logic [NUM_BANKS-1:0]         change_free;
-  logic [NUM_BANKS-1:0][6:0]    change_slot;
+  logic [NUM_BANKS-1:0]         allocate;
+  logic [NUM_BANKS-1:0]         returned;
   logic [NUM_BANKS-1:0][127:0]  bitmap;
+  logic                         freed_valid;
+  logic [9:0]                   freed_cell;
+  logic [2:0]                   freed_port;
   logic                         search_valid;
   logic [2:0]                   search_bank;
   logic                         search_found;
@@ -80,9 +82,9 @@ module sbm_bank_mapper #(
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .change_valid (change_valid[bank]),
-      .change_free  (change_free[bank]),
-      .change_slot  (change_slot[bank]),
+      .allocate      (allocate[bank]),
+      .release_valid (returned[bank]),
+      .release_slot  (freed_cell[6:0]),
       .search_done  (search_valid && search_bank == 3'(bank)),
       .search_found (search_found),
       .search_slot  (search_slot),
@@ -113,12 +115,22 @@ module sbm_bank_mapper #(
   // a frame.
   logic [NUM_BANKS-1:0][1:0] busy_count;
   logic [NUM_BANKS-1:0]      in_choice;
+  logic [1:0][NUM_BANKS-1:0] read_hit;
+  logic [NUM_BANKS-1:0]      read_asked;
 
+  // Read requests come from registers in the readers. read_free tells a
+  // reader which banks can start a read in the next cycle.
   always_comb begin
+    for (int reader = 0; reader < 2; reader++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        read_hit[reader][bank] = read_request[reader] && read_bank[reader] == 3'(bank);
+      end
+    end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      in_choice[bank] = (choice_valid[0] && choice_bank[0] == 3'(bank))
-                     || (choice_valid[1] && choice_bank[1] == 3'(bank));
-      read_free[bank] = busy_count[bank] == 2'd0 && !in_choice[bank];
+      in_choice[bank]  = (choice_valid[0] && choice_bank[0] == 3'(bank))
+                      || (choice_valid[1] && choice_bank[1] == 3'(bank));
+      read_asked[bank] = read_hit[0][bank] || read_hit[1][bank];
+      read_free[bank]  = busy_count[bank] <= 2'd1 && !in_choice[bank] && !read_asked[bank];
     end
   end
 
@@ -147,7 +159,7 @@ module sbm_bank_mapper #(
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      eligible[bank] = first_valid[bank] && busy_count[bank] <= 2'd1 && !in_choice[bank]
+      eligible[bank] = first_valid[bank] && busy_count[bank] <= 2'd1 && !in_choice[bank] && !read_asked[bank]
                     && !(announce_valid[0] && announce_bank[0] == 3'(bank))
                     && !(announce_valid[1] && announce_bank[1] == 3'(bank));
     end
@@ -215,22 +227,28 @@ module sbm_bank_mapper #(
   // Admission
   // --------------------------------------------------------------------------
 
-  // Cells are counted from the choice, and given back when the choice is not
-  // committed, so no commit of this cycle enters the check. A choice that a
-  // reader took the bank from is made again at once, and its own cell does
-  // not count against it.
+  // The counts hold committed cells only. The choices of this cycle, which
+  // commit or are given back now, are added as a small number k. Whether a
+  // port is full with k more cells is kept in port_full for k = 0 to 3, so
+  // that no choice of this cycle feeds an adder or a compare. A choice that a reader took the
+  // bank from is made again at once, and its own cell does not count
+  // against it.
   logic [7:0][10:0] port_cells;
   logic [1:0][2:0]  choice_port;
   logic [1:0]       retry;
   logic [1:0]       asking;
-  logic [10:0]      port_used_a;
-  logic [10:0]      port_used_b;
-  logic [10:0]      limit_a;
-  logic [10:0]      limit_b;
+  logic [7:0][3:0]  port_full;
+  logic [3:0]       free_is;
+  logic [1:0]       choices;
+  logic [1:0][1:0]  port_choices;
+  logic [3:0]       full_a_by;
+  logic [3:0]       full_b_by;
   logic [1:0]       drop;
   logic             full_a;
   logic             full_b;
   logic             full_b_after_a;
+  logic             none_left;
+  logic             one_left;
   logic             room_b_alone;
   logic             room_b_after_a;
 
@@ -238,17 +256,20 @@ module sbm_bank_mapper #(
     for (int writer = 0; writer < 2; writer++) begin
       retry[writer]  = choice_valid[writer] && !commit_ok[writer] && request_hold[writer];
       asking[writer] = request_valid[writer] || retry[writer];
+      port_choices[writer] = 2'(choice_valid[0] && choice_port[0] == request_port[writer] && !(retry[writer] && writer == 0))
+                           + 2'(choice_valid[1] && choice_port[1] == request_port[writer] && !(retry[writer] && writer == 1));
     end
-    port_used_a    = port_cells[request_port[0]];
-    port_used_b    = port_cells[request_port[1]];
-    limit_a        = port_limit[request_port[0]];
-    limit_b        = port_limit[request_port[1]];
-    full_a         = retry[0] ? port_used_a > limit_a : port_used_a >= limit_a;
-    full_b         = retry[1] ? port_used_b > limit_b : port_used_b >= limit_b;
-    full_b_after_a = retry[1] ? port_used_b >= limit_b : port_used_b + 11'd1 >= limit_b;
-    room_b_alone   = retry[1] || free_cells != 11'd0;
-    room_b_after_a = retry[1] || (retry[0] ? free_cells != 11'd0 : free_cells > 11'd1);
-    drop[0]        = full_a || (!retry[0] && free_cells == 11'd0);
+    choices        = 2'(choice_valid[0]) + 2'(choice_valid[1]);
+    full_a_by      = port_full[request_port[0]];
+    full_b_by      = port_full[request_port[1]];
+    full_a         = full_a_by[port_choices[0]];
+    full_b         = full_b_by[port_choices[1]];
+    full_b_after_a = full_b_by[port_choices[1] + 2'd1];
+    none_left      = free_is[choices];
+    one_left       = free_is[choices + 2'd1];
+    room_b_alone   = retry[1] || !none_left;
+    room_b_after_a = retry[1] || (retry[0] ? !none_left : !none_left && !one_left);
+    drop[0]        = full_a || (!retry[0] && none_left);
     take_a         = asking[0] && !drop[0] && pick_valid_a;
     if (take_a) begin
       drop[1] = (request_port[0] == request_port[1] ? full_b_after_a : full_b) || !room_b_after_a;
@@ -263,20 +284,16 @@ module sbm_bank_mapper #(
 
   logic [1:0]      take;
   logic [1:0][2:0] take_bank;
-  logic [1:0]      release_choice;
 
   assign take[0]      = take_a;
   assign take[1]      = asking[1] && !drop[1] && pick_valid_b;
   assign take_bank[0] = pick_bank_a;
   assign take_bank[1] = pick_bank_b;
 
-  assign release_choice = choice_valid & ~commit;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       choice_valid <= '0;
       choice_bank  <= '0;
-      choice_slot  <= '0;
       choice_port  <= '0;
       choice_drop  <= '0;
     end else begin
@@ -284,17 +301,26 @@ module sbm_bank_mapper #(
         choice_valid[writer] <= take[writer];
         choice_drop[writer]  <= asking[writer] && drop[writer];
         choice_bank[writer]  <= take_bank[writer];
-        choice_slot[writer]  <= first_slot[take_bank[writer]];
         choice_port[writer]  <= request_port[writer];
       end
     end
   end
 
-  // A reader start in the choice cycle takes the bank first, and the choice
-  // is then withdrawn here and made again.
+  // The slot is read from the chosen bank's offer in the commit cycle. An
+  // offer only changes while it is valid to another free slot, and no other
+  // writer allocates from the bank in between, so the slot is still free.
   always_comb begin
     for (int writer = 0; writer < 2; writer++) begin
-      commit_ok[writer] = choice_valid[writer] && busy_count[choice_bank[writer]] == 2'd0;
+      choice_slot[writer] = first_slot[choice_bank[writer]];
+    end
+  end
+
+  // A reader start in the choice cycle or a read request in this one takes
+  // the bank first, and the choice is then withdrawn here and made again.
+  always_comb begin
+    for (int writer = 0; writer < 2; writer++) begin
+      commit_ok[writer] = choice_valid[writer] && busy_count[choice_bank[writer]] == 2'd0
+                       && !read_asked[choice_bank[writer]];
     end
   end
 
@@ -312,43 +338,38 @@ module sbm_bank_mapper #(
     end
   end
 
-  logic same_bank;
+  // Writers give way to a read request, so a read waits only for a bank that
+  // is still busy or for the other reader.
+  logic       same_bank;
+  logic [1:0] read_first;
 
   assign same_bank     = read_request[0] && read_request[1] && read_bank[0] == read_bank[1];
-  assign read_grant[0] = read_request[0] && !(same_bank && odd_cycle);
-  assign read_grant[1] = read_request[1] && !(same_bank && !odd_cycle);
+  assign read_first    = {odd_cycle, !odd_cycle};
+  assign read_grant[0] = read_request[0] && busy_count[read_bank[0]] == 2'd0 && !(same_bank && odd_cycle);
+  assign read_grant[1] = read_request[1] && busy_count[read_bank[1]] == 2'd0 && !(same_bank && !odd_cycle);
 
   // ==========================================================================
   // Bank starts
   // ==========================================================================
 
-  // A reader start is decoded per bank from the requests, which gives the
-  // same result as the read grant with fewer levels.
-  logic [1:0][NUM_BANKS-1:0] read_hit;
-  logic [1:0]                read_first;
-
-  assign read_first = {odd_cycle, !odd_cycle};
-
-  always_comb begin
-    for (int reader = 0; reader < 2; reader++) begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        read_hit[reader][bank] = read_request[reader] && read_bank[reader] == 3'(bank);
-      end
-    end
-  end
-
+  // The write data source of a bank follows the choice registers, not the
+  // commit. A chosen bank has at most one pin cycle left of an earlier
+  // burst, so its data register is free for the new cell's first word, and
+  // a choice that is not committed loads data that no write uses.
   always_comb begin
     start_valid     = '0;
     start_owner     = '0;
     start_slot      = '0;
     start_last_word = '0;
-    write_start     = '0;
+    write_chosen    = '0;
     write_source    = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int writer = 0; writer < 2; writer++) begin
-        if (commit[writer] && choice_bank[writer] == 3'(bank)) begin
-          write_start[bank]  = 1'b1;
+        if (choice_valid[writer] && choice_bank[writer] == 3'(bank)) begin
+          write_chosen[bank] = 1'b1;
           write_source[bank] = writer[0];
+        end
+        if (commit[writer] && choice_bank[writer] == 3'(bank)) begin
           start_valid[bank] = 1'b1;
           start_owner[bank] = 2'(writer);
           start_slot[bank]  = choice_slot[writer];
@@ -356,7 +377,8 @@ module sbm_bank_mapper #(
         end
       end
       for (int reader = 0; reader < 2; reader++) begin
-        if (read_hit[reader][bank] && !(read_hit[1 - reader][bank] && read_first[1 - reader])) begin
+        if (read_hit[reader][bank] && busy_count[bank] == 2'd0
+            && !(read_hit[1 - reader][bank] && read_first[1 - reader])) begin
           start_valid[bank] = 1'b1;
           start_owner[bank] = 2'(2 + reader);
           start_slot[bank]  = read_slot[reader];
@@ -370,14 +392,13 @@ module sbm_bank_mapper #(
   // Free port
   // ==========================================================================
 
-  // One free is taken a cycle, in turn, and never on a bank that a writer
-  // allocates from in the same cycle, so each bitmap sees one change.
+  // One free is taken a cycle, in turn, into a register, and applied to its
+  // bitmap and the counts in the next cycle. A bitmap takes a free and an
+  // allocation in one cycle.
   logic [1:0] free_turn;
   logic       free_found;
   logic [1:0] free_source;
   logic       free_go;
-  logic [9:0] freed_cell;
-  logic [2:0] freed_port;
 
   always_comb begin
     free_found  = 1'b0;
@@ -390,35 +411,31 @@ module sbm_bank_mapper #(
         end
       end
     end
-    freed_cell = free_cell[free_source];
-    freed_port = free_port[free_source];
-    free_go    = free_found
-              && !(commit[0] && choice_bank[0] == freed_cell[9:7])
-              && !(commit[1] && choice_bank[1] == freed_cell[9:7]);
+    free_go    = freed_valid;
     free_taken = '0;
-    free_taken[free_source] = free_go;
+    free_taken[free_source] = free_found;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_turn <= '0;
-    end else if (free_go) begin
-      free_turn <= (free_source == 2'd2) ? 2'd0 : free_source + 2'd1;
+      free_turn   <= '0;
+      freed_valid <= 1'b0;
+      freed_cell  <= '0;
+      freed_port  <= '0;
+    end else begin
+      freed_valid <= free_found;
+      freed_cell  <= free_cell[free_source];
+      freed_port  <= free_port[free_source];
+      if (free_found) begin
+        free_turn <= (free_source == 2'd2) ? 2'd0 : free_source + 2'd1;
+      end
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      change_valid[bank] = free_go && freed_cell[9:7] == 3'(bank);
-      change_free[bank]  = 1'b1;
-      change_slot[bank]  = freed_cell[6:0];
-      for (int writer = 0; writer < 2; writer++) begin
-        if (commit[writer] && choice_bank[writer] == 3'(bank)) begin
-          change_valid[bank] = 1'b1;
-          change_free[bank]  = 1'b0;
-          change_slot[bank]  = choice_slot[writer];
-        end
-      end
+      returned[bank] = free_go && freed_cell[9:7] == 3'(bank);
+      allocate[bank] = (commit[0] && choice_bank[0] == 3'(bank)) || (commit[1] && choice_bank[1] == 3'(bank));
     end
   end
 
@@ -486,52 +503,81 @@ module sbm_bank_mapper #(
   // Cell counts
   // ==========================================================================
 
+  // The change of a cycle is added in the next one, from registers, so the
+  // counts lag by one cycle. The flags used by the admission hold the count
+  // including the change of this cycle, which only selects among flags
+  // formed from registers. The port flags follow a limit change one cycle
+  // later, which is before the writers take the next cell.
+  logic [7:0][2:0] port_change;
+  logic [2:0]      free_change;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_cells <= '0;
-      free_cells <= TOTAL_CELLS;
+      port_cells  <= '0;
+      port_change <= '0;
+      port_full   <= '0;
+      free_cells  <= TOTAL_CELLS;
+      free_change <= '0;
+      free_is     <= '0;
     end else begin
-      port_cells <= port_cells_next(port_cells);
-      free_cells <= free_cells_next(free_cells);
+      for (int port = 0; port < 8; port++) begin
+        port_cells[port]  <= port_cells[port] + {{8{port_change[port][2]}}, port_change[port]};
+        port_change[port] <= port_step(3'(port));
+        port_full[port]   <= port_full_next(3'(port));
+      end
+      free_cells  <= free_cells + {{8{free_change[2]}}, free_change};
+      free_change <= free_step();
+      free_is     <= free_is_next();
     end
   end
 
-  // The changes of a cycle are known late, so every possible count is formed
-  // from the register and the change of the cycle only selects one.
-  function automatic logic [7:0][10:0] port_cells_next(input logic [7:0][10:0] cells);
-    for (int port = 0; port < 8; port++) begin
-      logic [1:0]        added;
-      logic [1:0]        removed;
-      logic signed [3:0] change;
-      added   = 2'(take[0] && request_port[0] == 3'(port))
-              + 2'(take[1] && request_port[1] == 3'(port));
-      removed = 2'(release_choice[0] && choice_port[0] == 3'(port))
-              + 2'(release_choice[1] && choice_port[1] == 3'(port))
-              + 2'(free_go && freed_port == 3'(port));
-      change  = $signed({2'b00, added}) - $signed({2'b00, removed});
-      port_cells_next[port] = step_count(cells[port], change);
+  // Cells added to and removed from a port in this cycle, -1 to 2
+  function automatic logic [2:0] port_step(input logic [2:0] port);
+    logic [1:0] added;
+    logic       removed;
+    added     = 2'(commit[0] && choice_port[0] == port)
+              + 2'(commit[1] && choice_port[1] == port);
+    removed   = free_go && freed_port == port;
+    port_step = {1'b0, added} - {2'b00, removed};
+  endfunction
+
+  function automatic logic [2:0] free_step();
+    free_step = {2'b00, free_go} - 3'(commit[0]) - 3'(commit[1]);
+  endfunction
+
+  // A port with h free places is full with k more cells after a change d
+  // when h <= k + d.
+  function automatic logic [3:0] port_full_next(input logic [2:0] port);
+    logic signed [11:0] headroom;
+    logic [6:0]         at_most;
+    headroom = $signed({1'b0, port_limit[port]}) - $signed({1'b0, port_cells[port]})
+             - $signed({{9{port_change[port][2]}}, port_change[port]});
+    for (int bound = -1; bound <= 5; bound++) begin
+      at_most[bound + 1] = headroom <= $signed(12'(bound));
     end
+    unique case (port_step(port))
+      3'b111:  port_full_next = at_most[3:0];
+      3'b001:  port_full_next = at_most[5:2];
+      3'b010:  port_full_next = at_most[6:3];
+      default: port_full_next = at_most[4:1];
+    endcase
   endfunction
 
-  function automatic logic [10:0] free_cells_next(input logic [10:0] cells);
-    logic [1:0]        added;
-    logic [1:0]        removed;
-    logic signed [3:0] change;
-    added   = 2'(release_choice[0]) + 2'(release_choice[1]) + 2'(free_go);
-    removed = 2'(take[0]) + 2'(take[1]);
-    change  = $signed({2'b00, added}) - $signed({2'b00, removed});
-    free_cells_next = step_count(cells, change);
-  endfunction
-
-  function automatic logic [10:0] step_count(input logic [10:0] cells, input logic signed [3:0] change);
-    unique case (change)
-      -4'sd3:  step_count = cells - 11'd3;
-      -4'sd2:  step_count = cells - 11'd2;
-      -4'sd1:  step_count = cells - 11'd1;
-      4'sd1:   step_count = cells + 11'd1;
-      4'sd2:   step_count = cells + 11'd2;
-      4'sd3:   step_count = cells + 11'd3;
-      default: step_count = cells;
+  // free_is[c] is set when c cells will be free after the change of this
+  // cycle.
+  function automatic logic [3:0] free_is_next();
+    logic [10:0] free_now;
+    logic [6:0]  equal;
+    free_now = free_cells + {{8{free_change[2]}}, free_change};
+    equal[0] = 1'b0;
+    for (int value = 0; value < 6; value++) begin
+      equal[value + 1] = free_now == 11'(value);
+    end
+    unique case (free_step())
+      3'b111:  free_is_next = equal[5:2];
+      3'b110:  free_is_next = equal[6:3];
+      3'b001:  free_is_next = equal[3:0];
+      default: free_is_next = equal[4:1];
     endcase
   endfunction
 

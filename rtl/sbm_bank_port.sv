@@ -10,7 +10,7 @@ module sbm_bank_port (
   input  logic [1:0]       start_owner,
   input  logic [6:0]       start_slot,
   input  logic [1:0]       start_last_word,
-  input  logic             write_start,
+  input  logic             write_chosen,
   input  logic             write_source,
 
   input  logic [1:0][63:0] write_data,
@@ -30,9 +30,10 @@ module sbm_bank_port (
   logic [63:0] pin_data;
   logic        data_source;
 
-  // The data source follows the writer starts only. A read start leaves
-  // pin_data unused, so the read grant stays off the data path.
-  assign data_source = write_start ? write_source : pin_owner[0];
+  // The data source follows the writer choices only. A read start leaves
+  // pin_data unused, so neither the read grant nor the commit reaches the
+  // data path.
+  assign data_source = write_chosen ? write_source : pin_owner[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,6 +16,7 @@ module sbm_cell_writer
 
   // Ingress FIFO
   input  logic               ingress_valid,
+  input  logic               ingress_arriving,
   input  sbm_ingress_cell_t  ingress,
   output logic               ingress_pop,
 
@@ -37,6 +38,7 @@ module sbm_cell_writer
   // Queue events
   output logic               event_valid,
   output sbm_event_t         event_out,
+  output logic [63:0]        event_hot,
   input  logic               event_accept,
   input  logic               event_converted,
 
@@ -134,6 +136,25 @@ module sbm_cell_writer
   // Burst data
   // ==========================================================================
 
+  // The data of the head cell is copied into a register of the core while
+  // the cell is arriving or waiting. A cell is committed at the earliest two
+  // cycles after it arrives and after the cell before it was popped, so the
+  // copy always holds it then, and the wide FIFO read select stays off the
+  // paths to the bank pins and the configuration registers.
+  logic [255:0]     head_data;
+  logic             head_clk;
+
+  sbm_clock_gate head_gate (
+    .clk       (clk),
+    .enable    (ingress_valid || ingress_arriving),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= ingress.data;
+  end
+
   // Words 1 to 3 are kept from the pop until their pin cycles. A last cell
   // writes only the words that hold bytes, so its burst is shorter.
   logic [2:0][63:0] burst_words;
@@ -148,7 +169,7 @@ module sbm_cell_writer
       2'd1:    write_data = burst_words[0];
       2'd2:    write_data = burst_words[1];
       2'd3:    write_data = burst_words[2];
-      default: write_data = ingress.data[63:0];
+      default: write_data = head_data[63:0];
     endcase
   end
 
@@ -173,7 +194,7 @@ module sbm_cell_writer
   );
 
   always_ff @(posedge burst_clk) begin
-    burst_words <= ingress.data[255:64];
+    burst_words <= head_data[255:64];
   end
 
   // ==========================================================================
@@ -187,8 +208,23 @@ module sbm_cell_writer
   logic       sweep_done;
   logic [2:0] sweep_index;
   logic       event_free;
+  logic       convert_pending;
+  logic [2:0] convert_context;
 
-  assign event_free = !event_valid;
+  // A first cell that found its queue open is stored instead of cut
+  // through. The record learns it one cycle after the acceptance, and no
+  // cell is taken in that cycle.
+  assign event_free = !event_valid && !convert_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      convert_pending <= 1'b0;
+      convert_context <= '0;
+    end else begin
+      convert_pending <= event_accept && event_converted;
+      convert_context <= event_out.owner[2:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,16 +268,19 @@ module sbm_cell_writer
 
   // A choice or a drop answers the request of the last cycle, made for the
   // cell that is still at the head, so neither looks at the cell again.
-  assign act_drop = choice_drop && event_free && active;
+  assign act_drop = choice_drop && event_free && active && ingress_valid;
   assign commit   = choice_valid && commit_ok && event_free && burst_left == 2'd0 && active && ingress_valid;
 
   assign request_hold = active;
 
   // Requests are registered so that the mapper starts its pick from flops.
-  // The mapper repeats a choice that a reader took the bank from by itself.
-  // Any other unused choice is asked for again one cycle later.
-  assign request_next = ingress_valid && is_store && !ingress_pop && !request_valid && !commit && !act_drop
-                     && !(choice_valid && !commit_ok) && active && burst_left <= 2'd2;
+  // A cell is asked for already in the cycle in which it arrives, one cycle
+  // before it can be popped. A choice is only used with ingress_valid, so a
+  // request for a pointer that a group reset changed just lapses. The mapper
+  // repeats a choice that a reader took the bank from by itself. Any other
+  // unused choice is asked for again one cycle later.
+  assign request_next = (ingress_valid || ingress_arriving) && is_store && !ingress_pop && !request_valid
+                     && !commit && !act_drop && !(choice_valid && !commit_ok) && active && burst_left <= 2'd2;
 
   assign ingress_pop = act_discard || act_config || act_error || act_drop || commit;
 
@@ -260,7 +299,7 @@ module sbm_cell_writer
   end
 
   assign config_valid = act_config;
-  assign config_bytes = ingress.data[255:112];
+  assign config_bytes = head_data[255:112];
   assign config_count = ingress.count;
 
   // ==========================================================================
@@ -322,13 +361,17 @@ module sbm_cell_writer
     end
   end
 
+  // The queue is also kept one-hot, so that the queue table reads its entry
+  // without a wide multiplexer select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
       event_out   <= '0;
+      event_hot   <= '0;
     end else if (load_event) begin
       event_valid <= 1'b1;
       event_out   <= next_event;
+      event_hot   <= 64'd1 << next_event.queue_id;
     end else if (event_accept) begin
       event_valid <= 1'b0;
     end
@@ -351,8 +394,8 @@ module sbm_cell_writer
       frame_head     <= '0;
       frame_tail     <= '0;
     end else begin
-      if (event_accept && event_converted) begin
-        frame_mode[event_out.owner[2:0]] <= MODE_STORE;
+      if (convert_pending) begin
+        frame_mode[convert_context] <= MODE_STORE;
       end
 
       if (sweep_event || (clearing && !sweep_done && event_free)) begin

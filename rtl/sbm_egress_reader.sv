@@ -15,9 +15,11 @@ module sbm_egress_reader
 
   // Dequeues
   input  logic                       deliver_valid,
+  input  logic                       deliver_start,
   input  logic [2:0]                 deliver_context,
   input  logic [4:0]                 deliver_queue,
   output logic [7:0]                 slot_busy,
+  output logic [7:0]                 context_idle,
 
   // Queue table
   output logic [4:0]                 lookup_queue,
@@ -94,6 +96,12 @@ module sbm_egress_reader
 
   assign slot_busy = pending;
 
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      context_idle[index] = state[index] == STATE_IDLE;
+    end
+  end
+
   // ==========================================================================
   // Lookup select, one cycle ahead
   // ==========================================================================
@@ -137,13 +145,11 @@ module sbm_egress_reader
                                                              : queue_index[lookup_choice];
       select_cell    <= cell_address[lookup_choice];
       lookup_pointer <= lookup_choice + 3'd1;
-    end else if (deliver_valid && state[deliver_context] == STATE_IDLE) begin
-      select_valid   <= 1'b1;
+    end else begin
+      select_valid   <= deliver_start;
       select_context <= deliver_context;
       select_start   <= 1'b1;
       select_queue   <= deliver_queue;
-    end else begin
-      select_valid   <= 1'b0;
     end
   end
 
@@ -166,21 +172,21 @@ module sbm_egress_reader
   assign start_valid = lookup_go && select_start;
   assign start_queue = select_queue;
 
-  // Express cut-through: a head cell at the tail of its queue carries all
-  // its information in the table, so it may be read in the lookup cycle.
-  // A notice for it arrives one cycle later and finds it parked.
-  logic fast_wanted;
-
-  assign fast_wanted = lookup_go && lookup_at_tail;
-
   // ==========================================================================
   // Link reads
   // ==========================================================================
 
+  // The link read request is registered. A context waiting in STATE_LINK
+  // goes first, and otherwise a lookup that misses the tail loads its own
+  // request at once.
   logic [7:0] link_wanted;
   logic       link_found;
   logic [2:0] link_choice;
   logic [2:0] link_pointer;
+  logic       link_load;
+  logic       link_load_pick;
+  logic       link_load_lookup;
+  logic [2:0] link_context;
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
@@ -189,8 +195,27 @@ module sbm_egress_reader
     rotate_pick(link_wanted, link_pointer, link_found, link_choice);
   end
 
-  assign link_read_valid   = link_found;
-  assign link_read_address = cell_address[link_choice];
+  assign link_load        = !link_read_valid || link_read_grant;
+  assign link_load_pick   = link_load && link_found;
+  assign link_load_lookup = link_load && !link_found && lookup_go && !lookup_at_tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_read_valid   <= 1'b0;
+      link_read_address <= '0;
+      link_context      <= '0;
+      link_pointer      <= '0;
+    end else if (link_load_pick) begin
+      link_read_valid   <= 1'b1;
+      link_read_address <= cell_address[link_choice];
+      link_context      <= link_choice;
+      link_pointer      <= link_choice + 3'd1;
+    end else if (link_load) begin
+      link_read_valid   <= link_load_lookup;
+      link_read_address <= lookup_cell;
+      link_context      <= select_context;
+    end
+  end
 
   logic [1:0]       link_tag_valid;
   logic [1:0][2:0]  link_tag;
@@ -199,13 +224,9 @@ module sbm_egress_reader
     if (!rst_n) begin
       link_tag_valid <= '0;
       link_tag       <= '0;
-      link_pointer   <= '0;
     end else begin
-      link_tag_valid <= {link_tag_valid[0], link_found && link_read_grant};
-      link_tag       <= {link_tag[0], link_choice};
-      if (link_found && link_read_grant) begin
-        link_pointer <= link_choice + 3'd1;
-      end
+      link_tag_valid <= {link_tag_valid[0], link_read_valid && link_read_grant};
+      link_tag       <= {link_tag[0], link_context};
     end
   end
 
@@ -232,89 +253,30 @@ module sbm_egress_reader
   // Actions
   // ==========================================================================
 
-  // Each cell read owns the word pipeline for four cycles, so reads are
-  // started at most every fourth cycle.
-  logic       pipe_free;
-  logic [4:0] in_flight;
-  logic       credit;
+  // An action is picked in one cycle and registered, and a read among them
+  // is granted by the mapper in the next, when the context is updated. The
+  // pick looks one cycle ahead: it leaves out the context acting now and
+  // reserves the word pipeline, the FIFO room and the free registers for it.
+  logic       pick_valid;
+  logic [2:0] pick_context;
+  logic       pick_read;
+  logic [2:0] pick_bank;
+  logic [6:0] pick_slot;
+  logic [1:0] pick_last_word;
+  logic       pick_end_word;
 
-  assign credit = {1'b0, fifo_free} >= {1'b0, in_flight} + 6'd4;
+  assign read_request   = pick_valid && pick_read;
+  assign read_bank      = pick_bank;
+  assign read_slot      = pick_slot;
+  assign read_last_word = pick_last_word;
 
-  logic [7:0] action_wanted;
-  logic [7:0] bank_ready;
-  logic       action_found;
-  logic [2:0] action_choice;
-  logic [2:0] action_pointer;
-
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      bank_ready[index] = read_free[cell_address[index][9:7]];
-      unique case (state[index])
-        STATE_READY:     action_wanted[index] = (discard[index] || (bank_ready[index] && pipe_free && credit))
-                                             && !(free_valid && !open_tail[index]);
-        STATE_RELEASE:   action_wanted[index] = !free_valid;
-        STATE_ABORT_END: action_wanted[index] = (discard[index] || (pipe_free && credit)) && !free_valid;
-        default:         action_wanted[index] = 1'b0;
-      endcase
-    end
-    rotate_pick(action_wanted, action_pointer, action_found, action_choice);
-  end
-
-  logic discard_start;
-
-  assign discard_start = select_start ? (group_clear || pending_discard[select_context])
-                                      : (discard[select_context] || group_clear);
-
-  logic fast_go;
-  logic acting;
+  logic       acting;
   logic [2:0] acting_context;
-  logic acting_reads;
+  logic       acting_reads;
 
-  assign read_request = action_found ? (state[action_choice] == STATE_READY && !discard[action_choice])
-                                     : (fast_wanted && !discard_start && read_free[lookup_cell[9:7]] && pipe_free && credit
-                                        && !lookup_ends);
-  assign read_bank    = action_found ? cell_address[action_choice][9:7] : lookup_cell[9:7];
-  assign read_slot    = action_found ? cell_address[action_choice][6:0] : lookup_cell[6:0];
-
-  // Only the words that hold bytes are read, so the bank is busy for fewer
-  // cycles at the short last cell of a frame.
-  logic       choice_short;
-  logic [1:0] choice_last_word;
-
-  assign choice_short     = (last[action_choice] || aborted[action_choice]) && count[action_choice] != 5'd0;
-  assign choice_last_word = choice_short ? 2'((count[action_choice] - 5'd1) >> 3) : 2'd3;
-  assign read_last_word   = action_found ? choice_last_word : 2'd3;
-
-  assign fast_go        = !action_found && read_request && read_grant;
-  assign acting         = (action_found && (!read_request || read_grant)) || fast_go;
-  assign acting_context = action_found ? action_choice : select_context;
-  assign acting_reads   = read_request && read_grant;
-
-  // The bank of the next context in turn is announced, so that writers
-  // avoid it and are not withdrawn when the read starts. The context picked
-  // now is skipped even when its read is not granted, to keep the read grant
-  // off this path.
-  logic [7:0] waiting_reads;
-  logic       waiting_found;
-  logic [2:0] waiting_choice;
-
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      waiting_reads[index] = state[index] == STATE_READY && !discard[index]
-                          && !(action_found && action_choice == 3'(index));
-    end
-    rotate_pick(waiting_reads, action_pointer, waiting_found, waiting_choice);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      announce_valid <= 1'b0;
-      announce_bank  <= '0;
-    end else begin
-      announce_valid <= waiting_found;
-      announce_bank  <= cell_address[waiting_choice][9:7];
-    end
-  end
+  assign acting         = pick_valid && (!pick_read || read_grant);
+  assign acting_context = pick_context;
+  assign acting_reads   = pick_read && read_grant;
 
   // --------------------------------------------------------------------------
   // Cell information of the acting context
@@ -331,31 +293,177 @@ module sbm_egress_reader
   logic [9:0] act_cell;
   logic [4:0] act_queue;
 
-  // Every use of these values is qualified by acting, so the fast path is
-  // selected whenever no action is found, without waiting for the grant.
+  assign act_state    = state[acting_context];
+  assign act_last     = last[acting_context];
+  assign act_count    = count[acting_context];
+  assign act_aborted  = aborted[acting_context];
+  assign act_ends     = last[acting_context] || aborted[acting_context];
+  assign act_open     = open_tail[acting_context];
+  assign act_has_next = has_next[acting_context] || (noticed[acting_context] && notice.has_next);
+  assign act_next     = noticed[acting_context] ? notice.next : next_cell[acting_context];
+  assign act_cell     = cell_address[acting_context];
+  assign act_queue    = queue_index[acting_context];
+
+  // Words of the cell: a last or aborted cell of count c pushes ceil(c / 8)
+  // words, every other cell pushes four.
+  logic [1:0] words_last;
+  logic [3:0] bytes_last;
+  logic       act_end_word;
+  logic       act_pushes;
+  logic       frees;
+
   always_comb begin
-    if (!action_found) begin
-      act_state    = STATE_READY;
-      act_last     = lookup_tail_last;
-      act_count    = lookup_tail_count;
-      act_aborted  = 1'b0;
-      act_ends     = 1'b0;
-      act_open     = 1'b1;
-      act_has_next = 1'b0;
-      act_next     = '0;
-      act_cell     = lookup_cell;
-      act_queue    = select_queue;
+    words_last = 2'd3;
+    bytes_last = 4'd8;
+    if ((act_last || act_aborted) && act_count != 5'd0) begin
+      words_last = 2'((act_count - 5'd1) >> 3);
+      bytes_last = 4'(act_count - {words_last, 3'd0});
+    end
+  end
+
+  assign act_end_word = act_state == STATE_ABORT_END;
+  assign act_pushes   = acting && (acting_reads || (act_end_word && !discard[acting_context]));
+
+  // The tail cell of an open frame is kept until its successor is linked,
+  // because the writer still writes its link entry.
+  assign frees = acting && !(act_state == STATE_READY && act_open);
+
+  // --------------------------------------------------------------------------
+  // Pick for the next cycle
+  // --------------------------------------------------------------------------
+
+  // Each cell read owns the word pipeline for four cycles, so a read may
+  // start in the next cycle only when its last word is being generated or
+  // the cell acting now is a short one. The pick looks only at the pick
+  // registers, and takes a read in flight as granted.
+  logic       generate_valid;
+  logic [1:0] generate_word;
+  logic [1:0] generate_last_word;
+  logic [4:0] in_flight;
+  logic [5:0] room;
+  logic       pick_reads;
+  logic       pick_pushes;
+  logic       pipe_next;
+  logic       credit_next;
+  logic       free_busy;
+  logic       spare_valid;
+  logic [9:0] spare_cell;
+  logic [2:0] spare_port;
+  logic       free_stage;
+  logic [9:0] free_stage_cell;
+  logic [2:0] free_stage_port;
+
+  assign pick_reads  = pick_valid && pick_read;
+  assign pick_pushes = pick_reads || (pick_valid && pick_end_word);
+
+  always_comb begin
+    if (pick_reads) begin
+      pipe_next = pick_last_word == 2'd0;
     end else begin
-      act_state    = state[action_choice];
-      act_last     = last[action_choice];
-      act_count    = count[action_choice];
-      act_aborted  = aborted[action_choice];
-      act_ends     = last[action_choice] || aborted[action_choice];
-      act_open     = open_tail[action_choice];
-      act_has_next = has_next[action_choice] || (noticed[action_choice] && notice.has_next);
-      act_next     = noticed[action_choice] ? notice.next : next_cell[action_choice];
-      act_cell     = cell_address[action_choice];
-      act_queue    = queue_index[action_choice];
+      pipe_next = !generate_valid || generate_word == generate_last_word
+               || generate_word + 2'd1 == generate_last_word;
+    end
+  end
+
+  // The words pushed by the action of this cycle are not yet in in_flight,
+  // so room for two cells is asked for then. A free passes one register
+  // before the two free registers, and any pick in flight may free a cell,
+  // so a freeing action is picked only while at most one of these is taken.
+  assign room        = {1'b0, fifo_free} - {1'b0, in_flight};
+  assign credit_next = !room[5] && (pick_pushes ? room >= 6'd8 : room >= 6'd4);
+  assign free_busy   = 2'(free_valid) + 2'(spare_valid) + 2'(free_stage) + 2'(pick_valid) >= 2'd2;
+
+  logic [7:0] action_wanted;
+  logic [7:0] bank_ready;
+  logic       action_found;
+  logic [2:0] action_choice;
+  logic [2:0] action_pointer;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      bank_ready[index] = read_free[cell_address[index][9:7]];
+      unique case (state[index])
+        STATE_READY:     action_wanted[index] = (discard[index] || (bank_ready[index] && pipe_next && credit_next))
+                                             && !(free_busy && !open_tail[index]);
+        STATE_RELEASE:   action_wanted[index] = !free_busy;
+        STATE_ABORT_END: action_wanted[index] = (discard[index] || (pipe_next && credit_next)) && !free_busy;
+        default:         action_wanted[index] = 1'b0;
+      endcase
+      if (pick_valid && pick_context == 3'(index)) begin
+        action_wanted[index] = 1'b0;
+      end
+    end
+    rotate_pick(action_wanted, action_pointer, action_found, action_choice);
+  end
+
+  // Only the words that hold bytes are read, so the bank is busy for fewer
+  // cycles at the short last cell of a frame.
+  logic       choice_short;
+  logic [1:0] choice_last_word;
+
+  assign choice_short     = (last[action_choice] || aborted[action_choice]) && count[action_choice] != 5'd0;
+  assign choice_last_word = choice_short ? 2'((count[action_choice] - 5'd1) >> 3) : 2'd3;
+
+  // Express cut-through: a head cell at the tail of its queue carries all
+  // its information in the table, so its read is picked in the lookup cycle.
+  // The lookup makes the context ready in the same cycle.
+  logic discard_start;
+  logic fast_pick;
+
+  assign discard_start = select_start ? (group_clear || pending_discard[select_context])
+                                      : (discard[select_context] || group_clear);
+  assign fast_pick     = lookup_go && lookup_at_tail && !lookup_ends && !discard_start
+                      && read_free[lookup_cell[9:7]] && pipe_next && credit_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid     <= 1'b0;
+      pick_context   <= '0;
+      pick_read      <= 1'b0;
+      pick_bank      <= '0;
+      pick_slot      <= '0;
+      pick_last_word <= '0;
+      pick_end_word  <= 1'b0;
+    end else if (action_found) begin
+      pick_valid     <= 1'b1;
+      pick_context   <= action_choice;
+      pick_read      <= state[action_choice] == STATE_READY && !discard[action_choice];
+      pick_bank      <= cell_address[action_choice][9:7];
+      pick_slot      <= cell_address[action_choice][6:0];
+      pick_last_word <= choice_last_word;
+      pick_end_word  <= state[action_choice] == STATE_ABORT_END && !discard[action_choice];
+    end else begin
+      pick_valid     <= fast_pick;
+      pick_context   <= select_context;
+      pick_read      <= 1'b1;
+      pick_bank      <= lookup_cell[9:7];
+      pick_slot      <= lookup_cell[6:0];
+      pick_last_word <= 2'd3;
+      pick_end_word  <= 1'b0;
+    end
+  end
+
+  // The bank of the next ready context in turn is announced, so that
+  // writers avoid it and are not withdrawn when the read starts.
+  logic [7:0] waiting_reads;
+  logic       waiting_found;
+  logic [2:0] waiting_choice;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      waiting_reads[index] = state[index] == STATE_READY && !discard[index]
+                          && !(pick_valid && pick_context == 3'(index));
+    end
+    rotate_pick(waiting_reads, action_pointer, waiting_found, waiting_choice);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      announce_valid <= 1'b0;
+      announce_bank  <= '0;
+    end else begin
+      announce_valid <= waiting_found;
+      announce_bank  <= cell_address[waiting_choice][9:7];
     end
   end
 
@@ -363,24 +471,50 @@ module sbm_egress_reader
   // Frees and frame ends
   // --------------------------------------------------------------------------
 
-  // The tail cell of an open frame is kept until its successor is linked,
-  // because the writer still writes its link entry. A free waits in its
-  // register until the mapper takes it.
-  logic frees;
+  // A free is registered once, to keep the read grant off the free
+  // registers, and then waits in two registers until the mapper takes it,
+  // the older one at the outputs.
+  logic       keep_free;
 
-  assign frees = acting && !(act_state == STATE_READY && act_open);
+  assign keep_free = free_valid && !free_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_cell  <= '0;
-      free_port  <= '0;
-    end else if (frees) begin
-      free_valid <= 1'b1;
-      free_cell  <= act_cell;
-      free_port  <= {GROUP, acting_context[2:1]};
-    end else if (free_taken) begin
-      free_valid <= 1'b0;
+      free_stage      <= 1'b0;
+      free_stage_cell <= '0;
+      free_stage_port <= '0;
+    end else begin
+      free_stage      <= frees;
+      free_stage_cell <= act_cell;
+      free_stage_port <= {GROUP, acting_context[2:1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid  <= 1'b0;
+      free_cell   <= '0;
+      free_port   <= '0;
+      spare_valid <= 1'b0;
+      spare_cell  <= '0;
+      spare_port  <= '0;
+    end else if (keep_free) begin
+      if (!spare_valid) begin
+        spare_valid <= free_stage;
+        spare_cell  <= free_stage_cell;
+        spare_port  <= free_stage_port;
+      end
+    end else if (spare_valid) begin
+      free_valid  <= 1'b1;
+      free_cell   <= spare_cell;
+      free_port   <= spare_port;
+      spare_valid <= free_stage;
+      spare_cell  <= free_stage_cell;
+      spare_port  <= free_stage_port;
+    end else begin
+      free_valid  <= free_stage;
+      free_cell   <= free_stage_cell;
+      free_port   <= free_stage_port;
     end
   end
 
@@ -404,36 +538,12 @@ module sbm_egress_reader
     logic       aborted;
   } token_t;
 
-  logic       generate_valid;
-  logic [1:0] generate_word;
-  logic [1:0] generate_last_word;
   logic [3:0] generate_last_bytes;
   logic [2:0] generate_bank;
   logic [2:0] generate_context;
   logic       generate_frame_end;
   logic       generate_aborted;
   logic       generate_end_word;
-
-  assign pipe_free = !generate_valid || generate_word == generate_last_word;
-
-  // Words of the cell: a last or aborted cell of count c pushes ceil(c / 8)
-  // words, every other cell pushes four.
-  logic [1:0] words_last;
-  logic [3:0] bytes_last;
-  logic       act_end_word;
-  logic       act_pushes;
-
-  always_comb begin
-    words_last = 2'd3;
-    bytes_last = 4'd8;
-    if ((act_last || act_aborted) && act_count != 5'd0) begin
-      words_last = 2'((act_count - 5'd1) >> 3);
-      bytes_last = 4'(act_count - {words_last, 3'd0});
-    end
-  end
-
-  assign act_end_word = act_state == STATE_ABORT_END;
-  assign act_pushes   = acting && (acting_reads || (act_end_word && !discard[acting_context]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -581,12 +691,12 @@ module sbm_egress_reader
             open_tail[index] <= !lookup_ends;
             has_next[index]  <= 1'b0;
           end else begin
-            state[index] <= STATE_LINK;
+            state[index] <= link_load_lookup ? STATE_LINK_WAIT : STATE_LINK;
           end
         end
 
         // Link read issued and returned
-        if (link_found && link_read_grant && link_choice == 3'(index)) begin
+        if (link_load_pick && link_choice == 3'(index)) begin
           state[index] <= STATE_LINK_WAIT;
         end
         if (link_result_valid && link_tag_valid[1] && link_tag[1] == 3'(index)) begin
@@ -614,20 +724,12 @@ module sbm_egress_reader
 
         // Action
         if (acting && acting_context == 3'(index)) begin
-          if (fast_go) begin
-            pending[index]      <= 1'b0;
-            queue_index[index]  <= select_queue;
-            cell_address[index] <= lookup_cell;
-            open_tail[index]    <= 1'b1;
-            has_next[index]     <= 1'b0;
-            discard[index]      <= 1'b0;
-          end
           if (act_state == STATE_ABORT_END || (act_state == STATE_READY && act_ends)) begin
             state[index] <= STATE_IDLE;
           end else if (act_state == STATE_RELEASE || (act_state == STATE_READY && !act_open)) begin
             state[index]        <= STATE_LOOKUP;
             cell_address[index] <= act_next;
-          end else if (noticed[index] && !fast_go) begin
+          end else if (noticed[index]) begin
             state[index] <= notice.aborted ? STATE_ABORT_END : STATE_RELEASE;
           end else begin
             state[index] <= STATE_PARKED;

@@ -7,10 +7,10 @@ module sbm_free_map (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // One allocation or one free a cycle
-  input  logic         change_valid,
-  input  logic         change_free,
-  input  logic [6:0]   change_slot,
+  // Allocation of the offered slot and free of a used slot
+  input  logic         allocate,
+  input  logic         release_valid,
+  input  logic [6:0]   release_slot,
 
   // Result of the shared first-slot search
   input  logic         search_done,
@@ -27,29 +27,50 @@ module sbm_free_map (
   // ==========================================================================
 
   // An allocation only takes a free slot and a free only returns a used
-  // one, so both are a toggle of the slot's bit.
-  logic [127:0] slot_select;
+  // one, so both are a toggle of the slot's bit, and both can come in one
+  // cycle. The allocation is toggled one cycle late from a register, to keep
+  // the commit off the bitmap, and is masked out of the bitmap that the
+  // search sees until then.
+  logic [127:0] free_bits;
+  logic         pending_allocate;
+  logic [6:0]   pending_slot;
+  logic [127:0] pending_select;
+  logic [127:0] release_select;
   logic         bitmap_clk;
 
   always_comb begin
-    slot_select = '0;
-    slot_select[change_slot] = 1'b1;
+    pending_select = '0;
+    pending_select[pending_slot] = pending_allocate;
+    release_select = '0;
+    release_select[release_slot] = release_valid;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_allocate <= 1'b0;
+      pending_slot     <= '0;
+    end else begin
+      pending_allocate <= allocate;
+      pending_slot     <= first_slot;
+    end
   end
 
   sbm_clock_gate bitmap_gate (
     .clk       (clk),
-    .enable    (change_valid),
+    .enable    (pending_allocate || release_valid),
     .scan_en   (scan_en),
     .gated_clk (bitmap_clk)
   );
 
   always_ff @(posedge bitmap_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bitmap <= '1;
+      free_bits <= '1;
     end else begin
-      bitmap <= bitmap ^ slot_select;
+      free_bits <= free_bits ^ pending_select ^ release_select;
     end
   end
+
+  assign bitmap = free_bits & ~pending_select;
 
   // ==========================================================================
   // Offered slot
@@ -57,22 +78,18 @@ module sbm_free_map (
 
   // Any free slot will do. An allocation withdraws the offer until the
   // search has run on the new bitmap, and a free fills an empty offer.
-  logic freed;
-
-  assign freed = change_valid && change_free;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b1;
       first_slot  <= '0;
-    end else if (change_valid && !change_free) begin
+    end else if (allocate) begin
       first_valid <= 1'b0;
     end else if (search_done && search_found) begin
       first_valid <= 1'b1;
       first_slot  <= search_slot;
-    end else if (freed && (!first_valid || search_done)) begin
+    end else if (release_valid && (!first_valid || search_done)) begin
       first_valid <= 1'b1;
-      first_slot  <= change_slot;
+      first_slot  <= release_slot;
     end else if (search_done) begin
       first_valid <= 1'b0;
     end

@@ -206,7 +206,7 @@ module sbm_group_ctrl
   // Port reset into the core
   // The pin is captured asynchronously so that a short pulse is not missed,
   // then synchronized, so the clear reaches core logic on a clock edge. The
-  // ingress write pointer arrives two core cycles after the clear.
+  // ingress write pointer reaches the writer one core cycle after the clear.
   logic port_capture_n;
   logic port_released;
 

@@ -156,26 +156,41 @@ module sbm_link_ctrl (
   end
 
   // ==========================================================================
-  // Result registers
+  // Results
   // ==========================================================================
+
+  // The read data is registered at the macro pins without any logic before
+  // it, because clock to DOUT takes most of the cycle. The forward select and
+  // the requester select follow the register.
+  logic [1:0][15:0] ram_capture;
+  logic [1:0]       capture_forward;
+  logic [1:0][15:0] capture_forward_data;
+  logic [1:0]       capture_done;
+  logic [1:0][1:0]  capture_owner;
+
+  always_ff @(posedge clk) begin
+    ram_capture          <= ram_data;
+    capture_forward      <= forward;
+    capture_forward_data <= forward_data;
+    capture_owner        <= read_owner;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= '0;
+      capture_done <= '0;
     end else begin
-      for (int requester = 0; requester < 3; requester++) begin
-        result_valid[requester] <= (read_done[0] && read_owner[0] == 2'(requester))
-                                || (read_done[1] && read_owner[1] == 2'(requester));
-      end
+      capture_done <= read_done;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int requester = 0; requester < 3; requester++) begin
-      if (read_done[1] && read_owner[1] == 2'(requester)) begin
-        result_entry[requester] <= forward[1] ? forward_data[1] : ram_data[1];
+      result_valid[requester] = (capture_done[0] && capture_owner[0] == 2'(requester))
+                             || (capture_done[1] && capture_owner[1] == 2'(requester));
+      if (capture_done[1] && capture_owner[1] == 2'(requester)) begin
+        result_entry[requester] = capture_forward[1] ? capture_forward_data[1] : ram_capture[1];
       end else begin
-        result_entry[requester] <= forward[0] ? forward_data[0] : ram_data[0];
+        result_entry[requester] = capture_forward[0] ? capture_forward_data[0] : ram_capture[0];
       end
     end
   end

@@ -14,6 +14,7 @@ module sbm_queue_table
   // Writer events
   input  logic [1:0]             event_valid,
   input  sbm_event_t [1:0]       event_in,
+  input  logic [1:0][63:0]       event_hot,
   output logic [1:0]             event_accept,
   output logic                   event_converted,
 
@@ -29,7 +30,7 @@ module sbm_queue_table
   output logic [2:0]             reclaim_port,
   input  logic                   reclaim_ready,
 
-  // Appends and aborts, one cycle after the table changed
+  // Appends and aborts, in the cycle the changed entry becomes visible
   output sbm_notice_t            notice_out,
 
   // Reader lookups, starts and frame ends, queues 0-31 for A, 32-63 for B
@@ -55,7 +56,9 @@ module sbm_queue_table
   output logic [63:0]            sch_q_ready,
 
   input  logic [1:0][7:0]        slot_busy,
+  input  logic [1:0][7:0]        context_idle,
   output logic [1:0]             deliver_valid,
+  output logic [1:0]             deliver_start,
   output logic [1:0][2:0]        deliver_context,
   output logic [1:0][4:0]        deliver_queue,
 
@@ -86,9 +89,33 @@ module sbm_queue_table
   logic [15:0][4:0]  pending_count;
   logic [15:0][10:0] pending_frames;
 
-  // Counted dequeue of the last cycle, not yet taken off frames
-  logic              pending_dequeue;
+  // Dequeue of the last cycle, one flag a queue, counted when its queue was
+  // ready and taken off the frame count in this cycle
+  logic [63:0]       counted_hits;
   logic [5:0]        pending_queue;
+
+  // Entry update decided in the last cycle, written in this one
+  logic              update_valid;
+  logic [5:0]        update_queue;
+  logic [9:0]        update_tail;
+  logic              update_tail_last;
+  logic [4:0]        update_tail_count;
+  logic              update_open;
+  logic [3:0]        update_owner;
+  logic              update_has_pending;
+  logic              update_pending_bank;
+  logic              update_set_head;
+  logic              update_appends;
+  logic [9:0]        update_head;
+  logic              update_set_frames;
+  logic [10:0]       update_frames;
+  logic              update_frames_one;
+  logic              update_to_pending;
+  logic [3:0]        update_chain;
+  logic              update_chain_valid;
+  logic [9:0]        update_chain_head;
+  logic [9:0]        update_chain_tail;
+  logic [4:0]        update_chain_count;
 
   // ==========================================================================
   // Event engine
@@ -100,11 +127,9 @@ module sbm_queue_table
   logic        phase_writer;
   logic        writer;
   sbm_event_t  current;
-  logic        current_valid;
 
-  assign writer        = second_phase ? phase_writer : !event_valid[0];
-  assign current       = event_in[writer];
-  assign current_valid = event_valid[writer];
+  assign writer  = second_phase ? phase_writer : !event_valid[0];
+  assign current = event_in[writer];
 
   // --------------------------------------------------------------------------
   // Entry lookup
@@ -124,16 +149,54 @@ module sbm_queue_table
   logic [4:0]  chain_count;
   logic [10:0] chain_frames;
 
-  assign queue_tail       = tail[current.queue_id];
-  assign queue_tail_last  = tail_last[current.queue_id];
-  assign queue_tail_count = tail_count[current.queue_id];
-  assign queue_empty      = empty[current.queue_id];
-  assign queue_open       = open[current.queue_id];
-  assign queue_owner      = owner[current.queue_id];
-  assign queue_frames     = frames[current.queue_id];
+  logic        queue_pending_bank;
+
+  // Each record reads its entry with AND-OR trees on its own one-hot queue,
+  // straight from the writer's registers, and the writer select only picks
+  // one of the two reads.
+  logic [1:0][9:0]  read_tail;
+  logic [1:0]       read_tail_last;
+  logic [1:0][4:0]  read_tail_count;
+  logic [1:0][3:0]  read_owner;
+  logic [1:0][10:0] read_frames;
+  logic [1:0]       read_empty;
+  logic [1:0]       read_open;
+  logic [1:0]       read_pending;
+  logic [1:0]       read_pending_bank;
+
+  always_comb begin
+    for (int source = 0; source < 2; source++) begin
+      read_tail[source]       = '0;
+      read_tail_last[source]  = 1'b0;
+      read_tail_count[source] = '0;
+      read_owner[source]      = '0;
+      read_frames[source]     = '0;
+      for (int queue_index = 0; queue_index < 64; queue_index++) begin
+        read_tail[source]       = read_tail[source] | (tail[queue_index] & {10{event_hot[source][queue_index]}});
+        read_tail_last[source]  = read_tail_last[source] | (tail_last[queue_index] && event_hot[source][queue_index]);
+        read_tail_count[source] = read_tail_count[source]
+                                | (tail_count[queue_index] & {5{event_hot[source][queue_index]}});
+        read_owner[source]      = read_owner[source] | (owner[queue_index] & {4{event_hot[source][queue_index]}});
+        read_frames[source]     = read_frames[source] | (frames[queue_index] & {11{event_hot[source][queue_index]}});
+      end
+      read_empty[source]        = |(empty & event_hot[source]);
+      read_open[source]         = |(open & event_hot[source]);
+      read_pending[source]      = |(has_pending & event_hot[source]);
+      read_pending_bank[source] = |(pending_bank & event_hot[source]);
+    end
+  end
+
+  assign queue_tail         = read_tail[writer];
+  assign queue_tail_last    = read_tail_last[writer];
+  assign queue_tail_count   = read_tail_count[writer];
+  assign queue_owner        = read_owner[writer];
+  assign queue_frames       = read_frames[writer];
+  assign queue_empty        = read_empty[writer];
+  assign queue_open         = read_open[writer];
+  assign chain_valid        = read_pending[writer];
+  assign queue_pending_bank = read_pending_bank[writer];
 
   assign pending_index = queue_owner;
-  assign chain_valid   = has_pending[current.queue_id];
   assign chain_head    = pending_head[pending_index];
   assign chain_tail    = pending_tail[pending_index];
   assign chain_count   = pending_count[pending_index];
@@ -234,7 +297,7 @@ module sbm_queue_table
   logic count_busy;
   logic event_ready;
 
-  assign count_busy = pending_dequeue && pending_queue == current.queue_id;
+  assign count_busy = |(counted_hits & event_hot[writer]);
 
   // --------------------------------------------------------------------------
   // Acceptance of each record
@@ -260,11 +323,11 @@ module sbm_queue_table
     logic       second_bank;
 
     assign event_record  = event_in[source];
-    assign entry_open    = open[event_record.queue_id];
-    assign entry_empty   = empty[event_record.queue_id];
-    assign entry_pending = has_pending[event_record.queue_id];
-    assign tail_bank     = tail[event_record.queue_id][9];
-    assign chain_bank    = pending_bank[event_record.queue_id];
+    assign entry_open    = read_open[source];
+    assign entry_empty   = read_empty[source];
+    assign entry_pending = read_pending[source];
+    assign tail_bank     = read_tail[source][9];
+    assign chain_bank    = read_pending_bank[source];
 
     always_comb begin
       logic record_link;
@@ -305,7 +368,8 @@ module sbm_queue_table
       candidate_split[source] = first_bank_write && second_bank_write && first_bank == second_bank;
       candidate_takes[source] = (record_last || record_abort) && entry_pending;
       candidate_ready[source] = event_valid[source] && !(record_drop && !reclaim_ready)
-                             && !(pending_dequeue && pending_queue == event_record.queue_id);
+                             && !(|(counted_hits & event_hot[source]))
+                             && !(update_valid && update_queue == event_record.queue_id);
     end
   end
 
@@ -339,14 +403,23 @@ module sbm_queue_table
     end
   end
 
-  always_comb begin
-    link_write_valid      = '0;
-    link_write_address[0] = first_address;
-    link_write_entry[0]   = first_entry;
-    link_write_address[1] = second_address;
-    link_write_entry[1]   = second_entry;
-    link_write_valid[0] = first_write && !second_phase && event_ready;
-    link_write_valid[1] = second_write && (second_phase || !split) && accept;
+  // Link writes leave with the entry update, so they reach the RAM pins one
+  // cycle after the entry has changed, as before the update stage. No reader
+  // or reclaim read of the entry can come earlier.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_write_valid <= '0;
+    end else begin
+      link_write_valid[0] <= first_write && !second_phase && event_ready;
+      link_write_valid[1] <= second_write && (second_phase || !split) && accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_write_address[0] <= first_address;
+    link_write_entry[0]   <= first_entry;
+    link_write_address[1] <= second_address;
+    link_write_entry[1]   <= second_entry;
   end
 
   assign event_accept[0] = accept && !writer;
@@ -367,7 +440,6 @@ module sbm_queue_table
   logic        new_tail_last;
   logic [4:0]  new_tail_count;
   logic        set_head;
-  logic [9:0]  new_head;
   logic        set_open;
   logic        clear_open;
   logic        set_frames;
@@ -379,7 +451,6 @@ module sbm_queue_table
     new_tail_last  = 1'b0;
     new_tail_count = 5'd0;
     set_head       = 1'b0;
-    new_head       = current.tail;
     set_open       = 1'b0;
     clear_open     = 1'b0;
     set_frames     = 1'b0;
@@ -423,7 +494,6 @@ module sbm_queue_table
       new_tail_last  = 1'b1;
       new_tail_count = current.count;
       set_head       = queue_empty;
-      new_head       = current.head;
       set_frames     = 1'b1;
     end
   end
@@ -443,13 +513,18 @@ module sbm_queue_table
     notice.next     = is_abort ? chain_head : (is_done ? current.head : current.tail);
   end
 
-  // The readers get the notice from a register. A reader that ends its frame
-  // in the cycle of an append is merged here with the unregistered notice.
+  // The readers get the notice in the cycle in which the changed entry
+  // becomes visible to their lookups, two cycles after the decision. A
+  // lookup never sees the old tail together with a notice about it.
+  sbm_notice_t notice_update;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      notice_out <= '0;
+      notice_update <= '0;
+      notice_out    <= '0;
     end else begin
-      notice_out <= notice;
+      notice_update <= notice;
+      notice_out    <= notice_update;
     end
   end
 
@@ -459,54 +534,94 @@ module sbm_queue_table
 
   logic       dequeue;
   logic       counted;
+  logic       hold_fresh;
   logic [2:0] dequeue_context;
   logic       hold_valid;
+  logic       hold_counted;
   logic [5:0] hold_queue;
   logic [2:0] hold_context;
   logic       hold_free;
-  logic       new_free;
+  logic       hold_idle;
+  logic       taken_valid;
+  logic       hold_counted_now;
+  logic [5:0] taken_queue;
+  logic [2:0] taken_context;
+  logic       taken_idle;
+  logic       slot_waits;
 
-  // The dequeue arrives late in the cycle, so it is counted from the hits
-  // of the entries and not through a 64-way multiplexer.
-  logic [63:0] dequeue_hits;
-  logic [63:0] ready_next;
+  // A dequeue is registered as a hit on its queue, counted when the queue
+  // was ready. In the next cycle it goes to its reader, or waits in the hold
+  // register while its pending slot is occupied, and it is taken off the
+  // frame count. Only the hits and the hold decision see the dequeue ports
+  // in the cycle of the dequeue. A slot counts as occupied from the cycle in
+  // which a dequeue goes to it. An ignored dequeue also waits for an
+  // occupied slot, to keep sch_q_ready off the path to sch_deq_ready, and is
+  // dropped when the slot frees.
+  logic [63:0]     dequeue_hits;
+  logic [63:0]     ready_next;
+  logic [63:0]     single_frame;
+  logic [1:0][7:0] slot_occupied;
+
+  always_comb begin
+    for (int reader = 0; reader < 2; reader++) begin
+      slot_occupied[reader] = slot_busy[reader];
+      if (deliver_valid[reader]) begin
+        slot_occupied[reader][deliver_context[reader]] = 1'b1;
+      end
+    end
+  end
 
   assign dequeue         = sch_deq_valid && sch_deq_ready;
-  assign counted         = |dequeue_hits;
+  assign counted         = |counted_hits;
+  assign slot_waits      = slot_occupied[sch_deq_queue[5]][dequeue_context];
   assign dequeue_context = {sch_deq_queue[4:3], express_mask[sch_deq_queue[2:0]]};
   assign hold_free       = !slot_busy[hold_queue[5]][hold_context];
-  assign new_free        = !slot_busy[sch_deq_queue[5]][dequeue_context];
+  assign hold_idle       = context_idle[hold_queue[5]][hold_context];
+  assign taken_idle      = context_idle[taken_queue[5]][taken_context];
 
   always_comb begin
     deliver_valid   = '0;
+    deliver_start   = '0;
     deliver_context = '0;
     deliver_queue   = '0;
     for (int reader = 0; reader < 2; reader++) begin
       if (hold_valid) begin
-        deliver_valid[reader]   = hold_free && hold_queue[5] == reader[0];
+        deliver_valid[reader]   = hold_free && hold_counted_now && hold_queue[5] == reader[0];
+        deliver_start[reader]   = hold_free && hold_counted_now && hold_idle && hold_queue[5] == reader[0];
         deliver_context[reader] = hold_context;
         deliver_queue[reader]   = hold_queue[4:0];
       end else begin
-        deliver_valid[reader]   = counted && new_free && sch_deq_queue[5] == reader[0];
-        deliver_context[reader] = dequeue_context;
-        deliver_queue[reader]   = sch_deq_queue[4:0];
+        deliver_valid[reader]   = taken_valid && taken_queue[5] == reader[0];
+        deliver_start[reader]   = taken_valid && taken_idle && taken_queue[5] == reader[0];
+        deliver_context[reader] = taken_context;
+        deliver_queue[reader]   = taken_queue[4:0];
       end
     end
   end
 
   logic hold_next;
 
-  assign hold_next = hold_valid ? !hold_free : (counted && !new_free);
+  assign hold_next        = hold_valid ? !hold_free : dequeue && slot_waits;
+  assign hold_counted_now = hold_fresh ? counted : hold_counted;
+  assign taken_valid      = counted && !hold_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid    <= 1'b0;
+      hold_fresh    <= 1'b0;
+      hold_counted  <= 1'b0;
       hold_queue    <= '0;
       hold_context  <= '0;
+      taken_queue   <= '0;
+      taken_context <= '0;
       sch_deq_ready <= 1'b0;
     end else begin
       hold_valid    <= hold_next;
+      hold_fresh    <= !hold_valid && hold_next;
+      hold_counted  <= hold_counted_now;
       sch_deq_ready <= !hold_next;
+      taken_queue   <= sch_deq_queue;
+      taken_context <= dequeue_context;
       if (!hold_valid) begin
         hold_queue   <= sch_deq_queue;
         hold_context <= dequeue_context;
@@ -515,44 +630,62 @@ module sbm_queue_table
   end
 
   // ==========================================================================
-  // Entry write values
+  // Update stage
   // ==========================================================================
 
-  // The event entry is written whole from these values, so an entry needs
-  // no multiplexer of its own for the fields that only events change. Every
-  // event that sets the frame count adds at least one frame.
-  logic [9:0]      write_tail;
-  logic            write_tail_last;
-  logic [4:0]      write_tail_count;
-  logic            write_open;
-  logic [3:0]      write_owner;
-  logic            write_has_pending;
-  logic            write_pending_bank;
-  logic            write_frames_zero;
-  logic            write_frames_one;
+  // An accepted event is written into its entry one cycle later, from these
+  // registers, so that no entry waits for the decision. Until then an event
+  // on the same queue is held back. Links inside a private chain and dropped
+  // chains leave the entry as it is.
+  logic write_open;
+  logic write_has_pending;
+  logic write_frames_one;
+
+  assign write_open        = set_open || (queue_open && !clear_open);
+  assign write_has_pending = to_pending || (chain_valid && !takes_pending);
+  assign write_frames_one  = takes_pending ? splice_one : queue_frames == 11'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= accept && !is_link && !is_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_queue        <= current.queue_id;
+    update_tail         <= set_tail ? new_tail : queue_tail;
+    update_tail_last    <= set_tail ? new_tail_last : queue_tail_last;
+    update_tail_count   <= set_tail ? new_tail_count : queue_tail_count;
+    update_open         <= write_open;
+    update_owner        <= set_open ? current.owner : queue_owner;
+    update_has_pending  <= write_has_pending;
+    update_pending_bank <= to_pending ? current.tail[9] : queue_pending_bank;
+    update_set_head     <= set_head;
+    update_appends      <= joins_tail || is_next || is_last;
+    update_head         <= is_done ? current.head : current.tail;
+    update_set_frames   <= set_frames;
+    update_frames       <= new_frames;
+    update_frames_one   <= write_frames_one;
+    update_to_pending   <= to_pending;
+    update_chain        <= pending_index;
+    update_chain_valid  <= chain_valid;
+    update_chain_head   <= current.head;
+    update_chain_tail   <= current.tail;
+    update_chain_count  <= current.count;
+  end
+
+  // A reader that ends its frame at the tail empties the queue, unless the
+  // update of this cycle appends behind that tail.
   logic [1:0][9:0] done_head;
   logic [1:0]      done_empty;
 
   always_comb begin
-    write_tail         = set_tail ? new_tail : queue_tail;
-    write_tail_last    = set_tail ? new_tail_last : queue_tail_last;
-    write_tail_count   = set_tail ? new_tail_count : queue_tail_count;
-    write_open         = set_open || (queue_open && !clear_open);
-    write_owner        = set_open ? current.owner : queue_owner;
-    write_has_pending  = to_pending || (chain_valid && !takes_pending);
-    write_pending_bank = to_pending ? current.tail[9] : pending_bank[current.queue_id];
-    write_frames_zero  = 1'b0;
-    write_frames_one   = takes_pending ? splice_one : queue_frames == 11'd0;
-  end
-
-  // A reader that ends its frame at the tail empties the queue, unless a
-  // chain is appended behind that tail in the same cycle.
-  always_comb begin
     for (int reader = 0; reader < 2; reader++) begin
-      done_head[reader]  = done_has_next[reader] ? done_next[reader] : notice.next;
+      done_head[reader]  = done_has_next[reader] ? done_next[reader] : update_head;
       done_empty[reader] = !done_has_next[reader]
-                        && !(notice.valid && !notice.aborted
-                             && notice.queue_id == {reader[0], done_queue[reader]});
+                        && !(update_valid && update_appends && update_queue == {reader[0], done_queue[reader]});
     end
   end
 
@@ -561,26 +694,36 @@ module sbm_queue_table
   // ==========================================================================
 
   // A counted dequeue is taken from the frame count one cycle later, through
-  // one shared decrement. sch_q_ready already excludes it in that cycle.
+  // one shared decrement. The count of an update written in the same cycle
+  // is taken in its place.
+  logic [10:0] decrement_base;
   logic [10:0] decrement_frames;
   logic        decrement_zero;
   logic        decrement_one;
-  logic        decrement_apply;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_dequeue <= 1'b0;
-      pending_queue   <= '0;
-    end else begin
-      pending_dequeue <= counted;
-      pending_queue   <= sch_deq_queue;
+  assign pending_queue = taken_queue;
+
+  assign decrement_base   = (update_valid && update_set_frames && update_queue == pending_queue) ? update_frames
+                                                                                                : frames[pending_queue];
+  assign decrement_frames = decrement_base - 11'd1;
+  assign decrement_zero   = decrement_base == 11'd1;
+  assign decrement_one    = decrement_base == 11'd2;
+
+  // An accepted event that adds frames makes its queue ready in the next
+  // cycle, whatever the dequeue of this cycle does. Whether a record adds
+  // frames is worked out for both records from their own reads.
+  logic [1:0]  adds_frames;
+  logic [63:0] raise_queue;
+
+  always_comb begin
+    for (int source = 0; source < 2; source++) begin
+      adds_frames[source] = (event_in[source].kind == EVENT_CT_FIRST && !read_open[source])
+                         || (event_in[source].kind == EVENT_SF_DONE && !read_open[source])
+                         || ((event_in[source].kind == EVENT_CT_LAST || event_in[source].kind == EVENT_CT_ABORT)
+                             && read_pending[source]);
     end
+    raise_queue = writer ? (event_hot[1] & {64{adds_frames[1]}}) : (event_hot[0] & {64{adds_frames[0]}});
   end
-
-  assign decrement_frames = frames[pending_queue] - 11'd1;
-  assign decrement_zero   = decrement_frames == 11'd0;
-  assign decrement_one    = decrement_frames == 11'd1;
-  assign decrement_apply  = pending_dequeue;
 
   // ==========================================================================
   // Entries
@@ -590,8 +733,9 @@ module sbm_queue_table
     localparam int         READER = queue_index / 32;
     localparam logic [4:0] LOCAL  = 5'(queue_index % 32);
 
-    logic        event_hit;
+    logic        update_hit;
     logic        dequeue_hit;
+    logic        counted_hit;
     logic        start_hit;
     logic        done_hit;
     logic        frames_write;
@@ -616,35 +760,42 @@ module sbm_queue_table
     logic        entry_busy;
     logic [10:0] entry_frames;
 
-    assign event_hit    = accept && current.queue_id == 6'(queue_index);
-    assign dequeue_hit  = dequeue && sch_q_ready[queue_index] && sch_deq_queue == 6'(queue_index);
-    assign start_hit    = start_valid[READER] && start_queue[READER] == LOCAL;
-    assign done_hit     = done_valid[READER] && done_queue[READER] == LOCAL;
-    assign frames_write    = event_hit && set_frames;
-    assign decrement_write = decrement_apply && pending_queue == 6'(queue_index);
-    assign head_write      = (event_hit && set_head) || done_hit;
+    assign update_hit      = update_valid && update_queue == 6'(queue_index);
+    assign dequeue_hit     = dequeue && sch_q_ready[queue_index] && sch_deq_queue == 6'(queue_index);
+    assign counted_hit     = counted_hits[queue_index];
 
     assign dequeue_hits[queue_index] = dequeue_hit;
+    assign start_hit       = start_valid[READER] && start_queue[READER] == LOCAL;
+    assign done_hit        = done_valid[READER] && done_queue[READER] == LOCAL;
+    assign frames_write    = update_hit && update_set_frames;
+    assign decrement_write = counted_hit;
 
-    // The count keeps zero and one flags, so that the dequeue of this cycle
-    // can be taken off sch_q_ready without a subtractor per entry.
+    // A reader may empty the queue in the cycle of the decision, which then
+    // took the queue as not empty. The update loads the head in that case.
+    assign head_write = done_hit || (update_hit && (update_set_head || (update_appends && entry_empty)));
+
+
+    // The count keeps zero and one flags, so that a dequeue of this cycle
+    // that takes the single frame of its queue clears sch_q_ready without a
+    // subtractor per entry. The count itself follows one cycle later.
     always_comb begin
-      if (frames_write) begin
-        zero_next = write_frames_zero;
-        one_next  = write_frames_one;
-      end else if (decrement_write) begin
+      if (decrement_write) begin
         zero_next = decrement_zero;
         one_next  = decrement_one;
+      end else if (frames_write) begin
+        zero_next = 1'b0;
+        one_next  = update_frames_one;
       end else begin
         zero_next = entry_zero;
         one_next  = entry_one;
       end
-      ready_next[queue_index] = !zero_next && !(one_next && dequeue_hit);
+      ready_next[queue_index]   = (accept && raise_queue[queue_index]) || !zero_next;
+      single_frame[queue_index] = one_next && !(accept && raise_queue[queue_index]);
     end
 
     sbm_clock_gate event_gate (
       .clk       (clk),
-      .enable    (event_hit),
+      .enable    (update_hit),
       .scan_en   (scan_en),
       .gated_clk (event_clk)
     );
@@ -673,13 +824,13 @@ module sbm_queue_table
         entry_has_pending  <= 1'b0;
         entry_pending_bank <= 1'b0;
       end else begin
-        entry_tail         <= write_tail;
-        entry_tail_last    <= write_tail_last;
-        entry_tail_count   <= write_tail_count;
-        entry_open         <= write_open;
-        entry_owner        <= write_owner;
-        entry_has_pending  <= write_has_pending;
-        entry_pending_bank <= write_pending_bank;
+        entry_tail         <= update_tail;
+        entry_tail_last    <= update_tail_last;
+        entry_tail_count   <= update_tail_count;
+        entry_open         <= update_open;
+        entry_owner        <= update_owner;
+        entry_has_pending  <= update_has_pending;
+        entry_pending_bank <= update_pending_bank;
       end
     end
 
@@ -688,7 +839,7 @@ module sbm_queue_table
         entry_head        <= '0;
         entry_empty       <= 1'b1;
       end else begin
-        entry_head        <= done_hit ? done_head[READER] : new_head;
+        entry_head        <= done_hit ? done_head[READER] : update_head;
         entry_empty       <= done_hit && done_empty[READER];
       end
     end
@@ -699,7 +850,7 @@ module sbm_queue_table
         entry_zero        <= 1'b1;
         entry_one         <= 1'b0;
       end else begin
-        entry_frames      <= frames_write ? new_frames : decrement_frames;
+        entry_frames      <= decrement_write ? decrement_frames : update_frames;
         entry_zero        <= zero_next;
         entry_one         <= one_next;
       end
@@ -728,9 +879,11 @@ module sbm_queue_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sch_q_ready <= '0;
+      sch_q_ready  <= '0;
+      counted_hits <= '0;
     end else begin
-      sch_q_ready <= ready_next;
+      sch_q_ready  <= ready_next & ~(single_frame & dequeue_hits);
+      counted_hits <= dequeue_hits;
     end
   end
 
@@ -748,7 +901,7 @@ module sbm_queue_table
 
     // Only the chain of the queue owner is written, so each chain counts its
     // own frames instead of going through the chain select.
-    assign chain_write = accept && to_pending && pending_index == 4'(chain);
+    assign chain_write = update_valid && update_to_pending && update_chain == 4'(chain);
 
     sbm_clock_gate chain_gate (
       .clk       (clk),
@@ -764,10 +917,10 @@ module sbm_queue_table
         slot_count  <= '0;
         slot_frames <= '0;
       end else begin
-        slot_head   <= chain_valid ? slot_head : current.head;
-        slot_tail   <= current.tail;
-        slot_count  <= current.count;
-        slot_frames <= chain_valid ? slot_frames + 11'd1 : 11'd1;
+        slot_head   <= update_chain_valid ? slot_head : update_chain_head;
+        slot_tail   <= update_chain_tail;
+        slot_count  <= update_chain_count;
+        slot_frames <= update_chain_valid ? slot_frames + 11'd1 : 11'd1;
       end
     end
 
