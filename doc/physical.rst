@@ -113,38 +113,124 @@ SRAMs on TopMetal1. TopMetal2 is left to the chip.
 2 Clocks and resets
 --------------------
 
+2.1 Clock trunks
+================
+
 Each domain clock enters through its own ``sbm_clock_mux``, which selects
-clk_scan in test mode. The core clock enters at the south centre and its tree
-spans the full length of the spine. Its leaves reach the bank ports at both
-pin edges and the channels. The group clocks enter on their own half of
-the north edge and serve mostly the group band. The egress FIFO storage is
-clocked by the core, which writes it.
+clk_scan in test mode. Before the tree builder runs,
+``flow/scripts/clock_tree.tcl`` places each clock mux beside its port and
+builds a trunk of sg13g2_buf_16 from it. A root buffer at the mux drives a
+riser to the centre of the trunk, and the trunk halves its span at each
+level, so that every column lies the same wire length from the centre. The
+trunks are listed below.
 
-The kit's Liberty limits every net to a fanout of 8, clock nets included, so
-the tree builder clusters at most 8 sinks (CTS_CLUSTER_SIZE) within 60 um,
-with buffers every 100 um on the trunks. Timing is not repaired inside the
-tree step. ``flow/scripts/clock.tcl`` marks the tree as built, reads the SDC
-again so that the port budgets count from the registers' mean clock arrival,
-and then repairs setup and hold with a hold margin of 50 ps.
+==========  ==========================  =======  ========  ====
+Clock       Trunk line                  Columns  Width um  Taps
+==========  ==========================  =======  ========  ====
+clk_core    spine, y = 365.9 um         8        550       16
+clk_pga     north band, y = 900.8 um    2        566       4
+clk_pgb     north band, y = 900.8 um    4        410       5
+==========  ==========================  =======  ========  ====
 
-The first tree (run 006) met neither limit. The latencies it gave at the
-slow corner, before timing repair, are listed below.
+The core clock port lies below link RAM 1, so its mux stands beside the west
+edge of that RAM and the riser climbs the channel to the spine. A group trunk
+spans the columns that the group's registers occupy after placement. Each
+column has one tap for its sinks north of the middle of SRAM row N and one
+for the sinks south of it, so that no tree below a tap crosses a row of
+SRAMs. A tap stands on the sink nearest the centroid of its sinks.
 
-==========  ===============  ===============  =========  ====================
-Clock       Min latency ns   Max latency ns   Spread ns  Limit (latency/skew)
-==========  ===============  ===============  =========  ====================
-clk_core    2.02             5.42             3.40       3.0 / 0.6
-clk_pga     1.07             2.96             1.89       2.7 / 0.5
-==========  ===============  ===============  =========  ====================
+The SRAM clock pins of a column hang on an sg13g2_buf_8 of their own, driven
+from the same trunk node as the taps. They see the clock about 1 ns ahead of
+the registers at their pins, which the bank read path (6.6 ns from clock to
+DOUT) gains and the write path, with about 5 ns to spare, loses.
 
-The tree builder balances the gated branches of the packers, the FIFO entries
-and the queue table against the free branches only coarsely, and the core
-trunk runs 2.2 mm from the south centre to each end. A trunk of its own along
-the spine, with taps at the channels, is the planned fix.
+Clock nets above the leaves, the trunks among them, are routed on Metal4 to
+TopMetal1.
 
-Each domain's reset is released by its own ``sbm_reset_sync``. The core reset
-synchronizer lies at the south centre beside the clock root. Recovery and
-removal of the released resets are timed like data against their own clock.
+2.2 Clock gates
+===============
+
+A clock gate whose registers lie more than 300 um apart (half perimeter) is
+copied once for each region of that size, with at least 16 registers a
+region and no region across an SRAM row. Each copy shares the enable and
+scan enable of the original and stands on the register nearest the centroid
+of its region. The RTL of run 005 has 379 gates and gets 514 copies, most of
+them for the ingress FIFO entries, whose 273 registers each spread over the
+width of their group.
+
+2.3 Tree builder and balance
+============================
+
+The tree builder grows one tree below each tap and each gate
+(``clock_tree_synthesis -clk_nets``) with clusters of at most 8 sinks within
+60 um, gates clustered alike within 120 um, and buffers every 200 um. The
+kit's Liberty limits every net to a fanout of 8, clock nets included. The
+builder balances each of these nets on its own, so a gated register arrives
+later than a free one by the gate and its tree, and it leaves the root net
+of a small tap tree with 16 or 32 loads, which a level of buffers brings back
+to 8.
+
+``flow/scripts/clock_balance.tcl`` levels the trees. The design is routed
+globally, and sg13g2_buf_2 delay buffers go in front of each branch whose
+latest register is early, from the root down, in three passes toward the
+latest register of the domain. The global route is needed because the
+placement estimate takes every clock wire for Metal2 and every wire across
+an SRAM row for a straight line. The SRAM clock pins are left early.
+
+``flow/scripts/clock.tcl`` then reads the SDC once more, so that the port
+budgets count from the registers' mean clock arrival of the balanced tree,
+repairs fanout and slew with the scan controls released, and repairs setup
+and hold with a hold margin of 50 ps.
+
+2.4 Clock results
+=================
+
+The latencies of run 009 at global route are listed below. Each register's
+latency is midway between its early and late arrival, and the SRAM clock
+pins are not counted.
+
+==========  ======  ===========  ===========  =========  ==============
+Clock       Corner  Min ns       Max ns       Spread ns  Limit ns
+==========  ======  ===========  ===========  =========  ==============
+clk_core    slow    2.020        2.737        0.717      3.0 / 0.6
+clk_core    fast    0.978        1.383        0.405
+clk_pga     slow    1.932        2.275        0.343      2.7 / 0.5
+clk_pga     fast    0.838        1.071        0.233
+clk_pgb     slow    1.699        1.856        0.157      2.7 / 0.5
+clk_pgb     fast    0.738        0.814        0.076
+==========  ======  ===========  ===========  =========  ==============
+
+Insertion delay meets on every clock, and skew meets on the group clocks. The
+core clock's skew of 0.717 ns misses 0.6 ns, because the global route of the
+routing stage put the east half of the trunk on other layers than the route
+that the balance used, and the east taps came out about 0.25 ns early. The
+committed scripts add a repeater in the middle of every trunk branch over
+600 um and balance again on the routing stage's own global route. That
+version has not been run yet. The stock tree of run 007 gave 4.61 to 5.42 ns
+on the core clock at the slow corner, with a skew of 0.81 ns. Its gated branches were balanced only
+coarsely against the free ones, and one gate drove registers across the
+whole width of a group.
+
+2.5 Resets
+==========
+
+Each domain's reset is released by its own ``sbm_reset_sync``. Every net
+that reaches 32 or more asynchronous reset pins through the buffers of
+placement is rebuilt by ``flow/scripts/reset_tree.tcl`` before the clock
+tree. Those buffers are removed, an sg13g2_buf_16 beside the driver feeds a
+trunk of the same shape as the clock trunk of its domain, and each column
+ends in a tree of sg13g2_buf_8 and sg13g2_buf_4 with at most 8 loads a
+buffer. The recovery and removal slack of run 009 at global route is listed
+below.
+
+==========  ==========  ================  ================
+Domain      Reset pins  Recovery (slow)   Removal (fast)
+==========  ==========  ================  ================
+clk_core    9,387       +3.735              +0.792
+clk_pga     4,270       +3.639              +0.527
+clk_pgb     4,268       +4.319              +0.479
+==========  ==========  ================  ================
+
 The raw reset pins are bounded to 8.0 ns and have no hold relation to any
 clock.
 
@@ -230,17 +316,32 @@ Target                    Result
 synth                     flat netlist, ABC area script, slow corner Liberty
 floorplan                 core, scan registers, macros, pins, grid
 place                     global placement, scan chains, repair, detailed placement
-cts, route, gds           clock tree with repair, routing, final GDS
+cts                       trunks, gate copies and reset trees, clock tree, balance,
+                          repair
+grt, route, gds           global routing, detailed routing, final GDS
 synth-modules             cell counts per module from a synthesis that keeps modules
 check-floorplan           floorplan and scan targets on the placed database
 check-floorplan-bad       the same check on a spoiled copy, which must fail
 check-constraints         both SDC files on the placed database: every name matches,
                           every endpoint is constrained
 report-place              slow-corner slack per clock and the worst paths
+report-clock              latency per clock and corner, slack per clock, reset
+                          recovery and removal per domain, of the tree stage
 layout-image              cell density picture of the placed database (PNG)
 early                     signoff's early check of the placed database
 ci-place                  place, then check-floorplan, check-constraints and early
 ========================  ============================================================
+
+The flow has no ECO stage yet. Spare cells and a metal-only repair of the
+routed layout are planned for the last hold and slew misses, and are not
+part of any run so far.
+
+Before global routing an sg13g2_antennanp is placed beside every SRAM input
+that a tie cell does not hold and beside every gate that an SRAM output
+drives, since the flow sees an SRAM only through its abstract. Global routing
+derates Metal2 by 65%, Metal3 by 50% and the upper layers by 15%, and it may
+end with a few overflows at the inner corners of the SRAM pin edges, which
+detailed routing takes.
 
 The floorplan check holds the placed design to these targets: starting
 utilization 52% within 1.5 points, placed utilization at most 62% overall

@@ -65,6 +65,11 @@ export FASTROUTE_TCL                  =  $(FLOW_SCRIPTS)/route_layers.tcl
 export MIN_ROUTING_LAYER              =  Metal2
 export MAX_ROUTING_LAYER              =  TopMetal1
 
+# The tree stage routes globally for its balance, and ORFS removes the two
+# settings above from that stage, so the ranges go under names of their own.
+export SIGNAL_ROUTING_LAYERS          =  $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_ROUTING_LAYERS           =  Metal4-$(MAX_ROUTING_LAYER)
+
 export PRE_FLOORPLAN_TCL              =  $(FLOW_SCRIPTS)/core_size.tcl
 export POST_FLOORPLAN_TCL             =  $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS                 =  $(FLOW_SCRIPTS)/pins.tcl
@@ -89,10 +94,13 @@ export SKIP_REPORT_METRICS            ?= 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The trunks, the gate copies and the reset trees are placed by script
+# before the tree builder runs, and the script passes these values on.
 # The kit's Liberty limits every net to a fanout of 8, clock nets included.
+export PRE_CTS_TCL                    =  $(FLOW_SCRIPTS)/clock_tree.tcl
 export CTS_CLUSTER_SIZE               =  8
 export CTS_CLUSTER_DIAMETER           =  60
-export CTS_BUF_DISTANCE               =  100
+export CTS_BUF_DISTANCE               =  200
 
 # Port budgets follow the built tree, so timing is repaired after the SDC
 # is read again in the clock script.
@@ -106,6 +114,12 @@ export SETUP_SLACK_MARGIN             =  0.0
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL           =  $(FLOW_SCRIPTS)/global_route.tcl
+
+# Global routing of the block leaves about three overflows, each in a gcell
+# at an inner corner of an SRAM pin edge. Detailed routing takes such a
+# remainder, so the stage writes its result rather than stopping.
+export GLOBAL_ROUTE_ARGS              =  -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL          =  $(FLOW_SCRIPTS)/global_route_done.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

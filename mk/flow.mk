@@ -25,8 +25,8 @@ FLOORPLAN_ODB  := $(FLOW_RESULTS)/2_floorplan.odb
 OPENROAD        = PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
                   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth synth-modules floorplan place cts route gds flow-clean
-.PHONY: check-floorplan check-floorplan-bad check-constraints report-place layout-image early ci-place
+.PHONY: synth synth-modules floorplan place cts grt route gds flow-clean
+.PHONY: check-floorplan check-floorplan-bad check-constraints report-place report-clock layout-image early ci-place
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -45,6 +45,9 @@ place:
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
@@ -82,6 +85,13 @@ check-constraints:
 report-place:
 	@mkdir -p $(FLOW_REPORTS)
 	CHECK_ODB=$(PLACED_ODB) $(OPENROAD) flow/scripts/report_place.tcl 2>&1 | tee $(FLOW_REPORTS)/place_timing.txt
+
+# Clock latency per corner, slack per clock and reset slack per domain of
+# the tree stage
+report-clock:
+	@mkdir -p $(FLOW_REPORTS)
+	CHECK_ODB=$(FLOW_RESULTS)/4_cts.odb $(OPENROAD) flow/scripts/report_clock.tcl 2>&1 \
+	  | tee $(FLOW_REPORTS)/clock.txt
 
 layout-image:
 	@mkdir -p build/flow/images

@@ -722,6 +722,13 @@ module sbm_egress_reader
           end
         end
 
+        // A frame opened behind an aborted tail before its abort end is sent
+        // gives the queue its next head, so the notice is still taken.
+        if (noticed[index] && state[index] == STATE_ABORT_END) begin
+          has_next[index]  <= notice.has_next;
+          next_cell[index] <= notice.next;
+        end
+
         // Action
         if (acting && acting_context == 3'(index)) begin
           if (act_state == STATE_ABORT_END || (act_state == STATE_READY && act_ends)) begin

@@ -213,6 +213,12 @@ module kahayan_sbm_tb;
   logic        next_tlast[2]    = '{1'b0, 1'b0};
   logic        next_tvalid[2]   = '{1'b0, 1'b0};
   logic [10:0] next_tuser[2]    = '{11'h0, 11'h0};
+  bit          refused[2]       = '{1'b0, 1'b0};
+  bit          refusal_over[2]  = '{1'b0, 1'b0};
+  int          avoid_context[2] = '{-1, -1};
+  int          restart_stage[2] = '{0, 0};
+  int          restart_from[2]  = '{-1, -1};
+  int          restart_hits     = 0;
 
   // traffic generator
   bit          traffic_on       = 1'b0;
@@ -255,6 +261,8 @@ module kahayan_sbm_tb;
   bit          disable_pending    = 1'b0;
   int          down_count[2]      = '{0, 0};
   real         down_unsure_until[2] = '{0.0, 0.0};
+  real         released_at[2]     = '{-1.0, -1.0};
+  int          release_dequeues   = 0;
   int          core_low_edges[2]  = '{0, 0};
 
   // scheduler
@@ -281,6 +289,7 @@ module kahayan_sbm_tb;
   localparam int DEQ_NORMAL  = 0;
   localparam int DEQ_IGNORED = 1;
   localparam int DEQ_SILENT  = 2;
+  localparam int DEQ_RELEASE = 3;
   int          probe_percent    = 3;
   int          silent_queue     = 0;
 
@@ -370,6 +379,15 @@ module kahayan_sbm_tb;
       if (context_load(c) > 0) return 0;
     end
     return !in_tvalid[0] && !in_tvalid[1];
+  endfunction
+
+  function automatic bit block_idle();
+    if (!ingress_idle() || model.used_high != 0 || sch_q_ready != 0) return 0;
+    if (int'(sch_free_cells) != TOTAL_CELLS) return 0;
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      if (mon_open[e] || model.outstanding[e] != 0) return 0;
+    end
+    return 1;
   endfunction
 
   // ==========================================================================
@@ -500,6 +518,7 @@ module kahayan_sbm_tb;
   function automatic bit has_beat(int c, real now);
     if (sending[c] == null && send_queue[c].size() == 0) return 0;
     if (now < beat_ready_at[c]) return 0;
+    if (sending[c] == null && send_queue[c][0].after_refusal && !refusal_over[c / 8]) return 0;
     if (line_rate && now < port_ready_at[c / 2]) return 0;
     return 1;
   endfunction
@@ -512,6 +531,10 @@ module kahayan_sbm_tb;
     bit       cell_end = (k % 8 == 7) || last;
 
     frames_in += last ? 1 : 0;
+    if (k == 0 && f.after_refusal) begin
+      restart_stage[g] = 1;
+      restart_from[g]  = c;
+    end
     if (k == 0 && !f.stray) begin
       if (left_open[c] != null) begin
         model.truncate(left_open[c], now);
@@ -570,9 +593,20 @@ module kahayan_sbm_tb;
     // 802.3br: an express frame of a port goes ahead of its preemptable frame.
     if (express_first && c % 2 == 0 && has_beat(c + 1, now)) c = c + 1;
 
+    // A restart beat goes first when a refusal has just ended, and another
+    // context sends the beat after it.
+    foreach (avail[i]) begin
+      if (refusal_over[g] && sending[avail[i]] == null && send_queue[avail[i]][0].after_refusal) c = avail[i];
+    end
+    if (c == avoid_context[g] && avail.size() > 1) begin
+      while (c == avoid_context[g]) c = avail[random_range(0, avail.size() - 1)];
+    end
+    avoid_context[g] = -1;
+
     if (sending[c] == null) begin
       sending[c]    = send_queue[c].pop_front();
       beat_index[c] = 0;
+      if (sending[c].after_refusal) avoid_context[g] = c;
     end
     f     = sending[c];
     k     = beat_index[c];
@@ -789,6 +823,22 @@ module kahayan_sbm_tb;
       else if (!in_ready) stall_edges[g]++;
       else taken_edges[g]++;
     end
+    // A restart beat taken, a beat of another context taken at the next
+    // edge, and tready low at one of the two edges after that.
+    if (restart_stage[g] >= 2) begin
+      if (!in_ready) begin
+        restart_hits++;
+        restart_stage[g] = 0;
+      end else begin
+        restart_stage[g] = restart_stage[g] == 2 ? 3 : 0;
+      end
+    end
+    if (restart_stage[g] == 1) begin
+      restart_stage[g] = (in_tvalid[g] && in_ready && held_context[g] != restart_from[g]) ? 2 : 0;
+    end
+
+    refusal_over[g] = refused[g] && in_tvalid[g] && in_ready;
+    refused[g]      = in_tvalid[g] && !in_ready;
     if (in_tvalid[g] && in_ready) ingress_accept(g, now);
     if (!(in_tvalid[g] && !in_ready)) ingress_pick(g, now);
 
@@ -894,6 +944,12 @@ module kahayan_sbm_tb;
       int q = int'(sch_deq_queue);
       if (!ready[q]) begin
         deq_rule_from = now + 4.0 * core_ns;
+      end else if (down_count[q / 32] > 0 && released_at[q / 32] >= 0.0
+                   && now <= released_at[q / 32] + 5.0 * core_ns) begin
+        bit unsure;
+        deq_class[q] = bit'(model.egress_context(q, now, unsure) % 2);
+        model.dequeue(q, now);
+        model.mark_maybe(model.egress_context(q, now, unsure));
       end else if (down_count[q / 32] > 0 && now >= down_unsure_until[q / 32]) begin
         model.silent_dequeue(q);
         deq_rule_from = now + 32.0 * core_ns;
@@ -1194,6 +1250,7 @@ module kahayan_sbm_tb;
     group_hold[g]++;
     hold_check_off[g]++;
     deq_rule_off++;
+    released_at[g] = -1.0;
     egress_cut(g, pin);
     model.group_hit(g, now, 1);
     model.flush_group(g, now, 4.5 * core_ns);
@@ -1203,6 +1260,7 @@ module kahayan_sbm_tb;
   // Dequeues that might have left whole are settled well after the release.
   task automatic group_down_end(int g);
     model.group_hit_end(g, $realtime);
+    released_at[g] = $realtime;
     fork
       begin
         wait_core(200);
@@ -1228,6 +1286,34 @@ module kahayan_sbm_tb;
       void'(send_new(c / 2, c % 2 == 1, random_range(0, 7), random_range(0, 6), random_range(8, 200)));
   endtask
 
+  // A dequeue for the group's ports in the first core cycle after its
+  // release, which may leave whole or not at all. A queue that is not ready
+  // is taken when no ready queue is free, and the dequeue is then ignored.
+  task automatic dequeue_at_release(int g);
+    logic [63:0] ready = sch_q_ready;
+    int          picks[$];
+    int          idle[$];
+    int          q;
+    for (int i = 32 * g; i < 32 * g + 32; i++) begin
+      bit unsure;
+      int e = model.egress_context(i, $realtime, unsure);
+      if (!sched_hold[i] && !unsure && model.outstanding[e] == 0 && model.pending[i] == 0) begin
+        if (ready[i]) picks.push_back(i);
+        else idle.push_back(i);
+      end
+    end
+    if (picks.size() == 0) picks = idle;
+    if (picks.size() == 0 || force_queue >= 0) return;
+    q = picks[random_range(0, picks.size() - 1)];
+    next_deq_valid = 1;
+    next_deq_queue = 6'(q);
+    next_deq_kind  = DEQ_RELEASE;
+    sch_deq_valid  = 1;
+    sch_deq_queue  = 6'(q);
+    deq_kind       = DEQ_RELEASE;
+    release_dequeues++;
+  endtask
+
   task automatic group_reset(int g, real length_ns);
     clear_of_edges();
     set_group_reset(g, 1'b0);
@@ -1237,6 +1323,7 @@ module kahayan_sbm_tb;
     clear_of_edges();
     set_group_reset(g, 1'b1);
     group_down_end(g);
+    dequeue_at_release(g);
   endtask
 
   function automatic void core_down_begin();
@@ -1296,24 +1383,33 @@ module kahayan_sbm_tb;
     core_down_end();
   endtask
 
-  task automatic all_resets(real length_ns);
+  task automatic reset_together(bit core, bit [1:0] groups, real length_ns);
     clear_of_edges();
-    rst_core_n = 1'b0;
-    rst_pga_n  = 1'b0;
-    rst_pgb_n  = 1'b0;
-    core_down_begin();
-    group_down_begin(0, $realtime, 1);
-    group_down_begin(1, $realtime, 1);
+    if (core) rst_core_n = 1'b0;
+    if (groups[0]) rst_pga_n = 1'b0;
+    if (groups[1]) rst_pgb_n = 1'b0;
+    if (core) core_down_begin();
+    for (int g = 0; g < 2; g++) begin
+      if (groups[g]) group_down_begin(g, $realtime, 1);
+    end
     #(length_ns);
     offer_frame(0);
     offer_frame(1);
+    if (core) begin
+      force_queue = random_range(0, 63);
+      force_kind  = DEQ_IGNORED;
+    end
     clear_of_edges();
-    rst_core_n = 1'b1;
-    rst_pga_n  = 1'b1;
-    rst_pgb_n  = 1'b1;
-    core_down_end();
-    group_down_end(0);
-    group_down_end(1);
+    if (core) rst_core_n = 1'b1;
+    if (groups[0]) rst_pga_n = 1'b1;
+    if (groups[1]) rst_pgb_n = 1'b1;
+    if (core) core_down_end();
+    for (int g = 0; g < 2; g++) begin
+      if (groups[g]) group_down_end(g);
+    end
+    for (int g = 0; g < 2; g++) begin
+      if (groups[g] && !core) dequeue_at_release(g);
+    end
   endtask
 
   // A stop longer than the detection time puts the group in reset.
@@ -1379,6 +1475,47 @@ module kahayan_sbm_tb;
   endtask
 
   // ---------------------------------------------------------------- saturate
+  // A frame is left open after its first cell, and the next frame of the
+  // context starts right after an edge at which a refusal ended, when the
+  // ingress FIFO is most likely full.
+  task automatic restarts_when_full(int count);
+    sbm_frame restarts[$];
+    real      start = $realtime;
+    int       started = 0;
+
+    // preemptable contexts keep the FIFOs full, express contexts restart
+    traffic_contexts = 16'h5555;
+    while (restarts.size() < count && $realtime - start < 40000.0) begin
+      int c = 2 * random_range(0, 7) + 1;
+      if (context_load(c) == 0 && left_open[c] == null) begin
+        sbm_frame f = new_frame(c / 2, c % 2 == 1, random_range(0, 7), random_range(0, 7), random_range(40, 200));
+        sbm_frame g;
+        f.cut_after = random_range(9, f.num_beats() - 1);
+        send(f);
+        g = new_frame(c / 2, c % 2 == 1, random_range(0, 7), random_range(0, 7),
+                      chance(50) ? random_range(1, 4) : random_range(5, 200));
+        g.after_refusal = 1;
+        send(g);
+        restarts.push_back(g);
+      end
+      wait_core(random_range(4, 24));
+    end
+
+    // Restarts that met no refusal in time go out as ordinary frames.
+    start = $realtime;
+    while ($realtime - start < 5000.0) begin
+      started = 0;
+      foreach (restarts[i]) started += restarts[i].started;
+      if (started == restarts.size()) break;
+      @(posedge clk_core);
+    end
+    foreach (restarts[i]) restarts[i].after_refusal = 0;
+    traffic_contexts = '1;
+    $display("restart beats: %0d sent, %0d after a refusal, %0d of them met a full ingress FIFO", restarts.size(),
+             started, restart_hits);
+    if (restart_hits == 0) fail("bench error: no restart beat met a full ingress FIFO");
+  endtask
+
   task automatic test_saturate();
     real   start;
     string cells_in;
@@ -1414,6 +1551,8 @@ module kahayan_sbm_tb;
                idle_edges[g]);
     $display("FIGURE cells_in_per_4_cycles %s", cells_in);
     $display("FIGURE cells_out_per_4_cycles %s", cells_out);
+
+    restarts_when_full(40);
     drain(60000.0);
   endtask
 
@@ -1433,6 +1572,37 @@ module kahayan_sbm_tb;
     latency_on = 0;
     figure = $sformatf("%0.2f", latency_max);
     $display("FIGURE express_latency_cycles %s", figure);
+    drain(20000.0);
+  endtask
+
+  // ---------------------------------------------------------------- latency_spaced
+  // One beat every four group cycles, as a single gigabit port sends them.
+  // The figure is printed only if every frame met an idle block.
+  task automatic test_latency_spaced();
+    sbm_frame f;
+    bit       idle   = 1;
+    real      spread = 7.0 * 3.0 * group_ns[0] / core_ns;
+
+    scheduler(100, 4, 100);
+    for (int i = 0; i < 12; i++) begin
+      wait_core(random_range(20, 40));
+      repeat (random_range(0, 7)) @(posedge clk_pga);
+      if (!block_idle()) idle = 0;
+      f = new_frame(random_range(0, 7), 1, random_range(0, 7), 7, random_range(64, 256));
+      f.beat_gap = 3;
+      latency_on = 1;
+      send(f);
+      wait_resolved(f, 40000.0);
+      latency_on = 0;
+      if (f.cut != CUT_YES) fail($sformatf("bench error: %s was not sure to cut through", f.describe()));
+    end
+    if (idle) begin
+      $display("FIGURE express_latency_cycles %0.2f", latency_max);
+      $display("spaced beats spread the first cell over %0.2f more core cycles, worst frame less the spread %0.2f",
+               spread, latency_max - spread);
+    end else begin
+      $display("express latency not measured: a frame met a busy block");
+    end
     drain(20000.0);
   endtask
 
@@ -1722,6 +1892,33 @@ module kahayan_sbm_tb;
     wait_resolved(g, 30000.0);
     if (f.cut != CUT_YES) fail("bench error: errored frame was not sure to cut through");
 
+    // Aborts of cut-through frames read as they arrive. In every other
+    // round a stored frame completes behind the open frame and waits on the
+    // pending chain of the queue. The contexts used carry no other traffic.
+    traffic_contexts = 16'b1101_1101_0111_0111;
+    for (int round = 0; round < 6; round++) begin
+      int dest = round % 2 == 0 ? 5 : 2;
+      q = 8 * dest + 7;
+      wait_queue_idle(q, 40000.0);
+      f = new_frame(round % 2 == 0 ? 1 : 6, 1, dest, 7, 32 * random_range(8, 14) + random_range(0, 31));
+      f.err      = 1;
+      f.beat_gap = random_range(round % 2 == 0 ? 0 : 3, 6);
+      out_ready_percent[0] = random_range(40, 100);
+      out_ready_percent[1] = random_range(40, 100);
+      send(f);
+      if (round % 2 == 1) begin
+        while (!(f.cells_in >= 3 && $realtime - f.t_first_cell > model.settle_ns)) @(posedge clk_core);
+        g = send_new(round % 4 == 1 ? 4 : 3, 1, dest, 7, random_range(20, 90));
+        while (!(g.complete)) @(posedge clk_core);
+        if (f.complete) fail("bench error: the stored frame completed after the open frame");
+        wait_resolved(g, 30000.0);
+      end
+      wait_resolved(f, 30000.0);
+      if (f.cut != CUT_YES) fail($sformatf("bench error: %s was not sure to cut through", f.describe()));
+    end
+    traffic_contexts  = '1;
+    out_ready_percent = '{85, 85};
+
     // a cut-through frame ended by the next first beat of its context
     wait_queue_idle(55, 40000.0);
     f = new_frame(2, 1, 6, 7, 12 * 32);
@@ -1736,7 +1933,7 @@ module kahayan_sbm_tb;
     traffic_dests = 8'b1111_1011;
     wait_core(300);
     q = 8 * 2 + 4;
-    wait_queue_idle(q, 40000.0);
+    wait_queue_idle(q, 100000.0);
     sched_hold[q] = 1;
     f = send_new(5, 0, 2, 4, 200);
     while (!(f.complete)) @(posedge clk_core);
@@ -1857,7 +2054,13 @@ module kahayan_sbm_tb;
     #(2000.0);
     core_reset(min_reset_ns());
     #(2000.0);
-    all_resets(min_reset_ns());
+    reset_together(1, 2'b11, min_reset_ns());
+    #(2000.0);
+    reset_together(0, 2'b11, min_reset_ns());
+    #(2000.0);
+    reset_together(1, 2'b01, min_reset_ns());
+    #(2000.0);
+    reset_together(1, 2'b10, min_reset_ns());
     #(2000.0);
 
     // a long reset of group A, with a dequeue for it that is freed
@@ -1884,6 +2087,7 @@ module kahayan_sbm_tb;
     traffic_on = 1;
     #(3000.0);
     drain(60000.0);
+    $display("dequeues in the first core cycle after a group reset: %0d", release_dequeues);
   endtask
 
   // ---------------------------------------------------------------- ordering
@@ -1891,6 +2095,7 @@ module kahayan_sbm_tb;
     sbm_frame f;
     sbm_frame g;
     sbm_frame last_frame;
+    sbm_frame slow[2];
 
     scheduler(100, 2, 100);
 
@@ -1922,6 +2127,31 @@ module kahayan_sbm_tb;
     wait_resolved(f, 40000.0);
     wait_resolved(g, 40000.0);
     write_register(16'h0002, 32'h0000_0080);
+
+    // Slow cut-through frames, dequeued after class 7 has become
+    // preemptable, so that preemptable contexts wait at open tails. One
+    // frame goes to each group at a time, so the reader catches up with it,
+    // and port 7 stays free for the configuration frames.
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 2; k++) begin
+        int dest = 4 * (1 - k) + round;
+        sched_hold[8 * dest + 7] = 1;
+        slow[k] = new_frame(4 * k + round % 3, 1, dest, 7, 32 * random_range(16, 22) + random_range(1, 31));
+        slow[k].beat_gap = 3;
+        send(slow[k]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        while (!(slow[k].cells_in >= 1)) @(posedge clk_core);
+      end
+      write_register(16'h0002, 32'h0000_0000);
+      sched_hold = '0;
+      for (int k = 0; k < 2; k++) begin
+        wait_resolved(slow[k], 40000.0);
+        if (slow[k].cut != CUT_YES)
+          fail($sformatf("bench error: %s was not sure to cut through", slow[k].describe()));
+      end
+      write_register(16'h0002, 32'h0000_0080);
+    end
 
     // a slow cut-through frame read as it arrives, while the buffer fills
     sched_hold = '0;
@@ -2049,18 +2279,19 @@ module kahayan_sbm_tb;
     join_none
 
     case (test_name)
-      "workload":   test_workload();
-      "saturate":   test_saturate();
-      "latency":    test_latency();
-      "preempt":    test_preempt();
-      "limits":     test_limits();
-      "config":     test_config();
-      "errors":     test_errors();
-      "group_stop": test_group_stop();
-      "resets":     test_resets();
-      "ordering":   test_ordering();
-      "scan_clock": test_scan_clock();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "saturate":       test_saturate();
+      "latency":        test_latency();
+      "latency_spaced": test_latency_spaced();
+      "preempt":        test_preempt();
+      "limits":         test_limits();
+      "config":         test_config();
+      "errors":         test_errors();
+      "group_stop":     test_group_stop();
+      "resets":         test_resets();
+      "ordering":       test_ordering();
+      "scan_clock":     test_scan_clock();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     if (model.failures == 0) final_checks();
 

@@ -34,6 +34,7 @@ package sbm_ref_model;
     bit           stray         = 0;
     int           cut_after     = 0;
     int           beat_gap      = 0;
+    bit           after_refusal = 0;
 
     // progress at the ingress port
     int           cells_in      = 0;
@@ -404,9 +405,13 @@ package sbm_ref_model;
       update(f);
     endfunction
 
+    // A frame that has already left, cut short at the egress, still ends at
+    // the ingress, and a frame that waits for its queue to close sees that.
     function void last_beat(sbm_frame f, real now);
       if (f.hit == HIT_BROKEN) return;
       if (f.resolved) begin
+        f.complete  = 1;
+        f.t_last_in = now;
         unblock_frame.push_back(f);
         unblock_time.push_back(now + settle_ns);
         return;

@@ -1,18 +1,80 @@
 # ============================================================================
-# clock.tcl  Constraints and timing repair on the built clock tree
+# clock.tcl  Tree balance, constraints and repair after CTS
 # ============================================================================
 
+source $::env(FLOW_SCRIPTS)/trees.tcl
+
+# ----------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the root net of a small tap tree with 16 or 32
+# cluster buffers. A level of buffers restores the kit's limit of eight.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[pin_point $iterm]]
+    }
+  }
+  if {[llength $loads] > 8} {
+    set ::fanout_buffers {}
+    set levels [fanout_tree "[$net getName]_fanout" $net $loads sg13g2_buf_16 sg13g2_buf_16]
+    foreach inst $::fanout_buffers {
+      [output_net_of $inst] setSigType CLOCK
+    }
+    puts "clock net [$net getName]: [llength $loads] loads, $levels levels added"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree balance
+# ----------------------------------------------------------------------------
+
+# The balance works on global-route parasitics: the trunks run on the upper
+# layers, and the placement estimate takes every clock wire for Metal2 and
+# every wire across an SRAM row for a straight line. The tree builder has
+# marked every clock propagated, so the constraints of the placement serve.
+source $::env(FLOW_SCRIPTS)/route_layers.tcl
+source $::env(FLOW_SCRIPTS)/route_capacity.tcl
+global_route -allow_congestion -congestion_iterations 30
+estimate_parasitics -global_routing
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
 # Port budgets count from the registers' mean clock arrival, which exists
-# only once the tree is built. The constraints are read afresh with the tree
-# marked as built, then timing is repaired against them.
+# only once the tree is built and balanced. The SDC is read once, over the
+# constraints of the placement: OpenSTA cannot replace a budget that was
+# set against a reference pin, and after sta::clear_sta repair_design
+# stopped with ORD-2018.
 set ::clock_tree_built 1
-sta::clear_sta
 read_sdc $::env(SDC_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-report_clock_skew
-report_clock_latency
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# The gate copies load the enables and the scan enable tree. The scan
+# controls are released for this step only, since repair_design leaves a
+# constant net alone.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 
 # A short first pass can cap the repair with CTS_REPAIR_ARGS (for example
 # -max_passes), so that a run with far missed timing still reaches routing.
@@ -25,3 +87,4 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/report_clock.tcl

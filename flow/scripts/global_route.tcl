@@ -1,11 +1,60 @@
 # ============================================================================
-# global_route.tcl  Routing capacity of each layer for global routing
+# global_route.tcl  SRAM antenna diodes, routing layers and capacity
 # ============================================================================
 
-# Detailed routing is slowed most by a crowded Metal2, which also carries
-# every SRAM pin. The lower layers are derated harder than the upper ones.
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.50
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+source $::env(FLOW_SCRIPTS)/trees.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM antenna diodes
+# ----------------------------------------------------------------------------
+
+# The flow's antenna check sees an SRAM only through its abstract, and the
+# kit's deck takes a driver that only a higher metal joins as protection.
+# A diode beside every SRAM input and beside every gate that an SRAM output
+# drives protects those gates whatever the router does. Pins held by a tie
+# cell have no long wire and get none.
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::diodes 0
+
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode_master "sram_antenna_[incr ::diodes]"]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $net
+}
+
+foreach sram [concat [macros_of $::bank_master] [macros_of $::link_master]] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [output_iterm $net]
+      if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      add_diode $net {*}[pin_point $iterm]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          add_diode $net {*}[pin_point $load]
+        }
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $::diodes"
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Routing layers and capacity
+# ----------------------------------------------------------------------------
+
+# The layer ranges are set again here, since a placement made before the
+# clock range was added holds only the signal range.
+source $::env(FLOW_SCRIPTS)/route_layers.tcl
+source $::env(FLOW_SCRIPTS)/route_capacity.tcl
