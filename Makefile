@@ -23,7 +23,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants
 
 coverage:
-	signoff run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff/coverage
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/coverage
 
 clean:
 	rm -rf build/*
@@ -35,7 +35,7 @@ clean:
 # The function checks and the flow through placement run side by side, six
 # and eight threads, so that CI stays near twenty minutes.
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci
 
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-place
