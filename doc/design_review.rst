@@ -106,11 +106,11 @@ No.   Failing case                      Severity   Status                       
       and an express frame waiting
       behind them in the egress FIFO
       never leaves.
-2     The latency budget assumes that   moderate   Open, listed. The specification     latency
-      the beats of a cell arrive back              and the interface state the
-      to back, while a gigabit port                assumption.
-      alone gives one beat every four
-      group cycles.
+2     The latency budget assumes that   moderate   Open, listed. The spaced-beat run   latency_spaced
+      the beats of a cell arrive back              reads 47.36 core cycles against
+      to back, while a gigabit port                30. Cutting through before a
+      alone gives one beat every four              whole cell has arrived would fix
+      group cycles.                                it.
 3     A group clock that stops without  serious    Fixed. The core detects the         group_stop
       a reset leaves that group's                  stopped clock and holds the group
       cells, frame records and banks               in reset until the clock returns.
@@ -176,12 +176,13 @@ C4    The 8-cell FIFOs add about 0.15     serious    Fixed in the flow. The outl
       mm2, so the fixed outline reads                now computed from the synthesised
       57% at the start, not 52%, and                 area at 52% (the core sizing
       the north band is too dense.                   script). Unit table corrected.
-C5    A first beat on an open context     serious    Open. A bench case with the FIFO      not yet run
-      while the FIFO is full cannot                  full and a beat in the next cycle
-      leave the pin register, yet                    is in the test plan. The fix is to
-      tready is still high in the next               drop the closed frame's partial
-      cycle, so the next beat may be                 data at once and send a header-only
-      lost or overwrite it.                          close record later.
+C5    A first beat on an open context     serious    No fault. The packer already drops    saturate
+      while the FIFO is full cannot                  the closed frame's partial data at
+      leave the pin register, yet                    once and parks the close record, so
+      tready is still high in the next               the first beat leaves the pin
+      cycle, so the next beat may be                 register at the next edge. A packer
+      lost or overwrite it.                          changed the feared way fails the
+                                                     saturate run's case.
 C6    tready can fall only at the edge    moderate   Fixed in the interface: one more      workload
       after a beat that completes a                  beat can be taken after such a
       cell without room.                             beat.

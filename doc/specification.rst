@@ -721,32 +721,41 @@ bench case.
 
 The bench runs are listed below with the figures they print.
 
-==========  ===================================================================
-Run         Content
-==========  ===================================================================
-workload    all 8 ports at line rate, nominal clocks, activity for power
-saturate    group clocks at 4.0 ns, buffer prefilled, many queues, full-cell
-            and 65-byte frames, prints FIGURE cells_in_per_4_cycles and
-            cells_out_per_4_cycles (goal at least 2.0 each)
-latency     idle block, random clock phases, prints FIGURE
-            express_latency_cycles for the worst frame (goal at most 30)
-preempt     802.3br interleaving of express and preemptable contexts,
-            preemptable-tagged frames to express classes
-limits      port limits and a full buffer, with a slow cut-through frame
-            caught up by its reader while the buffer fills to its last cells
-config      every register, EXPRESS_MASK change mid-frame, group A disabled
-            mid-frame in both directions
-errors      err, first beats on open contexts, stray beats, aborts while the
-            reader waits, a queue holding one frame
-group_stop  clock of group A stopped at a random phase with traffic on both
-            groups, reset asserted and released, clock restarted, also a
-            stop without a reset and a disable while stopped
-resets      each reset alone, together, at its minimum length, from a random
-            state, in each cycle of a crossing, with an access in the first
-            cycle after each release
-ordering    ports of both groups sending to one queue at once, completions in
-            one cycle, both readers on one bank
-==========  ===================================================================
+==============  ===================================================================
+Run             Content
+==============  ===================================================================
+workload        all 8 ports at line rate, nominal clocks, activity for power
+saturate        group clocks at 4.0 ns, buffer prefilled, many queues, full-cell
+                and 65-byte frames, prints FIGURE cells_in_per_4_cycles and
+                cells_out_per_4_cycles (goal at least 2.0 each), then first beats
+                on open contexts right after a refusal with another beat in the
+                next cycle
+latency         idle block, random clock phases, prints FIGURE
+                express_latency_cycles for the worst frame (goal at most 30)
+latency_spaced  as latency, with one beat every four group cycles, as a 1 Gb/s
+                port delivers, prints FIGURE express_latency_cycles
+preempt         802.3br interleaving of express and preemptable contexts,
+                preemptable-tagged frames to express classes
+limits          port limits and a full buffer, with a slow cut-through frame
+                caught up by its reader while the buffer fills to its last cells
+config          every register, EXPRESS_MASK change mid-frame, group A disabled
+                mid-frame in both directions
+errors          err, first beats on open contexts, stray beats, aborts while the
+                reader waits, aborts with a stored frame behind, a frame opened
+                behind an aborted tail, a queue holding one frame
+group_stop      clock of group A stopped at a random phase with traffic on both
+                groups, reset asserted and released, clock restarted, also a
+                stop without a reset and a disable while stopped
+resets          each reset alone, both groups together, the core with each group,
+                at minimum length, from a random state, in each cycle of a
+                crossing, with an access and a dequeue in the first cycle after
+                each release
+ordering        ports of both groups sending to one queue at once, completions in
+                one cycle, both readers on one bank, cut-through frames read
+                through preemptable contexts
+scan_clock      functional traffic in scan mode with scan_en low, every domain
+                clocked from clk_scan through its clock mux
+==============  ===================================================================
 
 The group_stop run checks the exit criterion of the block. Group B loses and
 reorders nothing, the next frame of group A arrives intact, and after drain
@@ -772,7 +781,7 @@ R8        saturate with 65-byte frames
 R9        latency (express_latency_cycles)
 R10       global route congestion map of the channels
 second 1  none, open (section 9)
-second 2  latency, with the assumption stated in section 5.1
+second 2  latency_spaced (fails the goal, section 9)
 second 3  group_stop (stop without a reset)
 second 4  resets, config
 second 5  preempt
@@ -804,9 +813,10 @@ Design Review.
   A gigabit port alone gives one beat every four group cycles, so the figure
   holds only when the MAC row forwards a cell at the stream rate.
 
-Both cases are in the test plan but have no bench run yet. The first needs a
-MAC row model that holds tready low while the cells of one preempted frame
-fill its buffer for that port, with an express frame of the same port queued
-behind them; the run fails today by design, since the fix changes the
-interface. The second needs the latency run with one beat every four group
-cycles, which is expected to read about 46 core cycles.
+The first case has no bench run yet. It needs a MAC row model that holds
+tready low while the cells of one preempted frame fill its buffer for that
+port, with an express frame of the same port queued behind them, and the
+run would fail today by design, since the fix changes the interface. The
+second is measured by the latency_spaced run, which reads 47.36 core cycles.
+Of these, 19.32 cycles are the spacing of the first cell's beats, and the
+rest (28.04) matches the latency run.
