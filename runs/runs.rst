@@ -7,11 +7,12 @@ KAHAYAN-SBM Flow Runs
 =====================
 
 Every flow run of the full design that decided something is listed below.
-Timing is at the slow corner with ideal clocks, 5% OCV and the
-specification's uncertainties, since no run has built a clock tree yet. Hold
-before the tree is not meaningful and is given only for completeness. Cells
-are counted without the buffers that synthesis adds and the floorplan removes.
-No run has been routed, so the DRC count is not available.
+Timing is at the slow corner with 5% OCV and the specification's
+uncertainties, with ideal clocks up to placement and the built tree from the
+CTS stage on. Hold before the tree is not meaningful and is given only for
+completeness. Cells are counted without the buffers that synthesis adds and
+the floorplan removes. No run has been routed in detail, so the DRC count is
+not available.
 
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC         Util  Cells (flops)
@@ -22,10 +23,20 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 004  30fe79c     placement  -3.052  -5,971       -0.263     not run   not routed  63.8  76,636 (19,719)
 005  32164e2     placement  -3.030  -4,570       not read   not run   not routed  58.1  76,626 (19,719)
 006  none        CTS        -1.460  not read     not read   not run   not routed  n/a   76,626 (19,719)
+007  99c63ac     GRT, cut   -       not read     +0.050     yes       not routed  n/a   76,626 (19,719)
+008  none        GRT        -3.405  -6,151       +0.047     3         not routed  n/a   76,626 (19,719)
+009  none        GRT        -3.334  not read     +0.021     0         not routed  n/a   76,626 (19,719)
+010  none        placement  -1.352  -118         -0.269     not run   not routed  n/a   not read
+011  none        placement  -1.423  -143         -0.264     not run   not routed  n/a   81,633 (21,009)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
-WNS and TNS are those of clk_core, the only clock that fails. The group clocks
-meet in runs 002 and 004 (run 004: clk_pga +0.267 ns, clk_pgb +0.676 ns).
+WNS and TNS are those of clk_core, the only clock that fails at placement.
 Run 003 built the first clock tree and stopped in detailed placement. Run 006
-built the stock tree on run 005 (clk_core latency 2.02 to 5.42 ns, skew 3.40
-ns) and its repair was stopped at -1.460 ns without converging.
+built the stock tree on run 005 and its repair was stopped at -1.460 ns
+without converging. Runs 007 to 009 took the placement of run 005 through
+the tree stage without setup repair, so their WNS is that of the tree before
+repair: run 007 with the stock tree (record 007, whose global route did not
+end and whose setup was not read), runs 008 and 009 with the
+flow's own trunks (record 008). Runs 010 and 011 placed the pipelined core
+RTL (record 010). Runs marked none in the commit column ran from files that
+were committed later in changed form.
