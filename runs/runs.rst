@@ -28,6 +28,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 009  none        GRT        -3.334  not read     +0.021     0         not routed  n/a   76,626 (19,719)
 010  none        placement  -1.352  -118         -0.269     not run   not routed  n/a   not read
 011  none        placement  -1.423  -143         -0.264     not run   not routed  n/a   81,633 (21,009)
+012  0dbfc57     placement  -1.123  -93          -0.270     not run   not routed  56.1  80,962 (20,945)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -38,5 +39,6 @@ the tree stage without setup repair, so their WNS is that of the tree before
 repair: run 007 with the stock tree (record 007, whose global route did not
 end and whose setup was not read), runs 008 and 009 with the
 flow's own trunks (record 008). Runs 010 and 011 placed the pipelined core
-RTL (record 010). Runs marked none in the commit column ran from files that
+RTL (record 010), and run 012 is the CI placement of commit 0dbfc57, whose
+worst paths are in runs/012_place_timing.txt. Runs marked none in the commit column ran from files that
 were committed later in changed form.
