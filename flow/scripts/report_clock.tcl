@@ -15,35 +15,6 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   estimate_parasitics -placement
 }
 
-# with_output_to_variable runs its body in a scope of its own
-proc endpoint_slacks {args} {
-  set command [list report_checks {*}$args -format end -group_path_count 100000 \
-    -endpoint_path_count 1 -digits 3]
-  with_output_to_variable text $command
-  set slacks {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\S+\s+\([^)]*\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> required actual slack]} {
-      lappend slacks $slack
-    }
-  }
-  return $slacks
-}
-
-proc summary {slacks} {
-  if {[llength $slacks] == 0} {
-    return [list 0.0 0.0 0]
-  }
-  set total 0.0
-  set failing 0
-  foreach slack $slacks {
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$slacks] $total $failing]
-}
-
 # ----------------------------------------------------------------------------
 # Latency
 # ----------------------------------------------------------------------------
@@ -101,8 +72,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "\nSlack per clock (setup at slow, hold at fast; ns)"
 puts [format "%-9s %8s %10s %7s %8s %10s %7s" clock wns tns failing hold hold_tns failing]
 foreach clock $::functional_clocks {
-  lassign [summary [endpoint_slacks -path_delay max -corner slow -path_group $clock]] wns tns failing
-  lassign [summary [endpoint_slacks -path_delay min -corner fast -path_group $clock]] hold hold_tns hold_failing
+  lassign [slack_summary [endpoint_slacks -path_delay max -corner slow -path_group $clock]] wns tns failing
+  lassign [slack_summary [endpoint_slacks -path_delay min -corner fast -path_group $clock]] hold hold_tns hold_failing
   puts [format "%-9s %8.3f %10.1f %7d %8.3f %10.1f %7d" $clock $wns $tns $failing $hold $hold_tns $hold_failing]
 }
 
@@ -111,6 +82,6 @@ puts [format "%-9s %9s %7s %9s %7s" clock recovery pins removal pins]
 foreach clock $::functional_clocks {
   set recovery [endpoint_slacks -path_delay max -corner slow -path_group asynchronous -to [get_clocks $clock]]
   set removal  [endpoint_slacks -path_delay min -corner fast -path_group asynchronous -to [get_clocks $clock]]
-  puts [format "%-9s %9.3f %7d %9.3f %7d" $clock [lindex [summary $recovery] 0] [llength $recovery] \
-    [lindex [summary $removal] 0] [llength $removal]]
+  puts [format "%-9s %9.3f %7d %9.3f %7d" $clock [lindex [slack_summary $recovery] 0] [llength $recovery] \
+    [lindex [slack_summary $removal] 0] [llength $removal]]
 }

@@ -14,37 +14,10 @@ estimate_parasitics -placement
 # Slack by clock
 # ----------------------------------------------------------------------------
 
-proc slacks_of {text} {
-  set slacks {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\S+\s+\([^)]*\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> required actual slack]} {
-      lappend slacks $slack
-    }
-  }
-  return $slacks
-}
-
 puts [format "%-10s %10s %10s %10s %10s" clock wns_ns tns_ns failing hold_ns]
 foreach clock $::functional_clocks {
-  foreach {side corner} {max slow min fast} {
-    # with_output_to_variable runs its body in a scope of its own
-    set command [list report_checks -path_delay $side -corner $corner -path_group $clock \
-      -format end -group_path_count 100000 -endpoint_path_count 1 -digits 3]
-    with_output_to_variable text $command
-    set slacks($side) [slacks_of $text]
-  }
-  set setup $slacks(max)
-  set hold  $slacks(min)
-  set tns 0.0
-  set failing 0
-  foreach slack $setup {
-    if {$slack < 0} {
-      set tns [expr {$tns + $slack}]
-      incr failing
-    }
-  }
-  set wns [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : 0.0}]
-  set worst_hold [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : 0.0}]
+  lassign [slack_summary [endpoint_slacks -path_delay max -corner slow -path_group $clock]] wns tns failing
+  set worst_hold [lindex [slack_summary [endpoint_slacks -path_delay min -corner fast -path_group $clock]] 0]
   puts [format "%-10s %10.3f %10.3f %10d %10.3f" $clock $wns $tns $failing $worst_hold]
 }
 

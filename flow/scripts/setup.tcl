@@ -181,3 +181,36 @@ proc read_corner_libraries {} {
     read_liberty -corner fast $srams/${master}_fast_1p32V_m55C.lib
   }
 }
+
+# ----------------------------------------------------------------------------
+# Endpoint slack
+# ----------------------------------------------------------------------------
+
+# with_output_to_variable runs its body in a scope of its own
+proc endpoint_slacks {args} {
+  set command [list report_checks {*}$args -format end -group_path_count 100000 \
+    -endpoint_path_count 1 -digits 3]
+  with_output_to_variable text $command
+  set slacks {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+\([^)]*\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> required actual slack]} {
+      lappend slacks $slack
+    }
+  }
+  return $slacks
+}
+
+proc slack_summary {slacks} {
+  if {[llength $slacks] == 0} {
+    return [list 0.0 0.0 0]
+  }
+  set total 0.0
+  set failing 0
+  foreach slack $slacks {
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$slacks] $total $failing]
+}
