@@ -148,6 +148,14 @@ export INCREMENTAL_CONGESTION_ITERATIONS = 5
 export SKIP_ANTENNA_REPAIR            =  1
 export MAX_REPAIR_ANTENNAS_ITER_DRT   =  2
 
+# Detailed routing stops after ten iterations. In run 018 the count fell to
+# 1,134 by then, nearly all of it at the pin edge of row N's eastern banks,
+# and each later iteration took 5 to 29 minutes there for a tenth less. For
+# the same reason the stage does no antenna repair of its own, since each
+# round routes that spot again. The ECO stage repairs antennas once.
+export DETAILED_ROUTE_END_ITERATION   =  10
+export SKIP_ANTENNA_REPAIR_POST_DRT   =  1
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

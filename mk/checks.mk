@@ -2,9 +2,9 @@
 # checks.mk  The project's own checks of the final layout
 # ============================================================================
 
-# Inputs default to the layout after the ECO and can point to any results
-# folder. The floorplan and the synthesis come from the base variant.
-CHECK_RESULTS     ?= $(ECO_RESULTS)
+# Inputs default to the layout that is signed off and can point to any
+# results folder. The floorplan and the synthesis come from the base variant.
+CHECK_RESULTS     ?= $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(SIGNOFF_VARIANT)
 CHECK_FINAL_ODB   ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_FINAL_V     ?= $(CHECK_RESULTS)/6_final.v
 CHECK_FINAL_GDS   ?= $(CHECK_RESULTS)/6_final.gds

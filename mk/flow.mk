@@ -72,9 +72,13 @@ ECO_REPORTS    := $(FLOW_WORK)/reports/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 # that few routes change.
 ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 
+# Each detailed route of the ECO goes over the violations that the routing
+# stage left, so it gets the stage's own bound on iterations.
+ECO_ROUTE_END_ITERATION ?= 10
+
 eco: route
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	set -o pipefail; ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	set -o pipefail; ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  SDC_SOURCE=$(CURDIR)/constraints/kahayan_sbm_func.sdc \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 CLOCK_ROUTING_LAYERS=Metal4-TopMetal1 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \

@@ -130,13 +130,15 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cell
 # SRAM row N is still there, and the changed nets are few.
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # A rerouted long net can break an antenna rule again
 if {[check_antennas] > 0} {
   repair_antennas
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
   check_antennas
 }
 
