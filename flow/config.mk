@@ -56,6 +56,7 @@ export START_UTILIZATION              =  0.52
 export NORTH_BAND_SHARE               =  0.60
 export SOUTH_BAND_HEIGHT              =  30
 
+export ROW_N_EAST_OPENING             =  500
 export BANK_HALO_PINS                 =  40
 export BANK_HALO_SIDES                =  20
 export CHANNEL_MOUTH_DEPTH            =  40
@@ -148,12 +149,12 @@ export INCREMENTAL_CONGESTION_ITERATIONS = 5
 export SKIP_ANTENNA_REPAIR            =  1
 export MAX_REPAIR_ANTENNAS_ITER_DRT   =  2
 
-# Detailed routing stops after ten iterations. In run 018 the count fell to
-# 1,134 by then, nearly all of it at the pin edge of row N's eastern banks,
-# and each later iteration took 5 to 29 minutes there for a tenth less. For
-# the same reason the stage does no antenna repair of its own, since each
-# round routes that spot again. The ECO stage repairs antennas once.
-export DETAILED_ROUTE_END_ITERATION   =  10
+# Detailed routing stops after twenty iterations. In run 018 the count fell
+# to 1,134 after ten, nearly all of it at the pin edge of row N's eastern
+# banks, and each later iteration took 5 to 29 minutes there for a tenth
+# less. For the same reason the stage does no antenna repair of its own,
+# since each round routes the remainder again. The ECO repairs antennas once.
+export DETAILED_ROUTE_END_ITERATION   =  20
 export SKIP_ANTENNA_REPAIR_POST_DRT   =  1
 
 # ----------------------------------------------------------------------------

@@ -74,7 +74,7 @@ ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repai
 
 # Each detailed route of the ECO goes over the violations that the routing
 # stage left, so it gets the stage's own bound on iterations.
-ECO_ROUTE_END_ITERATION ?= 10
+ECO_ROUTE_END_ITERATION ?= 20
 
 eco: route
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)

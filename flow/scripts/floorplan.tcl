@@ -77,13 +77,24 @@ if {$spine_ly - $link_height < $core_ly} {
   error "the south band is too low for link RAM 1"
 }
 
+# The placer spreads the queue table over the north band and the spine at
+# the east end, where its wires crossed row N over the banks on TopMetal1
+# alone. Row N narrows its channels and leaves that part of its length open.
+set opening     $::env(ROW_N_EAST_OPENING)
+
 # Row order from west to east, with x of each macro's west edge
-set gaps {}
 foreach {row_name row_banks link} [list north [lrange $banks 0 [expr {$per_row - 1}]] [lindex $links 0] \
                                         south [lrange $banks $per_row end] [lindex $links 1]] {
   set middle [expr {$per_row / 2}]
   set row [concat [lrange $row_banks 0 [expr {$middle - 1}]] [list $link] [lrange $row_banks $middle end]]
-  set x [expr {$core_lx + $channel}]
+  set row_channel $channel
+  if {$row_name eq "north"} {
+    set row_channel [expr {$channel - $opening / ($per_row + 2.0)}]
+  }
+  if {$row_channel < 2 * $halo_sides + 20} {
+    error [format "row %s channels of %.2f um leave no room between the keep-outs" $row_name $row_channel]
+  }
+  set x [expr {$core_lx + $row_channel}]
   foreach inst $row {
     set x_site [snap_down $x $core_lx $site_width]
     set width  [microns [[$inst getMaster] getWidth]]
@@ -96,7 +107,7 @@ foreach {row_name row_banks link} [list north [lrange $banks 0 [expr {$per_row -
       keep_out $inst north
     }
     puts "[$inst getName] at ($x_site, [microns [[$inst getBBox] yMin]]) [$inst getOrient]"
-    set x [expr {$x + $width + $channel}]
+    set x [expr {$x + $width + $row_channel}]
   }
 }
 
@@ -128,8 +139,9 @@ foreach {row_y1 row_y2} [list $north_y [expr {$north_y + $mouth}] [expr {$spine_
   }
 }
 
-puts [format "channel %.2f um, row N at %.2f, row S at %.2f, spine %.2f um" \
-  $channel $north_y $south_y [expr {$spine_uy - $spine_ly}]]
+puts [format "channel %.2f um in row S and %.2f um in row N, row N open for %.2f um at its east end" \
+  $channel [expr {$channel - $opening / ($per_row + 2.0)}] [expr {$channel - $opening / ($per_row + 2.0) + $opening}]]
+puts [format "row N at %.2f, row S at %.2f, spine %.2f um" $north_y $south_y [expr {$spine_uy - $spine_ly}]]
 
 # ----------------------------------------------------------------------------
 # Automatic macro placer
