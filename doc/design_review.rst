@@ -192,3 +192,42 @@ C7    The latency table left out the c0   moderate   Fixed in the specification.
 C8    Three texts still described the     minor      Fixed in the specification and the    none
       old write cycle and tready rule.               interface.
 ====  ==================================  =========  ====================================  ================
+
+The floorplan change below came from the first detailed route (run 018). It
+changes the plan's channel widths and was reviewed from the requirements,
+the specification and the change alone.
+
+====  ==================================  ====================================  ================
+No.   Failing case                        Change                                Test or run
+====  ==================================  ====================================  ================
+C9    Global routing left 347 to 368      Row N gives 500 um of its channels    runs 019 and 020
+      overflows over banks 2 and 3 of     to its east end. Its channels are
+      row N, and 1,038 of 1,134           82.58 um wide and it is open for
+      detailed-routing violations lay     583 um east of bank 3, where the
+      at their pin edge, because the      queue table crosses it.
+      queue table straddles row N there.
+====  ==================================  ====================================  ================
+
+The review of this change found the faults below.
+
+====  ==================================  =========  ====================================  ================
+No.   Failing case                        Severity   Fix or reason                         Test or run
+====  ==================================  =========  ====================================  ================
+C10   The 73 overflows came from one      moderate   Measured. Run 020 took the floorplan  run 020
+      pass over a scratch placement                  through its trees to global routing,
+      without scan, clock or reset                   which left 58 overflows (368 in run
+      trees.                                         019).
+C11   The crossing capacity of row N      moderate   Measured. Run 020's global route      run 020
+      falls from 2,090 to 1,587 tracks               shows no overflow in the west half
+      west of the centre and from 1,458              or the middle of row N after 5 to
+      to 920 between the centre and                  30 extra iterations.
+      bank 3, where group A's FIFO
+      wires cross.
+C12   The comment on the detailed-route   minor      Fixed. The comment gives the bound's  none
+      bound argued for ten iterations                reason, which is that a run ends in
+      while the bound was raised to 20.              GDS.
+C13   Link RAM 0 moves 250 um west of     minor      Open. Link RAM 0 still sits between   sign-off of
+      link RAM 1, so the pins that the               banks 1 and 2, and its paths are      run 020
+      link control serves span 652 um in             timed by sign-off.
+      place of 402 um.
+====  ==================================  =========  ====================================  ================

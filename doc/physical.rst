@@ -67,8 +67,16 @@ South         30.24       scheduler port registers, clock root, reset     0.122
                           synchronizer
 ============  ==========  ==============================================  ==============
 
-A channel is (4,400.16 - 4 x 784.48 - 402.61) / 6 = 143.27 um wide, at each
-end and between the macros of a row.
+In row S a channel is (4,536.00 - 4 x 784.48 - 402.61) / 6 = 165.91 um wide,
+at each end and between the macros. Row N takes 500 um from its six channels
+and leaves them at its east end, so its channels are 82.58 um wide and the
+row is open for 583.04 um east of bank 3 (x 3,963.04 to 4,546.08 um). The
+placer spreads the queue table over the north band and the spine at the east
+end. With equal channels its wires crossed row N over banks 2 and 3, where
+only TopMetal1 runs north and south, and global routing left 347 to 368
+overflows there (runs 013 to 019). The opening moves the row's crossing
+capacity to that spot without adding any, and it moves link RAM 0 250 um
+west of link RAM 1 (record 019).
 
 1.3 Macros
 ==========
@@ -76,7 +84,8 @@ end and between the macros of a row.
 The ten SRAMs are placed by ``flow/scripts/floorplan.tcl``, which finds them
 by master and takes their number from the first index in the instance name.
 Banks 0 to 3 and link RAM 0 form row N in R0, and banks 4 to 7 and link RAM 1
-form row S in MX, with each link RAM at the centre of its row. Both rows so
+form row S in MX, with each link RAM between the second and third bank of its
+row (at x 1,826.40 um in row N and 2,076.48 um in row S). Both rows so
 turn their pin edges, which carry every signal pin on Metal2, to the spine,
 and the link control sits between the two link RAMs. A link RAM is 28.43 um
 taller than a bank and is aligned on the pin edge, so it reaches into the

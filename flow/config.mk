@@ -149,11 +149,12 @@ export INCREMENTAL_CONGESTION_ITERATIONS = 5
 export SKIP_ANTENNA_REPAIR            =  1
 export MAX_REPAIR_ANTENNAS_ITER_DRT   =  2
 
-# Detailed routing stops after twenty iterations. In run 018 the count fell
-# to 1,134 after ten, nearly all of it at the pin edge of row N's eastern
-# banks, and each later iteration took 5 to 29 minutes there for a tenth
-# less. For the same reason the stage does no antenna repair of its own,
-# since each round routes the remainder again. The ECO repairs antennas once.
+# Detailed routing stops after twenty iterations, so that a run that does
+# not converge still reaches GDS. Run 018, on the floorplan without the
+# opening in row N, still had 1,134 violations after ten iterations, and
+# each later one took 5 to 29 minutes. The stage does no antenna repair of
+# its own, since each round routes what is left again. The ECO repairs
+# antennas once.
 export DETAILED_ROUTE_END_ITERATION   =  20
 export SKIP_ANTENNA_REPAIR_POST_DRT   =  1
 

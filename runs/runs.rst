@@ -35,6 +35,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 016  9cea48d     placement  -0.160  -0.217       -0.270     not run   not routed  56.1  80,962 (20,945)
 017  e911c66     GRT, cut   -0.042  -0.1         +0.047     347       not routed  n/a   80,962 (20,945)
 018  e911c66     DRT, cut   -9.347  -7,461       -0.139     347       671, cut    n/a   80,950 (20,945)
+019  801f4ef     GRT, cut   -0.310  -5.9         +0.048     368       not routed  n/a   not read
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -56,4 +57,6 @@ run 017 is the release run of commit e911c66, whose WNS and hold are those after
 antenna repair of global routing; run 018 took its tree database into global routing without antenna repair and
 on into detailed routing, where it was stopped after 14 iterations. Run 018's WNS, TNS and hold are those of its
 global-route stage, whose clk_core figure the same database read on its own did not confirm (+0.299 ns), and its
-cell count is the sign-off command's.
+cell count is the sign-off command's. Runs 019 and 020 are in record 019. Run 019
+is the release run of commit 801f4ef, the first of the current RTL, whose WNS and hold are those after the tree
+stage, stopped at the end of global routing for run 020.

@@ -1,0 +1,107 @@
+.. ============================================================================
+.. 019_row_n_opening.rst  Opening in SRAM row N and the first GDS
+.. ============================================================================
+
+====================================================
+Runs 019 and 020: opening in SRAM row N, first GDS
+====================================================
+
+1 Setup
+=======
+
+Both runs were ``make signoff`` at 12 threads on clean clones. Run 019 took
+commit 801f4ef, which bounds detailed routing at ten iterations and signs off
+the routing stage's own layout. Run 020 took commit b55b551, which adds the
+opening in row N described below and allows twenty iterations. Both hold the
+RTL of commit 071e116 (the bank mapper fix), so they are the first runs of
+the current RTL. Run 019 was stopped once its global route had ended, when
+run 020's global route had shown the effect of the opening.
+
+2 Cause of the congestion
+=========================
+
+Run 018 left 1,038 of its 1,134 detailed-routing violations at the pin edge
+of banks 2 and 3 of row N. The nets over capacity in the congestion report
+of a one-pass global route of a scratch placement name the cause. Over the
+eastern banks, the most frequent are the writers' one-hot event nets
+(``event_hot``, 1,938 gcell edges), the queue table's hit counts (451), its
+entry clocks (411) and its frame counts (156). The queue table's 4,362
+registers lay at x 3,500 to 4,500 um, about 2,500 of them in the north band
+and the rest in the spine, so every net of an entry crossed row N. Over a
+bank only TopMetal1 runs north and south, at a capacity of 1 to 3 tracks a
+gcell.
+
+3 Trials at global routing
+==========================
+
+Each trial below placed the synthesised netlist without timing (global
+placement at a density of 0.6, legalisation) and routed it globally in one
+pass with the flow's layer derating, in about five minutes. The trials had no
+scan chains and no clock or reset trees. The first row is
+the floorplan of run 018.
+
+=====================================================  ========  ==============================
+Change                                                 Overflow  Where
+=====================================================  ========  ==============================
+none (north band 60% of the logic height)              2,496     over banks 2 and 3 of row N
+north band 50%                                         3,548     same, row N higher
+north band 42%                                         2,143     same, row N higher
+queue table moved into the spine after placement,      888       over bank 2 of row N
+then placed again from there
+queue table in an inclusive region of the spine        none      placer diverged
+queue table in an exclusive region of the spine        none      placer diverged
+queue table in a region south of row N's top edge      98,623    everything else in the north
+queue table registers held in tiles in the spine       191,380   over both rows
+row N open for 783 um at its east end                  727       over bank 3 of row N
+row N open for 583 um at its east end                  73        over bank 3, scattered
+=====================================================  ========  ==============================
+
+The placer cannot hold the queue table in the spine. With any region the
+global placer counts the area of every fixed cell of the core against the
+region alone, so a region of the spine reads a negative utilization and the
+placement diverges::
+
+   [INFO GPL-0019] Utilization:                   -18.292 %
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+A region as large as the whole core south of row N's top edge avoids that,
+but then the rest of the design is confined to the north band (94.7%).
+Registers held in tiles keep the entries apart from the multiplexers that
+read them, and the routing demand rises a hundredfold. The table itself is
+placed well by the placer, as one block of about 1,000 x 700 um, and a spine
+of 285 um cannot hold such a block. So row N makes room for it instead. Its
+six channels give 500 um to its east end, which is then open for 583 um. An
+opening of 783 um let the table move west onto bank 3.
+
+4 Global routing
+================
+
+Run 020 reached global routing after 31 minutes. Its first route met the
+overflow in the south band, east of the centre, and no longer over row N::
+
+   Metal4          845997        319159           37.73%             1 /  2 /  9
+   Metal5         1189110        468289           39.38%             2 /  0 / 46
+   TopMetal1       192223         12580            6.54%             0 /  1 /  3
+   Total          3168385       1431412           45.18%             3 /  3 / 58
+
+The table below compares the two runs at the end of global routing.
+
+=========================  ==============  ==============
+Figure                     Run 019         Run 020
+=========================  ==============  ==============
+Overflow after 5 extra     3,324           124
+iterations
+Overflow at the end        368             58
+Demand of all layers       51.09%          45.18%
+Stage time                 about 40 min    24 min
+=========================  ==============  ==============
+
+The overflow that is left lies in the south band at x 3,500 to 4,500 um, in
+the congestion reports after 5 to 25 extra iterations. The west half of
+row N and its middle, whose channels are narrower, show none.
+
+5 Open
+======
+
+The clock report of the global-route stage read clk_core at -12.670 ns in
+run 019 and -3.809 ns in run 020, as in run 018. The cause is still unknown.
