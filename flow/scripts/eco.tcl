@@ -44,6 +44,8 @@ proc net_pins {net} {
   }]
 }
 
+remove_fillers
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -53,7 +55,6 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-remove_fillers
 global_route -start_incremental
 
 # The scan controls are released for the electrical repair only, since
@@ -130,14 +131,12 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cell
 # SRAM row N is still there, and the changed nets are few.
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # A rerouted long net can break an antenna rule again
 if {[check_antennas] > 0} {
   repair_antennas
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
   check_antennas
 }
