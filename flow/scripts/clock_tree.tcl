@@ -160,7 +160,7 @@ foreach gate $gates {
         [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
       }
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
     foreach pin $group {

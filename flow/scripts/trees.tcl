@@ -97,13 +97,14 @@ proc pin_point {iterm} {
 # Buffers
 # ----------------------------------------------------------------------------
 
-# A placed buffer with a new output net of the same name. Its input is
-# joined later where the tree is built from the leaves up.
+# A placed buffer with a new output net named after it. Its input is
+# joined later where the tree is built from the leaves up. The net must not
+# take the buffer's own name, which a Verilog netlist cannot hold twice.
 proc new_buffer {name master_name x y {input_net ""}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst   [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_out]
   place_at $inst $x $y
   [$inst findITerm X] connect $net
   if {$input_net ne ""} {
