@@ -356,30 +356,33 @@ pin swaps only (``ECO_SETUP_ARGS``), which add no cells, since a repair with
 buffering did not end on a layout that missed setup by far. Cells that the repair neither
 added nor resized are locked while the new ones are legalised, and only the
 nets whose pins changed or moved are routed again, followed by one round of
-antenna repair if the router leaves a violation. The result is finished
-(``do-finish``, ``do-gds``) as the variant ``eco``, which the sign-off and
-the own checks read. The flow has no spare cells, so an ECO moves cells and
-is not metal-only.
+antenna repair if the router leaves a violation. Nets that share a name
+with a cell, which layouts up to run 020 hold, are renamed. The result is
+finished (``do-finish``, ``do-gds``) as the variant ``eco``. ``make
+signoff`` signs off the base variant unless ``SIGNOFF_VARIANT=eco`` is
+given, since the ECO's routes go over the violations that routing left
+again. The flow has no spare cells, so an ECO moves cells and is not
+metal-only.
 
 Global routing does no timing repair of its own. In run 013 its design
 repair took 22 minutes, and the first of its three incremental routes had
 not ended after 17 minutes, so slew, load and hold are repaired by the ECO
-on extracted parasitics. Antenna repair is also left to the routing stage,
-which runs it twice at most. After global routing, the repair's diodes moved
-cells in legalisation, and the route of the nets they touched had not ended
-after 57 minutes (run 015) and 67 minutes (run 017).
+on extracted parasitics. Antenna repair is left to the ECO, which runs it
+once. After global routing, the repair's diodes moved cells in legalisation,
+and the route of the nets they touched had not ended after 57 minutes (run
+015) and 67 minutes (run 017). Each repair after detailed routing routes
+every remaining violation again, so the routing stage does none.
 
 Before global routing an sg13g2_antennanp is placed beside every SRAM input
 that a tie cell does not hold and beside every gate that an SRAM output
 drives, since the flow sees an SRAM only through its abstract. Global routing
-derates Metal2 by 65%, Metal3 by 50% and the upper layers by 15%. It ends
-with about 350 overflows after 30 extra iterations (runs 013, 015 and 018),
-most of them along the pin edge of SRAM row N at its east end, where part of
-the queue table sits in the north band and part in the spine. Every global
-route of the stage allows that overflow, which is left to detailed routing.
-Detailed routing did not clear it in run 018. Of the 1,134 violations left
-after ten iterations, 1,038 lay at the pin edge of the two eastern banks of
-row N, so that demand has to be lowered before routing.
+derates Metal2 by 65%, Metal3 by 50% and the upper layers by 15%. With the
+opening in row N it ends with 58 overflows after 30 extra iterations (run
+020), most of them in the south band under bank 7, where scheduler pins run
+sideways to a channel. Every global route of the stage allows that overflow,
+which is left to detailed routing. Detailed routing stops after twenty
+iterations. In run 020 it took 78 minutes at 12 threads and left five
+violations, all in that spot of the south band.
 
 The floorplan check holds the placed design to these targets: starting
 utilization 52% within 1.5 points, placed utilization at most 62% overall

@@ -26,7 +26,7 @@ FLOORPLAN_ODB  := $(FLOW_RESULTS)/2_floorplan.odb
 OPENROAD        = PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
                   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth synth-modules floorplan place cts grt route gds eco eco-finish flow-clean
+.PHONY: synth synth-modules floorplan place cts grt route gds eco eco-finish rename-nets flow-clean
 .PHONY: check-floorplan check-floorplan-bad check-constraints report-place report-clock layout-image final-image early ci-place
 
 # ----------------------------------------------------------------------------
@@ -87,6 +87,17 @@ eco: route
 
 eco-finish:
 	$(ORFS) do-finish do-gds
+
+# The base layout with nets that share a cell's name renamed, as the
+# variant named. Only layouts up to run 020 need it.
+RENAME_VARIANT := named
+RENAME_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(RENAME_VARIANT)
+
+rename-nets:
+	@mkdir -p $(RENAME_RESULTS)
+	RENAME_IN=$(FLOW_RESULTS) RENAME_OUT=$(RENAME_RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(OPENROAD) flow/scripts/rename_nets.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.sdc $(RENAME_RESULTS)/
 
 # Per-module cell counts from a synthesis that keeps every module
 synth-modules:
