@@ -149,17 +149,7 @@ check_placement -verbose
 # Result
 # ----------------------------------------------------------------------------
 
-# Up to run 020 the clock and reset scripts gave a new buffer's output net
-# the buffer's own name, which a Verilog netlist cannot hold twice, so such
-# nets are renamed.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_out"
-    incr renamed
-  }
-}
-puts "ECO: $renamed nets renamed"
+puts "ECO: [rename_nets_named_after_cells] nets renamed"
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_state "After the repair (extracted, slow setup, fast hold)"

@@ -2,24 +2,16 @@
 # rename_nets.tcl  Distinct names for nets named after their cell
 # ============================================================================
 
-# Up to run 020 the clock and reset scripts gave a new buffer's output net
-# the buffer's own name, which a Verilog netlist cannot hold twice. This
-# stage renames such nets in a finished layout and writes it again as a
-# variant of its own. Cells, wires and the GDS are not changed.
+# Layouts up to run 020 hold nets named after their cell. This stage renames
+# them and writes the layout again as a variant of its own. Cells, wires and
+# the GDS are not changed.
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
 read_corner_libraries
 read_db $::env(RENAME_IN)/6_final.odb
-set block [ord::get_db_block]
 
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_out"
-    incr renamed
-  }
-}
+set renamed [rename_nets_named_after_cells]
 puts "renamed $renamed nets"
 if {$renamed == 0} {
   error "no net shares its name with a cell in $::env(RENAME_IN)/6_final.odb"

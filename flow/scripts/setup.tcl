@@ -214,3 +214,22 @@ proc slack_summary {slacks} {
   }
   return [list [tcl::mathfunc::min {*}$slacks] $total $failing]
 }
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# Up to run 020 the clock and reset scripts gave a new buffer's output net
+# the buffer's own name, which a Verilog netlist cannot hold twice. Such
+# nets get the suffix _out, and the count is returned.
+proc rename_nets_named_after_cells {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_out"
+      incr renamed
+    }
+  }
+  return $renamed
+}
