@@ -54,6 +54,15 @@ stage  = "layout"
 reason = "registers are swapped for scan registers at the floorplan and stitched into chains after global placement; scan_out is tied low in the RTL"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pga_in_tkeep[0]", "pgb_in_tkeep[0]"]
+reason = "a tlast beat carries at least its first byte, so tkeep is 0001, 0011, 0111 or 1111 and bit 0 is never read (KAHAYAN-SBM Interface, section 3.1)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -87,6 +96,13 @@ reason = "Gray-coded FIFO pointers, one bit changes per push or pop"
 scheme = "synchroniser"
 from   = ["g_group*.group_ctrl.clock_gray"]
 reason = "3-bit Gray counter of the group clock, sampled by the core's clock-stop detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_group*.ingress_fifo.wr_binary", "g_group*.ingress_fifo.rd_binary",
+          "g_group*.egress_fifo.wr_binary", "g_group*.egress_fifo.rd_binary",
+          "g_group*.group_ctrl.clock_count"]
+reason = "the top bit of a Gray count equals the top bit of its binary count, and synthesis keeps one register for both, so that bit of each Gray pointer and of the clock Gray counter leaves from the binary register"
 
 [[crossing]]
 scheme = "synchroniser"
