@@ -100,7 +100,66 @@ The overflow that is left lies in the south band at x 3,500 to 4,500 um, in
 the congestion reports after 5 to 25 extra iterations. The west half of
 row N and its middle, whose channels are narrower, show none.
 
-5 Open
+5 Detailed routing
+==================
+
+Detailed routing of run 020 took 78 minutes at 12 threads, 9 of them for pin
+access and track assignment. The count of violations after each of its
+twenty iterations fell as below, against run 018's on the old floorplan.
+
+=========  ==========  ==========
+Iteration  Run 018     Run 020
+=========  ==========  ==========
+0          65,779      52,329
+1          16,257      11,402
+2          14,051      9,962
+3          3,483       810
+5          2,228       308
+10         1,134       75
+14         671         34
+19         not run     5
+=========  ==========  ==========
+
+The five violations left are shorts and spacing faults on Metal5 and
+TopMetal1 at x 3,905 to 3,931 um and y 41 to 66 um, over the south edge of
+bank 7, between scheduler nets (``sch_gate_open``, ``sch_q_ready``). Their
+pins lie on the south edge under row S, so they run east or west in the 30 um
+south band to a channel. The last overflows of global routing lay in the same
+place. The stage does no antenna repair, and its own check found 461 nets
+and 584 pins over the ratio.
+
+6 Names, the ECO and the sign-off runs
+=======================================
+
+Run 020 wrote its GDS 2 hours 23 minutes after it started. The sign-off run
+of ``make signoff`` then stopped in every check that reads the netlist::
+
+   error run: yosys exited with 1: .../layout/final.v:333257: ERROR: Cannot add cell `\bank_mapper.g_free_map[0].free_map.bitmap_gate.u_gate_region_0' because a signal with the same name was already created
+
+The clock and reset scripts named the output net of each buffer and clock
+gate copy that they add after the cell itself, which a Verilog netlist
+cannot hold. The same clash left 2,973 nets without parasitics in its timing.
+Commit a9352eb names those nets apart for later runs. For run 020's layout,
+the stage ``rename-nets`` renamed the 3,467 nets in the finished database and
+wrote it again as the variant ``named``, with the same GDS. That variant was
+signed off in a run of its own (run 022), and the project's own checks ran on
+it.
+
+Run 021 was the ECO on run 020's routed database. With OpenRCX parasitics
+and the flow's own session it read clk_core setup at +1.701 ns at the slow
+corner, which sign-off does not confirm (section 7), and hold at the fast
+corner 0.110 ns short on 30 endpoints. Hold repair added 50 buffers. The detailed route of the
+changed nets then stopped twice. First it refused the layer options that the
+script passed (DRT-0509), which commit a204c43 removes. Then it refused
+wires that it had written itself, on 80 nets at the SRAM pin edges and the
+south edge pins::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3223.54, 514.21) end=(3224.16, 513.66), layer Metal2 on net net2073
+
+So the ECO wrote no layout, and neither antenna repair nor hold repair
+reached a GDS.
+
+7 Open
 ======
 
 The clock report of the global-route stage read clk_core at -12.670 ns in

@@ -36,6 +36,9 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 017  e911c66     GRT, cut   -0.042  -0.1         +0.047     347       not routed  n/a   80,962 (20,945)
 018  e911c66     DRT, cut   -9.347  -7,461       -0.139     347       671, cut    n/a   80,950 (20,945)
 019  801f4ef     GRT, cut   -0.310  -5.9         +0.048     368       not routed  n/a   not read
+020  b55b551     sign-off   -4.644  -6,162       -0.037     58        5           n/a   not read
+021  a9352eb     ECO, cut   +1.701  0            -0.110     58        not routed  n/a   not read
+022  fc1972b     sign-off   -5.048  -6,535       -0.179     58        5           n/a   not read
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -59,4 +62,8 @@ on into detailed routing, where it was stopped after 14 iterations. Run 018's WN
 global-route stage, whose clk_core figure the same database read on its own did not confirm (+0.299 ns), and its
 cell count is the sign-off command's. Runs 019 and 020 are in record 019. Run 019
 is the release run of commit 801f4ef, the first of the current RTL, whose WNS and hold are those after the tree
-stage, stopped at the end of global routing for run 020.
+stage, stopped at the end of global routing for run 020. Run 020 is the first whole ``make signoff``, on a clean clone
+of commit b55b551, whose figures are those of the sign-off run, in which 2,973 nets had no parasitics because
+nets shared their cells' names. Run 021 is the ECO on run 020's routed database, whose figures are those of its
+own extraction before the repair; it stopped in detailed routing. Run 022 is the sign-off of run 020's layout
+with those nets renamed (variant named, same GDS). Hold is the worst of the fast corner in func mode.

@@ -54,6 +54,15 @@ stage  = "layout"
 reason = "registers are swapped for scan registers at the floorplan and stitched into chains after global placement; scan_out is tied low in the RTL"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules, which a release run of a block this size leaves out
+# too, had not ended after 72 minutes in run 020, so only the main rules run.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
