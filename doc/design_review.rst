@@ -227,7 +227,7 @@ C12   The comment on the detailed-route   minor      Fixed. The comment gives th
       bound argued for ten iterations                reason, which is that a run ends in
       while the bound was raised to 20.              GDS.
 C13   Link RAM 0 moves 250 um west of     minor      Open. Link RAM 0 still sits between   sign-off of
-      link RAM 1, so the pins that the               banks 1 and 2, and its paths are      run 020
-      link control serves span 652 um in             timed by sign-off.
-      place of 402 um.
+      link RAM 1, so the pins that the               banks 1 and 2. Sign-off of run 022    run 022
+      link control serves span 652 um in             fails setup widely, so these paths
+      place of 402 um.                               are not yet judged apart.
 ====  ==================================  =========  ====================================  ================

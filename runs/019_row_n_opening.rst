@@ -159,8 +159,68 @@ south edge pins::
 So the ECO wrote no layout, and neither antenna repair nor hold repair
 reached a GDS.
 
-7 Open
+7 Sign-off of the renamed layout
+================================
+
+Run 022 signed off run 020's layout with the nets renamed, first with the
+configuration of run 020. That run was stopped by the kernel for lack of
+memory after its timing checks, while run 020's own sign-off still ran
+beside it, and a second run with five jobs repeated the checks it had not
+reached. Structure and crossings in the table come from the configuration
+of commit f9f441a, which lists the Gray pointers' top bits and tkeep bit 0.
+
+The sign-off figures of run 022 are listed below, with run 020's where
+they differ.
+
+===========  ============================================  ==============================
+Check        Run 022 (renamed layout)                      Run 020
+===========  ============================================  ==============================
+rtl, equiv   pass (20,984 registers, 162 outputs equal)    error, netlist refused
+structure    pass, 7 of 7                                  error, netlist refused
+crossings    pass, 10 of 10                                error, netlist refused
+gatesim      pass, 24 of 24                                error, netlist refused
+power, ir    112.1 mW, 0.116% drop on VDD                  error, no activity
+parasitics   pass                                          2,973 nets without parasitics
+setup        -5.048 ns slow (3,942 endpoints), -0.345 ns   -4.644 ns slow
+             typical, +1.142 ns fast
+hold         -0.179 ns fast (86 endpoints), -3.258 ns      -0.037 ns fast
+             slow in shift mode (998 endpoints)
+electrical   750 pins over slew, 237 over load (slow)      same
+clocks       clock slew 426 ps typical (42 pins), shift    port skew 1.949 ns
+             port skew 2.408 ns
+antenna      461 nets over 200 (worst 2,263.62)            same
+routing      5 violations under bank 7                     same
+lvs          2 shorts at the same place                    same
+drc          not run                                       extra rules stopped after 72
+                                                           minutes, no result
+===========  ============================================  ==============================
+
+The own checks of the project ran on the same layout. Scan shift passed all
+eight chains (2,145 to 3,091 registers), the four-state simulation found no
+unknown control output, and the outline (51.9%, 4.0:1) and TopMetal2 checks
+passed. The clock check failed on clk_core at the slow corner, with an
+insertion delay of 2.98 to 3.88 ns and a skew of 0.90 ns, and on every clock
+in shift mode, where the latency counts from clk_scan. The reset check
+passed in func mode and failed on removal in shift mode (-0.047 ns from
+rst_pga_n at the fast corner). Clock slew is not applicable, since neither
+SDC limits it.
+
+The worst setup path of sign-off runs from a reader register through a
+two-pin net that starts in the north band just above bank 3 (x 3,440 um,
+y 730 um) and ends in the spine (y 446 um). That net carries 511 fF on an
+sg13g2_o21ai_1 and its slew reaches 7.6 ns. Over a bank only TopMetal1 runs
+north and south, so such a net probably takes a long way round, which the
+placement estimate of the tree stage (-0.133 ns) does not see and the
+global-route stage's report (-3.809 ns) does. This was not confirmed. The
+flow's own extraction of the same layout in run 021 read +1.701 ns and one
+slew fault, and that difference is not explained.
+
+8 Open
 ======
 
 The clock report of the global-route stage read clk_core at -12.670 ns in
-run 019 and -3.809 ns in run 020, as in run 018. The cause is still unknown.
+run 019 and -3.809 ns in run 020. Nets that cross the SRAM rows over the
+banks are the likely cause (section 7), which the next run must check by
+the length of their routes. The next run also needs the ECO to route again
+(DRT-1010), antenna repair, hold repair, and a place for the scheduler pins
+under bank 7 that lets them reach a channel.

@@ -6,83 +6,82 @@ single-port 512x64 SRAM banks by a hashed bank mapper, linked into 64 queues thr
 and sent out on the egress scheduler's dequeues, with express frames cut through. The block is built flat in
 IHP SG13G2 with the kit's standard cells and ten SRAM macros, with a core clock of 115 MHz.
 
-![Placed layout](doc/images/placed.png)
+![Final layout](doc/images/final.png)
 
-The picture is the placement density of run 016, the CI placement of commit 9cea48d (red dense, blue sparse,
-SRAMs grey): group logic in the north band, SRAM row N with link RAM 0 at its centre, the spine, SRAM row S with
-link RAM 1, and the south band. The MAC row abuts the north edge and the scheduler the south edge.
+The picture shows the metal layers of run 020's GDS, drawn by `make final-image`: the north band with the group
+logic, SRAM row N with its opening at the east end, the spine, SRAM row S and the thin south band. The MAC row abuts
+the north edge and the scheduler the south edge.
 
 ## Status
 
-The design is **not signed off**. No run has yet produced a routed database, GDS or a whole sign-off run. The
-release run of this state (run 018) passed synthesis, placement, the clock trees and global routing, and was still in
-detailed routing when the session ended: after 14 of its 64 iterations 671 violations were left, and of those left
-after ten iterations nearly all lay at the pin edge of the two eastern banks of SRAM row N
-(runs/017_first_routing.rst).
+The design is **not signed off**. Run 020, `make signoff NUM_CORES=12 THREADS=12` on a clean clone of commit b55b551,
+went from the RTL to GDS in 2 hours 23 minutes and then ran the whole sign-off in both modes at all corners. Its
+report is complete but fails in many checks, listed in signoff/pending. Every check that reads the netlist stopped
+because the clock and reset scripts had named nets after their cells. Commit a9352eb fixes the names for later
+runs. The own checks that `make signoff` ran next could not build that netlist either. Run 022 renamed the nets of
+run 020's layout (`make rename-nets`, same GDS), signed that off and ran the project's own checks on it. Its
+figures are those of the layout below. runs/signoff.csv holds the figures that run 020 recorded (`signoff run
+--record`). Runs 019 to 022 are in runs/019_row_n_opening.rst, and every miss is listed in signoff/pending.
 
 The RTL was frozen at commit 7962d89 (doc/specification.rst, section 7.5). One change followed, for a failing test:
-the bank mapper counted a withdrawn choice twice against a port limit (commit 071e116). Runs 017 and 018 were built
-from the frozen RTL, before that change.
+the bank mapper counted a withdrawn choice twice against a port limit (commit 071e116). Runs 019 to 022 hold it.
 
-The bench, coverage and mutant figures come from the clean CI dry run of commit 182b475 (rc 0, 20 min 59 s). The
-placement figures come from the CI placement of that run, which gives the same figures as run 016. Commit 0c6196c,
-which adds only documents, run records and the pending list, passed its own clean CI dry run with the same figures
-(rc 0, 19 min 11 s). The tree and
-routing figures come from runs 017 and 018, built from commit e911c66.
+The bench, coverage and mutant figures come from the clean CI dry run of commit b55b551 (rc 0, 25 min 20 s on a
+loaded machine), and equal those of run 022's sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items | `make ci`, commit 182b475 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items | `make ci`, commit b55b551 |
 | Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate |
 | Cells out per 4 core cycles (saturate) | at least 2.0 | 2.12 | bench run saturate |
 | Express cut-through latency, back-to-back beats | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency |
 | Express cut-through latency, one beat every 4 group cycles | at most 30 core cycles | 46.92 (open) | bench run latency_spaced |
-| Coverage, lines and branches | 90% each | 99.87% of lines, 99.12% of branches, no exclusion | `make ci`, commit 182b475 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control 16 of 20 | `make ci`, commit 182b475 |
-| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 80,950 (20,945 flops), passes | `signoff run --only size`, run 018 |
-| Starting utilization | 52% | 51.9% (placed 56.1%, north band 65.3%) | `make ci`, commit 182b475 |
-| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um, die 4,556.16 x 1,149.12 um) | `make ci`, commit 182b475 |
-| Placed WNS clk_core, slow corner | about -0.43 ns | -0.160 ns, TNS -0.22 ns, 5 endpoints | run 016 |
-| Placed WNS clk_pga / clk_pgb | about -0.4 ns | +0.398 / +0.568 ns | run 016 |
-| WNS after the tree, clk_core / clk_pga / clk_pgb | 0 at sign-off | -0.042 / +0.021 / +0.235 ns (placement estimate) | run 017 |
-| Insertion delay, skew after the tree, slow corner | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 3.06 ns (open), 0.39 ns; clk_pga 1.94, 0.19 ns; clk_pgb 1.99, 0.19 ns (placement estimate) | run 017 |
-| Recovery, removal after the tree | met | worst +3.802 ns, +0.440 ns (placement estimate) | run 017 |
-| Global route overflow | 0 | 347 after 30 extra iterations, at the east end of SRAM row N (open) | run 018 |
-| Detailed route violations | 0 | 671 after 14 of 64 iterations, run not ended (open) | run 018 |
-| Static IR drop | 3% per rail | not run | no routed layout yet |
-| DRC, LVS, sign-off timing | clean | not run | no GDS yet |
+| Coverage, lines and branches | 90% each | 99.87% of lines, 99.12% of branches, no exclusion | `make ci`, commit b55b551 |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control 16 of 20 | `make ci`, commit b55b551 |
+| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 81,183 (169,539 with buffers and ties), passes | sign-off, run 022 |
+| Starting utilization | 52% | 51.9% (placed 55.9%, north band 64.6%) | `make ci`, commit b55b551 |
+| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um, die 4,556.16 x 1,149.12 um) | `make ci`, commit b55b551 |
+| Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,091 registers, no mismatch | own check scan-shift, run 022 |
+| Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 022 |
+| Shapes on TopMetal2 | none | none | own check top-metal, run 022 |
+| Global route overflow | 0 | 58 after 30 extra iterations, in the south band under bank 7 (open) | run 020 |
+| Detailed route violations | 0 | 5 after 20 iterations, same place (open) | run 020 |
+| Setup WNS, slow / typical corner, func | 0 | -5.048 ns, 3,942 endpoints / -0.345 ns, 40 endpoints (open) | sign-off, run 022 |
+| Hold WNS, fast corner, func / shift | 0 | -0.179 ns, 86 endpoints / -3.258 ns at the slow corner, 998 endpoints (open) | sign-off, run 022 |
+| Slew and load, slow corner | Liberty limits | 750 pins over slew (worst 7.92 ns), 237 over capacitance (open) | sign-off, run 022 |
+| Antenna | no net over the ratio | 461 nets over, no repair yet (open) | sign-off, run 022 |
+| DRC, LVS | clean | DRC not measured, since the kit's extra rules were stopped after 72 minutes and took the main rules' result with them; LVS 2 shorts at the same place as the routing violations (open) | sign-off, runs 020 and 022 |
+| Static IR drop | 3% per rail | 0.116% on VDD, 0.101% on VSS (112.1 mW, typical corner) | sign-off, run 022 |
+| Final netlist against the RTL, gate-level bench | equal, all pass | 20,984 registers and 162 outputs proved equal; 24 of 24 gate-level runs pass | sign-off, run 022 |
+| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.98 to 3.88 ns, skew 0.90 ns at the slow corner (open); clk_pga 1.74 to 2.03 ns, 0.29 ns; clk_pgb 1.84 to 2.10 ns, 0.26 ns; in shift mode, counted from clk_scan, every clock is over (open) | own check clock-tree, run 022 |
+| Recovery, removal | met | met in func at both corners (worst recovery +3.731 ns, removal +0.345 ns); shift removal from rst_pga_n and rst_pgb_n -0.047 and -0.012 ns at the fast corner (open) | own check reset-timing, run 022 |
 
 The throughput figures exceed 2.0 because the saturate mix holds 65-byte frames, whose 1-byte last cells take
 less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and two readers.
 
 ## Open items
 
-- No run has reached GDS. Detailed routing of run 018 converged slowly (65,779 violations after its first
-  iteration, 671 after its fifteenth) and was stopped with the session. Nearly all of the violations left are
-  shorts and spacing faults on Metal4 and Metal5 at the pin edge of the two eastern banks of SRAM row N, where
-  global routing also leaves its 347 overflows. In that placement 503 nets with cells on both sides of row N have
-  a cell east of x 3,400 um. The next run must lower that demand at the floorplan or at placement and judge the
-  change at global routing.
-- `make signoff` from a clean checkout to GDS, the whole sign-off run in both modes, the ECO on a routed layout and
-  the project's own checks on a final layout (doc/physical.rst, section 6.1) have not run. The ECO script has run
-  only up to routing, on a tree database.
-- Antenna repair after global routing did not end (run 017), so it is left to detailed routing, which has not
-  yet reached it.
-- The clock report of run 018's global-route stage read clk_core setup at -9.347 ns. The same database read in a
-  session of its own gave +0.299 ns on its route guides and -0.042 ns on placement parasitics. The cause was not
-  found.
-- The core clock's insertion delay reads 3.06 ns against 3.0 ns under the placement estimate of run 017, and 2.95 ns
-  at global routing of run 018, whose spread there is 0.604 ns against 0.6 ns.
+- Setup at the slow corner misses by 5.05 ns on 3,942 endpoints at sign-off, and 750 pins are over their slew limit,
+  up to 7.9 ns. The worst path has a two-pin net from the north band, over bank 3, into the spine, with 511 fF on
+  a small gate, so nets that cross an SRAM row where only TopMetal1 runs over it appear to take long detours that
+  the placement estimate (-0.133 ns after the tree) does not see. The global-route stage's clock report, which
+  reads -3.809 ns, points the same way. The flow's own extraction in the ECO read +1.70 ns, and that difference is
+  not explained.
+- Hold misses at every corner. The ECO, which repairs hold and antennas after routing, stopped in its detailed
+  route on wires that the router had written itself (DRT-1010, run 021), so no repaired layout exists.
+- Shift mode misses hold between the domains, which all run on clk_scan there, and its port skew is 1.95 ns against
+  1.2 ns.
+- Five routing violations and two LVS shorts remain in the south band under bank 7, where scheduler pins run
+  sideways to a channel.
+- 461 nets break the antenna rule, since neither routing nor the ECO has repaired antennas yet.
 - Mutants: 24 of 30 caught against a bar of 26 (listed in signoff/pending). Probes over 108 bench runs met none of
-  the six survivors in a case that the ports can tell apart: three are unreachable, two change only the bank
-  choice or the cycle of a drop, which the interface leaves free, and one meets a case that the read pick already
-  excludes. The logic behind the unreachable ones still takes cells.
+  the six survivors in a case that the ports can tell apart.
 - The express latency goal is met only with back-to-back beats. The latency_spaced run reads 46.92 core cycles for a
   port that delivers one beat every four group cycles (second review, case 2; listed in signoff/pending).
 - One egress tready serves every port and class of a group (second review, case 1), which can deadlock a preempted
   port. It needs a ready for each port and class, which changes the interface.
-- The synthesis gives 80,950 cells, about 2.5 times the planned 32,000. The sign-off size check passes, with a
-  ceiling of 96,000. Eight banks are kept, because six banks gave only 5% fewer cells and a quarter less capacity.
+- The synthesis gives about 81,000 cells, about 2.5 times the planned 32,000. The sign-off size check passes, with a
+  ceiling of 96,000.
 - CI takes 19 to 25 minutes against an aim of 20, depending on the load of the machine.
 
 ## Use
@@ -109,7 +108,8 @@ flow from RTL through global and detailed placement with the project's own floor
 | `make eco` | repair of the routed layout (slew, load, hold, setup by sizing), finished to GDS as the variant eco |
 | `make final-image` | a picture of the final GDS's metal layers (KLayout) |
 | `make report-place`, `make report-clock` | slack at placement, and clock latency and reset slack of the tree stage |
-| `make signoff` | the flow to the routed layout, the ECO and GDS, then the whole sign-off run and the project's own layout checks |
+| `make signoff` | the flow to GDS, then the whole sign-off run and the project's own layout checks on it (the ECO's layout with `SIGNOFF_VARIANT=eco`) |
+| `make rename-nets` | the finished base layout with nets named after their cell renamed, as the variant named (layouts up to run 020) |
 | `make own-checks`, `make own-checks-bad` | the project's own layout checks, and each on a spoiled input, which must fail |
 
 The project needs the installed `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts with
