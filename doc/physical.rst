@@ -360,9 +360,9 @@ antenna repair if the router leaves a violation. Nets that share a name
 with a cell, which layouts up to run 020 hold, are renamed. The result is
 finished (``do-finish``, ``do-gds``) as the variant ``eco``. ``make
 signoff`` signs off the base variant unless ``SIGNOFF_VARIANT=eco`` is
-given, since the ECO's routes go over the violations that routing left
-again. The flow has no spare cells, so an ECO moves cells and is not
-metal-only.
+given, since the ECO's detailed route stopped on wires that the router had
+written itself (DRT-1010, run 021). The flow has no spare cells, so an ECO
+moves cells and is not metal-only.
 
 Global routing does no timing repair of its own. In run 013 its design
 repair took 22 minutes, and the first of its three incremental routes had

@@ -4,10 +4,9 @@
 
 SIGNOFF_OUT     := build/signoff/full
 
-# The layout signed off is the routing stage's own (base) until detailed
-# routing converges, since each detailed route of the ECO goes over the
-# violations left at SRAM row N again. SIGNOFF_VARIANT=eco signs off the
-# ECO's layout instead.
+# The layout signed off is the routing stage's own (base) until the ECO
+# routes its changes, which it did not in run 021 (DRT-1010).
+# SIGNOFF_VARIANT=eco signs off the ECO's layout instead.
 SIGNOFF_VARIANT ?= base
 SIGNOFF_LAYOUT  := $(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),eco,gds)
 
