@@ -16,9 +16,12 @@ the north edge and the scheduler the south edge.
 
 The design is **not signed off**. Run 020, `make signoff NUM_CORES=12 THREADS=12` on a clean clone of commit b55b551,
 went from the RTL to GDS in 2 hours 23 minutes and then ran the whole sign-off in both modes at all corners. Its
-report is complete but fails in many checks, listed in signoff/pending. Every check that reads the netlist stopped
+report covers every check but fails in many, listed in signoff/pending. Every check that reads the netlist stopped
 because the clock and reset scripts had named nets after their cells. Commit a9352eb fixes the names for later
-runs. The own checks that `make signoff` ran next could not build that netlist either. Run 022 renamed the nets of
+runs. DRC has no result: the kit's extra rules were stopped after 72 minutes, which lost the main rules' result
+too. The own checks that `make signoff` ran next (4 hours 26 minutes from the start) could not build that netlist
+for their two simulations, and their timing read the flow's parasitics of it, so their figures are not used here.
+Run 022 renamed the nets of
 run 020's layout (`make rename-nets`, same GDS), signed that off and ran the project's own checks on it. Its
 figures are those of the layout below. runs/signoff.csv holds the figures that run 020 recorded (`signoff run
 --record`). Runs 019 to 022 are in runs/019_row_n_opening.rst, and every miss is listed in signoff/pending.
