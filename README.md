@@ -30,7 +30,7 @@ The RTL was frozen at commit 7962d89 (doc/specification.rst, section 7.5). One c
 the bank mapper counted a withdrawn choice twice against a port limit (commit 071e116). Runs 019 to 022 hold it.
 
 The bench, coverage and mutant figures come from the clean CI dry run of commit b55b551 (rc 0, 25 min 20 s on a
-loaded machine), and equal those of run 022's sign-off.
+loaded machine), and equal those of run 020's sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,7 +56,7 @@ loaded machine), and equal those of run 022's sign-off.
 | DRC, LVS | clean | DRC not measured, since the kit's extra rules were stopped after 72 minutes and took the main rules' result with them; LVS 2 shorts at the same place as the routing violations (open) | sign-off, runs 020 and 022 |
 | Static IR drop | 3% per rail | 0.116% on VDD, 0.101% on VSS (112.1 mW, typical corner) | sign-off, run 022 |
 | Final netlist against the RTL, gate-level bench | equal, all pass | 20,984 registers and 162 outputs proved equal; 24 of 24 gate-level runs pass | sign-off, run 022 |
-| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.98 to 3.88 ns, skew 0.90 ns at the slow corner (open); clk_pga 1.74 to 2.03 ns, 0.29 ns; clk_pgb 1.84 to 2.10 ns, 0.26 ns; in shift mode, counted from clk_scan, every clock is over (open) | own check clock-tree, run 022 |
+| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.98 to 3.88 ns, skew 0.90 ns at the slow corner (open); clk_pga 1.74 to 2.03 ns, 0.29 ns; clk_pgb 1.84 to 2.10 ns, 0.26 ns; in shift mode at the slow corner, counted from clk_scan, every clock is over (open) | own check clock-tree, run 022 |
 | Recovery, removal | met | met in func at both corners (worst recovery +3.731 ns, removal +0.345 ns); shift removal from rst_pga_n and rst_pgb_n -0.047 and -0.012 ns at the fast corner (open) | own check reset-timing, run 022 |
 
 The throughput figures exceed 2.0 because the saturate mix holds 65-byte frames, whose 1-byte last cells take
