@@ -30,7 +30,9 @@ The RTL was frozen at commit 7962d89 (doc/specification.rst, section 7.5). One c
 the bank mapper counted a withdrawn choice twice against a port limit (commit 071e116). Runs 019 to 022 hold it.
 
 The bench, coverage and mutant figures come from the clean CI dry run of commit b55b551 (rc 0, 25 min 20 s on a
-loaded machine), and equal those of run 020's sign-off.
+loaded machine), and equal those of run 020's sign-off. Commit 487ce2f, which adds records, the pending list and
+the sign-off configuration to the flow of those runs, passed its own clean CI dry run with the same figures (rc 0,
+19 min 46 s).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
