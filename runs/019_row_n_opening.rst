@@ -191,8 +191,8 @@ clocks       clock slew 426 ps typical (42 pins), shift    port skew 1.949 ns
 antenna      461 nets over 200 (worst 2,263.62)            same
 routing      5 violations under bank 7                     same
 lvs          2 shorts at the same place                    same
-drc          not run                                       extra rules stopped after 72
-                                                           minutes, no result
+drc          main rules: 3 TM1.b markers at x 3,922 um     extra rules stopped after 72
+             (31 minutes)                                  minutes, no result
 ===========  ============================================  ==============================
 
 The own checks of the project ran on the same layout. Scan shift passed all

@@ -18,8 +18,8 @@ The design is **not signed off**. Run 020, `make signoff NUM_CORES=12 THREADS=12
 went from the RTL to GDS in 2 hours 23 minutes and then ran the whole sign-off in both modes at all corners. Its
 report covers every check but fails in many, listed in signoff/pending. Every check that reads the netlist stopped
 because the clock and reset scripts had named nets after their cells. Commit a9352eb fixes the names for later
-runs. DRC has no result: the kit's extra rules were stopped after 72 minutes, which lost the main rules' result
-too. The own checks that `make signoff` ran next (4 hours 26 minutes from the start) could not build that netlist
+runs. DRC has no result in it: the kit's extra rules were stopped after 72 minutes, which lost the main rules' result
+too. The main rules alone found 3 markers in the same GDS (run 022). The own checks that `make signoff` ran next (4 hours 26 minutes from the start) could not build that netlist
 for their two simulations, and their timing read the flow's parasitics of it, so their figures are not used here.
 Run 022 renamed the nets of
 run 020's layout (`make rename-nets`, same GDS), signed that off and ran the project's own checks on it. Its
@@ -55,7 +55,7 @@ the sign-off configuration to the flow of those runs, passed its own clean CI dr
 | Hold WNS, fast corner, func / shift | 0 | -0.179 ns, 86 endpoints / -3.258 ns at the slow corner, 998 endpoints (open) | sign-off, run 022 |
 | Slew and load, slow corner | Liberty limits | 750 pins over slew (worst 7.92 ns), 237 over capacitance (open) | sign-off, run 022 |
 | Antenna | no net over the ratio | 461 nets over, no repair yet (open) | sign-off, run 022 |
-| DRC, LVS | clean | DRC not measured, since the kit's extra rules were stopped after 72 minutes and took the main rules' result with them; LVS 2 shorts at the same place as the routing violations (open) | sign-off, runs 020 and 022 |
+| DRC, LVS | clean | main rules: 3 TM1.b markers (TopMetal1 space) at x 3,922 um, where the routing violations lie; LVS 2 shorts there too (open) | sign-off, run 022 (DRC alone, same GDS) |
 | Static IR drop | 3% per rail | 0.116% on VDD, 0.101% on VSS (112.1 mW, typical corner) | sign-off, run 022 |
 | Final netlist against the RTL, gate-level bench | equal, all pass | 20,984 registers and 162 outputs proved equal; 24 of 24 gate-level runs pass | sign-off, run 022 |
 | Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.98 to 3.88 ns, skew 0.90 ns at the slow corner (open); clk_pga 1.74 to 2.03 ns, 0.29 ns; clk_pgb 1.84 to 2.10 ns, 0.26 ns; in shift mode at the slow corner, counted from clk_scan, every clock is over (open) | own check clock-tree, run 022 |
