@@ -23,6 +23,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 PLACED_ODB     := $(FLOW_RESULTS)/3_place.odb
 IMAGE_GDS      ?= $(FLOW_RESULTS)/6_final.gds
 FLOORPLAN_ODB  := $(FLOW_RESULTS)/2_floorplan.odb
+RCX_RULES      := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD        = PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
                   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
@@ -81,7 +82,7 @@ eco: route
 	set -o pipefail; ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  SDC_SOURCE=$(CURDIR)/constraints/kahayan_sbm_func.sdc \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 CLOCK_ROUTING_LAYERS=Metal4-TopMetal1 \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco.log
 	$(MAKE) --no-print-directory eco-finish FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -95,7 +96,7 @@ RENAME_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(RENAME_VARIANT)
 
 rename-nets:
 	@mkdir -p $(RENAME_RESULTS)
-	RENAME_IN=$(FLOW_RESULTS) RENAME_OUT=$(RENAME_RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	RENAME_IN=$(FLOW_RESULTS) RENAME_OUT=$(RENAME_RESULTS) RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/scripts/rename_nets.tcl
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.sdc $(RENAME_RESULTS)/
 

@@ -18,7 +18,6 @@ if {$renamed == 0} {
 }
 
 write_db $::env(RENAME_OUT)/6_final.odb
-write_def $::env(RENAME_OUT)/6_final.def
 
 # Cells without a Liberty view (fill) stay out of the netlist, as in the
 # flow's own final netlist

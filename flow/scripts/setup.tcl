@@ -221,13 +221,17 @@ proc slack_summary {slacks} {
 
 # Up to run 020 the clock and reset scripts gave a new buffer's output net
 # the buffer's own name, which a Verilog netlist cannot hold twice. Such
-# nets get the suffix _out, and the count is returned.
+# nets get the suffix _out, and the count is returned. A rename refused
+# because the new name is taken leaves the clash in place, so it stops.
 proc rename_nets_named_after_cells {} {
   set block [ord::get_db_block]
   set renamed 0
   foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-      $net rename "[$net getName]_out"
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      if {![$net rename ${name}_out]} {
+        error "net $name cannot be renamed, since ${name}_out already exists"
+      }
       incr renamed
     }
   }
