@@ -350,18 +350,27 @@ ci-place                  place, then check-floorplan, check-constraints and ear
 ========================  ============================================================
 
 The ``eco`` target repairs the routed layout of the base variant with
-extracted parasitics (OpenRCX). Slew and load are repaired first, then hold
+extracted parasitics (OpenRCX), written as a SPEF and read back at each
+corner with capacitance scaled as sign-off scales it (1.12 at the slow
+corner, 0.88 at the fast one), since the extraction by itself annotates no
+timing corner. Slew and load are repaired first, then hold
 at the fast corner with a margin of 50 ps. Setup is repaired by sizing and
 pin swaps only (``ECO_SETUP_ARGS``), which add no cells, since a repair with
 buffering did not end on a layout that missed setup by far. Cells that the repair neither
 added nor resized are locked while the new ones are legalised, and only the
-nets whose pins changed or moved are routed again, followed by one round of
-antenna repair if the router leaves a violation. Nets that share a name
+nets whose pins changed or moved are routed again, with the nets whose
+stored wiring has a point with a wire extension (the router misreads a turn
+into such a point, DRT-1010), followed by one round of antenna repair if the
+router leaves a violation. Only nets without wires keep their global-route
+guides, so that the router does not route the others again. Nets that share a name
 with a cell, which layouts up to run 020 hold, are renamed. The result is
 finished (``do-finish``, ``do-gds``) as the variant ``eco``. ``make
 signoff`` signs off the base variant unless ``SIGNOFF_VARIANT=eco`` is
-given, since the ECO's detailed route stopped on wires that the router had
-written itself (DRT-1010, run 021). The flow has no spare cells, so an ECO
+given, since the ECO's detailed route has not yet routed a layout: it
+stopped on wires that the router had written itself in run 021 (DRT-1010),
+and in runs 024 and 026 had about 475,000 violations at 30% of its first
+iteration, where the routing stage has 8,528 (run record "Runs 023 to 027",
+section 4). The flow has no spare cells, so an ECO
 moves cells and is not metal-only.
 
 Global routing does no timing repair of its own. In run 013 its design
@@ -376,7 +385,10 @@ every remaining violation again, so the routing stage does none.
 Before global routing an sg13g2_antennanp is placed beside every SRAM input
 that a tie cell does not hold and beside every gate that an SRAM output
 drives, since the flow sees an SRAM only through its abstract. Global routing
-derates Metal2 by 65%, Metal3 by 50% and the upper layers by 15%. With the
+derates Metal2 by 65%, Metal3 by 50%, Metal4 and Metal5 by 15%, and
+TopMetal1 not at all, since it is the only layer that crosses an SRAM row
+north to south and its third track in a gcell keeps the crossing nets over
+the banks (commit 1675ac9, run 025). With the
 opening in row N it ends with 58 overflows after 30 extra iterations (run
 020), most of them in the south band under bank 7, where scheduler pins run
 sideways to a channel. Every global route of the stage allows that overflow,

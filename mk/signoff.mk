@@ -5,7 +5,7 @@
 SIGNOFF_OUT     := build/signoff/full
 
 # The layout signed off is the routing stage's own (base) until the ECO
-# routes its changes, which it did not in run 021 (DRT-1010).
+# routes its changes, which it did not in runs 021, 024 and 026.
 # SIGNOFF_VARIANT=eco signs off the ECO's layout instead.
 SIGNOFF_VARIANT ?= base
 SIGNOFF_LAYOUT  := $(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),eco,gds)

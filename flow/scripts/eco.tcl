@@ -10,7 +10,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 source $::env(FLOW_SCRIPTS)/route_capacity.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+annotate_extracted_parasitics $::env(RCX_RULES) $::env(ECO_RESULTS)/eco_before.spef
 
 # The port budgets count from the built tree
 set ::clock_tree_built 1
@@ -117,6 +117,13 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
+set extended 0
+foreach net [nets_with_extended_points] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $changed [$net getName]]} {
+    dict set changed [$net getName] $net
+    incr extended
+  }
+}
 set rerouted 0
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -125,11 +132,27 @@ dict for {name net} $changed {
   }
   incr rerouted
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rerouted nets routed again"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $rerouted nets routed again ($extended of them for their extended points only)"
 
 # A few extra iterations only: the overflow that the first route left at
 # SRAM row N is still there, and the changed nets are few.
 global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# The router routes every net that has guides, and every net of the layout
+# has them from the routing stage, so it would route each net again over the
+# wires that it keeps: its track assignment took 1,033,699 wires in run 024
+# and 50,999 with only the nets without wires guided (run 026). Both runs
+# still had about 475,000 violations at 30% of the first iteration (cause
+# not found), and the ECO's route is open.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    $net clearGuides
+  } elseif {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+puts "ECO: $guided nets keep their guides"
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
@@ -151,7 +174,7 @@ check_placement -verbose
 
 puts "ECO: [rename_nets_named_after_cells] nets renamed"
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+annotate_extracted_parasitics $::env(RCX_RULES) $::env(ECO_RESULTS)/eco_after.spef
 report_state "After the repair (extracted, slow setup, fast hold)"
 
 write_db $::env(ECO_RESULTS)/5_route.odb

@@ -183,6 +183,39 @@ proc read_corner_libraries {} {
 }
 
 # ----------------------------------------------------------------------------
+# Parasitics of the routed layout
+# ----------------------------------------------------------------------------
+
+# extract_parasitics annotates no timing corner by itself: the SPEF is
+# written and read back at each corner. Capacitance is scaled as sign-off's
+# own SPEF scales it (C_UNIT 1.12 at the slow corner, maximum RC, and 0.88 at
+# the fast corner, minimum RC, in run 022). The caller defines the
+# extraction corner once.
+proc annotate_extracted_parasitics {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set copy "[file rootname $spef]_$corner.spef"
+    set in [open $spef r]
+    set out [open $copy w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      error "$spef has no line *C_UNIT 1 PF to scale"
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Endpoint slack
 # ----------------------------------------------------------------------------
 
@@ -236,4 +269,38 @@ proc rename_nets_named_after_cells {} {
     }
   }
   return $renamed
+}
+
+# ----------------------------------------------------------------------------
+# Stored wiring
+# ----------------------------------------------------------------------------
+
+# Nets whose stored wiring has a point with a wire extension. The router
+# writes such points where it reaches an SRAM pin or a port, and when an ECO
+# reads the layout back it joins a segment that ends on one with the segment
+# before it, and refuses the result as non-orthogonal (DRT-1010). In run 021
+# the 80 nets it refused were all among the 3,595 nets of run 020's layout
+# that have such a point, and none had a segment that was really oblique.
+# Their wiring is removed, so that the router lays it again.
+proc nets_with_extended_points {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
 }
