@@ -388,13 +388,15 @@ drives, since the flow sees an SRAM only through its abstract. Global routing
 derates Metal2 by 65%, Metal3 by 50%, Metal4 and Metal5 by 15%, and
 TopMetal1 not at all, since it is the only layer that crosses an SRAM row
 north to south and its third track in a gcell keeps the crossing nets over
-the banks (commit 1675ac9, run 025). With the
-opening in row N it ends with 58 overflows after 30 extra iterations (run
+the banks (commit 1675ac9, run 025). With the opening in row N and two
+TopMetal1 tracks it ended with 58 overflows after 30 extra iterations (run
 020), most of them in the south band under bank 7, where scheduler pins run
-sideways to a channel. Every global route of the stage allows that overflow,
-which is left to detailed routing. Detailed routing stops after twenty
-iterations. In run 020 it took 78 minutes at 12 threads and left five
-violations, all in that spot of the south band.
+sideways to a channel; with three it ends with none, in 9 minutes (run 027).
+Every global route of the stage allows overflow, which is left to detailed
+routing. Detailed routing stops after twenty iterations. In run 027 it took
+100 minutes at 12 threads, on a machine that ran other jobs beside it, and
+left five shorts between scheduler nets in that spot of the south band, as
+run 020 did.
 
 The floorplan check holds the placed design to these targets: starting
 utilization 52% within 1.5 points, placed utilization at most 62% overall

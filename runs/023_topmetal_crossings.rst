@@ -106,7 +106,7 @@ estimate to -1.948 ns. Hold repair added 37 buffers.
 The router's refusal of its own wires (DRT-1010 in run 021) comes from the
 way it reads a stored wire: where a path turns and the point after the turn
 carries a wire extension, it joins the segment before the turn with the one
-after it. All 80 nets that it refused in run 021 are among the 3,576 nets of
+after it. All 80 nets that it refused in run 021 are among the 3,595 nets of
 run 020's layout that have such a point, and none of the 119,042 nets has a
 stored segment that is really oblique. The ECO removes the wiring of those
 nets as well, so that the router lays it again. Run 024 passed the point
@@ -121,3 +121,92 @@ net again: each net of the layout still has its guides from the routing
 stage, and the router routes every net that has guides, over the wires that
 the net already has. The ECO now clears the guides of every net that keeps
 its wires (run 026).
+
+Run 026 repeated run 024 with the guides cleared. Its track assignment took
+50,999 wires, and its first iteration still had 476,745 violations at 30%,
+so the guides were not the cause, and it was stopped too. A detailed route
+of run 020's database without any change, started to read the kinds of
+those violations, was stopped before its first iteration ended, so that
+run 027 and the CI dry run had the cores. Why the router finds so many
+violations in a layout that it wrote itself is not known, and the ECO has
+not yet routed a layout.
+
+5 Release run 027
+=================
+
+Run 027 took commit 1675ac9 from the RTL to GDS in 2 hours 42 minutes and
+through the whole sign-off and the project's own checks in 3 hours 41
+minutes. Up to the tree stage it equals runs 020 and 023 (clk_core -0.133 ns
+after the tree's repair). Global routing took 9 minutes (the stage 20, with
+pin access) and ended with no overflow::
+
+   TopMetal1         292079         34345           11.76%             0 /  0 /  0
+   Total          3268241       1356816           41.52%             0 /  0 /  0
+
+Its clock report read clk_core at -2.164 ns (309 endpoints, TNS -87.3 ns)
+where run 020's read -3.809 ns (1,870 endpoints, TNS -3,365 ns). Detailed
+routing took 100 minutes at 12 threads, while a CI dry run and the stopped
+detailed route above shared the machine, and its violations fell as below.
+
+=========  ==========  ==========
+Iteration  Run 020     Run 027
+=========  ==========  ==========
+0          52,329      52,030
+1          11,402      11,196
+2          9,962       9,496
+3          810         708
+5          308         141
+10         75          58
+19         5           5
+=========  ==========  ==========
+
+The five violations left are shorts between ``sch_q_ready`` nets at x 3,949
+to 3,960 um and y 48 to 58 um, over the south edge of bank 7, as in run
+020. Sign-off of run 027 against run 022 (run 020's layout, renamed):
+
+===========  ==============================================  ==============================
+Check        Run 027                                         Run 022
+===========  ==============================================  ==============================
+rtl, equiv,  pass (the pending rows of run 020 are now       pass
+structure,   stale and were removed)
+crossings,
+gatesim,
+parasitics
+power, ir    110.8 mW, 0.116% drop on VDD, 0.094% on VSS     112.1 mW, 0.116%, 0.101%
+setup        -3.546 ns slow (2,045 endpoints), +1.189 ns     -5.048 ns slow (3,942),
+             typical, +2.274 ns fast                         -0.345 ns typical
+hold         -0.129 ns fast (15 endpoints), -0.220 ns slow   -0.179 ns fast (86)
+             (3); shift mode -2.961 ns slow (1,055)          shift -3.258 ns (998)
+electrical   257 pins over slew (worst 5.254 ns), 79 over    750 over slew (7.92 ns),
+             load (701.5 fF), slow corner                    237 over load
+clocks       clock slew 384 ps typical (24 pins), shift      426 ps (42 pins), 2.408 ns
+             port skew 2.361 ns
+antenna      425 nets over 200 (worst 8,296.47, scan_mode)   461 nets (worst 2,263.62)
+routing      5 shorts under bank 7                           5 violations, same place
+lvs          1 short (three sch_q_ready nets)                2 shorts, same place
+drc          main rules: no marker                           3 TM1.b markers
+wire         9,907 mm                                        10,406 mm
+===========  ==============================================  ==============================
+
+The worst setup path of run 027 starts at a group's FIFO read pointer
+(``g_group[1].ingress_fifo.rd_select[3]``) and ends at bank 3's last-word
+register. The own checks ran on run 027's layout: scan shift passed all
+eight chains (2,145 to 3,091 registers), the four-state simulation found no
+unknown control output, the outline (51.9%, 4.0:1) and TopMetal2 checks
+passed, and clock slew is not applicable. The clock check failed on
+clk_core at the slow corner (2.836 to 3.692 ns, skew 0.857 ns) and on every
+clock in shift mode at the slow corner, where latency counts from clk_scan.
+The reset check passed in func mode and failed on removal in shift mode at
+the fast corner (-0.004 ns from rst_core_n, -0.051 ns from rst_pga_n,
+-0.011 ns from rst_pgb_n).
+
+6 Open
+======
+
+Setup still misses by 3.5 ns at the slow corner, and slew and load by far on
+a few hundred pins, none of which the tree stage's repair saw before
+routing. The ECO, which repairs them on the routed layout with sign-off's
+parasitics, reads the layout correctly now but cannot route it (section 4).
+Repair at global routing (the flow's incremental repair, left off since run
+013) is the other way, now that global routing itself takes 9 minutes. The
+scheduler pins under bank 7 need a place from which they reach a channel.

@@ -37,8 +37,13 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 018  e911c66     DRT, cut   -9.347  -7,461       -0.139     347       671, cut    n/a   80,950 (20,945)
 019  801f4ef     GRT, cut   -0.310  -5.9         +0.048     368       not routed  n/a   not read
 020  b55b551     sign-off   -4.644  -6,162       -0.037     58        5           n/a   not read
-021  a9352eb     ECO, cut   +1.701  0            -0.110     58        not routed  n/a   not read
+021  a9352eb     ECO, cut   -       not read     not read   58        not routed  n/a   not read
 022  fc1972b     sign-off   -5.048  -6,535       -0.179     58        5           n/a   not read
+023  673a4b9     GRT, cut   -3.809  -3,365       -0.052     58        not routed  n/a   not read
+024  none        ECO, cut   -4.643  -6,062       -0.037     58        cut         n/a   not read
+025  none        GRT        -1.067  -34          not read   0         not routed  n/a   not read
+026  none        ECO, cut   -4.643  -6,062       -0.037     58        cut         n/a   not read
+027  1675ac9     sign-off   -3.546  -1,130       -0.129     0         5           n/a   81,183 (20,945)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -65,5 +70,13 @@ is the release run of commit 801f4ef, the first of the current RTL, whose WNS an
 stage, stopped at the end of global routing for run 020. Run 020 is the first whole ``make signoff``, on a clean clone
 of commit b55b551, whose figures are those of the sign-off run, in which 2,973 nets had no parasitics because
 nets shared their cells' names. Run 021 is the ECO on run 020's routed database, whose figures are those of its
-own extraction before the repair; it stopped in detailed routing. Run 022 is the sign-off of run 020's layout
-with those nets renamed (variant named, same GDS). Hold is the worst of the fast corner in func mode.
+own extraction before the repair, which the ECO did not annotate, so the timing read then had no wires and
+is not given; it stopped in detailed routing. Run 022 is the sign-off of run 020's layout
+with those nets renamed (variant named, same GDS). Runs 023 to 027 are in record 023. Run 023 is the release run of
+commit 673a4b9, stopped at the start of detailed routing, whose figures are those of its global-route stage and equal
+run 020's. Runs 024 and 026 are ECOs of the working tree on run 020's routed database, whose figures are those of
+their extraction before the repair; both were stopped in the first iteration of their detailed route. Run 025 is a
+set of global-route trials on run 020's database of that stage, whose figures are those of the trial that the flow
+adopted (TopMetal1 not derated, read with ``estimate_parasitics -global_routing``). Run 027 is the release run of
+commit 1675ac9, a whole ``make signoff`` on a clean clone, whose figures are those of its sign-off (TNS is the sum
+over the failing endpoints of all path groups at the slow corner). Hold is the worst of the fast corner in func mode.

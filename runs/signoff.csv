@@ -10,10 +10,11 @@ kahayan_sbm,core_area_um2,5.14382e+06
 kahayan_sbm,die_area_um2,5.23557e+06
 kahayan_sbm,excepted_endpoints,3334
 kahayan_sbm,exceptions,19
-kahayan_sbm,hold_slack_ns,-2.27938
+kahayan_sbm,hold_slack_ns,-2.96129
 kahayan_sbm,max_delays_ns,8
 kahayan_sbm,period_ns,8.695
-kahayan_sbm,setup_slack_ns,-4.64346
+kahayan_sbm,power_mw,110.806
+kahayan_sbm,setup_slack_ns,-3.54639
 kahayan_sbm,synth_cells,169539
 kahayan_sbm,timed_endpoints,110909
-kahayan_sbm,wire_length_um,1.04065e+07
+kahayan_sbm,wire_length_um,9.9067e+06

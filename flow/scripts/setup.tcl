@@ -276,9 +276,10 @@ proc rename_nets_named_after_cells {} {
 # ----------------------------------------------------------------------------
 
 # Nets whose stored wiring has a point with a wire extension. The router
-# writes such points where it reaches an SRAM pin or a port, and when an ECO
-# reads the layout back it joins a segment that ends on one with the segment
-# before it, and refuses the result as non-orthogonal (DRT-1010). In run 021
+# writes such points, among other places, where it reaches an SRAM pin or a
+# port, and when an ECO reads the layout back it joins a segment that ends on
+# one with the segment before it, and refuses the result as non-orthogonal
+# (DRT-1010). In run 021
 # the 80 nets it refused were all among the 3,595 nets of run 020's layout
 # that have such a point, and none had a segment that was really oblique.
 # Their wiring is removed, so that the router lays it again.

@@ -8,77 +8,79 @@ IHP SG13G2 with the kit's standard cells and ten SRAM macros, with a core clock 
 
 ![Final layout](doc/images/final.png)
 
-The picture shows the metal layers of run 020's GDS, drawn by `make final-image`: the north band with the group
+The picture shows the metal layers of run 027's GDS, drawn by `make final-image`: the north band with the group
 logic, SRAM row N with its opening at the east end, the spine, SRAM row S and the thin south band. The MAC row abuts
 the north edge and the scheduler the south edge.
 
 ## Status
 
-The design is **not signed off**. Run 020, `make signoff NUM_CORES=12 THREADS=12` on a clean clone of commit b55b551,
-went from the RTL to GDS in 2 hours 23 minutes and then ran the whole sign-off in both modes at all corners. Its
-report covers every check but fails in many, listed in signoff/pending. Every check that reads the netlist stopped
-because the clock and reset scripts had named nets after their cells. Commit a9352eb fixes the names for later
-runs. DRC has no result in it: the kit's extra rules were stopped after 72 minutes, which lost the main rules' result
-too. The main rules alone found 3 markers in the same GDS (run 022). The own checks that `make signoff` ran next (4 hours 26 minutes from the start) could not build that netlist
-for their two simulations, and their timing read the flow's parasitics of it, so their figures are not used here.
-Run 022 renamed the nets of
-run 020's layout (`make rename-nets`, same GDS), signed that off and ran the project's own checks on it. Its
-figures are those of the layout below. runs/signoff.csv holds the figures that run 020 recorded (`signoff run
---record`). Runs 019 to 022 are in runs/019_row_n_opening.rst, and every miss is listed in signoff/pending.
+The design is **not signed off**. Run 027, `make signoff NUM_CORES=12 THREADS=12` on a clean clone of commit 1675ac9,
+went from the RTL to GDS in 2 hours 42 minutes and then ran the whole sign-off in both modes at all corners and the
+project's own checks, 3 hours 41 minutes in all. Every check of the sign-off has a result, DRC with the main rules
+included. Its verdict is SIGNOFF FAIL: timing, slew and load, clock slew and shift-mode port skew, antenna, five
+routing shorts, one LVS short and the mutant bar miss, and are listed in signoff/pending with run 027's figures.
+Nine further checks (rtl, equiv, structure, crossings, gatesim, parasitics, power, ir, drc) failed in that run only
+because their pending rows, written for run 020, no longer matched a fault; those rows are removed in the commit
+that follows the run, and each of those checks passed in it. runs/signoff.csv holds the figures that run 027
+recorded (`signoff run --record`). Runs 023 to 027 are in the run record "Runs 023 to 027: nets round row N, and the
+ECO's routing", and every run in the table of flow runs (runs/).
 
-The RTL was frozen at commit 7962d89 (doc/specification.rst, section 7.5). One change followed, for a failing test:
-the bank mapper counted a withdrawn choice twice against a port limit (commit 071e116). Runs 019 to 022 hold it.
+Commit 1675ac9 gives global routing the third TopMetal1 track of each gcell. TopMetal1 is the only layer that
+crosses an SRAM row north to south, and with two tracks the negotiation had moved every crossing of bank 3 round the
+east end of row N, so nets of 290 um got routes of over 2 mm. Against run 020 (figures of its renamed layout, run
+022), global routing ends with no overflow (58 before) in 9 minutes (24), and setup at the slow corner went from
+-5.048 to -3.546 ns, with 2,045 failing endpoints in place of 3,942; typical-corner setup now passes.
 
-The bench, coverage and mutant figures come from the clean CI dry run of commit b55b551 (rc 0, 25 min 20 s on a
-loaded machine), and equal those of run 020's sign-off. Commit 487ce2f, which adds records, the pending list and
-the sign-off configuration to the flow of those runs, passed its own clean CI dry run with the same figures (rc 0,
-19 min 46 s).
+The RTL was frozen at commit 7962d89 (specification, section 7.5). One change followed, for a failing test:
+the bank mapper counted a withdrawn choice twice against a port limit (commit 071e116). Runs 019 to 027 hold it.
+
+The bench, coverage and mutant figures come from the clean CI dry run of commit 913c5a4 (rc 0, 28 min 55 s on a
+machine that ran a release run beside it), and equal those of run 027's sign-off, but for the control draw of the
+mutants (16 of 20 in CI, 15 of 20 in the sign-off run, whose draw sets one mutant aside by rule).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items | `make ci`, commit b55b551 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items | `make ci`, commit 913c5a4 |
 | Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate |
 | Cells out per 4 core cycles (saturate) | at least 2.0 | 2.12 | bench run saturate |
 | Express cut-through latency, back-to-back beats | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency |
 | Express cut-through latency, one beat every 4 group cycles | at most 30 core cycles | 46.92 (open) | bench run latency_spaced |
-| Coverage, lines and branches | 90% each | 99.87% of lines, 99.12% of branches, no exclusion | `make ci`, commit b55b551 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control 16 of 20 | `make ci`, commit b55b551 |
-| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 81,183 (169,539 with buffers and ties), passes | sign-off, run 022 |
-| Starting utilization | 52% | 51.9% (placed 55.9%, north band 64.6%) | `make ci`, commit b55b551 |
-| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um, die 4,556.16 x 1,149.12 um) | `make ci`, commit b55b551 |
-| Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,091 registers, no mismatch | own check scan-shift, run 022 |
-| Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 022 |
-| Shapes on TopMetal2 | none | none | own check top-metal, run 022 |
-| Global route overflow | 0 | 58 after 30 extra iterations, in the south band under bank 7 (open) | run 020 |
-| Detailed route violations | 0 | 5 after 20 iterations, same place (open) | run 020 |
-| Setup WNS, slow / typical corner, func | 0 | -5.048 ns, 3,942 endpoints / -0.345 ns, 40 endpoints (open) | sign-off, run 022 |
-| Hold WNS, fast corner, func / shift | 0 | -0.179 ns, 86 endpoints / -3.258 ns at the slow corner, 998 endpoints (open) | sign-off, run 022 |
-| Slew and load, slow corner | Liberty limits | 750 pins over slew (worst 7.92 ns), 237 over capacitance (open) | sign-off, run 022 |
-| Antenna | no net over the ratio | 461 nets over, no repair yet (open) | sign-off, run 022 |
-| DRC, LVS | clean | main rules: 3 TM1.b markers (TopMetal1 space) at x 3,922 um, where the routing violations lie; LVS 2 shorts there too (open) | sign-off, run 022 (DRC alone, same GDS) |
-| Static IR drop | 3% per rail | 0.116% on VDD, 0.101% on VSS (112.1 mW, typical corner) | sign-off, run 022 |
-| Final netlist against the RTL, gate-level bench | equal, all pass | 20,984 registers and 162 outputs proved equal; 24 of 24 gate-level runs pass | sign-off, run 022 |
-| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.98 to 3.88 ns, skew 0.90 ns at the slow corner (open); clk_pga 1.74 to 2.03 ns, 0.29 ns; clk_pgb 1.84 to 2.10 ns, 0.26 ns; in shift mode at the slow corner, counted from clk_scan, every clock is over (open) | own check clock-tree, run 022 |
-| Recovery, removal | met | met in func at both corners (worst recovery +3.731 ns, removal +0.345 ns); shift removal from rst_pga_n and rst_pgb_n -0.047 and -0.012 ns at the fast corner (open) | own check reset-timing, run 022 |
+| Coverage, lines and branches | 90% each | 99.87% of lines, 99.12% of branches, no exclusion | `make ci`, commit 913c5a4 |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control 16 of 20 | `make ci`, commit 913c5a4 |
+| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 81,183 (169,539 with buffers and ties), passes | sign-off, run 027 |
+| Starting utilization | 52% | 51.9% (placed 55.9%, north band 64.6%) | `make ci`, commit 913c5a4; own check outline, run 027 |
+| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um, die 4,556.16 x 1,149.12 um) | own check outline, run 027 |
+| Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,091 registers, no mismatch | own check scan-shift, run 027 |
+| Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 027 |
+| Shapes on TopMetal2 | none | none | own check top-metal, run 027 |
+| Global route overflow | 0 | 0 after 30 extra iterations | run 027 |
+| Detailed route violations | 0 | 5 shorts after 20 iterations, between scheduler nets under bank 7 (open) | run 027 |
+| Setup WNS, slow / typical corner, func | 0 | -3.546 ns, 2,045 endpoints (open) / +1.189 ns | sign-off, run 027 |
+| Hold WNS, fast corner, func / shift | 0 | -0.129 ns, 15 endpoints / -2.961 ns at the slow corner, 1,055 endpoints (open) | sign-off, run 027 |
+| Slew and load, slow corner | Liberty limits | 257 pins over slew (worst 5.254 ns), 79 over capacitance (worst 701.5 fF) (open) | sign-off, run 027 |
+| Antenna | no net over the ratio | 425 nets over, no repair yet (open) | sign-off, run 027 |
+| DRC, LVS | clean | DRC main rules: no marker; LVS: 1 short between three scheduler nets at the routing shorts (open) | sign-off, run 027 |
+| Static IR drop | 3% per rail | 0.116% on VDD, 0.094% on VSS (110.8 mW, typical corner) | sign-off, run 027 |
+| Final netlist against the RTL, gate-level bench | equal, all pass | 20,984 registers and 162 outputs proved equal to the RTL; 24 of 24 gate-level runs pass | sign-off, run 027 |
+| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.84 to 3.69 ns, skew 0.86 ns at the slow corner (open); clk_pga 1.73 to 2.00 ns, 0.27 ns; clk_pgb 1.76 to 2.07 ns, 0.30 ns; in shift mode at the slow corner, counted from clk_scan, every clock is over (open) | own check clock-tree, run 027 |
+| Recovery, removal | met | met in func at both corners; shift removal at the fast corner -0.004, -0.051 and -0.011 ns from rst_core_n, rst_pga_n and rst_pgb_n (open) | own check reset-timing, run 027 |
 
 The throughput figures exceed 2.0 because the saturate mix holds 65-byte frames, whose 1-byte last cells take
 less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and two readers.
 
 ## Open items
 
-- Setup at the slow corner misses by 5.05 ns on 3,942 endpoints at sign-off, and 750 pins are over their slew limit,
-  up to 7.9 ns. The worst path has a two-pin net from the north band, over bank 3, into the spine, with 511 fF on
-  a small gate, so nets that cross an SRAM row where only TopMetal1 runs over it appear to take long detours that
-  the placement estimate (-0.133 ns after the tree) does not see. The global-route stage's clock report, which
-  reads -3.809 ns, points the same way. The flow's own extraction in the ECO read +1.70 ns, and that difference is
-  not explained.
-- Hold misses at every corner. The ECO, which repairs hold and antennas after routing, stopped in its detailed
-  route on wires that the router had written itself (DRT-1010, run 021), so no repaired layout exists.
-- Shift mode misses hold between the domains, which all run on clk_scan there, and its port skew is 1.95 ns against
-  1.2 ns.
-- Five routing violations and two LVS shorts remain in the south band under bank 7, where scheduler pins run
-  sideways to a channel.
-- 461 nets break the antenna rule, since neither routing nor the ECO has repaired antennas yet.
+- Setup at the slow corner misses by 3.55 ns on 2,045 endpoints at sign-off, and 257 pins are over their slew limit,
+  up to 5.3 ns. The tree stage's repair works on placement estimates, global routing does no repair, and the ECO
+  that repairs the routed layout cannot yet route it: in runs 024 and 026 its detailed route found about 475,000
+  violations in its first iteration, in a layout that the router had written itself, for a reason not found. Its
+  timing now reads the extracted parasitics at both corners (run 021's +1.70 ns was timing without wires).
+- Hold misses at every corner for the same reason, and shift mode misses hold between the domains, which all run on
+  clk_scan there; its port skew is 2.36 ns against 1.2 ns.
+- Five routing shorts and one LVS short remain in the south band under bank 7, where scheduler pins run sideways to a
+  channel.
+- 425 nets break the antenna rule, since neither routing nor the ECO has repaired antennas yet.
+- clk_core's insertion delay (up to 3.69 ns) and skew (0.86 ns) at the slow corner are over their limits.
 - Mutants: 24 of 30 caught against a bar of 26 (listed in signoff/pending). Probes over 108 bench runs met none of
   the six survivors in a case that the ports can tell apart.
 - The express latency goal is met only with back-to-back beats. The latency_spaced run reads 46.92 core cycles for a
@@ -87,7 +89,7 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
   port. It needs a ready for each port and class, which changes the interface.
 - The synthesis gives about 81,000 cells, about 2.5 times the planned 32,000. The sign-off size check passes, with a
   ceiling of 96,000.
-- CI takes 19 to 25 minutes against an aim of 20, depending on the load of the machine.
+- CI takes 19 to 29 minutes against an aim of 20, depending on the load of the machine.
 
 ## Use
 
