@@ -34,21 +34,22 @@ east end of row N, so nets of 290 um got routes of over 2 mm. Against run 020 (f
 The RTL was frozen at commit 7962d89 (specification, section 7.5). One change followed, for a failing test:
 the bank mapper counted a withdrawn choice twice against a port limit (commit 071e116). Runs 019 to 027 hold it.
 
-The bench, coverage and mutant figures come from the clean CI dry run of commit 913c5a4 (rc 0, 28 min 55 s on a
-machine that ran a release run beside it), and equal those of run 027's sign-off, but for the control draw of the
-mutants (16 of 20 in CI, 15 of 20 in the sign-off run, whose draw sets one mutant aside by rule).
+The bench, coverage and mutant figures come from the clean CI dry run of commit 897bfc9 (rc 0, 23 min 7 s), and
+equal those of run 027's sign-off. The sign-off command now sets one mutant of the draw aside by rule (port_full bit 2
+of port 6) and draws another in its place, and the control draw catches 15 of 20 (bar 14). Commit 913c5a4, the last
+to change the flow's code, passed its own clean CI dry run (rc 0, 28 min 55 s, with run 027 beside it).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items | `make ci`, commit 913c5a4 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items | `make ci`, commit 897bfc9 |
 | Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate |
 | Cells out per 4 core cycles (saturate) | at least 2.0 | 2.12 | bench run saturate |
 | Express cut-through latency, back-to-back beats | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency |
 | Express cut-through latency, one beat every 4 group cycles | at most 30 core cycles | 46.92 (open) | bench run latency_spaced |
-| Coverage, lines and branches | 90% each | 99.87% of lines, 99.12% of branches, no exclusion | `make ci`, commit 913c5a4 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control 16 of 20 | `make ci`, commit 913c5a4 |
+| Coverage, lines and branches | 90% each | 99.87% of lines, 99.12% of branches, no exclusion | `make ci`, commit 897bfc9 |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control 15 of 20 | `make ci`, commit 897bfc9 |
 | Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 81,183 (169,539 with buffers and ties), passes | sign-off, run 027 |
-| Starting utilization | 52% | 51.9% (placed 55.9%, north band 64.6%) | `make ci`, commit 913c5a4; own check outline, run 027 |
+| Starting utilization | 52% | 51.9% (placed 55.9%, north band 64.6%) | `make ci`, commit 897bfc9; own check outline, run 027 |
 | Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um, die 4,556.16 x 1,149.12 um) | own check outline, run 027 |
 | Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,091 registers, no mismatch | own check scan-shift, run 027 |
 | Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 027 |
@@ -82,14 +83,16 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 - 425 nets break the antenna rule, since neither routing nor the ECO has repaired antennas yet.
 - clk_core's insertion delay (up to 3.69 ns) and skew (0.86 ns) at the slow corner are over their limits.
 - Mutants: 24 of 30 caught against a bar of 26 (listed in signoff/pending). Probes over 108 bench runs met none of
-  the six survivors in a case that the ports can tell apart.
+  the six survivors of the earlier draw in a case that the ports can tell apart; five of them remain, and the sixth,
+  set aside by the sign-off command, gave way to the removed reset of reader 0's queue_index, which nothing reads
+  before a lookup writes it (reasoned, not proved).
 - The express latency goal is met only with back-to-back beats. The latency_spaced run reads 46.92 core cycles for a
   port that delivers one beat every four group cycles (second review, case 2; listed in signoff/pending).
 - One egress tready serves every port and class of a group (second review, case 1), which can deadlock a preempted
   port. It needs a ready for each port and class, which changes the interface.
 - The synthesis gives about 81,000 cells, about 2.5 times the planned 32,000. The sign-off size check passes, with a
   ceiling of 96,000.
-- CI takes 19 to 29 minutes against an aim of 20, depending on the load of the machine.
+- CI takes 19 to 29 minutes against an aim of 20 (23 min 7 s for commit 897bfc9), depending on the load of the machine.
 
 ## Use
 
@@ -112,7 +115,7 @@ flow from RTL through global and detailed placement with the project's own floor
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and the same on a spoiled copy, which must fail |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make gds` | later flow stages, with the project's own clock trunks and reset trees |
-| `make eco` | repair of the routed layout (slew, load, hold, setup by sizing), finished to GDS as the variant eco |
+| `make eco` | repair of the routed layout (slew, load, hold, setup by sizing), finished to GDS as the variant eco; its detailed route does not yet finish (Open items) |
 | `make final-image` | a picture of the final GDS's metal layers (KLayout) |
 | `make report-place`, `make report-clock` | slack at placement, and clock latency and reset slack of the tree stage |
 | `make signoff` | the flow to GDS, then the whole sign-off run and the project's own layout checks on it (the ECO's layout with `SIGNOFF_VARIANT=eco`) |
