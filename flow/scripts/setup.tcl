@@ -194,24 +194,29 @@ proc read_corner_libraries {} {
 proc annotate_extracted_parasitics {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set copy "[file rootname $spef]_$corner.spef"
-    set in [open $spef r]
-    set out [open $copy w]
-    set scaled 0
-    while {[gets $in line] >= 0} {
-      if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-        set line "*C_UNIT $scale PF"
-        set scaled 1
-      }
-      puts $out $line
+  set scales {slow 1.12 fast 0.88}
+  set in [open $spef r]
+  set outs {}
+  dict for {corner scale} $scales {
+    dict set outs $corner [open "[file rootname $spef]_$corner.spef" w]
+  }
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    set unit [expr {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]}]
+    dict for {corner out} $outs {
+      puts $out [expr {$unit ? "*C_UNIT [dict get $scales $corner] PF" : $line}]
     }
-    close $in
+    set scaled [expr {$scaled || $unit}]
+  }
+  close $in
+  dict for {corner out} $outs {
     close $out
-    if {!$scaled} {
-      error "$spef has no line *C_UNIT 1 PF to scale"
-    }
-    read_spef -corner $corner $copy
+  }
+  if {!$scaled} {
+    error "$spef has no line *C_UNIT 1 PF to scale"
+  }
+  dict for {corner out} $outs {
+    read_spef -corner $corner "[file rootname $spef]_$corner.spef"
   }
 }
 
@@ -279,18 +284,18 @@ proc rename_nets_named_after_cells {} {
 # writes such points, among other places, where it reaches an SRAM pin or a
 # port, and when an ECO reads the layout back it joins a segment that ends on
 # one with the segment before it, and refuses the result as non-orthogonal
-# (DRT-1010). In run 021
-# the 80 nets it refused were all among the 3,595 nets of run 020's layout
-# that have such a point, and none had a segment that was really oblique.
-# Their wiring is removed, so that the router lays it again.
+# (DRT-1010). In run 021 the 80 nets it refused were all among the 3,595
+# nets of run 020's layout that have such a point, and none had a segment
+# that was really oblique. Their wiring is removed, so that the router lays
+# it again.
 proc nets_with_extended_points {} {
   set found {}
+  set decoder [odb::dbWireDecoder]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
     }
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     while {1} {
       set op [$decoder next]
