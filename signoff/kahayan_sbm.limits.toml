@@ -93,3 +93,7 @@ min    = 2.0
 [[goal]]
 figure = "bench_max_express_latency_cycles"   # uncontended cut-through, worst frame
 max    = 30
+
+[[goal]]
+figure = "die_area_um2"                       # outline at RTL freeze: 4,556.16 x 1,149.12 um, 52% at the start
+max    = 5236000
