@@ -47,12 +47,11 @@ export REMOVE_ABC_BUFFERS             =  1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core script replaces these with an outline at START_UTILIZATION of
-# the synthesised netlist. The north band takes NORTH_BAND_SHARE of the
-# height between the south band and the two SRAM rows (doc/physical.rst).
-export DIE_AREA                       =  0 0 4269.12 1077.30
-export CORE_AREA                      =  10.08 7.56 4259.04 1069.74
-export START_UTILIZATION              =  0.52
+# The outline is frozen with the RTL (die 4,556.16 x 1,149.12 um, core
+# 4,536.00 x 1,134.00 um of 300 rows and 9,450 sites). The north band takes
+# NORTH_BAND_SHARE of the height between the south band and the two SRAM rows.
+export DIE_AREA                       =  0 0 4556.16 1149.12
+export CORE_AREA                      =  10.08 7.56 4546.08 1141.56
 export NORTH_BAND_SHARE               =  0.60
 export SOUTH_BAND_HEIGHT              =  30
 
@@ -67,7 +66,6 @@ export MIN_ROUTING_LAYER              =  Metal2
 export MAX_ROUTING_LAYER              =  TopMetal1
 export CLOCK_ROUTING_LAYERS           =  Metal4-$(MAX_ROUTING_LAYER)
 
-export PRE_FLOORPLAN_TCL              =  $(FLOW_SCRIPTS)/core_size.tcl
 export POST_FLOORPLAN_TCL             =  $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS                 =  $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL            =  $(FLOW_SCRIPTS)/floorplan.tcl

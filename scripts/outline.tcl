@@ -4,8 +4,12 @@
 
 source [file dirname [info script]]/checks_setup.tcl
 
-set start_utilization  52.0
-set start_tolerance    1.5
+# Frozen outline, and the placer's target density as the highest start
+set die_width          4556.16
+set die_height         1149.12
+set core_width_frozen  4536.00
+set core_height_frozen 1134.00
+set highest_start      60.0
 set aspect_ratio       4.0
 set aspect_tolerance   1.0
 
@@ -73,14 +77,18 @@ if {$cells_count == 0 || $macros == 0 || $core_area <= $macro_area} {
 
 set free_area   [expr {$core_area - $macro_area}]
 set utilization [expr {100.0 * $cells_area / $free_area}]
-item [expr {abs($utilization - $start_utilization) <= $start_tolerance}] \
-  [format "utilization %.1f%% (target %.1f%%, within %.1f points)  cells %.3f mm2 (%d)  free %.3f mm2 = core %.3f less %d macros %.3f  synthesis netlist %.3f mm2 (%d cells)" \
-     $utilization $start_utilization $start_tolerance [expr {$cells_area / 1e6}] $cells_count \
+item [expr {$utilization <= $highest_start}] \
+  [format "utilization %.1f%% at the start (at most %.1f%%)  cells %.3f mm2 (%d)  free %.3f mm2 = core %.3f less %d macros %.3f  synthesis netlist %.3f mm2 (%d cells)" \
+     $utilization $highest_start [expr {$cells_area / 1e6}] $cells_count \
      [expr {$free_area / 1e6}] [expr {$core_area / 1e6}] $macros [expr {$macro_area / 1e6}] \
      [expr {$synth_area / 1e6}] $synth_count]
 
-# Rounding the height to whole rows and the width to whole sites moves the
-# ratio by well under 0.1%, so 1% catches any outline that was not derived.
+set frozen [expr {abs([microns [$die dx]] - $die_width) < 0.005 && abs([microns [$die dy]] - $die_height) < 0.005
+                  && abs($core_width - $core_width_frozen) < 0.005 && abs($core_height - $core_height_frozen) < 0.005}]
+item $frozen [format "outline frozen  die %.2f x %.2f um (frozen %.2f x %.2f)  core %.2f x %.2f um (frozen %.2f x %.2f)" \
+  [microns [$die dx]] [microns [$die dy]] $die_width $die_height \
+  $core_width $core_height $core_width_frozen $core_height_frozen]
+
 set ratio [expr {$core_width / $core_height}]
 set deviation [expr {100.0 * abs($ratio / $aspect_ratio - 1.0)}]
 item [expr {$deviation <= $aspect_tolerance}] \
