@@ -68,6 +68,10 @@ export CLOCK_ROUTING_LAYERS           =  Metal4-$(MAX_ROUTING_LAYER)
 
 export POST_FLOORPLAN_TCL             =  $(FLOW_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS                 =  $(FLOW_SCRIPTS)/pins.tcl
+
+# The scheduler's 128 gate inputs share the 126 um between banks 6 and 7,
+# so pins may stand on neighbouring Metal2 tracks.
+export PLACE_PINS_ARGS                =  -min_distance 1 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL            =  $(FLOW_SCRIPTS)/floorplan.tcl
 export PDN_TCL                        =  $(FLOW_SCRIPTS)/pdn.tcl
 

@@ -247,6 +247,10 @@ set die_ux [microns [$die xMax]]
 set die_ly [microns [$die yMin]]
 set die_uy [microns [$die yMax]]
 set misplaced 0
+
+# Pins keep clear of any macro nearer their edge than the south band and a
+# row of SRAM pins' keep-out
+set pin_clearance 100.0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -286,9 +290,27 @@ foreach bterm [$block getBTerms] {
     fail [format "pin %s at (%.1f, %.1f) on %s is on the wrong side" $name $x $y $layer]
     incr misplaced
   }
+
+  # A macro close to the pin's edge forces the pin's wires sideways. The
+  # core clock alone enters below link RAM 1, where its trunk starts on
+  # TopMetal1 over the macro.
+  if {$name eq "clk_core"} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] macro_lx macro_ly macro_ux macro_uy
+    set depth [expr {$south ? $macro_ly - $die_ly : ($north ? $die_uy - $macro_uy : 1e9)}]
+    if {$x > $macro_lx && $x < $macro_ux && $depth < $pin_clearance} {
+      fail [format "pin %s at (%.1f, %.1f) lies below %s, %.1f um from the edge" $name $x $y [$inst getName] $depth]
+      incr misplaced
+    }
+  }
 }
 if {$misplaced == 0} {
-  pass "every pin on its edge: group A west and group B east on the north edge, the rest south"
+  pass "every pin on its edge: group A west and group B east on the north edge, the rest south, none below a macro"
 }
 
 # ----------------------------------------------------------------------------

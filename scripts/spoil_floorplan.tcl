@@ -26,4 +26,18 @@ foreach bpin [[$block findBTerm pga_in_tvalid] getBPins] {
   }
 }
 
+# A scheduler pin moved below bank 7
+set bank [lindex [macros_of $::bank_master] 7]
+set bank_box [$bank getBBox]
+foreach bpin [[$block findBTerm "sch_q_ready\[0\]"] getBPins] {
+  foreach box [$bpin getBoxes] {
+    set layer [$box getTechLayer]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    odb::dbBox_destroy $box
+    set x [expr {([$bank_box xMin] + [$bank_box xMax]) / 2}]
+    odb::dbBox_create $bpin $layer $x [$die yMin] [expr {$x + $width}] [expr {[$die yMin] + $height}]
+  }
+}
+
 write_db $::env(SPOIL_OUT)

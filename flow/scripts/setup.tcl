@@ -59,6 +59,37 @@ proc macros_of {master_name} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM row S
+# ----------------------------------------------------------------------------
+
+# Channels of row S from west to east, in microns, as the floorplan spaces
+# its banks and link RAM evenly with one channel more at each end. They
+# hold before the macros are placed, for the pin plan.
+proc south_row_channels {} {
+  set db    [ord::get_db]
+  set core  [[ord::get_db_block] getCoreArea]
+  set lx    [microns [$core xMin]]
+  set ux    [microns [$core xMax]]
+  set site  [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
+  set banks [expr {[llength [macros_of $::bank_master]] / 2}]
+  set bank  [microns [[$db findMaster $::bank_master] getWidth]]
+  set link  [microns [[$db findMaster $::link_master] getWidth]]
+  set channel [expr {($ux - $lx - $banks * $bank - $link) / ($banks + 2)}]
+  set widths [concat [lrepeat [expr {$banks / 2}] $bank] $link [lrepeat [expr {$banks - $banks / 2}] $bank]]
+  set channels {}
+  set west $lx
+  set x [expr {$lx + $channel}]
+  foreach width $widths {
+    set x_site [snap_down $x $lx $site]
+    lappend channels [list $west $x_site]
+    set west [expr {$x_site + $width}]
+    set x [expr {$x + $width + $channel}]
+  }
+  lappend channels [list $west $ux]
+  return $channels
+}
+
+# ----------------------------------------------------------------------------
 # Clock domains
 # ----------------------------------------------------------------------------
 
