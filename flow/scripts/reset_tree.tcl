@@ -67,8 +67,28 @@ foreach net [$block getNets] {
     }
   }
   if {$resets >= $reset_pin_floor} {
-    lappend reset_nets [list $net $pins $buffers]
+    lappend reset_nets [list $net $pins $buffers ""]
   }
+}
+
+# The test controls reach registers and clock muxes over the whole core.
+# Left to repair_design, scan_mode ran as one TopMetal1 net of 4 mm to 16
+# gates and broke the antenna rule by far (run 027), so they get the core
+# reset's tree along the spine, from their port buffers.
+foreach port {scan_en scan_mode} {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [is_plain_buffer [$iterm getInst]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "" || [llength [$port_net getITerms]] != 1} {
+    error "port $port does not drive exactly one buffer"
+  }
+  set net [output_net_of $port_buffer]
+  lassign [reset_loads $net] pins buffers
+  lappend reset_nets [list $net $pins $buffers $port]
 }
 
 # ----------------------------------------------------------------------------
@@ -81,19 +101,24 @@ foreach net [$block getNets] {
 set column_width 550.0
 set counts [dict create]
 foreach entry $reset_nets {
-  lassign $entry net pins buffers
+  lassign $entry net pins buffers port
   set driver [[output_iterm $net] getInst]
 
-  set domains [dict create]
-  foreach iterm $pins {
-    set domain [register_domain [$iterm getInst]]
-    if {$domain ne ""} {
-      dict incr domains $domain
+  if {$port ne ""} {
+    set domain clk_core
+    set prefix "${port}_tree"
+  } else {
+    set domains [dict create]
+    foreach iterm $pins {
+      set domain [register_domain [$iterm getInst]]
+      if {$domain ne ""} {
+        dict incr domains $domain
+      }
     }
+    set domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains] 0]
+    dict incr counts $domain
+    set prefix "reset_${domain}_[dict get $counts $domain]"
   }
-  set domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domains] 0]
-  dict incr counts $domain
-  set prefix "reset_${domain}_[dict get $counts $domain]"
 
   foreach inst $buffers {
     set output [[$inst findITerm X] getNet]
@@ -144,6 +169,6 @@ foreach entry $reset_nets {
         sg13g2_buf_4 sg13g2_buf_8])}]
     }
   }
-  puts [format "reset tree %s: %d loads from %s, %d columns of %.0f um, %d levels below the taps, %d placement buffers removed" \
+  puts [format "tree %s: %d loads from %s, %d columns of %.0f um, %d levels below the taps, %d placement buffers removed" \
     $prefix [llength $pins] [$driver getName] $columns [expr {($x_east - $x_west) / $columns}] $depth [llength $buffers]]
 }

@@ -154,3 +154,40 @@ foreach clock $::functional_clocks {
     puts "scan chain $chain ($clock): [llength $order] registers, ends on [[lindex $order end] getName]"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Placement buffered the ports before the chains reached the scan ports, so
+# each scan port gets its buffer here, and the top level sees one known
+# cell at every pin.
+source $::env(FLOW_SCRIPTS)/trees.tcl
+
+proc bterm_point {bterm} {
+  set box [$bterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$direction eq "in"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [new_buffer scan_in_buffer_$chain sg13g2_buf_2 {*}[bterm_point $bterm] $net]
+    foreach iterm $loads {
+      attach $iterm [output_net_of $buffer]
+    }
+  } else {
+    set buffer [new_buffer scan_out_buffer_$chain sg13g2_buf_2 {*}[bterm_point $bterm] $net]
+    $bterm disconnect
+    $bterm connect [output_net_of $buffer]
+  }
+  incr port_buffers
+}
+puts "scan port buffers: $port_buffers"
