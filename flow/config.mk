@@ -126,11 +126,11 @@ export SETUP_SLACK_MARGIN             =  0.0
 
 export PRE_GLOBAL_ROUTE_TCL           =  $(FLOW_SCRIPTS)/global_route.tcl
 
-# Repair after global routing is left to the ECO, which works on extracted
-# parasitics. In run 013 its design repair took 22 minutes, and the first of
-# its three incremental routes had not ended after 17 minutes at the
-# congested east end of SRAM row N.
-export SKIP_INCREMENTAL_REPAIR        =  1
+# Design, setup and hold repair after global routing, on the routes'
+# parasitics scaled as sign-off scales its SPEF. Without it, the stage
+# report of run 027 read -2.164 ns at the slow corner and sign-off -3.546
+# ns, with 257 slew and 79 load misses.
+export SKIP_INCREMENTAL_REPAIR        =  0
 
 # Global routing of the block leaves about 350 overflows along the pin edge
 # of SRAM row N (runs 013 and 015). Detailed routing takes such a remainder,
@@ -146,19 +146,17 @@ export INCREMENTAL_CONGESTION_ITERATIONS = 5
 # Antenna repair is left to the routing stage. After global routing, its
 # 1,237 diodes moved cells in legalisation, and the route of the nets they
 # touched had not ended after 57 minutes in run 015 and 67 in run 017.
-# Each repair after detailed routing runs the detailed router again, so it
-# gets two rounds at most.
+# Without any repair, run 027 ended with 425 nets over the ratio. Each round
+# after detailed routing runs the router again in the same session.
 export SKIP_ANTENNA_REPAIR            =  1
-export MAX_REPAIR_ANTENNAS_ITER_DRT   =  2
+export SKIP_ANTENNA_REPAIR_POST_DRT   =  0
+export MAX_REPAIR_ANTENNAS_ITER_DRT   =  3
 
 # Detailed routing stops after twenty iterations, so that a run that does
 # not converge still reaches GDS. Run 018, on the floorplan without the
 # opening in row N, still had 1,134 violations after ten iterations, and
-# each later one took 5 to 29 minutes. The stage does no antenna repair of
-# its own, since each round routes what is left again. The ECO repairs
-# antennas once.
+# each later one took 5 to 29 minutes.
 export DETAILED_ROUTE_END_ITERATION   =  20
-export SKIP_ANTENNA_REPAIR_POST_DRT   =  1
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -84,3 +84,16 @@ detailed_placement
 # clock range was added holds only the signal range.
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 source $::env(FLOW_SCRIPTS)/route_capacity.tcl
+
+# ----------------------------------------------------------------------------
+# Wire parasitics
+# ----------------------------------------------------------------------------
+
+# The repair after global routing reads the routes with sign-off's scale of
+# capacitance per corner. With the kit's values alone, the stage report of
+# run 027 read -2.164 ns at the slow corner and sign-off -3.546 ns.
+set_scaled_layer_rc
+
+# Setup repair here keeps a margin for the detailed route's detours and
+# the extraction, which the global route's parasitics do not see.
+set ::env(SETUP_SLACK_MARGIN) 0.3

@@ -217,15 +217,18 @@ proc read_corner_libraries {} {
 # Parasitics of the routed layout
 # ----------------------------------------------------------------------------
 
+# Sign-off scales the capacitance of its SPEF by corner (C_UNIT 1.12 at the
+# slow corner, maximum RC, and 0.88 at the fast corner, minimum RC, in run
+# 022), and the flow's own parasitics are scaled alike.
+set ::capacitance_scales {slow 1.12 fast 0.88}
+
 # extract_parasitics annotates no timing corner by itself: the SPEF is
-# written and read back at each corner. Capacitance is scaled as sign-off's
-# own SPEF scales it (C_UNIT 1.12 at the slow corner, maximum RC, and 0.88 at
-# the fast corner, minimum RC, in run 022). The caller defines the
-# extraction corner once.
+# written and read back at each corner. The caller defines the extraction
+# corner once.
 proc annotate_extracted_parasitics {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
-  set scales {slow 1.12 fast 0.88}
+  set scales $::capacitance_scales
   set in [open $spef r]
   set outs {}
   dict for {corner scale} $scales {
@@ -248,6 +251,28 @@ proc annotate_extracted_parasitics {rules spef} {
   }
   dict for {corner out} $outs {
     read_spef -corner $corner "[file rootname $spef]_$corner.spef"
+  }
+}
+
+# The kit's layer values, per corner with sign-off's scale, for the
+# parasitics that global routes give
+proc set_scaled_layer_rc {} {
+  set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl r]
+  set lines [split [read $file] \n]
+  close $file
+  dict for {corner scale} $::capacitance_scales {
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+        continue
+      }
+      set words [string trim $line]
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset words $index [expr {[lindex $words $index] * $scale}]
+      }
+      {*}$words -corner $corner
+    }
   }
 }
 
