@@ -90,7 +90,7 @@ export GPL_ROUTABILITY_DRIVEN         =  0
 # (5,000 failing endpoints) did not end within the tree stage.
 export TNS_END_PERCENT                ?= 10
 
-export POST_GLOBAL_PLACE_TCL          =  $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL          =  $(FLOW_SCRIPTS)/global_place.tcl
 export PRE_RESIZE_TCL                 =  $(FLOW_SCRIPTS)/test_nets.tcl
 
 # Most of the setup miss after global placement is small drivers on long
