@@ -21,29 +21,38 @@ bank rows through their pin edges.
 =============
 
 Starting utilization is the standard cell area over the core area less the
-macro area, and the specification sets it to 52%. The core is sized by
-``flow/scripts/core_size.tcl`` before the floorplan is made, from the
-synthesised netlist as the floorplan will hold it: without the synthesis
-buffers, with every flip-flop counted as its scan twin (63.5 um2 against
-49.0 um2) and with one tie cell for each tied pin. The derivation for the
-current RTL is given below.
+macro area, and the specification sets it to 52%. The outline was sized at
+the RTL freeze from the synthesised netlist as the floorplan holds it:
+without the synthesis buffers, with every flip-flop counted as its scan twin
+(63.5 um2 against 49.0 um2) and with one tie cell for each tied pin. Since
+then the flow takes it as a fixed figure, and the outline check reports the
+starting utilization of each run. The derivation from run 027's synthesis is
+given below.
 
 =================================  ==============  ===========================================
 Item                               Value           Source
 =================================  ==============  ===========================================
-Logic cells                        1.483 mm2       flow synthesis, 76,626 cells, no buffers
-Scan registers                     0.286 mm2       19,719 registers at +14.5 um2
-Tie cells                          0.027 mm2       3,737 tied pins at 7.26 um2
-Standard cells at the floorplan    1.796 mm2       sum of the above
-Free area at 52%                   3.454 mm2       1.796 / 0.52
+Logic cells                        1.568 mm2       flow synthesis, no buffers
+Scan registers                     0.304 mm2       20,967 registers at +14.5 um2
+Tie cells                          0.081 mm2       11,111 tied pins at 7.26 um2
+Standard cells at the floorplan    1.953 mm2       sum of the above
+Free area at 52%                   3.755 mm2       1.953 / 0.52
 Macros                             1.378 mm2       8 x 784.48 x 191.34 + 2 x 402.61 x 219.77
-Core area                          4.832 mm2       free area plus macros
-Core height                        1,099.98 um     sqrt(4.832 / 4), rounded up to 291 rows of 3.78 um
-Core width                         4,400.16 um     4 x height, rounded up to 9,167 sites of 0.48 um
+Core area                          5.134 mm2       free area plus macros
+Core height                        1,134.00 um     sqrt(5.134 / 4), rounded up to 300 rows of 3.78 um
+Core width                         4,536.00 um     4 x height, rounded up to 9,450 sites of 0.48 um
 =================================  ==============  ===========================================
 
 The floorplan database then reads 51.9%. The die adds 10.08 um on the east
-and west and 7.56 um on the north and south for the pins.
+and west and 7.56 um on the north and south for the pins, so it is
+4,556.16 x 1,149.12 um (5,235,575 um2).
+
+Of the 11,111 tied pins, 9,157 are the reset pins of registers without a
+reset, since every register of the kit has one, and 1,954 are SRAM test and
+delay pins. The floorplan gives each tied pin a cell of its own. After global
+placement, tied pins within 40 um of each other share one cell up to the
+fanout limit of eight, which on run 027's placement leaves 3,264 cells and
+frees about 57,000 um2.
 
 1.2 Bands
 =========
@@ -100,18 +109,33 @@ placement leaves it free and buffers may still use it.
 ========
 
 Pins are assigned to edge segments by ``flow/scripts/pins.tcl``, and the
-placer orders them within their segment. The segments are listed below.
+placer orders them within their segment. Row S stands 37.8 um above the south
+edge, and link RAM 1 9.4 um, so a south pin below a macro has its wires forced
+sideways through the south band. Run 027 placed the sch_q_ready pins below
+bank 7, and their wires made its five routing shorts and its LVS short. Every
+south pin but the core clock therefore faces a channel of row S, 20 um inside
+its keep-outs, and the floorplan check fails on a pin below a macro that lies
+within 100 um of the pin's edge. The channels are numbered 0 to 5 from the
+west, and their places are computed from the core and the SRAM masters as the
+floorplan spaces them. The segments are listed below.
 
-========================================  ======  ==================================
+========================================  ======  =============================================
 Pins                                      Edge    Segment
-========================================  ======  ==================================
+========================================  ======  =============================================
 clk_pga, rst_pga_n, pga_*                 north   west half, 40 um from the corner
 clk_pgb, rst_pgb_n, pgb_*                 north   east half, 40 um from the corner
-clk_core, rst_core_n                      south   centre, 40 um wide
-sch_*, clk_scan, scan_en, scan_mode       south   all but the 300 um flanks
-scan_in, scan_out of chains 0, 1, 4, 5    south   west flank
-scan_in, scan_out of chains 2, 3, 6, 7    south   east flank
-========================================  ======  ==================================
+clk_core                                  south   centre, 40 um wide, below link RAM 1
+rst_core_n, clk_scan, scan_en, scan_mode  south   channel 3, between link RAM 1 and bank 6
+sch_deq_*, sch_free_cells
+sch_gate_open, sch_gate_next              south   channel 4, between banks 6 and 7
+sch_q_ready                               south   channel 5, west 70%
+scan_in, scan_out of chains 0, 1, 4, 5    south   channel 0, 40 um from the corner
+scan_in, scan_out of chains 2, 3, 6, 7    south   channel 5, east 25%, 40 um from the corner
+========================================  ======  =============================================
+
+The 128 scheduler gate inputs share the 125 um of channel 4, so pins may stand
+on neighbouring Metal2 tracks. The core clock alone enters below link RAM 1,
+where its trunk starts on TopMetal1 over the macro.
 
 Vertical pins are on Metal2 and the supply pins on TopMetal1. Signals are
 routed on Metal2 to TopMetal1. Metal5 runs east to west, so wires between the
@@ -178,7 +202,12 @@ kit's Liberty limits every net to a fanout of 8, clock nets included. The
 builder balances each of these nets on its own, so a gated register arrives
 later than a free one by the gate and its tree. It also leaves the root net
 of a small tap tree with 16 or 32 loads, which a level of buffers brings back
-to 8. The trees are built without non-default rules. The builder's double
+to 8. A net below its cluster size gets no level of its own, and a gate's few
+registers can lie far apart. A leaf net whose registers span more than three
+buffer distances (600 um, half perimeter) therefore gets an sg13g2_buf_8 for
+each group of registers within that span. In run 027's tree a net of the
+queue table ran 700 um along the south band to four registers, with a clock
+slew of 384 ps at the typical corner. The trees are built without non-default rules. The builder's double
 spacing on the roots of about a thousand gated trees raised the first
 global-route overflow of run 013 from 11,700 to 51,200 gcell edges, most of
 it where the queue table crosses SRAM row N at the east end, and global
@@ -234,8 +263,10 @@ placement is rebuilt by ``flow/scripts/reset_tree.tcl`` before the clock
 tree. Those buffers are removed, an sg13g2_buf_16 beside the driver feeds a
 trunk of the same shape as the clock trunk of its domain, and each column
 ends in a tree of sg13g2_buf_8 and sg13g2_buf_4 with at most 8 loads a
-buffer. The recovery and removal slack of run 011 under the same global
-route is listed below.
+buffer. scan_en and scan_mode get the same tree as the core reset, from their
+port buffers. Left to the design repair, scan_mode ran as one TopMetal1 net of
+4 mm to 16 gates with an antenna ratio of 8,296 in run 027. The recovery and
+removal slack of run 011 under the same global route is listed below.
 
 ==========  ==========  ===============  ==============
 Domain      Reset pins  Recovery (slow)  Removal (fast)
@@ -274,10 +305,10 @@ as listed below.
 ======  ========  ==========  ====================================
 Chain   Domain    Ports       Registers
 ======  ========  ==========  ====================================
-0, 1    clk_core  west flank  western half of the core registers
-2, 3    clk_core  east flank  eastern half of the core registers
-4, 5    clk_pga   west flank  group A, in two slices west to east
-6, 7    clk_pgb   east flank  group B, in two slices west to east
+0, 1    clk_core  channel 0   western half of the core registers
+2, 3    clk_core  channel 5   eastern half of the core registers
+4, 5    clk_pga   channel 0   group A, in two slices west to east
+6, 7    clk_pgb   channel 5   group B, in two slices west to east
 ======  ========  ==========  ====================================
 
 A domain is found by tracing each register's clock pin back through clock
@@ -285,7 +316,8 @@ gates and buffers to a clock pin of the block. Each chain runs north through
 the half of its slice that is nearer its ports and returns south through the
 other half, in strips of four rows. No chain ends on a register that samples
 a pin, a constant or another domain directly, which is the first stage of a
-synchronizer.
+synchronizer. Each scan port then gets an sg13g2_buf_2 beside its pin, since
+the ports were buffered before the chains reached them.
 
 --------------
 5 Constraints
@@ -328,12 +360,13 @@ below.
 Target                    Result
 ========================  ============================================================
 synth                     flat netlist, ABC area script, slow corner Liberty
-floorplan                 core, scan registers, macros, pins, grid
-place                     global placement, scan chains, design and setup repair,
-                          detailed placement
-cts                       trunks, gate copies and reset trees, clock tree, balance,
-                          repair
-grt, route, gds           global routing, detailed routing, final GDS
+floorplan                 frozen outline, scan registers, macros, pins, grid
+place                     global placement, scan chains and their port buffers,
+                          shared ties, design and setup repair, detailed placement
+cts                       trunks, gate copies, reset and test control trees, clock
+                          tree, leaf spans, balance, repair
+grt, route, gds           global routing with repair, detailed routing with antenna
+                          repair, final GDS
 eco                       repair of the routed layout, finished to GDS as the
                           variant ``eco``
 synth-modules             cell counts per module from a synthesis that keeps modules
@@ -373,14 +406,21 @@ iteration, where the routing stage has 8,528 (run record "Runs 023 to 027",
 section 4). The flow has no spare cells, so an ECO
 moves cells and is not metal-only.
 
-Global routing does no timing repair of its own. In run 013 its design
-repair took 22 minutes, and the first of its three incremental routes had
-not ended after 17 minutes, so slew, load and hold are repaired by the ECO
-on extracted parasitics. Antenna repair is left to the ECO, which runs it
-once. After global routing, the repair's diodes moved cells in legalisation,
-and the route of the nets they touched had not ended after 57 minutes (run
-015) and 67 minutes (run 017). Each repair after detailed routing routes
-every remaining violation again, so the routing stage does none.
+Global routing repairs slew, load, setup and hold on the routes' parasitics,
+with the kit's layer values scaled per corner as sign-off scales its SPEF
+(capacitance 1.12 at the slow corner and 0.88 at the fast one), a setup
+margin of 0.3 ns and a hold margin of 50 ps. The tree stage scales its
+placement estimate alike. Without that repair, run 027's stage report read
+-2.164 ns at the slow corner and sign-off -3.546 ns, with 257 slew and 79 load
+misses. In run 013 the same repair took 22 minutes and its first incremental
+route had not ended after 17, at the overflow that the route then left at row
+N, which the routes since run 027 no longer have.
+
+Antenna repair runs after detailed routing, up to three rounds of diodes and
+routing again in the same session. Without it, run 027 ended with 425 nets
+over the ratio. After global routing, the repair's diodes had moved cells in
+legalisation, and the route of the nets they touched had not ended after 57
+minutes (run 015) and 67 minutes (run 017).
 
 Before global routing an sg13g2_antennanp is placed beside every SRAM input
 that a tie cell does not hold and beside every gate that an SRAM output
@@ -396,16 +436,17 @@ Every global route of the stage allows overflow, which is left to detailed
 routing. Detailed routing stops after twenty iterations. In run 027 it took
 100 minutes at 12 threads, on a machine that ran other jobs beside it, and
 left five shorts between scheduler nets in that spot of the south band, as
-run 020 did.
+run 020 did. The south pins have faced the channels of row S since.
 
 The floorplan check holds the placed design to these targets: starting
 utilization 52% within 1.5 points, placed utilization at most 62% overall
-and 68% in any band, empty keep-outs, pins on their edges, SRAM rows in R0
+and 68% in any band, empty keep-outs, pins on their edges and none below a
+macro near its edge, SRAM rows in R0
 and MX, eight chains of one domain each, signal layers up to TopMetal1,
 nothing on TopMetal2, every supply pin on its net by name, and each supply
 grid in one piece. The spoiled copy of ``check-floorplan-bad`` is not part
-of ``ci-place``. It mirrors bank 0 and moves pga_in_tvalid to the east half,
-and the check must fail on it.
+of ``ci-place``. It mirrors bank 0, moves pga_in_tvalid to the east half and
+sch_q_ready[0] below bank 7, and the check must fail on it.
 
 6.1 Own checks of the final layout
 ==================================
