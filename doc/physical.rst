@@ -202,12 +202,7 @@ kit's Liberty limits every net to a fanout of 8, clock nets included. The
 builder balances each of these nets on its own, so a gated register arrives
 later than a free one by the gate and its tree. It also leaves the root net
 of a small tap tree with 16 or 32 loads, which a level of buffers brings back
-to 8. A net below its cluster size gets no level of its own, and a gate's few
-registers can lie far apart. A leaf net whose registers span more than three
-buffer distances (600 um, half perimeter) therefore gets an sg13g2_buf_8 for
-each group of registers within that span. In run 027's tree a net of the
-queue table ran 700 um along the south band to four registers, with a clock
-slew of 384 ps at the typical corner. The trees are built without non-default rules. The builder's double
+to 8. The trees are built without non-default rules. The builder's double
 spacing on the roots of about a thousand gated trees raised the first
 global-route overflow of run 013 from 11,700 to 51,200 gcell edges, most of
 it where the queue table crosses SRAM row N at the east end, and global
@@ -364,7 +359,7 @@ floorplan                 frozen outline, scan registers, macros, pins, grid
 place                     global placement, scan chains and their port buffers,
                           shared ties, design and setup repair, detailed placement
 cts                       trunks, gate copies, reset and test control trees, clock
-                          tree, leaf spans, balance, repair
+                          tree, balance, repair
 grt, route, gds           global routing with repair, detailed routing with antenna
                           repair, final GDS
 eco                       repair of the routed layout, finished to GDS as the

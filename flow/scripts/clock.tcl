@@ -5,71 +5,12 @@
 source $::env(FLOW_SCRIPTS)/trees.tcl
 
 # ----------------------------------------------------------------------------
-# Leaf nets of wide span
-# ----------------------------------------------------------------------------
-
-# The tree builder gives a net below its cluster size no level of its own,
-# and a gate's few registers can lie far apart. A leaf net of run 027 ran
-# 700 um along the south band to four registers of the queue table, with a
-# clock slew of 384 ps at the typical corner. Registers of a leaf net that
-# spans more than three buffer distances (43 nets of run 027's tree, 254
-# at two) get a buffer for each group.
-proc leaf_groups {pins limit} {
-  set xs [lmap pin $pins {lindex $pin 1}]
-  set ys [lmap pin $pins {lindex $pin 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $limit || [llength $pins] == 1} {
-    return [list $pins]
-  }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
-  set cut [expr {[llength $pins] / 2}]
-  return [concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-                 [leaf_groups [lrange $sorted $cut end] $limit]]
-}
-
-set span_limit [expr {3.0 * $::env(CTS_BUF_DISTANCE)}]
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-        break
-      }
-      lappend loads [list $iterm {*}[pin_point $iterm]]
-    }
-  }
-  if {!$leaf || [llength $loads] < 2} {
-    continue
-  }
-  set groups [leaf_groups $loads $span_limit]
-  if {[llength $groups] == 1} {
-    continue
-  }
-  set index 0
-  foreach group $groups {
-    lassign [centroid $group] x y
-    set inst [new_buffer "[$net getName]_span_[incr index]" sg13g2_buf_8 $x $y $net]
-    [output_net_of $inst] setSigType CLOCK
-    foreach pin $group {
-      move_pin [lindex $pin 0] [output_net_of $inst]
-    }
-  }
-  puts "clock net [$net getName]: [llength $loads] registers in [llength $groups] groups"
-}
-
-# ----------------------------------------------------------------------------
 # Clock nets over the fanout limit
 # ----------------------------------------------------------------------------
 
 # The tree builder leaves the root net of a small tap tree with 16 or 32
 # cluster buffers. A level of buffers restores the kit's limit of eight.
+set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
