@@ -79,6 +79,8 @@ ECO_ROUTE_END_ITERATION ?= 20
 
 eco: route
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	set -o pipefail; EXTRACT_ODB=$(FLOW_RESULTS)/5_route.odb EXTRACT_SPEF=$(ECO_RESULTS)/eco_before.spef RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_extract.log
 	set -o pipefail; ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  SDC_SOURCE=$(CURDIR)/constraints/kahayan_sbm_func.sdc \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 CLOCK_ROUTING_LAYERS=Metal4-TopMetal1 \

@@ -9,8 +9,12 @@ read_db $::env(ECO_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 source $::env(FLOW_SCRIPTS)/route_capacity.tcl
-define_process_corner -ext_model_index 0 X
-annotate_extracted_parasitics $::env(RCX_RULES) $::env(ECO_RESULTS)/eco_before.spef
+
+# The routed layout is extracted in a session of its own. After
+# extract_parasitics in this session, the detailed router met 453,231
+# violations at 30% of its first iteration on run 027's unchanged layout,
+# and 1,641 without it (runs 030 and 031).
+read_extracted_parasitics $::env(ECO_RESULTS)/eco_before.spef
 
 # The port budgets count from the built tree
 set ::clock_tree_built 1
@@ -141,9 +145,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5
 # The router routes every net that has guides, and every net of the layout
 # has them from the routing stage, so it would route each net again over the
 # wires that it keeps: its track assignment took 1,033,699 wires in run 024
-# and 50,999 with only the nets without wires guided (run 026). Both runs
-# still had about 475,000 violations at 30% of the first iteration (cause
-# not found), and the ECO's route is open.
+# and 50,999 with only the nets without wires guided (run 026).
 set guided 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -174,8 +176,11 @@ check_placement -verbose
 
 puts "ECO: [rename_nets_named_after_cells] nets renamed"
 
-annotate_extracted_parasitics $::env(RCX_RULES) $::env(ECO_RESULTS)/eco_after.spef
-report_state "After the repair (extracted, slow setup, fast hold)"
-
 write_db $::env(ECO_RESULTS)/5_route.odb
 write_sdc $::env(ECO_RESULTS)/5_route.sdc
+
+# Extraction last, once the result is written
+define_process_corner -ext_model_index 0 X
+write_extracted_parasitics $::env(RCX_RULES) $::env(ECO_RESULTS)/eco_after.spef
+read_extracted_parasitics $::env(ECO_RESULTS)/eco_after.spef
+report_state "After the repair (extracted, slow setup, fast hold)"

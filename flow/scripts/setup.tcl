@@ -223,22 +223,21 @@ proc read_corner_libraries {} {
 set ::capacitance_scales {slow 1.12 fast 0.88}
 
 # extract_parasitics annotates no timing corner by itself: the SPEF is
-# written and read back at each corner. The caller defines the extraction
-# corner once.
-proc annotate_extracted_parasitics {rules spef} {
+# written, with a copy for each corner, and read back at each corner. The
+# caller defines the extraction corner once.
+proc write_extracted_parasitics {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
-  set scales $::capacitance_scales
   set in [open $spef r]
   set outs {}
-  dict for {corner scale} $scales {
+  dict for {corner scale} $::capacitance_scales {
     dict set outs $corner [open "[file rootname $spef]_$corner.spef" w]
   }
   set scaled 0
   while {[gets $in line] >= 0} {
     set unit [expr {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]}]
     dict for {corner out} $outs {
-      puts $out [expr {$unit ? "*C_UNIT [dict get $scales $corner] PF" : $line}]
+      puts $out [expr {$unit ? "*C_UNIT [dict get $::capacitance_scales $corner] PF" : $line}]
     }
     set scaled [expr {$scaled || $unit}]
   }
@@ -249,7 +248,10 @@ proc annotate_extracted_parasitics {rules spef} {
   if {!$scaled} {
     error "$spef has no line *C_UNIT 1 PF to scale"
   }
-  dict for {corner out} $outs {
+}
+
+proc read_extracted_parasitics {spef} {
+  dict for {corner scale} $::capacitance_scales {
     read_spef -corner $corner "[file rootname $spef]_$corner.spef"
   }
 }
