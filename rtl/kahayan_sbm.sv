@@ -23,6 +23,7 @@ module kahayan_sbm
   output logic        pga_out_tvalid,
   output logic [3:0]  pga_out_tuser,
   input  logic        pga_out_tready,
+  input  logic [7:0]  pga_out_room,
 
   // Group B stream
   input  logic        clk_pgb,
@@ -39,6 +40,7 @@ module kahayan_sbm
   output logic        pgb_out_tvalid,
   output logic [3:0]  pgb_out_tuser,
   input  logic        pgb_out_tready,
+  input  logic [7:0]  pgb_out_room,
 
   // Scheduler
   input  logic        clk_core,
@@ -103,6 +105,10 @@ module kahayan_sbm
   /* verilator lint_on UNUSEDSIGNAL */
   sbm_egress_word_t [1:0]        egress_word;
   logic [1:0][4:0]               egress_free;
+  // The reader needs only the entry index of the write pointer.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][4:0]               egress_count;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0]                    group_clk_in;
   logic [1:0]                    group_rst_in_n;
@@ -118,6 +124,7 @@ module kahayan_sbm
   logic [1:0]                    out_tvalid;
   logic [1:0][3:0]               out_tuser;
   logic [1:0]                    out_tready;
+  logic [1:0][7:0]               out_room;
 
   assign group_clk_in   = {clk_pgb, clk_pga};
   assign group_rst_in_n = {rst_pgb_n, rst_pga_n};
@@ -127,6 +134,7 @@ module kahayan_sbm
   assign in_tvalid      = {pgb_in_tvalid, pga_in_tvalid};
   assign in_tuser       = {pgb_in_tuser, pga_in_tuser};
   assign out_tready     = {pgb_out_tready, pga_out_tready};
+  assign out_room       = {pgb_out_room, pga_out_room};
 
   assign pga_in_tready  = in_tready[0];
   assign pga_out_tdata  = out_tdata[0];
@@ -154,6 +162,7 @@ module kahayan_sbm
     // The packer needs only wr_ready, and the unpacker only rd_valid.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [$clog2(INGRESS_FIFO_DEPTH):0] cell_free;
+    logic [$clog2(INGRESS_FIFO_DEPTH):0] cell_count;
     logic              word_arriving;
     /* verilator lint_on UNUSEDSIGNAL */
     logic              word_valid;
@@ -214,6 +223,7 @@ module kahayan_sbm
       .wr_data  (cell_record),
       .wr_ready (cell_ready),
       .wr_free  (cell_free),
+      .wr_count (cell_count),
       .rd_clk   (core_clk),
       .rd_rst_n (core_rst_n),
       .rd_clear (group_clear[group]),
@@ -236,6 +246,7 @@ module kahayan_sbm
       .wr_data  (egress_word[group]),
       .wr_ready (egress_ready[group]),
       .wr_free  (egress_free[group]),
+      .wr_count (egress_count[group]),
       .rd_clk   (group_clk),
       .rd_rst_n (group_fifo_rst_n),
       .rd_clear (1'b0),
@@ -563,6 +574,17 @@ module kahayan_sbm
   // ==========================================================================
 
   for (genvar group = 0; group < 2; group++) begin : g_reader
+    logic [7:0] room_synced;
+
+    sbm_sync #(
+      .WIDTH (8)
+    ) room_sync (
+      .clk      (core_clk),
+      .rst_n    (core_rst_n),
+      .async_in (out_room[group]),
+      .sync_out (room_synced)
+    );
+
     sbm_egress_reader #(
       .NUM_BANKS (NUM_BANKS),
       .GROUP     (group[0])
@@ -609,7 +631,9 @@ module kahayan_sbm
       .free_taken        (free_taken[group]),
       .fifo_push         (egress_push[group]),
       .fifo_word         (egress_word[group]),
-      .fifo_free         (egress_free[group])
+      .fifo_free         (egress_free[group]),
+      .fifo_count        (egress_count[group][3:0]),
+      .out_room          (room_synced)
     );
   end
 

@@ -17,6 +17,7 @@ module sbm_async_fifo #(
   input  logic [WIDTH-1:0]         wr_data,
   output logic                     wr_ready,
   output logic [$clog2(DEPTH):0]   wr_free,
+  output logic [$clog2(DEPTH):0]   wr_count,
 
   // Read side
   input  logic                     rd_clk,
@@ -101,6 +102,8 @@ module sbm_async_fifo #(
       wr_free   <= pointer_t'(DEPTH) - wr_used_next;
     end
   end
+
+  assign wr_count = wr_binary;
 
   // Storage
   // The free entry at the write pointer is loaded in every cycle with room,

@@ -62,7 +62,11 @@ module sbm_egress_reader
   // Egress FIFO
   output logic                       fifo_push,
   output sbm_egress_word_t           fifo_word,
-  input  logic [4:0]                 fifo_free
+  input  logic [4:0]                 fifo_free,
+  input  logic [3:0]                 fifo_count,
+
+  // MAC row room, bit 4 x express + port
+  input  logic [7:0]                 out_room
 );
 
   typedef enum logic [2:0] {
@@ -352,6 +356,7 @@ module sbm_egress_reader
   logic       free_stage;
   logic [9:0] free_stage_cell;
   logic [2:0] free_stage_port;
+  logic [7:0] can_push;
 
   assign pick_reads  = pick_valid && pick_read;
   assign pick_pushes = pick_reads || (pick_valid && pick_end_word);
@@ -375,6 +380,7 @@ module sbm_egress_reader
 
   logic [7:0] action_wanted;
   logic [7:0] bank_ready;
+  logic [7:0] pushing;
   logic       action_found;
   logic [2:0] action_choice;
   logic [2:0] action_pointer;
@@ -382,17 +388,26 @@ module sbm_egress_reader
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       bank_ready[index] = read_free[cell_address[index][9:7]];
+      pushing[index]    = !discard[index] && (state[index] == STATE_READY || state[index] == STATE_ABORT_END);
       unique case (state[index])
-        STATE_READY:     action_wanted[index] = (discard[index] || (bank_ready[index] && pipe_next && credit_next))
+        STATE_READY:     action_wanted[index] = (discard[index] || (bank_ready[index] && pipe_next && credit_next && can_push[index]))
                                              && !(free_busy && !open_tail[index]);
         STATE_RELEASE:   action_wanted[index] = !free_busy;
-        STATE_ABORT_END: action_wanted[index] = (discard[index] || (pipe_next && credit_next)) && !free_busy;
+        STATE_ABORT_END: action_wanted[index] = (discard[index] || (pipe_next && credit_next && can_push[index])) && !free_busy;
         default:         action_wanted[index] = 1'b0;
       endcase
       if (pick_valid && pick_context == 3'(index)) begin
         action_wanted[index] = 1'b0;
       end
     end
+
+    // Express ahead of preemptable on one port
+    for (int port = 0; port < 4; port++) begin
+      if (action_wanted[2 * port + 1] && pushing[2 * port + 1] && pushing[2 * port]) begin
+        action_wanted[2 * port] = 1'b0;
+      end
+    end
+
     rotate_pick(action_wanted, action_pointer, action_found, action_choice);
   end
 
@@ -413,7 +428,8 @@ module sbm_egress_reader
   assign discard_start = select_start ? (group_clear || pending_discard[select_context])
                                       : (discard[select_context] || group_clear);
   assign fast_pick     = lookup_go && lookup_at_tail && !lookup_ends && !discard_start
-                      && read_free[lookup_cell[9:7]] && pipe_next && credit_next;
+                      && read_free[lookup_cell[9:7]] && pipe_next && credit_next
+                      && can_push[select_context];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -451,7 +467,7 @@ module sbm_egress_reader
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
-      waiting_reads[index] = state[index] == STATE_READY && !discard[index]
+      waiting_reads[index] = state[index] == STATE_READY && !discard[index] && can_push[index]
                           && !(pick_valid && pick_context == 3'(index));
     end
     rotate_pick(waiting_reads, action_pointer, waiting_found, waiting_choice);
@@ -632,6 +648,89 @@ module sbm_egress_reader
       in_flight <= act_pushes ? in_flight_pushed : in_flight_left;
     end
   end
+
+  // ==========================================================================
+  // MAC row room and cells in flight
+  // ==========================================================================
+
+  // A context starts a cell only while its room bit is high and fewer than
+  // EGRESS_CONTEXT_CELLS of its cells have not yet left the egress FIFO, as
+  // far as the synchronized read pointer shows. This bounds what the MAC row
+  // must still take after it lowers the bit.
+  logic [7:0] context_room;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      context_room[index] = out_room[4 * (index % 2) + index / 2];
+    end
+  end
+
+  // Cell ends held in the egress FIFO, one tag a FIFO entry
+  logic [EGRESS_FIFO_DEPTH-1:0]      entry_end;
+  logic [EGRESS_FIFO_DEPTH-1:0][2:0] entry_context;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_end     <= '0;
+      entry_context <= '0;
+    end else if (fifo_push) begin
+      entry_end[fifo_count]     <= transit.cell_end;
+      entry_context[fifo_count] <= {transit.port, transit.express};
+    end
+  end
+
+  // Entries in use, the newest ones below the write pointer. fifo_free lags
+  // the read pointer by a cycle, which only overstates the count.
+  logic [4:0]                   fifo_used;
+  logic [3:0]                   window_start;
+  logic [EGRESS_FIFO_DEPTH-1:0] below_write;
+  logic [EGRESS_FIFO_DEPTH-1:0] from_start;
+  logic [EGRESS_FIFO_DEPTH-1:0] entry_live;
+
+  assign fifo_used    = 5'd16 - fifo_free;
+  assign window_start = fifo_count - fifo_used[3:0];
+  assign below_write  = (16'd1 << fifo_count) - 16'd1;
+  assign from_start   = ~((16'd1 << window_start) - 16'd1);
+  assign entry_live   = (fifo_used > {1'b0, fifo_count}) ? (below_write | from_start)
+                                                         : (below_write & from_start);
+
+  // Count per context
+  logic [7:0][4:0] fifo_cells;
+  logic [7:0][2:0] pipe_cells;
+  logic [7:0][5:0] flight_cells;
+  logic [7:0]      cell_started;
+  logic [7:0]      cell_pushed;
+  logic [7:0]      at_limit;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      fifo_cells[index] = '0;
+      for (int entry = 0; entry < EGRESS_FIFO_DEPTH; entry++) begin
+        fifo_cells[index] = fifo_cells[index]
+                          + 5'(entry_live[entry] && entry_end[entry] && entry_context[entry] == 3'(index));
+      end
+      flight_cells[index] = 6'(fifo_cells[index]) + 6'(pipe_cells[index]);
+      cell_started[index] = act_pushes && acting_context == 3'(index);
+      cell_pushed[index]  = token_push && transit.cell_end && {transit.port, transit.express} == 3'(index);
+    end
+  end
+
+  // A cell end pushed in this cycle moves from pipe_cells to the FIFO
+  // window, so at_limit needs only the cell started in this cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_cells <= '0;
+      at_limit   <= '0;
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        pipe_cells[index] <= pipe_cells[index] + 3'(cell_started[index]) - 3'(cell_pushed[index]);
+        at_limit[index]   <= cell_started[index] ? flight_cells[index] >= 6'(EGRESS_CONTEXT_CELLS - 1)
+                                                 : flight_cells[index] >= 6'(EGRESS_CONTEXT_CELLS);
+      end
+    end
+  end
+
+  assign can_push = context_room & ~at_limit;
 
   // ==========================================================================
   // Context updates

@@ -33,6 +33,9 @@ package sbm_pkg;
   localparam int INGRESS_FIFO_DEPTH = 8;
   localparam int EGRESS_FIFO_DEPTH  = 16;
 
+  // Cells of one egress context between the reader and the FIFO read side
+  localparam int EGRESS_CONTEXT_CELLS = 4;
+
   // --------------------------------------------------------------------------
   // Stream fields
   // --------------------------------------------------------------------------

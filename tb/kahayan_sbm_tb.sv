@@ -115,6 +115,8 @@ module kahayan_sbm_tb;
   logic        in_tvalid[2]   = '{1'b0, 1'b0};
   logic [10:0] in_tuser[2]    = '{11'h0, 11'h0};
   logic        out_tready[2]  = '{1'b0, 1'b0};
+  logic [7:0]  pga_out_room   = '1;
+  logic [7:0]  pgb_out_room   = '1;
 
   logic [63:0] sch_gate_open  = '0;
   logic [63:0] sch_gate_next  = '0;
@@ -156,6 +158,7 @@ module kahayan_sbm_tb;
     .pga_out_tvalid (pga_out_tvalid),
     .pga_out_tuser  (pga_out_tuser),
     .pga_out_tready (out_tready[0]),
+    .pga_out_room   (pga_out_room),
     .clk_pgb        (clk_pgb),
     .rst_pgb_n      (rst_pgb_n),
     .pgb_in_tdata   (in_tdata[1]),
@@ -170,6 +173,7 @@ module kahayan_sbm_tb;
     .pgb_out_tvalid (pgb_out_tvalid),
     .pgb_out_tuser  (pgb_out_tuser),
     .pgb_out_tready (out_tready[1]),
+    .pgb_out_room   (pgb_out_room),
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .sch_gate_open  (sch_gate_open),
