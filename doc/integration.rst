@@ -30,8 +30,10 @@ given in the abstract LEF.
 =================  =====  =====================================================
 Edge               Pins   Ports
 =================  =====  =====================================================
-north, west half   95     clk_pga, rst_pga_n and the ``pga_`` streams
-north, east half   95     clk_pgb, rst_pgb_n and the ``pgb_`` streams
+north, west half   103    clk_pga, rst_pga_n, the ``pga_`` streams and
+                          pga_out_room
+north, east half   103    clk_pgb, rst_pgb_n, the ``pgb_`` streams and
+                          pgb_out_room
 south, centre      2      clk_core, rst_core_n
 south              211    sch_gate_open, sch_gate_next, sch_deq_valid,
                           sch_deq_queue, sch_deq_ready, sch_q_ready,
@@ -133,10 +135,20 @@ The MAC row must meet the points below.
 * pga_out_tvalid can be low between any two beats, including inside a
   cut-through frame, so the MAC row buffers enough of each express frame to
   avoid underrun.
-* One pga_out_tready serves every context of the group. The MAC row must not
-  hold it low for a preemptable context while an express frame may be waiting,
-  because the block cannot pass an express frame around cells already in its
-  egress FIFO. This is a known limit of the block.
+* One pga_out_tready serves every context of the group, and holding it low
+  stops all of them. A context that cannot take more cells, for example a
+  preemptable context suspended by 802.3br, is held back with its bit of
+  pga_out_room (bit 4 x express + port) instead.
+* A room bit is driven directly from a flip-flop on the group clock, because
+  it passes a synchronizer in the core. It is high only while the context can
+  take at least 5 more cells (160 bytes). After the bit falls the block sends
+  at most 5 more cells of that context, so each context of each port needs a
+  buffer of at least 5 cells. A MAC row that cannot yet follow the rule can
+  tie every bit high, and the stream is then the same as without the bits.
+* A context held back by its room bit keeps its pending slot occupied. A
+  further dequeue for it waits with sch_deq_ready low, which stops the
+  dequeues of both groups, so the scheduler must not send one while the bit
+  may stay low.
 
 Configuration frames enter on global port 7 (group B, port 3). The MAC row or
 the management path behind that port must make sure that only trusted sources

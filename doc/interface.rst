@@ -74,6 +74,8 @@ pga_out_tlast    out  1      last beat of a frame in its context
 pga_out_tvalid   out  1      egress beat valid
 pga_out_tuser    out  4      {abort[3], express[2], port[1:0]} (section 4.2)
 pga_out_tready   in   1      egress beat accepted by the MAC row
+pga_out_room     in   8      room of each egress context, bit 4 x express +
+                             port (section 4.6)
 ===============  ===  =====  ==================================================
 
 2.2 Scheduler ports
@@ -238,7 +240,9 @@ A beat is transferred on a rising edge of the group clock at which tvalid and
 tready are both high. Once tvalid is high the block holds the beat stable until
 it is taken, except that a reset of the group drops tvalid at once. tvalid can
 be low between any two beats, for example while a cut-through frame waits for
-its next cell. One pga_out_tready serves every port and class of the group.
+its next cell. One pga_out_tready serves every port and class of the group,
+and holding it low stops all of them. The MAC row holds back a single context
+with its room bit instead (section 4.6).
 
 4.2 Cells, frames and tags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,6 +303,41 @@ saturation, summed over both groups. At 125 MHz a group stream carries at
 most 4 bytes a group cycle, which is line rate for its 4 ports, so saturation
 is only reached with group clocks faster than nominal (the saturate run uses
 4.0 ns).
+
+4.6 Room
+~~~~~~~~
+
+pga_out_room has one bit for each egress context of the group. Bit
+4 x express + port belongs to the context (port, express), so bits 3 to 0 are
+the preemptable contexts of ports 0 to 3 and bits 7 to 4 their express
+contexts. The bits are sampled on clk_pga like the other inputs of the group,
+but they pass a synchronizer into the core, so each bit must be driven
+directly from a flip-flop of the MAC row.
+
+The MAC row holds a room bit high only while that context can take at least
+5 more cells (160 bytes). From an edge at which the bit is low until the next
+edge at which it is high, the block sends beats of at most 5 cells of that
+context. Cells are counted in 8 beats from the first beat of a frame, as in
+section 4.2, and a cell of which some beats were taken before that edge counts
+as one of the 5. An abort beat that ends a cut-through frame after a whole
+cell (section 4.3) therefore counts as a cell.
+
+The rules below also hold:
+
+* A low room bit holds back only its own context. The other contexts of the
+  group and the other group go on, and a cell already started is always sent
+  whole.
+* Between the two contexts of one port, a cell of the express context is
+  started first whenever both have room and a cell to send.
+* A room bit can change at any edge. A MAC row that keeps every bit high
+  sees the stream of sections 4.1 to 4.5 unchanged.
+* The abort beats that close open frames at a reset or a disable (section
+  7.3) carry no data and are sent whatever the room bits.
+* While the group is in reset the room bits are ignored, and frames for its
+  ports are freed without output as section 7.2 states.
+
+A context held back by its room bit keeps its pending slot occupied, so a
+further dequeue for that context holds sch_deq_ready low (section 5.2).
 
 ------------------
 5 Scheduler side
@@ -556,7 +595,7 @@ conditions:
 * the beats of its first cell arrive back to back,
 * the scheduler dequeues in the first core cycle in which sch_q_ready[q] is
   high, so that the dequeue is accepted at the end of that cycle,
-* the MAC row holds out_tready high.
+* the MAC row holds out_tready and the room bit of the context high.
 
 A MAC row that spaces the beats of the first cell adds that spacing to the
 latency.
@@ -614,6 +653,9 @@ dequeues, one egress context          yes    One frame is sent and the next wait
 dequeue and enqueue, one queue        yes    The dequeue sees the state shown by
                                              sch_q_ready in that cycle. A frame that
                                              becomes ready is seen from the next cycle.
+express and preemptable context of    yes    A cell of the express context starts
+one port, both with room                     first. A context without room holds
+                                             back only itself.
 configuration write, cells in flight  yes    The writes take effect before the next
                                              cell of either group is taken.
 EXPRESS_MASK change mid-frame         yes    Cut-through is decided once, at a frame's

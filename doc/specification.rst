@@ -99,8 +99,8 @@ sbm_queue_table           1       core    64 entries of head, tail, tail last an
                                           frames, and the queue status
 sbm_link_ctrl             1       core    link RAM ports, masked writes,            150     500
                                           read-after-write forwarding
-sbm_egress_reader         2       core    8 contexts, cell reads, free on read,     300     1,200
-                                          discard mode
+sbm_egress_reader         2       core    8 contexts, room bits, cell reads, free   400     2,300
+                                          on read, discard mode
 sbm_reclaim               1       core    walks chains of dropped or reset frames   60      300
                                           and frees their cells
 sbm_config                1       core    in-band configuration from port 7         250     800
@@ -303,7 +303,25 @@ the tail loads its own request when the register is free. Freed cells wait in
 two registers of the reader until the mapper takes them.
 
 The reader keeps 4 words of room in the egress FIFO for each cell it starts, so
-a cell is never split by a full FIFO. sch_deq_ready falls only while an
+a cell is never split by a full FIFO.
+
+A cell read or an end word is started for a context only while the MAC row's
+room bit of that context is high and fewer than EGRESS_CONTEXT_CELLS (4) of
+its cells are in flight. The room bits of a group pass one sbm_sync of 8 bits
+into the core. A cell is in flight from the cycle in which its read starts
+until the egress FIFO read pointer, as the write side sees it through its
+synchronizer, has passed the last word of the cell. The reader keeps a tag
+for each FIFO entry with the context of the word and whether it ends a cell.
+The count of a context is the number of its cells whose end word is still in
+the pipeline, plus the tagged cell ends among the entries that fifo_free
+shows in use. The comparison with the limit is registered, and it includes
+the cell started in the same cycle. A context without room or at its limit is
+left out of the pick and of the bank announcement, so it holds no bank and
+delays no other context. Discards and releases push nothing and need no room,
+so a group in reset is cleared whatever its room bits. Of the two contexts of
+one port, the preemptable context is not picked for a cell or an end word
+while the express context can be picked for one. Section 5.4 derives the room
+that the MAC row must keep for each context. sch_deq_ready falls only while an
 accepted dequeue waits for a pending slot that is still occupied. The wait is
 decided from the occupied slots alone, so an ignored dequeue waits in the same
 way and is dropped when the slot frees.
@@ -480,6 +498,38 @@ word a core cycle, and the credit loop through both pointer synchronizers is
 8.6 to 9.8 core cycles. At least 10 words are needed, and 16 is the next
 power of two for Gray pointers. The margin is 6 words.
 
+5.4 Room of an egress context
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC row lowers the room bit of a context at a group clock edge g0. The
+cells of that context that can still be sent after g0 are bounded in three
+steps.
+
+#. The bit passes two flops into the core. A pick registered at the third
+   core edge after g0 can still have seen it high, and its cell starts in the
+   next cycle. No later pick selects the context.
+#. A pick needs fewer than 4 cells of the context in flight. A pop by the
+   unpacker reaches the pick at the earliest four core edges later (two
+   synchronizer flops, fifo_free and the registered comparison). Every cell
+   that a pick up to the third edge after g0 could start in place of a
+   retired one therefore replaces a cell whose last word had left the FIFO
+   before g0. Such a cell was sent before g0, except for the beat that the
+   output register of the unpacker may still hold.
+#. That output register holds at most one beat, and it belongs to a cell
+   that is no longer counted.
+
+At most 4 counted cells and the cell of that one beat are sent after g0, so
+the MAC row must keep room for N = 5 cells (160 bytes) of each context. The
+bound is reached when the egress FIFO holds four full cells of the context
+while the output register holds the last beat of the cell before, which needs
+tready low at that moment. With tready high that beat leaves before its pop
+can be counted, and at most 4 cells follow g0. Without the limit the FIFO
+alone could hold 16 one-word cells of one context.
+
+The limit of 4 cells equals the FIFO depth in full cells, so it does not lower
+the rate of a single context with full cells. The per-context count costs
+about 100 flops and 1,000 cells in each reader.
+
 -----------------------------------------
 6 Clocks, resets, crossings and test
 -----------------------------------------
@@ -527,6 +577,8 @@ group reset into the core          group pin, core   asynchronous capture, synch
 core reset into each group         core pin, group   sbm_reset_sync on the group clock
 GROUP_ENABLE into the group        core, group       sbm_sync, then the group reset
 group clock counter                group, core       Gray code, sbm_sync, stop detection
+room bits                          MAC row, core     sbm_sync of 8 bits for each group,
+                                                     each bit independent
 =================================  ================  ===================================
 
 6.3 Resets
@@ -698,8 +750,8 @@ rail.
 7.4 Pins
 ~~~~~~~~
 
-The north edge carries 95 pins a group, 190 in all, with group A on the west
-half and group B on the east half, which is one pin every 21 um. The south edge
+The north edge carries 103 pins a group, 206 in all, with group A on the west
+half and group B on the east half, which is one pin every 19 um. The south edge
 carries 232 pins: clk_core and rst_core_n at the centre, the scheduler ports
 (211 pins) and the test ports, with the scan chains of each domain on the
 flank nearest that domain's logic.
@@ -724,13 +776,22 @@ starting utilization                 51.9%
 core aspect ratio                    4.0 : 1
 ===================================  ===================================
 
-One change has been made since the freeze. The limits run's case with four
-held ports failed at seed 5, where a cell of group B was dropped while its
-port held 3 cells against a limit of 4. In the cycle in which writer A took
-a bank again after a read had taken its first choice, the mapper counted
-writer A's withdrawn choice for writer B besides its new take. Commit
-071e116 counts a withdrawn choice for neither writer. The release runs 017
-and 018 were built from the frozen RTL, before this change.
+The changes made since the freeze are listed below.
+
+* The limits run's case with four held ports failed at seed 5, where a cell
+  of group B was dropped while its port held 3 cells against a limit of 4.
+  In the cycle in which writer A took a bank again after a read had taken its
+  first choice, the mapper counted writer A's withdrawn choice for writer B
+  besides its new take. Commit 071e116 counts a withdrawn choice for neither
+  writer. The release runs 017 and 018 were built from the frozen RTL, before
+  this change.
+* Case 1 of the second review in the KAHAYAN-SBM Design Review showed that one
+  egress tready for a group lets a suspended preemptable context stop every
+  context of the group, including an express frame of the same port queued
+  behind it in the egress FIFO. The room bits pga_out_room and pgb_out_room
+  were added, with the reader rules of section 4.5 and the room of section
+  5.4. Each reader gains about 100 flops and 1,000 cells, and the north edge
+  16 pins.
 
 -------------------
 8 Verification plan
@@ -816,7 +877,7 @@ R7        trial placement, band utilization in the floorplan check
 R8        saturate with 65-byte frames
 R9        latency (express_latency_cycles)
 R10       global route congestion map of the channels
-second 1  none, open (section 9)
+second 1  none yet, the testbench holds every room bit high
 second 2  latency_spaced (fails the goal, section 9)
 second 3  group_stop (stop without a reset)
 second 4  resets, config
@@ -837,22 +898,16 @@ corners, and the physical checks.
 9 Known limits
 --------------
 
-The two items below remain open. Both are also listed in the KAHAYAN-SBM
-Design Review.
+The items below remain.
 
-* One pga_out_tready serves every port and class of a group. If cells of a
-  preempted frame fill the MAC row's buffer for that port while an express
-  frame waits behind them in the egress FIFO, the group stream stops. A
-  ready for each port and class, with credit for the cells in flight, would
-  remove this.
 * The latency of 30 core cycles assumes back-to-back beats in the first cell.
   A gigabit port alone gives one beat every four group cycles, so the figure
-  holds only when the MAC row forwards a cell at the stream rate.
-
-The first case has no bench run yet. It needs a MAC row model that holds
-tready low while the cells of one preempted frame fill its buffer for that
-port, with an express frame of the same port queued behind them, and the
-run would fail today by design, since the fix changes the interface. The
-second is measured by the latency_spaced run, which reads 46.92 core cycles.
-About 19 of these are the spacing of the first cell's beats, and the rest
-matches the latency run.
+  holds only when the MAC row forwards a cell at the stream rate. The
+  latency_spaced run reads 46.92 core cycles. About 19 of these are the
+  spacing of the first cell's beats, and the rest matches the latency run.
+* A context held back by its room bit keeps its pending slot. A further
+  dequeue for that context then holds sch_deq_ready low, which stops the
+  dequeues of both groups until the bit rises. The scheduler must not
+  dequeue a third frame for a context whose room bit may stay low.
+* The room bits have no bench run yet. The testbench holds them high, so it
+  checks only that the stream is unchanged.
