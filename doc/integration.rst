@@ -123,9 +123,13 @@ The MAC row must meet the points below.
 * Beats are tagged with the port and with the express flag of their 802.3br
   context, and tlast marks the end of the whole frame, not of a fragment.
 * tkeep on a tlast beat is 0001, 0011, 0111 or 1111.
-* The 30-cycle latency of cut-through express frames holds only when the
-  8 beats of a frame's first cell are sent back to back. A MAC row that
-  spaces them adds the spacing.
+* Every cell of an express frame (8 beats, or up to tlast) is sent in
+  consecutive cycles of the group clock, as the KAHAYAN-SBM Interface
+  (section 3.1) requires. A gigabit port delivers a cell in 256 ns, so the
+  MAC row needs a buffer of one cell (32 bytes) for the express context of
+  each port and sends the cell once it is complete. The 30-cycle latency of
+  cut-through frames is counted from the first beat on the stream and holds
+  only under this rule.
 * The egress stream is demultiplexed by (port, express) from pga_out_tuser.
   Cells of different contexts interleave at cell boundaries, and tlast ends a
   frame of one context only.

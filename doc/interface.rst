@@ -125,17 +125,24 @@ scan_out         out  8      chain outputs, low in the RTL, connected when the
 ~~~~~~~~~
 
 A beat is transferred on a rising edge of the group clock at which tvalid and
-tready are both high. The MAC row can leave tvalid low between any two beats
-and must hold a beat stable until it is taken. The block holds tready low
-while the logic of the group is in reset for any reason (section 7), while a
-disable of the group is under way (section 6.4), and from the edge after a
-beat that completes a cell finding no room in the ingress FIFO, until that
-cell is written. One more beat can therefore be taken after such a beat. The
-block never refuses a beat for any other reason, and beats of dropped frames
-are taken and discarded.
+tready are both high. The MAC row must hold a beat stable until it is taken,
+and can leave tvalid low between any two beats except inside a cell of an
+express frame. The block holds tready low while the logic of the group is in
+reset for any reason (section 7), while a disable of the group is under way
+(section 6.4), and from the edge after a beat that completes a cell finding no
+room in the ingress FIFO, until that cell is written. One more beat can
+therefore be taken after such a beat. The block never refuses a beat for any
+other reason, and beats of dropped frames are taken and discarded.
 
 tkeep is read only on tlast beats, where it must be 0001, 0011, 0111 or 1111.
 Other values are not allowed, and the bench does not drive them.
+
+The beats of a frame are counted in cells of 8 from its first beat, and the
+last cell ends with tlast. Every cell of a frame with the express tag must be
+sent in consecutive group cycles. tvalid stays high from the first beat of the
+cell to its last, and no beat of another context comes between them. Edges at
+which tready is low only delay the next beat. Preemptable frames are not bound
+by this rule. The latency of section 8 depends on it.
 
 3.2 Beat tags
 ~~~~~~~~~~~~~
@@ -592,13 +599,12 @@ conditions:
 
 * the frame is cut through (express tag 1, express class, queue not open),
 * the block is otherwise idle,
-* the beats of its first cell arrive back to back,
 * the scheduler dequeues in the first core cycle in which sch_q_ready[q] is
   high, so that the dequeue is accepted at the end of that cycle,
 * the MAC row holds out_tready and the room bit of the context high.
 
-A MAC row that spaces the beats of the first cell adds that spacing to the
-latency.
+The bound relies on the cell rule of section 3.1, under which the 8 beats of
+the first cell arrive in consecutive group cycles.
 
 ----------------------------
 9 Contention and ordering

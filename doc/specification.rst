@@ -431,8 +431,9 @@ The worst-case latency of an uncontended cut-through express frame is budgeted
 in the table below. It is counted from the first beat sampled at the port to
 the first beat sampled by the MAC row. Core cycles are counted from c0, the
 cycle in which the writer sees the cell after the delayed write pointer. The
-figure assumes that the 8 beats of the first cell arrive back to back. A MAC
-row that spaces them adds the spacing.
+figure assumes that the 8 beats of the first cell arrive back to back, which
+the KAHAYAN-SBM Interface (section 3.1) makes a rule of the MAC row for every
+cell of an express frame.
 
 ========  =========  ================================================================
 Cycles    Time       Step
@@ -878,7 +879,7 @@ R8        saturate with 65-byte frames
 R9        latency (express_latency_cycles)
 R10       global route congestion map of the channels
 second 1  none yet, the testbench holds every room bit high
-second 2  latency_spaced (fails the goal, section 9)
+second 2  latency_spaced (outside the cell rule, section 9)
 second 3  group_stop (stop without a reset)
 second 4  resets, config
 second 5  preempt
@@ -900,11 +901,13 @@ corners, and the physical checks.
 
 The items below remain.
 
-* The latency of 30 core cycles assumes back-to-back beats in the first cell.
-  A gigabit port alone gives one beat every four group cycles, so the figure
-  holds only when the MAC row forwards a cell at the stream rate. The
-  latency_spaced run reads 46.92 core cycles. About 19 of these are the
-  spacing of the first cell's beats, and the rest matches the latency run.
+* The latency of 30 core cycles holds only under the cell rule of the
+  KAHAYAN-SBM Interface (section 3.1), which costs the MAC row a buffer of one
+  cell for each port. The latency_spaced run sends express frames with one
+  beat every four group cycles, outside the rule, and reads 46.92 core
+  cycles. About 19 of these are the spacing of the first cell's beats, and
+  the rest matches the latency run. Such frames still arrive intact and in
+  order.
 * A context held back by its room bit keeps its pending slot. A further
   dequeue for that context then holds sch_deq_ready low, which stops the
   dequeues of both groups until the bit rises. The scheduler must not
