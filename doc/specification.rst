@@ -614,14 +614,6 @@ would be linked into the open frame of that context under the port count of
 another frame. Without the reset the cell is the one that was written, and its
 frame is completed or closed by the clear like any other.
 
-The entries of the ingress FIFO have no reset. A pin reset of a group reaches
-the write side at once but the writer only 3 core edges later, and in between
-the writer can still pop the cell at the head. A reset of the entries would
-hand it an all-zero record, which looks like the next cell of context 0 and
-would be linked into the open frame of that context under the port count of
-another frame. Without the reset the cell is the one that was written, and its
-frame is completed or closed by the clear like any other.
-
 A configured disable passes through the group clock first. The group drops
 tready and closes its open egress frames with abort, and then its reset
 asserts. If that has not happened within 64 core cycles, the reset is asserted
