@@ -36,7 +36,7 @@ source /opt/signoff/sdc.tcl
 # North interface, group A on clk_pga
 # ----------------------------------------------------------------------------
 
-set pga_inputs  [get_ports {pga_in_tdata* pga_in_tkeep* pga_in_tlast pga_in_tvalid pga_in_tuser* pga_out_tready}]
+set pga_inputs  [get_ports {pga_in_tdata* pga_in_tkeep* pga_in_tlast pga_in_tvalid pga_in_tuser* pga_out_tready pga_out_room*}]
 set pga_outputs [get_ports {pga_in_tready pga_out_tdata* pga_out_tkeep* pga_out_tlast pga_out_tvalid pga_out_tuser*}]
 set pga_outside [at_mean_arrival clk_pga]
 
@@ -49,7 +49,7 @@ set_output_delay {*}$pga_outside -min 0.0 $pga_outputs
 # North interface, group B on clk_pgb
 # ----------------------------------------------------------------------------
 
-set pgb_inputs  [get_ports {pgb_in_tdata* pgb_in_tkeep* pgb_in_tlast pgb_in_tvalid pgb_in_tuser* pgb_out_tready}]
+set pgb_inputs  [get_ports {pgb_in_tdata* pgb_in_tkeep* pgb_in_tlast pgb_in_tvalid pgb_in_tuser* pgb_out_tready pgb_out_room*}]
 set pgb_outputs [get_ports {pgb_in_tready pgb_out_tdata* pgb_out_tkeep* pgb_out_tlast pgb_out_tvalid pgb_out_tuser*}]
 set pgb_outside [at_mean_arrival clk_pgb]
 
@@ -98,14 +98,16 @@ set_false_path -hold -to [get_ports scan_out*]
 # ----------------------------------------------------------------------------
 
 # Every crossing lands on the first stage of a two-flop synchroniser: the
-# Gray pointers of the four FIFOs, the Gray clock-stop counter and the drain
-# handshake. A Gray pointer moves one bit at a time, so each bound keeps the
-# skew between its bits below one group period.
+# Gray pointers of the four FIFOs, the Gray clock-stop counter, the drain
+# handshake and the MAC row's room bits. A Gray pointer moves one bit at a
+# time, so each bound keeps the skew between its bits below one group
+# period.
 set core_first_stages [get_cells {
   *ingress_fifo.u_wr_gray_sync.sync_meta*
   *egress_fifo.u_rd_gray_sync.sync_meta*
   *group_ctrl.u_gray_sync.sync_meta*
   *group_ctrl.u_done_sync.sync_meta*
+  *room_sync.sync_meta*
 }]
 set group_first_stages [get_cells {
   *ingress_fifo.u_rd_gray_sync.sync_meta*

@@ -24,8 +24,10 @@ chip, both for signals and for the power grid.
 2 Pins and edges
 ----------------
 
-The pins are grouped by edge as listed below. Layers and exact positions are
-given in the abstract LEF.
+The pins are grouped by edge as listed below. The south pins face the
+channels of SRAM row S, numbered 0 to 5 from the west (KAHAYAN-SBM Physical
+Design, section 1.4), so that no signal pin lies below a macro. Layers and
+exact positions are given in the abstract LEF.
 
 =================  =====  =====================================================
 Edge               Pins   Ports
@@ -34,11 +36,14 @@ north, west half   103    clk_pga, rst_pga_n, the ``pga_`` streams and
                           pga_out_room
 north, east half   103    clk_pgb, rst_pgb_n, the ``pgb_`` streams and
                           pgb_out_room
-south, centre      2      clk_core, rst_core_n
-south              211    sch_gate_open, sch_gate_next, sch_deq_valid,
-                          sch_deq_queue, sch_deq_ready, sch_q_ready,
+south, centre      1      clk_core, below link RAM 1
+south, channel 3   23     rst_core_n, clk_scan, scan_en, scan_mode,
+                          sch_deq_valid, sch_deq_queue, sch_deq_ready,
                           sch_free_cells
-south, flanks      19     clk_scan, scan_en, scan_mode, scan_in, scan_out
+south, channel 4   128    sch_gate_open, sch_gate_next
+south, channel 5   72     sch_q_ready, scan_in and scan_out of chains 2, 3,
+                          6 and 7
+south, channel 0   8      scan_in and scan_out of chains 0, 1, 4 and 5
 =================  =====  =====================================================
 
 Every output is driven directly by a flip-flop, and every input goes to a

@@ -33,12 +33,14 @@ module scan_shift_tb;
   logic        pga_in_tvalid = 1'b0;
   logic [10:0] pga_in_tuser = '0;
   logic        pga_out_tready = 1'b0;
+  logic [7:0]  pga_out_room   = '0;
   logic [31:0] pgb_in_tdata = '0;
   logic [3:0]  pgb_in_tkeep = '0;
   logic        pgb_in_tlast = 1'b0;
   logic        pgb_in_tvalid = 1'b0;
   logic [10:0] pgb_in_tuser = '0;
   logic        pgb_out_tready = 1'b0;
+  logic [7:0]  pgb_out_room   = '0;
   logic [63:0] sch_gate_open = '0;
   logic [63:0] sch_gate_next = '0;
   logic        sch_deq_valid = 1'b0;
@@ -86,6 +88,7 @@ module scan_shift_tb;
     .pga_out_tvalid (pga_out_tvalid),
     .pga_out_tuser  (pga_out_tuser),
     .pga_out_tready (pga_out_tready),
+    .pga_out_room   (pga_out_room),
     .pgb_in_tdata   (pgb_in_tdata),
     .pgb_in_tkeep   (pgb_in_tkeep),
     .pgb_in_tlast   (pgb_in_tlast),
@@ -98,6 +101,7 @@ module scan_shift_tb;
     .pgb_out_tvalid (pgb_out_tvalid),
     .pgb_out_tuser  (pgb_out_tuser),
     .pgb_out_tready (pgb_out_tready),
+    .pgb_out_room   (pgb_out_room),
     .sch_gate_open  (sch_gate_open),
     .sch_gate_next  (sch_gate_next),
     .sch_deq_valid  (sch_deq_valid),
@@ -171,12 +175,14 @@ module scan_shift_tb;
       pga_in_tvalid = 1'($urandom);
       pga_in_tuser = 11'($urandom);
       pga_out_tready = 1'($urandom);
+      pga_out_room   = 8'($urandom);
       pgb_in_tdata = $urandom;
       pgb_in_tkeep = 4'($urandom);
       pgb_in_tlast = 1'($urandom);
       pgb_in_tvalid = 1'($urandom);
       pgb_in_tuser = 11'($urandom);
       pgb_out_tready = 1'($urandom);
+      pgb_out_room   = 8'($urandom);
       sch_gate_open = {$urandom, $urandom};
       sch_gate_next = {$urandom, $urandom};
       sch_deq_valid = 1'($urandom);

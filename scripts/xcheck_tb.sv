@@ -32,12 +32,14 @@ module xcheck_tb;
   reg          pga_in_tvalid = 1'b0;
   reg   [10:0] pga_in_tuser = 11'd0;
   reg          pga_out_tready = 1'b1;
+  reg  [7:0]   pga_out_room   = 8'hff;
   reg   [31:0] pgb_in_tdata = 32'd0;
   reg   [3:0]  pgb_in_tkeep = 4'd0;
   reg          pgb_in_tlast = 1'b0;
   reg          pgb_in_tvalid = 1'b0;
   reg   [10:0] pgb_in_tuser = 11'd0;
   reg          pgb_out_tready = 1'b1;
+  reg  [7:0]   pgb_out_room   = 8'hff;
   reg   [63:0] sch_gate_open = 64'd0;
   reg   [63:0] sch_gate_next = 64'd0;
   reg          sch_deq_valid = 1'b0;
@@ -83,6 +85,7 @@ module xcheck_tb;
     .pga_out_tvalid (pga_out_tvalid),
     .pga_out_tuser  (pga_out_tuser),
     .pga_out_tready (pga_out_tready),
+    .pga_out_room   (pga_out_room),
     .pgb_in_tdata   (pgb_in_tdata),
     .pgb_in_tkeep   (pgb_in_tkeep),
     .pgb_in_tlast   (pgb_in_tlast),
@@ -95,6 +98,7 @@ module xcheck_tb;
     .pgb_out_tvalid (pgb_out_tvalid),
     .pgb_out_tuser  (pgb_out_tuser),
     .pgb_out_tready (pgb_out_tready),
+    .pgb_out_room   (pgb_out_room),
     .sch_gate_open  (sch_gate_open),
     .sch_gate_next  (sch_gate_next),
     .sch_deq_valid  (sch_deq_valid),

@@ -119,6 +119,11 @@ from   = ["g_group*.group_ctrl.drain_request", "g_group*.group_ctrl.drain_done"]
 reason = "level handshake of a group disable, each level held until the other side answers"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["pga_out_room", "pgb_out_room"]
+reason = "room bits of the MAC row, levels in the group clock's domain that the readers sample through g_reader*.room_sync; a change only allows or holds the start of the next cell"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["g_group*.ingress_fifo.gen_entry*.entry_data", "g_group*.egress_fifo.gen_entry*.entry_data"]
 reason = "FIFO words, read only after the Gray write pointer that covers them has passed its synchroniser"
