@@ -556,11 +556,13 @@ module sbm_queue_table
   // in the cycle of the dequeue. A slot counts as occupied from the cycle in
   // which a dequeue goes to it. An ignored dequeue also waits for an
   // occupied slot, to keep sch_q_ready off the path to sch_deq_ready, and is
-  // dropped when the slot frees.
+  // dropped when the slot frees. sch_q_ready is cleared while the slot of a
+  // queue's context is occupied, so a scheduler that follows it never waits.
   logic [63:0]     dequeue_hits;
   logic [63:0]     ready_next;
   logic [63:0]     single_frame;
   logic [1:0][7:0] slot_occupied;
+  logic [7:0]      dequeue_mask;
 
   always_comb begin
     for (int reader = 0; reader < 2; reader++) begin
@@ -571,13 +573,45 @@ module sbm_queue_table
     end
   end
 
+  // Dequeues take the express mask one cycle late, so that a mask write
+  // reaches sch_q_ready and the dequeue contexts in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dequeue_mask <= sbm_pkg::RESET_EXPRESS_MASK;
+    end else begin
+      dequeue_mask <= express_mask;
+    end
+  end
+
   assign dequeue         = sch_deq_valid && sch_deq_ready;
   assign counted         = |counted_hits;
   assign slot_waits      = slot_occupied[sch_deq_queue[5]][dequeue_context];
-  assign dequeue_context = {sch_deq_queue[4:3], express_mask[sch_deq_queue[2:0]]};
+  assign dequeue_context = {sch_deq_queue[4:3], dequeue_mask[sch_deq_queue[2:0]]};
   assign hold_free       = !slot_busy[hold_queue[5]][hold_context];
   assign hold_idle       = context_idle[hold_queue[5]][hold_context];
   assign taken_idle      = context_idle[taken_queue[5]][taken_context];
+
+  // Slots closed in the next cycle
+  // A slot occupied now may free at the next edge. It still closes its
+  // queues for that cycle, because the reader frees it too late in the cycle
+  // for the sch_q_ready registers. The queue map uses the mask that the
+  // dequeues of the next cycle will use.
+  logic [1:0][7:0] slot_claimed;
+  logic [1:0][7:0] slot_closed;
+  logic [63:0]     queue_closed;
+
+  always_comb begin
+    slot_claimed = '0;
+    for (int queue_index = 0; queue_index < 64; queue_index++) begin
+      if (dequeue_hits[queue_index]) begin
+        slot_claimed[queue_index / 32][{2'(queue_index / 8), dequeue_mask[queue_index % 8]}] = 1'b1;
+      end
+    end
+    slot_closed = slot_occupied | slot_claimed;
+    for (int queue_index = 0; queue_index < 64; queue_index++) begin
+      queue_closed[queue_index] = slot_closed[queue_index / 32][{2'(queue_index / 8), express_mask[queue_index % 8]}];
+    end
+  end
 
   always_comb begin
     deliver_valid   = '0;
@@ -882,7 +916,7 @@ module sbm_queue_table
       sch_q_ready  <= '0;
       counted_hits <= '0;
     end else begin
-      sch_q_ready  <= ready_next & ~(single_frame & dequeue_hits);
+      sch_q_ready  <= ready_next & ~(single_frame & dequeue_hits) & ~queue_closed;
       counted_hits <= dequeue_hits;
     end
   end
