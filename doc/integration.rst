@@ -154,17 +154,36 @@ The MAC row must meet the points below.
   at most 5 more cells of that context, so each context of each port needs a
   buffer of at least 5 cells. A MAC row that cannot yet follow the rule can
   tie every bit high, and the stream is then the same as without the bits.
-* A context held back by its room bit keeps its pending slot occupied. A
-  further dequeue for it waits with sch_deq_ready low, which stops the
-  dequeues of both groups, so the scheduler must not send one while the bit
-  may stay low.
+* A context held back by its room bit keeps its pending slot occupied, and
+  sch_q_ready of its queues stays low until the bit rises and the slot frees
+  (section 6).
 
 Configuration frames enter on global port 7 (group B, port 3). The MAC row or
 the management path behind that port must make sure that only trusted sources
 can send them.
 
+------------------------------
+6 Obligations of the scheduler
+------------------------------
+
+The scheduler on the south edge must meet the points below.
+
+* A dequeue names only a queue whose sch_q_ready bit is high in that cycle.
+  sch_q_ready is low while the pending slot of the queue's egress context
+  (dest mod 4, class) is occupied, so such a dequeue never waits, and
+  sch_deq_ready stays high outside a core reset. A context held back by its
+  room bit then holds back only its own queues.
+* A dequeue of a queue whose bit is low is ignored. If the slot of its context
+  is occupied it also waits with sch_deq_ready low, which stops the dequeues
+  of both groups until the slot frees, possibly for as long as a room bit
+  stays low.
+* sch_q_ready and sch_deq_ready are registered and already count a dequeue
+  accepted in the previous cycle, so the scheduler needs no state of its own
+  for queues or slots. After a dequeue into an idle context the queues of that
+  context stay low for at least 3 cycles.
+
 ---------------
-6 Scan and test
+7 Scan and test
 ---------------
 
 The block has full scan with 8 chains that never cross a clock domain. The
@@ -192,7 +211,7 @@ The block is signed off in the functional and shift modes. The SRAM BIST
 inputs are tied off inside the block and no memory test port is brought out.
 
 ----------------
-7 Hand-off views
+8 Hand-off views
 ----------------
 
 The Makefile of the block builds the views below from a clean checkout into
@@ -216,7 +235,7 @@ Timing exceptions in the SDC cover only the crossings, each with its reason.
 The Gray pointers are bounded by set_max_delay of 8.0 ns, one group period.
 
 ---------
-8 Power
+9 Power
 ---------
 
 The supply pins of the block are on TopMetal1. The chip grid reaches them from

@@ -353,9 +353,12 @@ further dequeue for that context holds sch_deq_ready low (section 5.2).
 5.1 Queue status
 ~~~~~~~~~~~~~~~~
 
-sch_q_ready[q] is high when queue q holds a frame that can start: a complete
-frame at its head, or an open cut-through frame with at least one cell linked.
-A dequeue accepted in cycle t is already counted in sch_q_ready of cycle t+1.
+sch_q_ready[q] is high when queue q holds a frame that can start and the
+pending slot of its egress context is free (section 5.3). A frame can start
+when it is complete at the head of the queue, or when it is an open
+cut-through frame with at least one cell linked. A dequeue accepted in cycle t
+is already counted in sch_q_ready of cycle t+1, both in the frames of its
+queue and in the slot of its egress context.
 
 sch_free_cells counts the free cells of the buffer. It reads 128 x NUM_BANKS
 (1,024 with 8 banks) after a core reset and again once every frame has left
@@ -369,18 +372,63 @@ They have no effect on what leaves or when.
 
 A dequeue is accepted in a core cycle in which sch_deq_valid and sch_deq_ready
 are both high. It names the queue in sch_deq_queue and takes the head frame of
-that queue. The frame goes to the reader of the destination's group, into a
-one-entry pending slot of its egress context (dest mod 4, class of the queue at
-the dequeue). The following rules apply:
+that queue. The frame goes to the reader of the destination's group, into the
+one-entry pending slot of its egress context (dest mod 4, class of the queue
+at the dequeue). The class is taken from the value that EXPRESS_MASK held in
+the cycle before the dequeue. The following rules apply:
 
 * A dequeue accepted in a cycle in which sch_q_ready[q] is low is ignored.
 * A dequeue accepted while the destination group is in reset is served, and
   its frame is freed without output.
 * sch_deq_ready is registered. It falls only while an accepted dequeue waits
-  for the pending slot of its egress context, so at most one accepted dequeue
-  waits at a time. An ignored dequeue waits for an occupied slot in the same
-  way, and is dropped when the slot frees.
+  for an occupied pending slot of its egress context, so at most one accepted
+  dequeue waits at a time. An ignored dequeue waits for an occupied slot in
+  the same way, and is dropped when the slot frees.
+* A scheduler that dequeues only queues whose sch_q_ready is high never meets
+  an occupied slot, and sch_deq_ready then stays high outside a core reset.
 * sch_deq_ready is low while the core is in reset.
+
+5.3 Pending slots
+~~~~~~~~~~~~~~~~~
+
+Each of the 16 egress contexts has one pending slot. A dequeue that is served
+occupies the slot of its context from the cycle after it is accepted. The
+reader frees the slot when it starts the frame, which happens once the
+previous frame of the context has been read from the buffer. After an
+EXPRESS_MASK write the previous frame of the queue, which can belong to the
+other context of the port, must also have been read. A frame is
+therefore started before its first beat leaves, and a context held back by its
+room bit keeps its slot occupied until the bit rises.
+
+sch_q_ready[q] is low in cycle t+1 when one of the following holds in cycle t
+for the egress context that a dequeue of q would take in cycle t+1:
+
+* a dequeue for that context is served,
+* the slot of that context is occupied.
+
+sch_q_ready thus follows the slot one cycle late, and rises at the earliest in
+the cycle after the first cycle in which the slot is free. After a dequeue
+into a context that has no frame, the queues of that context are low for at
+least the next 3 cycles, so one context takes at most one dequeue every 4 core
+cycles. The table below gives the cases that a testbench must allow for.
+
+==================================  ==========================================
+Case                                sch_q_ready of the context's queues
+==================================  ==========================================
+every frame dequeued for the        follows section 5.1 alone
+context has begun to leave
+a frame dequeued for the context    low from the cycle after the dequeue until
+has not begun to leave              at least the cycle after the slot frees
+EXPRESS_MASK written                each queue follows the slot of its new
+                                    context from the cycle in which dequeues
+                                    take the new class
+frame freed without output in a     the slot frees when the reader discards
+group reset                         the frame, which the ports do not show
+==================================  ==========================================
+
+A low room bit therefore holds back only the queues of its own context. The
+other contexts of the group and the other group go on, and a scheduler that
+follows sch_q_ready keeps sch_deq_ready high.
 
 ----------------
 6 Configuration

@@ -324,7 +324,9 @@ while the express context can be picked for one. Section 5.4 derives the room
 that the MAC row must keep for each context. sch_deq_ready falls only while an
 accepted dequeue waits for a pending slot that is still occupied. The wait is
 decided from the occupied slots alone, so an ignored dequeue waits in the same
-way and is dropped when the slot frees.
+way and is dropped when the slot frees. sch_q_ready is low while the slot of
+the queue's context is occupied (section 4.11), so a scheduler that follows it
+never causes such a wait.
 
 4.6 Link hazards
 ~~~~~~~~~~~~~~~~
@@ -419,6 +421,81 @@ reader notice                    The notice is registered twice, so it arrives
 A first cell that finds its queue open is stored instead of cut through. The
 writer learns it one cycle after the acceptance, and takes no cell in that
 cycle.
+
+4.11 Pending slots and queue status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue table clears sch_q_ready[q] for one cycle after each cycle in which
+the pending slot of q's egress context is occupied or is claimed by a dequeue
+counted in that cycle. A slot is occupied while the reader's slot_busy bit is
+set and in the cycle in which a dequeue is delivered to it. The claim is
+formed from the dequeue hits, which already carry the ready bit of the queue,
+so an ignored dequeue claims nothing. sch_deq_ready is still registered from
+the hold decision alone, and sch_q_ready does not enter that path.
+
+The table below follows a dequeue of queue q, accepted in cycle t into an
+idle context c, with the earliest timing of the reader.
+
+=====  ====================================  ==================================
+Cycle  Slot of context c                     sch_q_ready of the queues of c
+=====  ====================================  ==================================
+t      free, claimed by the dequeue hit      as before
+t+1    occupied, delivered to the reader     low (claim in t)
+t+2    occupied, slot_busy set, frame        low (delivery in t+1)
+       started by its lookup
+t+3    free                                  low (slot_busy in t+2)
+t+4    free                                  follows the frames of each queue
+=====  ====================================  ==================================
+
+A scheduler that dequeues queue q in cycle u only while sch_q_ready[q] is high
+never finds the slot occupied, by the following steps.
+
+#. sch_q_ready[q] high in cycle u means that in cycle u-1 the slot of q's
+   context was neither occupied nor claimed.
+#. The slot_busy bit in cycle u is set only if it was set in cycle u-1 or a
+   dequeue was delivered in cycle u-1. Both count as occupied in cycle u-1.
+#. A delivery in cycle u comes from the dequeue counted in cycle u-1, which
+   claimed its slot in that cycle, or from the hold register. A held dequeue
+   keeps sch_deq_ready low, so no dequeue is accepted in a cycle in which the
+   hold register delivers.
+#. The dequeue of cycle u therefore finds its slot free and is not held, so
+   sch_deq_ready stays high in cycle u+1. After a core reset the hold
+   register is empty, so by induction sch_deq_ready is never low for such a
+   scheduler.
+
+The cases below were worked through the same steps.
+
+=================================  ===========================================
+Case                               Handling
+=================================  ===========================================
+EXPRESS_MASK written               Dequeues take the mask from a register one
+                                   cycle behind the configuration, and
+                                   sch_q_ready maps each queue with the mask
+                                   of the cycle in which it is computed, which
+                                   is the mask of the next cycle's dequeues.
+                                   The claim uses the mask of its own dequeue.
+                                   Slots are indexed by reader context, which
+                                   does not depend on the mask.
+group in reset                     A dequeue for the group is delivered and
+                                   occupies its slot like any other. The
+                                   reader discards the frame when it starts
+                                   it, whatever the room bits, so the slot
+                                   frees within the discard of the previous
+                                   frame.
+slot frees in the cycle of a       The slot still counts as occupied in the
+dequeue                            cycle in which slot_busy falls, so
+                                   sch_q_ready rises one cycle after the slot
+                                   frees. A dequeue of that context in the
+                                   cycle before is held for one cycle and
+                                   then served or dropped as before.
+dequeue of a queue that is not     Ignored. It claims no slot, and waits in
+ready                              the hold register only if the slot is
+                                   occupied.
+=================================  ===========================================
+
+The clear adds the context select of the dequeue hits and one gate to the
+path from sch_deq_valid and sch_deq_queue into the sch_q_ready registers, and
+8 flops for the delayed mask.
 
 ----------------------------
 5 Latency and throughput
@@ -785,6 +862,15 @@ The changes made since the freeze are listed below.
   were added, with the reader rules of section 4.5 and the room of section
   5.4. Each reader gains about 100 flops and 1,000 cells, and the north edge
   16 pins.
+* With the room bits, a context held back by its room bit keeps its pending
+  slot occupied, and a further dequeue for that context held sch_deq_ready
+  low and stopped every dequeue of both groups until the bit rose. Case 1 of
+  the second review in the KAHAYAN-SBM Design Review requires that a context
+  held back for a long time stalls neither the other contexts of its group
+  nor the other group. sch_q_ready[q] is now low while the pending slot of
+  q's egress context is occupied, and dequeues take the express mask one
+  cycle late, as section 4.11 describes. A scheduler that dequeues only ready
+  queues never waits on a slot. The queue table gains 8 flops.
 
 -------------------
 8 Verification plan
@@ -900,9 +986,12 @@ The items below remain.
   cycles. About 19 of these are the spacing of the first cell's beats, and
   the rest matches the latency run. Such frames still arrive intact and in
   order.
-* A context held back by its room bit keeps its pending slot. A further
-  dequeue for that context then holds sch_deq_ready low, which stops the
-  dequeues of both groups until the bit rises. The scheduler must not
-  dequeue a third frame for a context whose room bit may stay low.
+* A context held back by its room bit keeps its pending slot. A scheduler
+  that dequeues a queue of that context while its sch_q_ready is low still
+  holds sch_deq_ready low, which stops the dequeues of both groups until the
+  bit rises. A scheduler that follows sch_q_ready never does this.
+* sch_q_ready follows a pending slot one cycle late. After a dequeue into an
+  idle context its queues are low for at least 3 cycles, so one context takes
+  at most one dequeue every 4 core cycles.
 * The room bits have no bench run yet. The testbench holds them high, so it
   checks only that the stream is unchanged.
