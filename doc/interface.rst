@@ -423,7 +423,9 @@ EXPRESS_MASK written                each queue follows the slot of its new
                                     context from the cycle in which dequeues
                                     take the new class
 frame freed without output in a     the slot frees when the reader discards
-group reset                         the frame, which the ports do not show
+group reset                         the frame, which can be after the release
+                                    behind the previous frame of the context
+                                    and is not shown at the ports
 ==================================  ==========================================
 
 A low room bit therefore holds back only the queues of its own context. The
