@@ -38,4 +38,5 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci
 
 ci:
+	$(MAKE) --no-print-directory formal formal-bad
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-place

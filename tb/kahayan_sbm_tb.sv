@@ -899,7 +899,7 @@ module kahayan_sbm_tb;
       if (ready[q] && may_count < 1)
         fail($sformatf("sch_q_ready[%0d] is high, but the queue holds no frame that may start (%s)", q,
                        model.queue_state(q)));
-      if (!ready[q] && sure_count >= 1 && model.cut_block[q] == 0)
+      if (!ready[q] && sure_count >= 1 && model.cut_block[q] == 0 && !slot_may_hold(q, now))
         fail($sformatf("sch_q_ready[%0d] is low, but the queue has held a complete frame for %0.0f ns (%s)", q,
                        model.settle_ns, model.queue_state(q)));
       if (model.pending[q] + model.lost[q] == 0) stored += model.sure_cells[q];
@@ -922,6 +922,39 @@ module kahayan_sbm_tb;
     end
     if (!sch_deq_ready && deq_rule_off == 0 && now >= deq_rule_from && busiest < 2)
       fail("sch_deq_ready is low, but no reader context has a dequeue waiting");
+  endfunction
+
+  real last_claim[16] = '{default: -1.0e9};
+  bit  group_was_down[2] = '{0, 0};
+  int  ready_dequeues = 0;
+  int  ready_waits = 0;
+  bit  ready_taken = 0;
+  always @(posedge clk_core) begin
+    bit unsure;
+    if (down_count[0] > 0) group_was_down[0] = 1;
+    if (down_count[1] > 0) group_was_down[1] = 1;
+    if (ready_taken && rst_core_n && !sch_deq_ready) begin
+      ready_waits++;
+      fail("a dequeue of a ready queue waits for its pending slot");
+    end
+    ready_taken = 0;
+    if (rst_core_n && sch_deq_valid && sch_deq_ready && sch_q_ready[sch_deq_queue]) begin
+      ready_dequeues++;
+      ready_taken = 1;
+      last_claim[model.egress_context(int'(sch_deq_queue), $realtime, unsure)] = $realtime;
+    end
+  end
+  final $display("ready dequeues %0d, held %0d", ready_dequeues, ready_waits);
+
+  // A queue's ready may stay low while its egress context holds or has just
+  // claimed its pending slot. A frame freed in a group reset can keep the slot
+  // past the release, which the model does not track, so the check is off for
+  // a group once it has been reset.
+  function automatic bit slot_may_hold(int q, real now);
+    bit unsure;
+    int e = model.egress_context(q, now, unsure);
+    if (unsure || group_was_down[q / 32]) return 1;
+    return model.pending_queue[e].size() > 0 || now - last_claim[e] < 4.5 * core_ns;
   endfunction
 
   // A watched one-cell frame sits alone in a held queue, so sch_q_ready of
