@@ -110,6 +110,13 @@ proc balance_below {iterm target added} {
   }
 }
 
+# The core trunk was kept from the tree builder's inverter cloning
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match clk_core_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 set ::delay_count 0
 set ::delay_name  0
 foreach clock $::functional_clocks {

@@ -9,9 +9,6 @@ source $::env(FLOW_SCRIPTS)/reset_tree.tcl
 
 set block [ord::get_db_block]
 lassign [band_lines] ::spine_y ::north_y
-set core    [$block getCoreArea]
-set core_lx [microns [$core xMin]]
-set core_ux [microns [$core xMax]]
 
 # ----------------------------------------------------------------------------
 # Domain roots
@@ -83,7 +80,8 @@ proc nearest_member {pins x y} {
 # perimeter) is copied once for each region of that size, so that no gated
 # tree crosses the block. A region keeps at least clone_floor registers,
 # because a copy for a few registers costs more enable load than it saves.
-# The copies share the enables of the original.
+# The copies share the enables of the original. The gates of the core
+# clock are copied with the core tree.
 set ::clone_span  300.0
 set ::clone_floor 16
 
@@ -116,7 +114,7 @@ set clones 0
 foreach gate $gates {
   set clock_net [[$gate findITerm CLK] getNet]
   set gated_net [[$gate findITerm GCLK] getNet]
-  if {$clock_net eq "NULL" || $gated_net eq "NULL" || [clock_of_root $clock_net] eq ""} {
+  if {$clock_net eq "NULL" || $gated_net eq "NULL" || [clock_of_root $clock_net] in {"" clk_core}} {
     continue
   }
   set pins {}
@@ -176,16 +174,14 @@ puts "clock gates: [llength $gates], copies added: $clones"
 # Trunks
 # ----------------------------------------------------------------------------
 
-# The core trunk runs along the spine from the south root and splits into
-# eight columns of 550 um over the full width. A group trunk runs along the
-# north band over the columns that its registers and gates occupy. Each
-# column has a tap for the sinks north of the middle of SRAM row N and one
-# for those south of it, so that the tree builder grows one compact tree for
-# each tap.
+# A group trunk runs along the north band over the columns that its
+# registers and gates occupy. Each column has a tap for the sinks north of
+# the middle of SRAM row N and one for those south of it, so that the tree
+# builder grows one compact tree for each tap.
 set column_width 550.0
 
 set tap_nets {}
-foreach clock $::functional_clocks {
+foreach clock {clk_pga clk_pgb} {
   set sinks {}
   set macro_pins {}
   foreach iterm [$::root_net($clock) getITerms] {
@@ -199,16 +195,10 @@ foreach clock $::functional_clocks {
       lappend sinks $point
     }
   }
-  if {$clock eq "clk_core"} {
-    set x_west $core_lx
-    set x_east $core_ux
-    set line_y $::spine_y
-  } else {
-    set xs [lmap point $sinks {lindex $point 1}]
-    set x_west [tcl::mathfunc::min {*}$xs]
-    set x_east [tcl::mathfunc::max {*}$xs]
-    set line_y $::north_y
-  }
+  set xs [lmap point $sinks {lindex $point 1}]
+  set x_west [tcl::mathfunc::min {*}$xs]
+  set x_east [tcl::mathfunc::max {*}$xs]
+  set line_y $::north_y
   set levels  [expr {max(1, int(round(log(($x_east - $x_west) / $column_width) / log(2))))}]
   set columns [expr {1 << $levels}]
   set offset  [expr {($x_east - $x_west) / (2.0 * $columns)}]
@@ -274,6 +264,9 @@ foreach clock $::functional_clocks {
     $clock [llength $sinks] [llength $macro_pins] $columns [expr {2 * $offset}] $line_y $taps]
 }
 
+# The core tree is built whole by script, down to its leaf buffers.
+source $::env(FLOW_SCRIPTS)/core_clock_tree.tcl
+
 # ----------------------------------------------------------------------------
 # Tree builder
 # ----------------------------------------------------------------------------
@@ -287,7 +280,7 @@ foreach clock $::functional_clocks {
 # from 11,700 to 51,200 (run 013), mostly in the queue table's corner.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [$inst getName] ni $::core_gates} {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} {
       lappend gated_nets [$net getName]
