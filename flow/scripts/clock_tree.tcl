@@ -264,8 +264,10 @@ foreach clock {clk_pga clk_pgb} {
     $clock [llength $sinks] [llength $macro_pins] $columns [expr {2 * $offset}] $line_y $taps]
 }
 
-# The core tree is built whole by script, down to its leaf buffers.
+# The core tree is built whole by script, down to its leaf buffers, and
+# the scan clock gets a leg of its own to each clock mux.
 source $::env(FLOW_SCRIPTS)/core_clock_tree.tcl
+source $::env(FLOW_SCRIPTS)/scan_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Tree builder
