@@ -166,6 +166,26 @@ clk_pga     north band, y = 900.8 um    2        566       4
 clk_pgb     north band, y = 900.8 um    4        410       5
 ==========  ==========================  =======  ========  ====
 
+The core tree is built whole by ``flow/scripts/core_clock_tree.tcl``, since
+the tree builder's fanout-2 trees made a tap's depth follow its sink count (4
+to 13 cells between tap and register in run 027) and the balance then padded
+every branch to the latest register. Its trunk is six sg13g2_inv_16 stages
+from the mux to the eight column nodes. Each tap has the same number of
+buffer levels down to its branch nodes, and each branch is one branch buffer,
+behind its clock gate on a gated branch, driving leaf buffers of at most eight
+registers. The gates are copied for each branch and stand beside their branch
+buffer. The tree builder builds only the group trees. On run 028's placement
+(run 033) clk_core reads 2.882 to 3.205 ns at the slow corner at the tree
+stage, with a skew of 0.323 ns, where run 027's tree read 3.020 to 3.534 ns.
+It has not yet been routed.
+
+In scan shift every domain runs on clk_scan, and run 027 had the core domain
+2.8 ns behind group A at the slow corner. ``flow/scripts/scan_clock.tcl``
+gives clk_scan its own leg of sg13g2_buf_16 to each clock mux, and the balance
+measures the three domains in shift mode, with the shift SDC in a session of
+its own at each corner, and pads the early legs. In run 033 the domains' mean
+arrivals lie within 0.38 ns at the slow corner and 0.11 ns at the fast one.
+
 The core clock port lies below link RAM 1, so its mux stands beside the west
 edge of that RAM and the riser climbs the channel to the spine. A group trunk
 spans the columns that the group's registers occupy after placement. Each

@@ -31,8 +31,7 @@ proc compact_groups {pins size span {floor 1}} {
 
 # A placed buffer or inverter with a new output net named after it. Clock
 # inverters are kept from the tree builder's cloning until the balance,
-# and their nets stay signal nets, since the clock script splits a clock
-# net of wide span whose loads are no buffers.
+# and their nets stay signal nets, as in the tree-stage trials of run 033.
 proc new_stage {name master_name x y {input_net ""}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
