@@ -78,8 +78,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=saturate +seed=2",
-      "+test=latency +seed=3",
-      "+test=latency_spaced +seed=12",
+      "+test=latency,latency_spaced +seed=3",
       "+test=preempt +seed=4",
       "+test=limits +seed=5",
       "+test=config +seed=6",

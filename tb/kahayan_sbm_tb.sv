@@ -220,6 +220,9 @@ module kahayan_sbm_tb;
   int          restart_stage[2] = '{0, 0};
   int          restart_from[2]  = '{-1, -1};
   int          restart_hits     = 0;
+  bit          express_rule     = 1'b0;
+  int          express_cell[2]  = '{-1, -1};
+  bit          idle_in_cell     = 1'b0;
 
   // traffic generator
   bit          traffic_on       = 1'b0;
@@ -539,6 +542,7 @@ module kahayan_sbm_tb;
     bit       cell_end = (k % 8 == 7) || last;
 
     frames_in += last ? 1 : 0;
+    if (f.express && !f.stray) express_cell[g] = cell_end ? -1 : c;
     if (k == 0 && f.after_refusal) begin
       restart_stage[g] = 1;
       restart_from[g]  = c;
@@ -587,6 +591,15 @@ module kahayan_sbm_tb;
     int       bytes;
     logic [31:0] data;
 
+    // +idle_in_cell=1 leaves one cycle idle inside the first express cell
+    // after its fourth beat, which the rule check must flag. No run sets it.
+    if (idle_in_cell && express_cell[g] >= 0 && beat_index[express_cell[g]] % 8 == 4) begin
+      idle_in_cell   = 0;
+      next_tvalid[g] = 0;
+      next_tdata[g]  = random32();
+      return;
+    end
+
     for (int i = 8 * g; i < 8 * g + 8; i++) begin
       if (has_beat(i, now)) avail.push_back(i);
     end
@@ -613,6 +626,7 @@ module kahayan_sbm_tb;
       while (c == avoid_context[g]) c = avail[random_range(0, avail.size() - 1)];
     end
     avoid_context[g] = -1;
+    if (express_rule && express_cell[g] >= 0 && has_beat(express_cell[g], now)) c = express_cell[g];
 
     if (sending[c] == null) begin
       sending[c]    = send_queue[c].pop_front();
@@ -847,6 +861,11 @@ module kahayan_sbm_tb;
     if (restart_stage[g] == 1) begin
       restart_stage[g] = (in_tvalid[g] && in_ready && held_context[g] != restart_from[g]) ? 2 : 0;
     end
+
+    // express cells in consecutive cycles
+    if (express_rule && express_cell[g] >= 0 && !(in_tvalid[g] && held_context[g] == express_cell[g]))
+      fail($sformatf("%s_in: a cell of %s did not arrive in consecutive cycles, against the express rule of the run",
+                     name, context_name(express_cell[g])));
 
     refusal_over[g] = refused[g] && in_tvalid[g] && in_ready;
     refused[g]      = in_tvalid[g] && !in_ready;
@@ -1301,6 +1320,7 @@ module kahayan_sbm_tb;
     model.group_hit(g, now, 1);
     model.flush_group(g, now, 4.5 * core_ns);
     for (int c = 8 * g; c < 8 * g + 8; c++) left_open[c] = null;
+    express_cell[g] = -1;
   endfunction
 
   // Dequeues that might have left whole are settled well after the release.
@@ -1607,7 +1627,9 @@ module kahayan_sbm_tb;
     sbm_frame f;
     string    figure;
     scheduler(100, 4, 100);
-    latency_on = 1;
+    latency_max  = 0.0;
+    express_rule = 1;
+    latency_on   = 1;
     for (int i = 0; i < 24; i++) begin
       wait_core(random_range(20, 40));
       repeat (random_range(0, 7)) @(posedge clk_pga);
@@ -1615,7 +1637,8 @@ module kahayan_sbm_tb;
       wait_resolved(f, 20000.0);
       if (f.cut != CUT_YES) fail($sformatf("bench error: %s was not sure to cut through", f.describe()));
     end
-    latency_on = 0;
+    latency_on   = 0;
+    express_rule = 0;
     figure = $sformatf("%0.2f", latency_max);
     $display("FIGURE express_latency_cycles %s", figure);
     drain(20000.0);
@@ -1623,13 +1646,16 @@ module kahayan_sbm_tb;
 
   // ---------------------------------------------------------------- latency_spaced
   // One beat every four group cycles, as a single gigabit port sends them.
-  // The figure is printed only if every frame met an idle block.
+  // This breaks the express rule of the MAC row on purpose, so the latency
+  // is a figure of its own. It is printed only if every frame met an idle
+  // block.
   task automatic test_latency_spaced();
     sbm_frame f;
     bit       idle   = 1;
     real      spread = 7.0 * 3.0 * group_ns[0] / core_ns;
 
     scheduler(100, 4, 100);
+    latency_max = 0.0;
     for (int i = 0; i < 12; i++) begin
       wait_core(random_range(20, 40));
       repeat (random_range(0, 7)) @(posedge clk_pga);
@@ -1643,7 +1669,7 @@ module kahayan_sbm_tb;
       if (f.cut != CUT_YES) fail($sformatf("bench error: %s was not sure to cut through", f.describe()));
     end
     if (idle) begin
-      $display("FIGURE express_latency_cycles %0.2f", latency_max);
+      $display("FIGURE spaced_express_latency_cycles %0.2f", latency_max);
       $display("spaced beats spread the first cell over %0.2f more core cycles, worst frame less the spread %0.2f",
                spread, latency_max - spread);
     end else begin
@@ -2506,16 +2532,30 @@ module kahayan_sbm_tb;
   // ==========================================================================
   // Main sequence
   // ==========================================================================
+  string       test_list[$];
+
+  function automatic void split_tests();
+    int from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin : main
     string period_text;
     real   limit_ns = 400000.0;
     bit    random_start;
 
     void'($value$plusargs("test=%s", test_name));
+    split_tests();
     void'($value$plusargs("seed=%d", seed));
     // +limit_skew=N raises the model's limit of the held ports of the limits
     // run by N, so that the check must flag legal drops. No run sets it.
     void'($value$plusargs("limit_skew=%d", limit_skew));
+    void'($value$plusargs("idle_in_cell=%d", idle_in_cell));
     if ($value$plusargs("period_ns=%s", period_text)) core_ns = period_text.atoreal();
     rng_state = rng_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     repeat (4) void'(random32());
@@ -2575,21 +2615,25 @@ module kahayan_sbm_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":       test_workload();
-      "saturate":       test_saturate();
-      "latency":        test_latency();
-      "latency_spaced": test_latency_spaced();
-      "preempt":        test_preempt();
-      "limits":         test_limits();
-      "config":         test_config();
-      "errors":         test_errors();
-      "group_stop":     test_group_stop();
-      "resets":         test_resets();
-      "ordering":       test_ordering();
-      "scan_clock":     test_scan_clock();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run can chain tests, separated by commas, each ending in a drain.
+    foreach (test_list[i]) begin
+      if (model.failures != 0) break;
+      case (test_list[i])
+        "workload":       test_workload();
+        "saturate":       test_saturate();
+        "latency":        test_latency();
+        "latency_spaced": test_latency_spaced();
+        "preempt":        test_preempt();
+        "limits":         test_limits();
+        "config":         test_config();
+        "errors":         test_errors();
+        "group_stop":     test_group_stop();
+        "resets":         test_resets();
+        "ordering":       test_ordering();
+        "scan_clock":     test_scan_clock();
+        default:          fail($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
     if (model.failures == 0) final_checks();
 
     $display("FIGURE cycles %0d", core_cycles);
