@@ -79,6 +79,7 @@
       "+test=workload +seed=1",
       "+test=saturate +seed=2",
       "+test=latency,latency_spaced +seed=3",
+      "+test=egress_room +seed=13",
       "+test=preempt +seed=4",
       "+test=limits +seed=5",
       "+test=config +seed=6",

@@ -317,6 +317,24 @@ module kahayan_sbm_tb;
   longint      stall_edges[2]   = '{0, 0};
   longint      taken_edges[2]   = '{0, 0};
 
+  // MAC row model of the egress side, indexed by egress context
+  localparam int  ROOM_CELLS     = 4;
+  localparam real WIRE_BEAT_NS   = 32.0;
+  localparam int  WIRE_IDLE      = 0;
+  localparam int  WIRE_SENDING   = 1;
+  localparam int  WIRE_SUSPENDED = 2;
+  bit          mac_on           = 1'b0;
+  int          mac_cells[NUM_EGRESS];
+  bit          mac_buffer[NUM_EGRESS][$];
+  int          mac_lasts[NUM_EGRESS];
+  int          mac_start_beats  = 16;
+  int          wire_state[NUM_EGRESS];
+  real         wire_free_at[8];
+  int          express_waited[NUM_EGRESS];
+  int          express_wait_bound = 0;
+  int          express_wait_worst = 0;
+  int          mac_refused[2]   = '{0, 0};
+
   function automatic void fail(string text);
     model.fail(text);
   endfunction
@@ -809,6 +827,125 @@ module kahayan_sbm_tb;
       if (pin) close_due[e] = 0;
     end
     cell_left[g] = 0;
+    if (mac_on) mac_flush(g);
+  endfunction
+
+  // ==========================================================================
+  // MAC row model
+  // ==========================================================================
+  // Each egress context has a buffer of mac_cells cells. A port sends one
+  // beat every WIRE_BEAT_NS (1 Gb/s), and its express frames preempt its
+  // preemptable frame as in 802.3br. A frame or a resumed fragment starts
+  // once its context holds mac_start_beats beats or a frame end, and must
+  // then find a beat in every slot of the wire until its end.
+  function automatic void mac_setup(int preemptable_cells, int express_cells);
+    for (int e = 0; e < NUM_EGRESS; e++) begin
+      mac_cells[e]      = e % 2 == 1 ? express_cells : preemptable_cells;
+      mac_lasts[e]      = 0;
+      wire_state[e]     = WIRE_IDLE;
+      express_waited[e] = 0;
+      mac_buffer[e].delete();
+    end
+    foreach (wire_free_at[p]) wire_free_at[p] = 0.0;
+  endfunction
+
+  function automatic int mac_free_beats(int e);
+    int owed = 0;
+    if (mon_open[e] && mon_beats[e] % 8 != 0) owed = 8 - mon_beats[e] % 8;
+    return 8 * mac_cells[e] - mac_buffer[e].size() - owed;
+  endfunction
+
+  function automatic bit mac_has_room(int e);
+    return mac_free_beats(e) >= 8 * ROOM_CELLS;
+  endfunction
+
+  function automatic void mac_take(int e, bit last);
+    if (mac_buffer[e].size() >= 8 * mac_cells[e]) begin
+      fail($sformatf("MAC overrun: a beat arrived for %s with its buffer of %0d cells full", context_name(e),
+                     mac_cells[e]));
+      return;
+    end
+    mac_buffer[e].push_back(last);
+    if (last) mac_lasts[e]++;
+  endfunction
+
+  // A reset or a clock stop of the group resets the MAC row side with it.
+  function automatic void mac_flush(int g);
+    for (int e = 8 * g; e < 8 * g + 8; e++) begin
+      mac_buffer[e].delete();
+      mac_lasts[e]      = 0;
+      wire_state[e]     = WIRE_IDLE;
+      express_waited[e] = 0;
+    end
+  endfunction
+
+  function automatic bit wire_can_start(int e);
+    return mac_lasts[e] > 0 || mac_buffer[e].size() >= mac_start_beats;
+  endfunction
+
+  function automatic string mac_state(int g);
+    logic       valid = g == 0 ? pga_out_tvalid : pgb_out_tvalid;
+    logic [3:0] user  = g == 0 ? pga_out_tuser  : pgb_out_tuser;
+    int         e     = 2 * (4 * g + int'(user[1:0])) + int'(user[2]);
+    string      text  = $sformatf("tready low for %0d group cycles", mac_refused[g]);
+    if (valid) text = $sformatf("%s, beat on offer for %s, whose buffer holds %0d of %0d beats", text, context_name(e),
+                                mac_buffer[e].size(), 8 * mac_cells[e]);
+    return text;
+  endfunction
+
+  function automatic void wire_send(int p, int e, real now);
+    bit last;
+    if (mac_buffer[e].size() == 0) begin
+      fail($sformatf("MAC underrun: %s ran dry inside a frame on the wire (%s)", context_name(e), mac_state(e / 8)));
+      wire_state[e] = WIRE_IDLE;
+      return;
+    end
+    last = mac_buffer[e].pop_front();
+    if (last) mac_lasts[e]--;
+    wire_state[e]   = last ? WIRE_IDLE : WIRE_SENDING;
+    wire_free_at[p] = now + WIRE_BEAT_NS;
+  endfunction
+
+  function automatic void mac_wire(int g, real now);
+    for (int p = 4 * g; p < 4 * g + 4; p++) begin
+      int preemptable = 2 * p;
+      int express     = 2 * p + 1;
+      if (now < wire_free_at[p] - 0.01) continue;
+      if (wire_state[express] == WIRE_SENDING) begin
+        wire_send(p, express, now);
+      end else if (wire_can_start(express)) begin
+        if (wire_state[preemptable] == WIRE_SENDING) wire_state[preemptable] = WIRE_SUSPENDED;
+        wire_send(p, express, now);
+      end else if (wire_state[preemptable] == WIRE_SENDING || wire_can_start(preemptable)) begin
+        wire_send(p, preemptable, now);
+      end
+    end
+  endfunction
+
+  // An express frame that is dequeued and has room at the MAC row must begin
+  // to arrive within express_wait_bound group cycles.
+  function automatic void mac_express_wait(int g);
+    for (int p = 4 * g; p < 4 * g + 4; p++) begin
+      int e = 2 * p + 1;
+      if (mon_open[e] || model.outstanding[e] == 0 || down_count[g] > 0) begin
+        express_waited[e] = 0;
+      end else if (mac_has_room(e)) begin
+        express_waited[e]++;
+        if (express_waited[e] > express_wait_worst) express_wait_worst = express_waited[e];
+        if (express_waited[e] == express_wait_bound)
+          fail($sformatf("express frame for %s has waited %0d group cycles with room at the MAC row", context_name(e),
+                         express_wait_bound));
+      end
+    end
+  endfunction
+
+  // Without room ports the MAC row can only refuse the beat on offer, when
+  // the buffer of its context is full.
+  function automatic logic mac_ready(int g);
+    logic       valid = g == 0 ? pga_out_tvalid : pgb_out_tvalid;
+    logic [3:0] user  = g == 0 ? pga_out_tuser  : pgb_out_tuser;
+    int         e     = 2 * (4 * g + int'(user[1:0])) + int'(user[2]);
+    return !valid || mac_buffer[e].size() < 8 * mac_cells[e];
   endfunction
 
   // ==========================================================================
@@ -872,7 +1009,15 @@ module kahayan_sbm_tb;
     if (in_tvalid[g] && in_ready) ingress_accept(g, now);
     if (!(in_tvalid[g] && !in_ready)) ingress_pick(g, now);
 
-    if (checks_on && out_valid && out_tready[g]) egress_beat(g, out_data, out_keep, out_last, out_user, now);
+    if (checks_on && out_valid && out_tready[g]) begin
+      if (mac_on) mac_take(2 * (4 * g + int'(out_user[1:0])) + int'(out_user[2]), out_last);
+      egress_beat(g, out_data, out_keep, out_last, out_user, now);
+    end
+    if (mac_on) begin
+      mac_refused[g] = out_valid && !out_tready[g] ? mac_refused[g] + 1 : 0;
+      mac_wire(g, now);
+      mac_express_wait(g);
+    end
     next_out_tready[g] = ready_force[g] > 0 || chance(out_ready_percent[g]);
   endtask
 
@@ -886,7 +1031,7 @@ module kahayan_sbm_tb;
     in_tkeep[0]   = next_tkeep[0];
     in_tlast[0]   = next_tlast[0];
     in_tuser[0]   = next_tuser[0];
-    out_tready[0] = next_out_tready[0];
+    out_tready[0] = mac_on ? mac_ready(0) : next_out_tready[0];
   end
 
   always @(negedge clk_pgb) begin
@@ -895,7 +1040,7 @@ module kahayan_sbm_tb;
     in_tkeep[1]   = next_tkeep[1];
     in_tlast[1]   = next_tlast[1];
     in_tuser[1]   = next_tuser[1];
-    out_tready[1] = next_out_tready[1];
+    out_tready[1] = mac_on ? mac_ready(1) : next_out_tready[1];
   end
 
   // ==========================================================================
@@ -1676,6 +1821,62 @@ module kahayan_sbm_tb;
       $display("express latency not measured: a frame met a busy block");
     end
     drain(20000.0);
+  endtask
+
+  // ---------------------------------------------------------------- egress_room
+  // Bound on the wait of a dequeued express frame with room: the latency
+  // limit, then a full egress FIFO (4 cells) and one cell of each of the
+  // other 7 contexts of the reader, each 8 group cycles at the port.
+  function automatic int express_bound_cycles();
+    return int'($ceil(30.0 * core_ns / group_ns[0])) + (4 + 7) * 8;
+  endfunction
+
+  task automatic wait_mac_empty(real limit_ns);
+    real start = $realtime;
+    bit  busy  = 1;
+    while (busy) begin
+      @(posedge clk_core);
+      busy = 0;
+      for (int e = 0; e < NUM_EGRESS; e++) busy = busy || mac_buffer[e].size() > 0 || wire_state[e] != WIRE_IDLE;
+      if ($realtime - start > limit_ns) begin
+        fail("MAC row buffers did not empty onto the wire");
+        return;
+      end
+    end
+  endtask
+
+  // A 1,500-byte preemptable frame for port 0 is dequeued first and an
+  // express frame of the same length for port 0 behind it. The express frame
+  // suspends the preemptable one on the wire, whose short buffer then fills.
+  task automatic room_review_case();
+    sbm_frame preemptable;
+    sbm_frame express;
+
+    mac_setup(ROOM_CELLS + 1, ROOM_CELLS + 2);
+    express_wait_bound = express_bound_cycles();
+    mac_on     = 1;
+    sched_hold = '1;
+    preemptable = send_new(5, 0, 0, 0, 1500);
+    express     = send_new(6, 1, 0, 7, 1500);
+    while (!(preemptable.complete && express.complete)) @(posedge clk_core);
+    wait_core(150);
+
+    sched_hold[0] = 0;
+    while (!(mon_open[0] && mon_beats[0] >= 16)) @(posedge clk_core);
+    sched_hold[7] = 0;
+    wait_resolved(express, 40000.0);
+    wait_resolved(preemptable, 40000.0);
+    wait_mac_empty(40000.0);
+    $display("review case: express frame waited at most %0d group cycles with room (bound %0d)", express_wait_worst,
+             express_wait_bound);
+    mac_on     = 0;
+    sched_hold = '0;
+  endtask
+
+  task automatic test_egress_room();
+    scheduler(100, 2, 100);
+    room_review_case();
+    drain(40000.0);
   endtask
 
   // ---------------------------------------------------------------- preempt
@@ -2623,6 +2824,7 @@ module kahayan_sbm_tb;
         "saturate":       test_saturate();
         "latency":        test_latency();
         "latency_spaced": test_latency_spaced();
+        "egress_room":    test_egress_room();
         "preempt":        test_preempt();
         "limits":         test_limits();
         "config":         test_config();
