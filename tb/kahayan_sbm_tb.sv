@@ -115,8 +115,7 @@ module kahayan_sbm_tb;
   logic        in_tvalid[2]   = '{1'b0, 1'b0};
   logic [10:0] in_tuser[2]    = '{11'h0, 11'h0};
   logic        out_tready[2]  = '{1'b0, 1'b0};
-  logic [7:0]  pga_out_room   = '1;
-  logic [7:0]  pgb_out_room   = '1;
+  logic [7:0]  out_room[2]    = '{8'hFF, 8'hFF};
 
   logic [63:0] sch_gate_open  = '0;
   logic [63:0] sch_gate_next  = '0;
@@ -158,7 +157,7 @@ module kahayan_sbm_tb;
     .pga_out_tvalid (pga_out_tvalid),
     .pga_out_tuser  (pga_out_tuser),
     .pga_out_tready (out_tready[0]),
-    .pga_out_room   (pga_out_room),
+    .pga_out_room   (out_room[0]),
     .clk_pgb        (clk_pgb),
     .rst_pgb_n      (rst_pgb_n),
     .pgb_in_tdata   (in_tdata[1]),
@@ -173,7 +172,7 @@ module kahayan_sbm_tb;
     .pgb_out_tvalid (pgb_out_tvalid),
     .pgb_out_tuser  (pgb_out_tuser),
     .pgb_out_tready (out_tready[1]),
-    .pgb_out_room   (pgb_out_room),
+    .pgb_out_room   (out_room[1]),
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .sch_gate_open  (sch_gate_open),
@@ -242,6 +241,8 @@ module kahayan_sbm_tb;
   int          gap_high         = 0;
   int          cell_cap         = 600;
   int          traffic_depth    = 1;
+  int          traffic_skip     = -1;
+  bit          traffic_local    = 1'b0;
 
   // egress monitors, indexed by {dest port, express}
   bit          mon_open[NUM_EGRESS];
@@ -312,6 +313,8 @@ module kahayan_sbm_tb;
   bit          counting         = 1'b0;
   longint      cells_in_count   = 0;
   longint      cells_out_count  = 0;
+  longint      beats_out_group[2] = '{0, 0};
+  longint      edges_group[2]   = '{0, 0};
   longint      frames_in        = 0;
   longint      frames_out       = 0;
   longint      frames_aborted   = 0;
@@ -321,8 +324,22 @@ module kahayan_sbm_tb;
   longint      stall_edges[2]   = '{0, 0};
   longint      taken_edges[2]   = '{0, 0};
 
-  // MAC row model of the egress side, indexed by egress context
-  localparam int  ROOM_CELLS     = 4;
+  // room ports, and the MAC row model of the egress side, indexed by
+  // egress context
+  localparam int  ROOM_HIGH      = 0;
+  localparam int  ROOM_MAC       = 1;
+  localparam int  ROOM_RANDOM    = 2;
+  int          room_cells       = 5;
+  int          mac_room_cells   = 5;
+  int          room_mode        = ROOM_HIGH;
+  int          room_toggle_percent = 10;
+  bit [NUM_EGRESS-1:0] room_hold_low = '0;
+  bit [NUM_EGRESS-1:0] room_seen    = '1;
+  logic [7:0]  next_out_room[2] = '{8'hFF, 8'hFF};
+  int          cells_after_fall[NUM_EGRESS];
+  bit          partial_due[NUM_EGRESS];
+  int          cells_after_worst = 0;
+  longint      room_falls       = 0;
   localparam real WIRE_BEAT_NS   = 32.0;
   localparam int  WIRE_IDLE      = 0;
   localparam int  WIRE_SENDING   = 1;
@@ -331,7 +348,7 @@ module kahayan_sbm_tb;
   int          mac_cells[NUM_EGRESS];
   bit          mac_buffer[NUM_EGRESS][$];
   int          mac_lasts[NUM_EGRESS];
-  int          mac_start_beats  = 16;
+  int          mac_start_beats[NUM_EGRESS];
   int          wire_state[NUM_EGRESS];
   real         wire_free_at[8];
   int          express_waited[NUM_EGRESS];
@@ -829,6 +846,7 @@ module kahayan_sbm_tb;
         close_due[e] = !pin;
       end
       if (pin) close_due[e] = 0;
+      partial_due[e] = 0;
     end
     cell_left[g] = 0;
     if (mac_on) mac_flush(g);
@@ -840,11 +858,15 @@ module kahayan_sbm_tb;
   // Each egress context has a buffer of mac_cells cells. A port sends one
   // beat every WIRE_BEAT_NS (1 Gb/s), and its express frames preempt its
   // preemptable frame as in 802.3br. A frame or a resumed fragment starts
-  // once its context holds mac_start_beats beats or a frame end, and must
-  // then find a beat in every slot of the wire until its end.
+  // once its context holds two cells or a frame end, and must then find a
+  // beat in every slot of the wire until its end. The start level is kept
+  // within the space left above the room level, because a context whose
+  // room is low must be able to start.
   function automatic void mac_setup(int preemptable_cells, int express_cells);
     for (int e = 0; e < NUM_EGRESS; e++) begin
       mac_cells[e]      = e % 2 == 1 ? express_cells : preemptable_cells;
+      mac_start_beats[e] = 8 * (mac_cells[e] - mac_room_cells);
+      if (mac_start_beats[e] > 16) mac_start_beats[e] = 16;
       mac_lasts[e]      = 0;
       wire_state[e]     = WIRE_IDLE;
       express_waited[e] = 0;
@@ -860,7 +882,7 @@ module kahayan_sbm_tb;
   endfunction
 
   function automatic bit mac_has_room(int e);
-    return mac_free_beats(e) >= 8 * ROOM_CELLS;
+    return mac_free_beats(e) >= 8 * mac_room_cells;
   endfunction
 
   function automatic void mac_take(int e, bit last);
@@ -884,7 +906,7 @@ module kahayan_sbm_tb;
   endfunction
 
   function automatic bit wire_can_start(int e);
-    return mac_lasts[e] > 0 || mac_buffer[e].size() >= mac_start_beats;
+    return mac_lasts[e] > 0 || mac_buffer[e].size() >= mac_start_beats[e];
   endfunction
 
   function automatic string mac_state(int g);
@@ -943,13 +965,58 @@ module kahayan_sbm_tb;
     end
   endfunction
 
-  // Without room ports the MAC row can only refuse the beat on offer, when
-  // the buffer of its context is full.
-  function automatic logic mac_ready(int g);
-    logic       valid = g == 0 ? pga_out_tvalid : pgb_out_tvalid;
-    logic [3:0] user  = g == 0 ? pga_out_tuser  : pgb_out_tuser;
-    int         e     = 2 * (4 * g + int'(user[1:0])) + int'(user[2]);
-    return !valid || mac_buffer[e].size() < 8 * mac_cells[e];
+  // ==========================================================================
+  // Room ports
+  // ==========================================================================
+  // Bit 4 x express + port of a group's room port belongs to egress context
+  // 8 x group + 2 x port + express.
+  function automatic int room_context(int g, int b);
+    return 8 * g + 2 * (b % 4) + b / 4;
+  endfunction
+
+  // From the first edge that samples a room bit low until it is sampled high
+  // again, every cell with a beat taken counts against room_cells, a cell
+  // begun before the fall included (KAHAYAN-SBM Interface, section 4.6).
+  function automatic void room_sample(int g);
+    for (int b = 0; b < 8; b++) begin
+      int e = room_context(g, b);
+      if (room_seen[e] && !out_room[g][b]) begin
+        cells_after_fall[e] = 0;
+        partial_due[e]      = mon_open[e] && mon_beats[e] % 8 != 0;
+        room_falls++;
+      end
+      room_seen[e] = out_room[g][b];
+    end
+  endfunction
+
+  function automatic void room_count(int e);
+    bit starts = !mon_open[e] || mon_beats[e] % 8 == 0;
+    if (room_seen[e] || !(starts || partial_due[e])) return;
+    partial_due[e] = 0;
+    cells_after_fall[e]++;
+    if (cells_after_fall[e] > cells_after_worst) cells_after_worst = cells_after_fall[e];
+    if (cells_after_fall[e] > room_cells)
+      fail($sformatf("beats of %0d cells of %s were sent after its room bit fell, at most %0d may",
+                     cells_after_fall[e], context_name(e), room_cells));
+  endfunction
+
+  function automatic void room_next(int g);
+    for (int b = 0; b < 8; b++) begin
+      int e = room_context(g, b);
+      case (room_mode)
+        ROOM_MAC:    next_out_room[g][b] = mac_has_room(e);
+        ROOM_RANDOM: if (chance(room_toggle_percent)) next_out_room[g][b] = ~next_out_room[g][b];
+        default:     next_out_room[g][b] = 1'b1;
+      endcase
+    end
+  endfunction
+
+  function automatic logic [7:0] room_driven(int g);
+    logic [7:0] room = next_out_room[g];
+    for (int b = 0; b < 8; b++) begin
+      if (room_hold_low[room_context(g, b)]) room[b] = 1'b0;
+    end
+    return room;
   endfunction
 
   // ==========================================================================
@@ -985,6 +1052,8 @@ module kahayan_sbm_tb;
     hold_prev_beat[g]  = out_beat;
 
     if (counting) begin
+      edges_group[g]++;
+      if (out_valid && out_tready[g]) beats_out_group[g]++;
       if (!in_tvalid[g]) idle_edges[g]++;
       else if (!in_ready) stall_edges[g]++;
       else taken_edges[g]++;
@@ -1013,8 +1082,11 @@ module kahayan_sbm_tb;
     if (in_tvalid[g] && in_ready) ingress_accept(g, now);
     if (!(in_tvalid[g] && !in_ready)) ingress_pick(g, now);
 
+    room_sample(g);
     if (checks_on && out_valid && out_tready[g]) begin
-      if (mac_on) mac_take(2 * (4 * g + int'(out_user[1:0])) + int'(out_user[2]), out_last);
+      int e = 2 * (4 * g + int'(out_user[1:0])) + int'(out_user[2]);
+      if (!close_due[e]) room_count(e);
+      if (mac_on) mac_take(e, out_last);
       egress_beat(g, out_data, out_keep, out_last, out_user, now);
     end
     if (mac_on) begin
@@ -1022,6 +1094,7 @@ module kahayan_sbm_tb;
       mac_wire(g, now);
       mac_express_wait(g);
     end
+    room_next(g);
     next_out_tready[g] = ready_force[g] > 0 || chance(out_ready_percent[g]);
   endtask
 
@@ -1035,7 +1108,8 @@ module kahayan_sbm_tb;
     in_tkeep[0]   = next_tkeep[0];
     in_tlast[0]   = next_tlast[0];
     in_tuser[0]   = next_tuser[0];
-    out_tready[0] = mac_on ? mac_ready(0) : next_out_tready[0];
+    out_tready[0] = mac_on || next_out_tready[0];
+    out_room[0]   = room_driven(0);
   end
 
   always @(negedge clk_pgb) begin
@@ -1044,7 +1118,8 @@ module kahayan_sbm_tb;
     in_tkeep[1]   = next_tkeep[1];
     in_tlast[1]   = next_tlast[1];
     in_tuser[1]   = next_tuser[1];
-    out_tready[1] = mac_on ? mac_ready(1) : next_out_tready[1];
+    out_tready[1] = mac_on || next_out_tready[1];
+    out_room[1]   = room_driven(1);
   end
 
   // ==========================================================================
@@ -1247,7 +1322,9 @@ module kahayan_sbm_tb;
               stray.stray = 1;
               send(stray);
             end else begin
-              sbm_frame f = new_frame(c / 2, c % 2 == 1, random_member(traffic_dests), random_member(traffic_classes), length);
+              bit [7:0] dests = traffic_local ? traffic_dests & (c < 8 ? 8'h0F : 8'hF0) : traffic_dests;
+              sbm_frame f = new_frame(c / 2, c % 2 == 1, random_member(dests), random_member(traffic_classes), length);
+              if (f.queue_number() == traffic_skip) f.tc = (f.tc + 1) % 8;
               f.err      = chance(err_percent);
               f.beat_gap = random_range(0, gap_high);
               if (f.num_beats() > 2 && chance(cut_percent)) f.cut_after = random_range(1, f.num_beats() - 1);
@@ -1849,38 +1926,229 @@ module kahayan_sbm_tb;
     end
   endtask
 
+  // Waits for group edges, then lets the bench's own edge work finish.
+  task automatic wait_group(int g, int cycles);
+    repeat (cycles) begin
+      if (g == 0) @(posedge clk_pga);
+      else @(posedge clk_pgb);
+    end
+    #(0.5);
+  endtask
+
   // A 1,500-byte preemptable frame for port 0 is dequeued first and an
   // express frame of the same length for port 0 behind it. The express frame
   // suspends the preemptable one on the wire, whose short buffer then fills.
+  // The express frame is dequeued once 16 beats of the preemptable frame
+  // have arrived, and in a second round once 20 of its cells have arrived
+  // and its buffer is filled past the room level.
   task automatic room_review_case();
     sbm_frame preemptable;
     sbm_frame express;
 
-    mac_setup(ROOM_CELLS + 1, ROOM_CELLS + 2);
+    mac_setup(mac_room_cells + 2, mac_room_cells + 3);
     express_wait_bound = express_bound_cycles();
     mac_on     = 1;
+    room_mode  = ROOM_MAC;
     sched_hold = '1;
-    preemptable = send_new(5, 0, 0, 0, 1500);
-    express     = send_new(6, 1, 0, 7, 1500);
-    while (!(preemptable.complete && express.complete)) @(posedge clk_core);
-    wait_core(150);
+    for (int round = 0; round < 2; round++) begin
+      preemptable = send_new(5, 0, 0, 0, 1500);
+      express     = send_new(6, 1, 0, 7, 1500);
+      while (!(preemptable.complete && express.complete)) @(posedge clk_core);
+      wait_core(150);
 
-    sched_hold[0] = 0;
-    while (!(mon_open[0] && mon_beats[0] >= 16)) @(posedge clk_core);
-    sched_hold[7] = 0;
-    wait_resolved(express, 40000.0);
-    wait_resolved(preemptable, 40000.0);
-    wait_mac_empty(40000.0);
+      sched_hold[0] = 0;
+      if (round == 0) begin
+        while (!(mon_open[0] && mon_beats[0] >= 16)) @(posedge clk_core);
+      end else begin
+        while (!(mon_open[0] && mon_beats[0] >= 160 && !room_seen[0]) && !preemptable.resolved) wait_group(0, 1);
+        if (preemptable.resolved) fail("bench error: the preemptable frame ended before its room fell");
+      end
+      sched_hold[0] = 1;
+      sched_hold[7] = 0;
+      wait_resolved(express, 40000.0);
+      sched_hold[7] = 1;
+      wait_resolved(preemptable, 40000.0);
+      wait_mac_empty(40000.0);
+    end
     $display("review case: express frame waited at most %0d group cycles with room (bound %0d)", express_wait_worst,
              express_wait_bound);
     mac_on     = 0;
+    room_mode  = ROOM_HIGH;
     sched_hold = '0;
+  endtask
+
+  // Port 1 preemptable gets a stored frame of 12 cells, and its room falls
+  // 0 to 23 group cycles after the first beat of its third cell reaches the
+  // MAC row, so the fall meets every beat of a cell and the reads behind it.
+  // In 16 more rounds tready falls 0 to 15 cycles after that beat and stays
+  // low for 40 cycles, the room falls in the last of them, and the egress
+  // FIFO then holds 4 cells of the context behind the beat of the output
+  // register, which is the case that reaches the bound of 5 cells.
+  task automatic room_phase_sweep();
+    int       e = 2;
+    int       q = 8;
+    sbm_frame f;
+
+    sched_hold = '1;
+    for (int round = 0; round < 40; round++) begin
+      int phase = round < 24 ? round : round - 24;
+      f = send_new(random_range(4, 7), 0, 1, 0, 12 * 32 - random_range(0, 31));
+      while (!(f.complete && sch_q_ready[q])) @(posedge clk_core);
+      sched_hold[q] = 0;
+      while (!(mon_open[e] && mon_beats[e] >= 17)) wait_group(0, 1);
+      sched_hold[q] = 1;
+      wait_group(0, phase);
+      if (round >= 24) begin
+        out_ready_percent[0] = 0;
+        wait_group(0, 40);
+      end
+      room_hold_low[e] = 1;
+      wait_group(0, 8);
+      out_ready_percent[0] = 100;
+      wait_group(0, 60);
+      if (!mon_open[e] && !f.resolved) fail($sformatf("bench error: %s left no beat before its room fell", f.describe()));
+      room_hold_low[e] = 0;
+      wait_resolved(f, 20000.0);
+    end
+    sched_hold = '0;
+  endtask
+
+  // Port 2 express loses its room while its frame is being sent, and group A
+  // is reset, and later stopped, with the bit low. Traffic runs on both groups.
+  task automatic room_low_resets();
+    int       e = 5;
+    int       q = 23;
+    sbm_frame f;
+
+    traffic_mix(400);
+    traffic_dests   = 8'b1111_1011;
+    traffic_length  = 0;
+    length_low      = 20;
+    length_high     = 300;
+    scheduler(80, 2, 90);
+    sched_hold[q] = 1;
+    #(2000.0);
+
+    for (int round = 0; round < 2; round++) begin
+      f = send_new(random_range(4, 7), 1, 2, 7, 20 * 32);
+      while (!f.complete) @(posedge clk_core);
+      wait_core(150);
+      sched_hold[q] = 0;
+      while (!(mon_open[e] && mon_beats[e] >= 12) && !f.resolved) wait_group(0, 1);
+      sched_hold[q] = 1;
+      room_hold_low[e] = 1;
+      wait_group(0, random_range(20, 60));
+      if (round == 0) begin
+        group_reset(0, min_reset_ns());
+      end else begin
+        stop_group_clock(0);
+        #(1000.0);
+        start_group_clock(0);
+      end
+      wait_group(0, 200);
+      room_hold_low[e] = 0;
+      wait_resolved(f, 20000.0);
+      #(1000.0);
+    end
+
+    // a frame dequeued while the bit is low, across a reset
+    room_hold_low[e] = 1;
+    f = send_new(random_range(4, 7), 1, 2, 7, 6 * 32);
+    while (!f.complete) @(posedge clk_core);
+    wait_core(150);
+    sched_hold[q] = 0;
+    while (!(model.outstanding[e] > 0)) @(posedge clk_core);
+    sched_hold[q] = 1;
+    wait_core(50);
+    if (mon_open[e]) fail($sformatf("%s started with its room bit low", f.describe()));
+    group_reset(0, min_reset_ns());
+    wait_group(0, 100);
+    room_hold_low[e] = 0;
+    sched_hold[q] = 0;
+    traffic_on = 0;
+    drain(60000.0);
+  endtask
+
+  // Port 2 express of group A holds its room low while every other context
+  // carries traffic. Each group sends to its own ports at its stream rate,
+  // so that each egress stream is busy and a stall of its other contexts
+  // would show in its share of egress cycles that carry a beat.
+  task automatic room_long_hold();
+    int       e = 5;
+    int       q = 23;
+    real      rate[2][2];
+    sbm_frame held[$];
+
+    for (int phase = 0; phase < 2; phase++) begin
+      traffic_mix(600);
+      traffic_local   = 1;
+      traffic_skip    = q;
+      traffic_length  = 0;
+      length_low      = 40;
+      length_high     = 400;
+      scheduler(100, 2, 100);
+      // Both phases send three frames to the held context, and wait until
+      // they are in, because their beats take a share of group B's ingress
+      // that group B's egress never sees.
+      room_hold_low[e] = phase == 1;
+      held.delete();
+      for (int i = 0; i < 3; i++) held.push_back(send_new(random_range(4, 7), 1, 2, 7, random_range(100, 400)));
+      foreach (held[i]) begin
+        while (!held[i].complete) @(posedge clk_core);
+      end
+      #(3000.0);
+      beats_out_group = '{0, 0};
+      edges_group     = '{0, 0};
+      counting = 1;
+      #(25000.0);
+      counting = 0;
+      for (int g = 0; g < 2; g++) rate[phase][g] = real'(beats_out_group[g]) / real'(edges_group[g]);
+      if (phase == 1) begin
+        foreach (held[i]) begin
+          if (held[i].resolved) fail($sformatf("%s left while its room bit was low", held[i].describe()));
+        end
+        room_hold_low[e] = 0;
+        foreach (held[i]) wait_resolved(held[i], 40000.0);
+      end
+      traffic_skip  = -1;
+      traffic_local = 0;
+      drain(60000.0);
+    end
+    $display("egress beats per group cycle with every room high: group A %0.3f, group B %0.3f", rate[0][0],
+             rate[0][1]);
+    $display("egress beats per group cycle with %s held low: group A %0.3f, group B %0.3f", context_name(e),
+             rate[1][0], rate[1][1]);
+    for (int g = 0; g < 2; g++) begin
+      if (rate[1][g] < 0.9 * rate[0][g])
+        fail($sformatf("group %s carried %0.3f beats a cycle with one room held low, against %0.3f",
+                       g == 0 ? "A" : "B", rate[1][g], rate[0][g]));
+    end
+  endtask
+
+  // Every room bit toggles at random while mixed traffic runs, and every
+  // frame must leave whole and in order.
+  task automatic room_random();
+    traffic_mix(500);
+    traffic_length = 2;
+    cut_percent    = 3;
+    scheduler(80, 2, 90);
+    room_mode           = ROOM_RANDOM;
+    room_toggle_percent = 15;
+    #(20000.0);
+    room_mode = ROOM_HIGH;
+    drain(60000.0);
   endtask
 
   task automatic test_egress_room();
     scheduler(100, 2, 100);
     room_review_case();
     drain(40000.0);
+    room_phase_sweep();
+    room_low_resets();
+    room_long_hold();
+    room_random();
+    $display("room bits fell %0d times, and at most %0d cells were sent after a fall (limit %0d)", room_falls,
+             cells_after_worst, room_cells);
   endtask
 
   // ---------------------------------------------------------------- preempt
@@ -2761,11 +3029,17 @@ module kahayan_sbm_tb;
     // run by N, so that the check must flag legal drops. No run sets it.
     void'($value$plusargs("limit_skew=%d", limit_skew));
     void'($value$plusargs("idle_in_cell=%d", idle_in_cell));
+    // +room_cells=N and +mac_room_cells=N set the cells allowed after a fall
+    // and the free space at which the MAC row model keeps room, so that
+    // either check can be made to fail. No run sets them.
+    void'($value$plusargs("room_cells=%d", room_cells));
+    void'($value$plusargs("mac_room_cells=%d", mac_room_cells));
     if ($value$plusargs("period_ns=%s", period_text)) core_ns = period_text.atoreal();
     rng_state = rng_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     repeat (4) void'(random32());
     if (test_name == "saturate") group_ns = '{4.0, 4.0};
     if (test_name == "limits") limit_ns = 700000.0;
+    if (test_name == "egress_room") limit_ns = 600000.0;
     if (test_name == "scan_clock") begin
       single_clock = 1;
       scan_mode    = 1'b1;
