@@ -98,19 +98,29 @@ stop and the reset crossings. Its cases are listed below.
 ====  ================================  =========  ==================================  ================
 No.   Failing case                      Severity   Status                              Covered by
 ====  ================================  =========  ==================================  ================
-1     One egress tready serves every    serious    Open, listed in the specification.  none
-      port and class of a group. Cells             A ready for each port and class,
-      of a preempted frame fill the                with credit for the cells in
-      MAC row's buffer for its port,               flight, would fix it.
-      the MAC row holds tready low,
-      and an express frame waiting
-      behind them in the egress FIFO
-      never leaves.
-2     The latency budget assumes that   moderate   Open, listed. The spaced-beat run   latency_spaced
-      the beats of a cell arrive back              reads 46.92 core cycles against
-      to back, while a gigabit port                30. Cutting through before a
-      alone gives one beat every four              whole cell has arrived would fix
-      group cycles.                                it.
+1     One egress tready serves every    serious    Fixed. The MAC row gives a room     egress_room,
+      port and class of a group. Cells             bit for each port and class         formal proof
+      of a preempted frame fill the                (pga_out_room, pgb_out_room). A     of the queue
+      MAC row's buffer for its port,               reader starts a cell only for a     table's
+      the MAC row holds tready low,                context with room and fewer than    readiness
+      and an express frame waiting                 four cells in flight, and serves
+      behind them in the egress FIFO               express ahead of preemptable on a
+      never leaves.                                port, so the MAC row buffers five
+                                                   cells a context. sch_q_ready stays
+                                                   low while a context holds its
+                                                   pending slot, so a context without
+                                                   room stops no dequeue.
+2     The latency budget assumes that   moderate   Settled in the interface. The MAC   latency,
+      the beats of a cell arrive back              row delivers the eight beats of     latency_spaced
+      to back, while a gigabit port                each cell of an express frame in
+      alone gives one beat every four              consecutive group cycles, at the
+      group cycles.                                cost of a one-cell express buffer
+                                                   a port. The latency figure is the
+                                                   worst over runs that keep the
+                                                   rule; latency_spaced, which breaks
+                                                   it, still delivers every frame
+                                                   intact and in order (46.92 core
+                                                   cycles).
 3     A group clock that stops without  serious    Fixed. The core detects the         group_stop
       a reset leaves that group's                  stopped clock and holds the group
       cells, frame records and banks               in reset until the clock returns.
@@ -134,8 +144,8 @@ No.   Failing case                      Severity   Status                       
                                                    changed pointer.
 ====  ================================  =========  ==================================  ================
 
-Cases 1 and 2 remain open and are stated as known limits in the
-KAHAYAN-SBM Specification.
+Cases 1 and 2 changed the interface, and the changes were reviewed again as
+section 4 describes.
 
 ----------------------------
 3 Changes after the reviews
