@@ -241,3 +241,56 @@ C13   Link RAM 0 moves 250 um west of     minor      Open. Link RAM 0 still sits
       link control serves span 652 um in             fails setup widely, so these paths
       place of 402 um.                               are not yet judged apart.
 ====  ==================================  =========  ====================================  ================
+
+---------------------------------------
+4 Review of the room bits and readiness
+---------------------------------------
+
+The room bits, the readiness of the pending slots and the express cell-burst
+rule change the interface, and were reviewed from the requirements, the
+specification, the interface and the RTL by a reviewer who had no part in
+them. Its cases and findings are listed below.
+
+====  ==================================  =========  ====================================  ================
+No.   Case or failing case                Severity   Fix or reason                         Test or run
+====  ==================================  =========  ====================================  ================
+D1    A room bit falls in each cycle of   none       No fault. In 500 falls at every       egress_room
+      a cell in flight, with tready                  phase at most 5 cells followed the
+      high, low and random.                          fall (3 with tready high).
+D2    A group reset and a stopped group   none       No fault. Held frames, a waiting      egress_room,
+      clock while a room bit is low.                 dequeue and a cut-through frame are   group_stop
+                                                     freed, 1,024 cells come back, and
+                                                     sch_deq_ready stays high.
+D3    One context held low for 50 us      none       No fault without a mask write. The    egress_room,
+      while other contexts of both                   other frames leave, and the bank      formal proof of
+      groups carry traffic.                          announcement leaves the held context  readiness
+                                                     out.
+D4    EXPRESS_MASK is written while a     moderate   Open. Two contexts of a port are      none yet
+      dequeue of a queue waits in one                ordered only by the queue's busy
+      context's slot, and a later                    bit, which is set when a frame
+      dequeue of the same queue takes                starts, not while a dequeue waits in
+      the other context: the two frames              a slot. It needs no room bit to
+      leave with their classes swapped.              occur (tready low serves too).
+D5    Same mask write with the room of    moderate   Open. Same cause as D4: the later     none yet
+      port 0's preemptable context low:              dequeue of the queue waits on the
+      an express frame of port 0 waits               busy queue and holds the express
+      18 us, though the express room                 slot.
+      bit is high.
+D6    Both contexts of a port with        minor      Open. The express-first rule holds    none yet
+      room: three preemptable cells                  only while the express context can
+      start between express cells,                   be picked, not while it reads its
+      while the express context reads                next link entry between cells.
+      its next link entry.
+D7    The MAC row's express buffer for    moderate   Fixed in the integration notes: 32    none
+      the cell-burst rule. One cell is               bytes plus one byte for each group
+      too little, since a complete cell              cycle a complete cell can wait (56
+      can wait for other ports' cells.               bytes with four ports).
+D8    The derivation of N counts the      minor      Fixed in the specification. The       egress_room
+      last pick at the third core edge,              input budget and the crossing's 8.0
+      but the room input may arrive up               ns bound give a fourth edge; N = 5
+      to 8.0 ns after the group edge.                still holds.
+D9    The bench failed 10 of 12 runs on   moderate   Fixed in the bench. Its readiness     every bench run
+      the readiness change: it held                  check follows the pending-slot rule,
+      sch_q_ready low while a slot was               and a dequeue of a ready queue that
+      occupied to be a fault.                        waits fails the run.
+====  ==================================  =========  ====================================  ================

@@ -130,9 +130,14 @@ The MAC row must meet the points below.
 * tkeep on a tlast beat is 0001, 0011, 0111 or 1111.
 * Every cell of an express frame (8 beats, or up to tlast) is sent in
   consecutive cycles of the group clock, as the KAHAYAN-SBM Interface
-  (section 3.1) requires. A gigabit port delivers a cell in 256 ns, so the
-  MAC row needs a buffer of one cell (32 bytes) for the express context of
-  each port and sends the cell once it is complete. The 30-cycle latency of
+  (section 3.1) requires. A gigabit port delivers a cell in 256 ns, one byte
+  a group cycle, and the MAC row sends the cell once it is complete. A
+  complete cell can wait while the other ports' cells hold the stream, and
+  the bytes of the next cell keep arriving meanwhile, so the buffer of each
+  port's express context holds 32 bytes plus one byte for each group cycle
+  that a complete cell can wait: 56 bytes when all four ports of a group
+  complete a cell in the same cycle, and one more byte for each cycle that
+  pga_in_tready is low. The 30-cycle latency of
   cut-through frames is counted from the first beat on the stream and holds
   only under this rule.
 * The egress stream is demultiplexed by (port, express) from pga_out_tuser.

@@ -583,13 +583,15 @@ The MAC row lowers the room bit of a context at a group clock edge g0. The
 cells of that context that can still be sent after g0 are bounded in three
 steps.
 
-#. The bit passes two flops into the core. A pick registered at the third
-   core edge after g0 can still have seen it high, and its cell starts in the
-   next cycle. No later pick selects the context.
+#. The bit passes two flops into the core. Its input budget and the 8.0 ns
+   bound of the crossing let it reach the first flop up to one core period
+   after g0, so a pick registered at the fourth core edge after g0 can still
+   have seen it high, and its cell starts in the next cycle. No later pick
+   selects the context.
 #. A pick needs fewer than 4 cells of the context in flight. A pop by the
    unpacker reaches the pick at the earliest four core edges later (two
    synchronizer flops, fifo_free and the registered comparison). Every cell
-   that a pick up to the third edge after g0 could start in place of a
+   that a pick up to the fourth edge after g0 could start in place of a
    retired one therefore replaces a cell whose last word had left the FIFO
    before g0. Such a cell was sent before g0, except for the beat that the
    output register of the unpacker may still hold.
@@ -898,10 +900,18 @@ saturate        group clocks at 4.0 ns, buffer prefilled, many queues, full-cell
                 cells_out_per_4_cycles (goal at least 2.0 each), then first beats
                 on open contexts right after a refusal with another beat in the
                 next cycle
-latency         idle block, random clock phases, prints FIGURE
-                express_latency_cycles for the worst frame (goal at most 30)
+latency         idle block, random clock phases, express cells under the
+                cell-burst rule, prints FIGURE express_latency_cycles for the
+                worst frame (goal at most 30); the same run then goes on to
+                latency_spaced
 latency_spaced  as latency, with one beat every four group cycles, as a 1 Gb/s
-                port delivers, prints FIGURE express_latency_cycles
+                port delivers outside the rule, prints FIGURE
+                spaced_express_latency_cycles
+egress_room     the second review's case 1 with a MAC row model that suspends a
+                preemptable context with a short buffer, room falls in every
+                phase of a cell in flight, a group reset and a stopped clock
+                while a room bit is low, one context held low for 25 us while
+                the others carry traffic, and random room bits on every context
 preempt         802.3br interleaving of express and preemptable contexts,
                 preemptable-tagged frames to express classes
 limits          port limits and a full buffer, with a slow cut-through frame
@@ -956,8 +966,8 @@ R7        trial placement, band utilization in the floorplan check
 R8        saturate with 65-byte frames
 R9        latency (express_latency_cycles)
 R10       global route congestion map of the channels
-second 1  none yet, the testbench holds every room bit high
-second 2  latency_spaced (outside the cell rule, section 9)
+second 1  egress_room, formal proof of the queue table's readiness
+second 2  latency (under the cell rule), latency_spaced (outside it)
 second 3  group_stop (stop without a reset)
 second 4  resets, config
 second 5  preempt
@@ -980,8 +990,9 @@ corners, and the physical checks.
 The items below remain.
 
 * The latency of 30 core cycles holds only under the cell rule of the
-  KAHAYAN-SBM Interface (section 3.1), which costs the MAC row a buffer of one
-  cell for each port. The latency_spaced run sends express frames with one
+  KAHAYAN-SBM Interface (section 3.1), which costs the MAC row an express
+  buffer of 32 to 56 bytes for each port (KAHAYAN-SBM Integration Notes,
+  section 5). The latency_spaced run sends express frames with one
   beat every four group cycles, outside the rule, and reads 46.92 core
   cycles. About 19 of these are the spacing of the first cell's beats, and
   the rest matches the latency run. Such frames still arrive intact and in
@@ -993,5 +1004,12 @@ The items below remain.
 * sch_q_ready follows a pending slot one cycle late. After a dequeue into an
   idle context its queues are low for at least 3 cycles, so one context takes
   at most one dequeue every 4 core cycles.
-* The room bits have no bench run yet. The testbench holds them high, so it
-  checks only that the stream is unchanged.
+* A write to EXPRESS_MASK while a dequeue waits in the slot of one context
+  of a port lets a later dequeue of the same queue take the other context, so
+  two frames of one queue can leave with their classes swapped, and a held
+  preemptable context can then hold back the express frames of its port. The
+  two contexts of a port are ordered only by the queue's busy bit, which is
+  set when a frame starts (KAHAYAN-SBM Design Review, cases D4 and D5).
+* The express-first rule holds only while the express context can be picked.
+  Between two of its cells, while it reads its next link entry, a preemptable
+  cell of the same port can start (KAHAYAN-SBM Design Review, case D6).
