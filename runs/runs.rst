@@ -44,6 +44,12 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 025  none        GRT        -1.067  -34          not read   0         not routed  n/a   not read
 026  none        ECO, cut   -4.643  -6,062       -0.037     58        cut         n/a   not read
 027  1675ac9     sign-off   -3.546  -1,130       -0.129     0         5           n/a   81,183 (20,945)
+028  5de93db     DRT        -0.328  -1.7         +0.001     0         0           n/a   not read
+029  none        GRT        -0.253  -5.4         +0.051     0         not routed  n/a   not read
+030  none        ECO, cut   -3.546  -1,095       -0.129     0         cut         n/a   not read
+031  none        ECO, cut   -       not read     not read   0         cut         n/a   not read
+032  none        ECO, cut   -3.546  -1,095       -0.129     0         cut         n/a   not read
+033  none        CTS        -0.506  -50.6        not read   not run   not routed  n/a   not read
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -79,4 +85,10 @@ their extraction before the repair; both were stopped in the first iteration of 
 set of global-route trials on run 020's database of that stage, whose figures are those of the trial that the flow
 adopted (TopMetal1 not derated, read with ``estimate_parasitics -global_routing``). Run 027 is the release run of
 commit 1675ac9, a whole ``make signoff`` on a clean clone, whose figures are those of its sign-off (TNS is the sum
-over the failing endpoints of all path groups at the slow corner). Hold is the worst of the fast corner in func mode.
+over the failing endpoints of all path groups at the slow corner). Hold is the worst of the fast corner in func mode. Runs 028 to 033 are in record 028. Run 028 is the release run of commit 5de93db, whose figures are those of its
+global-route stage after repair and whose DRC is the router's after its first pass; it was stopped in antenna repair
+at the end of the session. Run 029 is the global-route stage of the same scripts on run 027's tree database. Runs
+030 to 032 are ECOs on run 027's routed database, whose figures are those of their extraction before the repair:
+runs 030 and 031 were stopped at 30% of their first routing iteration, and run 032 in its routing at the end of the
+session. Run 033 is a set of tree-stage trials of the scripted core tree on run 028's placement, whose figures are
+those of its last trial before global routing.
