@@ -24,9 +24,10 @@ proc tie_groups {pins} {
                  [tie_groups [lrange $sorted $cut end]]]
 }
 
+# The stage's variables leave out the platform's tie settings, so the
+# kit's tie cells are named here.
 set block [ord::get_db_block]
-foreach port [list $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
-  lassign $port master_name output
+foreach {master_name output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set ties {}
   set pins {}
   foreach inst [$block getInsts] {
