@@ -80,9 +80,9 @@
       "+test=saturate +seed=2",
       "+test=latency,latency_spaced +seed=3",
       "+test=egress_room +seed=13",
-      "+test=preempt +seed=4",
+      "+test=preempt,express_cells +seed=4",
       "+test=limits +seed=5",
-      "+test=config +seed=6",
+      "+test=config,mask_swap,mask_room +seed=6",
       "+test=errors +seed=7",
       "+test=group_stop +seed=8",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",

@@ -251,6 +251,8 @@ module kahayan_sbm_tb;
   byte unsigned mon_bytes[NUM_EGRESS][$];
   int          mon_queue[NUM_EGRESS];
   int          mon_epoch[NUM_EGRESS];
+  int          mon_number[NUM_EGRESS];
+  real         mon_dequeued[NUM_EGRESS];
   real         mon_first[NUM_EGRESS];
   frame_list_t mon_cands[NUM_EGRESS];
   frame_list_t reset_cands[NUM_EGRESS];
@@ -306,6 +308,7 @@ module kahayan_sbm_tb;
   localparam int DEQ_IGNORED = 1;
   localparam int DEQ_SILENT  = 2;
   localparam int DEQ_RELEASE = 3;
+  localparam int DEQ_FORCED  = 4;
   int          probe_percent    = 3;
   int          silent_queue     = 0;
 
@@ -355,6 +358,7 @@ module kahayan_sbm_tb;
   int          express_wait_bound = 0;
   int          express_wait_worst = 0;
   int          mac_refused[2]   = '{0, 0};
+  int          express_port     = -1;
 
   function automatic void fail(string text);
     model.fail(text);
@@ -762,6 +766,7 @@ module kahayan_sbm_tb;
       if (hit.cut == CUT_NO && !hit.complete && !truncated && !aborted)
         fail($sformatf("%s left whole before its last beat arrived", hit.describe()));
       hit.t_first_out = mon_first[e];
+      if (current && !truncated) model.check_order(hit, mon_number[e], mon_dequeued[e], e);
       if (latency_on) begin
         real cycles = (mon_first[e] - hit.t_first_in) / core_ns;
         if (cycles > latency_max) latency_max = cycles;
@@ -805,14 +810,25 @@ module kahayan_sbm_tb;
       return;
     end
 
+    // Express cells first within a port. Only the case that sets
+    // express_port checks it, because elsewhere an express frame can be open
+    // with no cell in the buffer yet.
+    if (e % 2 == 0 && e / 2 == express_port && (!mon_open[e] || mon_beats[e] % 8 == 0)
+        && mon_open[e + 1] && room_seen[e + 1])
+      fail($sformatf("a cell of %s started while the express frame of its port had %0d beats out, cells left and room",
+                     context_name(e), mon_beats[e + 1]));
+
     // A frame may still start from the egress FIFO just after a core reset
     // asserts. It is one of the frames dequeued before the reset.
     if (!mon_open[e]) begin
-      mon_queue[e] = model.start_output(e);
-      mon_epoch[e] = model.epoch;
+      mon_queue[e]    = model.start_output(e);
+      mon_epoch[e]    = model.epoch;
+      mon_number[e]   = model.started_number[e];
+      mon_dequeued[e] = model.started_time[e];
       if (mon_queue[e] < 0 && core_low_edges[g] > 0 && reset_cands[e].size() > 0) begin
-        mon_cands[e] = reset_cands[e];
-        mon_epoch[e] = model.epoch - 1;
+        mon_cands[e]  = reset_cands[e];
+        mon_epoch[e]  = model.epoch - 1;
+        mon_number[e] = -1;
       end else if (mon_queue[e] < 0) begin
         fail($sformatf("frame left %s, which has no dequeue waiting", context_name(e)));
         return;
@@ -1188,11 +1204,16 @@ module kahayan_sbm_tb;
   // A queue's ready may stay low while its egress context holds or has just
   // claimed its pending slot. A frame freed in a group reset can keep the slot
   // past the release, which the model does not track, so the check is off for
-  // a group once it has been reset.
+  // a group once it has been reset. After an EXPRESS_MASK write a queue also
+  // waits while the other context of its port holds a dequeue of it or is
+  // sending one of its frames.
   function automatic bit slot_may_hold(int q, real now);
     bit unsure;
     int e = model.egress_context(q, now, unsure);
+    int other = e ^ 1;
     if (unsure || group_was_down[q / 32]) return 1;
+    if (mon_open[other] && mon_queue[other] == q) return 1;
+    foreach (model.pending_queue[other][i]) if (model.pending_queue[other][i] == q) return 1;
     return model.pending_queue[e].size() > 0 || now - last_claim[e] < 4.5 * core_ns;
   endfunction
 
@@ -1561,6 +1582,38 @@ module kahayan_sbm_tb;
         return;
       end
     end
+  endtask
+
+  // A served dequeue of a ready queue, for cases that pick their own.
+  task automatic dequeue_ready(int q, real limit_ns);
+    real start = $realtime;
+    int  count = model.dequeues[q];
+    while (!sch_q_ready[q]) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("queue %0d did not become ready for a dequeue in %0.0f ns (%s)", q, limit_ns,
+                       model.queue_state(q)));
+        return;
+      end
+    end
+    dequeue_forced(q, DEQ_FORCED, limit_ns);
+    if (model.dequeues[q] == count) fail($sformatf("bench error: the dequeue of queue %0d was ignored", q));
+  endtask
+
+  // A dequeue of queue q if it becomes ready within the given cycles.
+  task automatic try_dequeue(int q, int cycles, output bit served);
+    served = 0;
+    for (int i = 0; i < cycles && !sch_q_ready[q]; i++) @(posedge clk_core);
+    if (!sch_q_ready[q]) return;
+    dequeue_ready(q, 5000.0);
+    served = 1;
+  endtask
+
+  // Each case draws from a stream of its own, so that it runs the same alone
+  // or after the other tests of its run.
+  task automatic case_seed(int number);
+    rng_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15) ^ (64'(number) * 64'hBF58_476D_1CE4_E5B9);
+    repeat (4) void'(random32());
   endtask
 
   // ==========================================================================
@@ -2215,6 +2268,49 @@ module kahayan_sbm_tb;
     drain(80000.0);
   endtask
 
+  // ---------------------------------------------------------------- express_cells
+  // A port gets a stored express frame of queue class 7 and a stored
+  // preemptable frame, dequeued a few cycles apart in either order, with every
+  // room bit and tready high. Once the express frame has begun to leave, no
+  // preemptable cell of the port may start before it ends.
+  task automatic test_express_cells();
+    sbm_frame express;
+    sbm_frame preemptable;
+    int       dest;
+    int       tc;
+
+    case_seed(3);
+    traffic_on        = 0;
+    sched_on          = 1;
+    sched_hold        = '1;
+    out_ready_percent = '{100, 100};
+    for (int round = 0; round < 8; round++) begin
+      dest        = random_range(0, 7);
+      tc          = random_range(0, 6);
+      express     = send_new(random_range(0, 7), 0, dest, 7, 32 * random_range(6, 12) - random_range(0, 31));
+      preemptable = send_new(random_range(0, 7), 0, dest, tc, 32 * random_range(6, 12) - random_range(0, 31));
+      while (!(express.complete && preemptable.complete)) @(posedge clk_core);
+      wait_core(150);
+
+      express_port = dest;
+      if (round % 2 == 0) begin
+        dequeue_ready(8 * dest + 7, 5000.0);
+        wait_core(random_range(0, 3));
+        dequeue_ready(8 * dest + tc, 5000.0);
+      end else begin
+        dequeue_ready(8 * dest + tc, 5000.0);
+        wait_core(random_range(0, 3));
+        dequeue_ready(8 * dest + 7, 5000.0);
+      end
+      wait_resolved(express, 20000.0);
+      wait_resolved(preemptable, 20000.0);
+      express_port = -1;
+      if (model.failures != 0) break;
+    end
+    sched_hold = '0;
+    drain(40000.0);
+  endtask
+
   // ---------------------------------------------------------------- limits
   task automatic send_settled(sbm_frame f);
     send(f);
@@ -2680,6 +2776,112 @@ module kahayan_sbm_tb;
     drain(80000.0);
   endtask
 
+  // ---------------------------------------------------------------- mask_swap
+  // With tready of group A low, a long frame of queue 2 starts on port 0
+  // preemptable, and the dequeue of queue 3 behind it waits in the pending
+  // slot. Class 3 is then made express and queue 3 dequeued again, into port 0
+  // express, as soon as it is ready. The first frame of queue 3 belongs to the
+  // first dequeue and must leave preemptable, the second express.
+  task automatic test_mask_swap();
+    sbm_frame held;
+    sbm_frame first;
+    sbm_frame second;
+    bit       served;
+
+    case_seed(1);
+    traffic_on           = 0;
+    sched_on             = 1;
+    sched_hold           = '1;
+    out_ready_percent[0] = 0;
+    held   = send_new(1, 0, 0, 2, 32 * random_range(8, 12));
+    first  = send_new(1, 0, 0, 3, random_range(33, 96));
+    second = send_new(1, 0, 0, 3, random_range(33, 96));
+    while (!second.complete) @(posedge clk_core);
+    wait_core(150);
+
+    dequeue_ready(2, 5000.0);
+    wait_core(random_range(5, 20));
+    dequeue_ready(3, 5000.0);
+    wait_core(random_range(5, 20));
+    write_register(16'h0002, 32'h0000_0088);
+    wait_core(random_range(10, 80));
+    try_dequeue(3, 200, served);
+    wait_core(200);
+
+    out_ready_percent[0] = 100;
+    if (!served) dequeue_ready(3, 20000.0);
+    wait_resolved(held, 20000.0);
+    wait_resolved(first, 20000.0);
+    wait_resolved(second, 20000.0);
+    write_register(16'h0002, 32'h0000_0080);
+    sched_hold = '0;
+    drain(40000.0);
+  endtask
+
+  // ---------------------------------------------------------------- mask_room
+  // Port 0 preemptable holds its room bit low, and a long frame of queue 3
+  // starts there and waits. Class 3 is made express, queue 3 is dequeued again
+  // into port 0 express if it becomes ready, and an express frame of queue 7
+  // arrives. The low bit must hold back only its own context, so the express
+  // frame of queue 7 must leave within twice the wait allowed for one express
+  // frame with room.
+  task automatic test_mask_room();
+    sbm_frame held;
+    sbm_frame second;
+    sbm_frame express;
+    real      bound_ns = 2.0 * express_bound_cycles() * group_ns[0];
+    real      start;
+    bit       dequeued = 0;
+    bit       served;
+
+    case_seed(2);
+    traffic_on       = 0;
+    sched_on         = 1;
+    sched_hold       = '1;
+    room_hold_low[0] = 1;
+    held   = send_new(1, 0, 0, 3, 32 * random_range(10, 16));
+    second = send_new(1, 0, 0, 3, random_range(33, 96));
+    while (!second.complete) @(posedge clk_core);
+    wait_core(150);
+
+    dequeue_ready(3, 5000.0);
+    wait_core(random_range(20, 60));
+    write_register(16'h0002, 32'h0000_0088);
+    wait_core(random_range(10, 80));
+    try_dequeue(3, 200, served);
+
+    express = send_new(random_range(2, 3), 1, 0, 7, random_range(33, 96));
+    while (!express.complete) @(posedge clk_core);
+    start = $realtime;
+    while (!express.resolved) begin
+      if (!dequeued && sch_q_ready[7]) begin
+        dequeue_forced(7, DEQ_FORCED, 5000.0);
+        dequeued = 1;
+      end else begin
+        @(posedge clk_core);
+      end
+      if ($realtime - start > bound_ns) begin
+        string ready_text  = "never ready";
+        string second_text = "not dequeued";
+        if (dequeued) ready_text = "dequeued";
+        if (served) second_text = "dequeued express and not left";
+        if (second.resolved) second_text = "dequeued express and left";
+        fail($sformatf("%s has not left %0.0f ns after its last beat, with the room bit of port 0 express high and of port 0 preemptable low (queue 7 %s, %s %s); it must not wait on the preemptable context",
+                       express.describe(), bound_ns, ready_text, second.describe(), second_text));
+        break;
+      end
+    end
+
+    room_hold_low[0] = 0;
+    if (!served) dequeue_ready(3, 20000.0);
+    wait_resolved(held, 20000.0);
+    wait_resolved(second, 20000.0);
+    wait_resolved(express, 20000.0);
+    write_register(16'h0002, 32'h0000_0080);
+    sched_hold = '0;
+    drain(40000.0);
+  endtask
+
   // ---------------------------------------------------------------- errors
   task automatic test_errors();
     sbm_frame f;
@@ -3139,6 +3341,9 @@ module kahayan_sbm_tb;
         "preempt":        test_preempt();
         "limits":         test_limits();
         "config":         test_config();
+        "mask_swap":      test_mask_swap();
+        "mask_room":      test_mask_room();
+        "express_cells":  test_express_cells();
         "errors":         test_errors();
         "group_stop":     test_group_stop();
         "resets":         test_resets();

@@ -137,7 +137,18 @@ package sbm_ref_model;
     int           pending_queue[NUM_CONTEXTS][$];
     real          pending_time[NUM_CONTEXTS][$];
     bit           pending_maybe[NUM_CONTEXTS][$];
+    int           pending_number[NUM_CONTEXTS][$];
     int           outstanding[NUM_CONTEXTS];
+    int           started_number[NUM_CONTEXTS];
+    real          started_time[NUM_CONTEXTS];
+
+    // dequeue order of each queue, and per queue and ingress context the
+    // frame that left for the latest dequeue
+    int           dequeues[NUM_QUEUES];
+    sbm_frame     order_frame[NUM_QUEUES*NUM_CONTEXTS];
+    int           order_number[NUM_QUEUES*NUM_CONTEXTS];
+    real          order_time[NUM_QUEUES*NUM_CONTEXTS];
+    int           order_context[NUM_QUEUES*NUM_CONTEXTS];
 
     // cell counts
     int           used_high       = 0;
@@ -165,7 +176,11 @@ package sbm_ref_model;
     endfunction
 
     function void clear();
-      for (int i = 0; i < NUM_QUEUES * NUM_CONTEXTS; i++) lists[i].delete();
+      for (int i = 0; i < NUM_QUEUES * NUM_CONTEXTS; i++) begin
+        lists[i].delete();
+        order_frame[i]  = null;
+        order_number[i] = -1;
+      end
       for (int q = 0; q < NUM_QUEUES; q++) begin
         blockers[q].delete();
         may_ready[q]  = 0;
@@ -175,12 +190,16 @@ package sbm_ref_model;
         pending[q]    = 0;
         lost[q]       = 0;
         lost_min[q]   = 0;
+        dequeues[q]   = 0;
       end
       for (int e = 0; e < NUM_CONTEXTS; e++) begin
         pending_queue[e].delete();
         pending_time[e].delete();
         pending_maybe[e].delete();
-        outstanding[e] = 0;
+        pending_number[e].delete();
+        outstanding[e]    = 0;
+        started_number[e] = -1;
+        started_time[e]   = 0.0;
       end
       for (int p = 0; p < 8; p++) begin
         port_limit[p]      = TOTAL_CELLS;
@@ -528,13 +547,16 @@ package sbm_ref_model;
       for (int e = 8 * g; e < 8 * g + 8; e++) begin
         int  keep_queue[$];
         real keep_time[$];
+        int  keep_number[$];
         while (pending_queue[e].size() > 0) begin
           int  q = pending_queue[e].pop_front();
           real t = pending_time[e].pop_front();
+          int  n = pending_number[e].pop_front();
           void'(pending_maybe[e].pop_front());
           if (t >= now - margin_ns) begin
             keep_queue.push_back(q);
             keep_time.push_back(t);
+            keep_number.push_back(n);
           end else begin
             pending[q]--;
             lost[q]++;
@@ -546,6 +568,7 @@ package sbm_ref_model;
           pending_queue[e].push_back(keep_queue[i]);
           pending_time[e].push_back(keep_time[i]);
           pending_maybe[e].push_back(1'b1);
+          pending_number[e].push_back(keep_number[i]);
         end
       end
     endfunction
@@ -561,6 +584,7 @@ package sbm_ref_model;
           int q = pending_queue[e].pop_front();
           void'(pending_time[e].pop_front());
           void'(pending_maybe[e].pop_front());
+          void'(pending_number[e].pop_front());
           pending[q]--;
           lost[q]++;
           lost_min[q]++;
@@ -627,6 +651,7 @@ package sbm_ref_model;
       pending_queue[e].push_back(q);
       pending_time[e].push_back(now);
       pending_maybe[e].push_back(1'b0);
+      pending_number[e].push_back(dequeues[q]++);
       pending[q]++;
       outstanding[e]++;
     endfunction
@@ -649,11 +674,46 @@ package sbm_ref_model;
       end
     endfunction
 
+    // A dequeue that a reset may have freed gives no order.
     function int start_output(int e);
+      bit maybe;
       if (pending_queue[e].size() == 0) return -1;
-      void'(pending_time[e].pop_front());
-      void'(pending_maybe[e].pop_front());
+      started_time[e]   = pending_time[e].pop_front();
+      maybe             = pending_maybe[e].pop_front();
+      started_number[e] = pending_number[e].pop_front();
+      if (maybe) started_number[e] = -1;
       return pending_queue[e].pop_front();
+    endfunction
+
+    // A dequeue takes the head frame of its queue, so frames of one ingress
+    // context leave for the dequeues of their queue in arrival order, whatever
+    // egress context each dequeue went to (KAHAYAN-SBM Interface, sections
+    // 4.2 and 5.2).
+    function void check_order(sbm_frame f, int number, real dequeued_at, int e);
+      int       idx  = f.queue_number() * NUM_CONTEXTS + f.ingress_context();
+      sbm_frame last = order_frame[idx];
+      if (number < 0) return;
+      if (last != null && last != f) begin
+        bit    later_frame = f.t_first_in > last.t_first_in;
+        string relation    = "after";
+        if (later_frame) relation = "before";
+        if (later_frame != (number > order_number[idx]))
+          fail($sformatf("%s left %s for the dequeue of queue %0d at %0.1f ns, and %s, which arrived %s it on the same port, left %s for the dequeue at %0.1f ns, so the two frames left with swapped classes",
+                         f.describe(), context_text(e), f.queue_number(), dequeued_at, last.describe(), relation,
+                         context_text(order_context[idx]), order_time[idx]));
+      end
+      if (last == null || number > order_number[idx]) begin
+        order_frame[idx]   = f;
+        order_number[idx]  = number;
+        order_time[idx]    = dequeued_at;
+        order_context[idx] = e;
+      end
+    endfunction
+
+    function string context_text(int e);
+      string kind = "preemptable";
+      if (e % 2 == 1) kind = "express";
+      return $sformatf("port %0d %s", e / 2, kind);
     endfunction
 
     function void finish_output(int e);
