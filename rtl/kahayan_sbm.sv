@@ -480,6 +480,7 @@ module kahayan_sbm
   logic [1:0]       lookup_busy;
   logic [1:0]       reader_start_valid;
   logic [1:0][4:0]  reader_start_queue;
+  logic [1:0]       reader_start_express;
   logic [1:0]       done_valid;
   logic [1:0][4:0]  done_queue;
   logic [1:0]       done_has_next;
@@ -518,6 +519,7 @@ module kahayan_sbm
     .lookup_busy        (lookup_busy),
     .start_valid        (reader_start_valid),
     .start_queue        (reader_start_queue),
+    .start_express      (reader_start_express),
     .done_valid         (done_valid),
     .done_queue         (done_queue),
     .done_has_next      (done_has_next),
@@ -606,6 +608,7 @@ module kahayan_sbm
       .lookup_busy       (lookup_busy[group]),
       .start_valid       (reader_start_valid[group]),
       .start_queue       (reader_start_queue[group]),
+      .start_express     (reader_start_express[group]),
       .done_valid        (done_valid[group]),
       .done_queue        (done_queue[group]),
       .done_has_next     (done_has_next[group]),

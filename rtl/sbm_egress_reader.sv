@@ -30,6 +30,7 @@ module sbm_egress_reader
   input  logic                       lookup_busy,
   output logic                       start_valid,
   output logic [4:0]                 start_queue,
+  output logic                       start_express,
   output logic                       done_valid,
   output logic [4:0]                 done_queue,
   output logic                       done_has_next,
@@ -174,7 +175,8 @@ module sbm_egress_reader
   assign lookup_ends    = lookup_tail_last || lookup_tail_count != 5'd0;
 
   assign start_valid = lookup_go && select_start;
-  assign start_queue = select_queue;
+  assign start_queue   = select_queue;
+  assign start_express = select_context[0];
 
   // ==========================================================================
   // Link reads

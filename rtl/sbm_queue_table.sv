@@ -43,6 +43,7 @@ module sbm_queue_table
 
   input  logic [1:0]             start_valid,
   input  logic [1:0][4:0]        start_queue,
+  input  logic [1:0]             start_express,
 
   input  logic [1:0]             done_valid,
   input  logic [1:0][4:0]        done_queue,
@@ -78,6 +79,7 @@ module sbm_queue_table
   logic [63:0]       open;
   logic [63:0][3:0]  owner;
   logic [63:0]       busy;
+  logic [63:0]       busy_express;
   logic [63:0][10:0] frames;
   logic [63:0]       has_pending;
   // Bank bit of the pending chain tail, for the split check
@@ -558,6 +560,9 @@ module sbm_queue_table
   // occupied slot, to keep sch_q_ready off the path to sch_deq_ready, and is
   // dropped when the slot frees. sch_q_ready is cleared while the slot of a
   // queue's context is occupied, so a scheduler that follows it never waits.
+  // It is also cleared while the other context of the port holds the queue,
+  // in its slot or in a frame being read, because after a mask write a later
+  // dequeue could otherwise start ahead of an earlier one.
   logic [63:0]     dequeue_hits;
   logic [63:0]     ready_next;
   logic [63:0]     single_frame;
@@ -591,6 +596,31 @@ module sbm_queue_table
   assign hold_idle       = context_idle[hold_queue[5]][hold_context];
   assign taken_idle      = context_idle[taken_queue[5]][taken_context];
 
+  // Queue held in each slot
+  logic [1:0][7:0][2:0] slot_class;
+  logic [1:0][7:0][2:0] slot_holds;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_class <= '0;
+    end else begin
+      for (int reader = 0; reader < 2; reader++) begin
+        if (deliver_valid[reader]) begin
+          slot_class[reader][deliver_context[reader]] <= deliver_queue[reader][2:0];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    slot_holds = slot_class;
+    for (int reader = 0; reader < 2; reader++) begin
+      if (deliver_valid[reader]) begin
+        slot_holds[reader][deliver_context[reader]] = deliver_queue[reader][2:0];
+      end
+    end
+  end
+
   // Slots closed in the next cycle
   // A slot occupied now may free at the next edge. It still closes its
   // queues for that cycle, because the reader frees it too late in the cycle
@@ -599,6 +629,7 @@ module sbm_queue_table
   logic [1:0][7:0] slot_claimed;
   logic [1:0][7:0] slot_closed;
   logic [63:0]     queue_closed;
+  logic [63:0]     queue_elsewhere;
 
   always_comb begin
     slot_claimed = '0;
@@ -610,6 +641,15 @@ module sbm_queue_table
     slot_closed = slot_occupied | slot_claimed;
     for (int queue_index = 0; queue_index < 64; queue_index++) begin
       queue_closed[queue_index] = slot_closed[queue_index / 32][{2'(queue_index / 8), express_mask[queue_index % 8]}];
+    end
+
+    // Other context of the port
+    for (int queue_index = 0; queue_index < 64; queue_index++) begin
+      queue_elsewhere[queue_index] =
+          (slot_occupied[queue_index / 32][{2'(queue_index / 8), !express_mask[queue_index % 8]}]
+           && slot_holds[queue_index / 32][{2'(queue_index / 8), !express_mask[queue_index % 8]}] == 3'(queue_index % 8))
+       || (busy[queue_index] && busy_express[queue_index] != express_mask[queue_index % 8])
+       || dequeue_hits[queue_index];
     end
   end
 
@@ -792,6 +832,7 @@ module sbm_queue_table
     logic        entry_has_pending;
     logic        entry_pending_bank;
     logic        entry_busy;
+    logic        entry_busy_express;
     logic [10:0] entry_frames;
 
     assign update_hit      = update_valid && update_queue == 6'(queue_index);
@@ -892,9 +933,13 @@ module sbm_queue_table
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_busy        <= 1'b0;
+        entry_busy         <= 1'b0;
+        entry_busy_express <= 1'b0;
       end else begin
-        entry_busy        <= start_hit || (entry_busy && !done_hit);
+        entry_busy         <= start_hit || (entry_busy && !done_hit);
+        if (start_hit) begin
+          entry_busy_express <= start_express[READER];
+        end
       end
     end
 
@@ -908,6 +953,7 @@ module sbm_queue_table
     assign has_pending[queue_index] = entry_has_pending;
     assign pending_bank[queue_index] = entry_pending_bank;
     assign busy[queue_index]       = entry_busy;
+    assign busy_express[queue_index] = entry_busy_express;
     assign frames[queue_index]     = entry_frames;
   end
 
@@ -916,7 +962,7 @@ module sbm_queue_table
       sch_q_ready  <= '0;
       counted_hits <= '0;
     end else begin
-      sch_q_ready  <= ready_next & ~(single_frame & dequeue_hits) & ~queue_closed;
+      sch_q_ready  <= ready_next & ~(single_frame & dequeue_hits) & ~queue_closed & ~queue_elsewhere;
       counted_hits <= dequeue_hits;
     end
   end
