@@ -359,6 +359,7 @@ module sbm_egress_reader
   logic [9:0] free_stage_cell;
   logic [2:0] free_stage_port;
   logic [7:0] can_push;
+  logic [7:0] yields;
 
   assign pick_reads  = pick_valid && pick_read;
   assign pick_pushes = pick_reads || (pick_valid && pick_end_word);
@@ -403,10 +404,9 @@ module sbm_egress_reader
       end
     end
 
-    // Express ahead of preemptable on one port
-    for (int port = 0; port < 4; port++) begin
-      if (action_wanted[2 * port + 1] && pushing[2 * port + 1] && pushing[2 * port]) begin
-        action_wanted[2 * port] = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      if (yields[index] && pushing[index]) begin
+        action_wanted[index] = 1'b0;
       end
     end
 
@@ -431,7 +431,7 @@ module sbm_egress_reader
                                       : (discard[select_context] || group_clear);
   assign fast_pick     = lookup_go && lookup_at_tail && !lookup_ends && !discard_start
                       && read_free[lookup_cell[9:7]] && pipe_next && credit_next
-                      && can_push[select_context];
+                      && can_push[select_context] && !yields[select_context];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -470,7 +470,7 @@ module sbm_egress_reader
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       waiting_reads[index] = state[index] == STATE_READY && !discard[index] && can_push[index]
-                          && !(pick_valid && pick_context == 3'(index));
+                          && !yields[index] && !(pick_valid && pick_context == 3'(index));
     end
     rotate_pick(waiting_reads, action_pointer, waiting_found, waiting_choice);
   end
@@ -733,6 +733,18 @@ module sbm_egress_reader
   end
 
   assign can_push = context_room & ~at_limit;
+
+  // Express ahead of preemptable on one port
+  // The preemptable context waits for the whole express frame, not only
+  // while the express context can be picked, so that its cells do not slip
+  // in while the express context reads its next link entry. An express
+  // context without room, or one that discards, does not hold it back.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      yields[2 * port]     = state[2 * port + 1] != STATE_IDLE && !discard[2 * port + 1] && context_room[2 * port + 1];
+      yields[2 * port + 1] = 1'b0;
+    end
+  end
 
   // ==========================================================================
   // Context updates
