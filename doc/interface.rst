@@ -334,8 +334,13 @@ The rules below also hold:
 * A low room bit holds back only its own context. The other contexts of the
   group and the other group go on, and a cell already started is always sent
   whole.
-* Between the two contexts of one port, a cell of the express context is
-  started first whenever both have room and a cell to send.
+* While the express context of a port has a frame in progress and its room
+  bit is high, no cell of the preemptable context of that port is started.
+  An express frame is in progress from its start (section 5.3) until its
+  last cell has been read from the buffer, including the cycles in which
+  the block waits for the next cell of a cut-through frame. If the express
+  room bit stays high over the whole express frame, no preemptable cell of
+  the port leaves between its first and its last cell.
 * A room bit can change at any edge. A MAC row that keeps every bit high
   sees the stream of sections 4.1 to 4.5 unchanged.
 * The abort beats that close open frames at a reset or a disable (section
@@ -353,9 +358,10 @@ further dequeue for that context holds sch_deq_ready low (section 5.2).
 5.1 Queue status
 ~~~~~~~~~~~~~~~~
 
-sch_q_ready[q] is high when queue q holds a frame that can start and the
-pending slot of its egress context is free (section 5.3). A frame can start
-when it is complete at the head of the queue, or when it is an open
+sch_q_ready[q] is high when queue q holds a frame that can start, the
+pending slot of its egress context is free, and no earlier frame of q waits
+or is being read in the other context of its port (section 5.3). A frame
+can start when it is complete at the head of the queue, or when it is an open
 cut-through frame with at least one cell linked. A dequeue accepted in cycle t
 is already counted in sch_q_ready of cycle t+1, both in the frames of its
 queue and in the slot of its egress context.
@@ -394,17 +400,26 @@ the cycle before the dequeue. The following rules apply:
 Each of the 16 egress contexts has one pending slot. A dequeue that is served
 occupies the slot of its context from the cycle after it is accepted. The
 reader frees the slot when it starts the frame, which happens once the
-previous frame of the context has been read from the buffer. After an
-EXPRESS_MASK write the previous frame of the queue, which can belong to the
-other context of the port, must also have been read. A frame is
+previous frame of the context has been read from the buffer. A frame is
 therefore started before its first beat leaves, and a context held back by its
-room bit keeps its slot occupied until the bit rises.
+room bit keeps its slot occupied until the bit rises. A started frame is being
+read until its last cell has been read from the buffer, which happens before
+its last beat leaves.
 
-sch_q_ready[q] is low in cycle t+1 when one of the following holds in cycle t
-for the egress context that a dequeue of q would take in cycle t+1:
+sch_q_ready[q] is low in cycle t+1 when one of the following holds in cycle t.
+Here the own context of q is the one that a dequeue of q would take in cycle
+t+1, and its other context is the other class of the same port.
 
-* a dequeue for that context is served,
-* the slot of that context is occupied.
+* a dequeue for the own context is served,
+* a dequeue of q is served,
+* the slot of the own context is occupied,
+* the slot of the other context holds a dequeue of q,
+* the other context is reading a frame of q.
+
+The last two conditions arise only after an EXPRESS_MASK write. They keep a
+later dequeue of q from starting ahead of an earlier one in the other
+context, so the frames of a queue start in the order of their dequeues and
+each leaves with the class of its own dequeue.
 
 sch_q_ready thus follows the slot one cycle late, and rises at the earliest in
 the cycle after the first cycle in which the slot is free. After a dequeue
@@ -421,16 +436,19 @@ a frame dequeued for the context    low from the cycle after the dequeue until
 has not begun to leave              at least the cycle after the slot frees
 EXPRESS_MASK written                each queue follows the slot of its new
                                     context from the cycle in which dequeues
-                                    take the new class
+                                    take the new class, and stays low while a
+                                    dequeue of it waits in the slot of its old
+                                    context or a frame of it is read there
 frame freed without output in a     the slot frees when the reader discards
 group reset                         the frame, which can be after the release
                                     behind the previous frame of the context
                                     and is not shown at the ports
 ==================================  ==========================================
 
-A low room bit therefore holds back only the queues of its own context. The
-other contexts of the group and the other group go on, and a scheduler that
-follows sch_q_ready keeps sch_deq_ready high.
+A low room bit therefore holds back the queues of its own context, and after
+an EXPRESS_MASK write also a queue whose earlier frame that context still
+holds. The other contexts of the group and the other group go on, and a
+scheduler that follows sch_q_ready keeps sch_deq_ready high.
 
 ----------------
 6 Configuration
@@ -709,14 +727,20 @@ dequeues, one egress context          yes    One frame is sent and the next wait
 dequeue and enqueue, one queue        yes    The dequeue sees the state shown by
                                              sch_q_ready in that cycle. A frame that
                                              becomes ready is seen from the next cycle.
-express and preemptable context of    yes    A cell of the express context starts
-one port, both with room                     first. A context without room holds
+express and preemptable context of    yes    No preemptable cell starts while the
+one port, both with room                     express context has a frame in progress
+                                             and room. A context without room holds
                                              back only itself.
 configuration write, cells in flight  yes    The writes take effect before the next
                                              cell of either group is taken.
 EXPRESS_MASK change mid-frame         yes    Cut-through is decided once, at a frame's
                                              first cell. The egress class is taken at
                                              the dequeue.
+EXPRESS_MASK change, frames of one    yes    sch_q_ready of the queue stays low until
+queue in both contexts of a port             its earlier frame has been read in the
+                                             other context, so its frames leave in
+                                             the order of their dequeues, each with
+                                             the class of its own dequeue.
 PORT_LIMIT change mid-frame           yes    The new limit is checked at the frame's
                                              next cell.
 first set on an open context          yes    The open frame ends as errored and the new
