@@ -320,13 +320,23 @@ left out of the pick and of the bank announcement, so it holds no bank and
 delays no other context. Discards and releases push nothing and need no room,
 so a group in reset is cleared whatever its room bits. Of the two contexts of
 one port, the preemptable context is not picked for a cell or an end word
-while the express context can be picked for one. Section 5.4 derives the room
-that the MAC row must keep for each context. sch_deq_ready falls only while an
-accepted dequeue waits for a pending slot that is still occupied. The wait is
-decided from the occupied slots alone, so an ignored dequeue waits in the same
-way and is dropped when the slot frees. sch_q_ready is low while the slot of
+while the express context is out of its idle state, is not discarding and has
+its room bit high. The express context is also held to have a frame in
+progress while it looks up or reads its next link entry and while it waits at
+an open tail, so no preemptable cell slips in between two express cells. The
+preemptable context is then also left out of the bank announcement and of the
+pick in the lookup cycle. An express context at its limit of cells in flight
+still holds the preemptable context back, because a preemptable cell would
+enter the shared egress FIFO ahead of the next express cell. Section 5.4
+derives the room that the MAC row must keep for each context.
+
+sch_deq_ready falls only while an accepted dequeue waits for a pending slot
+that is still occupied. The wait is decided from the occupied slots alone, so
+an ignored dequeue waits in the same way and is dropped when the slot frees. sch_q_ready is low while the slot of
 the queue's context is occupied (section 4.11), so a scheduler that follows it
-never causes such a wait.
+never causes such a wait. The reader still holds a dequeue in its slot while
+the queue table shows its queue busy, but a dequeue that sch_q_ready allowed
+no longer finds its queue busy in the other context of its port.
 
 4.6 Link hazards
 ~~~~~~~~~~~~~~~~
@@ -433,6 +443,28 @@ formed from the dequeue hits, which already carry the ready bit of the queue,
 so an ignored dequeue claims nothing. sch_deq_ready is still registered from
 the hold decision alone, and sch_q_ready does not enter that path.
 
+The same registers also order the two contexts of a port. sch_q_ready[q]
+is also cleared for one cycle after each cycle in which q is held by the other
+context of its port, the one that the mask of the next cycle does not select.
+The queue is held there when one of the following is true:
+
+* the slot of the other context is occupied and its dequeue is of q,
+* q is busy with a frame that the other context started,
+* q was dequeued in that cycle, which covers a dequeue into the old context in
+  the cycle of a mask change.
+
+The queue table keeps the traffic class of the dequeue in each slot, loaded
+at the delivery, and the class of the context that started each busy queue,
+which the reader gives with its start. The slot frees and the busy bit rises
+at the same edge, so the hold has no gap. The busy bit falls at the edge at
+which the context reads the last cell and goes idle, so the next dequeue of q
+can take either context. A later dequeue of q therefore never starts ahead of
+an earlier one, and each frame of q leaves with the class of its own dequeue.
+Before this rule a mask write let a later dequeue take the idle other context
+and start first, or wait there on the busy queue and occupy that slot while a
+low room bit held the earlier frame (KAHAYAN-SBM Design Review, cases D4 and
+D5).
+
 The table below follows a dequeue of queue q, accepted in cycle t into an
 idle context c, with the earliest timing of the reader.
 
@@ -475,7 +507,9 @@ EXPRESS_MASK written               Dequeues take the mask from a register one
                                    is the mask of the next cycle's dequeues.
                                    The claim uses the mask of its own dequeue.
                                    Slots are indexed by reader context, which
-                                   does not depend on the mask.
+                                   does not depend on the mask. A queue held by
+                                   its old context stays low until that
+                                   context has read its frame.
 group in reset                     A dequeue for the group is delivered and
                                    occupies its slot like any other. The
                                    reader discards the frame when it starts
@@ -495,7 +529,10 @@ ready                              the hold register only if the slot is
 
 The clear adds the context select of the dequeue hits and one gate to the
 path from sch_deq_valid and sch_deq_queue into the sch_q_ready registers, and
-8 flops for the delayed mask.
+8 flops for the delayed mask. The hold by the other context adds a 3-bit
+compare a queue and 112 flops (a 3-bit traffic class for each of the 16
+slots and an express bit for each of the 64 queues). It changes no input of the readiness proof other than
+the class of each start, which the proof takes as a free input.
 
 ----------------------------
 5 Latency and throughput
@@ -873,6 +910,21 @@ The changes made since the freeze are listed below.
   q's egress context is occupied, and dequeues take the express mask one
   cycle late, as section 4.11 describes. A scheduler that dequeues only ready
   queues never waits on a slot. The queue table gains 8 flops.
+* Cases D4 and D5 of the review of the room bits in the KAHAYAN-SBM Design
+  Review showed that an EXPRESS_MASK write while a dequeue of a queue waited
+  in the slot of one context let a later dequeue of the same queue take the
+  other context. The two frames left with their classes swapped, or the later
+  dequeue waited on the busy queue in the express slot and held back the
+  express frames of its port while a low room bit held the earlier frame.
+  sch_q_ready of a queue is now low while the other context of its port holds
+  the queue, as section 4.11 describes. The queue table gains 112 flops, and
+  the reader reports the class of each start.
+* Case D6 of the same review showed preemptable cells starting between the
+  cells of an express frame of the same port while the express context read
+  its next link entry, so the cells left as E0 P0 E1 P1. The preemptable
+  context now waits while the express context has a frame in progress and
+  room (section 4.5). Only preemptable picks are removed, so the express
+  frame is not slowed.
 
 -------------------
 8 Verification plan
@@ -1004,12 +1056,13 @@ The items below remain.
 * sch_q_ready follows a pending slot one cycle late. After a dequeue into an
   idle context its queues are low for at least 3 cycles, so one context takes
   at most one dequeue every 4 core cycles.
-* A write to EXPRESS_MASK while a dequeue waits in the slot of one context
-  of a port lets a later dequeue of the same queue take the other context, so
-  two frames of one queue can leave with their classes swapped, and a held
-  preemptable context can then hold back the express frames of its port. The
-  two contexts of a port are ordered only by the queue's busy bit, which is
-  set when a frame starts (KAHAYAN-SBM Design Review, cases D4 and D5).
-* The express-first rule holds only while the express context can be picked.
-  Between two of its cells, while it reads its next link entry, a preemptable
-  cell of the same port can start (KAHAYAN-SBM Design Review, case D6).
+* After an EXPRESS_MASK write, a queue whose earlier frame is held in its old
+  context by a low room bit stays not ready until the bit rises and that frame
+  has been read, even though its new context may have room. The frames of a
+  queue leave in the order of their dequeues, so the wait is part of the
+  order, and it holds back no other queue.
+* The preemptable context of a port waits for the whole of an express frame
+  with room, including a cut-through express frame whose cells arrive slowly
+  at the ingress. A preemptable frame can thus wait for as long as an express
+  frame takes to arrive, which at 1 Gb/s is 12.2 us for 1,522 bytes, and longer
+  when the express frame's beats are spaced outside the cell rule.
