@@ -421,8 +421,9 @@ later dequeue of q from starting ahead of an earlier one in the other
 context, so the frames of a queue start in the order of their dequeues and
 each leaves with the class of its own dequeue.
 
-sch_q_ready thus follows the slot one cycle late, and rises at the earliest in
-the cycle after the first cycle in which the slot is free. After a dequeue
+With an unchanged mask, sch_q_ready thus follows the slot of the own context
+one cycle late, and rises at the earliest in the cycle after the first cycle
+in which the slot is free. After a dequeue
 into a context that has no frame, the queues of that context are low for at
 least the next 3 cycles, so one context takes at most one dequeue every 4 core
 cycles. The table below gives the cases that a testbench must allow for.
