@@ -265,21 +265,23 @@ D3    One context held low for 50 us      none       No fault without a mask wri
       while other contexts of both                   other frames leave, and the bank      formal proof of
       groups carry traffic.                          announcement leaves the held context  readiness
                                                      out.
-D4    EXPRESS_MASK is written while a     moderate   Open. Two contexts of a port are      none yet
-      dequeue of a queue waits in one                ordered only by the queue's busy
-      context's slot, and a later                    bit, which is set when a frame
-      dequeue of the same queue takes                starts, not while a dequeue waits in
-      the other context: the two frames              a slot. It needs no room bit to
-      leave with their classes swapped.              occur (tready low serves too).
-D5    Same mask write with the room of    moderate   Open. Same cause as D4: the later     none yet
-      port 0's preemptable context low:              dequeue of the queue waits on the
-      an express frame of port 0 waits               busy queue and holds the express
-      18 us, though the express room                 slot.
+D4    EXPRESS_MASK is written while a     moderate   Fixed. sch_q_ready of a queue stays   config run,
+      dequeue of a queue waits in one                low while the other context of its    mask_swap
+      context's slot, and a later                    port holds it, in its pending slot
+      dequeue of the same queue takes                or in a frame being read, so a later
+      the other context: the two frames              dequeue cannot overtake. The two
+      leave with their classes swapped.              contexts had been ordered only by
+                                                     the queue's busy bit, set when a
+                                                     frame starts.
+D5    Same mask write with the room of    moderate   Fixed by the change of D4: the        config run,
+      port 0's preemptable context low:              second dequeue of the queue is not    mask_room
+      an express frame of port 0 waits               taken while its first frame is held,
+      18 us, though the express room                 so the express slot stays free.
       bit is high.
-D6    Both contexts of a port with        minor      Open. The express-first rule holds    none yet
-      room: three preemptable cells                  only while the express context can
-      start between express cells,                   be picked, not while it reads its
-      while the express context reads                next link entry between cells.
+D6    Both contexts of a port with        minor      Fixed. The preemptable context of a   preempt run,
+      room: three preemptable cells                  port is not picked while its express  express_cells
+      start between express cells,                   context has a frame in progress and
+      while the express context reads                room, link reads included.
       its next link entry.
 D7    The MAC row's express buffer for    moderate   Fixed in the integration notes: 32    none
       the cell-burst rule. One cell is               bytes plus one byte for each group

@@ -177,7 +177,8 @@ The scheduler on the south edge must meet the points below.
   sch_q_ready is low while the pending slot of the queue's egress context
   (dest mod 4, class) is occupied, so such a dequeue never waits, and
   sch_deq_ready stays high outside a core reset. A context held back by its
-  room bit then holds back only its own queues.
+  room bit then holds back only its own queues, and after an EXPRESS_MASK
+  write also a queue whose earlier frame it still holds.
 * A dequeue of a queue whose bit is low is ignored. If the slot of its context
   is occupied it also waits with sch_deq_ready low, which stops the dequeues
   of both groups until the slot frees, possibly for as long as a room bit

@@ -965,7 +965,9 @@ egress_room     the second review's case 1 with a MAC row model that suspends a
                 while a room bit is low, one context held low for 25 us while
                 the others carry traffic, and random room bits on every context
 preempt         802.3br interleaving of express and preemptable contexts,
-                preemptable-tagged frames to express classes
+                preemptable-tagged frames to express classes, then
+                express_cells: an express and a preemptable frame to one port,
+                no preemptable cell while the express frame has cells left
 limits          port limits and a full buffer, with a slow cut-through frame
                 caught up by its reader while the buffer fills to its last
                 cells, the last free cell offered to a cell of each group at
@@ -977,7 +979,9 @@ limits          port limits and a full buffer, with a slow cut-through frame
                 given one cell from each group at once and checked against the
                 exact count of its port
 config          every register, EXPRESS_MASK change mid-frame, group A disabled
-                mid-frame in both directions
+                mid-frame in both directions, then mask_swap and mask_room: a
+                mask write while a dequeue waits in one context's slot, with
+                tready low or the preemptable room low
 errors          err, first beats on open contexts, stray beats, aborts while the
                 reader waits, aborts with a stored frame behind, a frame opened
                 behind an aborted tail, a queue holding one frame
@@ -1024,6 +1028,9 @@ second 3  group_stop (stop without a reset)
 second 4  resets, config
 second 5  preempt
 second 6  resets, group_stop
+D1 to D3  egress_room, group_stop, formal proof of the queue table's readiness
+D4, D5    config (mask_swap, mask_room)
+D6        preempt (express_cells)
 ========  ==================================================================
 
 8.3 Other checks
