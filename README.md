@@ -14,85 +14,106 @@ the north edge and the scheduler the south edge.
 
 ## Status
 
-The design is **not signed off**. Run 027, `make signoff NUM_CORES=12 THREADS=12` on a clean clone of commit 1675ac9,
-went from the RTL to GDS in 2 hours 42 minutes and then ran the whole sign-off in both modes at all corners and the
-project's own checks, 3 hours 41 minutes in all. Every check of the sign-off has a result, DRC with the main rules
-included. Its verdict is SIGNOFF FAIL: timing, slew and load, clock slew and shift-mode port skew, antenna, five
-routing shorts, one LVS short and the mutant bar miss, and are listed in signoff/pending with run 027's figures.
-Nine further checks (rtl, equiv, structure, crossings, gatesim, parasitics, power, ir, drc) failed in that run only
-because their pending rows, written for run 020, no longer matched a fault; those rows are removed in the commit
-that follows the run, and each of those checks passed in it. runs/signoff.csv holds the figures that run 027
-recorded (`signoff run --record`). Runs 023 to 027 are in the run record "Runs 023 to 027: nets round row N, and the
-ECO's routing", and every run in the table of flow runs (runs/).
+The design is **not signed off**. The last whole sign-off is run 027, `make signoff NUM_CORES=12 THREADS=12` on a clean
+clone of commit 1675ac9: GDS in 2 hours 42 minutes, every check of the sign-off in both modes at all corners and the
+project's own checks in 3 hours 41 minutes, verdict SIGNOFF FAIL. Its misses are listed in signoff/pending with their
+figures. The commits since then work on those misses class by class. Release run 028, `make signoff NUM_CORES=10
+THREADS=10` on a clean clone of commit 5de93db, took the first of them through detailed routing, and its sign-off had
+not begun when the session ended, so no figure in this README comes from a sign-off of it. Runs 023 to 027 are in the
+run record "Runs 023 to 027", runs 028 to 033 in the run record "Runs 028 to 033", and every run in the table of flow
+runs (runs/).
 
-Commit 1675ac9 gives global routing the third TopMetal1 track of each gcell. TopMetal1 is the only layer that
-crosses an SRAM row north to south, and with two tracks the negotiation had moved every crossing of bank 3 round the
-east end of row N, so nets of 290 um got routes of over 2 mm. Against run 020 (figures of its renamed layout, run
-022), global routing ends with no overflow (58 before) in 9 minutes (24), and setup at the slow corner went from
--5.048 to -3.546 ns, with 2,045 failing endpoints in place of 3,942; typical-corner setup now passes.
+What run 028 and its trials showed:
 
-The RTL was frozen at commit 7962d89 (specification, section 7.5). One change followed, for a failing test:
-the bank mapper counted a withdrawn choice twice against a port limit (commit 071e116). Runs 019 to 027 hold it.
+- Repair after global routing, on the routes' parasitics scaled as sign-off scales its SPEF, with a setup margin of
+  0.3 ns, took clk_core from -2.200 to -0.253 ns at the slow corner on run 027's tree (run 029), and run 028's own
+  stage ended at -0.328 ns on 11 endpoints with both group clocks and hold met and no overflow. Without it, run 027's
+  stage read -2.164 ns and its sign-off -3.546 ns.
+- With the south pins facing the channels of SRAM row S, run 028's detailed route ended with no violation after 14
+  iterations; run 027 left five shorts, and one LVS short, between scheduler nets below bank 7.
+- Antenna repair after detailed routing found 448 violations in its first round and inserted 838 diodes; run 027, with
+  no repair, ended with 425 nets over the ratio. The rounds had not ended when the session did.
+- The ECO's detailed route failed on every layout because `extract_parasitics` had run in the same session: 453,231
+  violations at 30% of the first iteration with it and 1,641 without it, on run 027's unchanged layout (runs 030 and
+  031). The ECO now extracts in a session of its own. On run 027's layout (run 032) its timing before the repair
+  equals sign-off's (-3.546 ns, hold -0.129 ns), and its route of 88 new cells and 3,857 nets went from 8,210
+  violations to 142 in seven iterations; it had not ended when the session did.
+- Buffers for wide leaf clock nets raised clk_core's tree to 4.05 ns and were taken back (commit ea8de92). The core tree
+  is now built by script (run 033, tree stage on run 028's placement): clk_core 2.882 to 3.205 ns with 0.323 ns of
+  skew at the slow corner, and in shift mode the three domains' mean arrivals within 0.38 ns (slow) and 0.11 ns
+  (fast), where run 027's tree had them 2.83 ns apart. It has not yet been routed.
 
-The bench, coverage and mutant figures come from the clean CI dry run of commit 897bfc9 (rc 0, 23 min 7 s), and
-equal those of run 027's sign-off. The sign-off command now sets one mutant of the draw aside by rule (port_full bit 2
-of port 6) and draws another in its place, and the control draw catches 15 of 20 (bar 14). Commit 913c5a4, the last
-to change the flow's code, passed its own clean CI dry run (rc 0, 28 min 55 s, with run 027 beside it).
+Since then the RTL has three changes after the freeze, each for a review case (specification, section 7.5). The MAC
+row gives a room bit for each port and class (pga_out_room, pgb_out_room), and a reader starts a cell only for a
+context that can take it, so that a preempted port no longer deadlocks its group (second review, case 1). sch_q_ready
+stays low while its context holds its pending slot, so that a context held by its room bit never stops the dequeues.
+A review of these two found three more faults (design review, section 4): a write to EXPRESS_MASK could swap the
+classes of two frames of one queue and let a held preemptable context hold back its port's express frames, and the
+express-first rule lapsed between express cells. All three are fixed. Each fault has a bench case that fails on the
+RTL before its fix and passes on it (egress_room; mask_swap and mask_room in the config run; express_cells in the
+preempt run), and a k-induction proof in CI (`make formal`) shows that sch_deq_ready never falls while the scheduler
+dequeues only ready queues; the proof fails on a queue table spoiled in one line (`make formal-bad`). The interface
+now requires the eight beats of each express cell in consecutive group cycles (second review, case 2), and the
+latency goal is met over the runs that keep that rule. No release run holds these RTL changes yet, nor the shared tie
+cells (commit 22074ae).
+
+The bench, coverage and mutant figures come from the clean CI dry run of commit 4a51bfa (rc 0, 44 min 10 s, on a machine that ran release run 028 and an ECO beside it); the commits after it change only the README and signoff/pending, which were checked with `signoff run --only design`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items | `make ci`, commit 897bfc9 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 4a51bfa |
 | Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate |
-| Cells out per 4 core cycles (saturate) | at least 2.0 | 2.12 | bench run saturate |
-| Express cut-through latency, back-to-back beats | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency |
-| Express cut-through latency, one beat every 4 group cycles | at most 30 core cycles | 46.92 (open) | bench run latency_spaced |
-| Coverage, lines and branches | 90% each | 99.87% of lines, 99.12% of branches, no exclusion | `make ci`, commit 897bfc9 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control 15 of 20 | `make ci`, commit 897bfc9 |
-| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 81,183 (169,539 with buffers and ties), passes | sign-off, run 027 |
-| Starting utilization | 52% | 51.9% (placed 55.9%, north band 64.6%) | `make ci`, commit 897bfc9; own check outline, run 027 |
-| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um, die 4,556.16 x 1,149.12 um) | own check outline, run 027 |
+| Cells out per 4 core cycles (saturate) | at least 2.0 | 2.08 | bench run saturate |
+| Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency |
+| Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles (46.92 when the run is alone) | bench run latency_spaced |
+| Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 4a51bfa |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control 15 of 20 | `make ci`, commit 4a51bfa |
+| Dequeue readiness (sch_deq_ready never falls under a ready-following scheduler) | proved | proved by k-induction; fails on the spoiled queue table | `make ci`, commit 4a51bfa |
+| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 81,183 (169,539 with buffers and ties), passes, before the room bits | sign-off, run 027 |
+| Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
+| Starting utilization | 52% | 53.2% at the floorplan with the room bits; 51.9% in run 027 (placed 55.9%, north band 64.6%) | `make ci`, commit 4a51bfa; own check outline, run 027 |
+| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um) | own check outline, run 027 |
 | Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,091 registers, no mismatch | own check scan-shift, run 027 |
 | Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 027 |
 | Shapes on TopMetal2 | none | none | own check top-metal, run 027 |
-| Global route overflow | 0 | 0 after 30 extra iterations | run 027 |
-| Detailed route violations | 0 | 5 shorts after 20 iterations, between scheduler nets under bank 7 (open) | run 027 |
-| Setup WNS, slow / typical corner, func | 0 | -3.546 ns, 2,045 endpoints (open) / +1.189 ns | sign-off, run 027 |
+| Global route overflow | 0 | 0 | run 028 |
+| Detailed route violations | 0 | 0 after 14 iterations, before antenna repair (run 027: 5 shorts) | run 028 |
+| Setup WNS, slow / typical corner, func | 0 | -3.546 ns, 2,045 endpoints (open) / +1.189 ns; run 028's global-route stage -0.328 ns | sign-off, run 027; run 028 |
 | Hold WNS, fast corner, func / shift | 0 | -0.129 ns, 15 endpoints / -2.961 ns at the slow corner, 1,055 endpoints (open) | sign-off, run 027 |
-| Slew and load, slow corner | Liberty limits | 257 pins over slew (worst 5.254 ns), 79 over capacitance (worst 701.5 fF) (open) | sign-off, run 027 |
-| Antenna | no net over the ratio | 425 nets over, no repair yet (open) | sign-off, run 027 |
-| DRC, LVS | clean | DRC main rules: no marker; LVS: 1 short between three scheduler nets at the routing shorts (open) | sign-off, run 027 |
+| Slew and load, slow corner | Liberty limits | 257 pins over slew (worst 5.254 ns), 79 over capacitance (open); run 028 repairs them at global routing | sign-off, run 027 |
+| Antenna | no net over the ratio | 425 nets over, no repair (open); run 028's first round of repair: 448 violations, 838 diodes | sign-off, run 027; run 028 |
+| DRC, LVS | clean | DRC main rules: no marker; LVS: 1 short at the routing shorts (open) | sign-off, run 027 |
 | Static IR drop | 3% per rail | 0.116% on VDD, 0.094% on VSS (110.8 mW, typical corner) | sign-off, run 027 |
 | Final netlist against the RTL, gate-level bench | equal, all pass | 20,984 registers and 162 outputs proved equal to the RTL; 24 of 24 gate-level runs pass | sign-off, run 027 |
-| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.84 to 3.69 ns, skew 0.86 ns at the slow corner (open); clk_pga 1.73 to 2.00 ns, 0.27 ns; clk_pgb 1.76 to 2.07 ns, 0.30 ns; in shift mode at the slow corner, counted from clk_scan, every clock is over (open) | own check clock-tree, run 027 |
-| Recovery, removal | met | met in func at both corners; shift removal at the fast corner -0.004, -0.051 and -0.011 ns from rst_core_n, rst_pga_n and rst_pgb_n (open) | own check reset-timing, run 027 |
+| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.84 to 3.69 ns, skew 0.86 ns at the slow corner (open); clk_pga 1.73 to 2.00 ns, 0.27 ns; clk_pgb 1.76 to 2.07 ns, 0.30 ns; shift mode over (open). Scripted tree at the tree stage: clk_core 2.882 to 3.205 ns, 0.323 ns | own check clock-tree, run 027; run 033 |
+| Recovery, removal | met | met in func at both corners; shift removal at the fast corner -0.004, -0.051 and -0.011 ns (open) | own check reset-timing, run 027 |
 
 The throughput figures exceed 2.0 because the saturate mix holds 65-byte frames, whose 1-byte last cells take
 less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and two readers.
 
 ## Open items
 
-- Setup at the slow corner misses by 3.55 ns on 2,045 endpoints at sign-off, and 257 pins are over their slew limit,
-  up to 5.3 ns. The tree stage's repair works on placement estimates, global routing does no repair, and the ECO
-  that repairs the routed layout cannot yet route it: in runs 024 and 026 its detailed route found about 475,000
-  violations in its first iteration, in a layout that the router had written itself, for a reason not found. Its
-  timing now reads the extracted parasitics at both corners (run 021's +1.70 ns was timing without wires).
-- Hold misses at every corner for the same reason, and shift mode misses hold between the domains, which all run on
-  clk_scan there; its port skew is 2.36 ns against 1.2 ns.
-- Five routing shorts and one LVS short remain in the south band under bank 7, where scheduler pins run sideways to a
-  channel.
-- 425 nets break the antenna rule, since neither routing nor the ECO has repaired antennas yet.
-- clk_core's insertion delay (up to 3.69 ns) and skew (0.86 ns) at the slow corner are over their limits.
-- Mutants: 24 of 30 caught against a bar of 26 (listed in signoff/pending). Probes over 108 bench runs met none of
-  the six survivors of the earlier draw in a case that the ports can tell apart; five of them remain, and the sixth,
-  set aside by the sign-off command, gave way to the removed reset of reader 0's queue_index, which nothing reads
-  before a lookup writes it (reasoned, not proved).
-- The express latency goal is met only with back-to-back beats. The latency_spaced run reads 46.92 core cycles for a
-  port that delivers one beat every four group cycles (second review, case 2; listed in signoff/pending).
-- One egress tready serves every port and class of a group (second review, case 1), which can deadlock a preempted
-  port. It needs a ready for each port and class, which changes the interface.
-- The synthesis gives about 81,000 cells, about 2.5 times the planned 32,000. The sign-off size check passes, with a
-  ceiling of 96,000.
-- CI takes 19 to 29 minutes against an aim of 20 (23 min 7 s for commit 897bfc9), depending on the load of the machine.
+- No sign-off since run 027. The next release run holds the RTL changes, the scripted core tree, the shift-mode
+  balance, the shared ties and the ECO's extraction in its own session, none of which has been routed yet.
+- Setup at the slow corner: run 028's global-route stage ends at -0.328 ns on clk_core. The worst path left there is
+  the bank mapper's second bank choice, 7.5 ns of logic in about 40 levels behind the first. Whether sign-off follows
+  the global route closely enough with a margin of 0.3 ns is not yet measured.
+- clk_core's insertion delay: 3.205 ns at the tree stage with the scripted tree, over the limit of 3.0 ns, set by the
+  queue table's column. The clock slew of 384 ps on the queue table's wide leaf nets in run 027 is open.
+- Shift mode: the scripted balance leaves 164 hold misses at the fast corner at the tree stage (worst -0.199 ns),
+  which need a hold repair in shift mode. The own check's insertion limits cannot hold in shift, since group A's
+  clk_scan leg alone is 3.7 mm.
+- The ECO's route converges (run 032: from 8,210 to about 80 violations), but it had not ended, and no ECO result has
+  yet been finished to GDS or signed off.
+- The bench's readiness check is off for a group once it has been reset, because a frame freed in a group reset can
+  keep its pending slot past the release, which the bench's model does not track.
+- Mutants: 24 of 30 caught against a bar of 26 (listed in signoff/pending). The six survivors are the six of the
+  earlier draws that no port could tell apart, each with its reason in the pending row (reasoned, not proved).
+- The latency_spaced run reads 47.01 core cycles (46.92 when the run is alone) for a MAC row that breaks the cell-burst
+  rule; its frames arrive intact and in order.
+- The synthesis gives about 81,000 cells, about 2.5 times the planned 32,000, before the room bits (about 2,100 cells
+  more by a synthesis of the reader alone). The sign-off size check passes, with a ceiling of 96,000.
+- CI takes 19 to 44 minutes (44 min 10 s for commit 4a51bfa on a loaded machine) against an aim of 20 minutes.
 
 ## Use
 
@@ -100,7 +121,8 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the bench, the coverage and the mutants, and the
+It runs the readiness proof and its spoiled copy, then the sign-off command on the lock, the design description, the
+bench, the coverage and the mutants, and the
 flow from RTL through global and detailed placement with the project's own floorplan and constraint checks and
 `signoff run --early` on the placed database. Other targets:
 
@@ -111,6 +133,7 @@ flow from RTL through global and detailed placement with the project's own floor
 | `make coverage` | `signoff run` on lock, design, bench and coverage |
 | `make model` | builds and runs the two Murphi models (outside CI, needs Debian's rumur) |
 | `make model-fault` | checks that each seeded fault fails its model |
+| `make formal`, `make formal-bad` | the SymbiYosys proof that sch_deq_ready never falls under a ready-following scheduler, and the same on a queue table spoiled in one line, which must fail |
 | `make synth`, `make floorplan`, `make place` | flow stages on ORFS, databases under build/flow |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and the same on a spoiled copy, which must fail |
 | `make early` | `signoff run --early` on the placed database |
@@ -123,8 +146,8 @@ flow from RTL through global and detailed placement with the project's own floor
 | `make own-checks`, `make own-checks-bad` | the project's own layout checks, and each on a spoiled input, which must fail |
 
 The project needs the installed `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts with
-OpenROAD and Yosys (read_slang built in), Verilator 5, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and
-Debian's rumur for the models. build/ is a scratch folder and is never committed.
+OpenROAD and Yosys (read_slang built in), SymbiYosys with Yices, Verilator 5, Icarus Verilog, KLayout, the IHP SG13G2
+kit in `$PDK_ROOT`, and Debian's rumur for the models. build/ is a scratch folder and is never committed.
 
 ## Documents
 
