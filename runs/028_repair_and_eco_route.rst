@@ -78,7 +78,10 @@ iteration, 12,690, 11,397, 719 and so on). The five shorts of run 027 between
 sch_q_ready nets below bank 7 are gone with the pins that caused them.
 
 The first round of antenna repair found 448 violations and inserted 838
-diodes.
+diodes. The route after it ended its twenty iterations with 70 violations,
+and the second round found 30 nets (40 pins) over the ratio and inserted 80
+diodes. The run was stopped in the route after that round, at the end of the
+session.
 
 5 The ECO's route (runs 030 to 032)
 ===================================
@@ -105,7 +108,8 @@ layout: clk_core -3.546 ns at the slow corner on 1,923 endpoints and hold
 -0.129 ns at the fast corner on 13. It added 88 cells (23 buffers for slew and
 load, 65 hold buffers) and routed 3,857 nets again, 3,582 of them for their
 extended points only. Its first iteration ended with 8,210 violations, the
-next with 609, and the seventh with 142.
+next with 609, the seventh with 142, and it stayed at about 80 from the
+fifteenth on. It was stopped at the end of the session.
 
 6 Scripted core tree (run 033)
 ==============================
@@ -142,7 +146,7 @@ tree has not yet been routed.
 7 Not run or not read
 =====================
 
-Run 028's sign-off had not begun when this record was written. Run 032's
-route had not ended, and its result was not finished to GDS or signed off.
+Run 028 never reached its sign-off. Run 032's route had not ended, and its
+result was not finished to GDS or signed off.
 The shared tie cells (commit 22074ae) and the RTL changes of this record's
 commits are in no release run yet.
