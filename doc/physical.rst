@@ -584,14 +584,42 @@ section 4). The flow has no spare cells, so an ECO
 moves cells and is not metal-only.
 
 Global routing repairs slew, load, setup and hold on the routes' parasitics,
-with the kit's layer values scaled per corner as sign-off scales its SPEF
+with wire values per layer that are fitted to an extracted routed layout
+(``flow/layer_rc.tcl``, written by ``make layer-rc`` through
+``fit_layer_rc.py``), scaled per corner as sign-off scales its SPEF
 (capacitance 1.12 at the slow corner and 0.88 at the fast one), a setup
-margin of 0.3 ns and a hold margin of 50 ps. The tree stage scales its
+margin of 0.1 ns and a hold margin of 50 ps. The tree stage scales its
 placement estimate alike. Without that repair, run 027's stage report read
 -2.164 ns at the slow corner and sign-off -3.546 ns, with 257 slew and 79 load
 misses. In run 013 the same repair took 22 minutes and its first incremental
 route had not ended after 17, at the overflow that the route then left at row
 N, which the routes since run 027 no longer have.
+
+The fit reads the OpenRCX extraction (the sign-off rules, unscaled) of run
+036's detailed routes before antenna repair: each net's total capacitance
+against its routed length per layer, with the vias' share folded into the
+layers, and each net's summed resistance against its length per layer and
+its vias per cut layer. It matches 117,387 nets; for the 21,346 above
+20 fF the fitted capacitance is within 0.85 and 1.23 of the extracted one
+for 80% of them (median 0.98). The kit's own values differ most on Metal5
+(0.086 fF/um against 0.191) and in resistance (2.5 ohm/um on Metal2
+against 0.44, 2 ohm per via against 20). Routed length follows the global
+route closely (median 1.014 of the guides' length, 90th percentile
+1.055), so the error was in the values, not the routes. On run 036's
+global routes, with the netlist unchanged:
+
+=========================  ==================  ==================  ==================
+Reading                    Kit's values        Fitted values       Routed, extracted
+=========================  ==================  ==================  ==================
+clk_core setup, slow       -1.045 ns           -2.498 ns           -2.112 ns
+clk_core registers, slow   1.906 to 2.328 ns   2.336 to 3.052 ns   2.260 to 2.957 ns
+Net of place53697          0.535 pF            0.772 pF            0.749 pF
+=========================  ==================  ==================  ==================
+
+The latencies are midway between early and late arrival. The fitted
+values read slightly worse than the extraction, so the setup margin at
+global routing is 0.1 ns, where the kit's values had needed 0.3 ns. The
+placement stage's own repair still reads the kit's values.
 
 Antenna repair runs after detailed routing, up to three rounds of diodes and
 routing again in the same session. Without it, run 027 ended with 425 nets

@@ -27,7 +27,7 @@ RCX_RULES      := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD        = PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
                   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth synth-modules floorplan place cts grt route route-resume gds eco eco-finish rename-nets flow-clean
+.PHONY: synth synth-modules floorplan place cts grt route route-resume gds eco eco-finish rename-nets layer-rc flow-clean
 .PHONY: check-floorplan check-floorplan-bad check-constraints report-place report-clock layout-image final-image early ci-place
 
 # ----------------------------------------------------------------------------
@@ -104,6 +104,23 @@ eco: route
 
 eco-finish:
 	$(ORFS) do-finish do-gds
+
+# Wire values per layer for the flow's estimates (flow/layer_rc.tcl),
+# fitted to the OpenRCX extraction of a routed layout. LAYER_RC_SOURCE
+# names the layout in the file's header.
+LAYER_RC_ODB    ?= $(FLOW_RESULTS)/5_route.odb
+LAYER_RC_SOURCE ?=
+PYTHON_EXE      ?= python3
+
+layer-rc:
+	@test -n "$(LAYER_RC_SOURCE)" || { echo "layer-rc: name the layout in LAYER_RC_SOURCE"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+	set -o pipefail; EXTRACT_ODB=$(LAYER_RC_ODB) EXTRACT_SPEF=$(FLOW_REPORTS)/layer_rc.spef RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW_REPORTS)/layer_rc_extract.log
+	LAYER_RC_ODB=$(LAYER_RC_ODB) LAYER_RC_LENGTHS=$(FLOW_REPORTS)/layer_rc_lengths.txt \
+	  openroad -python -no_splash -exit flow/scripts/layer_rc_lengths.py
+	$(PYTHON_EXE) flow/scripts/fit_layer_rc.py $(FLOW_REPORTS)/layer_rc_lengths.txt \
+	  $(FLOW_REPORTS)/layer_rc.spef flow/layer_rc.tcl "$(LAYER_RC_SOURCE)"
 
 # The base layout with nets that share a cell's name renamed, as the
 # variant named. Only layouts up to run 020 need it.

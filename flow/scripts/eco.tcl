@@ -7,6 +7,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 read_corner_libraries
 read_db $::env(ECO_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_scaled_layer_rc
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 source $::env(FLOW_SCRIPTS)/route_capacity.tcl
 

@@ -89,11 +89,17 @@ source $::env(FLOW_SCRIPTS)/route_capacity.tcl
 # Wire parasitics
 # ----------------------------------------------------------------------------
 
-# The repair after global routing reads the routes with sign-off's scale of
-# capacitance per corner. With the kit's values alone, the stage report of
-# run 027 read -2.164 ns at the slow corner and sign-off -3.546 ns.
+# The repair after global routing reads the routes with the fitted layer
+# values and sign-off's scale of capacitance per corner. With the kit's
+# values, the stage report of run 027 read -2.164 ns at the slow corner and
+# sign-off -3.546 ns, and on run 036's global routes the estimate read
+# -1.045 ns where the routed layout extracted at -2.112 ns; with the fitted
+# values the same global routes read -2.498 ns.
 set_scaled_layer_rc
 
-# Setup repair here keeps a margin for the detailed route's detours and
-# the extraction, which the global route's parasitics do not see.
-set ::env(SETUP_SLACK_MARGIN) 0.3
+# Setup repair here keeps a margin for the detailed route's detours
+# (routed over guide length: median 1.014, 90th percentile 1.055 on run
+# 036). The fitted values read worse than the extraction on the same routes
+# (-2.498 against -2.112 ns), so the margin is smaller than the 0.3 ns that
+# the kit's values needed.
+set ::env(SETUP_SLACK_MARGIN) 0.1

@@ -12,6 +12,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_ROOT)/constraints/kahayan_sbm_func.sdc
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_scaled_layer_rc
   estimate_parasitics -placement
 }
 

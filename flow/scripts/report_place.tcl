@@ -8,6 +8,7 @@ read_corner_libraries
 read_db $::env(CHECK_ODB)
 read_sdc $::env(PROJECT_ROOT)/constraints/kahayan_sbm_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_scaled_layer_rc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -256,8 +256,20 @@ proc read_extracted_parasitics {spef} {
   }
 }
 
-proc kit_rc_lines {} {
-  set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl r]
+# Wire values per layer fitted to an extracted routed layout
+# (flow/layer_rc.tcl, written by fit_layer_rc.py). The kit's own values
+# (setRC.tcl) put Metal5 at 0.086 fF/um and Metal2 at 2.5 ohm/um, where
+# OpenRCX gives 0.191 fF/um and 0.44 ohm/um: on run 036 the global-route
+# estimate read 0.535 pF on a net that extracted at 0.749 pF, clk_core's
+# registers at 1.906 to 2.328 ns against 2.260 to 2.957 ns, and setup at
+# -1.045 ns against -2.112 ns. The stock stages still source the kit's file
+# first; layers that the fit leaves out keep its values.
+proc layer_rc_lines {} {
+  set path $::env(PROJECT_ROOT)/flow/layer_rc.tcl
+  if {![file readable $path]} {
+    error "no fitted wire values: $path"
+  }
+  set file [open $path r]
   set lines [split [read $file] \n]
   close $file
   return $lines
@@ -272,10 +284,11 @@ proc session_scales {corners} {
   return [dict filter $::capacitance_scales script {corner scale} {expr {$corner in $corners}}]
 }
 
-# The kit's layer values, per corner with sign-off's scale, for the
-# parasitics that global routes give. A session of one corner names it.
+# The fitted layer values, per corner with sign-off's scale, for the
+# parasitics that placement and global routes give. A session of one
+# corner names it.
 proc set_scaled_layer_rc {{corners ""}} {
-  set lines [kit_rc_lines]
+  set lines [layer_rc_lines]
   dict for {corner scale} [session_scales $corners] {
     foreach line $lines {
       if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
@@ -293,13 +306,13 @@ proc set_scaled_layer_rc {{corners ""}} {
   set_clock_wire_rc $corners
 }
 
-# The placement estimate of a clock net takes the mean of the kit's values
+# The placement estimate of a clock net takes the mean of the fitted values
 # for the layers that its route is held to (CLOCK_ROUTING_LAYERS), scaled as
 # above. The platform's own clock wire (2.49e-3 kohm/um) is about four times
 # that of Metal4 and Metal5, and a tree balanced on it came out 1.03 ns wide
 # under its global route, where the estimate had read 0.32 ns (run 034).
 proc set_clock_wire_rc {{corners ""}} {
-  foreach line [kit_rc_lines] {
+  foreach line [layer_rc_lines] {
     if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
       set layer_rc($layer) [list $r $c]
     }
@@ -314,7 +327,7 @@ proc set_clock_wire_rc {{corners ""}} {
   for {set level $first} {$level <= $last} {incr level} {
     set layer [[$tech findRoutingLayer $level] getName]
     if {![info exists layer_rc($layer)]} {
-      error "the kit gives no wire values for $layer of CLOCK_ROUTING_LAYERS"
+      error "flow/layer_rc.tcl gives no wire values for $layer of CLOCK_ROUTING_LAYERS"
     }
     lassign $layer_rc($layer) r c
     set resistance  [expr {$resistance + $r}]

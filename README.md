@@ -142,6 +142,7 @@ flow from RTL through global and detailed placement with the project's own floor
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make gds` | later flow stages, with the project's own clock trunks and reset trees |
 | `make route-resume` | finishes a stopped routing stage from its newest saved antenna round |
+| `make layer-rc` | fits the wire values per layer of the flow's estimates (flow/layer_rc.tcl) to the OpenRCX extraction of a routed layout; `LAYER_RC_SOURCE` names the layout |
 | `make eco` | repair of the routed layout (slew, load, hold, setup by sizing), finished to GDS as the variant eco; its detailed route does not yet finish (Open items) |
 | `make final-image` | a picture of the final GDS's metal layers (KLayout) |
 | `make report-place`, `make report-clock` | slack at placement, and clock latency and reset slack of the tree stage |
