@@ -378,4 +378,13 @@ F13   Antenna rounds route the block      Each routed round is saved, and       
                                           to two router iterations: 425
                                           violations, 1,012 diodes, 55
                                           after the round.
+F14   The flow's estimates used the       Wire values per layer fitted to the   036, 037
+      kit's wire values, which put        OpenRCX extraction of run 036's
+      Metal5 at 0.086 fF/um (extracted    routed layout (``make layer-rc``).
+      0.191) and Metal2 at 2.5 ohm/um     On run 036's global routes the
+      (0.44). Run 036 read -1.045 ns at   estimate reads -2.498 ns and
+      global route and -2.112 ns routed   clk_core 2.336 to 3.052 ns. Setup
+      and extracted, and clk_core's       margin at global routing 0.1 ns.
+      registers 1.906 to 2.328 ns         Open until run 037 is routed.
+      against 2.260 to 2.957 ns.
 ====  ==================================  ====================================  ================
