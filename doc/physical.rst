@@ -262,7 +262,8 @@ the first pass.
 
 ``flow/scripts/clock.tcl`` then reads the SDC once more, so that the port
 budgets count from the registers' mean clock arrival of the balanced tree,
-repairs fanout and slew with the scan controls released, and repairs setup
+repairs fanout and slew with the scan controls released, against a slew
+target of 0.7 ns at every corner (``FLOW_MAX_TRANSITION``), and repairs setup
 and hold with a hold margin of 50 ps. Hold in scan shift is repaired last
 (section 2.5).
 
@@ -620,6 +621,25 @@ The latencies are midway between early and late arrival. The fitted
 values read slightly worse than the extraction, so the setup margin at
 global routing is 0.1 ns, where the kit's values had needed 0.3 ns. The
 placement stage's own repair still reads the kit's values.
+
+The repairs from the tree stage on work to a slew target of 0.7 ns, where
+the kit's Liberty allows 2.5 ns at the slow corner. Under the kit's limit
+the placement's buffer trees kept size-1 buffers on 0.2 pF, each with a
+delay of about 1.2 ns, and the worst path of run 037's global route (-1.163
+ns) carried three of them behind a size-1 register. A design repair on
+that database, with its global routes unchanged, read as follows:
+
+=============  =======  ========  ============  ============  ============
+Slew target    Resized  Buffers   clk_core      clk_pga       clk_pgb
+=============  =======  ========  ============  ============  ============
+2.5 ns (kit)   0        0         -1.163 (570)  -0.741 (149)  -0.523 (160)
+1.0 ns         1,204    1,489     -0.830 (294)  -0.721 (72)   -0.244 (31)
+0.7 ns         3,049    3,879     -0.791 (161)  -0.498 (5)    +0.090
+=============  =======  ========  ============  ============  ============
+
+Setup slack is in ns at the slow corner, with the failing endpoints in
+parentheses. The target is set in the stage sessions only, so sign-off
+and the own checks keep the kit's limits.
 
 Antenna repair runs after detailed routing, up to three rounds of diodes and
 routing again in the same session. Without it, run 027 ended with 425 nets

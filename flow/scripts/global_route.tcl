@@ -96,6 +96,7 @@ source $::env(FLOW_SCRIPTS)/route_capacity.tcl
 # -1.045 ns where the routed layout extracted at -2.112 ns; with the fitted
 # values the same global routes read -2.498 ns.
 set_scaled_layer_rc
+set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
 
 # Setup repair here keeps a margin for the detailed route's detours
 # (routed over guide length: median 1.014, 90th percentile 1.055 on run
