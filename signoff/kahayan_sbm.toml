@@ -108,10 +108,10 @@ reason = "3-bit Gray counter of the group clock, sampled by the core's clock-sto
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_group*.ingress_fifo.wr_binary", "g_group*.ingress_fifo.rd_binary",
-          "g_group*.egress_fifo.wr_binary", "g_group*.egress_fifo.rd_binary",
+from   = ["g_group*.ingress_fifo.wr_count", "g_group*.ingress_fifo.rd_binary",
+          "g_group*.egress_fifo.wr_count", "g_group*.egress_fifo.rd_binary",
           "g_group*.group_ctrl.clock_count"]
-reason = "the top bit of a Gray count equals the top bit of its binary count, and synthesis keeps one register for both, so that bit of each Gray pointer and of the clock Gray counter leaves from the binary register"
+reason = "the top bit of a Gray count equals the top bit of its binary count, and synthesis keeps one register for both, so that bit of each Gray pointer and of the clock Gray counter leaves from the binary register; the write side's binary register carries the name of the FIFO's wr_count output, which is assigned from it"
 
 [[crossing]]
 scheme = "synchroniser"
