@@ -322,16 +322,25 @@ run 034    global route  2.045 - 3.074   1.029  0.954 - 1.465   0.511  -3.229
 current    tree          1.915 - 2.149   0.234  0.831 - 0.935   0.104  -0.312
 current    global route  1.914 - 2.371   0.457  0.865 - 1.119   0.253  -0.505
 run 036    global route  1.906 - 2.328   0.422  0.863 - 1.107   0.245  -1.045
+run 036    sign-off      2.249 - 2.940   0.691  1.143 - 1.615   0.471  -2.057
+run 037    tree          2.176 - 2.412   0.236  0.897 - 1.004   0.107  -0.248
+run 037    global route  2.391 - 2.935   0.543  1.091 - 1.408   0.316  -1.163
 =========  ============  ==============  =====  ==============  =====  ========
 
 The last row is release run 036, with the same placement and tree scripts and
 the shift arrival estimate on the scaled layer values. Its tree stage equals
 the current row's, and its repair at global route ended 0.54 ns worse, on
 paths that carry the rebuffer chains of design review F12. With the current
-scripts the global route left no overflow, where run 034's left 112. The routes still widen the core tree by 0.22 ns at the slow corner,
-so its skew misses the 0.45 ns aimed at on the routes by 7 ps, although
-it meets the specification's 0.6 ns. The cause of that widening has not yet
-been traced net by net.
+scripts the global route left no overflow, where run 034's left 112. On its detailed routes, as the own clock tree
+check reads them at sign-off, the core tree spread over 0.691 ns at the slow
+corner, against the specification's 0.6 ns. The estimate had read the routes
+with the kit's wire values, which give Metal5, the layer of most clock wire,
+half its extracted capacitance. With wire values fitted to run 036's
+extraction, the same global routes read 2.336 to 3.052 ns, close to the
+extraction's 2.260 to 2.957 ns before antenna repair. Run 037 balances on the
+fitted values, on run 036's placement: its tree reads 0.236 ns at the tree
+stage and 0.543 ns on its global routes, where the clock nets leave the
+estimate's Steiner trees.
 
 The routed figures before run 034 are those of run 011, listed below, measured
 under a global route of its tree-stage database. Each register's latency is midway

@@ -85,10 +85,19 @@ began with 32,643 violations and reached the bound of twenty iterations with
    32643 6217 5534 2004 1279 1083 768 605 455 240 142 105 59 54 54 54 9 9 8 8 8
 
 After it 49 nets still broke the antenna rule. The second round inserted 115
-diodes, and its route began with 8,031 violations and was running when the
-session ended. The first round's
-database is saved (``5_2_route_round1.odb``), and ``make route-resume``
-goes on from it.
+diodes, and its route began with 8,031 violations and was running when a
+session ended. The next session ran ``make route-resume NUM_CORES=12`` in the
+same clone, which read the first round's database and repeated the second
+round (49 violations, 115 diodes). Its route went to none in eight
+iterations, 38 minutes in all:
+
+.. code-block:: text
+
+   2270 410 302 105 43 23 23 0
+
+The third round found 4 violations and inserted 11 diodes, and its route
+went 313, 26, 11 and 0 in 27 minutes. Two nets still broke the rule after
+it, and the stage ended there, at its bound of three rounds.
 
 4 The routed database, extracted
 ================================
@@ -129,12 +138,71 @@ and 026 had about 475,000 at 30%), so the trial gives no routed or extracted
 result.
 The worst endpoint left after the sizing is reader 0's read_bank[1].
 
-6 Not run or not read
+6 Sign-off
+==========
+
+``make signoff NUM_CORES=12 THREADS=12`` then went on in the same clone: the
+GDS took 23 minutes, the sign-off command 57 minutes, and the own checks and
+hand-off views 15 minutes. The verdict is SIGNOFF FAIL:
+
+==========  =======  ==========================================================
+Check       Result   Figures
+==========  =======  ==========================================================
+slack       open     setup -2.057 ns slow, func, 1,949 endpoints (TNS -983.3 ns);
+                     hold -0.123 ns fast (58), -0.042 ns typical (9); shift hold
+                     -0.226 ns fast (341); shift removal -0.135 ns fast (5)
+electrical  open     129 pins over slew (worst 3.64 ns against 2.507), 78 over
+                     capacitance at the slow corner (worst 444.2 fF against 300)
+antenna     open     2 nets over the ratio (334.90 and 235.73 against 200)
+crossings   fail     4 crossings from wr_count, which the configuration named
+                     wr_binary (the configuration is mended, see below)
+routing     fail     nothing fails, the pending row is stale
+lvs         fail     nothing fails, the pending row is stale
+clocks      fail     nothing fails, the pending row is stale
+mutants     open     25 of 30 against 26; control 15 of 20
+others      pass     drc (main rules), gatesim 24 of 24, equiv, rtl, bench 18 of
+                     18, coverage, ir, power, grid, macros, sdc, structure
+==========  =======  ==========================================================
+
+The FIFOs' write pointers leave from registers named after the wr_count
+output, which is assigned from the binary pointer and has been read since
+the egress room bits. With the crossing entry naming wr_count, ``signoff run
+--only crossings`` passes on this netlist (11 of 11). The pending rows of
+routing, LVS and clocks are removed, since nothing fails under them.
+
+The gate-level runs include the stop and restart run (group_stop, seed 8) on
+the final netlist, with four initial register states. Each passes with 45
+stop cases, 600 frames of group B, none lost or reordered, 45 of 45 next
+frames of group A intact, and 1,024 free cells after the drain.
+
+The own checks give:
+
+==============  =======  ====================================================
+Check           Result   Figures
+==============  =======  ====================================================
+scan-shift      pass     8 chains of 2,145 to 3,162 registers, no mismatch
+xcheck          pass     no control output unknown after reset
+outline         pass     53.2% at the start, 4.0:1
+top-metal       pass     no TopMetal2 or TopVia2 shape
+clock-slew      n/a      the SDCs set no clock-path transition limit
+clock-tree      fail     clk_core 2.249 to 2.940 ns, skew 0.691 ns at the slow
+                         corner (limit 0.6); the group clocks pass; every
+                         clock over its insertion limit in shift at the slow
+                         corner
+reset-timing    fail     func passes at both corners; shift removal at the
+                         fast corner -0.111, -0.091 and -0.064 ns on the
+                         first synchroniser stages of the three resets
+==============  =======  ====================================================
+
+``make handoff`` built every view from this layout (GDS, abstract LEF,
+Liberty per mode at the slow and fast corners, netlists with and without
+supply pins, SPEF per corner, SDC per mode), and the hand-off check passed
+on them and failed as it must on the spoiled copies.
+
+7 Not run or not read
 =====================
 
-The run had not reached GDS when the session ended, so no sign-off figure,
-own check or hand-off view comes from it. The clock skew on the detailed
-routes, recovery and removal after routing, and the gap between this
-extraction and sign-off's were not read. The ECO trial's route did not end.
-``make signoff`` signs off the routing stage's layout, so the ECO's repair is
-in no release run yet.
+The ECO trial's route did not end, and ``make signoff`` signs off the
+routing stage's layout, so the ECO's repair is in no release run. The
+kit's extra DRC rules and density were not run, as in every release run of
+this size.

@@ -52,7 +52,8 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 033  none        CTS        -0.506  -50.6        not read   not run   not routed  n/a   not read
 034  7e8c729     DRT        -3.229  -209.0       +0.050     112       0           n/a   84,895 (21,230)
 035  2bd100d     GRT        -0.505  not read     not read   0         not routed  n/a   not read
-036  c3d6631     DRT        -1.045  -17.9        +0.051     0         0           n/a   84,895 (21,230)
+036  c3d6631     sign-off   -2.057  -983.3       -0.123     0         0           n/a   84,895 (21,230)
+037  44688ae     GRT        -1.163  -126.2       +0.009     0         not routed  n/a   84,895 (21,230)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -98,6 +99,8 @@ those of its last trial before global routing. Run 034 is in record 034: the rel
 commit 9bb9471, whose figures are those of its global-route stage after repair and whose DRC is the router's
 before antenna repair; it had not reached GDS when the session ended. Run 035 is the tree and global-route stages of
 commit 2bd100d on run 034's placement, whose figures are those of its global-route stage after repair. Run 036 is in
-record 036: the release run of commit c3d6631, continued from global routing on commit 92da1cd, whose figures are
-those of its global-route stage after repair (TNS summed over the three clocks) and whose DRC is the router's before
-antenna repair; it had not reached GDS when the session ended.
+record 036: the release run of commit c3d6631, continued from global routing on commit 92da1cd and finished by
+``make route-resume`` and ``make signoff`` in the same clone, whose figures are those of its sign-off (verdict
+SIGNOFF FAIL) and whose DRC is the router's after the last antenna round. Run 037 is the tree and global-route
+stages of commit 44688ae, the first with wire values fitted to run 036's extraction, on run 036's placement, whose
+figures are those of its global-route stage after repair (physical design notes, section on global routing).

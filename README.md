@@ -8,113 +8,100 @@ IHP SG13G2 with the kit's standard cells and ten SRAM macros, with a core clock 
 
 ![Final layout](doc/images/final.png)
 
-The picture shows the metal layers of run 027's GDS, drawn by `make final-image`: the north band with the group
+The picture shows the metal layers of run 036's GDS, drawn by `make final-image`: the north band with the group
 logic, SRAM row N with its opening at the east end, the spine, SRAM row S and the thin south band. The MAC row abuts
 the north edge and the scheduler the south edge.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off is still run 027 (`make signoff` on a clean clone of commit
-1675ac9, verdict SIGNOFF FAIL), and signoff/pending lists its misses with their figures. Release run 036, `make
-signoff NUM_CORES=12 THREADS=12` on a clean clone of commit c3d6631, continued from global routing on commit 92da1cd
-(which changes only the routing stage), holds every RTL change and the current tree scripts. It routed with no violation, went through one round of antenna
-repair (495 violations, 1,175 diodes, 49 nets left) and was in the second when the session ended. Its
-sign-off had not begun when the session ended, so no sign-off figure in this README comes from it. Runs 034 and 036
-are in their run records, and every run in the table of flow runs (runs/).
+The design is **not signed off**. The last whole sign-off is release run 036: `make signoff NUM_CORES=12 THREADS=12`
+on a clean clone of commit c3d6631, continued from global routing on commit 92da1cd (which changes only the routing
+stage), with its routing stage finished by `make route-resume` in the same clone. Its verdict is SIGNOFF FAIL, and
+signoff/pending lists its misses. It holds every RTL change and the current tree scripts. DRC (main rules), LVS,
+routing, the gate-level runs (24 of 24, the stop and restart run among them), equivalence, IR drop and power pass,
+and the hand-off views were built from it and pass their check. Setup, hold, slew and load, two antenna nets,
+the core tree's skew and the mutant bar are open. The crossings check failed on a name in the sign-off
+configuration, which is mended and passes on run 036's netlist (`signoff run --only crossings`).
 
-What run 036 showed:
-
-- The core tree, balanced on the routed layers' values, reads 1.915 to 2.149 ns at the slow corner at the tree stage
-  and 1.906 to 2.328 ns on its global routes (run 034: 2.045 to 3.074 ns). Shift hold is met at the tree stage at
-  both corners.
-- Global routing ends with no overflow in 36 minutes and setup at -1.045 ns on 62 clk_core endpoints (run 034:
-  -3.229 ns on 530). The worst paths carry chains of rebuffer cells that the repair strung one behind another, up to
-  18 on one path (2.16 ns); 47 of the 72 failing endpoints carry two or more (design review, F12).
-- Detailed routing ends with no violation after 16 iterations in 118 minutes. Extracted before antenna repair, the
-  routed layout reads -2.112 ns on 2,164 clk_core endpoints at the slow corner and -0.132 ns of hold on 61 at the
-  fast one, since size-1 gates drive long routed nets. An ECO trial on that database sized 1,017 cells and
-  read -1.763 ns on 35 endpoints before its route, which stood at 17,682 violations at 70% of its first iteration
-  when the session ended (runs 024 and 026 had about 475,000 at 30%).
-- The first antenna round found 495 violations and inserted 1,175 diodes. Each routed round is now saved, and `make
-  route-resume` finishes a stopped routing stage from the newest.
-
-Since run 027 the RTL has three changes after the freeze, each for a review case (specification, section 7.5): the
-MAC row's room bits (pga_out_room, pgb_out_room) with a reader that starts a cell only for a context that can take it,
-sch_q_ready held low while its context holds its pending slot, and the fixes of review cases D4 to D6 (design review,
-section 4). The interface requires the eight beats of each express cell in consecutive group cycles.
+The global-route estimate of run 036 read -1.045 ns where its routed layout reads -2.057 ns at sign-off. The cause
+is the kit's wire values, which put Metal5 at 0.086 fF/um where OpenRCX extracts 0.191 fF/um. The flow now
+estimates with values fitted to run 036's extraction (`make layer-rc`), which read -2.498 ns on run 036's own
+global routes against -2.112 ns extracted, and the repairs from the tree stage on work to a slew target of 0.7 ns
+(physical design notes, section on global routing). Run 037 (commit 44688ae, fitted values, run 036's placement)
+ended global routing at -1.163 ns on 571 clk_core endpoints with no overflow and was in detailed routing at the
+end of the session. Run 038 (commit b607006, with the slew target) was at its tree stage. Neither has been
+signed off.
 
 The function figures come from the clean CI dry run of commit 799012e (rc 0, 33 min 34 s on a machine that ran release
-run 036 beside it). The commits after it change documents, signoff/pending (checked with `signoff run --only
-lock,design`) and the ECO's clock routing layers, which CI does not run.
+run 036 beside it), and the layout figures from run 036 (commit 92da1cd).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 799012e |
-| Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate, commit 799012e |
-| Cells out per 4 core cycles (saturate) | at least 2.0 | 2.08 | bench run saturate, commit 799012e |
-| Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency, commit 799012e |
-| Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, commit 799012e |
-| Stop and restart of group A | nothing lost | 45 stops (10 in a crossing into the core, 29 in one out, 6 at random times), each with rst_pga_n while stopped; 600 frames of group B, none lost or reordered; 45 of 45 next frames of group A intact; 1,024 cells free after the drain | bench run group_stop, seed 8, commit 799012e (RTL; not yet on a final netlist) |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 799012e; sign-off, run 036 |
+| Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate, run 036 |
+| Cells out per 4 core cycles (saturate) | at least 2.0 | 2.08 | bench run saturate, run 036 |
+| Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency, run 036 |
+| Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, run 036 |
+| Stop and restart of group A | nothing lost | 45 stops (10 in a crossing into the core, 29 in one out, 6 at random times), each with rst_pga_n while stopped; 600 frames of group B, none lost or reordered; 45 of 45 next frames of group A intact; 1,024 cells free after the drain, on the RTL and on the final netlist with four initial register states | bench run group_stop, seed 8, and its gate-level runs, run 036 |
 | Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 799012e |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), control 15 of 20 | `make ci`, commits 6a5b739 and 799012e |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), control 15 of 20 | `make ci`, commits 6a5b739 and 799012e; sign-off, run 036 |
 | Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 799012e |
-| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,895 in the flow's synthesis (177,189 with buffers and ties); sign-off's size check last passed at 81,183 | run 034; sign-off, run 027 |
+| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,895 in the flow's synthesis (177,179 with buffers and ties); sign-off's size check passes | run 036 |
 | Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
-| Starting utilization | 52% | 53.2% at the floorplan | `make ci`, commit 799012e |
-| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um) | own check outline, run 027 |
-| Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,091 registers, no mismatch | own check scan-shift, run 027 |
-| Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 027 |
-| Shapes on TopMetal2 | none | none | own check top-metal, run 027 |
+| Starting utilization | 52% | 53.2% at the floorplan | own check outline, run 036 |
+| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um) | own check outline, run 036 |
+| Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,162 registers, no mismatch | own check scan-shift, run 036 |
+| Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 036 |
+| Shapes on TopMetal2 | none | none | own check top-metal, run 036 |
 | Global route overflow | 0 | 0 | run 036 |
-| Detailed route violations | 0 | 0 after 16 iterations, before antenna repair | run 036 |
-| Setup WNS, slow corner, func | 0 | -3.546 ns, 2,045 endpoints (open); run 036: -1.045 ns on 62 endpoints at its global-route stage, -2.112 ns on 2,164 on the routed layout before antenna repair (OpenRCX, sign-off's scales) | sign-off, run 027; run 036 |
-| Hold WNS, fast corner, func / shift | 0 | -0.129 ns, 15 endpoints / -2.961 ns at the slow corner, 1,055 endpoints (open); run 036: +0.051 ns in func at global route, -0.132 ns on 61 endpoints routed; shift met at the tree stage | sign-off, run 027; run 036 |
-| Slew and load, slow corner | Liberty limits | 257 pins over slew (worst 5.254 ns), 79 over capacitance (open) | sign-off, run 027 |
-| Antenna | no net over the ratio | 425 nets over, no repair (open); run 036's first round of repair: 495 violations, 1,175 diodes | sign-off, run 027; run 036 |
-| DRC, LVS | clean | DRC main rules: no marker; LVS: 1 short at the routing shorts (open) | sign-off, run 027 |
-| Static IR drop | 3% per rail | 0.116% on VDD, 0.094% on VSS (110.8 mW, typical corner) | sign-off, run 027 |
-| Final netlist against the RTL, gate-level bench | equal, all pass | 20,984 registers and 162 outputs proved equal to the RTL; 24 of 24 gate-level runs pass | sign-off, run 027 |
-| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.84 to 3.69 ns, skew 0.86 ns at the slow corner (open); clk_pga 1.73 to 2.00 ns; clk_pgb 1.76 to 2.07 ns; shift mode over (open). Run 036: clk_core 1.915 to 2.149 ns at the tree stage, 1.906 to 2.328 ns on its global routes (latency spread 0.422 ns); clk_pga 1.677 to 1.879 ns, clk_pgb 1.583 to 1.841 ns | own check clock-tree, run 027; run 036 |
-| Recovery, removal | met | met in func at both corners; shift removal at the fast corner -0.004, -0.051 and -0.011 ns (open) | own check reset-timing, run 027 |
-| Hand-off views | built and checked from the signed-off layout | the target and its check run on run 027's layout; no release run has built them yet (open) | `make handoff`, run 027's layout |
+| Detailed route violations | 0 | 0 after the third antenna round | run 036 |
+| Setup WNS, slow corner, func | 0 | -2.057 ns, 1,949 endpoints (open); run 037's global route: -1.163 ns on 571 | sign-off, run 036; run 037 |
+| Hold WNS, func / shift | 0 | -0.123 ns fast, 58 endpoints; -0.042 ns typical, 9 / -0.226 ns fast, 341 endpoints (open) | sign-off, run 036 |
+| Slew and load, slow corner | Liberty limits | 129 pins over slew (worst 3.64 ns), 78 over capacitance (worst 444.2 fF) (open) | sign-off, run 036 |
+| Antenna | no net over the ratio | 2 nets over (334.90 and 235.73) after three rounds of repair (open) | sign-off, run 036 |
+| DRC, LVS | clean | DRC main rules: no marker; LVS: clean | sign-off, run 036 |
+| Static IR drop | 3% per rail | 0.08% on VDD (0.905 mV), 0.10% on VSS (1.22 mV), fed over the TopMetal1 pins | sign-off, run 036 |
+| Power, typical corner | none | 100.96 mW | sign-off, run 036 |
+| Final netlist against the RTL, gate-level bench | equal, all pass | equivalence passes; 24 of 24 gate-level runs pass | sign-off, run 036 |
+| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.249 to 2.940 ns, skew 0.691 ns at the slow corner (open); clk_pga 1.823 to 2.027 ns, skew 0.204 ns; clk_pgb 1.765 to 2.057 ns, skew 0.292 ns; in shift every clock is over its insertion limit at the slow corner (open) | own check clock-tree, run 036 |
+| Recovery, removal | met | met in func at both corners; shift removal at the fast corner -0.111, -0.091 and -0.064 ns (open) | own check reset-timing, run 036 |
+| Hand-off views | built and checked from the signed-off layout | built from run 036's layout, which is not signed off; the check passes, and fails as it must on the spoiled views | `make signoff`, run 036 |
 
 The recovery (slow corner) and removal (fast corner) slack on every asynchronous reset pin is listed below per
-domain and mode, from the own check reset-timing of run 027, the last layout taken through sign-off.
+domain and mode, from the own check reset-timing of run 036.
 
 | Domain | Mode | Reset pins | Recovery, slow | Removal, fast |
 |---|---|---|---|---|
-| clk_core | func | 7,568 | +4.414 ns | +0.865 ns |
-| clk_pga | func | 2,102 | +4.234 ns | +0.346 ns |
-| clk_pgb | func | 2,100 | +4.097 ns | +0.456 ns |
-| clk_core (rst_core_n) | shift | 11,650 | +22.665 ns | -0.004 ns (open) |
-| clk_pga (rst_pga_n) | shift | 2,108 | +22.394 ns | -0.051 ns (open) |
-| clk_pgb (rst_pgb_n) | shift | 2,106 | +24.129 ns | -0.011 ns (open) |
+| clk_core | func | 7,852 | +4.513 ns | +0.847 ns |
+| clk_pga | func | 2,102 | +4.182 ns | +0.517 ns |
+| clk_pgb | func | 2,100 | +4.512 ns | +0.408 ns |
+| clk_core (rst_core_n) | shift | 11,934 | +23.402 ns | -0.111 ns (open) |
+| clk_pga (rst_pga_n) | shift | 2,108 | +24.466 ns | -0.091 ns (open) |
+| clk_pgb (rst_pgb_n) | shift | 2,106 | +24.695 ns | -0.064 ns (open) |
 
 The throughput figures exceed 2.0 because the saturate mix holds 65-byte frames, whose 1-byte last cells take
 less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and two readers.
 
 ## Open items
 
-- No sign-off since run 027. Release run 036 had reached antenna repair when the session ended (the second round, after a first that left 8 routing violations at its bound of twenty
-  iterations); its
-  saved rounds let `make route-resume` finish the routing stage, and the run can then go on to GDS, sign-off and the
-  hand-off views.
-- Setup at the slow corner: run 036 reads -1.045 ns at global route and -2.112 ns on 2,164 endpoints on its routed
-  layout before antenna repair. Two causes are measured: chains of rebuffer cells from the repair at global routing
-  (design review, F12), and size-1 gates on long routed nets. The ECO's sizing addresses the second, but its route has not yet ended
-  on this design.
+- Setup at the slow corner: -2.057 ns on 1,949 endpoints in run 036. The flow's estimates now use fitted wire
+  values and its repairs a slew target of 0.7 ns; run 037 reads -1.163 ns at global route, and run 038 with the
+  slew target has not reached global routing. The worst paths cross the die from the readers in the north band to
+  the bank mapper in the spine, through size-1 buffers on long nets, and some carry chains of rebuffer cells
+  (design review, F12 and F14).
+- Hold: -0.123 ns on 58 endpoints at the fast corner in func, and -0.226 ns on 341 in shift, where the tree stage
+  had met it on the placement estimate.
+- clk_core's skew on the routes is 0.691 ns against 0.6 ns. The shift-mode insertion limits cannot hold, since
+  group A's clk_scan leg alone is 3.7 mm.
+- Shift removal at the first synchroniser stage of each reset misses by up to 0.111 ns at the fast corner.
+- Slew and load: 129 and 78 pins over the Liberty limits in run 036.
+- Two antenna nets remain after the three rounds of repair.
 - Nets that cross SRAM row N still detour: 226 of 1,075 run more than 100 um beyond their pins on run 035's global
   routes (design review, F9).
-- clk_core's tree is not yet read on detailed routes; on run 036's global routes its registers spread over 0.422 ns
-  against the aim of 0.45 ns. The clock slew of 384 ps on the queue table's wide leaf nets in run 027 is open.
-- Shift mode: hold is repaired at the tree stage and met there, but not yet on routes or at sign-off. The own
-  check's insertion limits cannot hold in shift, since group A's clk_scan leg alone is 3.7 mm.
-- Antenna repair has not yet ended in a release run.
 - The ECO has not yet been finished to GDS or signed off, and `make signoff` signs off the routing stage's layout.
-- Mutants: 25 of 30 caught against a bar of 26. Three survivors are proved to change no output, three are reasoned,
+- Mutants: 25 of 30 caught against a bar of 26. Two survivors are proved to change no output, three are reasoned,
   and the control draw's five survivors have no better test yet (signoff/pending).
-- The stop-and-restart run has not yet run on a final netlist, and the hand-off views have not been built by a release
-  run, so release 1.0 is not made.
+- Release 1.0 is not made, since no release run has signed off.
 - CI took 33 min 34 s for commit 799012e beside a release run, against an aim of 20 minutes; the mutants take most of
   it.
 
