@@ -86,16 +86,16 @@ the MAC row's registers. The chip balances the MAC row's clock tree against
 the insertion delay of the block, which the Liberty model gives.
 
 The mean insertion delay at the registers of the last routed layout is given
-below, as make handoff measured it on run 027's layout, one corner a session.
+below, as make handoff measured it on run 036's layout, one corner a session.
 The views of a later release replace these figures.
 
 =========  ======  ========  ========
 Clock      Mode    Slow      Fast
 =========  ======  ========  ========
-clk_core   func    3.222 ns  1.472 ns
-clk_pga    func    1.801 ns  0.804 ns
-clk_pgb    func    1.852 ns  0.805 ns
-clk_scan   shift   4.850 ns  1.962 ns
+clk_core   func    2.424 ns  1.162 ns
+clk_pga    func    1.863 ns  0.828 ns
+clk_pgb    func    1.830 ns  0.794 ns
+clk_scan   shift   3.919 ns  1.759 ns
 =========  ======  ========  ========
 
 A group clock may stop at any phase, for example on link loss or when the
@@ -318,16 +318,16 @@ count from that arrival, as they do at sign-off, so a timer with ideal clocks
 puts the budget edge at the registers. A timer ignores set_clock_latency on a
 propagated clock. A session sets kahayan_sbm_corner to the corner name
 before it reads the file, or the file takes sign-off's SIGNOFF_CORNER, and
-without either it stops with an error. The delays measured on run 027's
+without either it stops with an error. The delays measured on run 036's
 layout are listed below.
 
 ==========  =====  ===============  ===============
 Clock       Mode   Slow ns          Fast ns
 ==========  =====  ===============  ===============
-clk_core    func   3.222            1.472
-clk_pga     func   1.801            0.804
-clk_pgb     func   1.852            0.805
-clk_scan    shift  4.850            1.962
+clk_core    func   2.424            1.162
+clk_pga     func   1.863            0.828
+clk_pgb     func   1.830            0.794
+clk_scan    shift  3.919            1.759
 ==========  =====  ===============  ===============
 
 ---------
