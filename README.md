@@ -32,20 +32,21 @@ ended global routing at -1.163 ns on 571 clk_core endpoints with no overflow and
 end of the session. Run 038 (commit b607006, with the slew target) was at its tree stage. Neither has been
 signed off.
 
-The function figures come from the clean CI dry run of commit 799012e (rc 0, 33 min 34 s on a machine that ran release
-run 036 beside it), and the layout figures from run 036 (commit 92da1cd).
+The function figures come from the clean CI dry run of commit 0cab1f0 (rc 0, 31 min 34 s on a machine that ran runs
+037 and 038 beside it), and the layout figures from run 036 (commit 92da1cd). The commits after 0cab1f0 change
+documents only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 799012e; sign-off, run 036 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 0cab1f0; sign-off, run 036 |
 | Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate, run 036 |
 | Cells out per 4 core cycles (saturate) | at least 2.0 | 2.08 | bench run saturate, run 036 |
 | Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency, run 036 |
 | Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, run 036 |
 | Stop and restart of group A | nothing lost | 45 stops (10 in a crossing into the core, 29 in one out, 6 at random times), each with rst_pga_n while stopped; 600 frames of group B, none lost or reordered; 45 of 45 next frames of group A intact; 1,024 cells free after the drain, on the RTL and on the final netlist with four initial register states | bench run group_stop, seed 8, and its gate-level runs, run 036 |
-| Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 799012e |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), control 15 of 20 | `make ci`, commits 6a5b739 and 799012e; sign-off, run 036 |
-| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 799012e |
+| Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 0cab1f0 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), control 15 of 20 | `make ci`, commits 799012e and 0cab1f0; sign-off, run 036 |
+| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 0cab1f0 |
 | Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,895 in the flow's synthesis (177,179 with buffers and ties); sign-off's size check passes | run 036 |
 | Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
 | Starting utilization | 52% | 53.2% at the floorplan | own check outline, run 036 |
@@ -102,8 +103,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 - Mutants: 25 of 30 caught against a bar of 26. Two survivors are proved to change no output, three are reasoned,
   and the control draw's five survivors have no better test yet (signoff/pending).
 - Release 1.0 is not made, since no release run has signed off.
-- CI took 33 min 34 s for commit 799012e beside a release run, against an aim of 20 minutes; the mutants take most of
-  it.
+- CI took 31 min 34 s for commit 0cab1f0 beside two flow runs, against an aim of 20 minutes; the mutants take most
+  of it (30 minutes).
 
 ## Use
 
