@@ -385,6 +385,8 @@ F14   The flow's estimates used the       Wire values per layer fitted to the   
       (0.44). Run 036 read -1.045 ns at   estimate reads -2.498 ns and
       global route and -2.112 ns routed   clk_core 2.336 to 3.052 ns. Setup
       and extracted, and clk_core's       margin at global routing 0.1 ns.
-      registers 1.906 to 2.328 ns         Open until run 037 is routed.
-      against 2.260 to 2.957 ns.
+      registers 1.906 to 2.328 ns         Run 037, routed and extracted:
+      against 2.260 to 2.957 ns.          -1.418 ns on 268 endpoints (global
+                                          route -1.163 ns), core spread
+                                          0.544 ns (0.543 ns). Fixed.
 ====  ==================================  ====================================  ================

@@ -631,6 +631,26 @@ values read slightly worse than the extraction, so the setup margin at
 global routing is 0.1 ns, where the kit's values had needed 0.3 ns. The
 placement stage's own repair still reads the kit's values.
 
+Run 037 repaired and balanced on the fitted values, on run 036's placement,
+and was routed in detail and extracted before antenna repair. The routes
+kept what the estimate had read:
+
+=========================  ==================  ==================
+Reading                    Global route        Routed, extracted
+=========================  ==================  ==================
+clk_core setup, slow       -1.163 ns (571)     -1.418 ns (268)
+clk_core TNS, slow         -126.2 ns           -63.0 ns
+clk_pga setup, slow        -0.741 ns (149)     -0.230 ns (1)
+clk_pgb setup, slow        -0.523 ns (160)     +0.276 ns
+Hold, fast                 +0.009 ns           -0.022 ns (2)
+clk_core registers, slow   2.391 to 2.935 ns   2.210 to 2.754 ns
+=========================  ==================  ==================
+
+Run 036, repaired on the kit's values, had extracted at -2.112 ns on 2,164
+endpoints (TNS -1,259.7 ns) and -0.132 ns of hold on 61. The worst routed
+path of run 037 is the worst path of its global route, with the same three
+size-1 buffers on 0.2 pF (1.36 ns and 1.30 ns each).
+
 The repairs from the tree stage on work to a slew target of 0.7 ns, where
 the kit's Liberty allows 2.5 ns at the slow corner. Under the kit's limit
 the placement's buffer trees kept size-1 buffers on 0.2 pF, each with a

@@ -53,7 +53,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 034  7e8c729     DRT        -3.229  -209.0       +0.050     112       0           n/a   84,895 (21,230)
 035  2bd100d     GRT        -0.505  not read     not read   0         not routed  n/a   not read
 036  c3d6631     sign-off   -2.057  -983.3       -0.123     0         0           n/a   84,895 (21,230)
-037  44688ae     GRT        -1.163  -126.2       +0.009     0         not routed  n/a   84,895 (21,230)
+037  44688ae     DRT        -1.163  -126.2       +0.009     0         0           n/a   84,895 (21,230)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -101,6 +101,10 @@ before antenna repair; it had not reached GDS when the session ended. Run 035 is
 commit 2bd100d on run 034's placement, whose figures are those of its global-route stage after repair. Run 036 is in
 record 036: the release run of commit c3d6631, continued from global routing on commit 92da1cd and finished by
 ``make route-resume`` and ``make signoff`` in the same clone, whose figures are those of its sign-off (verdict
-SIGNOFF FAIL) and whose DRC is the router's after the last antenna round. Run 037 is the tree and global-route
-stages of commit 44688ae, the first with wire values fitted to run 036's extraction, on run 036's placement, whose
-figures are those of its global-route stage after repair (physical design notes, section on global routing).
+SIGNOFF FAIL) and whose DRC is the router's after the last antenna round. Run 037 is the tree, global-route and
+detailed-route stages of commit 44688ae, the first with wire values fitted to run 036's extraction, on run 036's
+placement, whose figures are those of its global-route stage after repair (physical design notes, section on global
+routing). Its detailed route ended with no violation after 16 iterations in 131 minutes at 8 threads beside other
+runs, and it was stopped before antenna repair. Extracted (OpenRCX, sign-off's scales) its routed layout reads
+clk_core -1.418 ns on 268 endpoints (TNS -63.0 ns), clk_pga -0.230 ns on 1, clk_pgb +0.276 ns and hold -0.022 ns on 2
+endpoints, against run 036's -2.112 ns on 2,164 endpoints (TNS -1,259.7 ns) and -0.132 ns on 61.

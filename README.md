@@ -28,9 +28,11 @@ is the kit's wire values, which put Metal5 at 0.086 fF/um where OpenRCX extracts
 estimates with values fitted to run 036's extraction (`make layer-rc`), which read -2.498 ns on run 036's own
 global routes against -2.112 ns extracted, and the repairs from the tree stage on work to a slew target of 0.7 ns
 (physical design notes, section on global routing). Run 037 (commit 44688ae, fitted values, run 036's placement)
-ended global routing at -1.163 ns on 571 clk_core endpoints with no overflow and was in detailed routing at the
-end of the session. Run 038 (commit b607006, with the slew target) was at its tree stage. Neither has been
-signed off.
+ended global routing at -1.163 ns on 571 clk_core endpoints with no overflow, and its detailed route ended with no
+violation. Extracted before antenna repair, it reads -1.418 ns on 268 endpoints (TNS -63.0 ns) and hold -0.022 ns on
+2, where run 036 read -2.112 ns on 2,164 (TNS -1,259.7 ns) and -0.132 ns on 61. It was stopped there. Run 038
+(commit b607006, with the slew target, the same placement) was in global routing at the end of the session.
+Neither has been signed off.
 
 The function figures come from the clean CI dry run of commit 0cab1f0 (rc 0, 31 min 34 s on a machine that ran runs
 037 and 038 beside it), and the layout figures from run 036 (commit 92da1cd). The commits after 0cab1f0 change
@@ -56,7 +58,7 @@ documents only.
 | Shapes on TopMetal2 | none | none | own check top-metal, run 036 |
 | Global route overflow | 0 | 0 | run 036 |
 | Detailed route violations | 0 | 0 after the third antenna round | run 036 |
-| Setup WNS, slow corner, func | 0 | -2.057 ns, 1,949 endpoints (open); run 037's global route: -1.163 ns on 571 | sign-off, run 036; run 037 |
+| Setup WNS, slow corner, func | 0 | -2.057 ns, 1,949 endpoints (open); run 037, routed and extracted before antenna repair: -1.418 ns on 268 | sign-off, run 036; run 037 |
 | Hold WNS, func / shift | 0 | -0.123 ns fast, 58 endpoints; -0.042 ns typical, 9 / -0.226 ns fast, 341 endpoints (open) | sign-off, run 036 |
 | Slew and load, slow corner | Liberty limits | 129 pins over slew (worst 3.64 ns), 78 over capacitance (worst 444.2 fF) (open) | sign-off, run 036 |
 | Antenna | no net over the ratio | 2 nets over (334.90 and 235.73) after three rounds of repair (open) | sign-off, run 036 |
@@ -86,8 +88,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 ## Open items
 
 - Setup at the slow corner: -2.057 ns on 1,949 endpoints in run 036. The flow's estimates now use fitted wire
-  values and its repairs a slew target of 0.7 ns; run 037 reads -1.163 ns at global route, and run 038 with the
-  slew target has not reached global routing. The worst paths cross the die from the readers in the north band to
+  values and its repairs a slew target of 0.7 ns; run 037 reads -1.418 ns on 268 endpoints routed and extracted,
+  and run 038 with the slew target has not finished global routing. The worst paths cross the die from the readers in the north band to
   the bank mapper in the spine, through size-1 buffers on long nets, and some carry chains of rebuffer cells
   (design review, F12 and F14).
 - Hold: -0.123 ns on 58 endpoints at the fast corner in func, and -0.226 ns on 341 in shift, where the tree stage
