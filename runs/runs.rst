@@ -101,7 +101,7 @@ before antenna repair; it had not reached GDS when the session ended. Run 035 is
 commit 2bd100d on run 034's placement, whose figures are those of its global-route stage after repair. Run 036 is in
 record 036: the release run of commit c3d6631, continued from global routing on commit 92da1cd and finished by
 ``make route-resume`` and ``make signoff`` in the same clone, whose figures are those of its sign-off (verdict
-SIGNOFF FAIL) and whose DRC is the router's after the last antenna round. Run 037 is the tree, global-route and
+SIGNOFF FAIL) and whose DRC is the router's after the last antenna round. Run 037 is in record 037: the tree, global-route and
 detailed-route stages of commit 44688ae, the first with wire values fitted to run 036's extraction, on run 036's
 placement, whose figures are those of its global-route stage after repair (physical design notes, section on global
 routing). Its detailed route ended with no violation after 16 iterations in 131 minutes at 8 threads beside other
