@@ -668,7 +668,12 @@ Slew target    Resized  Buffers   clk_core      clk_pga       clk_pgb
 
 Setup slack is in ns at the slow corner, with the failing endpoints in
 parentheses. The target is set in the stage sessions only, so sign-off
-and the own checks keep the kit's limits.
+and the own checks keep the kit's limits. Run 038 applied it from the tree
+stage on: its global route ended at -0.985 ns on 748 clk_core endpoints
+(TNS -221.4 ns) where run 037 ended at -1.163 ns on 571 (TNS -126.2 ns),
+its first global route left 460 overflows where run 037's left none, and
+the stage took about 2 hours 20 minutes against 50. The target is kept
+until run 038's detailed routes are read.
 
 Antenna repair runs after detailed routing, up to three rounds of diodes and
 routing again in the same session. Without it, run 027 ended with 425 nets

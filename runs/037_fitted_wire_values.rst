@@ -57,7 +57,11 @@ Reading                     Run 036             Run 037             Run 038
 ==========================  ==================  ==================  ==================
 Tree stage, clk_core        -0.312 (89)         -0.248 (22)         -0.216 (20)
 Tree stage, clk_pga         +0.037              -0.270 (2)          -0.241 (2)
-Global route, clk_core      -1.045 (62)         -1.163 (571)        not finished
+Global route, clk_core      -1.045 (62)         -1.163 (571)        -0.985 (748)
+Global route, TNS           -17.9 (all clocks)  -126.2              -221.4
+Global route, clk_pga       -0.006 (2)          -0.741 (149)        -0.596 (4)
+Global route, clk_pgb       -0.066 (8)          -0.523 (160)        -0.519 (2)
+Global route, overflow      0                   0                   460
 Routed, clk_core            -2.112 (2,164)      -1.418 (268)        not routed
 Routed, TNS                 -1,259.7            -63.0               not routed
 Routed, hold at fast        -0.132 (61)         -0.022 (2)          not routed
@@ -80,13 +84,25 @@ The placement's buffer tree under a size-1 register keeps size-1 buffers on
 0.2 pF, which the kit's slew limit of 2.5 ns allows. Run 038's slew target
 of 0.7 ns inserted 3,795 buffers and resized 3,016 cells at the tree stage.
 At its global route the design repair took 39 minutes (855 resized, 761
-buffers), and the timing repair began at -2.968 ns on 2,225 endpoints and
-stood at -1.096 ns on queue_table.g_entry[61] after 831 moves when the
-session ended.
+buffers), and the timing repair began at -2.968 ns on 2,225 endpoints, where
+run 037's had begun at -2.561 ns on 3,331, and stood at -1.096 ns on
+queue_table.g_entry[61] for most of its 59 minutes. The stage ended at
+-0.985 ns with more failing endpoints and a larger TNS than run 037, and its
+first global route left 460 overflows after 30 extra iterations, where run
+037's left none. The global-route stage took about 2 hours 20 minutes
+against about 50 minutes for run 037. The slew target therefore moves the
+worst slack but not the total, and costs routing resources. It is judged
+again on run 038's detailed routes.
 
 4 Not run
 =========
 
 Neither run reached antenna repair, GDS or sign-off. Run 037 was stopped
-after its detailed route, and run 038 was in its global-route repair at the
-end of the session.
+after its detailed route, and run 038 was in its detailed route, begun with
+the 460 overflows of its global route, at the end of the session.
+
+A repair of hold in scan shift on the global routes was tried on run 037's
+tree-stage database, as a hook after the stage's own repair. Its child
+sessions read a copy of the database written in the middle of the stage,
+which holds no global routes yet, and their estimate stopped with EST-0005,
+so the trial gave no figure and the hook is not in the flow.

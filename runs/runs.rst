@@ -54,6 +54,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 035  2bd100d     GRT        -0.505  not read     not read   0         not routed  n/a   not read
 036  c3d6631     sign-off   -2.057  -983.3       -0.123     0         0           n/a   84,895 (21,230)
 037  44688ae     DRT        -1.163  -126.2       +0.009     0         0           n/a   84,895 (21,230)
+038  b607006     GRT        -0.985  -221.4       +0.048     460       not routed  n/a   84,895 (21,230)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -107,4 +108,7 @@ placement, whose figures are those of its global-route stage after repair (physi
 routing). Its detailed route ended with no violation after 16 iterations in 131 minutes at 8 threads beside other
 runs, and it was stopped before antenna repair. Extracted (OpenRCX, sign-off's scales) its routed layout reads
 clk_core -1.418 ns on 268 endpoints (TNS -63.0 ns), clk_pga -0.230 ns on 1, clk_pgb +0.276 ns and hold -0.022 ns on 2
-endpoints, against run 036's -2.112 ns on 2,164 endpoints (TNS -1,259.7 ns) and -0.132 ns on 61.
+endpoints, against run 036's -2.112 ns on 2,164 endpoints (TNS -1,259.7 ns) and -0.132 ns on 61. Run 038, in the same
+record, is commit b607006 with a slew target of 0.7 ns from the same placement, whose figures are those of its
+global-route stage after repair (clk_core only) and whose overflow is that of its first global route; it was in
+detailed routing when the session ended.
