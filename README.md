@@ -31,12 +31,13 @@ global routes against -2.112 ns extracted, and the repairs from the tree stage o
 ended global routing at -1.163 ns on 571 clk_core endpoints with no overflow, and its detailed route ended with no
 violation. Extracted before antenna repair, it reads -1.418 ns on 268 endpoints (TNS -63.0 ns) and hold -0.022 ns on
 2, where run 036 read -2.112 ns on 2,164 (TNS -1,259.7 ns) and -0.132 ns on 61. It was stopped there. Run 038
-(commit b607006, with the slew target, the same placement) was in global routing at the end of the session.
-Neither has been signed off.
+(commit b607006, with the slew target, the same placement) ended global routing at -0.985 ns on 748 endpoints (TNS
+-221.4 ns), with 460 overflows left by its first global route, and was in detailed routing at the end of the
+session. Neither has been signed off.
 
 The function figures come from the clean CI dry run of commit 0cab1f0 (rc 0, 31 min 34 s on a machine that ran runs
 037 and 038 beside it), and the layout figures from run 036 (commit 92da1cd). The commits after 0cab1f0 change
-documents only.
+documents and signoff/pending only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -89,11 +90,14 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 
 - Setup at the slow corner: -2.057 ns on 1,949 endpoints in run 036. The flow's estimates now use fitted wire
   values and its repairs a slew target of 0.7 ns; run 037 reads -1.418 ns on 268 endpoints routed and extracted,
-  and run 038 with the slew target has not finished global routing. The worst paths cross the die from the readers in the north band to
+  and run 038 with the slew target reads -0.985 ns on 748 at global route, with 460 overflows, and has not
+  been routed. The worst paths cross the die from the readers in the north band to
   the bank mapper in the spine, through size-1 buffers on long nets, and some carry chains of rebuffer cells
   (design review, F12 and F14).
 - Hold: -0.123 ns on 58 endpoints at the fast corner in func, and -0.226 ns on 341 in shift, where the tree stage
-  had met it on the placement estimate.
+  had met it on the placement estimate. Run 037's routes read -0.022 ns on 2 in func. A shift hold repair on the
+  global routes was tried and gave no figure, since its child sessions found no global routes in the copy of the
+  database (run record 037).
 - clk_core's skew on the routes is 0.691 ns against 0.6 ns. The shift-mode insertion limits cannot hold, since
   group A's clk_scan leg alone is 3.7 mm.
 - Shift removal at the first synchroniser stage of each reset misses by up to 0.111 ns at the fast corner.
