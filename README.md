@@ -98,7 +98,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
   had met it on the placement estimate. Run 037's routes read -0.022 ns on 2 in func. A shift hold repair on the
   global routes was tried and gave no figure, since its child sessions found no global routes in the copy of the
   database (run record 037).
-- clk_core's skew on the routes is 0.691 ns against 0.6 ns. The shift-mode insertion limits cannot hold, since
+- clk_core's skew on run 036's routes is 0.691 ns against 0.6 ns; run 037's registers spread over 0.544 ns on its
+  routes before antenna repair (not read by the own check). The shift-mode insertion limits cannot hold, since
   group A's clk_scan leg alone is 3.7 mm.
 - Shift removal at the first synchroniser stage of each reset misses by up to 0.111 ns at the fast corner.
 - Slew and load: 129 and 78 pins over the Liberty limits in run 036.
