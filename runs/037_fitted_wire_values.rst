@@ -104,5 +104,9 @@ the 460 overflows of its global route, at the end of the session.
 A repair of hold in scan shift on the global routes was tried on run 037's
 tree-stage database, as a hook after the stage's own repair. Its child
 sessions read a copy of the database written in the middle of the stage,
-which holds no global routes yet, and their estimate stopped with EST-0005,
-so the trial gave no figure and the hook is not in the flow.
+and their estimate stopped with EST-0005 (run global_route before estimating
+parasitics for global routing). The same error came from a copy written by
+a session that had read run 038's saved global-route database, whose own
+estimate from the routes worked, so the child sessions cannot yet read the
+routes from a copy. The trial gave no figure and the hook is not in the
+flow.
