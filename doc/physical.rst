@@ -667,7 +667,9 @@ Slew target    Resized  Buffers   clk_core      clk_pga       clk_pgb
 =============  =======  ========  ============  ============  ============
 
 Setup slack is in ns at the slow corner, with the failing endpoints in
-parentheses. The target is set in the stage sessions only, so sign-off
+parentheses. The nets of the new buffers had no global routes in that
+session, so these figures read better than a stage that routes them. The
+target is set in the stage sessions only, so sign-off
 and the own checks keep the kit's limits. Run 038 applied it from the tree
 stage on: its global route ended at -0.985 ns on 748 clk_core endpoints
 (TNS -221.4 ns) where run 037 ended at -1.163 ns on 571 (TNS -126.2 ns),
