@@ -286,6 +286,16 @@ counts themselves follow one cycle later. A freed cell is taken into a
 register of the mapper and applied to its bitmap and the counts in a later
 cycle, never in a cycle in which a writer allocates from the same bank.
 
+When both writers ask for a cell in the same cycle and exactly one cell is
+left after the open choices, writer A takes it and the cell of writer B is
+dropped in that cycle. Writer B does not ask again for that cell, so a cell
+freed in the following cycles serves a later request. A freed cell is counted
+by the choices from the cycle after it is applied, and a choice is committed
+only in the cycle after it is made. sch_free_cells shows a commit and a freed
+cell two cycles after each is applied. A freed cell that writer B can take in
+such a cycle therefore shows there at least two cycles before the commit of
+writer A.
+
 4.4 Bank ownership
 ~~~~~~~~~~~~~~~~~~
 

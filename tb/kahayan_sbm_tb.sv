@@ -102,6 +102,19 @@ module kahayan_sbm_tb;
     end
   end
 
+  // Last rising edge and period of clk_pga, clk_pgb and clk_core
+  real      rise_at[3]     = '{0.0, 0.0, 0.0};
+  real      rise_period[3] = '{0.0, 0.0, 0.0};
+
+  function automatic void note_rise(int k);
+    rise_period[k] = $realtime - rise_at[k];
+    rise_at[k]     = $realtime;
+  endfunction
+
+  always @(posedge clk_pga) note_rise(0);
+  always @(posedge clk_pgb) note_rise(1);
+  always @(posedge clk_core) note_rise(2);
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -2502,6 +2515,193 @@ module kahayan_sbm_tb;
     drain(60000.0);
   endtask
 
+  // ---------------------------------------------------------------- last free cell race
+  localparam int RACE_ROUNDS = 18;
+  localparam int RACE_STOCK  = 8;
+  localparam int RACE_PORT   = 0;
+  localparam int RACE_FIRST  = -6;
+  localparam int RACE_SPAN   = 6;
+
+  int race_close  = 0;
+  int race_stored = 0;
+
+  // Waits until sch_free_cells has held one value for 40 core cycles
+  task automatic settled_free(output int free, input real limit_ns);
+    real start  = $realtime;
+    int  stable = 0;
+    free = int'(sch_free_cells);
+    while (stable < 40) begin
+      @(posedge clk_core);
+      stable = int'(sch_free_cells) == free ? stable + 1 : 0;
+      free   = int'(sch_free_cells);
+      if ($realtime - start > limit_ns) begin
+        fail("sch_free_cells did not settle");
+        return;
+      end
+    end
+  endtask
+
+  // The cells are taken at rising edges of clk_pga and clk_pgb less than half
+  // a group period apart, with no clk_core edge between them in this or the
+  // next three group cycles. Both write pointers then pass their
+  // synchronizers at the same core edge, and the writers ask in one cycle.
+  function automatic void plan_pair_edges(real earliest, output real edge_a, output real edge_b,
+                                          output real core_after);
+    real period_a = rise_period[0];
+    real period_b = rise_period[1];
+    real period_c = rise_period[2];
+    real later;
+    bit  clear    = 0;
+
+    edge_a = rise_at[0] + period_a * $ceil((earliest - rise_at[0]) / period_a);
+    for (int tries = 0; tries < 64 && !clear; tries++) begin
+      edge_b = rise_at[1] + period_b * $floor((edge_a - rise_at[1]) / period_b + 0.5);
+      clear  = 1;
+      for (int k = 0; k < 4; k++) begin
+        real low  = (edge_a < edge_b ? edge_a : edge_b) + k * period_a - 0.5;
+        real high = (edge_a < edge_b ? edge_b : edge_a) + k * period_a + 0.5;
+        real next = rise_at[2] + period_c * $ceil((low - rise_at[2]) / period_c);
+        if (next <= high) clear = 0;
+      end
+      if (!clear) edge_a += period_a;
+    end
+    if (!clear) fail("bench error: no pair of group edges clear of clk_core");
+    later      = edge_a < edge_b ? edge_b : edge_a;
+    core_after = rise_at[2] + period_c * $ceil((later + 0.5 - rise_at[2]) / period_c);
+  endfunction
+
+  // Exactly one cell is free and a one-cell frame of each group reaches its
+  // writer in the same core cycle. A stored one-cell frame is dequeued at a
+  // different offset in each round, so that its cell is freed before, beside
+  // or after the choice of writer A. The cell of group B is dropped in the
+  // cycle of that choice unless the freed cell was already counted, and then
+  // sch_free_cells rises at least two cycles before it first falls.
+  task automatic last_slot_race(int rounds);
+    int       free;
+    int       race_queue = 8 * RACE_PORT + 7;
+
+    sched_hold        = '1;
+    sched_all_hold    = 0;
+    model.exact_total = 0;
+
+    // room for a stock of one-cell frames in the class 7 queues
+    settled_free(free, 30000.0);
+    while (free < RACE_STOCK + 1) begin
+      int choices[$];
+      for (int q = 0; q < 64; q++) begin
+        if (q % 8 != 7 && sch_q_ready[q] && model.sure_ready[q] > model.pending[q]) choices.push_back(q);
+      end
+      if (choices.size() == 0) begin
+        fail("bench error: no stored frame to make room for the race");
+        return;
+      end
+      dequeue_ready(choices[random_range(0, choices.size() - 1)], 5000.0);
+      settled_free(free, 30000.0);
+    end
+    for (int n = 0; n < free - 1; n++) begin
+      send(new_frame(random_range(0, 7), 0, (RACE_PORT + random_range(1, 7)) % 8, 7, random_range(1, 32)));
+    end
+    wait_ingress_idle(40000.0);
+    wait_free(1, 30000.0);
+
+    for (int round = 0; round < rounds; round++) begin
+      race_round(RACE_FIRST + round % RACE_SPAN, race_queue);
+      if (model.failures != 0) return;
+    end
+
+    $display("last_slot_race %0d rounds, %0d with the freed cell next to the commit of group A, %0d cells of group B stored",
+             rounds, race_close, race_stored);
+    if (race_close == 0) fail("last_slot_race never freed a cell next to the commit of group A");
+    sched_hold     = '0;
+    sched_all_hold = 1;
+  endtask
+
+  task automatic race_round(int offset, int race_queue);
+    real      period_c = rise_period[2];
+    real      edge_a;
+    real      edge_b;
+    real      core_after;
+    real      dequeue_at;
+    int       victims[$];
+    int       victim;
+    int       count;
+    int       samples[$];
+    int       first_rise = -1;
+    int       first_fall = -1;
+    bit       stored_b;
+    sbm_frame frame_a;
+    sbm_frame frame_b;
+
+    for (int q = 7; q < 64; q += 8) begin
+      if (q != race_queue && sch_q_ready[q]) victims.push_back(q);
+    end
+    if (victims.size() == 0) begin
+      fail("bench error: no stored one-cell frame for the race");
+      return;
+    end
+    victim  = victims[random_range(0, victims.size() - 1)];
+    frame_a = new_frame(random_range(0, 3), 0, (RACE_PORT + random_range(1, 7)) % 8, 7, random_range(1, 4));
+    frame_b = new_frame(4, 0, RACE_PORT, 7, random_range(1, 4));
+
+    @(posedge clk_core);
+    plan_pair_edges($realtime + real'(4 - (offset < 0 ? offset : 0)) * period_c + 2.0 * rise_period[0],
+                    edge_a, edge_b, core_after);
+    dequeue_at = core_after + real'(offset) * period_c;
+    count      = forced_count;
+
+    // A beat is picked one group edge before it is taken, and a forced
+    // dequeue one core edge before it is driven.
+    fork
+      begin
+        #(edge_a - 1.25 * rise_period[0] - $realtime);
+        send(frame_a);
+      end
+      begin
+        #(edge_b - 1.25 * rise_period[1] - $realtime);
+        send(frame_b);
+      end
+      begin
+        #(dequeue_at - 1.25 * period_c - $realtime);
+        force_kind  = DEQ_FORCED;
+        force_queue = victim;
+      end
+      begin
+        real sample_end = (core_after > dequeue_at ? core_after : dequeue_at) + 80.0 * period_c;
+        while ($realtime < sample_end) begin
+          @(negedge clk_core);
+          samples.push_back(int'(sch_free_cells));
+        end
+      end
+    join
+
+    if (forced_count != count + 1) fail($sformatf("bench error: the dequeue of queue %0d was not taken", victim));
+    if (frame_a.t_last_in - edge_a > 0.01 || edge_a - frame_a.t_last_in > 0.01
+        || frame_b.t_last_in - edge_b > 0.01 || edge_b - frame_b.t_last_in > 0.01)
+      fail($sformatf("bench error: race cells taken at %0.3f and %0.3f ns, planned %0.3f and %0.3f ns",
+                     frame_a.t_last_in, frame_b.t_last_in, edge_a, edge_b));
+
+    for (int i = 1; i < samples.size(); i++) begin
+      if (first_rise < 0 && samples[i] > samples[i - 1]) first_rise = i;
+      if (first_fall < 0 && samples[i] < samples[i - 1]) first_fall = i;
+    end
+    stored_b = sch_q_ready[race_queue];
+    if (samples[0] != 1 || samples[samples.size() - 1] != 1 - int'(stored_b))
+      fail($sformatf("bench error: sch_free_cells went from %0d to %0d in a race round, cell of group B %s",
+                     samples[0], samples[samples.size() - 1], stored_b ? "stored" : "dropped"));
+    if (stored_b && !(first_rise > 0 && first_rise <= first_fall - 2))
+      fail($sformatf("cell of group B was stored after group A took the last free cell: sch_free_cells %s and first fell %0d core cycles into the round (dequeue offset %0d)",
+                     first_rise > 0 ? $sformatf("first rose %0d", first_rise) : "never rose", first_fall, offset));
+    if (first_rise == first_fall - 1 || (first_rise < 0 && first_fall < 0)) race_close++;
+
+    // back to exactly one free cell
+    if (stored_b) begin
+      race_stored++;
+      dequeue_ready(race_queue, 5000.0);
+      wait_resolved(frame_b, 20000.0);
+    end
+    wait_free(1, 30000.0);
+  endtask
+
   // Both groups send one-cell frames to one port at a time while its frames
   // are read, so that the port sits at its limit while writers give up banks
   // that a read has taken. The other ports are empty, so sch_free_cells shows
@@ -3179,6 +3379,9 @@ module kahayan_sbm_tb;
     if (fill_taken != TOTAL_CELLS)
       fail($sformatf("after the drain the buffer took only %0d of %0d cells, so the free maps lack %0d of them",
                      fill_taken, TOTAL_CELLS, TOTAL_CELLS - fill_taken));
+
+    // the full buffer then serves the race for its last free cell
+    last_slot_race(RACE_ROUNDS);
 
     // wait_core returns on a core edge, which clear_of_edges does not see
     #(1.0);
