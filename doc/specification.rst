@@ -1021,7 +1021,9 @@ stop_restart    group A stopped, reset while stopped, released and restarted in
                 ingress FIFO, in each group cycle after the dequeue of a cell
                 for port 2 until the cell has left, and at six random phases,
                 each case on a seed of its own and with each group sending to
-                its own ports, then every cell of the buffer written once
+                its own ports, then every cell of the buffer written once,
+                then a race of both writers for the last free cell beside a
+                freed one (section 4.3)
 resets          each reset alone and the four sets together at minimum length,
                 twice at random points of random traffic on seeds of their own,
                 with a beat waiting at both group ports and a dequeue in the
