@@ -350,12 +350,12 @@ F9    The worst paths of run 034's        None yet. Open, and it reopens C11:   
       global route cross SRAM row N       277 of the 1,268 nets that cross row
       twice, with 1 mm detours.           N run more than 100 um beyond their
                                           pins, 86 mm in all.
-F10   clk_core spread 1.029 ns on run     Clock nets above the leaves held to   034, 035
+F10   clk_core spread 1.029 ns on run     Clock nets above the leaves held to   034, 035, 037
       034's global routes, 0.321 ns on    Metal4 and Metal5, and the estimate
-      the placement estimate.             and balance on their values. Run
-                                          035: 0.457 ns on the routes, setup
-                                          -0.505 ns at global route, no
-                                          overflow. Open until routed.
+      the placement estimate.             and balance on their values (F14 for
+                                          the values). Run 037 signed off:
+                                          2.215 to 2.760 ns, skew 0.544 ns at
+                                          the slow corner (limit 0.6). Fixed.
 F11   Run 034 stopped at the tree stage:  A scan control port with a load       034
       placement left the core clock mux   beside its buffer gets a port buffer
       on scan_mode beside its buffer.     of its own. Fixed.
@@ -381,12 +381,23 @@ F13   Antenna rounds route the block      Each routed round is saved, and       
 F14   The flow's estimates used the       Wire values per layer fitted to the   036, 037
       kit's wire values, which put        OpenRCX extraction of run 036's
       Metal5 at 0.086 fF/um (extracted    routed layout (``make layer-rc``).
-      0.191) and Metal2 at 2.5 ohm/um     On run 036's global routes the
-      (0.44). Run 036 read -1.045 ns at   estimate reads -2.498 ns and
-      global route and -2.112 ns routed   clk_core 2.336 to 3.052 ns. Setup
-      and extracted, and clk_core's       margin at global routing 0.1 ns.
-      registers 1.906 to 2.328 ns         Run 037, routed and extracted:
-      against 2.260 to 2.957 ns.          -1.418 ns on 268 endpoints (global
-                                          route -1.163 ns), core spread
-                                          0.544 ns (0.543 ns). Fixed.
+      0.191) and Metal2 at 2.5 ohm/um     Setup margin at global routing 0.1
+      (0.44). Run 036 read -1.045 ns at   ns. Run 037 signed off at -1.481 ns
+      global route and -2.112 ns routed   on 264 endpoints (run 036: -2.057 ns
+      and extracted, and clk_core's       on 1,949), with its global route at
+      registers 1.906 to 2.328 ns         -1.163 ns and core spread 0.544 ns
+      against 2.260 to 2.957 ns.          as estimated. Fixed.
+F15   The ECO's route does not end:       None yet. Its repair reads -0.032 ns  039
+      after 1,112 cells were added on     of setup and -0.027 ns of shift hold
+      run 037's routes it stood at about  on the routes. The kinds of the
+      1,000 violations from the fifth     remaining violations are being read.
+      iteration on.                       Open.
+F16   The stock repair after global       A sizing pass over every failing      040
+      routing works on the worst tenth    endpoint after the stage's
+      of the failing endpoints and left   incremental route: -0.882 ns on 13
+      size-1 buffers on 0.2 pF on run     endpoints on run 037's global routes
+      037's worst path.                   (stage: -1.163 ns on 571). Inside
+                                          the stock repair it sized unrouted
+                                          nets (-1.636 ns, run 040). Not yet
+                                          in a release.
 ====  ==================================  ====================================  ================

@@ -86,16 +86,16 @@ the MAC row's registers. The chip balances the MAC row's clock tree against
 the insertion delay of the block, which the Liberty model gives.
 
 The mean insertion delay at the registers of the last routed layout is given
-below, as make handoff measured it on run 036's layout, one corner a session.
+below, as make handoff measured it on run 037's layout, one corner a session.
 The views of a later release replace these figures.
 
 =========  ======  ========  ========
 Clock      Mode    Slow      Fast
 =========  ======  ========  ========
-clk_core   func    2.424 ns  1.162 ns
-clk_pga    func    1.863 ns  0.828 ns
-clk_pgb    func    1.830 ns  0.794 ns
-clk_scan   shift   3.919 ns  1.759 ns
+clk_core   func    2.371 ns  1.118 ns
+clk_pga    func    1.853 ns  0.821 ns
+clk_pgb    func    1.832 ns  0.795 ns
+clk_scan   shift   3.916 ns  1.743 ns
 =========  ======  ========  ========
 
 A group clock may stop at any phase, for example on link loss or when the
@@ -318,16 +318,16 @@ count from that arrival, as they do at sign-off, so a timer with ideal clocks
 puts the budget edge at the registers. A timer ignores set_clock_latency on a
 propagated clock. A session sets kahayan_sbm_corner to the corner name
 before it reads the file, or the file takes sign-off's SIGNOFF_CORNER, and
-without either it stops with an error. The delays measured on run 036's
+without either it stops with an error. The delays measured on run 037's
 layout are listed below.
 
 ==========  =====  ===============  ===============
 Clock       Mode   Slow ns          Fast ns
 ==========  =====  ===============  ===============
-clk_core    func   2.424            1.162
-clk_pga     func   1.863            0.828
-clk_pgb     func   1.830            0.794
-clk_scan    shift  3.919            1.759
+clk_core    func   2.371            1.118
+clk_pga     func   1.853            0.821
+clk_pgb     func   1.832            0.795
+clk_scan    shift  3.916            1.743
 ==========  =====  ===============  ===============
 
 ---------

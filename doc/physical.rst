@@ -441,25 +441,32 @@ buffer. scan_en and scan_mode get the same tree as the core reset, from their
 port buffers. Left to the design repair, scan_mode ran as one TopMetal1 net of
 4 mm to 16 gates with an antenna ratio of 8,296 in run 027. The recovery and
 removal slack on every asynchronous reset pin of the last layout taken
-through sign-off (own check reset-timing of run 027) is listed below per
-domain and mode. In
-shift mode every domain runs on clk_scan, and the reset pins follow the reset
-ports through the bypassed synchronizers.
+through sign-off (own check reset-timing of run 037) is listed below per
+domain, mode and reset source. In shift mode every domain runs on clk_scan,
+and the reset pins follow the reset ports through the bypassed
+synchronizers, so the shift rows count the pins of each reset port (rst_core_n
+reaches the core and both groups). A pin can be reached from more than one
+source.
 
-==========  ======  ==========  ===============  ==============
-Domain      Mode    Reset pins  Recovery (slow)  Removal (fast)
-==========  ======  ==========  ===============  ==============
-clk_core    func    7,568       +4.414 ns        +0.865 ns
-clk_pga     func    2,102       +4.234 ns        +0.346 ns
-clk_pgb     func    2,100       +4.097 ns        +0.456 ns
-clk_core    shift   11,650      +22.665 ns       -0.004 ns
-clk_pga     shift   2,108       +22.394 ns       -0.051 ns
-clk_pgb     shift   2,106       +24.129 ns       -0.011 ns
-==========  ======  ==========  ===============  ==============
+==========  ======  ====================  ==========  ===============  ==============
+Domain      Mode    Reset source          Reset pins  Recovery (slow)  Removal (fast)
+==========  ======  ====================  ==========  ===============  ==============
+clk_core    func    core_reset_sync       7,852       +4.406 ns        +1.046 ns
+clk_pga     func    group 0 u_core_rst    2,038       +4.076 ns        +0.980 ns
+clk_pga     func    group 0 u_group_rst   2,089       +4.206 ns        +0.496 ns
+clk_pga     func    group 0 u_port_rst    13          +5.152 ns        +0.500 ns
+clk_pgb     func    group 1 u_core_rst    2,038       +4.805 ns        +0.817 ns
+clk_pgb     func    group 1 u_group_rst   2,087       +4.569 ns        +0.447 ns
+clk_pgb     func    group 1 u_port_rst    13          +6.081 ns        +0.331 ns
+clk_scan    shift   rst_core_n            11,934      +22.560 ns       +0.308 ns
+clk_scan    shift   rst_pga_n             2,108       +24.469 ns       +0.085 ns
+clk_scan    shift   rst_pgb_n             2,106       +24.949 ns       +0.026 ns
+==========  ======  ====================  ==========  ===============  ==============
 
-The three removal misses in shift mode fail the own check. In shift mode
-rst_core_n reaches the core and both groups, and a group reset its own group,
-so the shift rows count the pins of each reset port rather than of one domain.
+Sign-off reads the same layout at -0.146 ns of shift removal at the fast
+corner (-0.066 ns at the typical one) on 4 pins of group 1's port capture
+synchroniser, which the own check reads at +0.026 ns, so shift removal stays
+open. Run 027 had missed shift removal by up to 0.051 ns in the own check.
 
 The raw reset pins are bounded to 8.0 ns and have no hold relation to any
 clock.
@@ -591,7 +598,12 @@ stopped on wires that the router had written itself in run 021 (DRT-1010),
 and in runs 024 and 026 had about 475,000 violations at 30% of its first
 iteration, where the routing stage has 8,528 (run record "Runs 023 to 027",
 section 4). The flow has no spare cells, so an ECO
-moves cells and is not metal-only.
+moves cells and is not metal-only. On run 037's routes (run 039) the repair
+took setup from -1.418 ns on 268 endpoints to -0.032 ns on 2 by sizing, met
+hold, and took shift hold from -0.262 ns on 392 endpoints to -0.027 ns on 1,
+with 1,112 cells added. Its route of the 5,497 changed nets fell from 26,344
+violations after the first iteration to 1,012 after the eleventh, about 10
+minutes an iteration, and was stopped (run record 039).
 
 Global routing repairs slew, load, setup and hold on the routes' parasitics,
 with wire values per layer that are fitted to an extracted routed layout

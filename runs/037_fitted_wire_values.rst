@@ -97,9 +97,11 @@ again on run 038's detailed routes.
 4 Not run
 =========
 
-Neither run reached antenna repair, GDS or sign-off. Run 037 was stopped
-after its detailed route, and run 038 was in its detailed route, begun with
-the 460 overflows of its global route, at the end of the session.
+Neither run reached antenna repair, GDS or sign-off here. Run 037 was
+stopped after its detailed route and later finished and signed off from its
+saved round-0 database (record 039). Run 038 was in its detailed route, begun
+with the 460 overflows of its global route, at the end of the session, and
+was not routed further.
 
 A repair of hold in scan shift on the global routes was tried on run 037's
 tree-stage database, as a hook after the stage's own repair. Its child

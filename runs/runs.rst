@@ -53,8 +53,10 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 034  7e8c729     DRT        -3.229  -209.0       +0.050     112       0           n/a   84,895 (21,230)
 035  2bd100d     GRT        -0.505  not read     not read   0         not routed  n/a   not read
 036  c3d6631     sign-off   -2.057  -983.3       -0.123     0         0           n/a   84,895 (21,230)
-037  44688ae     DRT        -1.163  -126.2       +0.009     0         0           n/a   84,895 (21,230)
+037  44688ae     sign-off   -1.481  -62.4        -0.028     0         0           n/a   84,895 (21,230)
 038  b607006     GRT        -0.985  -221.4       +0.048     460       not routed  n/a   84,895 (21,230)
+039  07a64ba     ECO, cut   -1.418  -63.0        -0.022     0         cut         n/a   84,895 (21,230)
+040  none        GRT        -1.636  -36.4        +0.050     0         not routed  n/a   84,895 (21,230)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -102,13 +104,14 @@ before antenna repair; it had not reached GDS when the session ended. Run 035 is
 commit 2bd100d on run 034's placement, whose figures are those of its global-route stage after repair. Run 036 is in
 record 036: the release run of commit c3d6631, continued from global routing on commit 92da1cd and finished by
 ``make route-resume`` and ``make signoff`` in the same clone, whose figures are those of its sign-off (verdict
-SIGNOFF FAIL) and whose DRC is the router's after the last antenna round. Run 037 is in record 037: the tree, global-route and
+SIGNOFF FAIL) and whose DRC is the router's after the last antenna round. Run 037 is in records 037 and 039: the tree, global-route and
 detailed-route stages of commit 44688ae, the first with wire values fitted to run 036's extraction, on run 036's
-placement, whose figures are those of its global-route stage after repair (physical design notes, section on global
-routing). Its detailed route ended with no violation after 16 iterations in 131 minutes at 8 threads beside other
-runs, and it was stopped before antenna repair. Extracted (OpenRCX, sign-off's scales) its routed layout reads
-clk_core -1.418 ns on 268 endpoints (TNS -63.0 ns), clk_pga -0.230 ns on 1, clk_pgb +0.276 ns and hold -0.022 ns on 2
-endpoints, against run 036's -2.112 ns on 2,164 endpoints (TNS -1,259.7 ns) and -0.132 ns on 61. Run 038, in the same
-record, is commit b607006 with a slew target of 0.7 ns from the same placement, whose figures are those of its
-global-route stage after repair (clk_core only) and whose overflow is that of its first global route; it was in
-detailed routing when the session ended.
+placement, finished by ``make route-resume`` and ``make signoff`` in the same clone, whose figures are those of its
+sign-off (verdict SIGNOFF FAIL) and whose DRC is the router's after the last antenna round. Its global-route stage
+had read -1.163 ns on 571 endpoints (TNS -126.2 ns) and hold +0.009 ns. Run 038, in record 037, is commit b607006
+with a slew target of 0.7 ns from the same placement, whose figures are those of its global-route stage after repair
+(clk_core only) and whose overflow is that of its first global route; it was stopped in detailed routing, and the
+slew target was dropped. Runs 039 and 040 are in record 039. Run 039 is the ECO on run 037's routed database before
+antenna repair, whose figures are those of its extraction before the repair; its route was stopped in its eleventh
+iteration at 1,012 violations. Run 040 is the global-route stage on run 037's tree database with a sizing pass inside
+the stock repair, whose figures are those of the stage.
