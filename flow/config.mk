@@ -122,11 +122,6 @@ export POST_CTS_TCL                   =  $(FLOW_SCRIPTS)/clock.tcl
 export HOLD_SLACK_MARGIN              =  0.05
 export SETUP_SLACK_MARGIN             =  0.0
 
-# Slew target of the repairs from the tree stage on (ns, every corner). The
-# kit's limit of 2.5 ns at the slow corner leaves size-1 buffers on 0.2 pF
-# at 1.2 ns of delay each. Sign-off keeps the kit's limits.
-export FLOW_MAX_TRANSITION            =  0.7
-
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -57,7 +57,6 @@ detailed_placement
 # stopped with ORD-2018.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SOURCE)
-set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
 set_scaled_layer_rc
 estimate_parasitics -placement
 
