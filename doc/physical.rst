@@ -262,8 +262,7 @@ the first pass.
 
 ``flow/scripts/clock.tcl`` then reads the SDC once more, so that the port
 budgets count from the registers' mean clock arrival of the balanced tree,
-repairs fanout and slew with the scan controls released, against a slew
-target of 0.7 ns at every corner (``FLOW_MAX_TRANSITION``), and repairs setup
+repairs fanout and slew with the scan controls released, and repairs setup
 and hold with a hold margin of 50 ps. Hold in scan shift is repaired last
 (section 2.5).
 
@@ -651,31 +650,29 @@ endpoints (TNS -1,259.7 ns) and -0.132 ns of hold on 61. The worst routed
 path of run 037 is the worst path of its global route, with the same three
 size-1 buffers on 0.2 pF (1.36 ns and 1.30 ns each).
 
-The repairs from the tree stage on work to a slew target of 0.7 ns, where
-the kit's Liberty allows 2.5 ns at the slow corner. Under the kit's limit
-the placement's buffer trees kept size-1 buffers on 0.2 pF, each with a
-delay of about 1.2 ns, and the worst path of run 037's global route (-1.163
-ns) carried three of them behind a size-1 register. A design repair on
-that database, with its global routes unchanged, read as follows:
+The stock repair after global routing works on the worst tenth of the
+failing endpoints (``TNS_END_PERCENT``), and it left the three size-1
+buffers above on every path that it did not reach. A second pass over every
+failing endpoint follows it, by sizing and pin swaps only, so that it adds
+no cell, and hold is repaired again after it. On run 037's global routes,
+with the stage's margin of 0.1 ns, it read as follows (setup at the slow
+corner, failing endpoints in parentheses):
 
-=============  =======  ========  ============  ============  ============
-Slew target    Resized  Buffers   clk_core      clk_pga       clk_pgb
-=============  =======  ========  ============  ============  ============
-2.5 ns (kit)   0        0         -1.163 (570)  -0.741 (149)  -0.523 (160)
-1.0 ns         1,204    1,489     -0.830 (294)  -0.721 (72)   -0.244 (31)
-0.7 ns         3,049    3,879     -0.791 (161)  -0.498 (5)    +0.090
-=============  =======  ========  ============  ============  ============
+=============  ====================  ====================
+Clock          After the stock pass  After sizing
+=============  ====================  ====================
+clk_core       -1.163 ns (570)       -0.882 ns (18)
+clk_core TNS   -126.2 ns             -2.7 ns
+clk_pga        -0.741 ns (149)       +0.105 ns
+clk_pgb        -0.523 ns (160)       -0.017 ns (2)
+=============  ====================  ====================
 
-Setup slack is in ns at the slow corner, with the failing endpoints in
-parentheses. The nets of the new buffers had no global routes in that
-session, so these figures read better than a stage that routes them. The
-target is set in the stage sessions only, so sign-off
-and the own checks keep the kit's limits. Run 038 applied it from the tree
-stage on: its global route ended at -0.985 ns on 748 clk_core endpoints
-(TNS -221.4 ns) where run 037 ended at -1.163 ns on 571 (TNS -126.2 ns),
-its first global route left 460 overflows where run 037's left none, and
-the stage took about 2 hours 20 minutes against 50. The target is kept
-until run 038's detailed routes are read.
+The pass took 10 minutes. A slew target of 0.7 ns for the repairs from the
+tree stage on (run 038, in place of the kit's 2.5 ns) was tried against the
+same buffers and dropped. Its global route ended at -0.985 ns on 748 clk_core
+endpoints (TNS -221.4 ns), with 3,795 buffers more from the tree stage, and
+its first global route left 460 overflows where run 037's left none, in a
+stage of about 2 hours 20 minutes against 50.
 
 Antenna repair runs after detailed routing, up to three rounds of diodes and
 routing again in the same session. Without it, run 027 ended with 425 nets
