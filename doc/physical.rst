@@ -653,21 +653,25 @@ size-1 buffers on 0.2 pF (1.36 ns and 1.30 ns each).
 The stock repair after global routing works on the worst tenth of the
 failing endpoints (``TNS_END_PERCENT``), and it left the three size-1
 buffers above on every path that it did not reach. A second pass over every
-failing endpoint follows it, by sizing and pin swaps only, so that it adds
-no cell, and hold is repaired again after it. On run 037's global routes,
-with the stage's margin of 0.1 ns, it read as follows (setup at the slow
-corner, failing endpoints in parentheses):
+failing endpoint follows the stock repair's incremental route
+(``flow/scripts/route_sizing.tcl``), by sizing and pin swaps only, so that
+it adds no cell, and hold is repaired again after it. On run 037's global
+routes, with the stage's margin of 0.1 ns and read again after its own
+incremental route, it gave the figures below (setup at the slow corner,
+failing endpoints in parentheses):
 
 =============  ====================  ====================
 Clock          After the stock pass  After sizing
 =============  ====================  ====================
-clk_core       -1.163 ns (570)       -0.882 ns (18)
-clk_core TNS   -126.2 ns             -2.7 ns
+clk_core       -1.163 ns (571)       -0.882 ns (13)
+clk_core TNS   -126.3 ns             -2.3 ns
 clk_pga        -0.741 ns (149)       +0.105 ns
-clk_pgb        -0.523 ns (160)       -0.017 ns (2)
+clk_pgb        -0.523 ns (160)       -0.020 ns (2)
 =============  ====================  ====================
 
-The pass took 10 minutes. A slew target of 0.7 ns for the repairs from the
+The pass took 10 minutes and resized 812 cells. Placed inside the stock
+repair, ahead of its incremental route, it sized nets that had no route yet,
+and the stage ended at -1.636 ns on 148 endpoints (run 040). A slew target of 0.7 ns for the repairs from the
 tree stage on (run 038, in place of the kit's 2.5 ns) was tried against the
 same buffers and dropped. Its global route ended at -0.985 ns on 748 clk_core
 endpoints (TNS -221.4 ns), with 3,795 buffers more from the tree stage, and

@@ -140,7 +140,7 @@ export SKIP_INCREMENTAL_REPAIR        =  0
 # so the stage writes its result rather than stopping, and the routing hook
 # lets the stage's later incremental routes allow it too.
 export GLOBAL_ROUTE_ARGS              =  -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL          =  $(FLOW_SCRIPTS)/report_clock.tcl
+export POST_GLOBAL_ROUTE_TCL          =  $(FLOW_SCRIPTS)/route_sizing.tcl
 
 # Routes of the changed nets after the first route stop after a few extra
 # iterations over the remaining overflow.

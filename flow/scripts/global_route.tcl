@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl  SRAM diodes, routing layers, capacity and sizing
+# global_route.tcl  SRAM antenna diodes, routing layers and capacity
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/trees.tcl
@@ -104,22 +104,3 @@ set_scaled_layer_rc
 # the kit's values needed.
 set ::env(SETUP_SLACK_MARGIN) 0.1
 
-# ----------------------------------------------------------------------------
-# Setup sizing on every failing endpoint
-# ----------------------------------------------------------------------------
-
-# The stock repair works on the worst tenth of the failing endpoints
-# (TNS_END_PERCENT) and leaves size-1 drivers on long nets behind the rest.
-# A further pass over every failing endpoint, by sizing and pin swaps only,
-# took run 037's global routes from -1.163 ns on 570 clk_core endpoints
-# (TNS -126.2 ns) to -0.882 ns on 18 (TNS -2.7 ns) in 10 minutes, and adds
-# no cell. Hold is repaired again after it.
-if {[info commands ::repair_timing_helper_stock] eq ""} {
-  rename ::repair_timing_helper ::repair_timing_helper_stock
-  proc ::repair_timing_helper {args} {
-    ::repair_timing_helper_stock {*}$args
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-      -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  }
-}
