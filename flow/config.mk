@@ -122,11 +122,6 @@ export POST_CTS_TCL                   =  $(FLOW_SCRIPTS)/clock.tcl
 export HOLD_SLACK_MARGIN              =  0.05
 export SETUP_SLACK_MARGIN             =  0.0
 
-# Slew target of the repairs from the tree stage on (ns, every corner). The
-# kit's limit of 2.5 ns at the slow corner leaves size-1 buffers on 0.2 pF
-# at 1.2 ns of delay each. Sign-off keeps the kit's limits.
-export FLOW_MAX_TRANSITION            =  0.7
-
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -145,7 +140,7 @@ export SKIP_INCREMENTAL_REPAIR        =  0
 # so the stage writes its result rather than stopping, and the routing hook
 # lets the stage's later incremental routes allow it too.
 export GLOBAL_ROUTE_ARGS              =  -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL          =  $(FLOW_SCRIPTS)/report_clock.tcl
+export POST_GLOBAL_ROUTE_TCL          =  $(FLOW_SCRIPTS)/route_sizing.tcl
 
 # Routes of the changed nets after the first route stop after a few extra
 # iterations over the remaining overflow.
