@@ -387,11 +387,15 @@ F14   The flow's estimates used the       Wire values per layer fitted to the   
       and extracted, and clk_core's       on 1,949), with its global route at
       registers 1.906 to 2.328 ns         -1.163 ns and core spread 0.544 ns
       against 2.260 to 2.957 ns.          as estimated. Fixed.
-F15   The ECO's route does not end:       None yet. Its repair reads -0.032 ns  039
-      after 1,112 cells were added on     of setup and -0.027 ns of shift hold
-      run 037's routes it stood at about  on the routes. The kinds of the
-      1,000 violations from the fifth     remaining violations are being read.
-      iteration on.                       Open.
+F15   The ECO's route does not end:       None yet. After four iterations,      039
+      after 1,112 cells were added on     1,274 of its 1,358 violations
+      run 037's routes it stood at about  (Metal2 shorts for the most part)
+      1,000 violations from the fifth     lie between a net that it routes
+      iteration on.                       again and a net that keeps its wires
+                                          and has no guides, which the router
+                                          does not move. The neighbours of the
+                                          changed cells must be routed again
+                                          too. Open.
 F16   The stock repair after global       A sizing pass over every failing      040
       routing works on the worst tenth    endpoint after the stage's
       of the failing endpoints and left   incremental route: -0.882 ns on 13

@@ -602,7 +602,12 @@ took setup from -1.418 ns on 268 endpoints to -0.032 ns on 2 by sizing, met
 hold, and took shift hold from -0.262 ns on 392 endpoints to -0.027 ns on 1,
 with 1,112 cells added. Its route of the 5,497 changed nets fell from 26,344
 violations after the first iteration to 1,012 after the eleventh, about 10
-minutes an iteration, and was stopped (run record 039).
+minutes an iteration, and was stopped (run record 039). A repeat of the
+same ECO cut to four iterations left 1,358 violations, 1,204 of them shorts
+(1,067 on Metal2), and 1,274 of the 1,358 lie between a net that the ECO
+routes again and one that keeps its wires. The ECO takes the guides from
+every net that keeps its wires, so the router cannot move those nets, and
+the neighbours of the changed cells have to be routed again with them.
 
 Global routing repairs slew, load, setup and hold on the routes' parasitics,
 with wire values per layer that are fitted to an extracted routed layout

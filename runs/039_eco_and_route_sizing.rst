@@ -94,6 +94,26 @@ stood at about 80 violations with 88 cells added. The ECO's repair therefore
 closes setup and shift hold on the routed layout, and its route of the
 changes does not end.
 
+The same ECO was run again with its route cut to four iterations, which
+repeated the counts above (26,344, 2,994, 2,586, 1,358) and wrote the
+router's report. Each violation names its two nets, and each net was looked
+up in the database that the ECO handed to the router:
+
+======================================  ==========
+Violation                               Count
+======================================  ==========
+Short, routed again and kept            1,168
+Metal spacing, routed again and kept    106
+Metal spacing, one net routed again     45
+Short, both routed again                36
+Metal spacing, both routed again        3
+======================================  ==========
+
+1,067 of the shorts are on Metal2. A net that keeps its wires loses its
+guides in the ECO, so that the router leaves it alone, and the router then
+cannot move it out of the way of a changed net. The neighbours of the changed
+cells therefore have to be routed again with them, with their guides kept.
+
 3 Sizing at global routing (run 040)
 ====================================
 
@@ -134,6 +154,6 @@ the trial on run 037's routes was made.
 =========
 
 No layout of run 039 or run 040 was routed to the end, extracted or signed
-off. The ECO's route was stopped, and the kinds of its remaining violations
-were not read in this run. The sizing pass after the stock route has not
-yet run inside a stage.
+off. The ECO's route was stopped, and no change to its choice of nets was
+tried. The sizing pass after the stock route has not yet run to the end of a
+stage.

@@ -99,7 +99,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 - Hold: -0.028 ns on 2 endpoints in func and -0.263 ns on 366 in scan shift at the fast corner; the ECO's repair
   reads +0.051 ns and -0.027 ns on 1.
 - The ECO's route does not end: about 1,000 violations stayed after eleven iterations when 1,112 cells were added
-  (run 039), and `make signoff` therefore signs off the routing stage's layout.
+  (run 039), and `make signoff` therefore signs off the routing stage's layout. 94% of them lie between a net that
+  the ECO routes again and one that keeps its wires and, without guides, cannot be moved (design review, F15).
 - Shift removal at group 1's port capture synchroniser: -0.146 ns at the fast corner at sign-off.
 - Slew and load: 7 and 31 pins over the Liberty limits in run 037.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
