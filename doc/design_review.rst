@@ -387,21 +387,24 @@ F14   The flow's estimates used the       Wire values per layer fitted to the   
       and extracted, and clk_core's       on 1,949), with its global route at
       registers 1.906 to 2.328 ns         -1.163 ns and core spread 0.544 ns
       against 2.260 to 2.957 ns.          as estimated. Fixed.
-F15   The ECO's route does not end:       None yet. After four iterations,      039
-      after 1,112 cells were added on     1,274 of its 1,358 violations
-      run 037's routes it stood at about  (Metal2 shorts for the most part)
-      1,000 violations from the fifth     lie between a net that it routes
-      iteration on.                       again and a net that keeps its wires
-                                          and has no guides, which the router
-                                          does not move. The neighbours of the
-                                          changed cells must be routed again
-                                          too. Open.
-F16   The stock repair after global       A sizing pass over every failing      040
+F15   The ECO's route does not end:       After four iterations, 1,274 of its   039
+      after 1,112 cells were added on     1,358 violations lie between a net
+      run 037's routes it stood at about  that it routes again and a net that
+      1,000 violations from the fifth     keeps its wires and has no guides,
+      iteration on.                       which the router does not move. A
+                                          second round that gave those 586
+                                          neighbours the routing stage's
+                                          guides and routed them again reached
+                                          146 in four iterations (script
+                                          outside the flow). Open until the
+                                          ECO does it.
+F16   The stock repair after global       A sizing pass over every failing      040, 041
       routing works on the worst tenth    endpoint after the stage's
-      of the failing endpoints and left   incremental route: -0.882 ns on 13
-      size-1 buffers on 0.2 pF on run     endpoints on run 037's global routes
-      037's worst path.                   (stage: -1.163 ns on 571). Inside
-                                          the stock repair it sized unrouted
-                                          nets (-1.636 ns, run 040). Not yet
-                                          in a release.
+      of the failing endpoints and left   incremental route. Run 041's stage:
+      size-1 buffers on 0.2 pF on run     -0.883 ns on 38 endpoints (TNS -4.6
+      037's worst path.                   ns) against run 037's -1.163 ns on
+                                          571, no overflow. Inside the stock
+                                          repair it had sized unrouted nets
+                                          (-1.636 ns, run 040). Open until
+                                          routed.
 ====  ==================================  ====================================  ================

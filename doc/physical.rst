@@ -607,7 +607,11 @@ same ECO cut to four iterations left 1,358 violations, 1,204 of them shorts
 (1,067 on Metal2), and 1,274 of the 1,358 lie between a net that the ECO
 routes again and one that keeps its wires. The ECO takes the guides from
 every net that keeps its wires, so the router cannot move those nets, and
-the neighbours of the changed cells have to be routed again with them.
+the neighbours of the changed cells have to be routed again with them. A
+second round, in a script of its own, gave the 586 kept nets of the report
+the routing stage's guides and routed them again with the 555 changed nets
+of the report, every other net keeping its wires: four iterations took the
+count from 1,358 to 146 (10,412, 835, 624, 146).
 
 Global routing repairs slew, load, setup and hold on the routes' parasitics,
 with wire values per layer that are fitted to an extracted routed layout
@@ -686,7 +690,10 @@ clk_pga        -0.741 ns (149)       +0.105 ns
 clk_pgb        -0.523 ns (160)       -0.020 ns (2)
 =============  ====================  ====================
 
-The pass took 10 minutes and resized 812 cells. Placed inside the stock
+The pass took 10 minutes and resized 812 cells. Inside the global-route
+stage (run 041, commit 1763d28) it ended at -0.883 ns on 38 endpoints (TNS
+-4.6 ns), clk_pga +0.102 ns, clk_pgb -0.020 ns on 2 and hold +0.050 ns, with
+no overflow. Placed inside the stock
 repair, ahead of its incremental route, it sized nets that had no route yet,
 and the stage ended at -1.636 ns on 148 endpoints (run 040). A slew target of 0.7 ns for the repairs from the
 tree stage on (run 038, in place of the kit's 2.5 ns) was tried against the

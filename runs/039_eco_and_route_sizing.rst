@@ -2,9 +2,9 @@
 .. 039_eco_and_route_sizing.rst  Run 037 signed off, ECO and sizing trials
 .. ============================================================================
 
-===========================================================
-Runs 037, 039 and 040: sign-off, ECO on the routes, sizing
-===========================================================
+==============================================================
+Runs 037 and 039 to 041: sign-off, ECO on the routes, sizing
+==============================================================
 
 1 Run 037 to sign-off
 =====================
@@ -114,6 +114,22 @@ guides in the ECO, so that the router leaves it alone, and the router then
 cannot move it out of the way of a changed net. The neighbours of the changed
 cells therefore have to be routed again with them, with their guides kept.
 
+A second round was tried on that routed database as a script of its own.
+The 586 nets of the report that had kept their wires were given the routing
+stage's guides for them (``route.guide`` of run 037), and their wires and
+those of the 555 nets of the report that the ECO had routed again were
+removed. Every other net kept its wires without guides. Four iterations of
+the router then gave:
+
+.. code-block:: text
+
+   10412  835  624  146
+
+The 146 left are 127 shorts and 19 spacing violations, 105 of the shorts on
+Metal4 and Metal5. The round therefore takes the ECO's route from a plateau
+of about 1,000 to 146 in four iterations, and the ECO's own script does not
+yet do it.
+
 3 Sizing at global routing (run 040)
 ====================================
 
@@ -148,12 +164,30 @@ nets show it on the worst paths of the stage: a size-1 buffer
 o21ai_1 (_235632_) on 0.170 pF at 3.5 ns into reader 1's read_bank[1], a
 cell that has no larger size. The pass is therefore moved after that route
 (``flow/scripts/route_sizing.tcl``, the hook after global routing), where
-the trial on run 037's routes was made.
+the trial on run 037's routes was made. Read again after its own
+incremental route, that trial gave -0.882 ns on 13 endpoints (TNS -2.3 ns).
+
+Run 041 is the global-route stage of commit 1763d28, with the pass in the
+hook, on the same tree database at 4 threads (64 minutes). The pass resized
+796 cells and swapped pins on 178, and hold took one buffer:
+
+==========================  ==================  ==================
+Global-route stage          Run 037             Run 041
+==========================  ==================  ==================
+clk_core                    -1.163 (571)        -0.883 (38)
+clk_core TNS                -126.2              -4.6
+clk_pga                     -0.741 (149)        +0.102
+clk_pgb                     -0.523 (160)        -0.020 (2)
+Hold, fast                  +0.009              +0.050
+Overflow                    0                   0
+==========================  ==================  ==================
+
+Its detailed route was started from the saved global-route database.
 
 4 Not run
 =========
 
-No layout of run 039 or run 040 was routed to the end, extracted or signed
-off. The ECO's route was stopped, and no change to its choice of nets was
-tried. The sizing pass after the stock route has not yet run to the end of a
-stage.
+No layout of runs 039 to 041 was routed to the end, extracted or signed
+off. The ECO's route was stopped, its second round was a separate script
+that stopped after four iterations, and run 041's layout has not yet been
+routed in detail.

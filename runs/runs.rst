@@ -57,6 +57,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 038  b607006     GRT        -0.985  -221.4       +0.048     460       not routed  n/a   84,895 (21,230)
 039  07a64ba     ECO, cut   -1.418  -63.0        -0.022     0         cut         n/a   84,895 (21,230)
 040  none        GRT        -1.636  -36.4        +0.050     0         not routed  n/a   84,895 (21,230)
+041  1763d28     GRT        -0.883  -4.6         +0.050     0         not routed  n/a   84,895 (21,230)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -114,4 +115,6 @@ with a slew target of 0.7 ns from the same placement, whose figures are those of
 slew target was dropped. Runs 039 and 040 are in record 039. Run 039 is the ECO on run 037's routed database before
 antenna repair, whose figures are those of its extraction before the repair; its route was stopped in its eleventh
 iteration at 1,012 violations. Run 040 is the global-route stage on run 037's tree database with a sizing pass inside
-the stock repair, whose figures are those of the stage.
+the stock repair, whose figures are those of the stage. Run 041, in the same record, is the global-route stage of
+commit 1763d28, with the sizing pass after the stage's incremental route, on the same tree database, whose figures
+are those of the stage; its detailed route was started after it.

@@ -26,9 +26,11 @@ took setup from -2.057 ns on 1,949 endpoints to -1.481 ns on 264 and left no ant
 
 The ECO's repair on run 037's extracted routes (run 039) read -0.032 ns of setup on 2 endpoints by sizing alone and
 -0.027 ns of shift hold on 1, so the remaining misses are within its reach. Its route of the 5,497 changed nets stood
-at about 1,000 violations after eleven iterations and was stopped (run record 039). A sizing pass over every failing
-endpoint after global routing (run 040 and the trial after it) takes run 037's global routes from -1.163 ns on 571
-endpoints to -0.882 ns on 13, so that the ECO has less to change. The slew target of run 038 was dropped, since its
+at about 1,000 violations after eleven iterations and was stopped (run record 039). A second round that routes the neighbours in the violations again,
+with the routing stage's guides, took them from 1,358 to 146 in four iterations, but is not yet part of the ECO.
+A sizing pass over every failing endpoint after global routing (run 041) ends that stage of run 037's tree database
+at -0.883 ns on 38 endpoints (TNS -4.6 ns) with no overflow, where run 037's ended at -1.163 ns on 571, so that the
+ECO has less to change. Its detailed route was started. The slew target of run 038 was dropped, since its
 global route overflowed and took nearly three times as long.
 
 The function figures come from the clean CI dry run of commit 1ad0109 (rc 0, 33 min 23 s beside two flow runs), and
@@ -95,12 +97,14 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 - Setup at the slow corner: -1.481 ns on 264 endpoints in run 037. The worst paths run from writer 1's event decode
   and from the free maps' pending slots into the queue table and the other free maps, through size-1 buffers on
   0.2 pF and an o21ai_1 on a long net (design review, F12 and F14). The ECO's sizing reads -0.032 ns on the routes,
-  and the sizing pass after global routing is in the flow but has not yet run inside a release.
+  and the sizing pass after global routing reads -0.883 ns on 38 endpoints at that stage (run 041), which has not
+  yet been routed or signed off.
 - Hold: -0.028 ns on 2 endpoints in func and -0.263 ns on 366 in scan shift at the fast corner; the ECO's repair
   reads +0.051 ns and -0.027 ns on 1.
 - The ECO's route does not end: about 1,000 violations stayed after eleven iterations when 1,112 cells were added
   (run 039), and `make signoff` therefore signs off the routing stage's layout. 94% of them lie between a net that
-  the ECO routes again and one that keeps its wires and, without guides, cannot be moved (design review, F15).
+  the ECO routes again and one that keeps its wires and, without guides, cannot be moved (design review, F15). A
+  second round with those neighbours routed again reached 146 in four iterations, in a script outside the flow.
 - Shift removal at group 1's port capture synchroniser: -0.146 ns at the fast corner at sign-off.
 - Slew and load: 7 and 31 pins over the Liberty limits in run 037.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
@@ -111,8 +115,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
   draw's five survivors have no better test yet.
 - The bench's twelve runs took 40 s together under a machine load of 11, at the command's limit of 40 s.
 - Release 1.0 is not made, since no release run has signed off.
-- CI took 33 min 23 s for commit 1ad0109 beside two flow runs, against an aim of 20 minutes; the mutants take most
-  of it (32 minutes).
+- CI took 33 min 23 s for commit 1ad0109 and 33 min 0 s for commit 8a6b6f5 (rc 0, mutants 26 of 30 again), each beside
+  flow runs, against an aim of 20 minutes; the mutants take most of it (32 minutes).
 
 ## Use
 
