@@ -392,12 +392,13 @@ F15   The ECO's route does not end:       After four iterations, 1,274 of its   
       run 037's routes it stood at about  that it routes again and a net that
       1,000 violations from the fifth     keeps its wires and has no guides,
       iteration on.                       which the router does not move. A
-                                          second round that gave those 586
-                                          neighbours the routing stage's
-                                          guides and routed them again reached
-                                          146 in four iterations (script
-                                          outside the flow). Open until the
-                                          ECO does it.
+                                          round that gave those 586 neighbours
+                                          the routing stage's guides and
+                                          routed them again reached 146 in
+                                          four iterations. The ECO now runs up
+                                          to two such rounds after a first
+                                          route of four iterations. Open until
+                                          the ECO is run with them.
 F16   The stock repair after global       A sizing pass over every failing      040, 041
       routing works on the worst tenth    endpoint after the stage's
       of the failing endpoints and left   incremental route. Run 041's stage:

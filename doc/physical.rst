@@ -611,7 +611,13 @@ the neighbours of the changed cells have to be routed again with them. A
 second round, in a script of its own, gave the 586 kept nets of the report
 the routing stage's guides and routed them again with the 555 changed nets
 of the report, every other net keeping its wires: four iterations took the
-count from 1,358 to 146 (10,412, 835, 624, 146).
+count from 1,358 to 146 (10,412, 835, 624, 146). The ECO now cuts its first
+route to four iterations (``ECO_FIRST_ROUTE_ITERATION``) and then runs up
+to two such rounds (``ECO_NEIGHBOUR_ROUNDS``) with the guides of the routing
+stage's ``route.guide``, each with the stage's bound on iterations. Its
+choice of nets was checked on run 039's routed database (1,141 nets, 586 of
+them given guides, as in the separate round), and the ECO stage has not yet
+been run with it.
 
 Global routing repairs slew, load, setup and hold on the routes' parasitics,
 with wire values per layer that are fitted to an extracted routed layout

@@ -127,8 +127,11 @@ the router then gave:
 
 The 146 left are 127 shorts and 19 spacing violations, 105 of the shorts on
 Metal4 and Metal5. The round therefore takes the ECO's route from a plateau
-of about 1,000 to 146 in four iterations, and the ECO's own script does not
-yet do it.
+of about 1,000 to 146 in four iterations. The ECO's script now cuts its first
+route to four iterations and runs up to two such rounds after it. On run
+039's routed database its choice of nets equals the separate round's (1,141
+nets, 586 of them given the stage's guides), and the ECO stage has not yet
+been run with it.
 
 3 Sizing at global routing (run 040)
 ====================================

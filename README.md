@@ -27,7 +27,8 @@ took setup from -2.057 ns on 1,949 endpoints to -1.481 ns on 264 and left no ant
 The ECO's repair on run 037's extracted routes (run 039) read -0.032 ns of setup on 2 endpoints by sizing alone and
 -0.027 ns of shift hold on 1, so the remaining misses are within its reach. Its route of the 5,497 changed nets stood
 at about 1,000 violations after eleven iterations and was stopped (run record 039). A second round that routes the neighbours in the violations again,
-with the routing stage's guides, took them from 1,358 to 146 in four iterations, but is not yet part of the ECO.
+with the routing stage's guides, took them from 1,358 to 146 in four iterations. The ECO now runs such rounds after a
+first route of four iterations, and has not yet been run with them.
 A sizing pass over every failing endpoint after global routing (run 041) ends that stage of run 037's tree database
 at -0.883 ns on 38 endpoints (TNS -4.6 ns) with no overflow, where run 037's ended at -1.163 ns on 571, so that the
 ECO has less to change. Its detailed route was started. The slew target of run 038 was dropped, since its
@@ -104,7 +105,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 - The ECO's route does not end: about 1,000 violations stayed after eleven iterations when 1,112 cells were added
   (run 039), and `make signoff` therefore signs off the routing stage's layout. 94% of them lie between a net that
   the ECO routes again and one that keeps its wires and, without guides, cannot be moved (design review, F15). A
-  second round with those neighbours routed again reached 146 in four iterations, in a script outside the flow.
+  second round with those neighbours routed again reached 146 in four iterations; the ECO now runs up to two such
+  rounds, and has not yet been run with them.
 - Shift removal at group 1's port capture synchroniser: -0.146 ns at the fast corner at sign-off.
 - Slew and load: 7 and 31 pins over the Liberty limits in run 037.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
