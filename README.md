@@ -16,7 +16,7 @@ the north edge and the scheduler the south edge.
 
 The design is **not signed off**. The last whole sign-off is run 037: commit 44688ae from run 036's placement, its
 tree, global-route and detailed-route stages in a clone, the antenna rounds by `make route-resume NUM_CORES=8` and
-then `make signoff NUM_CORES=8 THREADS=8` in the same clone, with the sign-off configuration of main. Its verdict is
+then `make signoff NUM_CORES=8 THREADS=8` in the same clone, with the sign-off configuration of commit 0e5783c. Its verdict is
 SIGNOFF FAIL, and signoff/pending lists its misses. DRC (main rules), LVS, routing, antenna, the gate-level runs (24
 of 24, the stop and restart run among them), equivalence, IR drop and power pass, and the hand-off views were built
 from it and pass their check. Setup (-1.481 ns on 264 endpoints), hold (-0.028 ns on 2 in func, -0.263 ns on 366 in
@@ -26,17 +26,17 @@ took setup from -2.057 ns on 1,949 endpoints to -1.481 ns on 264 and left no ant
 
 The ECO's repair on run 037's extracted routes (run 039) read -0.032 ns of setup on 2 endpoints by sizing alone and
 -0.027 ns of shift hold on 1, so the remaining misses are within its reach. Its route of the 5,497 changed nets stood
-at about 1,000 violations after eleven iterations and was stopped (run record 039). A second round that routes the neighbours in the violations again,
-with the routing stage's guides, took them from 1,358 to 146 in four iterations. The ECO now runs such rounds after a
-first route of four iterations, and has not yet been run with them.
-A sizing pass over every failing endpoint after global routing (run 041) ends that stage of run 037's tree database
+at about 1,000 violations after eleven iterations and was stopped (run record 039). A second round that routes the
+neighbours in the violations again, with the routing stage's guides, took them from 1,358 to 146 in four iterations.
+The ECO now runs such rounds after a first route of four iterations, and has not yet been run with them. A sizing pass over every failing endpoint after global routing (run 041) ends that stage of run 037's tree database
 at -0.883 ns on 38 endpoints (TNS -4.6 ns) with no overflow, where run 037's ended at -1.163 ns on 571, so that the
 ECO has less to change. Its detailed route was started. The slew target of run 038 was dropped, since its
 global route overflowed and took nearly three times as long.
 
-The function figures come from the clean CI dry run of commit 1ad0109 (rc 0, 33 min 23 s beside two flow runs), and
-the layout figures from run 037 (commit 44688ae, sign-off configuration of commit 0e5783c). The commits after 1ad0109
-change documents and the tree-stage and global-route settings and scripts, which CI does not run.
+The function figures come from the clean CI dry run of commit 1ad0109 (rc 0, 33 min 23 s beside two flow runs; the
+dry run of commit 8a6b6f5 gave the same), and the layout figures from run 037 (commit 44688ae, sign-off configuration
+of commit 0e5783c). The commits after 8a6b6f5 change documents and the ECO's script and settings, which CI does not
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
