@@ -198,18 +198,17 @@ proc route_neighbours {report} {
   if {$violations == 0} {
     return 0
   }
+
+  # The report escapes brackets that the database keeps in some names and
+  # not in others
   set plain [dict create]
   dict for {name _} $names {
-    dict set plain [string map {\\ {}} $name] 1
+    dict set plain [string map {\\ {}} $name] $name
   }
   set guides [stage_guides $::env(ECO_GUIDES) $plain]
   set routed [dict create]
   set given 0
-
-  # The report escapes brackets that the database keeps in some names and
-  # not in others
-  dict for {name _} $names {
-    set key [string map {\\ {}} $name]
+  dict for {key name} $plain {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       set net [$block findNet $key]

@@ -103,4 +103,3 @@ set_scaled_layer_rc
 # (-2.498 against -2.112 ns), so the margin is smaller than the 0.3 ns that
 # the kit's values needed.
 set ::env(SETUP_SLACK_MARGIN) 0.1
-

@@ -10,8 +10,8 @@
 # to -0.882 ns on 13 (TNS -2.3 ns) in 10 minutes, read again after its
 # incremental route. It runs after the stock repair's own incremental
 # route: run inside that repair, it sized nets that had no route yet, and
-# the stage then read -1.636 ns (run 040).
-estimate_parasitics -global_routing
+# the stage then read -1.636 ns (run 040). The stage has estimated its
+# routes just before this hook.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
