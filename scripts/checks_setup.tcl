@@ -46,15 +46,26 @@ proc require_value {variable choices} {
 # ----------------------------------------------------------------------------
 
 # One corner only, because a session with several corners mixes them in
-# generated and propagated clock latencies.
+# generated and propagated clock latencies. The parasitics come before the
+# constraints: the port budgets count from the register clock pin at the
+# mean arrival, which the SDC picks as it is read, and with no wires loaded
+# it picked one whose arrival lay 0.17 ns off on run 037 (shift removal at
+# group 1's port capture synchroniser read +0.026 ns, and -0.147 ns with
+# the parasitics first, as sign-off reads it).
 proc open_timing {corner} {
-  open_design $corner
+  open_netlist $corner
   read_parasitics
+  read_constraints
 }
 
 proc open_design {corner} {
+  open_netlist $corner
+  read_constraints
+}
+
+proc open_netlist {corner} {
   set odb [require_file CHECK_ODB]
-  set sdc [require_file CHECK_SDC]
+  require_file CHECK_SDC
   if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne "placement"} {
     require_file CHECK_PARASITICS
   }
@@ -68,10 +79,12 @@ proc open_design {corner} {
   foreach master [list $::bank_master $::link_master] {
     read_liberty $srams/${master}_$sram_corner.lib
   }
+}
 
+proc read_constraints {} {
   # Port budgets count from the built tree
   set ::clock_tree_built 1
-  read_sdc $sdc
+  read_sdc $::env(CHECK_SDC)
   set_propagated_clock [all_clocks]
 }
 

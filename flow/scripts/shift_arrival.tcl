@@ -22,15 +22,23 @@ foreach master [list $::bank_master $::link_master] {
 }
 read_db $::env(SHIFT_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/kahayan_sbm_shift.sdc
-set_propagated_clock [all_clocks]
+# The port budgets count from the register clock pin at the mean arrival,
+# which the SDC picks as it is read, so the hold task reads it after the
+# parasitics, as sign-off does (with the SDC first, shift removal at group
+# 1's port capture synchroniser read +0.026 ns on run 037, and -0.147 ns
+# in sign-off).
+proc read_shift_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/constraints/kahayan_sbm_shift.sdc
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Clock arrival per domain
 # ----------------------------------------------------------------------------
 
 if {$task eq "arrival"} {
+  read_shift_constraints
   set_scaled_layer_rc $corner
   estimate_parasitics -placement
 
@@ -65,6 +73,7 @@ if {$::env(SHIFT_PARASITICS) eq "placement"} {
 } else {
   read_spef -corner $corner "[file rootname $::env(SHIFT_PARASITICS)]_$corner.spef"
 }
+read_shift_constraints
 
 proc hold_line {corner stage} {
   lassign [slack_summary [endpoint_slacks -path_delay min]] worst total failing
