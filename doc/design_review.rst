@@ -408,4 +408,15 @@ F16   The stock repair after global       A sizing pass over every failing      
                                           repair it had sized unrouted nets
                                           (-1.636 ns, run 040). Open until
                                           routed.
+F17   The own reset check read +0.026 ns  The port budgets count from the       037, 042
+      of shift removal at group 1's port  register clock pin at the mean
+      capture synchroniser of run 037,    arrival, which the SDC picks as it
+      where sign-off reads -0.146 ns.     is read; the check and the flow's
+                                          shift hold sessions read the SDC
+                                          before the parasitics, so the pin
+                                          came from arrivals without wires.
+                                          Both now read the parasitics first:
+                                          the check reads -0.156 ns on run
+                                          037, and -0.146 ns with sign-off's
+                                          extraction. Open until repaired.
 ====  ==================================  ====================================  ================

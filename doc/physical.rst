@@ -440,7 +440,8 @@ buffer. scan_en and scan_mode get the same tree as the core reset, from their
 port buffers. Left to the design repair, scan_mode ran as one TopMetal1 net of
 4 mm to 16 gates with an antenna ratio of 8,296 in run 027. The recovery and
 removal slack on every asynchronous reset pin of the last layout taken
-through sign-off (own check reset-timing of run 037) is listed below per
+through sign-off (own check reset-timing of commit fe93be0 on run 037's
+layout) is listed below per
 domain, mode and reset source. In shift mode every domain runs on clk_scan,
 and the reset pins follow the reset ports through the bypassed
 synchronizers, so the shift rows count the pins of each reset port (rst_core_n
@@ -457,15 +458,21 @@ clk_pga     func    group 0 u_port_rst    13          +5.152 ns        +0.500 ns
 clk_pgb     func    group 1 u_core_rst    2,038       +4.805 ns        +0.817 ns
 clk_pgb     func    group 1 u_group_rst   2,087       +4.569 ns        +0.447 ns
 clk_pgb     func    group 1 u_port_rst    13          +6.081 ns        +0.331 ns
-clk_scan    shift   rst_core_n            11,934      +22.560 ns       +0.308 ns
-clk_scan    shift   rst_pga_n             2,108       +24.469 ns       +0.085 ns
-clk_scan    shift   rst_pgb_n             2,106       +24.949 ns       +0.026 ns
+clk_scan    shift   rst_core_n            11,934      +22.546 ns       +0.126 ns
+clk_scan    shift   rst_pga_n             2,108       +24.455 ns       -0.097 ns
+clk_scan    shift   rst_pgb_n             2,106       +24.935 ns       -0.156 ns
 ==========  ======  ====================  ==========  ===============  ==============
 
-Sign-off reads the same layout at -0.146 ns of shift removal at the fast
-corner (-0.066 ns at the typical one) on 4 pins of group 1's port capture
-synchroniser, which the own check reads at +0.026 ns, so shift removal stays
-open. Run 027 had missed shift removal by up to 0.051 ns in the own check.
+Shift removal misses at the fast corner at both groups' port capture
+synchronisers, so it stays open. Sign-off reads -0.146 ns (group 1) and
+-0.092 ns (group 0) on the same 4 pins with its own extraction. The port
+budgets of both modes count from the register clock pin at the mean clock
+arrival, which the SDC picks as it is read. The own check and the flow's
+shift hold sessions read the SDC before the parasitics, so the pin was
+picked from arrivals without wires, and its arrival with wires lay 0.17 ns
+off: the own check read +0.026 ns, and the shift repair saw no removal miss.
+Both now read the parasitics first (design review, F17). Run 027 had missed
+shift removal by up to 0.051 ns in the own check.
 
 The raw reset pins are bounded to 8.0 ns and have no hold relation to any
 clock.

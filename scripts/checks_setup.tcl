@@ -50,7 +50,7 @@ proc require_value {variable choices} {
 # constraints: the port budgets count from the register clock pin at the
 # mean arrival, which the SDC picks as it is read, and with no wires loaded
 # it picked one whose arrival lay 0.17 ns off on run 037 (shift removal at
-# group 1's port capture synchroniser read +0.026 ns, and -0.147 ns with
+# group 1's port capture synchroniser read +0.026 ns, and -0.146 ns with
 # the parasitics first, as sign-off reads it).
 proc open_timing {corner} {
   open_netlist $corner

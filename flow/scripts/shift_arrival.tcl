@@ -25,7 +25,7 @@ read_db $::env(SHIFT_ODB)
 # The port budgets count from the register clock pin at the mean arrival,
 # which the SDC picks as it is read, so the hold task reads it after the
 # parasitics, as sign-off does (with the SDC first, shift removal at group
-# 1's port capture synchroniser read +0.026 ns on run 037, and -0.147 ns
+# 1's port capture synchroniser read +0.026 ns on run 037, and -0.146 ns
 # in sign-off).
 proc read_shift_constraints {} {
   set ::clock_tree_built 1

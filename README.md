@@ -67,12 +67,12 @@ run.
 | Power, typical corner | none | 100.91 mW | sign-off, run 037 |
 | Final netlist against the RTL, gate-level bench | equal, all pass | equivalence passes; 24 of 24 gate-level runs pass | sign-off, run 037 |
 | Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.215 to 2.760 ns, skew 0.544 ns at the slow corner; clk_pga 1.815 to 2.046 ns, skew 0.230 ns; clk_pgb 1.770 to 2.062 ns, skew 0.292 ns; in shift every clock is over its insertion limit at the slow corner (open) | own check clock-tree, run 037 |
-| Recovery, removal | met | met in both modes by the own check; sign-off reads shift removal -0.146 ns at the fast corner on 4 pins of rst_pgb_n's port capture synchroniser (open) | own check reset-timing and sign-off, run 037 |
+| Recovery, removal | met | met in func; shift removal -0.156 ns at the fast corner at rst_pgb_n's port capture synchroniser and -0.097 ns at rst_pga_n's (own check), -0.146 and -0.092 ns on 4 pins (sign-off) (open) | own check reset-timing of commit fe93be0 and sign-off, run 037 |
 | Hand-off views | built and checked from the signed-off layout | built from run 037's layout, which is not signed off; the check passes, and fails as it must on the spoiled views | `make signoff`, run 037 |
 
 The recovery (slow corner) and removal (fast corner) slack on every asynchronous reset pin is listed below per
-domain, mode and reset source, from the own check reset-timing of run 037. A pin can be reached from more than one
-source.
+domain, mode and reset source, from the own check reset-timing of commit fe93be0 on run 037's layout. A pin can be
+reached from more than one source.
 
 | Domain | Mode | Reset source | Reset pins | Recovery, slow | Removal, fast |
 |---|---|---|---|---|---|
@@ -83,12 +83,14 @@ source.
 | clk_pgb | func | group 1 u_core_rst | 2,038 | +4.805 ns | +0.817 ns |
 | clk_pgb | func | group 1 u_group_rst | 2,087 | +4.569 ns | +0.447 ns |
 | clk_pgb | func | group 1 u_port_rst | 13 | +6.081 ns | +0.331 ns |
-| clk_scan | shift | rst_core_n | 11,934 | +22.560 ns | +0.308 ns |
-| clk_scan | shift | rst_pga_n | 2,108 | +24.469 ns | +0.085 ns |
-| clk_scan | shift | rst_pgb_n | 2,106 | +24.949 ns | +0.026 ns |
+| clk_scan | shift | rst_core_n | 11,934 | +22.546 ns | +0.126 ns |
+| clk_scan | shift | rst_pga_n | 2,108 | +24.455 ns | -0.097 ns |
+| clk_scan | shift | rst_pgb_n | 2,106 | +24.935 ns | -0.156 ns |
 
-Sign-off times the same layout at -0.146 ns (fast) and -0.066 ns (typical) of shift removal at group 1's port capture
-stage, where the own check reads +0.026 ns, so the criterion stays open.
+Shift removal at the fast corner misses at both groups' port capture synchronisers, so the criterion stays open.
+Sign-off reads -0.146 ns (group 1) and -0.092 ns (group 0) on the same pins with its own extraction. The own check read
++0.026 ns before commit fe93be0, since it read the SDC before the parasitics and the port budgets then counted from a
+clock pin picked without wires (design review, F17).
 
 The throughput figures exceed 2.0 because the saturate mix holds 65-byte frames, whose 1-byte last cells take
 less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and two readers.
@@ -107,7 +109,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
   the ECO routes again and one that keeps its wires and, without guides, cannot be moved (design review, F15). A
   second round with those neighbours routed again reached 146 in four iterations; the ECO now runs up to two such
   rounds, and has not yet been run with them.
-- Shift removal at group 1's port capture synchroniser: -0.146 ns at the fast corner at sign-off.
+- Shift removal at both groups' port capture synchronisers: -0.146 ns and -0.092 ns at the fast corner at sign-off,
+  which the flow's shift repair did not see until it read the SDC after the parasitics (design review, F17).
 - Slew and load: 7 and 31 pins over the Liberty limits in run 037.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
 - Nets that cross SRAM row N still detour: 226 of 1,075 run more than 100 um beyond their pins on run 035's global
