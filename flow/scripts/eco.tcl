@@ -242,12 +242,22 @@ proc route_neighbours {report} {
   return $violations
 }
 
+# Saved for trials of the route alone
+write_db $::env(ECO_RESULTS)/eco_placed.odb
+
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
   -droute_end_iter $::env(ECO_FIRST_ROUTE_ITERATION) -verbose 1
+
+# A round that leaves as many violations as it found is not repeated: on run
+# 037's routes the first round gave back the same report (run 042).
+set last -1
 for {set round 1} {$round <= $::env(ECO_NEIGHBOUR_ROUNDS)} {incr round} {
-  if {[route_neighbours $::env(ECO_REPORTS)/eco_route_drc.rpt] == 0} {
+  set violations [lindex [report_nets $::env(ECO_REPORTS)/eco_route_drc.rpt] 0]
+  if {$violations == 0 || $violations == $last} {
     break
   }
+  set last $violations
+  route_neighbours $::env(ECO_REPORTS)/eco_route_drc.rpt
   detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 }
