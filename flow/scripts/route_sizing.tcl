@@ -1,5 +1,5 @@
 # ============================================================================
-# route_sizing.tcl  Setup sizing on the stage's global routes
+# route_sizing.tcl  Setup sizing and shift hold on the global routes
 # ============================================================================
 
 # The stock repair works on the worst tenth of the failing endpoints
@@ -10,15 +10,34 @@
 # to -0.882 ns on 13 (TNS -2.3 ns) in 10 minutes, read again after its
 # incremental route. It runs after the stock repair's own incremental
 # route: run inside that repair, it sized nets that had no route yet, and
-# the stage then read -1.636 ns (run 040). The stage has estimated its
-# routes just before this hook.
+# the stage then read -1.636 ns (run 040). The incremental route starts
+# first, so that the nets of resized cells and of hold buffers are routed
+# again.
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
 
+# ----------------------------------------------------------------------------
+# Hold repair in scan shift
+# ----------------------------------------------------------------------------
+
+# The sizing speeds up paths that only the functional constraints check
+# here, and run 037 signed off at -0.263 ns of shift hold on 366 endpoints
+# after a tree stage that had met it. The child sessions of the tree stage
+# repeat the repair on the global routes, from a SPEF of each corner.
+set shift_spef $::env(RESULTS_DIR)/shift_routes.spef
+estimate_parasitics -global_routing -spef_file $shift_spef
+set cells_before [cell_masters]
+global_route -start_incremental
+repair_shift_hold $::env(RESULTS_DIR) $shift_spef $::env(HOLD_SLACK_MARGIN)
+place_changed_cells $cells_before
+global_route -end_incremental
+foreach corner {slow fast} {
+  file delete [file rootname $shift_spef]_$corner.spef
+}
+
+estimate_parasitics -global_routing
 source $::env(FLOW_SCRIPTS)/report_clock.tcl
