@@ -605,6 +605,16 @@ request and the registered dequeue. The latency run measures 28.52 core
 cycles, because random clock phases seldom meet the worst phase of both
 synchronizers.
 
+The part of the path after the dequeue does not depend on the ingress
+synchronizer. A dequeue accepted at the end of c5 reaches the egress FIFO at
+the end of c12, 7 core cycles later, and the first beat is sampled by the MAC
+row at most 5 group cycles after that. When the head cell of the frame is
+still the tail of its queue at the lookup, the read is picked in the lookup
+cycle (section 4.5), and the first beat of an uncontended frame is taken at
+most 7 core cycles and 5 group cycles (100.9 ns at nominal clocks) after the
+edge at which its dequeue is accepted. This bound holds at every clock phase,
+so the latency run checks it for every frame.
+
 5.2 Throughput
 ~~~~~~~~~~~~~~
 
@@ -981,8 +991,9 @@ saturate        group clocks at 4.0 ns, buffer prefilled, many queues, full-cell
                 next cycle
 latency         idle block, random clock phases, express cells under the
                 cell-burst rule, prints FIGURE express_latency_cycles for the
-                worst frame (goal at most 30); the same run then goes on to
-                latency_spaced
+                worst frame (goal at most 30) and checks the bound from the
+                dequeue to the first beat for every frame; the same run then
+                goes on to latency_spaced
 latency_spaced  as latency, with one beat every four group cycles, as a 1 Gb/s
                 port delivers outside the rule, prints FIGURE
                 spaced_express_latency_cycles
@@ -1008,7 +1019,8 @@ limits          port limits and a full buffer, with a slow cut-through frame
 config          every register, EXPRESS_MASK change mid-frame, group A disabled
                 mid-frame in both directions, then mask_swap and mask_room: a
                 mask write while a dequeue waits in one context's slot, with
-                tready low or the preemptable room low
+                tready low (on port 0 and on port 1) or the preemptable room
+                low
 errors          err, first beats on open contexts, stray beats, aborts while the
                 reader waits, aborts with a stored frame behind, a frame opened
                 behind an aborted tail, a queue holding one frame

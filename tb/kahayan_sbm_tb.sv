@@ -337,6 +337,8 @@ module kahayan_sbm_tb;
   longint      frames_aborted   = 0;
   real         latency_max      = 0.0;
   bit          latency_on       = 1'b0;
+  bit          dequeue_bound_on = 1'b0;
+  real         dequeue_wait_max = 0.0;
   longint      idle_edges[2]    = '{0, 0};
   longint      stall_edges[2]   = '{0, 0};
   longint      taken_edges[2]   = '{0, 0};
@@ -786,6 +788,13 @@ module kahayan_sbm_tb;
       if (latency_on) begin
         real cycles = (mon_first[e] - hit.t_first_in) / core_ns;
         if (cycles > latency_max) latency_max = cycles;
+      end
+      if (dequeue_bound_on) begin
+        real wait_ns = mon_first[e] - mon_dequeued[e];
+        if (wait_ns > dequeue_wait_max) dequeue_wait_max = wait_ns;
+        if (wait_ns > dequeue_bound_ns(g) + 0.01)
+          fail($sformatf("%s took its first beat out %0.2f ns after its dequeue, bound %0.2f ns (7 core and 5 group cycles)",
+                         hit.describe(), wait_ns, dequeue_bound_ns(g)));
       end
       // A frame closed early by a reset or a disable is freed some time later,
       // and its reader context may still be freeing its cells.
@@ -1958,13 +1967,22 @@ module kahayan_sbm_tb;
   endtask
 
   // ---------------------------------------------------------------- latency
+  // The dequeue bound holds at every clock phase, so it also catches a
+  // register added behind the dequeue that the random phases of the total
+  // would hide within its margin.
+  function automatic real dequeue_bound_ns(int g);
+    return 7.0 * core_ns + 5.0 * group_ns[g];
+  endfunction
+
   task automatic test_latency();
     sbm_frame f;
     string    figure;
     scheduler(100, 4, 100);
-    latency_max  = 0.0;
-    express_rule = 1;
-    latency_on   = 1;
+    latency_max      = 0.0;
+    dequeue_wait_max = 0.0;
+    express_rule     = 1;
+    latency_on       = 1;
+    dequeue_bound_on = 1;
     for (int i = 0; i < 24; i++) begin
       wait_core(random_range(20, 40));
       repeat (random_range(0, 7)) @(posedge clk_pga);
@@ -1972,10 +1990,12 @@ module kahayan_sbm_tb;
       wait_resolved(f, 20000.0);
       if (f.cut != CUT_YES) fail($sformatf("bench error: %s was not sure to cut through", f.describe()));
     end
-    latency_on   = 0;
-    express_rule = 0;
+    latency_on       = 0;
+    dequeue_bound_on = 0;
+    express_rule     = 0;
     figure = $sformatf("%0.2f", latency_max);
     $display("FIGURE express_latency_cycles %s", figure);
+    $display("dequeue to first beat out: worst %0.2f ns, bound %0.2f ns", dequeue_wait_max, dequeue_bound_ns(0));
     drain(20000.0);
   endtask
 
@@ -2987,39 +3007,48 @@ module kahayan_sbm_tb;
   endtask
 
   // ---------------------------------------------------------------- mask_swap
-  // With tready of group A low, a long frame of queue 2 starts on port 0
-  // preemptable, and the dequeue of queue 3 behind it waits in the pending
-  // slot. Class 3 is then made express and queue 3 dequeued again, into port 0
-  // express, as soon as it is ready. The first frame of queue 3 belongs to the
-  // first dequeue and must leave preemptable, the second express.
+  // With tready of group A low, a long frame of class 2 starts on the
+  // preemptable context of the port, and the dequeue of the class 3 queue
+  // behind it waits in the pending slot. Class 3 is then made express and the
+  // queue dequeued again, into the express context, as soon as it is ready.
+  // The first frame of the queue belongs to the first dequeue and must leave
+  // preemptable, the second express. The case runs on port 0 and on port 1,
+  // because the table keeps the class of each pending slot apart.
   task automatic test_mask_swap();
+    mask_swap_case(0, 1);
+    mask_swap_case(1, 4);
+  endtask
+
+  task automatic mask_swap_case(int port, int number);
+    int       held_queue = 8 * port + 2;
+    int       swap_queue = 8 * port + 3;
     sbm_frame held;
     sbm_frame first;
     sbm_frame second;
     bit       served;
 
-    case_seed(1);
+    case_seed(number);
     traffic_on           = 0;
     sched_on             = 1;
     sched_hold           = '1;
     out_ready_percent[0] = 0;
-    held   = send_new(1, 0, 0, 2, 32 * random_range(8, 12));
-    first  = send_new(1, 0, 0, 3, random_range(33, 96));
-    second = send_new(1, 0, 0, 3, random_range(33, 96));
+    held   = send_new(port + 1, 0, port, 2, 32 * random_range(8, 12));
+    first  = send_new(port + 1, 0, port, 3, random_range(33, 96));
+    second = send_new(port + 1, 0, port, 3, random_range(33, 96));
     while (!second.complete) @(posedge clk_core);
     wait_core(150);
 
-    dequeue_ready(2, 5000.0);
+    dequeue_ready(held_queue, 5000.0);
     wait_core(random_range(5, 20));
-    dequeue_ready(3, 5000.0);
+    dequeue_ready(swap_queue, 5000.0);
     wait_core(random_range(5, 20));
     write_register(16'h0002, 32'h0000_0088);
     wait_core(random_range(10, 80));
-    try_dequeue(3, 200, served);
+    try_dequeue(swap_queue, 200, served);
     wait_core(200);
 
     out_ready_percent[0] = 100;
-    if (!served) dequeue_ready(3, 20000.0);
+    if (!served) dequeue_ready(swap_queue, 20000.0);
     wait_resolved(held, 20000.0);
     wait_resolved(first, 20000.0);
     wait_resolved(second, 20000.0);
