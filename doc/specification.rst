@@ -1019,7 +1019,7 @@ limits          port limits and a full buffer, with a slow cut-through frame
 config          every register, EXPRESS_MASK change mid-frame, group A disabled
                 mid-frame in both directions, then mask_swap and mask_room: a
                 mask write while a dequeue waits in one context's slot, with
-                tready low (on port 0 and on port 1) or the preemptable room
+                tready low (on each port of group A) or the preemptable room
                 low
 errors          err, first beats on open contexts, stray beats, aborts while the
                 reader waits, aborts with a stored frame behind, a frame opened

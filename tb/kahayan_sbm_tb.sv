@@ -3012,11 +3012,11 @@ module kahayan_sbm_tb;
   // behind it waits in the pending slot. Class 3 is then made express and the
   // queue dequeued again, into the express context, as soon as it is ready.
   // The first frame of the queue belongs to the first dequeue and must leave
-  // preemptable, the second express. The case runs on port 0 and on port 1,
+  // preemptable, the second express. The case runs on each port of group A,
   // because the table keeps the class of each pending slot apart.
   task automatic test_mask_swap();
     mask_swap_case(0, 1);
-    mask_swap_case(1, 4);
+    for (int port = 1; port < 4; port++) mask_swap_case(port, 3 + port);
   endtask
 
   task automatic mask_swap_case(int port, int number);
