@@ -326,8 +326,11 @@ leaves out the context that acts in the current cycle and reserves the word
 pipeline, the room in the egress FIFO and the free registers for it. A head
 cell found at the tail of its queue is picked in the cycle of its lookup.
 Link reads are requested from a register as well, and a lookup that misses
-the tail loads its own request when the register is free. Freed cells wait in
-two registers of the reader until the mapper takes them.
+the tail loads its own request when the register is free. Lookups and link
+reads are each given to the waiting contexts of a reader in rotating order,
+from the context after the one served last, so a waiting context is passed
+over by at most 7 others. Freed cells wait in two registers of the reader
+until the mapper takes them.
 
 The reader keeps 4 words of room in the egress FIFO for each cell it starts, so
 a cell is never split by a full FIFO.

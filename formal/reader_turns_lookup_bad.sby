@@ -1,0 +1,20 @@
+# ============================================================================
+# reader_turns_lookup_bad.sby  Lookup pointer moved only while no lookup is wanted
+# ============================================================================
+
+[options]
+mode prove
+depth 12
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top harness sbm_pkg.sv sbm_core_pkg.sv sbm_egress_reader.sv reader_turns_harness.sv
+prep -top harness
+
+[files]
+../rtl/sbm_pkg.sv
+../rtl/sbm_core_pkg.sv
+../build/formal/spoiled/reader_turns_lookup/sbm_egress_reader.sv
+reader_turns_harness.sv
