@@ -10,11 +10,11 @@ depth 6
 smtbmc yices
 
 [script]
-read_slang --top harness sbm_pkg.sv sbm_core_pkg.sv sbm_egress_reader.sv queue_index_harness.sv
+read_slang --top harness sbm_pkg.sv sbm_core_pkg.sv sbm_egress_reader.sv reader_harness.sv
 prep -top harness
 
 [files]
 ../rtl/sbm_pkg.sv
 ../rtl/sbm_core_pkg.sv
 ../rtl/sbm_egress_reader.sv
-queue_index_harness.sv
+reader_harness.sv

@@ -10,11 +10,11 @@ depth 12
 smtbmc yices
 
 [script]
-read_slang --top harness sbm_pkg.sv sbm_core_pkg.sv sbm_egress_reader.sv reader_turns_harness.sv
+read_slang -D READER_TURNS --top harness sbm_pkg.sv sbm_core_pkg.sv sbm_egress_reader.sv reader_harness.sv
 prep -top harness
 
 [files]
 ../rtl/sbm_pkg.sv
 ../rtl/sbm_core_pkg.sv
 ../build/formal/spoiled/reader_turns_link/sbm_egress_reader.sv
-reader_turns_harness.sv
+reader_harness.sv

@@ -4,7 +4,7 @@
 
 FORMAL_BUILD   := $(CURDIR)/build/formal
 FORMAL_SPOILED := $(FORMAL_BUILD)/spoiled
-FORMAL_PROOFS  := queue-ready bank-mapper queue-index
+FORMAL_PROOFS  := queue-ready bank-mapper queue-index deliver-start reader-turns
 
 .PHONY: formal formal-bad $(addprefix formal-,$(FORMAL_PROOFS)) $(addprefix formal-bad-,$(FORMAL_PROOFS))
 
@@ -81,3 +81,45 @@ formal-bad-queue-index:
 	  rtl/sbm_egress_reader.sv > $(FORMAL_SPOILED)/queue_index/sbm_egress_reader.sv
 	! cmp -s rtl/sbm_egress_reader.sv $(FORMAL_SPOILED)/queue_index/sbm_egress_reader.sv
 	$(call sby_fail,queue_index_bad)
+
+# ----------------------------------------------------------------------------
+# Held dequeue start
+# ----------------------------------------------------------------------------
+
+# A held dequeue is released only in the cycle that takes its context out of
+# idle, so reader A never needs the start for a released hold
+formal-deliver-start:
+	$(call sby_pass,deliver_start)
+
+# A hold released without waiting for its slot
+formal-bad-deliver-start:
+	@mkdir -p $(FORMAL_SPOILED)/deliver_start
+	sed 's/assign hold_free       = !slot_busy\[hold_queue\[5\]\]\[hold_context\];/assign hold_free       = 1'"'"'b1;/' \
+	  rtl/sbm_queue_table.sv > $(FORMAL_SPOILED)/deliver_start/sbm_queue_table.sv
+	! cmp -s rtl/sbm_queue_table.sv $(FORMAL_SPOILED)/deliver_start/sbm_queue_table.sv
+	$(call sby_fail,deliver_start_bad)
+
+# ----------------------------------------------------------------------------
+# Reader service order
+# ----------------------------------------------------------------------------
+
+# Lookups and link reads pass a waiting context over at most 7 times
+formal-reader-turns:
+	$(call sby_pass,reader_turns)
+
+# A pointer that moves only while nothing is picked. The pointer's update
+# leaves its block for one of its own with the condition inverted.
+# $(1) pointer, $(2) choice, $(3) found flag, $(4) folder
+define spoil_pointer
+	@mkdir -p $(FORMAL_SPOILED)/$(4)
+	sed -e "/^ *$(1) *<= '0;$$/d" -e "/^ *$(1) *<= $(2) + 3'd1;$$/d" \
+	  -e "s/^endmodule/  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) $(1) <= '0;\n    else if (!$(3)) $(1) <= $(2) + 3'd1;\n  end\n\nendmodule/" \
+	  rtl/sbm_egress_reader.sv > $(FORMAL_SPOILED)/$(4)/sbm_egress_reader.sv
+	test $$(diff rtl/sbm_egress_reader.sv $(FORMAL_SPOILED)/$(4)/sbm_egress_reader.sv | grep -c '^[<>]') -eq 7
+endef
+
+formal-bad-reader-turns:
+	$(call spoil_pointer,lookup_pointer,lookup_choice,lookup_found,reader_turns_lookup)
+	$(call sby_fail,reader_turns_lookup_bad)
+	$(call spoil_pointer,link_pointer,link_choice,link_load_pick,reader_turns_link)
+	$(call sby_fail,reader_turns_link_bad)

@@ -1,5 +1,5 @@
 // ============================================================================
-// reader_turns_harness.sv  Rotating lookup and link read turns
+// reader_harness.sv  Egress reader with free inputs
 // ============================================================================
 
 module harness
@@ -83,6 +83,8 @@ module harness
     .out_room          (out_room)
   );
 
+`ifdef READER_TURNS
+
   // --------------------------------------------------------------------------
   // Turns given to other contexts while one waits
   // --------------------------------------------------------------------------
@@ -160,5 +162,60 @@ module harness
       end
     end
   end
+
+`else
+
+  // --------------------------------------------------------------------------
+  // Contexts started since the last core reset
+  // --------------------------------------------------------------------------
+
+  // A start is the only write of queue_index[i]. Its reset value can reach
+  // an output only if the entry is read before the first start.
+  logic [7:0] started_context;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_context <= '0;
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        if (reader.lookup_go && reader.select_start && reader.select_context == 3'(index)) begin
+          started_context[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Properties
+  // --------------------------------------------------------------------------
+
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  // queue_index is read in three places: the lookup select of a context out
+  // of its idle state, the notice match, which only counts outside the idle
+  // state or for the acting context, and the queue of the acting context.
+  // The pick and link registers are listed because the context state
+  // follows them.
+  always_comb begin
+    if (!started) assume (!rst_n);
+
+    if (rst_n) begin
+      for (int index = 0; index < 8; index++) begin
+        if (reader.state[index] != 3'd0) assert (started_context[index]);
+      end
+      if (reader.acting) assert (started_context[reader.acting_context]);
+      if (reader.pick_valid) assert (started_context[reader.pick_context]);
+      if (reader.select_valid && !reader.select_start) assert (started_context[reader.select_context]);
+      if (reader.link_read_valid) assert (started_context[reader.link_context]);
+      if (reader.link_tag_valid[0]) assert (started_context[reader.link_tag[0]]);
+      if (reader.link_tag_valid[1]) assert (started_context[reader.link_tag[1]]);
+    end
+  end
+
+`endif
 
 endmodule
