@@ -387,18 +387,21 @@ F14   The flow's estimates used the       Wire values per layer fitted to the   
       and extracted, and clk_core's       on 1,949), with its global route at
       registers 1.906 to 2.328 ns         -1.163 ns and core spread 0.544 ns
       against 2.260 to 2.957 ns.          as estimated. Fixed.
-F15   The ECO's route does not end:       After four iterations, 1,274 of its   039
+F15   The ECO's route does not end:       After four iterations, 1,274 of its   039, 042
       after 1,112 cells were added on     1,358 violations lie between a net
       run 037's routes it stood at about  that it routes again and a net that
-      1,000 violations from the fifth     keeps its wires and has no guides,
-      iteration on.                       which the router does not move. A
-                                          round that gave those 586 neighbours
-                                          the routing stage's guides and
-                                          routed them again reached 146 in
-                                          four iterations. The ECO now runs up
-                                          to two such rounds after a first
-                                          route of four iterations. Open until
-                                          the ECO is run with them.
+      1,000 violations from the fifth     keeps its wires and has no guides. A
+      iteration on.                       separate round that gave those 586
+                                          neighbours the routing stage's
+                                          guides reached 146 in four
+                                          iterations, but in the ECO stage
+                                          (run 042, 1,251 cells) the first
+                                          round gave back the first route's
+                                          report unchanged (1,678). 787 of run
+                                          039's 1,200 Metal2 violations lie on
+                                          346 delay cells that the ECO added.
+                                          Open: shift hold moves to global
+                                          routing (F18).
 F16   The stock repair after global       A sizing pass over every failing      040, 041
       routing works on the worst tenth    endpoint after the stage's
       of the failing endpoints and left   incremental route. Run 041's stage:
@@ -419,4 +422,13 @@ F17   The own reset check read +0.026 ns  The port budgets count from the       
                                           the check reads -0.156 ns on run
                                           037, and -0.146 ns with sign-off's
                                           extraction. Open until repaired.
+F18   Shift hold met at the tree stage,   The global-route hook repeats the     043, 044
+      and run 037 signed off at -0.263    tree stage's shift hold repair after
+      ns on 366 endpoints: the sizing at  the sizing pass, in one-corner child
+      global routing speeds up paths      sessions on SPEF of the global
+      that only the functional            routes. Run 043: -0.224 ns on 384
+      constraints check there.            endpoints to -0.064 ns on 1 at the
+                                          fast corner, 1,058 cells, functional
+                                          figures unchanged. Open until routed
+                                          and signed off (release run 044).
 ====  ==================================  ====================================  ================

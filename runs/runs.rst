@@ -57,7 +57,9 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 038  b607006     GRT        -0.985  -221.4       +0.048     460       not routed  n/a   84,895 (21,230)
 039  07a64ba     ECO, cut   -1.418  -63.0        -0.022     0         cut         n/a   84,895 (21,230)
 040  none        GRT        -1.636  -36.4        +0.050     0         not routed  n/a   84,895 (21,230)
-041  1763d28     GRT        -0.883  -4.6         +0.050     0         not routed  n/a   84,895 (21,230)
+041  1763d28     DRT, cut   -0.883  -4.6         +0.050     0         0           n/a   84,895 (21,230)
+042  6a818e7     ECO, cut   -1.481  -62.1        -0.028     0         1,678, cut  n/a   84,895 (21,230)
+043  6a29e6a     GRT        -0.883  -4.6         +0.050     0         not routed  n/a   84,895 (21,230)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -117,4 +119,9 @@ antenna repair, whose figures are those of its extraction before the repair; its
 iteration at 1,012 violations. Run 040 is the global-route stage on run 037's tree database with a sizing pass inside
 the stock repair, whose figures are those of the stage. Run 041, in the same record, is the global-route stage of
 commit 1763d28, with the sizing pass after the stage's incremental route, on the same tree database, whose figures
-are those of the stage; its detailed route was started after it.
+are those of the stage; its detailed route reached no violation in 17 iterations (2 hours 22 minutes at 8
+threads), and its first antenna round was stopped at the end of the session. Runs 042 and 043 are in record 042.
+Run 042 is the ECO with neighbour rounds on run 037's final routed database, whose figures are those of its
+extraction before the repair; its first neighbour round gave back the first route's 1,678 violations and it was
+stopped. Run 043 is the global-route stage of commit 6a29e6a, with the shift hold repair after the sizing pass, on
+run 041's tree database, whose figures are those of the stage.
