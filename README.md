@@ -20,35 +20,36 @@ then `make signoff NUM_CORES=8 THREADS=8` in the same clone, with the sign-off c
 SIGNOFF FAIL, and signoff/pending lists its misses. DRC (main rules), LVS, routing, antenna, the gate-level runs (24
 of 24, the stop and restart run among them), equivalence, IR drop and power pass, and the hand-off views were built
 from it and pass their check. Setup (-1.481 ns on 264 endpoints), hold (-0.028 ns on 2 in func, -0.263 ns on 366 in
-scan shift), shift removal at one synchroniser, 7 slew and 31 load pins, and the shift-mode insertion limits are
+scan shift), shift removal at both port capture synchronisers, 7 slew and 31 load pins, and the shift-mode insertion limits are
 open. Against run 036, the flow's estimates now use wire values fitted to an extraction (design review, F14), which
 took setup from -2.057 ns on 1,949 endpoints to -1.481 ns on 264 and left no antenna net.
 
-The ECO's repair on run 037's extracted routes (run 039) read -0.032 ns of setup on 2 endpoints by sizing alone and
--0.027 ns of shift hold on 1, so the remaining misses are within its reach. Its route of the 5,497 changed nets stood
-at about 1,000 violations after eleven iterations and was stopped (run record 039). A second round that routes the
-neighbours in the violations again, with the routing stage's guides, took them from 1,358 to 146 in four iterations.
-The ECO now runs such rounds after a first route of four iterations, and has not yet been run with them. A sizing pass over every failing endpoint after global routing (run 041) ends that stage of run 037's tree database
-at -0.883 ns on 38 endpoints (TNS -4.6 ns) with no overflow, where run 037's ended at -1.163 ns on 571, so that the
-ECO has less to change. Its detailed route was started. The slew target of run 038 was dropped, since its
-global route overflowed and took nearly three times as long.
+The ECO cannot finish the layout. On run 037's final routes (run 042) its repair closes setup to -0.013 ns on 1
+endpoint by sizing and shift hold to -0.031 ns on 1, but its route of the 1,251 added cells stops at 1,678
+violations, and a round that routes the neighbours in them again gives back the same report. Most of them lie on the
+delay cells that the shift hold repair places into routed rows (design review, F15). Shift hold is therefore now
+repaired at global routing, after the sizing pass: run 043 took the stage from -0.224 ns on 384 endpoints to
+-0.064 ns on 1 at the fast corner, with the functional figures unchanged (clk_core -0.883 ns on 38 endpoints, TNS
+-4.6 ns, against run 037's -1.163 ns on 571). Release run 044 (commit 6a29e6a, a clean clone, `make signoff
+NUM_CORES=8 THREADS=8`) carries both, and was started. The own reset check and the flow's shift hold sessions now
+read the parasitics before the SDC, since the port budgets count from a clock pin that the SDC picks as it is read
+(design review, F17); the check now agrees with sign-off on shift removal.
 
-The function figures come from the clean CI dry run of commit 1ad0109 (rc 0, 33 min 23 s beside two flow runs; the
-dry run of commit 8a6b6f5 gave the same), and the layout figures from run 037 (commit 44688ae, sign-off configuration
-of commit 0e5783c). The commits after 8a6b6f5 change documents and the ECO's script and settings, which CI does not
-run.
+The function figures come from the clean CI dry run of commit 0de1298 (rc 0, 31 min 34 s beside two flow runs), and
+the layout figures from run 037 (commit 44688ae, sign-off configuration of commit 0e5783c) unless a row names another
+run. The commits after 0de1298 change documents, which CI does not read.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 1ad0109; sign-off, run 037 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 0de1298; sign-off, run 037 |
 | Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate, run 037 |
 | Cells out per 4 core cycles (saturate) | at least 2.0 | 2.08 | bench run saturate, run 037 |
 | Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency, run 037 |
 | Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, run 037 |
 | Stop and restart of group A | nothing lost | 45 stops (10 in a crossing into the core, 29 in one out, 6 at random times), each with rst_pga_n while stopped; 600 frames of group B, none lost or reordered; 45 of 45 next frames of group A intact; 1,024 cells free after the drain, on the RTL and on the final netlist with four initial register states | bench run group_stop, seed 8, and its gate-level runs, runs 036 and 037 |
-| Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 1ad0109 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 15 of 20 | `make ci`, commit 1ad0109; run 037's sign-off, with the bench before the last-free-cell race, caught 25 |
-| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 1ad0109 |
+| Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 0de1298 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 17 of 20 | `make ci`, commit 0de1298; run 037's sign-off, with the bench before the last-free-cell race, caught 25 |
+| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 0de1298 |
 | Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,895 in the flow's synthesis (177,179 with buffers and ties); sign-off's size check passes | runs 036 and 037 |
 | Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
 | Starting utilization | 52% | 53.2% at the floorplan | own check outline, run 037 |
@@ -99,29 +100,35 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 
 - Setup at the slow corner: -1.481 ns on 264 endpoints in run 037. The worst paths run from writer 1's event decode
   and from the free maps' pending slots into the queue table and the other free maps, through size-1 buffers on
-  0.2 pF and an o21ai_1 on a long net (design review, F12 and F14). The ECO's sizing reads -0.032 ns on the routes,
-  and the sizing pass after global routing reads -0.883 ns on 38 endpoints at that stage (run 041), which has not
-  yet been routed or signed off.
-- Hold: -0.028 ns on 2 endpoints in func and -0.263 ns on 366 in scan shift at the fast corner; the ECO's repair
-  reads +0.051 ns and -0.027 ns on 1.
-- The ECO's route does not end: about 1,000 violations stayed after eleven iterations when 1,112 cells were added
-  (run 039), and `make signoff` therefore signs off the routing stage's layout. 94% of them lie between a net that
-  the ECO routes again and one that keeps its wires and, without guides, cannot be moved (design review, F15). A
-  second round with those neighbours routed again reached 146 in four iterations; the ECO now runs up to two such
-  rounds, and has not yet been run with them.
+  0.2 pF and an o21ai_1 on a long net (design review, F12 and F14). The sizing pass after global routing reads
+  -0.883 ns on 38 endpoints at that stage (runs 041 and 043), which has not yet been extracted or signed off.
+- Hold: -0.028 ns on 2 endpoints in func and -0.263 ns on 366 in scan shift at the fast corner in run 037. Shift
+  hold is now repaired at global routing (run 043: -0.064 ns on 1), not yet signed off.
+- The ECO's route does not end (design review, F15): 1,678 violations after the first route of run 042, the same
+  after a round on their neighbours, 787 of run 039's 1,200 Metal2 violations on delay cells that it added. `make
+  signoff` therefore signs off the routing stage's layout, and the last setup and hold misses have no working
+  repair after detailed routing.
 - Shift removal at both groups' port capture synchronisers: -0.146 ns and -0.092 ns at the fast corner at sign-off,
   which the flow's shift repair did not see until it read the SDC after the parasitics (design review, F17).
-- Slew and load: 7 and 31 pins over the Liberty limits in run 037.
+- Slew and load: 7 and 31 pins over the Liberty limits in run 037. The ECO's design repair counts antenna diodes as
+  loads and buffered 131 nets for fanout that sign-off passes.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
 - Nets that cross SRAM row N still detour: 226 of 1,075 run more than 100 um beyond their pins on run 035's global
   routes (design review, F9).
-- Mutants: 26 of 30 caught, exactly the bar. Two survivors are proved to change no output, two are reasoned, the
-  mapper's port_full[6] bit 2 survives when its proof is undecided within the command's minute, and the control
-  draw's five survivors have no better test yet.
-- The bench's twelve runs took 40 s together under a machine load of 11, at the command's limit of 40 s.
-- Release 1.0 is not made, since no release run has signed off.
-- CI took 33 min 23 s for commit 1ad0109 and 33 min 0 s for commit 8a6b6f5 (rc 0, mutants 26 of 30 again), each beside
-  flow runs, against an aim of 20 minutes; the mutants take most of it (32 minutes).
+- Mutants: 26 of 30 caught in the main draw, exactly the bar, and 17 of 20 in the control draw. Of the main draw's
+  survivors, two are proved to change no output, two are reasoned. Of the control draw's, reader A's start for a
+  held dequeue is proved never needed (formal proof deliver_start), and the lookup and link-read pointers of readers
+  A and B change only the order in which a reader's waiting contexts are served, which the specification's reader
+  section now states and the formal proof reader_turns proves, but no bench run observes.
+- The bench's latency bound of 7 core and 5 group cycles from dequeue to first beat out is met with 0.01 ns to spare
+  (100.86 ns against 100.87 ns over 26 seeds).
+- The bench's twelve runs took 35.8 to 39.7 s together under machine loads of 9 to 15, against the command's limit
+  of 40 s, and were not timed on an idle machine.
+- CI took 31 min 34 s for commit 0de1298 beside flow runs, against an aim of 20 minutes. The mutants take most of it
+  (30 minutes).
+- Release 1.0 is not made, since no release run has signed off. A whole release run does not fit in one working
+  session (about 1.5 hours to global routing, 2.4 hours of detailed routing, 2 hours of antenna rounds and 1.5 hours
+  of sign-off), so run 044 is continued from its saved stages in the same clone.
 
 ## Use
 
@@ -141,7 +148,7 @@ flow from RTL through global and detailed placement with the project's own floor
 | `make coverage` | `signoff run` on lock, design, bench and coverage |
 | `make model` | builds and runs the two Murphi models (outside CI, needs Debian's rumur) |
 | `make model-fault` | checks that each seeded fault fails its model |
-| `make formal`, `make formal-bad` | the SymbiYosys proofs (sch_deq_ready never falls under a ready-following scheduler; the bank mapper's read grant and port-full flags; the reader's queue index), and each on spoiled RTL, which must fail |
+| `make formal`, `make formal-bad` | the SymbiYosys proofs (sch_deq_ready never falls under a ready-following scheduler; the bank mapper's read grant and port-full flags; the reader's queue index; a held dequeue never needs the reader start; a waiting reader context is passed over at most 7 times), and each on spoiled RTL, which must fail |
 | `make synth`, `make floorplan`, `make place` | flow stages on ORFS, databases under build/flow |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and the same on a spoiled copy, which must fail |
 | `make early` | `signoff run --early` on the placed database |
