@@ -623,8 +623,16 @@ route to four iterations (``ECO_FIRST_ROUTE_ITERATION``) and then runs up
 to two such rounds (``ECO_NEIGHBOUR_ROUNDS``) with the guides of the routing
 stage's ``route.guide``, each with the stage's bound on iterations. Its
 choice of nets was checked on run 039's routed database (1,141 nets, 586 of
-them given guides, as in the separate round), and the ECO stage has not yet
-been run with it.
+them given guides, as in the separate round). In the ECO stage on run 037's
+final routes (run 042, 1,251 cells added, 5,676 nets routed again) the first
+route stopped at 1,678 violations, and the first round gave back the same
+report unchanged. 787 of run 039's 1,200 Metal2 violations lie on 346 of the
+delay cells that the ECO added, whose pin access via sits on the Metal2 track
+of a neighbour's wire. The ECO now saves its database before the first route
+(``eco_placed.odb``) and stops its rounds when one does not lower the count.
+No ECO route has yet ended (run 032 stood at about 80 violations with 88
+cells), so shift hold is now repaired at global routing, where the detailed
+route takes its cells with the rest.
 
 Global routing repairs slew, load, setup and hold on the routes' parasitics,
 with wire values per layer that are fitted to an extracted routed layout
@@ -637,6 +645,17 @@ placement estimate alike. Without that repair, run 027's stage report read
 misses. In run 013 the same repair took 22 minutes and its first incremental
 route had not ended after 17, at the overflow that the route then left at row
 N, which the routes since run 027 no longer have.
+
+After the stock repair, the hook ``flow/scripts/route_sizing.tcl`` sizes
+every failing endpoint, then repeats the tree stage's shift hold repair in
+the same one-corner child sessions, on SPEF that the global routes give for
+each corner (``estimate_parasitics -global_routing -spef_file``). Both run
+inside incremental routes, so that the nets of resized cells and new hold
+cells are routed again before the stage ends. The sizing speeds up paths
+that only the functional constraints check there, and on run 041's tree the
+stage found shift hold at -0.224 ns on 384 endpoints at the fast corner,
+which the repair took to -0.064 ns on 1 with 1,058 cells and no change to the
+functional figures (run 043).
 
 The fit reads the OpenRCX extraction (the sign-off rules, unscaled) of run
 036's detailed routes before antenna repair: each net's total capacitance
