@@ -93,9 +93,40 @@ the detailed route that takes their cells with the rest. Run 043 was not
 routed further, since release run 044 (commit 6a29e6a, a clean clone) runs
 the same stage on its own tree.
 
-3 Not run
+3 Release run 044 to global routing
+===================================
+
+Run 044 is ``make signoff NUM_CORES=8 THREADS=8`` on a clean clone of commit
+6a29e6a, started beside the other runs. Its tree stage reads the same functional figures as run
+037's tree (clk_core -0.248 ns on 22 endpoints), and its shift hold repair,
+which now reads the parasitics before the SDC, found -0.076 ns on 26
+endpoints at the fast corner where run 037's had found -0.048 ns on 25, and
+added 322 cells (292). The global-route stage took 66 minutes at 8 threads:
+
+==========================  ==================  ==================
+Global-route stage          Run 043             Run 044
+==========================  ==================  ==================
+clk_core                    -0.883 (38)         -1.035 (111)
+clk_core TNS                -4.6                -25.2
+clk_pga                     +0.100              -0.026 (1)
+clk_pgb                     -0.020 (2)          +0.001
+Hold, fast                  +0.050              +0.051
+Shift hold, fast            -0.224 (384) to     -0.224 (381) to
+                            -0.064 (1)          -0.062 (1)
+Overflow                    0                   0
+clk_core spread, slow       0.543               0.541
+==========================  ==================  ==================
+
+The stock repair of run 044 found 3,436 failing endpoints where run 043's
+found 3,331 on the tree of run 037, and the sizing pass resized 890 cells
+(796). The two trees differ in their shift hold cells (322 against 292), and
+no other cause of the 0.15 ns between the stages was looked for. Its
+detailed route was started and was still running at the end of the session.
+
+4 Not run
 =========
 
 Run 042's layout was not written, extracted or signed off. Run 043 stopped at
-global routing. Neither shows how much of the setup miss at global routing
-(-0.883 ns) is left after detailed routing and extraction.
+global routing, and run 044 had not finished its detailed route. None of
+them shows how much of the setup miss at global routing (-0.883 ns and
+-1.035 ns) is left after detailed routing and extraction.

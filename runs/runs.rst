@@ -60,6 +60,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 041  1763d28     DRT, cut   -0.883  -4.6         +0.050     0         0           n/a   84,895 (21,230)
 042  6a818e7     ECO, cut   -1.481  -62.1        -0.028     0         1,678, cut  n/a   84,895 (21,230)
 043  6a29e6a     GRT        -0.883  -4.6         +0.050     0         not routed  n/a   84,895 (21,230)
+044  6a29e6a     GRT        -1.035  -25.2        +0.051     0         not routed  n/a   84,895 (21,230)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -124,4 +125,7 @@ threads), and its first antenna round was stopped at the end of the session. Run
 Run 042 is the ECO with neighbour rounds on run 037's final routed database, whose figures are those of its
 extraction before the repair; its first neighbour round gave back the first route's 1,678 violations and it was
 stopped. Run 043 is the global-route stage of commit 6a29e6a, with the shift hold repair after the sizing pass, on
-run 041's tree database, whose figures are those of the stage.
+run 041's tree database, whose figures are those of the stage. Run 044 is the release run of commit 6a29e6a, a
+``make signoff NUM_CORES=8 THREADS=8`` on a clean clone, whose figures are those of its global-route stage; its
+detailed route was running at the end of the session, and the run is continued from its saved stages in the same
+clone.

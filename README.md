@@ -31,7 +31,9 @@ delay cells that the shift hold repair places into routed rows (design review, F
 repaired at global routing, after the sizing pass: run 043 took the stage from -0.224 ns on 384 endpoints to
 -0.064 ns on 1 at the fast corner, with the functional figures unchanged (clk_core -0.883 ns on 38 endpoints, TNS
 -4.6 ns, against run 037's -1.163 ns on 571). Release run 044 (commit 6a29e6a, a clean clone, `make signoff
-NUM_CORES=8 THREADS=8`) carries both, and was started. The own reset check and the flow's shift hold sessions now
+NUM_CORES=8 THREADS=8`) carries both. Its global-route stage ended at clk_core -1.035 ns on 111 endpoints (TNS
+-25.2 ns), hold +0.051 ns and shift hold -0.062 ns on 1, with no overflow, and its detailed route was running at
+the end of the session (run record 042). The own reset check and the flow's shift hold sessions now
 read the parasitics before the SDC, since the port budgets count from a clock pin that the SDC picks as it is read
 (design review, F17); the check now agrees with sign-off on shift removal.
 
@@ -101,7 +103,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 - Setup at the slow corner: -1.481 ns on 264 endpoints in run 037. The worst paths run from writer 1's event decode
   and from the free maps' pending slots into the queue table and the other free maps, through size-1 buffers on
   0.2 pF and an o21ai_1 on a long net (design review, F12 and F14). The sizing pass after global routing reads
-  -0.883 ns on 38 endpoints at that stage (runs 041 and 043), which has not yet been extracted or signed off.
+  -0.883 ns on 38 endpoints at that stage on run 037's tree (runs 041 and 043) and -1.035 ns on 111 on release
+  run 044's own tree, neither yet extracted or signed off.
 - Hold: -0.028 ns on 2 endpoints in func and -0.263 ns on 366 in scan shift at the fast corner in run 037. Shift
   hold is now repaired at global routing (run 043: -0.064 ns on 1), not yet signed off.
 - The ECO's route does not end (design review, F15): 1,678 violations after the first route of run 042, the same
