@@ -123,6 +123,27 @@ found 3,331 on the tree of run 037, and the sizing pass resized 890 cells
 no other cause of the 0.15 ns between the stages was looked for. Its
 detailed route was started and was still running at the end of the session.
 
+Read alone on the stage's database, with the parasitics of the global routes
+loaded before the SDC, the worst path runs from the port sch_deq_queue[4] to
+queue_table.pending_queue[4] through a chain of 30 rebuffer cells with one
+load each, which the stock repair strung there (design review, F12):
+
+.. code-block:: text
+
+   4.300    7.022 ^ input external delay
+   0.230    7.417 ^ wire24850/X (sg13g2_buf_16)
+   0.693    8.109 ^ rebuffer63494/X (sg13g2_buf_16)
+   ...                  (28 more rebuffer cells, sg13g2_buf_16 to buf_1)
+   0.132   11.827 ^ rebuffer63460/X (sg13g2_buf_8)
+                 -1.101   slack (VIOLATED)
+
+The next paths, from reader 1's pick_valid to reader 0's read_bank[1]
+(-0.695 ns, 34 stages) and from reader 0's lookup_queue[4] to its count
+registers (-0.611 ns), carry no rebuffer cell. The session reads that path
+at -1.101 ns where the stage, which read the SDC before the parasitics, reads
+-1.035 ns, since it starts at a port whose budget counts from the clock pin
+that the SDC picks (F17).
+
 4 Not run
 =========
 

@@ -104,7 +104,9 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
   and from the free maps' pending slots into the queue table and the other free maps, through size-1 buffers on
   0.2 pF and an o21ai_1 on a long net (design review, F12 and F14). The sizing pass after global routing reads
   -0.883 ns on 38 endpoints at that stage on run 037's tree (runs 041 and 043) and -1.035 ns on 111 on release
-  run 044's own tree, neither yet extracted or signed off.
+  run 044's own tree, neither yet extracted or signed off. Run 044's worst path at that stage runs from
+  sch_deq_queue[4] through 30 rebuffer cells of the stock repair (design review, F12), and the next ones, in the
+  readers, miss by 0.7 ns.
 - Hold: -0.028 ns on 2 endpoints in func and -0.263 ns on 366 in scan shift at the fast corner in run 037. Shift
   hold is now repaired at global routing (run 043: -0.064 ns on 1), not yet signed off.
 - The ECO's route does not end (design review, F15): 1,678 violations after the first route of run 042, the same
