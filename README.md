@@ -39,7 +39,7 @@ read the parasitics before the SDC, since the port budgets count from a clock pi
 
 The function figures come from the clean CI dry run of commit 0de1298 (rc 0, 31 min 34 s beside two flow runs), and
 the layout figures from run 037 (commit 44688ae, sign-off configuration of commit 0e5783c) unless a row names another
-run. The commits after 0de1298 change documents, which CI does not read.
+run. The commits after 0de1298 change documents and the wording of two pending rows.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
