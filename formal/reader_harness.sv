@@ -83,6 +83,17 @@ module harness
     .out_room          (out_room)
   );
 
+  // The first cycle is in reset
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) assume (!rst_n);
+  end
+
 `ifdef READER_TURNS
 
   // --------------------------------------------------------------------------
@@ -129,12 +140,6 @@ module harness
   // Properties
   // --------------------------------------------------------------------------
 
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
   // Each pick moves the pointer past the context it served, so a waiting
   // context is passed over by at most 7 others, whatever the inputs. The
   // distance from the pointer to the waiting context shrinks with every
@@ -150,8 +155,6 @@ module harness
   end
 
   always_comb begin
-    if (!started) assume (!rst_n);
-
     if (rst_n) begin
       for (int index = 0; index < 8; index++) begin
         assert (lookup_passed[index] <= 4'd7);
@@ -189,20 +192,12 @@ module harness
   // Properties
   // --------------------------------------------------------------------------
 
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
   // queue_index is read in three places: the lookup select of a context out
   // of its idle state, the notice match, which only counts outside the idle
   // state or for the acting context, and the queue of the acting context.
   // The pick and link registers are listed because the context state
   // follows them.
   always_comb begin
-    if (!started) assume (!rst_n);
-
     if (rst_n) begin
       for (int index = 0; index < 8; index++) begin
         if (reader.state[index] != 3'd0) assert (started_context[index]);
