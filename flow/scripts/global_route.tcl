@@ -103,3 +103,11 @@ set_scaled_layer_rc
 # (-2.498 against -2.112 ns), so the margin is smaller than the 0.3 ns that
 # the kit's values needed.
 set ::env(SETUP_SLACK_MARGIN) 0.1
+
+# Design repair here keeps 20% under the slew and load limits, for the
+# detailed route's detours and the antenna diodes that come after it. With
+# the margin the stock repair added 457 buffers where it had added 151, and
+# the stage's setup after the stock repair went from -1.164 ns to -0.577 ns
+# on the same tree (runs 044 and 046).
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20

@@ -1,6 +1,16 @@
 # ============================================================================
-# route_sizing.tcl  Setup sizing and shift hold on the global routes
+# route_sizing.tcl  Sizing, shift hold and slew on the global routes
 # ============================================================================
+
+proc report_route_state {step} {
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
+  puts [format "route state %-22s setup wns %7.3f tns %8.1f  slew %d load %d" $step \
+    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+report_route_state "stock repair"
 
 # The stock repair works on the worst tenth of the failing endpoints
 # (TNS_END_PERCENT) and leaves size-1 drivers on long nets behind the rest.
@@ -13,12 +23,20 @@
 # the stage then read -1.636 ns (run 040). The incremental route starts
 # first, so that the nets of resized cells and of hold buffers are routed
 # again.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental
+#
+# The incremental route after a pass reads some paths worse than the pass
+# left them, so a second pass sizes what the route lost. On run 044's tree
+# database the first pass took the stage from -0.577 ns to -0.396 ns and
+# the second to -0.266 ns (run 047).
+foreach pass {1 2} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental
+  report_route_state "sizing pass $pass"
+}
 
 # ----------------------------------------------------------------------------
 # Hold repair in scan shift
@@ -38,6 +56,19 @@ global_route -end_incremental
 foreach corner {slow fast} {
   file delete [file rootname $shift_spef]_$corner.spef
 }
+report_route_state "shift hold"
 
-estimate_parasitics -global_routing
+# ----------------------------------------------------------------------------
+# Slew and load on the final global routes
+# ----------------------------------------------------------------------------
+
+# The sizing and the shift hold cells leave new slew misses behind the
+# stage's design repair. The repair runs outside the incremental route,
+# as the stock stage runs it; inside one it stops with EST-0104.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+report_route_state "design repair"
+
 source $::env(FLOW_SCRIPTS)/report_clock.tcl
