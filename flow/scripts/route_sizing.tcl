@@ -1,5 +1,5 @@
 # ============================================================================
-# route_sizing.tcl  Sizing, shift hold and slew on the global routes
+# route_sizing.tcl  Setup sizing and shift hold on the global routes
 # ============================================================================
 
 proc report_route_state {step} {
@@ -57,18 +57,5 @@ foreach corner {slow fast} {
   file delete [file rootname $shift_spef]_$corner.spef
 }
 report_route_state "shift hold"
-
-# ----------------------------------------------------------------------------
-# Slew and load on the final global routes
-# ----------------------------------------------------------------------------
-
-# The sizing and the shift hold cells leave new slew misses behind the
-# stage's design repair. The repair runs outside the incremental route,
-# as the stock stage runs it; inside one it stops with EST-0104.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-report_route_state "design repair"
 
 source $::env(FLOW_SCRIPTS)/report_clock.tcl
