@@ -346,10 +346,13 @@ F7    14 scan ports met logic with no     A buffer on each of the 16 scan       
 F8    About 11,000 tie cells, one for     Ties within 40 um share one cell up   034
       each tied pin.                      to a fanout of 8. Run 034: 11,112
                                           tied pins on 3,235 cells. Fixed.
-F9    The worst paths of run 034's        None yet. Open, and it reopens C11:   034
+F9    The worst paths of run 034's        None yet. Open, and it reopens C11:   034, 044
       global route cross SRAM row N       277 of the 1,268 nets that cross row
       twice, with 1 mm detours.           N run more than 100 um beyond their
-                                          pins, 86 mm in all.
+                                          pins, 86 mm in all (run 034), and
+                                          234 of 1,260, 62 mm, in run 044,
+                                          whose reader paths cross the row
+                                          twice.
 F10   clk_core spread 1.029 ns on run     Clock nets above the leaves held to   034, 035, 037
       034's global routes, 0.321 ns on    Metal4 and Metal5, and the estimate
       the placement estimate.             and balance on their values (F14 for
@@ -359,18 +362,18 @@ F10   clk_core spread 1.029 ns on run     Clock nets above the leaves held to   
 F11   Run 034 stopped at the tree stage:  A scan control port with a load       034
       placement left the core clock mux   beside its buffer gets a port buffer
       on scan_mode beside its buffer.     of its own. Fixed.
-F12   The repair at global routing        None yet. Removed on the placement    036
-      strings rebuffer cells in chains    estimate, the chains change neither
-      with one load each: 238 rebuffer    setup WNS nor hold. On the routes
-      cells in run 036, 85 of them in     the removal is not yet measured:
-      chains of up to 27 (52 and 14 at    remove_buffers inside an
-      the tree stage). 47 of the 72       incremental global route crashes
-      failing endpoints at that stage     (in GlobalRouter::removeNet, in the
-      carry two or more on their worst    stage's own session), the same in a
-      path, up to 18 (2.16 ns); the       session of its own grew past 34 GB
-      worst (-1.045 ns) carries 11        and was stopped by the kernel, and
-      (1.50 ns).                          an estimate from the routes after
-                                          the removal crashed. Open.
+F12   The repair at global routing        Left in place. Without buffering the  036, 045, 046,
+      strings rebuffer cells in chains    stock repair read -1.863 ns where it  048
+      with one load each: 238 rebuffer    had read -1.164 ns (run 045).
+      cells in run 036, 85 of them in     Removing the chains after it, whole
+      chains of up to 27 (52 and 14 at    or down to their last buffer, took
+      the tree stage). 47 of the 72       the stage from -0.577 ns to -2.279
+      failing endpoints at that stage     ns and -1.408 ns (runs 046, 048),
+      carry two or more on their worst    since the net ahead of each chain is
+      path, up to 18 (2.16 ns); the       then routed again. remove_buffers
+      worst (-1.045 ns) carries 11 (1.50  works in the stage's session ahead
+      ns).                                of its first incremental route and
+                                          crashes inside one. Open.
 F13   Antenna rounds route the block      Each routed round is saved, and       036
       again each time, and a stopped      ``make route-resume`` finishes the
       run lost the detailed route         stage from the newest. Shown on
@@ -402,15 +405,17 @@ F15   The ECO's route does not end:       After four iterations, 1,274 of its   
                                           346 delay cells that the ECO added.
                                           Open: shift hold moves to global
                                           routing (F18).
-F16   The stock repair after global       A sizing pass over every failing      040, 041
+F16   The stock repair after global       A sizing pass over every failing      040, 041, 047
       routing works on the worst tenth    endpoint after the stage's
-      of the failing endpoints and left   incremental route. Run 041's stage:
-      size-1 buffers on 0.2 pF on run     -0.883 ns on 38 endpoints (TNS -4.6
-      037's worst path.                   ns) against run 037's -1.163 ns on
-                                          571, no overflow. Inside the stock
-                                          repair it had sized unrouted nets
-                                          (-1.636 ns, run 040). Open until
-                                          routed.
+      of the failing endpoints and left   incremental route, run twice, since
+      size-1 buffers on 0.2 pF on run     each route reads worse than the pass
+      037's worst path.                   left it (-0.330 to -0.396 ns and
+                                          -0.198 to -0.266 ns, run 047). Run
+                                          041's stage: -0.883 ns on 38
+                                          endpoints against run 037's -1.163
+                                          ns on 571. Inside the stock repair
+                                          it had sized unrouted nets (-1.636
+                                          ns, run 040). Open until routed.
 F17   The own reset check read +0.026 ns  The port budgets count from the       037, 042
       of shift removal at group 1's port  register clock pin at the mean
       capture synchroniser of run 037,    arrival, which the SDC picks as it
@@ -431,4 +436,15 @@ F18   Shift hold met at the tree stage,   The global-route hook repeats the     
                                           fast corner, 1,058 cells, functional
                                           figures unchanged. Open until routed
                                           and signed off (release run 044).
+F19   Design repair at global routing     The stage's design repair keeps 20%   046, 047
+      worked to the Liberty limits        under both limits. The stock repair
+      themselves, and sign-off of run     then added 457 buffers where it had
+      037 found 7 SRAM inputs over their  added 151, and the stage read -0.577
+      slew limit and 31 pins over their   ns after it where run 044's read
+      load limit.                         -1.164 ns (runs 046, 047). A last
+                                          design repair after the shift hold
+                                          cells stopped the stage with
+                                          EST-0104 and was taken out; 27 slew
+                                          misses remain there. Open until
+                                          routed and signed off.
 ====  ==================================  ====================================  ================

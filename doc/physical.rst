@@ -647,15 +647,42 @@ route had not ended after 17, at the overflow that the route then left at row
 N, which the routes since run 027 no longer have.
 
 After the stock repair, the hook ``flow/scripts/route_sizing.tcl`` sizes
-every failing endpoint, then repeats the tree stage's shift hold repair in
-the same one-corner child sessions, on SPEF that the global routes give for
-each corner (``estimate_parasitics -global_routing -spef_file``). Both run
-inside incremental routes, so that the nets of resized cells and new hold
-cells are routed again before the stage ends. The sizing speeds up paths
-that only the functional constraints check there, and on run 041's tree the
-stage found shift hold at -0.224 ns on 384 endpoints at the fast corner,
-which the repair took to -0.064 ns on 1 with 1,058 cells and no change to the
-functional figures (run 043).
+every failing endpoint twice, then repeats the tree stage's shift hold
+repair in the same one-corner child sessions, on SPEF that the global routes
+give for each corner (``estimate_parasitics -global_routing -spef_file``).
+Each step is followed by an
+incremental route, so that the nets of resized cells and new cells are
+routed again before the stage ends, and the stage log gives setup slack and
+the slew and load misses after each. The route after a sizing pass reads
+some paths worse than the pass left them (-0.330 ns against -0.396 ns after
+the first pass of run 047), which the second pass mostly recovers. The
+sizing speeds up paths that only the functional constraints check there,
+and on run 041's tree the stage found shift hold at -0.224 ns on 384
+endpoints at the fast corner, which the repair took to -0.064 ns on 1 with
+1,058 cells and no change to the functional figures (run 043).
+
+The stage's design repair keeps 20% under the slew and load limits
+(``SLEW_MARGIN`` and ``CAP_MARGIN``), for the detours of the detailed route and
+the antenna diodes that come after it. On run 044's tree it then added 457
+buffers where it had added 151. The stage read as below, in ns at the slow
+corner, each step after its incremental route (runs 044 and 047). TNS sums
+the failing endpoints of the three clocks, and run 044's figures at the end
+are those of its stage report, which gives clk_core's TNS.
+
+=========================  ==================  ==================
+Step                       Run 044             Run 047
+=========================  ==================  ==================
+Stock repair               -1.164              -0.577 (TNS -65.1)
+Sizing pass 1              not read            -0.396 (TNS -4.4)
+Sizing pass 2              not run             -0.266 (TNS -3.8)
+End of the stage           -1.035 (TNS -25.2)  -0.266 (TNS -3.8)
+=========================  ==================  ==================
+
+The repair's buffering move strings single-load buffers in front of a branch
+off the worst path, one a pass, until the branch fails itself (30 cells on
+one net of run 044, design review F12). The chains stay, since removing them
+after the repair, or leaving buffering out of it, read worse (runs 045, 046
+and 048).
 
 The fit reads the OpenRCX extraction (the sign-off rules, unscaled) of run
 036's detailed routes before antenna repair: each net's total capacitance

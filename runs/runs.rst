@@ -60,7 +60,11 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 041  1763d28     DRT, cut   -0.883  -4.6         +0.050     0         0           n/a   84,895 (21,230)
 042  6a818e7     ECO, cut   -1.481  -62.1        -0.028     0         1,678, cut  n/a   84,895 (21,230)
 043  6a29e6a     GRT        -0.883  -4.6         +0.050     0         not routed  n/a   84,895 (21,230)
-044  6a29e6a     GRT        -1.035  -25.2        +0.051     0         not routed  n/a   84,895 (21,230)
+044  6a29e6a     DRT, cut   -1.035  -25.2        +0.051     0         4, cut      n/a   84,895 (21,230)
+045  none        GRT, cut   -1.863  -301.2       not read   0         not routed  n/a   84,895 (21,230)
+046  none        GRT, cut   -2.279  -178.6       not read   0         not routed  n/a   84,895 (21,230)
+047  none        GRT, cut   -0.266  -3.8         not read   1         not routed  n/a   84,895 (21,230)
+048  none        GRT, cut   -1.099  -40.2        not read   0         not routed  n/a   84,895 (21,230)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -128,4 +132,18 @@ stopped. Run 043 is the global-route stage of commit 6a29e6a, with the shift hol
 run 041's tree database, whose figures are those of the stage. Run 044 is the release run of commit 6a29e6a, a
 ``make signoff NUM_CORES=8 THREADS=8`` on a clean clone, whose figures are those of its global-route stage; its
 detailed route was running at the end of the session, and the run is continued from its saved stages in the same
-clone.
+clone. Its detailed route left 4 violations after twenty iterations, the DRC
+column's figure, and its first antenna round was stopped at the end of the
+next session, at 111 violations after its iteration 15. Runs 045 to 048 are in record 044: global-route stages on run
+044's tree database in working trees of commit 2e07dc0, whose figures are
+those read after the step that decided each (TNS sums the failing endpoints
+of all three clocks). Run 045 is the stock setup repair without buffering,
+read after its incremental route. Run 046 adds a 20% slew and load margin to
+the stage's design repair and removes the rebuffer chains after the stock
+repair, read after that removal. Run 047 keeps the margin, runs the sizing
+pass twice and repairs slew and load again at the end, in a working tree of
+commit 8e902f8; its figures are those read after the shift hold repair, and
+its last design repair stopped the stage with EST-0104 (in its repeat too),
+so commit 3dc9748 takes that step out. Run 048 is run 047 with each
+chain cut to its last buffer, read after its second sizing pass. Runs 045,
+046 and 048 were stopped there.

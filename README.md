@@ -32,26 +32,38 @@ repaired at global routing, after the sizing pass: run 043 took the stage from -
 -0.064 ns on 1 at the fast corner, with the functional figures unchanged (clk_core -0.883 ns on 38 endpoints, TNS
 -4.6 ns, against run 037's -1.163 ns on 571). Release run 044 (commit 6a29e6a, a clean clone, `make signoff
 NUM_CORES=8 THREADS=8`) carries both. Its global-route stage ended at clk_core -1.035 ns on 111 endpoints (TNS
--25.2 ns), hold +0.051 ns and shift hold -0.062 ns on 1, with no overflow, and its detailed route was running at
-the end of the session (run record 042). The own reset check and the flow's shift hold sessions now
+-25.2 ns), hold +0.051 ns and shift hold -0.062 ns on 1, with no overflow. Its detailed route left 4 violations after
+twenty iterations (1 hour 56 minutes at 12 threads), and its first antenna round (460 nets) was still routing when
+the session ended (run record 044). The own reset check and the flow's shift hold sessions now
 read the parasitics before the SDC, since the port budgets count from a clock pin that the SDC picks as it is read
 (design review, F17); the check now agrees with sign-off on shift removal.
 
-The function figures come from the clean CI dry run of commit 0de1298 (rc 0, 31 min 34 s beside two flow runs), and
+At global routing, design repair now keeps 20% under the slew and load limits and the sizing pass runs twice
+(commits 8e902f8 and 3dc9748, design review F16 and F19). On run 044's tree the stage read -0.577 ns after the stock
+repair, where run 044's read -1.164 ns, and -0.266 ns (TNS -3.8 ns over the three clocks) after the second sizing pass and the shift hold
+cells, where run 044 ended at -1.035 ns (clk_core TNS -25.2 ns), with 27 slew misses and 1 load miss against the
+Liberty limits (run 047). A last design repair after the shift hold cells stopped the stage with EST-0104 and was
+taken out again. Release run 049 (commit 3dc9748, a clean clone, `make signoff NUM_CORES=8 THREADS=8`) was started
+and was in its tree stage when the session ended. The stock
+repair's rebuffer chains stay in the layout: a stock repair without buffering, and removing the chains after it,
+whole or down to their last buffer, all read worse (runs 045, 046 and 048, design review F12).
+
+The function figures come from the clean CI dry run of commit 8e902f8 (rc 0, 34 min 41 s beside three flow runs), and
 the layout figures from run 037 (commit 44688ae, sign-off configuration of commit 0e5783c) unless a row names another
-run. The commits after 0de1298 change documents and the wording of two pending rows.
+run. Of the commits after 8e902f8, 3dc9748 takes a global-route step out again (CI runs the flow only to placement),
+and the rest change documents and the wording of one pending row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 0de1298; sign-off, run 037 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 8e902f8; sign-off, run 037 |
 | Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate, run 037 |
 | Cells out per 4 core cycles (saturate) | at least 2.0 | 2.08 | bench run saturate, run 037 |
 | Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency, run 037 |
 | Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, run 037 |
 | Stop and restart of group A | nothing lost | 45 stops (10 in a crossing into the core, 29 in one out, 6 at random times), each with rst_pga_n while stopped; 600 frames of group B, none lost or reordered; 45 of 45 next frames of group A intact; 1,024 cells free after the drain, on the RTL and on the final netlist with four initial register states | bench run group_stop, seed 8, and its gate-level runs, runs 036 and 037 |
-| Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 0de1298 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 17 of 20 | `make ci`, commit 0de1298; run 037's sign-off, with the bench before the last-free-cell race, caught 25 |
-| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 0de1298 |
+| Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 8e902f8 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 17 of 20 | `make ci`, commit 8e902f8; run 037's sign-off, with the bench before the last-free-cell race, caught 25 |
+| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 8e902f8 |
 | Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,895 in the flow's synthesis (177,179 with buffers and ties); sign-off's size check passes | runs 036 and 037 |
 | Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
 | Starting utilization | 52% | 53.2% at the floorplan | own check outline, run 037 |
@@ -102,11 +114,11 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 
 - Setup at the slow corner: -1.481 ns on 264 endpoints in run 037. The worst paths run from writer 1's event decode
   and from the free maps' pending slots into the queue table and the other free maps, through size-1 buffers on
-  0.2 pF and an o21ai_1 on a long net (design review, F12 and F14). The sizing pass after global routing reads
-  -0.883 ns on 38 endpoints at that stage on run 037's tree (runs 041 and 043) and -1.035 ns on 111 on release
-  run 044's own tree, neither yet extracted or signed off. Run 044's worst path at that stage runs from
-  sch_deq_queue[4] through 30 rebuffer cells of the stock repair (design review, F12), and the next ones, in the
-  readers, miss by 0.7 ns.
+  0.2 pF and an o21ai_1 on a long net (design review, F12 and F14). Release run 044's global-route stage read
+  -1.035 ns on 111 endpoints, its worst path through 30 rebuffer cells of the stock repair (design review, F12) and
+  the next ones in the readers, which cross SRAM row N twice (F9). With the slew and load margin and the second
+  sizing pass, the same tree reads -0.266 ns at that stage (run 047). None of these layouts has been
+  extracted or signed off.
 - Hold: -0.028 ns on 2 endpoints in func and -0.263 ns on 366 in scan shift at the fast corner in run 037. Shift
   hold is now repaired at global routing (run 043: -0.064 ns on 1), not yet signed off.
 - The ECO's route does not end (design review, F15): 1,678 violations after the first route of run 042, the same
@@ -115,11 +127,13 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
   repair after detailed routing.
 - Shift removal at both groups' port capture synchronisers: -0.146 ns and -0.092 ns at the fast corner at sign-off,
   which the flow's shift repair did not see until it read the SDC after the parasitics (design review, F17).
-- Slew and load: 7 and 31 pins over the Liberty limits in run 037. The ECO's design repair counts antenna diodes as
-  loads and buffered 131 nets for fanout that sign-off passes.
+- Slew and load: 7 and 31 pins over the Liberty limits in run 037. The global-route stage now repairs them with a 20%
+  margin, but the shift hold cells leave 27 slew misses behind it at that stage (run 047), and a design repair after
+  them stopped the stage (EST-0104). The ECO's design repair counts antenna diodes as loads and buffered 131 nets for
+  fanout that sign-off passes.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
-- Nets that cross SRAM row N still detour: 226 of 1,075 run more than 100 um beyond their pins on run 035's global
-  routes (design review, F9).
+- Nets that cross SRAM row N still detour: 234 of 1,260 run more than 100 um beyond their pins on run 044's global
+  routes, 62 mm in all, and the reader paths that miss setup there cross the row twice (design review, F9).
 - Mutants: 26 of 30 caught in the main draw, exactly the bar, and 17 of 20 in the control draw. Of the main draw's
   survivors, two are proved to change no output, two are reasoned. Of the control draw's, reader A's start for a
   held dequeue is proved never needed (formal proof deliver_start), and the lookup and link-read pointers of readers
@@ -129,11 +143,11 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
   (100.86 ns against 100.87 ns over 26 seeds).
 - The bench's twelve runs took 35.8 to 39.7 s together under machine loads of 9 to 15, against the command's limit
   of 40 s, and were not timed on an idle machine.
-- CI took 31 min 34 s for commit 0de1298 beside flow runs, against an aim of 20 minutes. The mutants take most of it
+- CI took 34 min 41 s for commit 8e902f8 beside flow runs, against an aim of 20 minutes. The mutants take most of it
   (30 minutes).
 - Release 1.0 is not made, since no release run has signed off. A whole release run does not fit in one working
   session (about 1.5 hours to global routing, 2.4 hours of detailed routing, 2 hours of antenna rounds and 1.5 hours
-  of sign-off), so run 044 is continued from its saved stages in the same clone.
+  of sign-off), so runs 044 and 049 are continued from their saved stages in the same clones.
 
 ## Use
 
