@@ -3,13 +3,14 @@
 # ============================================================================
 
 proc report_route_state {step} {
-  estimate_parasitics -global_routing
   report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
   puts [format "route state %-22s setup wns %7.3f tns %8.1f  slew %d load %d" $step \
     [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# The stock stage estimates the parasitics of its routes just before this
+# hook, so the first report reads them as they are.
 report_route_state "stock repair"
 
 # The stock repair works on the worst tenth of the failing endpoints
@@ -35,6 +36,7 @@ foreach pass {1 2} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
   global_route -end_incremental
+  estimate_parasitics -global_routing
   report_route_state "sizing pass $pass"
 }
 
@@ -56,6 +58,7 @@ global_route -end_incremental
 foreach corner {slow fast} {
   file delete [file rootname $shift_spef]_$corner.spef
 }
+estimate_parasitics -global_routing
 report_route_state "shift hold"
 
 source $::env(FLOW_SCRIPTS)/report_clock.tcl

@@ -50,8 +50,9 @@ whole or down to their last buffer, all read worse (runs 045, 046 and 048, desig
 
 The function figures come from the clean CI dry run of commit 8e902f8 (rc 0, 34 min 41 s beside three flow runs), and
 the layout figures from run 037 (commit 44688ae, sign-off configuration of commit 0e5783c) unless a row names another
-run. Of the commits after 8e902f8, 3dc9748 takes a global-route step out again (CI runs the flow only to placement),
-and the rest change documents and the wording of one pending row.
+run. Of the commits after 8e902f8, two change only the global-route hook (CI runs the flow only to placement): 3dc9748
+takes a step out again, and the next drops a repeated parasitics estimate. The rest change documents and the wording
+of one pending row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -128,8 +129,8 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 - Shift removal at both groups' port capture synchronisers: -0.146 ns and -0.092 ns at the fast corner at sign-off,
   which the flow's shift repair did not see until it read the SDC after the parasitics (design review, F17).
 - Slew and load: 7 and 31 pins over the Liberty limits in run 037. The global-route stage now repairs them with a 20%
-  margin, but the shift hold cells leave 27 slew misses behind it at that stage (run 047), and a design repair after
-  them stopped the stage (EST-0104). The ECO's design repair counts antenna diodes as loads and buffered 131 nets for
+  margin, but 27 slew misses stand at the end of that stage after the sizing passes and the shift hold cells (19
+  after the stock repair, run 047), and a design repair after the shift hold cells stopped the stage (EST-0104). The ECO's design repair counts antenna diodes as loads and buffered 131 nets for
   fanout that sign-off passes.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
 - Nets that cross SRAM row N still detour: 234 of 1,260 run more than 100 um beyond their pins on run 044's global
