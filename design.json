@@ -82,7 +82,7 @@
       "+test=egress_room +seed=13",
       "+test=preempt,express_cells +seed=4",
       "+test=limits +seed=5",
-      "+test=config,mask_swap,mask_room +seed=6",
+      "+test=config,mask_swap,mask_room,config_short +seed=6",
       "+test=errors +seed=7",
       "+test=group_stop,stop_restart +seed=8",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",

@@ -482,14 +482,21 @@ module kahayan_sbm_tb;
     full   = f.data;
     f.data = new[length];
     foreach (f.data[i]) f.data[i] = i < 32 ? full[i] : 8'(random32());
+    // The unused lanes of a short frame's last beat carry the rest of its
+    // cell, so a write reaching past the end reads the same bytes whether
+    // they come from the lanes or from the context.
+    if (length < 32) f.padding = full;
     return f;
   endfunction
 
-  task automatic send_config_sized(bit [15:0] address[3], bit [31:0] value[3], int length);
-    sbm_frame f = config_frame(address, value, length);
+  task automatic send_config_frame(sbm_frame f);
     send(f);
     while (!(f.started && f.t_first_cell > 0.0)) @(posedge clk_core);
     #(model.config_ns + 20.0 * core_ns);
+  endtask
+
+  task automatic send_config_sized(bit [15:0] address[3], bit [31:0] value[3], int length);
+    send_config_frame(config_frame(address, value, length));
   endtask
 
   task automatic send_config(bit [15:0] address[3], bit [31:0] value[3]);
@@ -700,6 +707,7 @@ module kahayan_sbm_tb;
     data  = random32();
     for (int b = 0; b < 4; b++) begin
       if (4 * k + b < f.data.size()) data[8 * b +: 8] = f.data[4 * k + b];
+      else if (4 * k + b < f.padding.size()) data[8 * b +: 8] = f.padding[4 * k + b];
     end
     held_context[g]  = c;
     next_tvalid[g]   = 1;
@@ -3121,6 +3129,80 @@ module kahayan_sbm_tb;
     drain(40000.0);
   endtask
 
+  // ---------------------------------------------------------------- config_short
+  // A configuration frame of 27 to 31 bytes ends inside write 2, which must
+  // then not be performed. The express context of port 7 first takes a full
+  // frame whose write 2 sets PORT_LIMIT 2 to 1,024, its reset value, so bytes
+  // left behind in that context would complete the short frame's write 2 to
+  // the same register. The other context then sets the limit to 2, and eight
+  // one-cell frames to port 2 after each short frame must leave two stored.
+  localparam int SHORT_LIMIT_PORT = 2;
+
+  task automatic send_config_context(bit express, bit [15:0] address[3], bit [31:0] value[3], int length);
+    sbm_frame f = config_frame(address, value, length);
+    f.express = express;
+    send_config_frame(f);
+  endtask
+
+  // Eight one-cell frames from one ingress context, so that the core takes
+  // them in the order of the model, each to a queue of its own.
+  task automatic limit_round(int length);
+    int       port = SHORT_LIMIT_PORT;
+    sbm_frame sent[$];
+    int       stored = 0;
+
+    $display("config_short: configuration frame of %0d bytes, then 8 one-cell frames to port %0d against PORT_LIMIT %0d",
+             length, port, model.port_limit[port]);
+    for (int tc = 0; tc < 8; tc++) sched_hold[8 * port + tc] = 1;
+    model.exact_port_used[port] = 0;
+    model.exact_port[port]      = 1;
+    for (int tc = 0; tc < 8; tc++) sent.push_back(send_new(0, 0, port, tc, random_range(1, 32)));
+    while (!sent[7].complete) @(posedge clk_core);
+    wait_core(150);
+    foreach (sent[i]) begin
+      bit kept = sent[i].bad != BAD_SURE;
+      stored += kept;
+      if (sch_q_ready[sent[i].queue_number()] != kept)
+        fail($sformatf("%s was %s after a configuration frame of %0d bytes, with PORT_LIMIT %0d at %0d",
+                       sent[i].describe(), kept ? "dropped" : "stored", length, port, model.port_limit[port]));
+    end
+    if (stored != model.port_limit[port])
+      fail($sformatf("bench error: %0d of 8 frames to port %0d were to be stored", stored, port));
+
+    model.exact_port[port] = 0;
+    for (int tc = 0; tc < 8; tc++) sched_hold[8 * port + tc] = 0;
+    foreach (sent[i]) if (sent[i].bad != BAD_SURE) wait_resolved(sent[i], 20000.0);
+    wait_core(100);
+  endtask
+
+  task automatic test_config_short();
+    bit [15:0] limit_address = 16'h0010 + 16'(SHORT_LIMIT_PORT);
+    bit [15:0] addresses[3];
+    bit [31:0] values[3];
+
+    // Port 2 is empty, since the tests before end in a drain.
+    case_seed(1);
+    traffic_on = 0;
+    scheduler(100, 2, 100);
+
+    addresses = '{16'h0000, 16'h0000, limit_address};
+    values    = '{32'h0000_0000, 32'h0000_0000, 32'd1024};
+    send_config_context(1, addresses, values, 32);
+    addresses = '{limit_address, 16'h0000, 16'h0000};
+    values    = '{32'd2, 32'h0000_0000, 32'h0000_0000};
+    send_config_context(0, addresses, values, 32);
+
+    for (int length = 27; length <= 31; length++) begin
+      addresses = '{16'h0000, 16'h0000, limit_address};
+      values    = '{32'h0000_0000, 32'h0000_0000, 32'd1024};
+      send_config_context(1, addresses, values, length);
+      limit_round(length);
+    end
+
+    write_register(limit_address, 32'd1024);
+    drain(40000.0);
+  endtask
+
   // ---------------------------------------------------------------- errors
   task automatic test_errors();
     sbm_frame f;
@@ -3905,6 +3987,7 @@ module kahayan_sbm_tb;
         "config":         test_config();
         "mask_swap":      test_mask_swap();
         "mask_room":      test_mask_room();
+        "config_short":   test_config_short();
         "express_cells":  test_express_cells();
         "errors":         test_errors();
         "group_stop":     test_group_stop();

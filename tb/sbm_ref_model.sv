@@ -29,6 +29,7 @@ package sbm_ref_model;
     int           dest          = 0;
     int           tc            = 0;
     byte unsigned data[];
+    byte unsigned padding[];
     bit           err           = 0;
     bit           config_frame  = 0;
     bit           stray         = 0;
