@@ -1982,25 +1982,39 @@ module kahayan_sbm_tb;
     return 7.0 * core_ns + 5.0 * group_ns[g];
   endfunction
 
-  task automatic test_latency();
+  // Express frames into an idle block, one at a time. Frames of one cell
+  // have ended by the lookup of their head cell, which is also the tail of
+  // the queue, and go to a new queue each time, so each finds its queue
+  // closed.
+  task automatic latency_frames(int count, bit one_cell);
     sbm_frame f;
-    string    figure;
+    int       dest = 0;
     scheduler(100, 4, 100);
     latency_max      = 0.0;
     dequeue_wait_max = 0.0;
     express_rule     = 1;
     latency_on       = 1;
     dequeue_bound_on = 1;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < count; i++) begin
       wait_core(random_range(20, 40));
       repeat (random_range(0, 7)) @(posedge clk_pga);
-      f = send_new(random_range(0, 7), 1, random_range(0, 7), 7, random_range(64, 256));
+      if (one_cell) begin
+        dest = (dest + random_range(1, 7)) % 8;
+        f = send_new(random_range(0, 7), 1, dest, 7, i % 2 == 0 ? 32 : random_range(1, 31));
+      end else begin
+        f = send_new(random_range(0, 7), 1, random_range(0, 7), 7, random_range(64, 256));
+      end
       wait_resolved(f, 20000.0);
       if (f.cut != CUT_YES) fail($sformatf("bench error: %s was not sure to cut through", f.describe()));
     end
     latency_on       = 0;
     dequeue_bound_on = 0;
     express_rule     = 0;
+  endtask
+
+  task automatic test_latency();
+    string figure;
+    latency_frames(24, 0);
     figure = $sformatf("%0.2f", latency_max);
     $display("FIGURE express_latency_cycles %s", figure);
     $display("dequeue to first beat out: worst %0.2f ns, bound %0.2f ns", dequeue_wait_max, dequeue_bound_ns(0));
@@ -2038,6 +2052,14 @@ module kahayan_sbm_tb;
     end else begin
       $display("express latency not measured: a frame met a busy block");
     end
+    drain(20000.0);
+  endtask
+
+  // ---------------------------------------------------------------- latency_cells
+  task automatic test_latency_cells();
+    latency_frames(16, 1);
+    $display("one-cell express frames: worst latency %0.2f core cycles, dequeue to first beat out worst %0.2f ns, bound %0.2f ns",
+             latency_max, dequeue_wait_max, dequeue_bound_ns(0));
     drain(20000.0);
   endtask
 
@@ -3981,6 +4003,7 @@ module kahayan_sbm_tb;
         "saturate":       test_saturate();
         "latency":        test_latency();
         "latency_spaced": test_latency_spaced();
+        "latency_cells":  test_latency_cells();
         "egress_room":    test_egress_room();
         "preempt":        test_preempt();
         "limits":         test_limits();
