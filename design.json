@@ -84,7 +84,7 @@
       "+test=limits +seed=5",
       "+test=config,mask_swap,mask_room,config_short +seed=6",
       "+test=errors +seed=7",
-      "+test=group_stop,stop_restart +seed=8",
+      "+test=group_stop,stop_restart,stop_short +seed=8",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=ordering +seed=10",
       "+test=scan_clock +seed=11"

@@ -335,6 +335,8 @@ module kahayan_sbm_tb;
   longint      frames_in        = 0;
   longint      frames_out       = 0;
   longint      frames_aborted   = 0;
+  longint      frames_closed    = 0;
+  longint      silent_dequeues  = 0;
   real         latency_max      = 0.0;
   bit          latency_on       = 1'b0;
   bit          dequeue_bound_on = 1'b0;
@@ -838,6 +840,7 @@ module kahayan_sbm_tb;
     // The first beat of a context that a clock stop left open closes that frame.
     if (close_due[e]) begin
       close_due[e] = 0;
+      frames_closed++;
       if (mon_open[e]) fail($sformatf("bench error: %s open while a close beat is due", context_name(e)));
       if (!(last && aborted && keep == 4'b0001))
         fail($sformatf("first beat of %s after the clock stop is not the abort beat closing its open frame",
@@ -1330,6 +1333,7 @@ module kahayan_sbm_tb;
         model.mark_maybe(model.egress_context(q, now, unsure));
       end else if (down_count[q / 32] > 0 && now >= down_unsure_until[q / 32]) begin
         model.silent_dequeue(q, now);
+        silent_dequeues++;
         deq_rule_from = now + 32.0 * core_ns;
       end else if (down_count[q / 32] > 0) begin
         bit unsure;
@@ -1676,13 +1680,13 @@ module kahayan_sbm_tb;
   // Dequeues that might have left whole are settled well after the release.
   // sch_deq_ready is checked again from the release, because the frames still
   // to be freed are counted as held dequeues.
-  task automatic group_down_end(int g);
+  task automatic group_down_end(int g, int settle_cycles = 200);
     model.group_hit_end(g, $realtime);
     released_at[g] = $realtime;
     deq_rule_off--;
     fork
       begin
-        wait_core(200);
+        wait_core(settle_cycles);
         model.settle_maybe(g, down_clear_at[g]);
         down_count[g]--;
         group_hold[g]--;
@@ -1837,9 +1841,9 @@ module kahayan_sbm_tb;
     group_down_begin(g, $realtime, 0);
   endtask
 
-  task automatic start_group_clock(int g);
+  task automatic start_group_clock(int g, int settle_cycles = 200);
     group_run[g] = 1;
-    group_down_end(g);
+    group_down_end(g, settle_cycles);
   endtask
 
   // ==========================================================================
@@ -3617,6 +3621,93 @@ module kahayan_sbm_tb;
     stop_summary(logged);
   endtask
 
+  // ---------------------------------------------------------------- stop_short
+  // Group A's clock restarts up to 22 core cycles after its last rising
+  // edge, just after the core has taken it as stopped. Group B keeps the
+  // ports of group A busy, and the scheduler goes on dequeuing for group A
+  // during the stop, as one that does not know of it would, so that reads
+  // for the group are in flight when the group is cleared.
+  localparam int SHORT_STOPS = 60;
+
+  // The group enters reset 15 to 20 core cycles after the clock's last edge.
+  // The dequeues end 4 cycles before the earliest entry, so none of them may
+  // leave, and the restart comes after the latest, so no beat leaves between
+  // the restart and the reset.
+  localparam real SHORT_DEQUEUE_END  = 9.5;
+  localparam real SHORT_RESET_LATEST = 20.0;
+
+  // The scheduler returns to group A well after a release held for the
+  // minimum reset length.
+  localparam int SHORT_SETTLE_CYCLES = 64;
+
+  real         short_gap_min = 1.0e9;
+  real         short_gap_max = 0.0;
+
+  // The generator toggles on its own half-period grid, and a clock stopped
+  // high first falls, so the first rising edge after the restart is placed
+  // on a grid point between the two given times.
+  task automatic restart_group_clock(int g, real rise_from, real rise_to, int settle_cycles);
+    real half = group_ns[g] / 2.0;
+    bit  high = g == 0 ? clk_pga : clk_pgb;
+    real rise = edge_due[g];
+    real last = rise_at[g];
+    real gap;
+
+    while (rise < rise_from) rise += half;
+    rise += half * random_range(0, int'($floor((rise_to - rise) / half)));
+    #(rise - (high ? 1.5 : 0.5) * half - $realtime);
+    start_group_clock(g, settle_cycles);
+    while (rise_at[g] == last) @(posedge clk_core);
+    gap = (rise_at[g] - last) / core_ns;
+    if (rise_at[g] < rise_from - 0.01 || rise_at[g] > rise_to + 0.01)
+      fail($sformatf("bench error: group %0d restarted %0.2f core cycles after its last rising edge", g, gap));
+    if (gap < short_gap_min) short_gap_min = gap;
+    if (gap > short_gap_max) short_gap_max = gap;
+  endtask
+
+  task automatic stop_short_case();
+    real last_rise;
+    real last_edge;
+
+    #(random_range(200, 600));
+    #(random_range(0, 7999) / 1000.0);
+
+    // Away from a toggle of the generator, which may or may not come first
+    // in the same time step.
+    while (edge_due[0] - $realtime < 0.15 || $realtime - edge_due[0] + group_ns[0] / 2.0 < 0.15) #(0.31);
+    group_run[0] = 0;
+    last_rise    = rise_at[0];
+    last_edge    = clk_pga ? last_rise : last_rise + group_ns[0] / 2.0;
+    group_down_begin(0, $realtime, 0);
+    group_hold[0]--;
+    #(last_rise + SHORT_DEQUEUE_END * core_ns - $realtime);
+    group_hold[0]++;
+
+    restart_group_clock(0, last_edge + SHORT_RESET_LATEST * core_ns, last_rise + 22.0 * core_ns, SHORT_SETTLE_CYCLES);
+    while (down_count[0] > 0) @(posedge clk_core);
+  endtask
+
+  task automatic test_stop_short();
+    case_seed(300);
+    traffic_mix(240);
+    traffic_contexts = 16'hFF00;
+    traffic_dests    = 8'h0F;
+    traffic_length   = 0;
+    length_low       = 100;
+    length_high      = 900;
+    scheduler(100, 2, 100);
+    frames_closed   = 0;
+    silent_dequeues = 0;
+    #(2000.0);
+
+    for (int i = 0; i < SHORT_STOPS; i++) stop_short_case();
+
+    drain(80000.0);
+    wait_free(TOTAL_CELLS, 20000.0);
+    $display("stop_short summary: seed %0d, %0d stops of group A restarted %0.2f to %0.2f core cycles after the last rising edge, %0d open frames closed by an abort beat, %0d dequeues during a stop freed without output, %0d free cells after the drain",
+             seed, SHORT_STOPS, short_gap_min, short_gap_max, frames_closed, silent_dequeues, sch_free_cells);
+  endtask
+
   // ---------------------------------------------------------------- resets
   // Reset points in a crossing lie 7.9 ns apart, less than either clock
   // period, so every cycle of both clocks holds at least one of them.
@@ -3935,6 +4026,7 @@ module kahayan_sbm_tb;
     if (test_name == "saturate") group_ns = '{4.0, 4.0};
     if (test_name == "limits") limit_ns = 700000.0;
     if (test_name == "egress_room") limit_ns = 600000.0;
+    if (test_list[0] == "group_stop") limit_ns = 700000.0;
     if (test_name == "scan_clock") begin
       single_clock = 1;
       scan_mode    = 1'b1;
@@ -4015,6 +4107,7 @@ module kahayan_sbm_tb;
         "errors":         test_errors();
         "group_stop":     test_group_stop();
         "stop_restart":   test_stop_restart();
+        "stop_short":     test_stop_short();
         "resets":         test_resets();
         "ordering":       test_ordering();
         "scan_clock":     test_scan_clock();
