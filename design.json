@@ -77,7 +77,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=saturate +seed=2",
+      "+test=saturate,saturate_cells +seed=2",
       "+test=latency,latency_spaced,latency_cells +seed=3",
       "+test=egress_room +seed=13",
       "+test=preempt,express_cells +seed=4",

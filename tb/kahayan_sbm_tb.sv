@@ -419,6 +419,7 @@ module kahayan_sbm_tb;
         default: return 96;
       endcase
     end
+    if (traffic_length == 3) return 32 * random_range(1, 8);
     if (traffic_length == 2) begin
       if (pick < 6) return random_range(1, 40);
       if (pick < 60) return random_range(60, 128);
@@ -1975,6 +1976,59 @@ module kahayan_sbm_tb;
     $display("FIGURE cells_out_per_4_cycles %s", cells_out);
 
     restarts_when_full(40);
+    drain(60000.0);
+  endtask
+
+  // ---------------------------------------------------------------- saturate_cells
+  // Frames of 1 to 8 full cells only, so that no short last cell, which
+  // takes one cycle, lifts the count above the rate of full cells. A window
+  // of 8,000 cycles holds the figure to about 0.005 from seed to seed.
+  localparam int FULL_WARM_CYCLES   = 1000;
+  localparam int FULL_WINDOW_CYCLES = 8000;
+
+  function automatic real cell_rate(longint count, real window_ns);
+    return 4.0 * real'(count) * core_ns / window_ns;
+  endfunction
+
+  task automatic test_saturate_cells();
+    real start;
+    real rate_in;
+    real rate_out;
+    real floor_in;
+    real floor_out;
+
+    // backlog of half the buffer
+    traffic_mix(TOTAL_CELLS / 2 + 64);
+    traffic_length    = 3;
+    traffic_depth     = 2;
+    sched_on          = 0;
+    out_ready_percent = '{100, 100};
+    while (model.used_high < TOTAL_CELLS / 2) @(posedge clk_core);
+
+    // a dequeue in every core cycle
+    cell_cap      = 900;
+    traffic_depth = 3;
+    scheduler(100, 2, 100);
+    wait_core(FULL_WARM_CYCLES);
+    cells_in_count  = 0;
+    cells_out_count = 0;
+    start    = $realtime;
+    counting = 1;
+    wait_core(FULL_WINDOW_CYCLES);
+    counting = 0;
+    rate_in  = cell_rate(cells_in_count, $realtime - start);
+    rate_out = cell_rate(cells_out_count, $realtime - start);
+    $display("FIGURE full_cell_cells_in_per_4_cycles %0.3f", rate_in);
+    $display("FIGURE full_cell_cells_out_per_4_cycles %0.3f", rate_out);
+
+    // The ports count cells on their way into and out of the core. Each
+    // group's ingress FIFO holds 8 cells and its egress FIFO 4, so over the
+    // window the ports can trail the core by 16 cells in and 8 out.
+    floor_in  = 2.0 - 4.0 * 16.0 / real'(FULL_WINDOW_CYCLES);
+    floor_out = 2.0 - 4.0 * 8.0 / real'(FULL_WINDOW_CYCLES);
+    if (rate_in < floor_in || rate_out < floor_out)
+      fail($sformatf("full cells moved at %0.3f in and %0.3f out every 4 core cycles over %0d cycles, below 2 each way (%0.3f and %0.3f allowed for the FIFOs at the window's edges)",
+                     rate_in, rate_out, FULL_WINDOW_CYCLES, floor_in, floor_out));
     drain(60000.0);
   endtask
 
@@ -4023,7 +4077,9 @@ module kahayan_sbm_tb;
     if ($value$plusargs("period_ns=%s", period_text)) core_ns = period_text.atoreal();
     rng_state = rng_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     repeat (4) void'(random32());
-    if (test_name == "saturate") group_ns = '{4.0, 4.0};
+    foreach (test_list[i]) begin
+      if (test_list[i] == "saturate" || test_list[i] == "saturate_cells") group_ns = '{4.0, 4.0};
+    end
     if (test_name == "limits") limit_ns = 700000.0;
     if (test_name == "egress_room") limit_ns = 600000.0;
     if (test_list[0] == "group_stop") limit_ns = 700000.0;
@@ -4094,6 +4150,7 @@ module kahayan_sbm_tb;
         "workload":       test_workload();
         "saturate":       test_saturate();
         "latency":        test_latency();
+        "saturate_cells": test_saturate_cells();
         "latency_spaced": test_latency_spaced();
         "latency_cells":  test_latency_cells();
         "egress_room":    test_egress_room();
