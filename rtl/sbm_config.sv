@@ -24,10 +24,14 @@ module sbm_config
   // Write decode
   // ==========================================================================
 
-  // A write counts only when its six bytes lie inside the cell.
+  // A write counts only when its six bytes lie inside the cell. A count of
+  // 0 means a full cell of 32 bytes, which needs a sixth bit.
   logic [2:0]       write_present;
   logic [2:0][15:0] write_address;
   logic [2:0][31:0] write_data;
+  logic [5:0]       cell_bytes;
+
+  assign cell_bytes = (write_count == 5'd0) ? 6'd32 : {1'b0, write_count};
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
@@ -35,7 +39,7 @@ module sbm_config
       write_data[index]    = {write_bytes[(6*index+2)*8 +: 8], write_bytes[(6*index+3)*8 +: 8],
                               write_bytes[(6*index+4)*8 +: 8], write_bytes[(6*index+5)*8 +: 8]};
       write_present[index] = write_valid && write_address[index] != 16'h0000
-                          && (write_count == 5'd0 || write_count >= 5'(20 + 6 * index));
+                          && cell_bytes >= 6'(20 + 6 * index);
     end
   end
 
