@@ -423,15 +423,19 @@ module sbm_egress_reader
 
   // Express cut-through: a head cell at the tail of its queue carries all
   // its information in the table, so its read is picked in the lookup cycle.
-  // The lookup makes the context ready in the same cycle.
-  logic discard_start;
-  logic fast_pick;
+  // The lookup makes the context ready in the same cycle. A cell that ends
+  // its frame is freed by its read, so it waits for free registers as an
+  // ordinary pick does.
+  logic       discard_start;
+  logic       fast_pick;
+  logic [1:0] fast_last_word;
 
-  assign discard_start = select_start ? (group_clear || pending_discard[select_context])
-                                      : (discard[select_context] || group_clear);
-  assign fast_pick     = lookup_go && lookup_at_tail && !lookup_ends && !discard_start
-                      && read_free[lookup_cell[9:7]] && pipe_next && credit_next
-                      && can_push[select_context] && !yields[select_context];
+  assign discard_start  = select_start ? (group_clear || pending_discard[select_context])
+                                       : (discard[select_context] || group_clear);
+  assign fast_pick      = lookup_go && lookup_at_tail && !discard_start && !(free_busy && lookup_ends)
+                       && read_free[lookup_cell[9:7]] && pipe_next && credit_next
+                       && can_push[select_context] && !yields[select_context];
+  assign fast_last_word = (lookup_tail_count != 5'd0) ? 2'((lookup_tail_count - 5'd1) >> 3) : 2'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -456,7 +460,7 @@ module sbm_egress_reader
       pick_read      <= 1'b1;
       pick_bank      <= lookup_cell[9:7];
       pick_slot      <= lookup_cell[6:0];
-      pick_last_word <= 2'd3;
+      pick_last_word <= fast_last_word;
       pick_end_word  <= 1'b0;
     end
   end
