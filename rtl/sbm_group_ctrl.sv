@@ -224,6 +224,17 @@ module sbm_group_ctrl
     .sync_out (port_released)
   );
 
+  // Clear length
+  // A clock that restarts around its stop detection, or a short pulse on the
+  // port reset, would otherwise give a clear of a few cycles, while a cell
+  // read or write that started before it still has words in its pipeline.
+  // Every clear, and the group reset with it, therefore lasts at least
+  // MIN_RESET_CYCLES.
+  logic [5:0] clear_cycles;
+  logic       clear_short;
+
+  assign clear_short = group_clear && clear_cycles != 6'(MIN_RESET_CYCLES - 1);
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state         <= STATE_RUN;
@@ -231,12 +242,14 @@ module sbm_group_ctrl
       drain_request <= 1'b0;
       group_allow   <= 1'b1;
       group_clear   <= 1'b1;
+      clear_cycles  <= '0;
     end else begin
       state         <= state_next;
       timer         <= timer_next;
       drain_request <= state_next != STATE_RUN;
-      group_allow   <= allow_next;
-      group_clear   <= ~allow_next | ~port_released;
+      group_allow   <= allow_next & ~clear_short;
+      group_clear   <= ~allow_next | ~port_released | clear_short;
+      clear_cycles  <= group_clear ? clear_cycles + 6'(clear_short) : 6'd0;
     end
   end
 
