@@ -100,9 +100,13 @@ clk_scan   shift   3.916 ns  1.743 ns
 
 A group clock may stop at any phase, for example on link loss or when the
 group is disabled, and restart after any interval. Its source must stop and
-restart without runt pulses. A group clock that shows no edge for 16 core
-cycles (139 ns) is taken as stopped, and the block holds that group in reset
-until the clock returns.
+restart without runt pulses. A stop shorter than 15 core cycles is a pause and
+has no effect on traffic. One longer than 18 core cycles is a stop, and the
+block then holds that group in reset until the clock returns. A stop in
+between can be either. The group enters reset up to 20 core cycles after the
+clock's last edge, which can be after the clock has restarted. Beats sent
+after the restart are then followed, after the release, by a closing abort
+beat (KAHAYAN-SBM Interface, section 7.3).
 
 ---------------------
 4 Reset sequencing
@@ -172,9 +176,11 @@ The MAC row must meet the points below.
   at most 5 more cells of that context, so each context of each port needs a
   buffer of at least 5 cells. A MAC row that cannot yet follow the rule can
   tie every bit high, and the stream is then the same as without the bits.
-* A context held back by its room bit keeps its pending slot occupied, and
-  sch_q_ready of its queues stays low until the bit rises and the slot frees
-  (section 6).
+* A frame dequeued into an idle context starts at once, whatever its room
+  bit, and frees the pending slot. While a started frame waits for its room
+  bit, the next frame dequeued for that context occupies the slot until the
+  started frame has been read, and sch_q_ready of the context's queues stays
+  low meanwhile (section 6).
 
 Configuration frames enter on global port 7 (group B, port 3). The MAC row or
 the management path behind that port must make sure that only trusted sources
@@ -189,13 +195,14 @@ The scheduler on the south edge must meet the points below.
 * A dequeue names only a queue whose sch_q_ready bit is high in that cycle.
   sch_q_ready is low while the pending slot of the queue's egress context
   (dest mod 4, class) is occupied, so such a dequeue never waits, and
-  sch_deq_ready stays high outside a core reset. A context held back by its
-  room bit then holds back only its own queues, and after an EXPRESS_MASK
-  write also a queue whose earlier frame it still holds.
+  sch_deq_ready stays high outside a core reset. A started frame that waits
+  for its room bit then holds back only the queues of its own context, and
+  after an EXPRESS_MASK write also a queue whose earlier frame that context
+  still holds.
 * A dequeue of a queue whose bit is low is ignored. If the slot of its context
   is occupied it also waits with sch_deq_ready low, which stops the dequeues
-  of both groups until the slot frees, possibly for as long as a room bit
-  stays low.
+  of both groups until the slot frees. Behind a started frame that waits for
+  its room bit, the slot frees only once that frame has been read (section 5).
 * sch_q_ready and sch_deq_ready are registered and already count a dequeue
   accepted in the previous cycle, so the scheduler needs no state of its own
   for queues or slots. After a dequeue into an idle context the queues of that

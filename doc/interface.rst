@@ -129,10 +129,12 @@ tready are both high. The MAC row must hold a beat stable until it is taken,
 and can leave tvalid low between any two beats except inside a cell of an
 express frame. The block holds tready low while the logic of the group is in
 reset for any reason (section 7), while a disable of the group is under way
-(section 6.4), and from the edge after a beat that completes a cell finding no
-room in the ingress FIFO, until that cell is written. One more beat can
-therefore be taken after such a beat. The block never refuses a beat for any
-other reason, and beats of dropped frames are taken and discarded.
+(section 6.4), and from the edge after a completed cell finds no room in the
+ingress FIFO, until that cell is written. A cell looks for room in the group
+cycle after its last beat is taken, or, when that beat was taken while an
+earlier cell waited, in the cycle after that cell is written. One more beat can
+therefore be taken after a cell finds no room. The block never refuses a beat
+for any other reason, and beats of dropped frames are taken and discarded.
 
 tkeep is read only on tlast beats, where it must be 0001, 0011, 0111 or 1111.
 Other values are not allowed, and the bench does not drive them.
@@ -221,7 +223,8 @@ The outcome depends on how the frame was being stored:
 * A stored frame that is dropped leaves nothing at the egress, and all its
   cells are freed.
 * A cut-through frame that is dropped is aborted. The cells already linked
-  leave, and the frame ends with a beat carrying tlast and abort (section 4.3).
+  leave, and the frame ends with a beat carrying tlast and abort, which can
+  take the place of the last beat of the last linked cell (section 4.3).
 * A frame dropped at its first cell leaves nothing, including a one-cell frame
   with err.
 * The remaining beats of a dropped frame are taken and discarded.
@@ -326,8 +329,8 @@ The MAC row holds a room bit high only while that context can take at least
 edge at which it is high, the block sends beats of at most 5 cells of that
 context. Cells are counted in 8 beats from the first beat of a frame, as in
 section 4.2, and a cell of which some beats were taken before that edge counts
-as one of the 5. An abort beat that ends a cut-through frame after a whole
-cell (section 4.3) therefore counts as a cell.
+as one of the 5. An abort beat that ends a cut-through frame (section 4.3)
+counts as a cell only when it follows a whole cell.
 
 The rules below also hold:
 
@@ -348,8 +351,11 @@ The rules below also hold:
 * While the group is in reset the room bits are ignored, and frames for its
   ports are freed without output as section 7.2 states.
 
-A context held back by its room bit keeps its pending slot occupied, so a
-further dequeue for that context holds sch_deq_ready low (section 5.2).
+A frame dequeued into an idle context starts at once, whatever its room bit,
+and frees the pending slot. While a started frame waits for its room bit, the
+next frame dequeued for that context occupies the slot until the started frame
+has been read, so a further dequeue for that context holds sch_deq_ready low
+(section 5.2).
 
 ------------------
 5 Scheduler side
@@ -371,17 +377,21 @@ sch_free_cells counts the free cells of the buffer. It reads 128 x NUM_BANKS
 and every dropped frame has been reclaimed.
 
 sch_gate_open and sch_gate_next only steer the choice of banks for new cells.
-They have no effect on what leaves or when.
+They change neither what leaves nor the order within an egress context, but
+the bank choice can change when beats leave.
 
 5.2 Dequeue
 ~~~~~~~~~~~
 
 A dequeue is accepted in a core cycle in which sch_deq_valid and sch_deq_ready
-are both high. It names the queue in sch_deq_queue and takes the head frame of
-that queue. The frame goes to the reader of the destination's group, into the
-one-entry pending slot of its egress context (dest mod 4, class of the queue
-at the dequeue). The class is taken from the value that EXPRESS_MASK held in
-the cycle before the dequeue. The following rules apply:
+are both high. sch_deq_valid and sch_deq_queue need not be held while
+sch_deq_ready is low, and a request is taken only in a cycle in which
+sch_deq_ready is high. A dequeue names the queue in sch_deq_queue and takes
+the head frame of that queue. The frame goes to the reader of the
+destination's group, into the one-entry pending slot of its egress context
+(dest mod 4, class of the queue at the dequeue). The class is taken from the
+value that EXPRESS_MASK held in the cycle before the dequeue. The following
+rules apply:
 
 * A dequeue accepted in a cycle in which sch_q_ready[q] is low is ignored.
 * A dequeue accepted while the destination group is in reset is served, and
@@ -400,11 +410,11 @@ the cycle before the dequeue. The following rules apply:
 Each of the 16 egress contexts has one pending slot. A dequeue that is served
 occupies the slot of its context from the cycle after it is accepted. The
 reader frees the slot when it starts the frame, which happens once the
-previous frame of the context has been read from the buffer. A frame is
-therefore started before its first beat leaves, and a context held back by its
-room bit keeps its slot occupied until the bit rises. A started frame is being
-read until its last cell has been read from the buffer, which happens before
-its last beat leaves.
+previous frame of the context has been read from the buffer, whatever the
+room bit. A frame is therefore started before its first beat leaves, and a low
+room bit holds the slot only behind a started frame (section 4.6). A started
+frame is being read until its last cell has been read from the buffer, which
+happens before its last beat leaves.
 
 sch_q_ready[q] is low in cycle t+1 when one of the following holds in cycle t.
 Here the own context of q is the one that a dequeue of q would take in cycle
@@ -446,10 +456,11 @@ group reset                         the frame, which can be after the release
                                     and is not shown at the ports
 ==================================  ==========================================
 
-A low room bit therefore holds back the queues of its own context, and after
-an EXPRESS_MASK write also a queue whose earlier frame that context still
-holds. The other contexts of the group and the other group go on, and a
-scheduler that follows sch_q_ready keeps sch_deq_ready high.
+A low room bit therefore holds back the queues of its own context once a
+frame waits in the slot behind a started frame, and after an EXPRESS_MASK
+write also a queue whose earlier frame that context still holds. The other
+contexts of the group and the other group go on, and a scheduler that follows
+sch_q_ready keeps sch_deq_ready high.
 
 ----------------
 6 Configuration
@@ -505,14 +516,16 @@ PORT_LIMIT p      0x0010  [10:0]  1024    cells destination port p may hold,
 A configuration frame takes effect when its first cell enters the core. Its
 writes apply before the next cell of either group is taken, and every cell
 taken after it sees the new values. The bench cannot see when cells enter the
-core, and judges a frame of either group as follows while the buffer is not
-full:
+core, and judges a frame of either group as follows while at least 64 cells
+are free and group B is not waiting for a reclaim (section 7.2):
 
 * with the new values if its first beat arrives 64 core cycles or more after
   the last beat of the configuration frame,
 * with the old values if its last beat arrived 64 core cycles or more before
   the first beat of the configuration frame,
 * with either in between.
+
+Otherwise the time at which the writes take effect is free.
 
 A PORT_LIMIT below the current count of a port drops new cells for that port
 until the count falls. A PORT_LIMIT of 0 drops every frame for the port.
@@ -527,7 +540,8 @@ within 64 core cycles, because clk_pga is stopped or the MAC row holds
 pga_out_tready low, the reset is asserted anyway, and an abort beat not yet
 sent goes out as the first beat of its context after the group leaves reset
 (section 7.3). Setting bit 0 again releases the reset through the group's own
-synchronizer.
+synchronizer. A disable, once started, always completes, and the group is
+reset for at least 16 core cycles even if bit 0 is set again first.
 
 ----------------------
 7 Resets and clocks
@@ -547,6 +561,9 @@ clk_pga    8.0 ns    group A PHY side, 125 MHz, can stop at any phase
 clk_pgb    8.0 ns    group B PHY side, 125 MHz, can stop at any phase
 clk_scan   40.0 ns   tester, shift only
 =========  ========  ==========================================================
+
+The function holds for any group clock period from 4.0 ns to 40 ns. Timing is
+signed off at 8.0 ns, and a period above 139 ns looks stopped.
 
 A group clock can stop at any phase without warning and restart after any
 interval while the core and the other group carry traffic. The clock sources
@@ -606,9 +623,10 @@ A core reset has these effects:
   128 x NUM_BANKS.
 * Each group that is not itself in reset holds in_tready low, discards its
   FIFO contents and its partial ingress frames, and closes each open egress
-  frame with one abort beat. tvalid then stays low until the core reset ends.
-  An abort beat that the MAC row has not taken is held past the end of the
-  reset.
+  frame with one abort beat. A cell cut by the reset ends there, and the abort
+  beats of the open frames follow in any order. tvalid then stays low until
+  the core reset ends. An abort beat that the MAC row has not taken is held
+  past the end of the reset.
 
 7.3 Open egress frames
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -632,15 +650,20 @@ rst_pga_n or rst_pgb_n            none, the MAC row side of the group is reset
 7.4 Group clock stop
 ~~~~~~~~~~~~~~~~~~~~
 
-A group clock that shows no edge for 16 core cycles is taken as stopped. The
-group is then held in reset (section 7.2) until its clock is seen running
-again, and the reset is released through the group's own synchronizer. A stop
-shorter than 16 core cycles is a pause and has no effect on traffic. A stopped
-group never blocks the other group or the core.
+A group whose clock stops is held in reset (section 7.2) until its clock is
+seen running again, and the reset is released through the group's own
+synchronizer. A stop shorter than 15 core cycles is a pause and has no effect
+on traffic. One longer than 18 core cycles is a stop, and one in between can be
+either. The group enters reset up to 20 core cycles after the clock's last
+edge, which can be after the clock has restarted. Beats sent after the restart
+are then followed, after the release, by the closing abort beat of section
+7.3. A stopped group never blocks the other group or the core.
 
 The detection samples a 3-bit Gray counter that advances on every group clock
-edge. Only a group clock period above 139 ns, or one of 1.1 ns or less, can
-look stopped, and neither is a legal clock.
+edge. The counter passes a two-flop synchronizer into the core, and the clock
+is taken as stopped after 16 core cycles without a change. Besides a period
+above 139 ns (section 7.1), only a group clock period of 1.1 ns or less can
+look stopped.
 
 7.5 After a reset
 ~~~~~~~~~~~~~~~~~
@@ -649,9 +672,10 @@ After any reset ends, a transfer on any port may come in the first cycle after
 the release. It is either refused (ready low) or taken correctly. On the
 ingress, every context starts with no open frame, so the first frame of each
 context must carry first on its first beat. Around a group reset, a frame
-dequeued for that group's ports within 4 core cycles of the assertion or of
-the release can either leave whole or leave nothing. Frames dequeued 4 core
-cycles or more after the release leave whole.
+dequeued for that group's ports within 4 core cycles of the assertion, or
+within 4 group cycles and 4 core cycles of the release, can either leave whole
+or leave nothing. Frames dequeued later than that after the release leave
+whole.
 
 7.6 Scan mode
 ~~~~~~~~~~~~~

@@ -941,9 +941,10 @@ The changes made since the freeze are listed below.
   were added, with the reader rules of section 4.5 and the room of section
   5.4. Each reader gains about 100 flops and 1,000 cells, and the north edge
   16 pins.
-* With the room bits, a context held back by its room bit keeps its pending
-  slot occupied, and a further dequeue for that context held sch_deq_ready
-  low and stopped every dequeue of both groups until the bit rose. Case 1 of
+* With the room bits, a frame dequeued behind a started frame that waited for
+  its room bit occupied the pending slot until the started frame had been
+  read, and a further dequeue for that context held sch_deq_ready low and
+  stopped every dequeue of both groups meanwhile. Case 1 of
   the second review in the KAHAYAN-SBM Design Review requires that a context
   held back for a long time stalls neither the other contexts of its group
   nor the other group. sch_q_ready[q] is now low while the pending slot of
@@ -1138,10 +1139,13 @@ The items below remain.
   cycles. About 19 of these are the spacing of the first cell's beats, and
   the rest matches the latency run. Such frames still arrive intact and in
   order.
-* A context held back by its room bit keeps its pending slot. A scheduler
-  that dequeues a queue of that context while its sch_q_ready is low still
-  holds sch_deq_ready low, which stops the dequeues of both groups until the
-  bit rises. A scheduler that follows sch_q_ready never does this.
+* A frame dequeued into an idle context starts at once, whatever its room
+  bit, and frees the slot. While a started frame waits for its room bit, the
+  next frame dequeued for that context occupies the slot until the started
+  frame has been read, so a further dequeue for that context holds
+  sch_deq_ready low. This stops the dequeues of both groups until the started
+  frame has been read. A scheduler that follows sch_q_ready never makes such
+  a dequeue.
 * sch_q_ready follows a pending slot one cycle late. After a dequeue into an
   idle context its queues are low for at least 3 cycles, so one context takes
   at most one dequeue every 4 core cycles.
