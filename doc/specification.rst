@@ -324,7 +324,9 @@ end word or a discard) one cycle ahead into a register, and a cell read is
 granted by the mapper in the next cycle, when the context is updated. The pick
 leaves out the context that acts in the current cycle and reserves the word
 pipeline, the room in the egress FIFO and the free registers for it. A head
-cell found at the tail of its queue is picked in the cycle of its lookup.
+cell found at the tail of its queue is picked in the cycle of its lookup,
+also when it ends its frame, in which case it waits for the free registers
+like any other pick.
 Link reads are requested from a register as well, and a lookup that misses
 the tail loads its own request when the register is free. Lookups and link
 reads are each given to the waiting contexts of a reader in rotating order,
@@ -776,6 +778,13 @@ asserts. If that has not happened within 64 core cycles, the reset is asserted
 asynchronously. Clearing group B's enable in-band is ignored, so that port 7
 cannot lock out the configuration.
 
+Every core clear of a group, and the group reset that the core asserts with
+it, lasts at least 16 core cycles from its assertion, whatever its cause. A
+clock that restarts just after its stop is detected, or a short pulse on the
+pin, would otherwise end the clear while a cell read that started before it
+still has words in the reader's pipeline (up to 7 core cycles), and those
+words would enter the emptied egress FIFO.
+
 The minimum reset length is 16 cycles of every running clock that the reset
 must clear. The longest sequence it must clear is the two-flop synchronizer,
 the two-cycle write pointer delay and a pointer synchronizer on the far side,
@@ -790,7 +799,8 @@ along the full length of the block.
 A 3-bit Gray counter in each group domain advances on every group clock edge,
 outside the group's internal reset, and is sampled in the core through
 sbm_sync. When it shows no change for 16 core cycles, the group is taken as
-stopped and held in reset until a change is seen again. A stopped group then
+stopped and held in reset until a change is seen again, and for at least 16
+core cycles (section 6.3). A stopped group then
 never holds a bank, a queue or a pending chain that the other group needs.
 
 A single toggle flop would not do. It runs at half the group clock, and a
@@ -966,6 +976,19 @@ The changes made since the freeze are listed below.
   context now waits while the express context has a frame in progress and
   room (section 4.5). Only preemptable picks are removed, so the express
   frame is not slowed.
+* A bench case with configuration frames of 27 to 31 bytes showed write 2
+  performed with bytes of the context's earlier cell, because its bound of 32
+  bytes was cut to the 5 bits of the cell count and read as 0. The count is
+  now compared at 6 bits (section 6.1 of the KAHAYAN-SBM Interface).
+* A bench case with one-cell express frames showed the first beat 109.5 ns
+  after the dequeue against the 100.9 ns of section 5.1, because a cell that
+  ended its frame at its lookup waited a cycle for the ordinary pick. Such a
+  cell is now picked in the lookup cycle as well (section 4.5).
+* A bench case with group clock stops that ended 19.5 to 22 core cycles after
+  the clock's last edge showed fragments of frames leaving after the restart,
+  because the clear lasted only a few cycles while a cell read already in
+  the reader's pipeline pushed its later words. Every group clear now lasts
+  at least 16 core cycles (section 6.3). The group control gains 6 flops.
 
 -------------------
 8 Verification plan
