@@ -3711,7 +3711,7 @@ module kahayan_sbm_tb;
     rise += half * random_range(0, int'($floor((rise_to - rise) / half)));
     #(rise - (high ? 1.5 : 0.5) * half - $realtime);
     start_group_clock(g, settle_cycles);
-    while (rise_at[g] == last) @(posedge clk_core);
+    wait_group(g, 1);
     gap = (rise_at[g] - last) / core_ns;
     if (rise_at[g] < rise_from - 0.01 || rise_at[g] > rise_to + 0.01)
       fail($sformatf("bench error: group %0d restarted %0.2f core cycles after its last rising edge", g, gap));
