@@ -308,11 +308,13 @@ bench does not check it.
 4.5 Throughput
 ~~~~~~~~~~~~~~
 
-The block takes 2 cells in and sends 2 cells out every 4 core cycles at
-saturation, summed over both groups. At 125 MHz a group stream carries at
-most 4 bytes a group cycle, which is line rate for its 4 ports, so saturation
-is only reached with group clocks faster than nominal (the saturate run uses
-4.0 ns).
+The block takes at most 2 cells in and sends at most 2 cells out every 4 core
+cycles at saturation, summed over both groups. With full cells, bank conflicts
+between the writers and the readers hold it below that, to 1.992 cells in and
+1.961 out with 8 banks (KAHAYAN-SBM Specification, section 5.2). At 125 MHz a
+group stream carries at most 4 bytes a group cycle, which is line rate for its
+4 ports, so saturation is only reached with group clocks faster than nominal
+(the saturate run uses 4.0 ns).
 
 4.6 Room
 ~~~~~~~~

@@ -624,9 +624,20 @@ so the latency run checks it for every frame.
 ~~~~~~~~~~~~~~
 
 Each writer and each reader moves one cell every 4 core cycles, because a cell
-is 4 words and a bank takes one word a cycle. The block therefore moves
-2 cells in and 2 cells out every 4 core cycles, or 0.5 cells a core cycle each
-way.
+is 4 words and a bank takes one word a cycle. The block therefore moves at
+most 2 cells in and 2 cells out every 4 core cycles, or 0.5 cells a core cycle
+each way.
+
+With full cells this ceiling is reached only without bank conflicts, and the
+design falls short of it. A reader loses a cycle whenever its pick is due and
+the next cell of every waiting context lies in a bank that a writer's burst or
+the other reader holds, and a writer loses one when a read takes its chosen
+bank. The saturate_cells run (section 8.1) measures 1.992 cells in and 1.961
+out every 4 core cycles with 8 banks. With 6 banks, a copy of the bench built
+with NUM_BANKS of 6 measures 1.985 to 1.987 in and 1.934 to 1.941 out over
+eight seeds. Both miss the 2 cells of the requirements. Frames whose last cell
+is short free their bank sooner, so the 65-byte mix of the saturate run moves
+more than 2 cells each way.
 
 Eight ports at 1 Gb/s carry 8.695 bytes in a core cycle. With full cells and no
 framing overhead this is 0.272 cells a core cycle each way, so the capacity is
@@ -1015,12 +1026,18 @@ saturate        group clocks at 4.0 ns, buffer prefilled, many queues, full-cell
                 and 65-byte frames, prints FIGURE cells_in_per_4_cycles and
                 cells_out_per_4_cycles (goal at least 2.0 each), then first beats
                 on open contexts right after a refusal with another beat in the
-                next cycle
+                next cycle, then saturate_cells: frames of 1 to 8 full cells
+                only, half the buffer as backlog and a dequeue in every core
+                cycle, prints FIGURE full_cell_cells_in_per_4_cycles and
+                full_cell_cells_out_per_4_cycles over 8,000 core cycles and
+                fails below 1.992 in or 1.996 out (2.0 less the cells that the
+                FIFOs hold at the window's edges)
 latency         idle block, random clock phases, express cells under the
                 cell-burst rule, prints FIGURE express_latency_cycles for the
                 worst frame (goal at most 30) and checks the bound from the
                 dequeue to the first beat for every frame; the same run then
-                goes on to latency_spaced
+                goes on to latency_spaced and to latency_cells, one-cell
+                express frames of 1 to 32 bytes held to the same bound
 latency_spaced  as latency, with one beat every four group cycles, as a 1 Gb/s
                 port delivers outside the rule, prints FIGURE
                 spaced_express_latency_cycles
@@ -1047,14 +1064,16 @@ config          every register, EXPRESS_MASK change mid-frame, group A disabled
                 mid-frame in both directions, then mask_swap and mask_room: a
                 mask write while a dequeue waits in one context's slot, with
                 tready low (on each port of group A) or the preemptable room
-                low
+                low, then config_short: configuration frames of 27 to 31
+                bytes whose write 2 reaches past the frame's end, after which
+                PORT_LIMIT must be unchanged
 errors          err, first beats on open contexts, stray beats, aborts while the
                 reader waits, aborts with a stored frame behind, a frame opened
                 behind an aborted tail, a queue holding one frame
 group_stop      clock of group A stopped at a random phase with traffic on both
                 groups, reset asserted and released, clock restarted, also a
                 stop without a reset and a disable while stopped, then
-                stop_restart
+                stop_restart and stop_short
 stop_restart    group A stopped, reset while stopped, released and restarted in
                 each of 10 group cycles after a cell is written into its
                 ingress FIFO, in each group cycle after the dequeue of a cell
@@ -1063,6 +1082,10 @@ stop_restart    group A stopped, reset while stopped, released and restarted in
                 its own ports, then every cell of the buffer written once,
                 then a race of both writers for the last free cell beside a
                 freed one (section 4.3)
+stop_short      group A's clock stopped 60 times without reset and restarted
+                20 to 22 core cycles after its last edge, with dequeues for
+                group A during the stop, every open frame closed by one abort
+                beat and no fragment leaving
 resets          each reset alone and the four sets together at minimum length,
                 twice at random points of random traffic on seeds of their own,
                 with a beat waiting at both group ports and a dequeue in the
