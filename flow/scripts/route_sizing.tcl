@@ -29,7 +29,18 @@ report_route_state "stock repair"
 # left them, so a second pass sizes what the route lost. On run 044's tree
 # database the first pass took the stage from -0.577 ns to -0.396 ns and
 # the second to -0.266 ns (run 047).
+#
+# The stock stage repairs slew and load before its own incremental routes,
+# and those routes can detour a net round SRAM row N afterwards. On run
+# 052's tree an xor2_1, which has no larger size, was left driving 441 fF
+# and the stage ended at -1.616 ns with 69 slew and 9 load misses. Each
+# pass and the end of the sizing therefore repair slew and load again, in
+# the stock order (repair, then the incremental route), which took the same
+# tree to -0.707 ns with 38 slew misses and none of load (run 053). Placed
+# after the shift hold cells, this repair stopped the stage with EST-0104
+# (run 047).
 foreach pass {1 2} {
+  repair_design_helper
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
@@ -39,6 +50,13 @@ foreach pass {1 2} {
   estimate_parasitics -global_routing
   report_route_state "sizing pass $pass"
 }
+
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_route_state "design repair"
 
 # ----------------------------------------------------------------------------
 # Hold repair in scan shift
