@@ -108,6 +108,9 @@ set ::env(SETUP_SLACK_MARGIN) 0.1
 # detailed route's detours and the antenna diodes that come after it. With
 # the margin the stock repair added 457 buffers where it had added 151, and
 # the stage's setup after the stock repair went from -1.164 ns to -0.577 ns
-# on the same tree (runs 044 and 046).
-set ::env(SLEW_MARGIN) 20
+# on the same tree (runs 044 and 046). Slew keeps 40%, which also shortens
+# the wire that repair_design leaves without a repeater. At 20% the stage of
+# run 053 still held 281 pins above 1.75 ns, among them an nand4_1, which
+# has no larger size, taking 1.64 ns on a 110 fF wire.
+set ::env(SLEW_MARGIN) 40
 set ::env(CAP_MARGIN) 20

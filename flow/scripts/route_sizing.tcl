@@ -2,6 +2,16 @@
 # route_sizing.tcl  Setup sizing and shift hold on the global routes
 # ============================================================================
 
+# The functional SDC holds scan_en and scan_mode at 0, and repair_design
+# leaves a constant net alone, so the scan enable tree is released for the
+# repair. Its nets detour round row N like any other, and the stage of run
+# 053 left SCE pins at up to 4.3 ns against the limit of 2.5 ns.
+proc repair_route_design {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design_helper
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 proc report_route_state {step} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
   puts [format "route state %-22s setup wns %7.3f tns %8.1f  slew %d load %d" $step \
@@ -40,7 +50,7 @@ report_route_state "stock repair"
 # after the shift hold cells, this repair stopped the stage with EST-0104
 # (run 047).
 foreach pass {1 2} {
-  repair_design_helper
+  repair_route_design
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
@@ -51,7 +61,7 @@ foreach pass {1 2} {
   report_route_state "sizing pass $pass"
 }
 
-repair_design_helper
+repair_route_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
