@@ -65,6 +65,12 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 046  none        GRT, cut   -2.279  -178.6       not read   0         not routed  n/a   84,895 (21,230)
 047  none        GRT, cut   -0.266  -3.8         not read   1         not routed  n/a   84,895 (21,230)
 048  none        GRT, cut   -1.099  -40.2        not read   0         not routed  n/a   84,895 (21,230)
+049  3dc9748     CTS, lost  -       not read     not read   not run   not routed  n/a   not read
+050  a2a2665     DRT, cut   -0.266  -3.8         +0.050     0         not read    n/a   84,895 (21,230)
+051  none        GRT, cut   -0.374  -18.8        +0.056     335       not routed  n/a   not read
+052  73e76e5     DRT, cut   -1.616  -7.5         +0.050     0         not read    n/a   not read
+053  4b66d5f     GRT, cut   -0.707  -7.6         +0.050     0         not routed  n/a   not read
+054  73eec5b     GRT        -0.239  -1.3         +0.050     0         not read    n/a   not read
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -146,4 +152,16 @@ commit 8e902f8; its figures are those read after the shift hold repair, and
 its last design repair stopped the stage with EST-0104 (in its repeat too),
 so commit 3dc9748 takes that step out. Run 048 is run 047 with each
 chain cut to its last buffer, read after its second sizing pass. Runs 045,
-046 and 048 were stopped there.
+046 and 048 were stopped there. Runs 049 to 054 are in record 050. Run 049, the
+release run of commit 3dc9748, was lost with its machine in the tree stage.
+Run 050 is commit a2a2665 from synthesis, whose figures are those of its
+global-route stage, and its detailed route was stopped in its first
+iteration. Run 051 is run 050 with NORTH_BAND_SHARE at 0.50, whose WNS, TNS
+and hold are those of its tree stage and whose overflow is that of its
+global route; it was stopped there. Run 052 is the release run of commit
+73e76e5, whose figures are those of its global-route stage; it was stopped in
+detailed routing. Run 053 is the global-route stage of commit 4b66d5f on run
+052's tree database, stopped at the start of its detailed route. Run 054 is
+the release run of commit 73eec5b from run 052's tree database in the same
+clone, whose figures are those of its global-route stage; its detailed route
+was running at the end of the session.
