@@ -127,3 +127,23 @@ reason = "room bits of the MAC row, levels in the group clock's domain that the 
 scheme = "qualified"
 from   = ["g_group*.ingress_fifo.gen_entry*.entry_data", "g_group*.egress_fifo.gen_entry*.entry_data"]
 reason = "FIFO words, read only after the Gray write pointer that covers them has passed its synchroniser"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Full-cell rate of the saturate_cells test over its window of 8,000 core
+# cycles. The block must move 2 cells each way every 4 core cycles
+# (KAHAYAN-SBM Interface, section 4.5). The cells are counted at the ports,
+# where the two ingress FIFOs can hold 16 cells and the two egress FIFOs 8 at
+# either edge of the window, so each floor is 2 less 4 x 16 / 8,000 or
+# 4 x 8 / 8,000. Bank conflicts hold the design to 1.992 in and 1.961 out
+# (KAHAYAN-SBM Specification, section 5.2), so the goal on cells out is
+# unmet.
+[[goal]]
+figure = "bench_full_cell_cells_in_per_4_cycles"    # 2 less the 16 cells of the ingress FIFOs
+min    = 1.992
+
+[[goal]]
+figure = "bench_full_cell_cells_out_per_4_cycles"   # 2 less the 8 cells of the egress FIFOs
+min    = 1.996

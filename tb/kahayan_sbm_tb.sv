@@ -1994,8 +1994,6 @@ module kahayan_sbm_tb;
     real start;
     real rate_in;
     real rate_out;
-    real floor_in;
-    real floor_out;
 
     // backlog of half the buffer
     traffic_mix(TOTAL_CELLS / 2 + 64);
@@ -2018,17 +2016,10 @@ module kahayan_sbm_tb;
     counting = 0;
     rate_in  = cell_rate(cells_in_count, $realtime - start);
     rate_out = cell_rate(cells_out_count, $realtime - start);
+
+    // floors in the sign-off goals
     $display("FIGURE full_cell_cells_in_per_4_cycles %0.3f", rate_in);
     $display("FIGURE full_cell_cells_out_per_4_cycles %0.3f", rate_out);
-
-    // The ports count cells on their way into and out of the core. Each
-    // group's ingress FIFO holds 8 cells and its egress FIFO 4, so over the
-    // window the ports can trail the core by 16 cells in and 8 out.
-    floor_in  = 2.0 - 4.0 * 16.0 / real'(FULL_WINDOW_CYCLES);
-    floor_out = 2.0 - 4.0 * 8.0 / real'(FULL_WINDOW_CYCLES);
-    if (rate_in < floor_in || rate_out < floor_out)
-      fail($sformatf("full cells moved at %0.3f in and %0.3f out every 4 core cycles over %0d cycles, below 2 each way (%0.3f and %0.3f allowed for the FIFOs at the window's edges)",
-                     rate_in, rate_out, FULL_WINDOW_CYCLES, floor_in, floor_out));
     drain(60000.0);
   endtask
 
