@@ -285,7 +285,8 @@ module kahayan_sbm_tb;
   bit          disable_pending    = 1'b0;
   int          down_count[2]      = '{0, 0};
   real         down_unsure_until[2] = '{0.0, 0.0};
-  real         released_at[2]     = '{-1.0, -1.0};
+  int          down_held[2]       = '{0, 0};
+  real         release_end[2]     = '{0.0, 0.0};
   real         down_clear_at[2]   = '{0.0, 0.0};
   int          release_dequeues   = 0;
   int          core_low_edges[2]  = '{0, 0};
@@ -548,6 +549,7 @@ module kahayan_sbm_tb;
       down_unsure_until[0] = now + model.config_ns + 5.0 * core_ns;
     end
     down_count[0]++;
+    down_held[0]++;
     group_hold[0]++;
     abort_open[0]++;
     ready_force[0]++;
@@ -575,6 +577,7 @@ module kahayan_sbm_tb;
 
   function automatic void enable_group_a();
     group_disabled[0] = 0;
+    group_release(0, $realtime + model.config_ns);
     fork
       finish_enable();
     join_none
@@ -1326,17 +1329,16 @@ module kahayan_sbm_tb;
       int q = int'(sch_deq_queue);
       if (!ready[q]) begin
         deq_rule_from = now + 4.0 * core_ns;
-      end else if (down_count[q / 32] > 0 && released_at[q / 32] >= 0.0
-                   && now <= released_at[q / 32] + 5.0 * core_ns) begin
+      end else if (down_count[q / 32] > 0 && down_held[q / 32] == 0 && now <= release_end[q / 32]) begin
         bit unsure;
         deq_class[q] = bit'(model.egress_context(q, now, unsure) % 2);
         model.dequeue(q, now);
         model.mark_maybe(model.egress_context(q, now, unsure));
-      end else if (down_count[q / 32] > 0 && now >= down_unsure_until[q / 32]) begin
+      end else if (down_count[q / 32] > 0 && down_held[q / 32] > 0 && now >= down_unsure_until[q / 32]) begin
         model.silent_dequeue(q, now);
         silent_dequeues++;
         deq_rule_from = now + 32.0 * core_ns;
-      end else if (down_count[q / 32] > 0) begin
+      end else if (down_count[q / 32] > 0 && down_held[q / 32] > 0) begin
         bit unsure;
         deq_class[q] = bit'(model.egress_context(q, now, unsure) % 2);
         model.dequeue(q, now);
@@ -1667,7 +1669,7 @@ module kahayan_sbm_tb;
     group_hold[g]++;
     hold_check_off[g]++;
     deq_rule_off++;
-    released_at[g] = -1.0;
+    down_held[g]++;
     // The core clears the group 3 core edges after its reset pin, and about
     // 20 after its clock stops, once 16 cycles have shown no edge.
     down_clear_at[g] = now + (pin ? 5.0 : 24.0) * core_ns;
@@ -1678,12 +1680,21 @@ module kahayan_sbm_tb;
     express_cell[g] = -1;
   endfunction
 
+  // A dequeue within 4 group and 4 core cycles of the release may leave whole
+  // or be freed, and a later one must leave whole. The release can come after
+  // the call, by release_by at the latest.
+  function automatic void group_release(int g, real release_by);
+    real window_end = release_by + 4.0 * group_ns[g] + 4.0 * core_ns;
+    down_held[g]--;
+    if (window_end > release_end[g]) release_end[g] = window_end;
+  endfunction
+
   // Dequeues that might have left whole are settled well after the release.
   // sch_deq_ready is checked again from the release, because the frames still
   // to be freed are counted as held dequeues.
-  task automatic group_down_end(int g, int settle_cycles = 200);
+  task automatic group_down_end(int g, int settle_cycles = 200, real release_by = 0.0);
     model.group_hit_end(g, $realtime);
-    released_at[g] = $realtime;
+    group_release(g, release_by > $realtime ? release_by : $realtime);
     deq_rule_off--;
     fork
       begin
@@ -1842,9 +1853,9 @@ module kahayan_sbm_tb;
     group_down_begin(g, $realtime, 0);
   endtask
 
-  task automatic start_group_clock(int g, int settle_cycles = 200);
+  task automatic start_group_clock(int g, int settle_cycles = 200, real release_by = 0.0);
     group_run[g] = 1;
-    group_down_end(g, settle_cycles);
+    group_down_end(g, settle_cycles, release_by);
   endtask
 
   // ==========================================================================
@@ -3681,6 +3692,11 @@ module kahayan_sbm_tb;
   localparam real SHORT_DEQUEUE_END  = 9.5;
   localparam real SHORT_RESET_LATEST = 20.0;
 
+  // The clock runs again before the entry, so the clear lasts its minimum
+  // and the release comes 36 core cycles after the last edge at the latest.
+  // A dequeue that waited for sch_deq_ready past that window must leave whole.
+  localparam real SHORT_CLEAR_CYCLES = 16.0;
+
   // The scheduler returns to group A well after a release held for the
   // minimum reset length.
   localparam int SHORT_SETTLE_CYCLES = 64;
@@ -3691,7 +3707,7 @@ module kahayan_sbm_tb;
   // The generator toggles on its own half-period grid, and a clock stopped
   // high first falls, so the first rising edge after the restart is placed
   // on a grid point between the two given times.
-  task automatic restart_group_clock(int g, real rise_from, real rise_to, int settle_cycles);
+  task automatic restart_group_clock(int g, real rise_from, real rise_to, int settle_cycles, real release_by);
     real half = group_ns[g] / 2.0;
     bit  high = g == 0 ? clk_pga : clk_pgb;
     real rise = edge_due[g];
@@ -3701,7 +3717,7 @@ module kahayan_sbm_tb;
     while (rise < rise_from) rise += half;
     rise += half * random_range(0, int'($floor((rise_to - rise) / half)));
     #(rise - (high ? 1.5 : 0.5) * half - $realtime);
-    start_group_clock(g, settle_cycles);
+    start_group_clock(g, settle_cycles, release_by);
     wait_group(g, 1);
     gap = (rise_at[g] - last) / core_ns;
     if (rise_at[g] < rise_from - 0.01 || rise_at[g] > rise_to + 0.01)
@@ -3713,6 +3729,7 @@ module kahayan_sbm_tb;
   task automatic stop_short_case();
     real last_rise;
     real last_edge;
+    real reset_end;
 
     #(random_range(200, 600));
     #(random_range(0, 7999) / 1000.0);
@@ -3728,7 +3745,9 @@ module kahayan_sbm_tb;
     #(last_rise + SHORT_DEQUEUE_END * core_ns - $realtime);
     group_hold[0]++;
 
-    restart_group_clock(0, last_edge + SHORT_RESET_LATEST * core_ns, last_rise + 22.0 * core_ns, SHORT_SETTLE_CYCLES);
+    reset_end = last_edge + (SHORT_RESET_LATEST + SHORT_CLEAR_CYCLES) * core_ns;
+    restart_group_clock(0, last_edge + SHORT_RESET_LATEST * core_ns, last_rise + 22.0 * core_ns, SHORT_SETTLE_CYCLES,
+                        reset_end);
     while (down_count[0] > 0) @(posedge clk_core);
   endtask
 
