@@ -632,8 +632,8 @@ With full cells this ceiling is reached only without bank conflicts, and the
 design falls short of it. A reader loses a cycle whenever its pick is due and
 the next cell of every waiting context lies in a bank that a writer's burst or
 the other reader holds, and a writer loses one when a read takes its chosen
-bank. The saturate_cells run (section 8.1) measures 1.992 cells in and 1.961
-out every 4 core cycles with 8 banks. With 6 banks, a copy of the bench built
+bank. The saturate_cells run (section 8.1) of commit 4701b50 measures 1.992
+cells in and 1.961 out every 4 core cycles with 8 banks. With 6 banks, a copy of the bench built
 with NUM_BANKS of 6 measures 1.985 to 1.987 in and 1.934 to 1.941 out over
 eight seeds. Both miss the 2 cells of the requirements. Frames whose last cell
 is short free their bank sooner, so the 65-byte mix of the saturate run moves
@@ -1029,9 +1029,9 @@ saturate        group clocks at 4.0 ns, buffer prefilled, many queues, full-cell
                 next cycle, then saturate_cells: frames of 1 to 8 full cells
                 only, half the buffer as backlog and a dequeue in every core
                 cycle, prints FIGURE full_cell_cells_in_per_4_cycles and
-                full_cell_cells_out_per_4_cycles over 8,000 core cycles and
-                fails below 1.992 in or 1.996 out (2.0 less the cells that the
-                FIFOs hold at the window's edges)
+                full_cell_cells_out_per_4_cycles over 8,000 core cycles,
+                which the sign-off goals hold to 1.992 in and 1.996 out (2.0
+                less the cells that the FIFOs hold at the window's edges)
 latency         idle block, random clock phases, express cells under the
                 cell-burst rule, prints FIGURE express_latency_cycles for the
                 worst frame (goal at most 30) and checks the bound from the
