@@ -436,15 +436,19 @@ F18   Shift hold met at the tree stage,   The global-route hook repeats the     
                                           fast corner, 1,058 cells, functional
                                           figures unchanged. Open until routed
                                           and signed off (release run 044).
-F19   Design repair at global routing     The stage's design repair keeps 20%   046, 047
-      worked to the Liberty limits        under both limits. The stock repair
-      themselves, and sign-off of run     then added 457 buffers where it had
-      037 found 7 SRAM inputs over their  added 151, and the stage read -0.577
-      slew limit and 31 pins over their   ns after it where run 044's read
-      load limit.                         -1.164 ns (runs 046, 047). A last
-                                          design repair after the shift hold
-                                          cells stopped the stage with
-                                          EST-0104 and was taken out; 27 slew
-                                          misses remain there. Open until
-                                          routed and signed off.
+F19   Design repair at global routing     The stage's design repair keeps 40%   046, 047,
+      worked to the Liberty limits        under the slew limit and 20% under    053, 054
+      themselves, and sign-off of run     the load limit, runs again before
+      037 found 7 SRAM inputs over their  each sizing pass and after them,
+      slew limit and 31 pins over their   since the incremental routes detour
+      load limit.                         nets after the stock repair, and
+                                          releases scan_en for it. Run 052's
+                                          tree: -1.616 ns with 69 slew and 9
+                                          load misses, -0.707 ns with the
+                                          repairs (run 053), -0.239 ns with 1
+                                          slew miss (run 054). Placed after
+                                          the shift hold cells, the repair
+                                          stopped the stage with EST-0104
+                                          (run 047). Open until routed and
+                                          signed off.
 ====  ==================================  ====================================  ================

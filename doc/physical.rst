@@ -661,10 +661,18 @@ and on run 041's tree the stage found shift hold at -0.224 ns on 384
 endpoints at the fast corner, which the repair took to -0.064 ns on 1 with
 1,058 cells and no change to the functional figures (run 043).
 
-The stage's design repair keeps 20% under the slew and load limits
-(``SLEW_MARGIN`` and ``CAP_MARGIN``), for the detours of the detailed route and
-the antenna diodes that come after it. On run 044's tree it then added 457
-buffers where it had added 151. The stage read as below, in ns at the slow
+The stage's design repair keeps 40% under the slew limit and 20% under the
+load limit (``SLEW_MARGIN`` and ``CAP_MARGIN``), for the detours of the
+detailed route and the antenna diodes that come after it. The wider slew
+margin also shortens the wire that it leaves without a repeater. The hook
+repeats the design repair before each sizing pass and after the second, in
+the stock order (repair, then the incremental route), because the
+incremental routes after the stock repair detour some nets round row N. It
+releases scan_en and scan_mode from their case analysis for it, so that the
+scan enable tree is repaired too. On run 052's tree the stage ended at
+-1.616 ns without these repairs, -0.707 ns with them at 20% (run 053) and
+-0.239 ns with 1 slew miss at 40% (run 054). On run 044's tree the 20% margin
+added 457 buffers where the stock repair had added 151. The stage read as below, in ns at the slow
 corner, each step after its incremental route (runs 044 and 047). TNS sums
 the failing endpoints of the three clocks, and run 044's figures at the end
 are those of its stage report, which gives clk_core's TNS.
