@@ -38,33 +38,51 @@ the session ended (run record 044). The own reset check and the flow's shift hol
 read the parasitics before the SDC, since the port budgets count from a clock pin that the SDC picks as it is read
 (design review, F17); the check now agrees with sign-off on shift removal.
 
-At global routing, design repair now keeps 20% under the slew and load limits and the sizing pass runs twice
-(commits 8e902f8 and 3dc9748, design review F16 and F19). On run 044's tree the stage read -0.577 ns after the stock
-repair, where run 044's read -1.164 ns, and -0.266 ns (TNS -3.8 ns over the three clocks) after the second sizing pass and the shift hold
-cells, where run 044 ended at -1.035 ns (clk_core TNS -25.2 ns), with 27 slew misses and 1 load miss against the
-Liberty limits (run 047). A last design repair after the shift hold cells stopped the stage with EST-0104 and was
-taken out again. Release run 049 (commit 3dc9748, a clean clone, `make signoff NUM_CORES=8 THREADS=8`) was started
-and was in its tree stage when the session ended. The stock
-repair's rebuffer chains stay in the layout: a stock repair without buffering, and removing the chains after it,
-whole or down to their last buffer, all read worse (runs 045, 046 and 048, design review F12).
+Three RTL defects were mended after run 037 (specification, changes since the freeze; run record 050): write 2
+of a configuration frame of 27 to 31 bytes was performed with stale bytes, a one-cell cut-through frame was picked a
+cycle late (first beat up to 109.5 ns after its dequeue against 100.9 ns), and a group clock that restarted just
+after its stop was detected gave a clear of a few cycles, so that words of a cell read already in flight left as a
+fragment. Every group clear now lasts at least 16 core cycles. The bench checks config_short, latency_cells and
+stop_short fail on the RTL before the mends and pass after them. No layout of the mended RTL is signed off.
 
-The function figures come from the clean CI dry run of commit 8e902f8 (rc 0, 34 min 41 s beside three flow runs), and
-the layout figures from run 037 (commit 44688ae, sign-off configuration of commit 0e5783c) unless a row names another
-run. Of the commits after 8e902f8, two change only the global-route hook (CI runs the flow only to placement): 3dc9748
-takes a step out again, and the next drops a repeated parasitics estimate. The rest change documents and the wording
-of one pending row.
+The full-cell rate misses the requirement. With frames of full cells only, the block moves 1.992 cells in and 1.961
+out every 4 core cycles with 8 banks (saturate_cells, commit 4701b50), and 1.985 to 1.987 in and 1.934 to 1.941 out
+with 6 banks (a copy of the bench built with 6). Readers lose picks to banks held by a writer's burst or by the other
+reader, and with full cells 2.0 is the ceiling, so every such cycle is lost. Three RTL changes reached at most 1.977
+out and were not taken, since each adds logic to the bank choice or the pick. The sign-off goals hold the figures to
+1.992 in and 1.996 out, and the goal on cells out stands in signoff/pending.
+
+At global routing, design repair now keeps 40% under the slew limit and 20% under the load limit, repairs slew and
+load again before each of the two sizing passes and after them, and releases scan_en and scan_mode from their case
+analysis for it (commits 4b66d5f and 73eec5b, design review F16 and F19). On the tree of release run 052 (commit
+73e76e5) the stage ended at -1.616 ns with 69 slew and 9 load misses, where an xor2_1 drove a 441 fF detour round
+SRAM row N; with the repairs it ended at -0.707 ns (run 053), and with the wider margin and the scan enable tree
+repaired at clk_core -0.239 ns on 19 endpoints (TNS -1.3 ns), clk_pga and clk_pgb met, hold +0.050 ns, shift hold
++0.050 ns, 1 slew miss and no overflow (release run 054, commit 73eec5b from run 052's tree). On that estimate
+clk_core's registers are clocked 2.365 to 3.011 ns after the pin (spread 0.646 ns), over the 3.0 ns and 0.6 ns
+limits. Run 054's detailed route left 78 violations after twenty iterations, and its antenna rounds stood at 122
+violations after round 1 and about 130 in round 2 when the session ended, so it reached no GDS. Runs 049 to 054 are
+in run record 050; run 049 was lost with its machine. The stock repair's rebuffer chains stay in the layout: a stock
+repair without buffering, and removing the chains after it, whole or down to their last buffer, all read worse (runs
+045, 046 and 048, design review F12).
+
+The function figures come from the clean CI dry run of 372b54c (rc 2, 27 min 41 s, beside a flow run: mutants below the bar, below), and the layout figures from run 037 (commit
+44688ae, sign-off configuration of commit 0e5783c), whose RTL predates the three mends, unless a row names another
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 8e902f8; sign-off, run 037 |
-| Cells in per 4 core cycles (saturate) | at least 2.0 | 2.04 | bench run saturate, run 037 |
-| Cells out per 4 core cycles (saturate) | at least 2.0 | 2.08 | bench run saturate, run 037 |
-| Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget) | bench run latency, run 037 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 372b54c; sign-off, run 037 |
+| Cells in per 4 core cycles (saturate, 65-byte mix) | at least 2.0 | 2.05 | bench run saturate, commit 372b54c |
+| Cells in per 4 core cycles, full cells only | at least 2.0 (goal 1.992 for the window) | 1.992 | bench run saturate_cells, commit 372b54c |
+| Cells out per 4 core cycles (saturate, 65-byte mix) | at least 2.0 | 2.09 | bench run saturate, commit 372b54c |
+| Cells out per 4 core cycles, full cells only | at least 2.0 (goal 1.996 for the window) | 1.961 (open; 1.934 to 1.941 with 6 banks) | bench run saturate_cells, commit 372b54c; run record 050 |
+| Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget); one-cell frames 100.31 ns at most from dequeue to first beat against 100.87 ns | bench runs latency and latency_cells, commit 372b54c |
 | Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, run 037 |
-| Stop and restart of group A | nothing lost | 45 stops (10 in a crossing into the core, 29 in one out, 6 at random times), each with rst_pga_n while stopped; 600 frames of group B, none lost or reordered; 45 of 45 next frames of group A intact; 1,024 cells free after the drain, on the RTL and on the final netlist with four initial register states | bench run group_stop, seed 8, and its gate-level runs, runs 036 and 037 |
-| Coverage, lines and branches | 90% each | 99.69% of lines, 99.155% of branches, no exclusion | `make ci`, commit 8e902f8 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 17 of 20 | `make ci`, commit 8e902f8; run 037's sign-off, with the bench before the last-free-cell race, caught 25 |
-| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 8e902f8 |
+| Stop and restart of group A | nothing lost | on the RTL: 52 stops (10 in a crossing into the core, 36 in one out, 6 at random times), each with rst_pga_n while stopped; 1,378 frames of group B, none lost or reordered; 52 of 52 next frames of group A intact; 1,024 cells free after the drain; and 60 stops without reset restarted 20.24 to 21.62 core cycles after the last edge, each open frame closed by one abort beat. On the final netlist of run 037 (RTL before the mends): 45 of 45 stops passed with four initial register states | bench run group_stop, seed 8, commit 372b54c; gate-level runs, run 037 |
+| Coverage, lines and branches | 90% each | 99.69% of lines, 99.164% of branches, no exclusion | `make ci`, commit 372b54c |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open, listed in signoff/pending), control 16 of 20 | `make ci`, commit 372b54c |
+| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 372b54c |
 | Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,895 in the flow's synthesis (177,179 with buffers and ties); sign-off's size check passes | runs 036 and 037 |
 | Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
 | Starting utilization | 52% | 53.2% at the floorplan | own check outline, run 037 |
@@ -108,18 +126,24 @@ Sign-off reads -0.146 ns (group 1) and -0.092 ns (group 0) on the same pins with
 +0.026 ns before commit fe93be0, since it read the SDC before the parasitics and the port budgets then counted from a
 clock pin picked without wires (design review, F17).
 
-The throughput figures exceed 2.0 because the saturate mix holds 65-byte frames, whose 1-byte last cells take
-less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and two readers.
+The throughput figures of the saturate run exceed 2.0 because its mix holds 65-byte frames, whose 1-byte last
+cells take one cycle. The full-cell figures are given apart, and miss 2.0.
 
 ## Open items
 
+- Full-cell throughput: 1.992 cells in and 1.961 out every 4 core cycles with 8 banks, 1.934 to 1.941 out with 6,
+  against 2.0 (run record 050). The goal on cells out is listed in signoff/pending.
+- Detailed routing of release run 054 did not converge: 78 violations after twenty iterations, and more after each
+  antenna round. Its clk_core insertion on the global-route estimate reaches 3.011 ns with a spread of 0.646 ns.
+- The stop_short check fails falsely when run alone on seed 14 (a dequeue inside the release window that waits
+  behind its context's discards is counted as freed). The committed run, seed 8, passes.
 - Setup at the slow corner: -1.481 ns on 264 endpoints in run 037. The worst paths run from writer 1's event decode
   and from the free maps' pending slots into the queue table and the other free maps, through size-1 buffers on
   0.2 pF and an o21ai_1 on a long net (design review, F12 and F14). Release run 044's global-route stage read
   -1.035 ns on 111 endpoints, its worst path through 30 rebuffer cells of the stock repair (design review, F12) and
   the next ones in the readers, which cross SRAM row N twice (F9). With the slew and load margin and the second
-  sizing pass, the same tree reads -0.266 ns at that stage (run 047). None of these layouts has been
-  extracted or signed off.
+  sizing pass, the same tree reads -0.266 ns at that stage (run 047), and release run 054 of the mended RTL
+  reads -0.239 ns with the design repairs at the routes. None of these layouts has been extracted or signed off.
 - Hold: -0.028 ns on 2 endpoints in func and -0.263 ns on 366 in scan shift at the fast corner in run 037. Shift
   hold is now repaired at global routing (run 043: -0.064 ns on 1), not yet signed off.
 - The ECO's route does not end (design review, F15): 1,678 violations after the first route of run 042, the same
@@ -129,26 +153,29 @@ less than 4 cycles. With full cells only, 2.0 is the ceiling of two writers and 
 - Shift removal at both groups' port capture synchronisers: -0.146 ns and -0.092 ns at the fast corner at sign-off,
   which the flow's shift repair did not see until it read the SDC after the parasitics (design review, F17).
 - Slew and load: 7 and 31 pins over the Liberty limits in run 037. The global-route stage now repairs them with a 20%
-  margin, but 27 slew misses stand at the end of that stage after the sizing passes and the shift hold cells (19
-  after the stock repair, run 047), and a design repair after the shift hold cells stopped the stage (EST-0104). The ECO's design repair counts antenna diodes as loads and buffered 131 nets for
+  margin, and with the repairs before and after the sizing passes release run 054 ended that stage with 1 slew miss and
+  none of load (a design repair after the shift hold cells had stopped the stage with EST-0104, run 047). The ECO's design repair counts antenna diodes as loads and buffered 131 nets for
   fanout that sign-off passes.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
 - Nets that cross SRAM row N still detour: 234 of 1,260 run more than 100 um beyond their pins on run 044's global
   routes, 62 mm in all, and the reader paths that miss setup there cross the row twice (design review, F9).
-- Mutants: 26 of 30 caught in the main draw, exactly the bar, and 17 of 20 in the control draw. Of the main draw's
-  survivors, two are proved to change no output, two are reasoned. Of the control draw's, reader A's start for a
-  held dequeue is proved never needed (formal proof deliver_start), and the lookup and link-read pointers of readers
-  A and B change only the order in which a reader's waiting contexts are served, which the specification's reader
-  section now states and the formal proof reader_turns proves, but no bench run observes.
+- Mutants: 24 of 30 caught in the main draw, below the bar of 26, and 16 of 20 in the control draw (CI dry run of
+  commit 372b54c). The draw moved with the RTL mends: survivor 3 (the gate reservation's scan_hits condition stuck at
+  1) and survivor 16 (bit 2 of the configuration's cell byte count stuck at 0, which loses write 0 of frames of 20
+  to 23 bytes and write 1 of frames of 28 and 29) are new, beside 10, 22, 27 and 32 of earlier draws. The control
+  draw's survivors are 94 (reader A's start for a held dequeue, which the formal proof deliver_start shows is never
+  needed), 101 (new, the queue table's pending slot head choice, not analysed), and 105 and 107 (the lookup and
+  link-read pointers of the readers, which change only the order in which a reader's waiting contexts are served,
+  proved by reader_turns but seen by no bench run). The main draw stands in signoff/pending.
 - The bench's latency bound of 7 core and 5 group cycles from dequeue to first beat out is met with 0.01 ns to spare
   (100.86 ns against 100.87 ns over 26 seeds).
-- The bench's twelve runs took 35.8 to 39.7 s together under machine loads of 9 to 15, against the command's limit
-  of 40 s, and were not timed on an idle machine.
-- CI took 34 min 41 s for commit 8e902f8 beside flow runs, against an aim of 20 minutes. The mutants take most of it
-  (30 minutes).
+- The bench's twelve runs took 28.7 s together under a machine load near 10, against the command's limit of 40 s,
+  and were not timed on an idle machine.
+- CI took 27 min 41 s for commit 372b54c beside a flow run, against an aim of 20 minutes. The mutants take most of
+  it.
 - Release 1.0 is not made, since no release run has signed off. A whole release run does not fit in one working
   session (about 1.5 hours to global routing, 2.4 hours of detailed routing, 2 hours of antenna rounds and 1.5 hours
-  of sign-off), so runs 044 and 049 are continued from their saved stages in the same clones.
+  of sign-off), and the saved stages of runs 044 and 049 were lost with their machine.
 
 ## Use
 
