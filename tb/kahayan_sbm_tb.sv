@@ -3218,6 +3218,9 @@ module kahayan_sbm_tb;
   // left behind in that context would complete the short frame's write 2 to
   // the same register. The other context then sets the limit to 2, and eight
   // one-cell frames to port 2 after each short frame must leave two stored.
+  // Frames of 20 to 23 bytes then set the limit with write 0, and frames of
+  // 26 to 31 bytes with write 1. Each sets 3 or 5, unlike the limit before
+  // it, so a write that is lost shows in the count of frames stored.
   localparam int SHORT_LIMIT_PORT = 2;
 
   task automatic send_config_context(bit express, bit [15:0] address[3], bit [31:0] value[3], int length);
@@ -3277,6 +3280,19 @@ module kahayan_sbm_tb;
     for (int length = 27; length <= 31; length++) begin
       addresses = '{16'h0000, 16'h0000, limit_address};
       values    = '{32'h0000_0000, 32'h0000_0000, 32'd1024};
+      send_config_context(1, addresses, values, length);
+      limit_round(length);
+    end
+
+    // Writes 0 and 1 of short frames
+    for (int length = 20; length <= 31; length++) begin
+      int        write = length < 26 ? 0 : 1;
+      bit [31:0] limit = length % 2 == 0 ? 32'd3 : 32'd5;
+      if (length == 24 || length == 25) continue;
+      addresses        = '{16'h0000, 16'h0000, 16'h0000};
+      values           = '{32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
+      addresses[write] = limit_address;
+      values[write]    = limit;
       send_config_context(1, addresses, values, length);
       limit_round(length);
     end
