@@ -164,7 +164,8 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
   1) and survivor 16 (bit 2 of the configuration's cell byte count stuck at 0, which loses write 0 of frames of 20
   to 23 bytes and write 1 of frames of 28 and 29) are new, beside 10, 22, 27 and 32 of earlier draws. The bench's
   config_short check now also sets registers with write 0 of frames of 20 to 23 bytes and write 1 of frames of 26 to
-  31, and fails on a copy of the RTL with that mutant (commit 35cc6ca); the draw was not run again on it. The control
+  31 (commit 35cc6ca), and the CI dry run of the commit after it catches 25 of 30 (survivors 3, 10, 22, 27, 32), still
+  below the bar. The control
   draw's survivors are 94 (reader A's start for a held dequeue, which the formal proof deliver_start shows is never
   needed), 101 (new, the queue table's pending slot head choice, not analysed), and 105 and 107 (the lookup and
   link-read pointers of the readers, which change only the order in which a reader's waiting contexts are served,
