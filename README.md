@@ -81,7 +81,7 @@ run.
 | Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, run 037 |
 | Stop and restart of group A | nothing lost | on the RTL: 52 stops (10 in a crossing into the core, 36 in one out, 6 at random times), each with rst_pga_n while stopped; 1,378 frames of group B, none lost or reordered; 52 of 52 next frames of group A intact; 1,024 cells free after the drain; and 60 stops without reset restarted 20.24 to 21.62 core cycles after the last edge, each open frame closed by one abort beat. On the final netlist of run 037 (RTL before the mends): 45 of 45 stops passed with four initial register states | bench run group_stop, seed 8, commit 372b54c; gate-level runs, run 037 |
 | Coverage, lines and branches | 90% each | 99.69% of lines, 99.164% of branches, no exclusion | `make ci`, commit 372b54c |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open, listed in signoff/pending), control 16 of 20 | `make ci`, commit 372b54c |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open, listed in signoff/pending), control 16 of 20 | `make ci`, commit 2d14970 |
 | Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 372b54c |
 | Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,895 in the flow's synthesis (177,179 with buffers and ties); sign-off's size check passes | runs 036 and 037 |
 | Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
@@ -164,7 +164,7 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
   1) and survivor 16 (bit 2 of the configuration's cell byte count stuck at 0, which loses write 0 of frames of 20
   to 23 bytes and write 1 of frames of 28 and 29) are new, beside 10, 22, 27 and 32 of earlier draws. The bench's
   config_short check now also sets registers with write 0 of frames of 20 to 23 bytes and write 1 of frames of 26 to
-  31 (commit 35cc6ca), and the CI dry run of the commit after it catches 25 of 30 (survivors 3, 10, 22, 27, 32), still
+  31 (commit 35cc6ca), and the CI dry run of commit 2d14970 catches 25 of 30 (survivors 3, 10, 22, 27, 32), still
   below the bar. The control
   draw's survivors are 94 (reader A's start for a held dequeue, which the formal proof deliver_start shows is never
   needed), 101 (new, the queue table's pending slot head choice, not analysed), and 105 and 107 (the lookup and
