@@ -158,6 +158,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT   =  1
 export MAX_REPAIR_ANTENNAS_ITER_DRT   =  3
 export POST_DETAIL_ROUTE_TCL          =  $(FLOW_SCRIPTS)/antenna_rounds.tcl
 
+# TopMetal1 tracks at the wire pitch for the detailed router (the script
+# gives the cause).
+export PRE_DETAIL_ROUTE_TCL           =  $(FLOW_SCRIPTS)/topmetal_tracks.tcl
+
 # Detailed routing stops after twenty iterations, so that a run that does
 # not converge still reaches GDS. Run 018, on the floorplan without the
 # opening in row N, still had 1,134 violations after ten iterations, and
