@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=saturate,saturate_cells +seed=2",
-      "+test=latency,latency_spaced,latency_cells +seed=3",
+      "+test=latency,latency_spaced,latency_cells,latency_gate +seed=3",
       "+test=egress_room +seed=13",
       "+test=preempt,express_cells +seed=4",
       "+test=limits +seed=5",

@@ -132,6 +132,7 @@ module kahayan_sbm_tb;
 
   logic [63:0] sch_gate_open  = '0;
   logic [63:0] sch_gate_next  = '0;
+  bit          gates_random   = 1'b1;
   logic        sch_deq_valid  = 1'b0;
   logic [5:0]  sch_deq_queue  = '0;
   logic        scan_en        = 1'b0;
@@ -341,6 +342,7 @@ module kahayan_sbm_tb;
   real         latency_max      = 0.0;
   bit          latency_on       = 1'b0;
   bit          dequeue_bound_on = 1'b0;
+  string       dequeue_bound_why = "7 core and 5 group cycles";
   real         dequeue_wait_max = 0.0;
   longint      idle_edges[2]    = '{0, 0};
   longint      stall_edges[2]   = '{0, 0};
@@ -807,8 +809,8 @@ module kahayan_sbm_tb;
         real wait_ns = mon_first[e] - mon_dequeued[e];
         if (wait_ns > dequeue_wait_max) dequeue_wait_max = wait_ns;
         if (wait_ns > dequeue_bound_ns(g) + 0.01)
-          fail($sformatf("%s took its first beat out %0.2f ns after its dequeue, bound %0.2f ns (7 core and 5 group cycles)",
-                         hit.describe(), wait_ns, dequeue_bound_ns(g)));
+          fail($sformatf("%s took its first beat out %0.2f ns after its dequeue, bound %0.2f ns (%s)",
+                         hit.describe(), wait_ns, dequeue_bound_ns(g), dequeue_bound_why));
       end
       // A frame closed early by a reset or a disable is freed some time later,
       // and its reader context may still be freeing its cells.
@@ -1386,7 +1388,7 @@ module kahayan_sbm_tb;
     sch_deq_valid = next_deq_valid;
     sch_deq_queue = next_deq_queue;
     deq_kind      = next_deq_kind;
-    if (core_cycles % 32 == 0) begin
+    if (gates_random && core_cycles % 32 == 0) begin
       sch_gate_open = {random32(), random32()};
       sch_gate_next = {random32(), random32()};
     end
@@ -2121,6 +2123,74 @@ module kahayan_sbm_tb;
     $display("one-cell express frames: worst latency %0.2f core cycles, dequeue to first beat out worst %0.2f ns, bound %0.2f ns",
              latency_max, dequeue_wait_max, dequeue_bound_ns(0));
     drain(20000.0);
+  endtask
+
+  // ---------------------------------------------------------------- latency_gate
+  // One-cell frames wait in queues of group A while both writers store
+  // one-cell frames for group B at their full rate. Each queue in turn has
+  // its gate closed now and open next for 24 core cycles before its dequeue,
+  // so no writer may hold the bank of its head cell, and its first beat
+  // must meet the bound of an uncontended frame, which a read that waits
+  // for a writer's burst misses by at least one core cycle.
+  localparam int GATE_SETTLE_CYCLES = 24;
+
+  task automatic test_latency_gate();
+    sbm_frame waiting[$];
+    int       queues[$];
+
+    scheduler(100, 2, 100);
+    sched_hold   = '1;
+    gates_random = 0;
+    @(negedge clk_core);
+    sch_gate_open = '1;
+    sch_gate_next = '0;
+
+    // one frame in each preemptable class queue of group A
+    for (int p = 0; p < 4; p++) begin
+      for (int tc = 0; tc < 7; tc++) begin
+        waiting.push_back(send_new(random_range(0, 7), 0, p, tc, random_range(1, 32)));
+        queues.push_back(8 * p + tc);
+      end
+    end
+    wait_ingress_idle(20000.0);
+    foreach (queues[i]) begin
+      while (!sch_q_ready[queues[i]]) @(posedge clk_core);
+    end
+
+    // one-cell frames from every context into held queues of group B
+    traffic_mix(900);
+    traffic_dests    = 8'hF0;
+    traffic_classes  = 8'h7F;
+    traffic_length   = 0;
+    length_low       = 1;
+    length_high      = 32;
+    traffic_on       = 0;
+    dequeue_wait_max = 0.0;
+    dequeue_bound_on = 1;
+    dequeue_bound_why = "7 core and 5 group cycles, its gate opens next, so no writer may hold its bank";
+
+    foreach (queues[i]) begin
+      int q = queues[i];
+      @(negedge clk_core);
+      sch_gate_open[q] = 1'b0;
+      sch_gate_next[q] = 1'b1;
+      traffic_on = 1;
+      wait_core(GATE_SETTLE_CYCLES);
+      dequeue_ready(q, 5000.0);
+      wait_resolved(waiting[i], 5000.0);
+      traffic_on = 0;
+      @(negedge clk_core);
+      sch_gate_open[q] = 1'b1;
+      sch_gate_next[q] = 1'b0;
+      if (model.failures != 0) break;
+    end
+
+    dequeue_bound_on  = 0;
+    dequeue_bound_why = "7 core and 5 group cycles";
+    $display("gated queues under write traffic: %0d frames, dequeue to first beat out worst %0.2f ns, bound %0.2f ns",
+             queues.size(), dequeue_wait_max, dequeue_bound_ns(0));
+    gates_random = 1;
+    drain(60000.0);
   endtask
 
   // ---------------------------------------------------------------- egress_room
@@ -4179,6 +4249,7 @@ module kahayan_sbm_tb;
         "saturate_cells": test_saturate_cells();
         "latency_spaced": test_latency_spaced();
         "latency_cells":  test_latency_cells();
+        "latency_gate":   test_latency_gate();
         "egress_room":    test_egress_room();
         "preempt":        test_preempt();
         "limits":         test_limits();
