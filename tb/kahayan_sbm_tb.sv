@@ -268,6 +268,7 @@ module kahayan_sbm_tb;
   int          mon_number[NUM_EGRESS];
   real         mon_dequeued[NUM_EGRESS];
   real         mon_first[NUM_EGRESS];
+  int          mon_other[NUM_EGRESS] = '{default: -1};
   frame_list_t mon_cands[NUM_EGRESS];
   frame_list_t reset_cands[NUM_EGRESS];
   int          cell_context[2]  = '{-1, -1};
@@ -589,7 +590,7 @@ module kahayan_sbm_tb;
     #(model.config_ns);
     model.group_hit_end(0, $realtime);
     wait_core(200);
-    model.settle_maybe(0, down_clear_at[0]);
+    model.settle_maybe(0, down_clear_at[0], 200.0 * core_ns);
     down_count[0]--;
     group_hold[0]--;
     abort_open[0]--;
@@ -768,6 +769,13 @@ module kahayan_sbm_tb;
     frame_list_t cands   = current ? model.candidates(mon_queue[e]) : mon_cands[e];
     sbm_frame    hit     = null;
 
+    // A held dequeue of the release window may have been freed, and the
+    // frame is then the next dequeue's.
+    if (current && mon_other[e] >= 0 && mon_other[e] != mon_queue[e]) begin
+      frame_list_t others = model.candidates(mon_other[e]);
+      foreach (others[i]) cands.push_back(others[i]);
+    end
+
     foreach (cands[i]) begin
       sbm_frame f = cands[i];
       if (hit != null) break;
@@ -793,6 +801,12 @@ module kahayan_sbm_tb;
                        mon_queue[e], cands[0].describe(), first_difference(cands[0], e), queue_text(cands)));
       end
     end else begin
+      if (current && mon_other[e] >= 0 && hit.queue_number() != mon_queue[e]) begin
+        model.held_freed(e, mon_queue[e], mon_dequeued[e]);
+        mon_queue[e]    = model.start_output(e);
+        mon_number[e]   = model.started_number[e];
+        mon_dequeued[e] = model.started_time[e];
+      end
       if (hit.cut == CUT_NO && hit.complete && mon_first[e] <= hit.t_last_in)
         fail($sformatf("%s started to leave before its last beat arrived, but it is stored and forwarded",
                        hit.describe()));
@@ -866,6 +880,8 @@ module kahayan_sbm_tb;
     // A frame may still start from the egress FIFO just after a core reset
     // asserts. It is one of the frames dequeued before the reset.
     if (!mon_open[e]) begin
+      mon_other[e]    = -1;
+      if (model.maybe_held[e] && model.pending_queue[e].size() >= 2) mon_other[e] = model.pending_queue[e][1];
       mon_queue[e]    = model.start_output(e);
       mon_epoch[e]    = model.epoch;
       mon_number[e]   = model.started_number[e];
@@ -1701,7 +1717,7 @@ module kahayan_sbm_tb;
     fork
       begin
         wait_core(settle_cycles);
-        model.settle_maybe(g, down_clear_at[g]);
+        model.settle_maybe(g, down_clear_at[g], settle_cycles * core_ns);
         down_count[g]--;
         group_hold[g]--;
         hold_check_off[g]--;

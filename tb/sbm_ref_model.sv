@@ -166,6 +166,12 @@ package sbm_ref_model;
     sbm_discard   discards[NUM_CONTEXTS][$];
     real          walked_at[NUM_CONTEXTS];
 
+    // a dequeue that may have been freed, waiting for the walk ahead of it
+    bit           maybe_held[NUM_CONTEXTS];
+    real          maybe_clear_at[NUM_CONTEXTS];
+    real          maybe_wait_ns[NUM_CONTEXTS];
+    real          maybe_due[NUM_CONTEXTS];
+
     // dequeue order of each queue, and per queue and ingress context the
     // frame that left for the latest dequeue
     int           dequeues[NUM_QUEUES];
@@ -226,6 +232,8 @@ package sbm_ref_model;
         started_time[e]   = 0.0;
         discards[e].delete();
         walked_at[e]      = -1.0e9;
+        maybe_held[e]     = 0;
+        maybe_due[e]      = -1.0;
       end
       for (int p = 0; p < 8; p++) begin
         port_limit[p]      = TOTAL_CELLS;
@@ -606,18 +614,67 @@ package sbm_ref_model;
     endfunction
 
     // Dequeues that may have been freed and have not left by now were freed.
-    function void settle_maybe(int g, real clear_at);
+    // The context reaches such a dequeue only after it has walked the frames
+    // that it frees before it, so a dequeue with a walk ahead of it is held
+    // until wait_ns after that walk (KAHAYAN-SBM Interface, section 7.2).
+    function void settle_maybe(int g, real clear_at, real wait_ns);
       for (int e = 8 * g; e < 8 * g + 8; e++) begin
-        while (pending_queue[e].size() > 0 && pending_maybe[e][0]) begin
-          int  q = pending_queue[e].pop_front();
-          real t = pending_time[e].pop_front();
-          void'(pending_maybe[e].pop_front());
-          discard_add(e, q, t, clear_at, null);
-          void'(pending_number[e].pop_front());
-          pending[q]--;
-          lost[q]++;
-          lost_min[q]++;
-          outstanding[e]--;
+        maybe_held[e]     = 0;
+        maybe_due[e]      = -1.0;
+        maybe_clear_at[e] = clear_at;
+        maybe_wait_ns[e]  = wait_ns;
+        settle_context(e);
+      end
+    endfunction
+
+    function bit walk_ahead(int e);
+      return discards[e].size() > 0 && discards[e][0].dequeued_at < pending_time[e][0];
+    endfunction
+
+    function void settle_context(int e);
+      while (pending_queue[e].size() > 0 && pending_maybe[e][0]) begin
+        int  q;
+        real t;
+        if (walk_ahead(e)) begin
+          maybe_held[e] = 1;
+          return;
+        end
+        q = pending_queue[e].pop_front();
+        t = pending_time[e].pop_front();
+        void'(pending_maybe[e].pop_front());
+        discard_add(e, q, t, maybe_clear_at[e], null);
+        void'(pending_number[e].pop_front());
+        pending[q]--;
+        lost[q]++;
+        lost_min[q]++;
+        outstanding[e]--;
+      end
+    endfunction
+
+    // The frame that left context e belongs to the dequeue after the held
+    // one, so the held dequeue, already taken by start_output, was freed.
+    function void held_freed(int e, int q, real dequeued_at);
+      discard_add(e, q, dequeued_at, maybe_clear_at[e], null);
+      pending[q]--;
+      lost[q]++;
+      lost_min[q]++;
+      outstanding[e]--;
+    endfunction
+
+    function void settle_held(real now);
+      for (int e = 0; e < NUM_CONTEXTS; e++) begin
+        if (!maybe_held[e]) continue;
+        if (pending_queue[e].size() == 0 || !pending_maybe[e][0]) begin
+          maybe_held[e] = 0;
+          maybe_due[e]  = -1.0;
+        end else if (walk_ahead(e)) begin
+          maybe_due[e] = -1.0;
+        end else if (maybe_due[e] < 0.0) begin
+          maybe_due[e] = now + maybe_wait_ns[e];
+        end else if (now >= maybe_due[e]) begin
+          maybe_held[e] = 0;
+          maybe_due[e]  = -1.0;
+          settle_context(e);
         end
       end
     endfunction
@@ -746,6 +803,7 @@ package sbm_ref_model;
         release_cells(f);
       end
       walk_discards(now);
+      settle_held(now);
     endfunction
 
     // ------------------------------------------------------------------------
