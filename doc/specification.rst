@@ -1037,7 +1037,11 @@ latency         idle block, random clock phases, express cells under the
                 worst frame (goal at most 30) and checks the bound from the
                 dequeue to the first beat for every frame; the same run then
                 goes on to latency_spaced and to latency_cells, one-cell
-                express frames of 1 to 32 bytes held to the same bound
+                express frames of 1 to 32 bytes held to the same bound, and
+                to latency_gate, one-cell frames of group A whose gate is
+                closed now and open next for 24 core cycles before their
+                dequeue, held to the same bound while both writers store
+                one-cell frames for group B at their full rate
 latency_spaced  as latency, with one beat every four group cycles, as a 1 Gb/s
                 port delivers outside the rule, prints FIGURE
                 spaced_express_latency_cycles
