@@ -152,10 +152,12 @@ export INCREMENTAL_CONGESTION_ITERATIONS = 5
 # Without any repair, run 027 ended with 425 nets over the ratio. Each round
 # after detailed routing runs the router again in the same session. The
 # rounds run in the hook in place of the stock loop, so that each routed
-# round is saved (make route-resume continues from the newest).
+# round is saved (make route-resume continues from the newest). Three
+# rounds left 2 nets over the ratio in run 055 (453, 49 and 7 repaired), so
+# a fourth follows; a round that finds none ends the loop.
 export SKIP_ANTENNA_REPAIR            =  1
 export SKIP_ANTENNA_REPAIR_POST_DRT   =  1
-export MAX_REPAIR_ANTENNAS_ITER_DRT   =  3
+export MAX_REPAIR_ANTENNAS_ITER_DRT   =  4
 export POST_DETAIL_ROUTE_TCL          =  $(FLOW_SCRIPTS)/antenna_rounds.tcl
 
 # TopMetal1 tracks at the wire pitch for the detailed router (the script
