@@ -416,8 +416,8 @@ F16   The stock repair after global       A sizing pass over every failing      
                                           ns on 571. Inside the stock repair
                                           it had sized unrouted nets (-1.636
                                           ns, run 040). Open until routed.
-F17   The own reset check read +0.026 ns  The port budgets count from the       037, 042
-      of shift removal at group 1's port  register clock pin at the mean
+F17   The own reset check read +0.026 ns  The port budgets count from the       037, 042,
+      of shift removal at group 1's port  register clock pin at the mean        055
       capture synchroniser of run 037,    arrival, which the SDC picks as it
       where sign-off reads -0.146 ns.     is read; the check and the flow's
                                           shift hold sessions read the SDC
@@ -426,19 +426,20 @@ F17   The own reset check read +0.026 ns  The port budgets count from the       
                                           Both now read the parasitics first:
                                           the check reads -0.156 ns on run
                                           037, and -0.146 ns with sign-off's
-                                          extraction. Open until repaired.
-F18   Shift hold met at the tree stage,   The global-route hook repeats the     043, 044
-      and run 037 signed off at -0.263    tree stage's shift hold repair after
+                                          extraction. Sign-off of run 055
+                                          reads +0.108 ns. Fixed.
+F18   Shift hold met at the tree stage,   The global-route hook repeats the     043, 044,
+      and run 037 signed off at -0.263    tree stage's shift hold repair after  055
       ns on 366 endpoints: the sizing at  the sizing pass, in one-corner child
       global routing speeds up paths      sessions on SPEF of the global
       that only the functional            routes. Run 043: -0.224 ns on 384
       constraints check there.            endpoints to -0.064 ns on 1 at the
                                           fast corner, 1,058 cells, functional
-                                          figures unchanged. Open until routed
-                                          and signed off (release run 044).
+                                          figures unchanged. Sign-off of run
+                                          055 reads +0.009 ns. Fixed.
 F19   Design repair at global routing     The stage's design repair keeps 40%   046, 047,
-      worked to the Liberty limits        under the slew limit and 20% under    053, 054
-      themselves, and sign-off of run     the load limit, runs again before
+      worked to the Liberty limits        under the slew limit and 20% under    053, 054,
+      themselves, and sign-off of run     the load limit, runs again before     055
       037 found 7 SRAM inputs over their  each sizing pass and after them,
       slew limit and 31 pins over their   since the incremental routes detour
       load limit.                         nets after the stock repair, and
@@ -449,6 +450,15 @@ F19   Design repair at global routing     The stage's design repair keeps 40%   
                                           slew miss (run 054). Placed after
                                           the shift hold cells, the repair
                                           stopped the stage with EST-0104
-                                          (run 047). Open until routed and
-                                          signed off.
+                                          (run 047). Sign-off of run 055 finds
+                                          no slew or load miss. Fixed.
+F20   Detailed routing of run 054 left    TopMetal1 tracks at width plus        054, 055
+      78 violations, all over SRAM bank   spacing (3.28 um) for the detailed
+      3, where TopMetal1 wires stood on   router only, so that every track can
+      every second track of the kit's     hold a wire. Run 055 on run 054's
+      2.28 um grid, which a 1.64 um wire  global routes: 4 router markers
+      with 1.64 um of space allows.       after 18 iterations, which
+                                          sign-off's own run of the checker
+                                          does not find, routing and DRC
+                                          clean. Fixed.
 ====  ==================================  ====================================  ================

@@ -790,7 +790,13 @@ TopMetal1 tracks it ended with 58 overflows after 30 extra iterations (run
 020), most of them in the south band under bank 7, where scheduler pins run
 sideways to a channel; with three it ends with none, in 9 minutes (run 027).
 Every global route of the stage allows overflow, which is left to detailed
-routing. Detailed routing stops after twenty iterations. In run 027 it took
+routing. The detailed router gets TopMetal1 tracks at 3.28 um, the layer's
+width plus spacing, in place of the kit's 2.28 um, on which a wire fits only
+on every second track. With the kit's grid run 054 left 78 violations over
+bank 3. With 3.28 um run 055 routed the same guides in 55 minutes at 12
+threads, and sign-off found its routing and DRC clean. Global routing keeps the kit's grid, so its capacity still counts
+three TopMetal1 tracks per gcell. Detailed routing stops after twenty
+iterations. In run 027 it took
 100 minutes at 12 threads, on a machine that ran other jobs beside it, and
 left five shorts between scheduler nets in that spot of the south band, as
 run 020 did. The south pins have faced the channels of row S since.

@@ -70,7 +70,8 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 051  none        GRT, cut   -0.374  -18.8        +0.056     335       not routed  n/a   not read
 052  73e76e5     DRT, cut   -1.616  -7.5         +0.050     0         not read    n/a   not read
 053  4b66d5f     GRT, cut   -0.707  -7.6         +0.050     0         not routed  n/a   not read
-054  73eec5b     GRT        -0.239  -1.3         +0.050     0         not read    n/a   not read
+054  73eec5b     DRT, cut   -0.239  -1.3         +0.050     0         78, cut     n/a   not read
+055  7bd305c     sign-off   -0.358  -4.5         +0.009     0         0           74.5  85,035 (not read)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -164,4 +165,9 @@ detailed routing. Run 053 is the global-route stage of commit 4b66d5f on run
 052's tree database, stopped at the start of its detailed route. Run 054 is
 the release run of commit 73eec5b from run 052's tree database in the same
 clone, whose figures are those of its global-route stage; its detailed route
-was running at the end of the session.
+left 78 violations after twenty iterations, and it was stopped in its second
+antenna round. Run 055 (record 055) is commit 7bd305c from run 054's
+global-route database in a clone, ``make signoff NUM_CORES=12 THREADS=12``,
+whose figures are those of its sign-off (setup at the slow corner in func,
+hold the worst of both modes at the fast corner, utilisation as sign-off
+reads it).
