@@ -229,7 +229,10 @@ module sbm_group_ctrl
   // port reset, would otherwise give a clear of a few cycles, while a cell
   // read or write that started before it still has words in its pipeline.
   // Every clear, and the group reset with it, therefore lasts at least
-  // MIN_RESET_CYCLES.
+  // MIN_RESET_CYCLES. A core reset empties the core's pipelines itself and is
+  // no reset of the group, so the count leaves it at its end: the clear then
+  // lasts only while the port reset synchronizer fills, and group_allow stays
+  // high.
   logic [5:0] clear_cycles;
   logic       clear_short;
 
@@ -242,7 +245,7 @@ module sbm_group_ctrl
       drain_request <= 1'b0;
       group_allow   <= 1'b1;
       group_clear   <= 1'b1;
-      clear_cycles  <= '0;
+      clear_cycles  <= 6'(MIN_RESET_CYCLES - 1);
     end else begin
       state         <= state_next;
       timer         <= timer_next;
