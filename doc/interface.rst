@@ -132,9 +132,13 @@ reset for any reason (section 7), while a disable of the group is under way
 (section 6.4), and from the edge after a completed cell finds no room in the
 ingress FIFO, until that cell is written. A cell looks for room in the group
 cycle after its last beat is taken, or, when that beat was taken while an
-earlier cell waited, in the cycle after that cell is written. One more beat can
-therefore be taken after a cell finds no room. The block never refuses a beat
-for any other reason, and beats of dropped frames are taken and discarded.
+earlier cell waited, in the cycle after that cell is written. A first beat
+that ends an open frame with a whole cell already taken (section 3.3) makes an
+errored record for that frame, which looks for room in the same way, and a
+cell that the same beat completes waits one cycle behind that record. One more
+beat can therefore be taken after a cell or a record finds no room. The block
+never refuses a beat for any other reason, and beats of dropped frames are
+taken and discarded.
 
 tkeep is read only on tlast beats, where it must be 0001, 0011, 0111 or 1111.
 Other values are not allowed, and the bench does not drive them.
