@@ -789,12 +789,15 @@ asserts. If that has not happened within 64 core cycles, the reset is asserted
 asynchronously. Clearing group B's enable in-band is ignored, so that port 7
 cannot lock out the configuration.
 
-Every core clear of a group, and the group reset that the core asserts with
-it, lasts at least 16 core cycles from its assertion, whatever its cause. A
-clock that restarts just after its stop is detected, or a short pulse on the
-pin, would otherwise end the clear while a cell read that started before it
-still has words in the reader's pipeline (up to 7 core cycles), and those
-words would enter the emptied egress FIFO.
+Every core clear of a group that its pin, its enable or a stopped clock
+starts, and the group reset that the core asserts with it, lasts at least 16
+core cycles from its assertion. A clock that restarts just after its stop is
+detected, or a short pulse on the pin, would otherwise end the clear while a
+cell read that started before it still has words in the reader's pipeline (up
+to 7 core cycles), and those words would enter the emptied egress FIFO. A
+core reset empties those pipelines itself, so the clear count resets to its
+end value. The clear that a core reset leaves lasts only until the port reset
+synchronizer has filled, and the group reset stays released through it.
 
 The minimum reset length is 16 cycles of every running clock that the reset
 must clear. The longest sequence it must clear is the two-flop synchronizer,
@@ -1000,6 +1003,11 @@ The changes made since the freeze are listed below.
   because the clear lasted only a few cycles while a cell read already in
   the reader's pipeline pushed its later words. Every group clear now lasts
   at least 16 core cycles (section 6.3). The group control gains 6 flops.
+* A bench case with a core reset of minimum length and tready held low showed
+  an offered egress beat withdrawn before it was taken, because the clear
+  length also acted on the clear that a core reset leaves and reset both
+  groups after the release. The clear count now resets to its end value, so
+  a core reset puts no group into reset (section 6.3).
 
 -------------------
 8 Verification plan
