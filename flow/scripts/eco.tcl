@@ -60,9 +60,16 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # The scan controls are released for the electrical repair only, since
-# repair_design leaves a constant net alone.
+# repair_design leaves a constant net alone. It runs only on a slew or load
+# miss: on a routed layout the resizer counts antenna diodes in a net's
+# fanout, which sign-off does not, and on run 056 it buffered 152 nets for
+# that alone (248 cells).
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -verbose
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO: $electrical_misses slew and load misses before the repair"
+if {$electrical_misses > 0} {
+  repair_design -verbose
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup repair runs only when ECO_SETUP_ARGS asks for it. On a layout that
