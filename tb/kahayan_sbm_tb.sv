@@ -281,6 +281,12 @@ module kahayan_sbm_tb;
   bit          hold_prev_valid[2] = '{1'b0, 1'b0};
   logic [40:0] hold_prev_beat[2]  = '{41'h0, 41'h0};
   int          hold_check_off[2]  = '{0, 0};
+  int          stop_windows[2]    = '{0, 0};
+  bit          group_pin_fell[2]  = '{1'b0, 1'b0};
+  bit          ready_hold_low[2]  = '{1'b0, 1'b0};
+  bit          core_closing[2]    = '{1'b0, 1'b0};
+  bit          closing_log_on     = 1'b0;
+  logic [40:0] closing_log[2][$];
 
   // group state seen by the checks
   bit          group_disabled[2]  = '{1'b0, 1'b0};
@@ -589,13 +595,13 @@ module kahayan_sbm_tb;
   task automatic finish_enable();
     #(model.config_ns);
     model.group_hit_end(0, $realtime);
+    hold_check_off[0]--;
     wait_core(200);
     model.settle_maybe(0, down_clear_at[0], 200.0 * core_ns);
     down_count[0]--;
     group_hold[0]--;
     abort_open[0]--;
     ready_force[0]--;
-    hold_check_off[0]--;
     deq_rule_off--;
   endtask
 
@@ -878,7 +884,8 @@ module kahayan_sbm_tb;
                      context_name(e), mon_beats[e + 1]));
 
     // A frame may still start from the egress FIFO just after a core reset
-    // asserts. It is one of the frames dequeued before the reset.
+    // asserts, or after the release when its first beat waited for tready.
+    // It is one of the frames dequeued before the reset.
     if (!mon_open[e]) begin
       mon_other[e]    = -1;
       if (model.maybe_held[e] && model.pending_queue[e].size() >= 2) mon_other[e] = model.pending_queue[e][1];
@@ -886,7 +893,7 @@ module kahayan_sbm_tb;
       mon_epoch[e]    = model.epoch;
       mon_number[e]   = model.started_number[e];
       mon_dequeued[e] = model.started_time[e];
-      if (mon_queue[e] < 0 && core_low_edges[g] > 0 && reset_cands[e].size() > 0) begin
+      if (mon_queue[e] < 0 && (core_low_edges[g] > 0 || core_closing[g]) && reset_cands[e].size() > 0) begin
         mon_cands[e]  = reset_cands[e];
         mon_epoch[e]  = model.epoch - 1;
         mon_number[e] = -1;
@@ -1120,13 +1127,17 @@ module kahayan_sbm_tb;
       if (core_low_edges[g] >= 3 && in_ready) fail($sformatf("%s_in_tready is high while rst_core_n is low", name));
       if (group_disabled[g] && in_ready) fail($sformatf("%s_in_tready is high while the group is disabled", name));
       if (group_disabled[g] && out_valid) fail($sformatf("%s_out_tvalid is high while the group is disabled", name));
-      if (hold_check_off[g] == 0 && group_rst && rst_core_n && hold_prev_valid[g]) begin
-        if (!out_valid) fail($sformatf("%s_out_tvalid fell before its beat was taken", name));
-        else if (out_beat != hold_prev_beat[g]) fail($sformatf("%s egress beat changed before it was taken", name));
+      if (hold_check_off[g] == 0 && group_rst && !group_pin_fell[g] && hold_prev_valid[g]) begin
+        if (!out_valid)
+          fail($sformatf("%s_out_tvalid fell before its beat was taken, with no reset of the group asserted", name));
+        else if (out_beat != hold_prev_beat[g])
+          fail($sformatf("%s egress beat changed from %h to %h before it was taken, with no reset of the group asserted",
+                         name, hold_prev_beat[g], out_beat));
       end
     end
     hold_prev_valid[g] = out_valid && !out_tready[g];
     hold_prev_beat[g]  = out_beat;
+    group_pin_fell[g]  = 1'b0;
 
     if (counting) begin
       edges_group[g]++;
@@ -1162,6 +1173,7 @@ module kahayan_sbm_tb;
     room_sample(g);
     if (checks_on && out_valid && out_tready[g]) begin
       int e = 2 * (4 * g + int'(out_user[1:0])) + int'(out_user[2]);
+      if (closing_log_on) closing_log[g].push_back(out_beat);
       if (!close_due[e]) room_count(e);
       if (mac_on) mac_take(e, out_last);
       egress_beat(g, out_data, out_keep, out_last, out_user, now);
@@ -1178,6 +1190,10 @@ module kahayan_sbm_tb;
   always @(posedge clk_pga) group_edge(0);
   always @(posedge clk_pgb) group_edge(1);
 
+  // A pin reset between two edges excuses a beat withdrawn at the second.
+  always @(negedge rst_pga_n) group_pin_fell[0] = 1'b1;
+  always @(negedge rst_pgb_n) group_pin_fell[1] = 1'b1;
+
   // Inputs change at the falling edge, away from every sampling edge.
   always @(negedge clk_pga) begin
     in_tvalid[0]  = next_tvalid[0];
@@ -1185,7 +1201,7 @@ module kahayan_sbm_tb;
     in_tkeep[0]   = next_tkeep[0];
     in_tlast[0]   = next_tlast[0];
     in_tuser[0]   = next_tuser[0];
-    out_tready[0] = mac_on || next_out_tready[0];
+    out_tready[0] = !ready_hold_low[0] && (mac_on || next_out_tready[0]);
     out_room[0]   = room_driven(0);
   end
 
@@ -1195,7 +1211,7 @@ module kahayan_sbm_tb;
     in_tkeep[1]   = next_tkeep[1];
     in_tlast[1]   = next_tlast[1];
     in_tuser[1]   = next_tuser[1];
-    out_tready[1] = mac_on || next_out_tready[1];
+    out_tready[1] = !ready_hold_low[1] && (mac_on || next_out_tready[1]);
     out_room[1]   = room_driven(1);
   end
 
@@ -1685,7 +1701,10 @@ module kahayan_sbm_tb;
     end
     down_count[g]++;
     group_hold[g]++;
-    hold_check_off[g]++;
+    if (!pin) begin
+      hold_check_off[g]++;
+      stop_windows[g]++;
+    end
     deq_rule_off++;
     down_held[g]++;
     // The core clears the group 3 core edges after its reset pin, and about
@@ -1720,9 +1739,19 @@ module kahayan_sbm_tb;
         model.settle_maybe(g, down_clear_at[g], settle_cycles * core_ns);
         down_count[g]--;
         group_hold[g]--;
-        hold_check_off[g]--;
       end
     join_none
+    // The reset of a stopped clock can assert up to 20 core cycles after the
+    // last edge, which may come after the restart.
+    if (stop_windows[g] > 0) begin
+      stop_windows[g]--;
+      fork
+        begin
+          wait_core(24);
+          hold_check_off[g]--;
+        end
+      join_none
+    end
   endtask
 
   task automatic set_group_reset(int g, logic level);
@@ -1791,8 +1820,7 @@ module kahayan_sbm_tb;
     abort_open[1]++;
     ready_force[0]++;
     ready_force[1]++;
-    hold_check_off[0]++;
-    hold_check_off[1]++;
+    core_closing  = '{1'b1, 1'b1};
     deq_rule_off++;
     bounds_from = 1.0e12;
     force_queue = -1;
@@ -1803,6 +1831,7 @@ module kahayan_sbm_tb;
     bounds_from = $realtime + 8.0 * core_ns;
     fork
       begin
+        wait (!ready_hold_low[0] && !ready_hold_low[1]);
         #(40.0 * (group_ns[0] > group_ns[1] ? group_ns[0] : group_ns[1]));
         for (int e = 0; e < NUM_EGRESS; e++) begin
           if (mon_open[e] && mon_epoch[e] != model.epoch && group_run[e / 8] && down_count[e / 8] == 0)
@@ -1812,11 +1841,20 @@ module kahayan_sbm_tb;
         abort_open[1]--;
         ready_force[0]--;
         ready_force[1]--;
-        hold_check_off[0]--;
-        hold_check_off[1]--;
+        core_closing = '{1'b0, 1'b0};
         deq_rule_off--;
       end
     join_none
+  endtask
+
+  task automatic core_reset_min();
+    clear_of_edges();
+    rst_core_n = 1'b0;
+    core_down_begin();
+    #(min_reset_ns());
+    clear_of_edges();
+    rst_core_n = 1'b1;
+    core_down_end();
   endtask
 
   // The first core cycle after the release offers a dequeue, which meets
@@ -3680,13 +3718,7 @@ module kahayan_sbm_tb;
 
     // wait_core returns on a core edge, which clear_of_edges does not see
     #(1.0);
-    clear_of_edges();
-    rst_core_n = 1'b0;
-    core_down_begin();
-    #(min_reset_ns());
-    clear_of_edges();
-    rst_core_n = 1'b1;
-    core_down_end();
+    core_reset_min();
     wait_core(60);
     sched_all_hold = 0;
   endtask
@@ -4033,6 +4065,187 @@ module kahayan_sbm_tb;
              sweep_points[1][0][1], sweep_points[1][1][0], sweep_points[1][1][1]);
   endtask
 
+  // ---------------------------------------------------------------- core_hold
+  // The MAC row holds both tready inputs low from before a core reset of the
+  // minimum length until long after its release, while both group resets
+  // stay released. In the first round each group has a data beat on offer
+  // when the reset asserts, so its abort beats come up after the release.
+  // In the second each group has an express frame open and waiting for its
+  // next cell, so the abort beat is the first beat offered and must be held
+  // through the release.
+  localparam int HOLD_READY_CYCLES = 200;
+
+  int          hold_rounds      = 0;
+  int          hold_aborts      = 0;
+
+  function automatic int beat_context(int g, logic [40:0] beat);
+    return 2 * (4 * g + int'(beat[1:0])) + int'(beat[2]);
+  endfunction
+
+  function automatic bit is_close_beat(logic [40:0] beat);
+    return beat[4] && beat[3] && beat[8:5] == 4'b0001;
+  endfunction
+
+  // Takes the beats logged since tready rose. The first beat of each group
+  // is the one offered at the assertion (offered[g] set), and then every
+  // frame open on the group's stream gets one abort beat and nothing else.
+  task automatic hold_round_check(int round, bit [1:0] offered, logic [40:0] offer_beat[2],
+                                  bit [NUM_EGRESS-1:0] open_at_reset);
+    for (int g = 0; g < 2; g++) begin
+      string               name     = g == 0 ? "pga" : "pgb";
+      bit [NUM_EGRESS-1:0] expected = open_at_reset;
+      bit [NUM_EGRESS-1:0] closed   = '0;
+      int                  first    = 0;
+
+      if (offered[g]) begin
+        if (closing_log[g].size() == 0 || closing_log[g][0] != offer_beat[g]) begin
+          fail($sformatf("core_hold round %0d: the first beat taken on %s_out is not the beat %h on offer when rst_core_n asserted",
+                         round, name, offer_beat[g]));
+          return;
+        end
+        expected[beat_context(g, offer_beat[g])] = 1'b1;
+        first = 1;
+      end
+      for (int i = first; i < closing_log[g].size(); i++) begin
+        logic [40:0] beat = closing_log[g][i];
+        int          e    = beat_context(g, beat);
+        if (!is_close_beat(beat)) begin
+          fail($sformatf("core_hold round %0d: %s_out sent beat %h for %s after the core reset, where only abort beats may follow",
+                         round, name, beat, context_name(e)));
+          return;
+        end
+        if (!expected[e] || closed[e]) begin
+          fail($sformatf("core_hold round %0d: abort beat for %s on %s_out, which had no open frame left to close",
+                         round, context_name(e), name));
+          return;
+        end
+        closed[e] = 1'b1;
+        hold_aborts++;
+      end
+      for (int e = 8 * g; e < 8 * g + 8; e++) begin
+        if (expected[e] && !closed[e])
+          fail($sformatf("core_hold round %0d: the open frame of %s got no abort beat after the core reset", round,
+                         context_name(e)));
+      end
+    end
+  endtask
+
+  // The core reset of the round, held for the minimum length, with the beats
+  // on offer at the assertion noted. tready stays low for HOLD_READY_CYCLES
+  // core cycles after the release, and the beats taken after that are
+  // logged until the closing window of the reset ends. Traffic and the
+  // scheduler are stopped by the caller, so no new frame can leave.
+  task automatic hold_round_reset(int round, output bit [1:0] offered);
+    bit [NUM_EGRESS-1:0] open_at_reset;
+    logic [40:0]         offer_beat[2];
+
+    // The caller returns on a clock edge, which clear_of_edges cannot see.
+    #(0.5);
+    clear_of_edges();
+    for (int e = 0; e < NUM_EGRESS; e++) open_at_reset[e] = mon_open[e];
+    offered       = {pgb_out_tvalid, pga_out_tvalid};
+    offer_beat[0] = {pga_out_tdata, pga_out_tkeep, pga_out_tlast, pga_out_tuser};
+    offer_beat[1] = {pgb_out_tdata, pgb_out_tkeep, pgb_out_tlast, pgb_out_tuser};
+    core_reset_min();
+
+    wait_core(HOLD_READY_CYCLES);
+    closing_log[0].delete();
+    closing_log[1].delete();
+    closing_log_on = 1;
+    ready_hold_low = '{1'b0, 1'b0};
+    while (core_closing[0] || core_closing[1]) @(posedge clk_core);
+    closing_log_on = 0;
+    hold_round_check(round, offered, offer_beat, open_at_reset);
+    sched_on   = 1;
+    traffic_on = 1;
+    hold_rounds++;
+  endtask
+
+  // Round 1: open frames on both streams and a data beat on offer in each
+  task automatic hold_offered_round();
+    bit [1:0] offered;
+    bit       found = 0;
+
+    for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+      bit open_a = 0;
+      bit open_b = 0;
+      #(random_range(300, 1500));
+      for (int e = 0; e < 8; e++) open_a = open_a || mon_open[e];
+      for (int e = 8; e < 16; e++) open_b = open_b || mon_open[e];
+      if (!(open_a && open_b)) continue;
+      traffic_on     = 0;
+      sched_on       = 0;
+      ready_hold_low = '{1'b1, 1'b1};
+      wait_core(4);
+      #(0.5);
+      found = pga_out_tvalid && pgb_out_tvalid && !pga_out_tlast && !pgb_out_tlast;
+      if (!found) begin
+        ready_hold_low = '{1'b0, 1'b0};
+        sched_on       = 1;
+        traffic_on     = 1;
+      end
+    end
+    if (!found) begin
+      fail("bench error: core_hold round 1 found no moment with a data beat on offer on both egress streams");
+      return;
+    end
+    hold_round_reset(1, offered);
+    if (offered != 2'b11) fail("core_hold round 1: a beat on offer was withdrawn before rst_core_n asserted");
+  endtask
+
+  // Round 2: an express frame of each group cut through to the other, with
+  // both streams idle between its cells at the assertion
+  task automatic hold_waiting_round();
+    bit [1:0] offered;
+    sbm_frame frames[2];
+    real      start;
+
+    traffic_on = 0;
+    drain(60000.0);
+    frames[0] = new_frame(1, 1, 6, 7, 20 * 32);
+    frames[1] = new_frame(5, 1, 2, 7, 20 * 32);
+    foreach (frames[i]) begin
+      frames[i].beat_gap = 3;
+      send(frames[i]);
+    end
+    start = $realtime;
+    while (!(mon_open[13] && mon_beats[13] >= 12 && mon_open[5] && mon_beats[5] >= 12
+             && !pga_out_tvalid && !pgb_out_tvalid)) begin
+      @(posedge clk_core);
+      if ($realtime - start > 20000.0) begin
+        fail("bench error: core_hold round 2 found no moment with both express frames open and both streams idle");
+        return;
+      end
+    end
+    sched_on       = 0;
+    ready_hold_low = '{1'b1, 1'b1};
+    out_tready     = '{1'b0, 1'b0};
+    hold_round_reset(2, offered);
+    if (offered != 2'b00) $display("core_hold round 2: a data beat came up before the assertion on %b", offered);
+  endtask
+
+  task automatic test_core_hold();
+    hold_rounds = 0;
+    hold_aborts = 0;
+    traffic_mix(400);
+    traffic_length = 0;
+    length_low     = 200;
+    length_high    = 900;
+    scheduler(90, 2, 50);
+    #(2000.0);
+    case_seed(2000);
+    hold_offered_round();
+    if (model.failures != 0) return;
+    #(1000.0);
+    case_seed(2001);
+    hold_waiting_round();
+    if (model.failures != 0) return;
+    #(2000.0);
+    drain(60000.0);
+    $display("core_hold summary: seed %0d, %0d rounds, %0d abort beats checked, rst_core_n low %0.2f ns, tready low %0d core cycles after the release",
+             seed, hold_rounds, hold_aborts, min_reset_ns(), HOLD_READY_CYCLES);
+  endtask
+
   // ---------------------------------------------------------------- ordering
   task automatic test_ordering();
     sbm_frame f;
@@ -4193,6 +4406,7 @@ module kahayan_sbm_tb;
       if (test_list[i] == "saturate" || test_list[i] == "saturate_cells") group_ns = '{4.0, 4.0};
     end
     if (test_name == "limits") limit_ns = 700000.0;
+    if (test_list[0] == "resets") limit_ns = 500000.0;
     if (test_name == "egress_room") limit_ns = 600000.0;
     if (test_list[0] == "group_stop") limit_ns = 700000.0;
     if (test_name == "scan_clock") begin
@@ -4214,7 +4428,7 @@ module kahayan_sbm_tb;
     model.walk_base_ns = 8.0 * core_ns;
     foreach (deq_class[q]) deq_class[q] = 0;
     foreach (stored_cycle[q]) stored_cycle[q] = -1;
-    random_start = test_name == "resets";
+    random_start = test_list[0] == "resets";
 
     // power-on reset
     // The clocks run a few cycles with the resets released, so that every
@@ -4279,6 +4493,7 @@ module kahayan_sbm_tb;
         "stop_restart":   test_stop_restart();
         "stop_short":     test_stop_short();
         "resets":         test_resets();
+        "core_hold":      test_core_hold();
         "ordering":       test_ordering();
         "scan_clock":     test_scan_clock();
         default:          fail($sformatf("unknown test %s", test_list[i]));
