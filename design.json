@@ -85,7 +85,7 @@
       "+test=config,mask_swap,mask_room,config_short +seed=6",
       "+test=errors +seed=7",
       "+test=group_stop,stop_restart,stop_short +seed=8",
-      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=resets,core_hold +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=ordering +seed=10",
       "+test=scan_clock +seed=11"
     ]

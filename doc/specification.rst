@@ -1096,7 +1096,13 @@ resets          each reset alone and the four sets together at minimum length,
                 first cycle after each release, after a power-on from random
                 register values, then group A, group B and the core each reset
                 once in every cycle of a cell crossing into the core and of one
-                crossing out to each group, at points 7.9 ns apart
+                crossing out to each group, at points 7.9 ns apart, then
+                core_hold: a core reset of minimum length with both tready
+                inputs held low from before the assertion until 200 core
+                cycles after the release, once with a data beat on offer in
+                each group and once with an express frame of each group open
+                between cells, each offered beat held until taken and each
+                open frame closed by exactly one abort beat
 ordering        ports of both groups sending to one queue at once, completions in
                 one cycle, both readers on one bank, cut-through frames read
                 through preemptable contexts
