@@ -162,9 +162,9 @@ package sbm_ref_model;
     real          started_time[NUM_CONTEXTS];
 
     // frames that a group reset left for the reader to free, in the order of
-    // their dequeues, and when the context last finished one
+    // their dequeues, and when each reader has surely walked them all
     sbm_discard   discards[NUM_CONTEXTS][$];
-    real          walked_at[NUM_CONTEXTS];
+    real          walk_until[2];
 
     // a dequeue that may have been freed, waiting for the walk ahead of it
     bit           maybe_held[NUM_CONTEXTS];
@@ -231,7 +231,6 @@ package sbm_ref_model;
         started_number[e] = -1;
         started_time[e]   = 0.0;
         discards[e].delete();
-        walked_at[e]      = -1.0e9;
         maybe_held[e]     = 0;
         maybe_due[e]      = -1.0;
       end
@@ -240,6 +239,7 @@ package sbm_ref_model;
         port_used_high[p]  = 0;
         exact_port_used[p] = 0;
       end
+      walk_until      = '{-1.0e9, -1.0e9};
       used_high       = 0;
       exact_used      = 0;
       express_mask    = 8'h80;
@@ -704,47 +704,49 @@ package sbm_ref_model;
       foreach (d.frames[i]) if (d.frames[i].num_cells() > d.cells) d.cells = d.frames[i].num_cells();
       for (int i = discards[e].size() - 1; i >= 0 && discards[e][i].dequeued_at > dequeued_at; i--) pos = i;
       discards[e].insert(pos, d);
-      for (int other = 8 * (e / 8); other < 8 * (e / 8) + 8; other++) begin
-        if (other != e && discards[other].size() > 0 && discards[other][0].due_at >= 0.0)
-          discards[other][0].due_at += d.cells * walk_cell_ns;
-      end
+      walk_add(e / 8, d);
     endfunction
 
-    // A context walks its discards one after the other. The contexts of one
-    // reader share its walk, so the discard at the front of a context is due
-    // walk_cell_ns for each of its own cells and for each cell that the other
-    // contexts of the reader still have to free, once its frame has ended,
-    // the group is cleared and the discard before it is done.
+    // The reader frees at least one cell every walk_cell_ns while any of its
+    // contexts has a discard to walk, so all the discards that it has been
+    // given are done by walk_until of its group. The reader may take a new
+    // discard ahead of those already timed, so each of them moves later by
+    // the new walk.
+    function void walk_add(int g, sbm_discard d);
+      real walk = walk_base_ns + d.cells * walk_cell_ns;
+      for (int e = 8 * g; e < 8 * g + 8; e++) begin
+        foreach (discards[e][i]) if (discards[e][i] != d && discards[e][i].due_at >= 0.0) discards[e][i].due_at += walk;
+      end
+      if (walk_until[g] < $realtime) walk_until[g] = $realtime;
+      if (walk_until[g] < d.start_at) walk_until[g] = d.start_at;
+      walk_until[g] += walk;
+    endfunction
+
+    // A context walks its discards one after the other, each once its frame
+    // has ended and the group is cleared. A discard is due when the walk of
+    // everything that its reader has been given is done, or after its own
+    // walk if the reader had nothing else left by the time it could start.
     function void walk_discards(real now);
       for (int e = 0; e < NUM_CONTEXTS; e++) begin
         foreach (discards[e][i]) begin
           sbm_discard d;
           bit         ended;
+          real        from;
           d = discards[e][i];
           if (d.end_at >= 0.0) continue;
           ended = 1;
           foreach (d.frames[k]) if (d.frames[k].in_block) ended = 0;
-          if (ended) d.end_at = now;
+          if (!ended) continue;
+          d.end_at = now;
+          from     = d.start_at > now ? d.start_at : now;
+          d.due_at = from + walk_base_ns + d.cells * walk_cell_ns;
+          if (walk_until[e / 8] > d.due_at) d.due_at = walk_until[e / 8];
         end
         while (discards[e].size() > 0) begin
           sbm_discard d;
-          real        from;
-          int         cells;
           d = discards[e][0];
-          if (d.end_at < 0.0) break;
-          if (d.due_at < 0.0) begin
-            from  = d.start_at;
-            cells = d.cells;
-            if (d.end_at > from) from = d.end_at;
-            if (walked_at[e] > from) from = walked_at[e];
-            for (int other = 8 * (e / 8); other < 8 * (e / 8) + 8; other++) begin
-              if (other != e) foreach (discards[other][i]) cells += discards[other][i].cells;
-            end
-            d.due_at = from + walk_base_ns + cells * walk_cell_ns;
-          end
-          if (now < d.due_at) break;
+          if (d.due_at < 0.0 || now < d.due_at) break;
           void'(discards[e].pop_front());
-          walked_at[e] = now;
         end
       end
     endfunction
