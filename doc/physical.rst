@@ -586,8 +586,9 @@ The ``eco`` target repairs the routed layout of the base variant with
 extracted parasitics (OpenRCX), written as a SPEF and read back at each
 corner with capacitance scaled as sign-off scales it (1.12 at the slow
 corner, 0.88 at the fast one), since the extraction by itself annotates no
-timing corner. Slew and load are repaired first, then hold
-at the fast corner with a margin of 50 ps. Setup is repaired by sizing and
+timing corner. Slew and load are repaired first where a pin misses either
+(the resizer counts a routed net's antenna diodes as fanout, which sign-off
+does not), then hold at the fast corner with a margin of 50 ps. Setup is repaired by sizing and
 pin swaps only (``ECO_SETUP_ARGS``), which add no cells, since a repair with
 buffering did not end on a layout that missed setup by far. Cells that the repair neither
 added nor resized are locked while the new ones are legalised, and only the

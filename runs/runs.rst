@@ -72,6 +72,9 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 053  4b66d5f     GRT, cut   -0.707  -7.6         +0.050     0         not routed  n/a   not read
 054  73eec5b     DRT, cut   -0.239  -1.3         +0.050     0         78, cut     n/a   not read
 055  7bd305c     sign-off   -0.358  -4.5         +0.009     0         0           74.5  85,035 (not read)
+056  cec965a     sign-off   -0.359  -4.5         +0.009     0         0           74.5  85,035 (21,242)
+057  182fed4     sign-off   -0.125  -1.0         -0.006     0         1           74.3  84,938 (21,242)
+058  cec965a     ECO, cut   -0.359  -4.5         +0.018     0         495, cut    n/a   85,035 (21,242)
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -170,4 +173,10 @@ antenna round. Run 055 (record 055) is commit 7bd305c from run 054's
 global-route database in a clone, ``make signoff NUM_CORES=12 THREADS=12``,
 whose figures are those of its sign-off (setup at the slow corner in func,
 hold the worst of both modes at the fast corner, utilisation as sign-off
-reads it).
+reads it). Runs 056 to 058 are in record 057. Run 056 is commit cec965a in
+the same clone, resumed from run 055's third antenna round, and run 057 is
+the release run of commit 182fed4 from synthesis in a clean clone; both are
+read at sign-off like run 055, and run 057's DRC count is that of sign-off's
+routing check. Run 058 is the ECO on run 056's routed layout, whose figures
+are those of the extraction before its repair; its route was stopped in the
+second neighbour round.
