@@ -8,105 +8,110 @@ IHP SG13G2 with the kit's standard cells and ten SRAM macros, with a core clock 
 
 ![Final layout](doc/images/final.png)
 
-The picture shows the metal layers of run 055's GDS, drawn by `make final-image`: the north band with the group
+The picture shows the metal layers of run 057's GDS, drawn by `make final-image`: the north band with the group
 logic, SRAM row N with its opening at the east end, the spine, SRAM row S and the thin south band. The MAC row abuts
 the north edge and the scheduler the south edge.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off is run 055 (run record 055): commit 7bd305c, the RTL with
-the three mends of the specification's changes list, from the global-route database of run 054 (run 052's tree) in a
-clone, by `make signoff NUM_CORES=12 THREADS=12`, with the sign-off configuration of that commit. Its verdict is
-SIGNOFF FAIL. Routing, DRC (main rules), LVS, equivalence, the gate-level runs (24 of 24), IR drop, power, load and
-slew at every corner, and hold, recovery and removal in both modes at all three corners pass, and the hand-off views
-were built from it and pass their check. Setup at the slow corner misses by 0.358 ns on 67 of 44,937 endpoints (TNS
--4.466 ns), against run 037's -1.481 ns on 264, and 2 nets stay over the antenna ratio after the routing stage's
-three antenna rounds. Both stand in signoff/pending. The failures of the verdict are the antenna nets and the pending
-row on slew and load, which had nothing left under it and is gone since. The own clock-tree check fails: clk_core's
-registers spread over 0.648 ns at the slow corner in func against 0.6 ns, and in shift every clock exceeds its
-insertion limit at the slow corner.
+The design is **not signed off**. The last whole sign-off is run 057 (run record 057): commit 182fed4, the RTL with
+the four mends of the specification's changes list, from synthesis in a clean clone, by `make signoff NUM_CORES=12
+THREADS=12`, with the bench, model and pending rows of commit 989e569, which change neither the RTL nor the flow. Its
+verdict is SIGNOFF FAIL. LVS, equivalence, the bench (18 of 18), the gate-level runs (24 of 24), coverage, mutants, IR
+drop, power, slew, load and fanout at every corner, recovery and removal pass, and the hand-off views were built from
+it and pass their check. Setup at the slow corner misses by 0.125 ns on 26 of 44,840 endpoints (TNS -1.023 ns),
+against run 056's -0.359 ns on 67, and hold at the fast corner misses by 0.006 ns on 1 endpoint in both modes (bank
+1's pin_data[7] to its SRAM's A_DIN[7]). One net stays over the antenna ratio after the routing stage's four antenna
+rounds. A TopMetal1 wire lies 1.44 um from a VDD stripe, against 1.64 um, which fails the routing check and gives 3
+TM1.b markers in DRC, since the 3.28 um TopMetal1 tracks are not aligned to the stripes (design review F21). Each
+stands in signoff/pending. The own clock-tree check fails: clk_core's registers spread over 0.615 ns at the slow corner
+in func against 0.6 ns, and in shift every clock exceeds its insertion limit at the slow corner.
 
-Run 055 owes its route to one change (commit 7bd305c, design review F20). The kit's TopMetal1 pitch is 2.28 um, but a
-1.64 um wire needs 1.64 um of space, so the detailed router could use only every second track, and run 054 ended
-its detailed route with 78 violations, all where TopMetal1 over bank 3 was full. With tracks at 3.28 um for the
-detailed router only, the same guides routed in 55 minutes at 12 threads, with 4 router markers that sign-off's own
-run of the checker does not find. The commit after the run adds a fourth antenna round (commit cec965a), which has
-not yet reached a sign-off.
+Run 056 (commit cec965a, run 055's routes with a fourth antenna round) was the first sign-off with no antenna net over
+the ratio and with routing and DRC clean. Its setup miss was -0.359 ns on 67 endpoints, and its verdict failed only
+on a pending row that commit 7de07f9 had already removed. The ECO on run 056's routed layout (run 058) took the
+extracted setup estimate from -0.359 ns to +0.002 ns by resizing 12 cells, but its route stayed at 495 violations after
+a round on their neighbours (design review F15), so `make signoff` still signs off the routing stage's layout.
 
-The figures of run 055 come from the layout work since run 037. Design repair at global routing keeps 40% under the
-slew limit and 20% under the load limit, repairs slew and load again before each of the two sizing passes and after
-them, and releases scan_en and scan_mode from their case analysis for it (design review F16 and F19). Shift hold is
-repaired at global routing after the sizing passes (F18), and the shift hold sessions read the parasitics before
-the SDC (F17). The ECO on the routed layout did not finish its route on run 037 (run 042, F15) and was not run on
-run 055.
+The layout work since run 037 is in the flow. Design repair at global routing keeps 40% under the slew limit and 20%
+under the load limit, repairs slew and load again before each of the two sizing passes and after them, and releases
+scan_en and scan_mode from their case analysis for it (design review F16 and F19). Shift hold is repaired at global
+routing after the sizing passes (F18), and the shift hold sessions read the parasitics before the SDC (F17).
+TopMetal1 tracks lie at 3.28 um for the detailed router (F20), since the kit's 2.28 um pitch lets a 1.64 um wire use
+only every second track.
 
-Three RTL defects were mended after run 037 (specification, changes since the freeze; run record 050): write 2
-of a configuration frame of 27 to 31 bytes was performed with stale bytes, a one-cell cut-through frame was picked a
-cycle late (first beat up to 109.5 ns after its dequeue against 100.9 ns), and a group clock that restarted just
-after its stop was detected gave a clear of a few cycles, so that words of a cell read already in flight left as a
-fragment. Every group clear now lasts at least 16 core cycles. The bench checks config_short, latency_cells and
-stop_short fail on the RTL before the mends and pass after them.
+Four RTL defects were mended after run 037 (specification, changes since the freeze; run record 050 and run record
+057): write 2 of a configuration frame of 27 to 31 bytes was performed with stale bytes, a one-cell cut-through frame
+was picked a cycle late (first beat up to 109.5 ns after its dequeue against 100.9 ns), a group clock that restarted
+just after its stop was detected gave a clear of a few cycles, so that words of a cell read already in flight left as
+a fragment, and the 16-cycle clear that mends the last also followed a core reset and reset both groups after it, so
+that an egress beat on offer with tready low was withdrawn. A group clear started by a group's pin, its enable or a
+stopped clock now lasts at least 16 core cycles, and a core reset resets no group. The bench checks config_short,
+latency_cells, stop_short and core_hold fail on the RTL before the mends and pass after them, and the egress hold
+check of the Interface, section 4.1, now runs on both streams through core resets.
 
-The full-cell rate misses the requirement. With frames of full cells only, the block moves 1.992 cells in and 1.961
-out every 4 core cycles with 8 banks (saturate_cells, commit 4701b50), and 1.985 to 1.987 in and 1.934 to 1.941 out
-with 6 banks (a copy of the bench built with 6). Readers lose picks to banks held by a writer's burst or by the other
-reader, and with full cells 2.0 is the ceiling, so every such cycle is lost. Three RTL changes reached at most 1.977
-out and were not taken, since each adds logic to the bank choice or the pick. The sign-off goals hold the figures to
-1.992 in and 1.996 out, and the goal on cells out stands in signoff/pending.
+The full-cell rate misses the requirement and stays a defect against it. With frames of full cells only, the block
+moves 1.991 cells in and 1.970 out every 4 core cycles with 8 banks (saturate_cells, CI dry run of commit 7e7c12c),
+and 1.985 to 1.987 in and 1.934 to 1.941 out with 6 banks (a copy of the bench built with 6, commit 73e76e5). Readers
+lose picks to banks held by a writer's burst or by the other reader, and with full cells 2.0 is the ceiling, so every
+such cycle is lost. Three RTL changes reached at most 1.977 out and were not taken, since each adds logic to the bank
+choice or the pick. No fourth change was tried. The sign-off goals hold the figures to 1.992 in and 1.996 out, and
+both goals stand in signoff/pending.
 
-The function figures come from the clean CI dry run of 0e180b5 (rc 2 only because the mutants' pending row was then stale, since the main draw reached the bar; the row is gone since), and the layout figures from run 055 (commit
-7bd305c), unless a row names another run.
+The function figures come from the clean CI dry run of commit 7e7c12c (rc 0), and the layout figures from run 057
+(commit 182fed4), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 0e180b5; sign-off, run 055 |
-| Cells in per 4 core cycles (saturate, 65-byte mix) | at least 2.0 | 2.05 | bench run saturate, commit 0e180b5 |
-| Cells in per 4 core cycles, full cells only | at least 2.0 (goal 1.992 for the window) | 1.992 | bench run saturate_cells, commit 0e180b5 |
-| Cells out per 4 core cycles (saturate, 65-byte mix) | at least 2.0 | 2.09 | bench run saturate, commit 0e180b5 |
-| Cells out per 4 core cycles, full cells only | at least 2.0 (goal 1.996 for the window) | 1.961 (open; 1.934 to 1.941 with 6 banks) | bench run saturate_cells, commit 0e180b5; run record 050 |
-| Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget); one-cell frames 100.31 ns at most from dequeue to first beat against 100.87 ns; frames of gated queues under full write traffic 100.16 ns | bench runs latency, latency_cells and latency_gate, commit 0e180b5 |
-| Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, run 055 |
-| Stop and restart of group A | nothing lost | on the RTL: 52 stops (10 in a crossing into the core, 36 in one out, 6 at random times), each with rst_pga_n while stopped; 1,378 frames of group B, none lost or reordered; 52 of 52 next frames of group A intact; 1,024 cells free after the drain; and 60 stops without reset restarted 20.24 to 21.62 core cycles after the last edge, each open frame closed by one abort beat. On the final netlist of run 055, the run group_stop, stop_restart, stop_short passes from four initial register states | bench run group_stop, seed 8, commit 0e180b5; gate-level runs, run 055 |
-| Coverage, lines and branches | 90% each | 99.69% of lines, 99.164% of branches, no exclusion | `make ci`, commit 0e180b5 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 16 of 20 | `make ci`, commit 0e180b5 |
-| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 0e180b5 |
-| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,895 in the flow's synthesis (177,179 with buffers and ties); sign-off's size check passes | runs 036 and 037 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 7e7c12c; sign-off, run 057 |
+| Cells in per 4 core cycles (saturate, 65-byte mix) | at least 2.0 | 2.04 | bench run saturate, commit 7e7c12c |
+| Cells in per 4 core cycles, full cells only | at least 2.0 (goal 1.992 for the window) | 1.991 (open) | bench run saturate_cells, commit 7e7c12c |
+| Cells out per 4 core cycles (saturate, 65-byte mix) | at least 2.0 | 2.08 | bench run saturate, commit 7e7c12c |
+| Cells out per 4 core cycles, full cells only | at least 2.0 (goal 1.996 for the window) | 1.970 (open; 1.934 to 1.941 with 6 banks, commit 73e76e5) | bench run saturate_cells, commit 7e7c12c; run record 050 |
+| Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget); dequeue to first beat at most 100.73 ns against 100.87 ns; one-cell frames 100.31 ns; frames of gated queues under full write traffic 100.16 ns | bench runs latency, latency_cells and latency_gate, commit 7e7c12c |
+| Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, commit 7e7c12c |
+| Stop and restart of group A | nothing lost | on the RTL: 54 stops (10 in a crossing into the core, 38 in one out, 6 at random times), each with rst_pga_n while stopped; 1,725 frames of group B, none lost or reordered; 54 of 54 next frames of group A intact; 1,024 cells free after the drain; and 60 stops without reset restarted 20.24 to 21.62 core cycles after the last edge, 35 open frames each closed by one abort beat, 2 dequeues during a stop freed without output. On the final netlist of run 057 the same run passes from four initial register states | bench run group_stop, seed 8, commit 7e7c12c; gate-level runs, run 057 |
+| Core reset with tready low | offered beats held | 2 rounds, 6 abort beats checked, rst_core_n low 139.62 ns, tready low until 200 core cycles after the release | bench run resets (core_hold), seed 9, commit 7e7c12c |
+| Coverage, lines and branches | 90% each | 99.69% of lines, 99.164% of branches, no exclusion | `make ci`, commit 7e7c12c |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 17 of 20 | `make ci`, commit 7e7c12c; sign-off, run 057 |
+| Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 7e7c12c |
+| Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,938 (21,242 flops); sign-off's size check passes | sign-off, run 057 |
 | Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
-| Starting utilization | 52% | 53.3% at the floorplan | own check outline, run 055 |
-| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um) | own check outline, run 055 |
-| Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,165 registers, no mismatch | own check scan-shift, run 055 |
-| Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 055 |
-| Shapes on TopMetal2 | none | none | own check top-metal, run 055 |
-| Global route overflow | 0 | 0 | runs 054 and 055 |
-| Detailed route violations | 0 | the router kept 4 markers after 18 iterations and each antenna round; sign-off's checker finds 0 | run 055 |
-| Setup WNS, slow corner, func | 0 | -0.358 ns, 67 endpoints, TNS -4.466 ns (open) | sign-off, run 055 |
-| Hold WNS, func / shift | 0 | +0.018 ns / +0.009 ns at the fast corner | sign-off, run 055 |
-| Slew and load | Liberty limits | no pin over either at any corner (worst slew 0.560 ns against 0.595 at an SRAM's A_WEN, worst load 62.98 fF against 64) | sign-off, run 055 |
-| Antenna | no net over the ratio | 2 nets over it on Metal4 (ratios 252.41 and 241.59 against 200) after three rounds of repair (453, 49 and 7 nets found) (open) | sign-off, run 055 |
-| DRC, LVS | clean | DRC main rules: no marker; LVS: clean | sign-off, run 055 |
-| Static IR drop | 3% per rail | 0.08% on VDD (0.996 mV), 0.10% on VSS (1.15 mV), fed over the TopMetal1 pins | sign-off, run 055 |
-| Power, typical corner | none | 97.33 mW | sign-off, run 055 |
-| Final netlist against the RTL, gate-level bench | equal, all pass | equivalence passes; 24 of 24 gate-level runs pass | sign-off, run 055 |
-| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.260 to 2.908 ns, skew 0.648 ns at the slow corner (open); clk_pga 1.554 to 1.903 ns, skew 0.349 ns; clk_pgb 1.811 to 2.053 ns, skew 0.243 ns; in shift every clock is over its insertion limit at the slow corner (open) | own check clock-tree, run 055 |
-| Recovery, removal | met | met in both modes at all three corners | own check reset-timing and sign-off, run 055 |
-| Hand-off views | built and checked from the signed-off layout | built from run 055's layout, which is not signed off; the check passes, and fails as it must on the spoiled views | `make signoff`, run 055 |
+| Starting utilization | 52% | 53.2% at the floorplan | own check outline, run 057 |
+| Outline ratio | 4:1 | 4.0:1 (core 4,536.00 x 1,134.00 um) | own check outline, run 057 |
+| Scan shift through every chain, final netlist | each bit out after the traced length | 8 chains of 2,145 to 3,165 registers, no mismatch | own check scan-shift, run 057 |
+| Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 057 |
+| Shapes on TopMetal2 | none | none | own check top-metal, run 057 |
+| Global route overflow | 0 | 0 | run 057 |
+| Detailed route violations | 0 | the router ended at 0 after 9 iterations and after each of four antenna rounds; sign-off's checker finds 1 TopMetal1 space violation against a VDD stripe (open, F21) | run 057 |
+| Setup WNS, slow corner, func | 0 | -0.125 ns, 26 endpoints, TNS -1.023 ns (open) | sign-off, run 057 |
+| Hold WNS, func / shift | 0 | -0.006 ns / -0.006 ns at the fast corner, 1 endpoint (open) | sign-off, run 057 |
+| Slew and load | Liberty limits | no pin over either at any corner (worst slew 0.553 ns against 0.595 at an SRAM's A_WEN, worst load 62.75 fF against 64) | sign-off, run 057 |
+| Antenna | no net over the ratio | 1 net on Metal3 (ratio 229.48 against 200) after four rounds of repair (446, 52, 5 and 3 nets found) (open); none in run 056 | sign-off, runs 057 and 056 |
+| DRC, LVS | clean | DRC main rules: 3 TM1.b markers at the same wire (open, F21); LVS clean | sign-off, run 057 |
+| Static IR drop | 3% per rail | 0.08% on VDD (1.02 mV), 0.10% on VSS (1.18 mV), fed over the TopMetal1 pins | sign-off, run 057 |
+| Power, typical corner | none | 101.21 mW | sign-off, run 057 |
+| Final netlist against the RTL, gate-level bench | equal, all pass | equivalence passes; 24 of 24 gate-level runs pass | sign-off, run 057 |
+| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.174 to 2.789 ns, skew 0.615 ns at the slow corner (open); clk_pga 1.850 to 2.067 ns, skew 0.217 ns; clk_pgb 1.792 to 2.028 ns, skew 0.236 ns; in shift every clock is over its insertion limit at the slow corner (open) | own check clock-tree, run 057 |
+| Recovery, removal | met | met in both modes at all three corners | own check reset-timing and sign-off, run 057 |
+| Hand-off views | built and checked from the signed-off layout | built from run 057's layout, which is not signed off; the check passes, and fails as it must on the spoiled views | `make signoff`, run 057 |
 
 The recovery (slow corner) and removal (fast corner) slack on every asynchronous reset pin is listed below per
-domain, mode and reset source, from the own check reset-timing on run 055's layout. A pin can be reached from more
+domain, mode and reset source, from the own check reset-timing on run 057's layout. A pin can be reached from more
 than one source.
 
 | Domain | Mode | Reset source | Reset pins | Recovery, slow | Removal, fast |
 |---|---|---|---|---|---|
-| clk_core | func | core_reset_sync | 7,864 | +3.959 ns | +0.939 ns |
-| clk_pga | func | group 0 u_core_rst | 2,038 | +4.948 ns | +0.699 ns |
-| clk_pga | func | group 0 u_group_rst | 2,089 | +4.182 ns | +0.594 ns |
-| clk_pga | func | group 0 u_port_rst | 13 | +5.221 ns | +0.482 ns |
-| clk_pgb | func | group 1 u_core_rst | 2,038 | +4.845 ns | +0.800 ns |
-| clk_pgb | func | group 1 u_group_rst | 2,087 | +4.362 ns | +0.549 ns |
-| clk_pgb | func | group 1 u_port_rst | 13 | +5.861 ns | +0.367 ns |
-| clk_scan | shift | rst_core_n | 11,946 | +23.458 ns | +0.121 ns |
-| clk_scan | shift | rst_pga_n | 2,108 | +24.282 ns | +0.279 ns |
-| clk_scan | shift | rst_pgb_n | 2,106 | +23.888 ns | +0.319 ns |
+| clk_core | func | core_reset_sync | 7,864 | +4.231 ns | +1.203 ns |
+| clk_pga | func | group 0 u_core_rst | 2,038 | +4.411 ns | +0.848 ns |
+| clk_pga | func | group 0 u_group_rst | 2,089 | +4.016 ns | +0.601 ns |
+| clk_pga | func | group 0 u_port_rst | 13 | +5.226 ns | +0.541 ns |
+| clk_pgb | func | group 1 u_core_rst | 2,038 | +5.178 ns | +0.701 ns |
+| clk_pgb | func | group 1 u_group_rst | 2,087 | +4.120 ns | +0.626 ns |
+| clk_pgb | func | group 1 u_port_rst | 13 | +6.034 ns | +0.440 ns |
+| clk_scan | shift | rst_core_n | 11,946 | +23.707 ns | +0.232 ns |
+| clk_scan | shift | rst_pga_n | 2,108 | +23.699 ns | +0.257 ns |
+| clk_scan | shift | rst_pgb_n | 2,106 | +24.023 ns | +0.245 ns |
 
 Shift removal, which missed at both groups' port capture synchronisers in run 037 (-0.146 ns and -0.092 ns at
 sign-off), is met, since the flow's shift hold sessions read the parasitics before the SDC (design review, F17).
@@ -116,46 +121,54 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
 
 ## Open items
 
-- Full-cell throughput: 1.992 cells in and 1.961 out every 4 core cycles with 8 banks, 1.934 to 1.941 out with 6,
-  against 2.0 (run record 050). The goal on cells out is listed in signoff/pending.
-- Setup at the slow corner: -0.358 ns on 67 endpoints (TNS -4.466 ns) in run 055, worst from writer 0's event_hot[55]
-  to the queue table's update_frames[7], the class of path that bound run 037 (-1.481 ns on 264). The stock repair's
-  rebuffer chains stay in the layout (design review, F12), and the reader paths cross SRAM row N twice (F9). The
-  global-route stage read -0.239 ns on the same layout (run 054).
-- Antenna: 2 nets over the ratio on Metal4 after three rounds in run 055. Commit cec965a adds a fourth round, which
-  has not reached a sign-off.
-- clk_core's registers spread over 0.648 ns at the slow corner in run 055 against the limit of 0.6 ns (own check
-  clock-tree), and run 054's global-route estimate had read 0.646 ns. The tree stage of run 052 was not changed.
-- The ECO's route does not end (design review, F15): 1,678 violations after the first route of run 042, the same
-  after a round on their neighbours, 787 of run 039's 1,200 Metal2 violations on delay cells that it added. `make
-  signoff` therefore signs off the routing stage's layout, and the last setup misses have no working repair after
-  detailed routing. It was not tried with the 3.28 um TopMetal1 tracks.
-- The detailed router keeps 4 markers on TopMetal1 at y 697.64 to 702.64 um over bank 3 in run 055, where the
-  database holds no shape of the second net named, and sign-off's checker finds none (run record 055). They were not
-  analysed further.
+- Full-cell throughput, a defect against the requirements: 1.991 cells in and 1.970 out every 4 core cycles with 8
+  banks (CI dry run of commit 7e7c12c), 1.934 to 1.941 out with 6 (commit 73e76e5), against 2.0 (run record 050).
+  Both goals are listed in signoff/pending. No mend has been found.
+- Setup at the slow corner: -0.125 ns on 26 endpoints (TNS -1.023 ns) in run 057, worst from group 0's ingress FIFO
+  rd_select[1] to writer 0's event_hot[19]. The stock repair's rebuffer chains stay in the layout (design review,
+  F12), and the reader paths cross SRAM row N twice (F9).
+- Hold at the fast corner: -0.006 ns on 1 endpoint in both modes in run 057, bank 1's pin_data[7] to its SRAM's
+  A_DIN[7].
+- Antenna: 1 net over the ratio on Metal3 after four rounds in run 057 (run 056's fourth round left none).
+- TopMetal1 against the power stripes (design review, F21): in run 057 a wire on a 3.28 um track lies 1.44 um from a
+  VDD stripe, which fails sign-off's routing check and gives 3 TM1.b markers, although the detailed router ended at
+  0 violations. Tracks near the stripes must be left out or laid from the stripes.
+- clk_core's registers spread over 0.615 ns at the slow corner in run 057 against the limit of 0.6 ns (own check
+  clock-tree).
+- The ECO's route does not end (design review, F15): on run 056's routes (run 058) the first route reached 493
+  violations and a round on their neighbours stayed at 495, mostly Metal2 shorts, with 2,237 nets routed again only
+  for their extended points. Its repair had buffered 152 nets for antenna diodes that the resizer counts as fanout,
+  which commit 83e162d stops, and that change has not been run through an ECO. `make signoff` therefore signs off
+  the routing stage's layout, and the last timing misses have no working repair after detailed routing.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
 - Nets that cross SRAM row N still detour: 234 of 1,260 run more than 100 um beyond their pins on run 044's global
-  routes, 62 mm in all, and the reader paths that missed setup there cross the row twice (design review, F9). Run 055
-  was not counted.
-- Mutants: the main draw catches 26 of 30, at the bar, and the control draw 16 of 20 (CI dry run of commit
-  0e180b5). The bench's latency_gate check (commit 94b6f85) catches survivor 3, the gate reservation's scan_hits
-  condition stuck at 1, and config_short (commit 35cc6ca) catches survivor 16. The main draw's survivors are 10, 22,
-  27 and 32. The control draw's survivors are 94 (reader A's start for a held dequeue, which the formal proof
-  deliver_start shows is never needed), 101 (the queue table's pending slot head choice, not analysed), and 105 and
-  107 (the lookup and link-read pointers of the readers, which change only the order in which a reader's waiting
-  contexts are served, proved by reader_turns but seen by no bench run).
+  routes, 62 mm in all (design review, F9). Runs 055 to 057 were not counted.
+- Mutants: the main draw catches 26 of 30, at the bar, and the control draw 17 of 20 (CI dry run of commit 7e7c12c
+  and sign-off of run 057). The main draw's survivors are 10, 22, 27 and 32. The control draw's survivors are 94
+  (reader A's start for a held dequeue, which the formal proof deliver_start shows is never needed), and 105 and 107
+  (the lookup and link-read pointers of the readers, which change only the order in which a reader's waiting contexts
+  are served, proved by reader_turns but seen by no bench run).
+- The group_stop run fails on other seeds than the committed seed 8 (commit 7e7c12c's bench, mended RTL): seeds 2 and
+  10 in group_stop or stop_restart (the first frame of group A after a restart had not left after 30 us), seed 13 in
+  stop_short (the RTL holds 115 cells where the model allows 114) and seed 15 in group_stop (a 20-byte frame that
+  matches no frame). The same class hit seed 3 on the RTL before the core-reset mend. Whether the RTL or the bench is
+  at fault was not found.
+- core_hold was seen failing on the RTL before its mend through the egress hold check, which fails first. Its own
+  checks of the held beat and of one abort beat per open frame were not seen failing on a bad input. The hold check
+  is excused for windows after a clock stop (24 core cycles after the restart) and a disable (150 core cycles after
+  the enable), inside which a withdrawn beat goes unchecked. The bench builds only 8 banks.
 - latency_gate holds a gated queue's frame to the uncontended bound while both writers store at their full rate. It
   relies on some other bank being eligible whenever such a frame's bank is reserved. With 8 banks that held on seeds
   1 to 16, with seed 12 at the bound itself (100.87 ns), and it was not tried with 6 banks.
-- The bench's latency bound of 7 core and 5 group cycles from dequeue to first beat out is met with 0.01 ns to spare
-  (100.86 ns against 100.87 ns over 26 seeds).
-- The bench's twelve runs took 28.8 s together beside a detailed route on 12 threads, against the command's limit of
-  40 s, and were not timed on an idle machine.
-- CI took 32 min 11 s for commit 0e180b5 beside a detailed route on 12 threads, against an aim of 20 minutes. The
+- The bench's latency bound of 7 core and 5 group cycles from dequeue to first beat out is met with 0.14 ns to spare
+  in the committed run (100.73 ns against 100.87 ns) and with 0.01 ns over 26 seeds of an earlier bench.
+- The bench's twelve runs took 35.5 s together in run 057's sign-off, against the command's limit of 40 s, and were
+  not timed on an idle machine.
+- CI took 34 min 5 s for commit 7e7c12c beside a detailed route on 12 threads, against an aim of 20 minutes. The
   mutants take most of it.
-- Release 1.0 is not made, since no release run has signed off. A whole release run does not fit in one working
-  session (about 1.5 hours to global routing, 1 hour of detailed routing and 1.5 hours of antenna rounds at 12
-  threads in run 055, and 1.3 hours of sign-off with the own checks and hand-off views).
+- Release 1.0 is not made, since no release run has signed off. Run 057 took 4 h 25 min from synthesis to the end of
+  its hand-off views at 12 threads (2 hours to the end of detailed routing, 1 h 15 min of antenna rounds beside a CI
+  dry run, and 1 hour of sign-off, own checks and hand-off views).
 
 ## Use
 
