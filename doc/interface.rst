@@ -583,8 +583,7 @@ asynchronously and released through a two-flop synchronizer of its own domain.
 A group is also put into reset by its GROUP_ENABLE bit and by a stopped clock.
 The core clears a group for at least 16 core cycles after its pin, its enable
 or a stopped clock resets it, also when the clock restarts or the pin is
-released sooner. A core reset is not a reset of the groups, and a group that
-is not itself in reset keeps its egress beats through it.
+released sooner. A core reset is not a reset of the groups.
 The minimum lengths are given below. They are 16 cycles of every running
 clock that the reset must clear, which is 139 ns at nominal frequencies, so
 150 ns covers every case.
