@@ -84,24 +84,30 @@ ECO_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 ECO_LOGS       := $(FLOW_WORK)/logs/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 ECO_REPORTS    := $(FLOW_WORK)/reports/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 
-# Setup is repaired by sizing and pin swaps only, which add no cells, so
-# that few routes change.
-ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+# Setup is repaired by sizing and pin swaps only, which add no cells, to
+# 0.03 ns past the limit, since the routes move when they are laid again.
+ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -setup_margin 0.03
 
-# Each detailed route of the ECO goes over the violations that the routing
-# stage left, so it gets the stage's own bound on iterations. The first one
-# is cut to four iterations, and the rounds on the neighbours in its
-# violations take the rest.
+# Each detailed route of the ECO gets the routing stage's own bound on
+# iterations. In a route of the changed nets alone, the first one is cut to
+# four iterations, and the rounds on the neighbours in its violations take
+# the rest.
 ECO_ROUTE_END_ITERATION ?= 20
 ECO_FIRST_ROUTE_ITERATION ?= 3
 ECO_NEIGHBOUR_ROUNDS ?= 2
+
+# The ECO routes every net again from its guides (all), or only the nets
+# that the repair changed (changed), which did not converge (design review
+# F15). The whole route gets the routing stage's antenna rounds.
+ECO_ROUTE ?= all
+ECO_ANTENNA_ROUNDS ?= 4
 
 eco: route
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	set -o pipefail; EXTRACT_ODB=$(FLOW_RESULTS)/5_route.odb EXTRACT_SPEF=$(ECO_RESULTS)/eco_before.spef RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_extract.log
 	set -o pipefail; ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_FIRST_ROUTE_ITERATION=$(ECO_FIRST_ROUTE_ITERATION) \
-	  ECO_NEIGHBOUR_ROUNDS=$(ECO_NEIGHBOUR_ROUNDS) ECO_GUIDES=$(FLOW_RESULTS)/route.guide ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_NEIGHBOUR_ROUNDS=$(ECO_NEIGHBOUR_ROUNDS) ECO_ROUTE=$(ECO_ROUTE) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_GUIDES=$(FLOW_RESULTS)/route.guide ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  SDC_SOURCE=$(CURDIR)/constraints/kahayan_sbm_func.sdc \
 	  $(ECO_LAYERS) FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco.log

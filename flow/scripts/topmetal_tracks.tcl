@@ -15,9 +15,68 @@
 # gives the detailed router 2.2 wires per 7.2 um gcell where the kit's grid
 # gave it 1.6. Global routing keeps the kit's grid, which counts three tracks
 # per gcell (route_capacity.tcl), so the global-route stage is unchanged.
-set layer [[ord::get_db_tech] findLayer TopMetal1]
-set grid [[ord::get_db_block] findTrackGrid $layer]
+#
+# The upright tracks are laid gap by gap between the supply stripes: each
+# gap's first track stands one spacing and half a wire from the stripe's
+# edge. One grid from the die's edge put a track 1.44 um from a 2.2 um
+# stripe in run 057, where the router laid a wire that TM1.b fails.
+
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set layer [$tech findLayer TopMetal1]
+set dbu [$tech getDbUnitsPerMicron]
+set pitch [expr {round(3.28 * $dbu)}]
+set half_wire [expr {round(0.82 * $dbu)}]
+set spacing [expr {round(1.64 * $dbu)}]
+set die [$block getDieArea]
+
+# Every TopMetal1 shape of a supply net blocks its x range over the whole
+# height, so a short shape costs tracks rather than leaving one beside it.
+set blocked {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend blocked [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set blocked [lsort -integer -index 0 $blocked]
+
+# Gaps between the merged blocked ranges. At the die's edges a track keeps
+# its wire inside the die with one spacing to spare.
+set gaps {}
+set reach [$die xMin]
+foreach range $blocked {
+  lassign $range x1 x2
+  if {$x1 > $reach} {
+    lappend gaps [list $reach $x1]
+  }
+  set reach [expr {max($reach, $x2)}]
+}
+lappend gaps [list $reach [$die xMax]]
+
+set grid [$block findTrackGrid $layer]
 if {$grid ne "NULL"} {
   odb::dbTrackGrid_destroy $grid
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+set grid [odb::dbTrackGrid_create $block $layer]
+set tracks 0
+foreach gap $gaps {
+  lassign $gap x1 x2
+  set first [expr {$x1 + $spacing + $half_wire}]
+  set last [expr {$x2 - $spacing - $half_wire}]
+  if {$last < $first} {
+    continue
+  }
+  set count [expr {($last - $first) / $pitch + 1}]
+  $grid addGridPatternX $first $count $pitch
+  incr tracks $count
+}
+set y_first [expr {[$die yMin] + round(1.64 * $dbu)}]
+$grid addGridPatternY $y_first [expr {([$die yMax] - $y_first) / $pitch + 1}] $pitch
+puts "TopMetal1 tracks: $tracks upright in [llength $gaps] gaps beside [llength $blocked] supply shapes"
