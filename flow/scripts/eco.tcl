@@ -60,14 +60,16 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # The scan controls are released for the electrical repair only, since
-# repair_design leaves a constant net alone. It runs only on a slew or load
-# miss: on a routed layout the resizer counts antenna diodes in a net's
-# fanout, which sign-off does not, and on run 056 it buffered 152 nets for
-# that alone (248 cells).
+# repair_design leaves a constant net alone. It runs only on a slew miss of
+# more than 1 ps or a load miss of more than 0.1 fF: on a routed layout the
+# resizer counts antenna diodes in a net's fanout, which sign-off does not,
+# and it buffered 152 nets for that alone on run 056 (248 cells) and 133 on
+# run 057, where the only load miss was an SRAM output at its limit.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "ECO: $electrical_misses slew and load misses before the repair"
-if {$electrical_misses > 0} {
+set slew_slack [sta::max_slew_check_slack]
+set load_slack [sta::max_capacitance_check_slack]
+puts "ECO: worst slew slack [format %.4g $slew_slack] s, worst load slack [format %.4g $load_slack] F"
+if {$slew_slack < -1e-12 || $load_slack < -1e-16} {
   repair_design -verbose
 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
