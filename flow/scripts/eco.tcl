@@ -59,20 +59,16 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# The scan controls are released for the electrical repair only, since
-# repair_design leaves a constant net alone. It runs only on a slew miss of
-# more than 1 ps or a load miss of more than 0.1 fF: on a routed layout the
-# resizer counts antenna diodes in a net's fanout, which sign-off does not,
-# and it buffered 152 nets for that alone on run 056 (248 cells) and 133 on
-# run 057, where the only load miss was an SRAM output at its limit.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set slew_slack [sta::max_slew_check_slack]
-set load_slack [sta::max_capacitance_check_slack]
-puts "ECO: worst slew slack [format %.4g $slew_slack] s, worst load slack [format %.4g $load_slack] F"
-if {$slew_slack < -1e-12 || $load_slack < -1e-16} {
+# The electrical repair runs only when ECO_DESIGN_REPAIR is 1, with the scan
+# controls released, since repair_design leaves a constant net alone. On a
+# routed layout the resizer counts antenna diodes in a net's fanout, which
+# sign-off does not: it buffered 152 nets for that alone on run 056 (248
+# cells) and 133 on run 057, whose slew, load and fanout pass at sign-off.
+if {[info exists ::env(ECO_DESIGN_REPAIR)] && $::env(ECO_DESIGN_REPAIR) == 1} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -verbose
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup repair runs only when ECO_SETUP_ARGS asks for it. On a layout that
 # misses setup by far it did not end, and the tree and global-route stages
