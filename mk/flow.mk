@@ -84,11 +84,9 @@ ECO_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 ECO_LOGS       := $(FLOW_WORK)/logs/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 ECO_REPORTS    := $(FLOW_WORK)/reports/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 
-# Setup is repaired to 0.03 ns past the limit, since the routes move when
-# they are laid again. Buffering is allowed now that the whole block is
-# routed again: run 057's worst clk_pga path has a nand4_1 driving 60 fF
-# (0.98 ns), which no size of that cell mends.
-ECO_SETUP_ARGS ?= -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -setup_margin 0.03
+# Setup is repaired by sizing and pin swaps to 0.03 ns past the limit, since
+# the routes move when they are laid again.
+ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -setup_margin 0.03
 
 # Each detailed route of the ECO gets the routing stage's own bound on
 # iterations. In a route of the changed nets alone, the first one is cut to

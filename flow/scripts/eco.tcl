@@ -76,6 +76,47 @@ if {[info exists ::env(ECO_DESIGN_REPAIR)] && $::env(ECO_DESIGN_REPAIR) == 1} {
 if {[info exists ::env(ECO_SETUP_ARGS)] && $::env(ECO_SETUP_ARGS) ne ""} {
   repair_timing -setup {*}$::env(ECO_SETUP_ARGS) -verbose
 }
+
+# The resizer cannot buffer here: it builds a buffered net from the global
+# routes, which a routed net's guides do not match (RSZ-0074). A cell with
+# no larger size that drives a long wire (run 057: a nand4_1 driving 60 fF
+# in 0.98 ns on the worst clk_pga path) therefore gets a buffer beside it
+# on each path that still misses.
+proc buffer_slow_stages {margin slowest} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set done [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    # The launch stage (clock to output) is left out
+    set previous_cell ""
+    set previous_arrival 0.0
+    set points [lrange [get_property $path_end points] 1 end]
+    foreach point $points {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        set cell_name ""
+      } else {
+        set cell_name [get_full_name $cell]
+      }
+      if {$cell_name ne "" && $cell_name eq $previous_cell && [get_property $pin direction] eq "output"
+          && $arrival - $previous_arrival > $slowest && ![dict exists $done $cell_name]} {
+        dict set done $cell_name 1
+        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        set net [get_nets -of_objects $pin]
+        set index [dict size $done]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_stage_buffer_$index -net_name eco_stage_net_$index
+        puts "ECO: buffer after $cell_name ([format %.3f [expr {$arrival - $previous_arrival}]] ns) on the path to [get_full_name [get_property $path_end endpoint]]"
+      }
+      set previous_cell $cell_name
+      set previous_arrival $arrival
+    }
+  }
+  return [dict size $done]
+}
+if {[buffer_slow_stages 0.03 0.5] > 0 && [info exists ::env(ECO_SETUP_ARGS)] && $::env(ECO_SETUP_ARGS) ne ""} {
+  repair_timing -setup {*}$::env(ECO_SETUP_ARGS) -verbose
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Shift hold, in child sessions on the extraction of the layout before
