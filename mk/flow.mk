@@ -27,7 +27,7 @@ RCX_RULES      := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD        = PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
                   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth synth-modules floorplan place cts grt route route-resume gds eco eco-finish rename-nets layer-rc flow-clean
+.PHONY: synth synth-modules floorplan place cts grt route route-resume gds eco eco-route-resume eco-finish rename-nets layer-rc flow-clean
 .PHONY: check-floorplan check-floorplan-bad check-constraints report-place report-clock layout-image final-image early ci-place
 
 # ----------------------------------------------------------------------------
@@ -112,6 +112,15 @@ eco: route
 	  SDC_SOURCE=$(CURDIR)/constraints/kahayan_sbm_func.sdc \
 	  $(ECO_LAYERS) FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco.log
+	$(MAKE) --no-print-directory eco-finish FLOW_VARIANT=$(ECO_VARIANT)
+
+# The whole route of the ECO again, from the repaired placement that the
+# ECO saved (eco_placed.odb), after a change to the route alone
+eco-route-resume:
+	set -o pipefail; ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) SDC_SOURCE=$(CURDIR)/constraints/kahayan_sbm_func.sdc \
+	  $(ECO_LAYERS) FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/scripts/eco_route_resume.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_route_resume.log
 	$(MAKE) --no-print-directory eco-finish FLOW_VARIANT=$(ECO_VARIANT)
 
 eco-finish:

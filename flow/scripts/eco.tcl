@@ -23,17 +23,6 @@ read_sdc $::env(SDC_SOURCE)
 
 set block [ord::get_db_block]
 
-proc report_state {label} {
-  puts "\n$label"
-  puts [format "%-10s %10s %10s %8s %10s %8s" clock setup_ns tns_ns failing hold_ns failing]
-  foreach clock $::functional_clocks {
-    lassign [slack_summary [endpoint_slacks -path_delay max -corner slow -path_group $clock]] wns tns failing
-    lassign [slack_summary [endpoint_slacks -path_delay min -corner fast -path_group $clock]] hold hold_tns hold_failing
-    puts [format "%-10s %10.3f %10.3f %8d %10.3f %8d" $clock $wns $tns $failing $hold $hold_failing]
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout
-}
-
 report_state "Before the repair (extracted, slow setup, fast hold)"
 
 # ----------------------------------------------------------------------------
@@ -183,21 +172,4 @@ source $::env(FLOW_SCRIPTS)/topmetal_tracks.tcl
 
 source $::env(FLOW_SCRIPTS)/eco_route_$::env(ECO_ROUTE).tcl
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
-puts "ECO: [rename_nets_named_after_cells] nets renamed"
-
-write_db $::env(ECO_RESULTS)/5_route.odb
-write_sdc $::env(ECO_RESULTS)/5_route.sdc
-
-# Extraction last, once the result is written
-define_process_corner -ext_model_index 0 X
-write_extracted_parasitics $::env(RCX_RULES) $::env(ECO_RESULTS)/eco_after.spef
-read_extracted_parasitics $::env(ECO_RESULTS)/eco_after.spef
-report_state "After the repair (extracted, slow setup, fast hold)"
+source $::env(FLOW_SCRIPTS)/eco_result.tcl

@@ -608,3 +608,14 @@ proc nets_with_extended_points {} {
   }
   return $found
 }
+
+proc report_state {label} {
+  puts "\n$label"
+  puts [format "%-10s %10s %10s %8s %10s %8s" clock setup_ns tns_ns failing hold_ns failing]
+  foreach clock $::functional_clocks {
+    lassign [slack_summary [endpoint_slacks -path_delay max -corner slow -path_group $clock]] wns tns failing
+    lassign [slack_summary [endpoint_slacks -path_delay min -corner fast -path_group $clock]] hold hold_tns hold_failing
+    puts [format "%-10s %10.3f %10.3f %8d %10.3f %8d" $clock $wns $tns $failing $hold $hold_failing]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout
+}

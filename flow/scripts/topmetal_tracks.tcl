@@ -16,10 +16,14 @@
 # gave it 1.6. Global routing keeps the kit's grid, which counts three tracks
 # per gcell (route_capacity.tcl), so the global-route stage is unchanged.
 #
-# The upright tracks are laid gap by gap between the supply stripes: each
-# gap's first track stands one spacing and half a wire from the stripe's
-# edge. One grid from the die's edge put a track 1.44 um from a 2.2 um
-# stripe in run 057, where the router laid a wire that TM1.b fails.
+# The upright tracks are laid gap by gap between the supply stripes: the
+# first and last track of a gap stand one spacing and half a wire from the
+# stripes' edges, and the rest share the gap evenly. One grid from the
+# die's edge put a track 1.44 um from a 2.2 um stripe in run 057, where the
+# router laid a wire that TM1.b fails. The two tracks beside a stripe are
+# 7.12 um apart, so every 7.2 um gcell keeps a track, which track assignment
+# needs for a guide there (DRT-0406 stopped run 059 when a gap's tracks ran
+# out short of its far edge).
 
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
@@ -74,7 +78,12 @@ foreach gap $gaps {
     continue
   }
   set count [expr {($last - $first) / $pitch + 1}]
-  $grid addGridPatternX $first $count $pitch
+  if {$count == 1} {
+    $grid addGridPatternX $first 1 $pitch
+  } else {
+    set step [expr {($last - $first) / ($count - 1) / 5 * 5}]
+    $grid addGridPatternX $first $count $step
+  }
   incr tracks $count
 }
 set y_first [expr {[$die yMin] + round(1.64 * $dbu)}]
