@@ -807,7 +807,10 @@ module kahayan_sbm_tb;
                        mon_queue[e], cands[0].describe(), first_difference(cands[0], e), queue_text(cands)));
       end
     end else begin
-      if (current && mon_other[e] >= 0 && hit.queue_number() != mon_queue[e]) begin
+      // The held dequeue took a frame that had begun to arrive by then, so a
+      // later frame of the same queue also belongs to the next dequeue.
+      if (current && mon_other[e] >= 0
+          && (hit.queue_number() != mon_queue[e] || hit.t_first_in > mon_dequeued[e])) begin
         model.held_freed(e, mon_queue[e], mon_dequeued[e]);
         mon_queue[e]    = model.start_output(e);
         mon_number[e]   = model.started_number[e];
@@ -3603,6 +3606,7 @@ module kahayan_sbm_tb;
   task automatic stop_reset_restart(int number, real stop_at);
     real      start;
     int       seen;
+    int       ahead;
     sbm_frame next = null;
 
     if (stop_at > $realtime) #(stop_at - $realtime);
@@ -3633,10 +3637,20 @@ module kahayan_sbm_tb;
     end
     restart_frames.push_back(next);
     restart_seeds.push_back(number);
+    // The frame waits behind the older frames of its queue, and the 30 us
+    // limit runs again from each of them that leaves.
     start = $realtime;
-    while (!next.resolved && $realtime - start < 30000.0) @(posedge clk_core);
+    ahead = model.frames_ahead(next);
+    while (!next.resolved && $realtime - start < 30000.0) begin
+      @(posedge clk_core);
+      if (model.frames_ahead(next) < ahead) begin
+        ahead = model.frames_ahead(next);
+        start = $realtime;
+      end
+    end
     if (!next.left_whole) begin
-      string how = "it had not left after 30 us";
+      string how = $sformatf("it had not left 30 us after the last of the older frames of its queue, %0d still ahead",
+                             ahead);
       if (next.resolved) how = "it left cut short or not at all";
       fail($sformatf("%s, the first frame of group A after the restart of stop case %0d, did not arrive intact: %s",
                      next.describe(), number, how));

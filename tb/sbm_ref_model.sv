@@ -67,6 +67,7 @@ package sbm_ref_model;
     bit           in_sure       = 0;
     bit           in_block      = 0;
     int           used_cells    = 0;
+    bit           ended         = 0;
     bit           retiring      = 0;
     bit           dead          = 0;
     sbm_frame     open_blocker  = null;
@@ -358,7 +359,10 @@ package sbm_ref_model;
       end
     endfunction
 
+    // A frame cut short at the egress while it still arrives keeps its cells
+    // until it has ended in the buffer, and is released again from its end.
     function void release_cells(sbm_frame f);
+      if (f.resolved && !f.ended) return;
       used_high              -= f.used_cells;
       port_used_high[f.dest] -= f.used_cells;
       f.used_cells            = 0;
@@ -448,7 +452,13 @@ package sbm_ref_model;
       bit  port_near;
       bit  buffer_near;
 
-      if (f.resolved || f.hit == HIT_BROKEN) return;
+      if (f.dead || f.hit == HIT_BROKEN || f.ended) return;
+      if (f.resolved) begin
+        f.used_cells++;
+        used_high++;
+        port_used_high[p]++;
+        return;
+      end
       f.cells_in++;
       f.used_cells++;
       used_high++;
@@ -480,9 +490,14 @@ package sbm_ref_model;
     // the ingress, and a frame that waits for its queue to close sees that.
     function void last_beat(sbm_frame f, real now);
       if (f.hit == HIT_BROKEN) return;
+      f.ended = 1;
       if (f.resolved) begin
         f.complete  = 1;
         f.t_last_in = now;
+        if (f.used_cells > 0 && !f.dead) begin
+          release_frame.push_back(f);
+          release_time.push_back(now + reclaim_ns);
+        end
         unblock_frame.push_back(f);
         unblock_time.push_back(now + settle_ns);
         return;
@@ -519,13 +534,19 @@ package sbm_ref_model;
     function void group_hit(int g, real t0, bit hard);
       sbm_frame kept[$];
       foreach (all_frames[i]) begin
-        if (!all_frames[i].resolved || all_frames[i].in_block || all_frames[i].hold_block) kept.push_back(all_frames[i]);
+        if (!all_frames[i].resolved || all_frames[i].in_block || all_frames[i].hold_block || !all_frames[i].ended)
+          kept.push_back(all_frames[i]);
       end
       all_frames = kept;
       foreach (all_frames[i]) begin
         sbm_frame f = all_frames[i];
         if (f.dead || f.group != g || !f.started) continue;
         if (f.resolved) begin
+          if (!f.ended && hard) begin
+            f.ended = 1;
+            release_frame.push_back(f);
+            release_time.push_back(t0 + reclaim_ns);
+          end
           if (f.in_block && !f.complete && hard) begin
             f.hit        = HIT_BROKEN;
             f.unblocked  = 0;
@@ -539,7 +560,8 @@ package sbm_ref_model;
               release_frame.push_back(f);
               release_time.push_back(t0 + reclaim_ns);
             end
-            f.hit = HIT_BROKEN;
+            f.hit   = HIT_BROKEN;
+            f.ended = 1;
           end else if (f.hit == HIT_NONE) begin
             f.hit = HIT_MAYBE;
           end
@@ -560,6 +582,7 @@ package sbm_ref_model;
         release_time.push_back(now + reclaim_ns);
       end
       f.hit       = HIT_BROKEN;
+      f.ended     = 1;
       f.unblocked = 0;
       unblock_frame.push_back(f);
       unblock_time.push_back(now + settle_ns);
@@ -913,6 +936,17 @@ package sbm_ref_model;
         end
       end
       return found;
+    endfunction
+
+    // Frames of the same queue that began to arrive before f and have not
+    // left or been given up
+    function int frames_ahead(sbm_frame f);
+      int count = 0;
+      int q     = f.queue_number();
+      for (int c = 0; c < NUM_CONTEXTS; c++) begin
+        foreach (lists[q * NUM_CONTEXTS + c][i]) if (lists[q * NUM_CONTEXTS + c][i].t_first_in < f.t_first_in) count++;
+      end
+      return count;
     endfunction
 
     function void retire(sbm_frame f);
