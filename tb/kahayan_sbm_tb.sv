@@ -3615,6 +3615,7 @@ module kahayan_sbm_tb;
     #(random_range(20, 400));
     clear_of_edges();
     rst_pga_n = 1'b0;
+    model.flush_maybe(0, $realtime, 4.5 * core_ns, down_clear_at[0]);
     egress_cut(0, 1);
     #(random_range(150, 400));
     clear_of_edges();

@@ -632,6 +632,29 @@ package sbm_ref_model;
       end
     endfunction
 
+    // A reset that asserts later than margin_ns after a dequeue finds its
+    // frame waiting, and frees it without output, so the doubt that a clock
+    // stop left on earlier dequeues of the group ends at the reset.
+    function void flush_maybe(int g, real now, real margin_ns, real clear_at);
+      for (int e = 8 * g; e < 8 * g + 8; e++) begin
+        while (pending_queue[e].size() > 0 && pending_maybe[e][0] && pending_time[e][0] < now - margin_ns)
+          free_first(e, clear_at);
+      end
+    endfunction
+
+    // The first dequeue waiting for context e is freed without output.
+    function void free_first(int e, real clear_at);
+      int  q = pending_queue[e].pop_front();
+      real t = pending_time[e].pop_front();
+      void'(pending_maybe[e].pop_front());
+      void'(pending_number[e].pop_front());
+      discard_add(e, q, t, clear_at, null);
+      pending[q]--;
+      lost[q]++;
+      lost_min[q]++;
+      outstanding[e]--;
+    endfunction
+
     function void mark_maybe(int e);
       if (pending_maybe[e].size() > 0) pending_maybe[e][pending_maybe[e].size() - 1] = 1'b1;
     endfunction
@@ -656,21 +679,11 @@ package sbm_ref_model;
 
     function void settle_context(int e);
       while (pending_queue[e].size() > 0 && pending_maybe[e][0]) begin
-        int  q;
-        real t;
         if (walk_ahead(e)) begin
           maybe_held[e] = 1;
           return;
         end
-        q = pending_queue[e].pop_front();
-        t = pending_time[e].pop_front();
-        void'(pending_maybe[e].pop_front());
-        discard_add(e, q, t, maybe_clear_at[e], null);
-        void'(pending_number[e].pop_front());
-        pending[q]--;
-        lost[q]++;
-        lost_min[q]++;
-        outstanding[e]--;
+        free_first(e, maybe_clear_at[e]);
       end
     endfunction
 
