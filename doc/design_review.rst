@@ -390,25 +390,20 @@ F14   The flow's estimates used the       Wire values per layer fitted to the   
       and extracted, and clk_core's       on 1,949), with its global route at
       registers 1.906 to 2.328 ns         -1.163 ns and core spread 0.544 ns
       against 2.260 to 2.957 ns.          as estimated. Fixed.
-F15   The ECO's route does not end:       After four iterations, 1,274 of its   039, 042, 058
-      after 1,112 cells were added on     1,358 violations lie between a net
-      run 037's routes it stood at about  that it routes again and a net that
-      1,000 violations from the fifth     keeps its wires and has no guides. A
-      iteration on.                       separate round that gave those 586
-                                          neighbours the routing stage's
-                                          guides reached 146 in four
-                                          iterations, but in the ECO stage
-                                          (run 042, 1,251 cells) the first
-                                          round gave back the first route's
-                                          report unchanged (1,678). On run
-                                          056's routes (run 058, 271 cells,
-                                          248 of them fanout buffers for
-                                          antenna diodes) the first route
-                                          reached 493 and its neighbour round
-                                          stayed at 495, mostly Metal2
-                                          shorts. The electrical repair now
-                                          runs only on a slew or load miss.
-                                          Open.
+F15   The ECO's route does not end:       Nets that keep their wires and have   039, 042, 058, 059
+      after 1,112 cells were added on     no guides cannot be moved, and
+      run 037's routes it stood at about  rounds that gave them the routing
+      1,000 violations from the fifth     stage's guides stopped at 1,678
+      iteration on.                       violations (run 042) and 495 (run
+                                          058). The ECO now routes every net
+                                          again from its guides, with the
+                                          antenna rounds (run 059: 0
+                                          violations after 9 iterations and
+                                          after each of four rounds, 1 h 40
+                                          min). Setup read 0.1 to 0.2 ns worse
+                                          after that route than the repair had
+                                          left it, so the repair needs a wider
+                                          margin. Route fixed, timing open.
 F16   The stock repair after global       A sizing pass over every failing      040, 041, 047
       routing works on the worst tenth    endpoint after the stage's
       of the failing endpoints and left   incremental route, run twice, since
@@ -465,9 +460,12 @@ F20   Detailed routing of run 054 left    TopMetal1 tracks at width plus        
                                           sign-off's own run of the checker
                                           does not find, routing and DRC
                                           clean. Fixed.
-F21   Run 057 laid a TopMetal1 wire on a  Open. The 3.28 um tracks start at     057
-      3.28 um track 1.44 um from a 2.2    1.64 um and do not follow the
-      um VDD stripe (x 4,298.44 against   stripes' pitch. Tracks within 1.64
-      4,295.08 um). Sign-off's routing    um of a stripe must be left out, or
-      check and TM1.b (3 markers) fail.   the grid laid from each stripe.
+F21   Run 057 laid a TopMetal1 wire on a  The tracks are laid in each gap       057, 059
+      3.28 um track 1.44 um from a 2.2    between the stripes, from 2.46 um
+      um VDD stripe (x 4,298.44 against   beside one stripe's edge to 2.46 um
+      4,295.08 um). Sign-off's routing    beside the next, spread evenly so
+      check and TM1.b (3 markers) fail.   that every gcell keeps a track. Run
+                                          059's routes on them pass sign-off's
+                                          routing check and DRC. No routing
+                                          stage has run with them yet.
 ====  ==================================  ====================================  ================

@@ -586,54 +586,34 @@ The ``eco`` target repairs the routed layout of the base variant with
 extracted parasitics (OpenRCX), written as a SPEF and read back at each
 corner with capacitance scaled as sign-off scales it (1.12 at the slow
 corner, 0.88 at the fast one), since the extraction by itself annotates no
-timing corner. Slew and load are repaired first where a pin misses either
-(the resizer counts a routed net's antenna diodes as fanout, which sign-off
-does not), then hold at the fast corner with a margin of 50 ps. Setup is repaired by sizing and
-pin swaps only (``ECO_SETUP_ARGS``), which add no cells, since a repair with
-buffering did not end on a layout that missed setup by far. Cells that the repair neither
-added nor resized are locked while the new ones are legalised, and only the
-nets whose pins changed or moved are routed again, with the nets whose
-stored wiring has a point with a wire extension (the router misreads a turn
-into such a point, DRT-1010), followed by one round of antenna repair if the
-router leaves a violation. Only nets without wires keep their global-route
-guides, so that the router does not route the others again. Nets that share a name
-with a cell, which layouts up to run 020 hold, are renamed. The result is
-finished (``do-finish``, ``do-gds``) as the variant ``eco``. ``make
-signoff`` signs off the base variant unless ``SIGNOFF_VARIANT=eco`` is
-given, since the ECO's detailed route has not yet routed a layout: it
-stopped on wires that the router had written itself in run 021 (DRT-1010),
-and in runs 024 and 026 had about 475,000 violations at 30% of its first
-iteration, where the routing stage has 8,528 (run record "Runs 023 to 027",
-section 4). The flow has no spare cells, so an ECO
-moves cells and is not metal-only. On run 037's routes (run 039) the repair
-took setup from -1.418 ns on 268 endpoints to -0.032 ns on 2 by sizing, met
-hold, and took shift hold from -0.262 ns on 392 endpoints to -0.027 ns on 1,
-with 1,112 cells added. Its route of the 5,497 changed nets fell from 26,344
-violations after the first iteration to 1,012 after the eleventh, about 10
-minutes an iteration, and was stopped (run record 039). A repeat of the
-same ECO cut to four iterations left 1,358 violations, 1,204 of them shorts
-(1,067 on Metal2), and 1,274 of the 1,358 lie between a net that the ECO
-routes again and one that keeps its wires. The ECO takes the guides from
-every net that keeps its wires, so the router cannot move those nets, and
-the neighbours of the changed cells have to be routed again with them. A
-second round, in a script of its own, gave the 586 kept nets of the report
-the routing stage's guides and routed them again with the 555 changed nets
-of the report, every other net keeping its wires: four iterations took the
-count from 1,358 to 146 (10,412, 835, 624, 146). The ECO now cuts its first
-route to four iterations (``ECO_FIRST_ROUTE_ITERATION``) and then runs up
-to two such rounds (``ECO_NEIGHBOUR_ROUNDS``) with the guides of the routing
-stage's ``route.guide``, each with the stage's bound on iterations. Its
-choice of nets was checked on run 039's routed database (1,141 nets, 586 of
-them given guides, as in the separate round). In the ECO stage on run 037's
-final routes (run 042, 1,251 cells added, 5,676 nets routed again) the first
-route stopped at 1,678 violations, and the first round gave back the same
-report unchanged. 787 of run 039's 1,200 Metal2 violations lie on 346 of the
-delay cells that the ECO added, whose pin access via sits on the Metal2 track
-of a neighbour's wire. The ECO now saves its database before the first route
-(``eco_placed.odb``) and stops its rounds when one does not lower the count.
-No ECO route has yet ended (run 032 stood at about 80 violations with 88
-cells), so shift hold is now repaired at global routing, where the detailed
-route takes its cells with the rest.
+timing corner. Setup is repaired by sizing and pin swaps to 0.03 ns past the
+limit (``ECO_SETUP_ARGS``). The resizer cannot buffer a routed net, since it
+builds the buffered net from global routes that the stored guides do not
+match (RSZ-0074). A stage slower than 0.5 ns on a path that still misses
+therefore gets a buf_8 beside its driver, and sizing runs again. Hold is
+repaired at the fast corner with a margin of 50 ps, and shift hold in child
+sessions. Slew and load are repaired only with ``ECO_DESIGN_REPAIR=1``,
+because the resizer counts a routed net's antenna diodes as fanout, which
+sign-off does not. On run 057's layout it would have buffered 133 nets for
+that alone.
+
+Cells that the repair neither added nor resized are locked while the new
+ones are legalised, and an incremental global route gives the changed nets
+new guides. Every signal and clock net then loses its wires and is routed
+again from its guides, with the routing stage's TopMetal1 tracks, its bound
+of twenty iterations and up to four antenna rounds (``ECO_ROUTE=all``). The
+diodes of the routing stage stay in place. A route of the changed nets alone
+(``ECO_ROUTE=changed``) never ended: the nets that keep their wires and have
+no guides cannot be moved, and the rounds that give those neighbours the
+routing stage's guides again stopped at 1,678 violations on run 037's routes
+and at 495 on run 056's, mostly Metal2 shorts (run records 039, 042 and 057).
+``make eco-route-resume`` routes again from the repaired placement that the
+ECO saves (``eco_placed.odb``). Nets that share a name with a cell, which
+layouts up to run 020 hold, are renamed. The result is finished
+(``do-finish``, ``do-gds``) as the variant ``eco``. The flow has no spare
+cells, so an ECO moves cells and is not metal-only. Shift hold is also
+repaired at global routing, so that the routing stage takes most of its
+cells with the rest.
 
 Global routing repairs slew, load, setup and hold on the routes' parasitics,
 with wire values per layer that are fitted to an extracted routed layout
@@ -795,7 +775,12 @@ routing. The detailed router gets TopMetal1 tracks at 3.28 um, the layer's
 width plus spacing, in place of the kit's 2.28 um, on which a wire fits only
 on every second track. With the kit's grid run 054 left 78 violations over
 bank 3. With 3.28 um run 055 routed the same guides in 55 minutes at 12
-threads, and sign-off found its routing and DRC clean. Global routing keeps the kit's grid, so its capacity still counts
+threads, and sign-off found its routing and DRC clean. The tracks are laid
+in each gap between the 2.2 um supply stripes, from 2.46 um beside one
+stripe's edge to 2.46 um beside the next, ten to a gap, so that no track
+lies within a wire's space of a stripe (run 057 laid a wire 1.44 um from a
+stripe on a grid taken from the die's edge) and every 7.2 um gcell keeps a
+track. Global routing keeps the kit's grid, so its capacity still counts
 three TopMetal1 tracks per gcell. Detailed routing stops after twenty
 iterations. In run 027 it took
 100 minutes at 12 threads, on a machine that ran other jobs beside it, and

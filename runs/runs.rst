@@ -75,6 +75,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 056  cec965a     sign-off   -0.359  -4.5         +0.009     0         0           74.5  85,035 (21,242)
 057  182fed4     sign-off   -0.125  -1.0         -0.006     0         1           74.3  84,938 (21,242)
 058  cec965a     ECO, cut   -0.359  -4.5         +0.018     0         495, cut    n/a   85,035 (21,242)
+059  aa13b4b     ECO        -0.240  -7.7         +0.017     0         0           n/a   not read
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -179,4 +180,6 @@ the release run of commit 182fed4 from synthesis in a clean clone; both are
 read at sign-off like run 055, and run 057's DRC count is that of sign-off's
 routing check. Run 058 is the ECO on run 056's routed layout, whose figures
 are those of the extraction before its repair; its route was stopped in the
-second neighbour round.
+second neighbour round. Run 059 is the ECO on run 057's routed layout with
+every net routed again (record 059), read by sign-off's routing, DRC,
+antenna, LVS, electrical and slack checks only.

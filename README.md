@@ -29,16 +29,24 @@ in func against 0.6 ns, and in shift every clock exceeds its insertion limit at 
 
 Run 056 (commit cec965a, run 055's routes with a fourth antenna round) was the first sign-off with no antenna net over
 the ratio and with routing and DRC clean. Its setup miss was -0.359 ns on 67 endpoints, and its verdict failed only
-on a pending row that commit 7de07f9 had already removed. The ECO on run 056's routed layout (run 058) took the
-extracted setup estimate from -0.359 ns to +0.002 ns by resizing 12 cells, but its route stayed at 495 violations after
-a round on their neighbours (design review F15), so `make signoff` still signs off the routing stage's layout.
+on a pending row that commit 7de07f9 had already removed.
+
+Run 059 (run record 059) is the ECO on run 057's routed layout, with every net routed again from its guides on
+TopMetal1 tracks that keep clear of the power stripes. It is the first ECO whose route ended: 0 violations after 9
+iterations and after each of four antenna rounds, in 1 h 40 min at 12 threads. Sign-off's routing, LVS and electrical
+checks pass on it, and DRC finds no marker (the TM1.b markers of run 057 are gone). Hold is met (+0.017 ns at the fast corner). Setup is worse than in run 057,
+-0.240 ns on 66 endpoints, since the repair sized the paths to 0.03 ns over the limit on run 057's routes and the
+routes laid again cost 0.1 to 0.2 ns on them. One antenna net is left after four rounds (Metal2, ratio 332.36). Only
+those checks were run, so `make signoff` still signs off the routing stage's layout and run 057 stays the last whole
+sign-off.
 
 The layout work since run 037 is in the flow. Design repair at global routing keeps 40% under the slew limit and 20%
 under the load limit, repairs slew and load again before each of the two sizing passes and after them, and releases
 scan_en and scan_mode from their case analysis for it (design review F16 and F19). Shift hold is repaired at global
 routing after the sizing passes (F18), and the shift hold sessions read the parasitics before the SDC (F17).
-TopMetal1 tracks lie at 3.28 um for the detailed router (F20), since the kit's 2.28 um pitch lets a 1.64 um wire use
-only every second track.
+TopMetal1 tracks lie at about 3.3 um for the detailed router (F20), since the kit's 2.28 um pitch lets a 1.64 um wire
+use only every second track, and they are laid between the power stripes so that none lies within a wire's space of a
+stripe (F21).
 
 Four RTL defects were mended after run 037 (specification, changes since the freeze; run record 050 and run record
 057): write 2 of a configuration frame of 27 to 31 bytes was performed with stale bytes, a one-cell cut-through frame
@@ -131,15 +139,17 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
   A_DIN[7].
 - Antenna: 1 net over the ratio on Metal3 after four rounds in run 057 (run 056's fourth round left none).
 - TopMetal1 against the power stripes (design review, F21): in run 057 a wire on a 3.28 um track lies 1.44 um from a
-  VDD stripe, which fails sign-off's routing check and gives 3 TM1.b markers, although the detailed router ended at
-  0 violations. Tracks near the stripes must be left out or laid from the stripes.
+  VDD stripe, which fails sign-off's routing check and gives 3 TM1.b markers. The tracks are now laid between the
+  stripes (commit aa13b4b). Run 059's routes on them pass the routing check and DRC, but no whole
+  sign-off has run on such a layout, and the routing stage has not yet routed with them.
 - clk_core's registers spread over 0.615 ns at the slow corner in run 057 against the limit of 0.6 ns (own check
   clock-tree).
-- The ECO's route does not end (design review, F15): on run 056's routes (run 058) the first route reached 493
-  violations and a round on their neighbours stayed at 495, mostly Metal2 shorts, with 2,237 nets routed again only
-  for their extended points. Its repair had buffered 152 nets for antenna diodes that the resizer counts as fanout,
-  which commit 83e162d stops, and that change has not been run through an ECO. `make signoff` therefore signs off
-  the routing stage's layout, and the last timing misses have no working repair after detailed routing.
+- The ECO's timing (design review, F15): its route now ends (run 059), but setup after the route read 0.1 to 0.2 ns
+  worse than the repair had left it, so a repair margin of 0.03 ns is too small. The worst paths have slow stages
+  that sizing cannot mend (a nor4_2 driving 110 fF in 1.25 ns), which the ECO buffers only on paths that still miss
+  after sizing. A second pass on run 059's routes, with those stages buffered on every path near the limit, was not
+  run. The resizer's own slew, load and fanout counts on a routed layout disagree with sign-off's (antenna diodes as
+  fanout), so the ECO's electrical repair runs only on request.
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
 - Nets that cross SRAM row N still detour: 234 of 1,260 run more than 100 um beyond their pins on run 044's global
   routes, 62 mm in all (design review, F9). Runs 055 to 057 were not counted.
@@ -148,11 +158,14 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
   (reader A's start for a held dequeue, which the formal proof deliver_start shows is never needed), and 105 and 107
   (the lookup and link-read pointers of the readers, which change only the order in which a reader's waiting contexts
   are served, proved by reader_turns but seen by no bench run).
-- The group_stop run fails on other seeds than the committed seed 8 (commit 7e7c12c's bench, mended RTL): seeds 2 and
-  10 in group_stop or stop_restart (the first frame of group A after a restart had not left after 30 us), seed 13 in
-  stop_short (the RTL holds 115 cells where the model allows 114) and seed 15 in group_stop (a 20-byte frame that
-  matches no frame). The same class hit seed 3 on the RTL before the core-reset mend. Whether the RTL or the bench is
-  at fault was not found.
+- The group_stop run passes on seeds 1 to 40 with the bench of commit 64f2065. Its earlier failures on seeds 2, 10,
+  13, 15 and 18 were the bench's own: a frame of a queue booked to a dequeue that a reset had freed, a cut-through
+  frame's late cells not counted by the model, and a 30 us limit that ran while older frames of the queue still left.
+  The outcome of each seed depends on the order in which the bench's processes draw random numbers, so any change to
+  the bench moves every seed's run. When a doubtful dequeue and the next one name the same queue without a pin reset,
+  the model can still book a frame to the wrong one (not seen failing). Its 5 us reclaim allowance is set, not
+  derived from the reader's walk rate. The restarting 30 us limit has no overall bound. The cell-count mend and the
+  settling at a port reset were not seen failing on a bad input alone.
 - core_hold was seen failing on the RTL before its mend through the egress hold check, which fails first. Its own
   checks of the held beat and of one abort beat per open frame were not seen failing on a bad input. The hold check
   is excused for windows after a clock stop (24 core cycles after the restart) and a disable (150 core cycles after
@@ -195,7 +208,8 @@ flow from RTL through global and detailed placement with the project's own floor
 | `make cts`, `make grt`, `make route`, `make gds` | later flow stages, with the project's own clock trunks and reset trees |
 | `make route-resume` | finishes a stopped routing stage from its newest saved antenna round |
 | `make layer-rc` | fits the wire values per layer of the flow's estimates (flow/layer_rc.tcl) to the OpenRCX extraction of a routed layout; `LAYER_RC_SOURCE` names the layout |
-| `make eco` | repair of the routed layout (slew, load, hold, setup by sizing), finished to GDS as the variant eco; its detailed route does not yet end (Open items) |
+| `make eco` | repair of the routed layout (setup by sizing and buffers beside slow stages, hold, shift hold), every net routed again with the antenna rounds, finished to GDS as the variant eco |
+| `make eco-route-resume` | the ECO's route again from its saved repaired placement |
 | `make final-image` | a picture of the final GDS's metal layers (KLayout) |
 | `make report-place`, `make report-clock` | slack at placement, and clock latency and reset slack of the tree stage |
 | `make signoff` | the flow to GDS, then the whole sign-off run, the project's own layout checks and the hand-off views with their check (the ECO's layout with `SIGNOFF_VARIANT=eco`) |
