@@ -66,7 +66,8 @@ such cycle is lost. Three RTL changes reached at most 1.977 out and were not tak
 choice or the pick. No fourth change was tried. The sign-off goals hold the figures to 1.992 in and 1.996 out, and
 both goals stand in signoff/pending.
 
-The function figures come from the clean CI dry run of commit 7e7c12c (rc 0), and the layout figures from run 057
+The function figures come from the clean CI dry run of commit 7e7c12c (rc 0), which the CI dry run of commit baf1d13,
+with the bench mends of the group_stop run, repeats figure for figure (rc 0), and the layout figures from run 057
 (commit 182fed4), unless a row names another run.
 
 | Target | Limit | Measured | Run |
@@ -78,7 +79,7 @@ The function figures come from the clean CI dry run of commit 7e7c12c (rc 0), an
 | Cells out per 4 core cycles, full cells only | at least 2.0 (goal 1.996 for the window) | 1.970 (open; 1.934 to 1.941 with 6 banks, commit 73e76e5) | bench run saturate_cells, commit 7e7c12c; run record 050 |
 | Express cut-through latency, cells under the burst rule | at most 30 core cycles | 28.52 (worst case 29.9 by the budget); dequeue to first beat at most 100.73 ns against 100.87 ns; one-cell frames 100.31 ns; frames of gated queues under full write traffic 100.16 ns | bench runs latency, latency_cells and latency_gate, commit 7e7c12c |
 | Express cut-through latency, one beat every 4 group cycles (outside the rule) | none | 47.01 core cycles | bench run latency_spaced, commit 7e7c12c |
-| Stop and restart of group A | nothing lost | on the RTL: 54 stops (10 in a crossing into the core, 38 in one out, 6 at random times), each with rst_pga_n while stopped; 1,725 frames of group B, none lost or reordered; 54 of 54 next frames of group A intact; 1,024 cells free after the drain; and 60 stops without reset restarted 20.24 to 21.62 core cycles after the last edge, 35 open frames each closed by one abort beat, 2 dequeues during a stop freed without output. On the final netlist of run 057 the same run passes from four initial register states | bench run group_stop, seed 8, commit 7e7c12c; gate-level runs, run 057 |
+| Stop and restart of group A | nothing lost | on the RTL: 54 stops (10 in a crossing into the core, 38 in one out, 6 at random times), each with rst_pga_n while stopped; 1,725 frames of group B, none lost or reordered; 54 of 54 next frames of group A intact; 1,024 cells free after the drain; and 60 stops without reset restarted 20.24 to 21.62 core cycles after the last edge, 35 open frames each closed by one abort beat (34 with the bench of commit 64f2065, whose model moves the run's events), 2 dequeues during a stop freed without output. On the final netlist of run 057 the same run passes from four initial register states | bench run group_stop, seed 8, commit 7e7c12c; gate-level runs, run 057 |
 | Core reset with tready low | offered beats held | 2 rounds, 6 abort beats checked, rst_core_n low 139.62 ns, tready low until 200 core cycles after the release | bench run resets (core_hold), seed 9, commit 7e7c12c |
 | Coverage, lines and branches | 90% each | 99.69% of lines, 99.164% of branches, no exclusion | `make ci`, commit 7e7c12c |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 17 of 20 | `make ci`, commit 7e7c12c; sign-off, run 057 |
@@ -177,7 +178,7 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
   in the committed run (100.73 ns against 100.87 ns) and with 0.01 ns over 26 seeds of an earlier bench.
 - The bench's twelve runs took 35.5 s together in run 057's sign-off, against the command's limit of 40 s, and were
   not timed on an idle machine.
-- CI took 34 min 5 s for commit 7e7c12c beside a detailed route on 12 threads, against an aim of 20 minutes. The
+- CI took 30 min 34 s for commit baf1d13, partly beside a sign-off run on 12 threads, against an aim of 20 minutes. The
   mutants take most of it.
 - Release 1.0 is not made, since no release run has signed off. Run 057 took 4 h 25 min from synthesis to the end of
   its hand-off views at 12 threads (2 hours to the end of detailed routing, 1 h 15 min of antenna rounds beside a CI
