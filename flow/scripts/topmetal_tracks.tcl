@@ -78,12 +78,8 @@ foreach gap $gaps {
     continue
   }
   set count [expr {($last - $first) / $pitch + 1}]
-  if {$count == 1} {
-    $grid addGridPatternX $first 1 $pitch
-  } else {
-    set step [expr {($last - $first) / ($count - 1) / 5 * 5}]
-    $grid addGridPatternX $first $count $step
-  }
+  set step [expr {$count > 1 ? ($last - $first) / ($count - 1) / 5 * 5 : $pitch}]
+  $grid addGridPatternX $first $count $step
   incr tracks $count
 }
 set y_first [expr {[$die yMin] + round(1.64 * $dbu)}]
