@@ -59,18 +59,17 @@ if {[info exists ::env(ECO_DESIGN_REPAIR)] && $::env(ECO_DESIGN_REPAIR) == 1} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
-# Setup repair runs only when ECO_SETUP_ARGS asks for it. On a layout that
-# misses setup by far it did not end, and the tree and global-route stages
-# have repaired setup already.
-if {[info exists ::env(ECO_SETUP_ARGS)] && $::env(ECO_SETUP_ARGS) ne ""} {
-  repair_timing -setup {*}$::env(ECO_SETUP_ARGS) -verbose
-}
-
 # The resizer cannot buffer here: it builds a buffered net from the global
-# routes, which a routed net's guides do not match (RSZ-0074). A cell with
-# no larger size that drives a long wire (run 057: a nand4_1 driving 60 fF
-# in 0.98 ns on the worst clk_pga path) therefore gets a buffer beside it
-# on each path that still misses.
+# routes, which a routed net's guides do not match (RSZ-0074). A logic cell
+# that drives a long wire slowly (run 059: a nor4_2 driving 110 fF in
+# 1.25 ns and a nand2_2 driving 172 fF in 0.68 ns on the worst clk_core
+# path) therefore gets a buffer beside it on each path within the stage
+# margin of missing. Buffers and inverters are left to sizing. This comes
+# before sizing, whose own reading is not to be trusted here: on run 057's
+# layout it read those paths at +0.03 ns, and run 059's routes gave them
+# -0.24 ns, since one net on them went from 129 to 236 fF when it was routed
+# again and a buffer that sizing had doubled (buf_8 to buf_16) slowed its
+# driver by more than it gained.
 proc buffer_slow_stages {margin slowest} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set done [dict create]
@@ -88,7 +87,8 @@ proc buffer_slow_stages {margin slowest} {
         set cell_name [get_full_name $cell]
       }
       if {$cell_name ne "" && $cell_name eq $previous_cell && [get_property $pin direction] eq "output"
-          && $arrival - $previous_arrival > $slowest && ![dict exists $done $cell_name]} {
+          && $arrival - $previous_arrival > $slowest && ![dict exists $done $cell_name]
+          && ![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
         dict set done $cell_name 1
         lassign [[sta::sta_to_db_inst $cell] getLocation] x y
         set net [get_nets -of_objects $pin]
@@ -103,7 +103,12 @@ proc buffer_slow_stages {margin slowest} {
   }
   return [dict size $done]
 }
-if {[buffer_slow_stages 0.03 0.5] > 0 && [info exists ::env(ECO_SETUP_ARGS)] && $::env(ECO_SETUP_ARGS) ne ""} {
+buffer_slow_stages $::env(ECO_STAGE_MARGIN) $::env(ECO_STAGE_SLOWEST)
+
+# Setup repair runs only when ECO_SETUP_ARGS asks for it. On a layout that
+# misses setup by far it did not end, and the tree and global-route stages
+# have repaired setup already.
+if {[info exists ::env(ECO_SETUP_ARGS)] && $::env(ECO_SETUP_ARGS) ne ""} {
   repair_timing -setup {*}$::env(ECO_SETUP_ARGS) -verbose
 }
 repair_timing -hold -hold_margin 0.05 -verbose
