@@ -27,7 +27,7 @@ RCX_RULES      := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD        = PROJECT_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/flow/scripts FLOW_HOME=$(FLOW_HOME) \
                   openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: synth synth-modules floorplan place cts grt route route-resume gds eco eco-again eco-pass eco-route-resume eco-finish rename-nets layer-rc flow-clean
+.PHONY: synth synth-modules floorplan place cts grt route route-resume gds eco eco-twice eco-again eco-pass eco-route-resume eco-finish rename-nets layer-rc flow-clean
 .PHONY: check-floorplan check-floorplan-bad check-constraints report-place report-clock layout-image final-image early ci-place
 
 # ----------------------------------------------------------------------------
@@ -84,11 +84,11 @@ ECO_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 ECO_LOGS       := $(FLOW_WORK)/logs/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 ECO_REPORTS    := $(FLOW_WORK)/reports/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 
-# Setup is repaired by sizing and pin swaps to 0.03 ns past the limit, since
+# Setup is repaired by sizing and pin swaps to 0.1 ns past the limit, since
 # the routes move when they are laid again. Before it, a logic cell slower
 # than ECO_STAGE_SLOWEST on a path within ECO_STAGE_MARGIN of missing gets a
 # buffer beside it.
-ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -setup_margin 0.03
+ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -setup_margin 0.1
 ECO_STAGE_MARGIN ?= 0.3
 ECO_STAGE_SLOWEST ?= 0.4
 
@@ -105,13 +105,18 @@ ECO_NEIGHBOUR_ROUNDS ?= 2
 # F15). The whole route gets the routing stage's antenna rounds.
 ECO_ROUTE ?= all
 ECO_ANTENNA_ROUNDS ?= 4
-ECO_DESIGN_REPAIR ?= 0
+ECO_DESIGN_REPAIR ?= 1
+ECO_CAP_MARGIN ?= 10
 
 # The ECO's first pass repairs the routing stage's layout; `make eco-again`
 # repairs the ECO's own result once more (its 5_route.odb, kept first as
 # eco_pass_input.odb with its guides) and finishes it in the same variant.
 eco: route
 	@$(MAKE) --no-print-directory eco-pass ECO_INPUT=$(FLOW_RESULTS)/5_route.odb
+
+# The layout that sign-off takes: the first pass and one more on its result
+eco-twice: eco
+	@$(MAKE) --no-print-directory eco-again
 
 eco-again:
 	@test -f $(ECO_RESULTS)/5_route.odb || { echo "eco-again: no ECO result to repair; run make eco first"; exit 1; }
@@ -125,7 +130,7 @@ eco-pass:
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_extract.log
 	set -o pipefail; ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_STAGE_MARGIN=$(ECO_STAGE_MARGIN) ECO_STAGE_SLOWEST=$(ECO_STAGE_SLOWEST) \
 	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_FIRST_ROUTE_ITERATION=$(ECO_FIRST_ROUTE_ITERATION) \
-	  ECO_NEIGHBOUR_ROUNDS=$(ECO_NEIGHBOUR_ROUNDS) ECO_ROUTE=$(ECO_ROUTE) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_DESIGN_REPAIR=$(ECO_DESIGN_REPAIR) ECO_GUIDES=$(FLOW_RESULTS)/route.guide ECO_ODB=$(ECO_INPUT) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_NEIGHBOUR_ROUNDS=$(ECO_NEIGHBOUR_ROUNDS) ECO_ROUTE=$(ECO_ROUTE) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_DESIGN_REPAIR=$(ECO_DESIGN_REPAIR) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_GUIDES=$(FLOW_RESULTS)/route.guide ECO_ODB=$(ECO_INPUT) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  SDC_SOURCE=$(CURDIR)/constraints/kahayan_sbm_func.sdc \
 	  $(ECO_LAYERS) FILL_CELLS="$(ECO_FILL_CELLS)" RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco.log

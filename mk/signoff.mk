@@ -4,11 +4,11 @@
 
 SIGNOFF_OUT     := build/signoff/full
 
-# The layout signed off is the routing stage's own (base) until the ECO
-# routes its changes, which it did not in runs 021, 024 and 026.
-# SIGNOFF_VARIANT=eco signs off the ECO's layout instead.
-SIGNOFF_VARIANT ?= base
-SIGNOFF_LAYOUT  := $(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),eco,gds)
+# The layout signed off is the ECO's, after two passes (run 060); each pass
+# repairs a routed layout and routes it again. SIGNOFF_VARIANT=base signs off
+# the routing stage's own layout instead.
+SIGNOFF_VARIANT ?= eco
+SIGNOFF_LAYOUT  := $(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),eco-twice,gds)
 
 .PHONY: signoff signoff-only
 
