@@ -84,11 +84,11 @@ ECO_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 ECO_LOGS       := $(FLOW_WORK)/logs/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 ECO_REPORTS    := $(FLOW_WORK)/reports/ihp-sg13g2/kahayan_sbm/$(ECO_VARIANT)
 
-# Setup is repaired by sizing and pin swaps to 0.1 ns past the limit, since
+# Setup is repaired by sizing and pin swaps to 0.03 ns past the limit, since
 # the routes move when they are laid again. Before it, a logic cell slower
 # than ECO_STAGE_SLOWEST on a path within ECO_STAGE_MARGIN of missing gets a
 # buffer beside it.
-ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -setup_margin 0.1
+ECO_SETUP_ARGS ?= -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -setup_margin 0.03
 ECO_STAGE_MARGIN ?= 0.3
 ECO_STAGE_SLOWEST ?= 0.4
 
@@ -105,7 +105,7 @@ ECO_NEIGHBOUR_ROUNDS ?= 2
 # F15). The whole route gets the routing stage's antenna rounds.
 ECO_ROUTE ?= all
 ECO_ANTENNA_ROUNDS ?= 4
-ECO_DESIGN_REPAIR ?= 1
+ECO_DESIGN_REPAIR ?= 0
 ECO_CAP_MARGIN ?= 10
 
 # The ECO's first pass repairs the routing stage's layout; `make eco-again`

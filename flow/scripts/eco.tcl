@@ -48,15 +48,14 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Electrical repair, with the scan controls released, since repair_design
-# leaves a constant net alone. On a routed layout the resizer counts antenna
-# diodes in a net's fanout, and it buffered 133 nets for that alone on run
-# 057. Sign-off counts the diodes as load but not as fanout, so the fanout
-# limit is lifted here. The SDC written with the result keeps it, and
-# sign-off and the hand-off read the project's own SDC.
+# The electrical repair runs only when ECO_DESIGN_REPAIR is 1, with the scan
+# controls released, since repair_design leaves a constant net alone. On a
+# routed layout the resizer counts antenna diodes in a net's fanout, which
+# sign-off does not: it buffered 133 nets for that alone on run 057, and 171
+# nets (259 buffers) on run 060's layout with set_max_fanout 1000 on the
+# design, since the library's own limit of 8 still holds on each pin.
 if {[info exists ::env(ECO_DESIGN_REPAIR)] && $::env(ECO_DESIGN_REPAIR) == 1} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  set_max_fanout 1000 [current_design]
   repair_design -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
@@ -111,7 +110,7 @@ buffer_slow_stages $::env(ECO_STAGE_MARGIN) $::env(ECO_STAGE_SLOWEST)
 # The driver's net keeps its extracted wire while it now ends at the buffer
 # beside it, and the buffer's new net has no wire, so each buffer reads as
 # added delay. Run 060's sizing saw 154 endpoints under its margin after
-# 42 buffers, and the route then met setup.
+# 42 buffers, against 66 before them.
 
 # Setup repair runs only when ECO_SETUP_ARGS asks for it. On a layout that
 # misses setup by far it did not end, and the tree and global-route stages
