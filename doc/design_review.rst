@@ -390,8 +390,8 @@ F14   The flow's estimates used the       Wire values per layer fitted to the   
       and extracted, and clk_core's       on 1,949), with its global route at
       registers 1.906 to 2.328 ns         -1.163 ns and core spread 0.544 ns
       against 2.260 to 2.957 ns.          as estimated. Fixed.
-F15   The ECO's route does not end:       Nets that keep their wires and have   039, 042, 058, 059
-      after 1,112 cells were added on     no guides cannot be moved, and
+F15   The ECO's route does not end:       Nets that keep their wires and have   039, 042, 058, 059,
+      after 1,112 cells were added on     no guides cannot be moved, and        060
       run 037's routes it stood at about  rounds that gave them the routing
       1,000 violations from the fifth     stage's guides stopped at 1,678
       iteration on.                       violations (run 042) and 495 (run
@@ -403,7 +403,13 @@ F15   The ECO's route does not end:       Nets that keep their wires and have   
                                           min). Setup read 0.1 to 0.2 ns worse
                                           after that route than the repair had
                                           left it, so the repair needs a wider
-                                          margin. Route fixed, timing open.
+                                          margin. Run 060 buffers slow logic
+                                          stages near the limit before
+                                          sizing, which cleared run 059's
+                                          worst paths, but the route moved
+                                          other long nets by over 100 fF
+                                          (-0.456 ns on 11). Route fixed,
+                                          timing open.
 F16   The stock repair after global       A sizing pass over every failing      040, 041, 047
       routing works on the worst tenth    endpoint after the stage's
       of the failing endpoints and left   incremental route, run twice, since

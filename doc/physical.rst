@@ -586,16 +586,21 @@ The ``eco`` target repairs the routed layout of the base variant with
 extracted parasitics (OpenRCX), written as a SPEF and read back at each
 corner with capacitance scaled as sign-off scales it (1.12 at the slow
 corner, 0.88 at the fast one), since the extraction by itself annotates no
-timing corner. Setup is repaired by sizing and pin swaps to 0.03 ns past the
-limit (``ECO_SETUP_ARGS``). The resizer cannot buffer a routed net, since it
-builds the buffered net from global routes that the stored guides do not
-match (RSZ-0074). A stage slower than 0.5 ns on a path that still misses
-therefore gets a buf_8 beside its driver, and sizing runs again. Hold is
-repaired at the fast corner with a margin of 50 ps, and shift hold in child
-sessions. Slew and load are repaired only with ``ECO_DESIGN_REPAIR=1``,
-because the resizer counts a routed net's antenna diodes as fanout, which
-sign-off does not. On run 057's layout it would have buffered 133 nets for
-that alone.
+timing corner. ``eco-again`` repairs the ECO's own result once more, and
+``eco-twice`` runs both, which gives the layout that ``make signoff`` takes.
+The resizer cannot buffer a routed net, since it builds the buffered net
+from global routes that the stored guides do not match (RSZ-0074). A logic
+cell slower than 0.4 ns on a path within 0.3 ns of missing therefore gets a
+buf_8 beside it first (``ECO_STAGE_SLOWEST``, ``ECO_STAGE_MARGIN``). Setup is
+then repaired by sizing and pin swaps to 0.03 ns past the limit
+(``ECO_SETUP_ARGS``). Its reading of a buffered path is pessimistic, since
+the driver keeps its extracted wire and the buffer's new net has none. Hold
+is repaired at the fast corner with a margin of 50 ps, and shift hold in
+child sessions. Slew and load are repaired only with
+``ECO_DESIGN_REPAIR=1``, because the resizer counts a routed net's antenna
+diodes as fanout, which sign-off does not, and set_max_fanout on the design
+does not lift the library's limit. On run 057's layout it would have
+buffered 133 nets for that alone, and on run 060's 171.
 
 Cells that the repair neither added nor resized are locked while the new
 ones are legalised, and an incremental global route gives the changed nets

@@ -76,6 +76,7 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 057  182fed4     sign-off   -0.125  -1.0         -0.006     0         1           74.3  84,938 (21,242)
 058  cec965a     ECO, cut   -0.359  -4.5         +0.018     0         495, cut    n/a   85,035 (21,242)
 059  aa13b4b     ECO        -0.240  -7.7         +0.017     0         0           n/a   not read
+060  7f9d844     sign-off   -0.456  -1.0         +0.031     0         0           n/a   not read
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -182,4 +183,6 @@ routing check. Run 058 is the ECO on run 056's routed layout, whose figures
 are those of the extraction before its repair; its route was stopped in the
 second neighbour round. Run 059 is the ECO on run 057's routed layout with
 every net routed again (record 059), read by sign-off's routing, DRC,
-antenna, LVS, electrical and slack checks only.
+antenna, LVS, electrical and slack checks only. Run 060 is a second ECO pass
+on run 059's routes with slow logic stages buffered (record 060), read by
+the whole sign-off at commit 2a7d966.

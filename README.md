@@ -8,37 +8,37 @@ IHP SG13G2 with the kit's standard cells and ten SRAM macros, with a core clock 
 
 ![Final layout](doc/images/final.png)
 
-The picture shows the metal layers of run 057's GDS, drawn by `make final-image`: the north band with the group
-logic, SRAM row N with its opening at the east end, the spine, SRAM row S and the thin south band. The MAC row abuts
-the north edge and the scheduler the south edge.
+The picture shows the metal layers of run 060's GDS, drawn by `make final-image FLOW_VARIANT=eco`: the north band
+with the group logic, SRAM row N with its opening at the east end, the spine, SRAM row S and the thin south band. The
+MAC row abuts the north edge and the scheduler the south edge.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off is run 057 (run record 057): commit 182fed4, the RTL with
-the four mends of the specification's changes list, from synthesis in a clean clone, by `make signoff NUM_CORES=12
-THREADS=12`, with the bench, model and pending rows of commit 989e569, which change neither the RTL nor the flow. Its
-verdict is SIGNOFF FAIL. LVS, equivalence, the bench (18 of 18), the gate-level runs (24 of 24), coverage, mutants, IR
-drop, power, slew, load and fanout at every corner, recovery and removal pass, and the hand-off views were built from
-it and pass their check. Setup at the slow corner misses by 0.125 ns on 26 of 44,840 endpoints (TNS -1.023 ns),
-against run 056's -0.359 ns on 67, and hold at the fast corner misses by 0.006 ns on 1 endpoint in both modes (bank
-1's pin_data[7] to its SRAM's A_DIN[7]). One net stays over the antenna ratio after the routing stage's four antenna
-rounds. A TopMetal1 wire lies 1.44 um from a VDD stripe, against 1.64 um, which fails the routing check and gives 3
-TM1.b markers in DRC, since the 3.28 um TopMetal1 tracks are not aligned to the stripes (design review F21). Each
-stands in signoff/pending. The own clock-tree check fails: clk_core's registers spread over 0.615 ns at the slow corner
-in func against 0.6 ns, and in shift every clock exceeds its insertion limit at the slow corner.
+The design is **not signed off**. The last whole sign-off is run 060 (run record 060), the second ECO pass on the
+routes of run 057, the release run of commit 182fed4 (the RTL with the four mends of the specification's changes
+list). The first pass (run 059) ran at commits 15bbd47 and aa13b4b and the second as `make eco-again` at commit
+7f9d844, in run 057's clone; the sign-off ran at commit 2a7d966 (`make signoff-only own-checks SIGNOFF_VARIANT=eco
+THREADS=12` and the hand-off targets), whose RTL and constraints are those of commit 182fed4. Its verdict is SIGNOFF
+FAIL, on slack and electrical. LVS, equivalence, antenna, routing, DRC, the bench (18 of 18), the gate-level runs
+(24 of 24), coverage, mutants, IR drop, power, hold in every mode and corner, recovery and removal pass, and the
+hand-off views were built from it and pass their check. Setup at the slow corner misses by 0.456 ns on 11 of 44,840
+endpoints (TNS -1.03 ns), from writer 1's event_hot[18] through a buf_1 and a buf_2 whose nets the route laid again
+made 124 and 162 fF longer. Bank 2's SRAM output A_DOUT[44] drives 64.49 fF against 64 fF. The own clock-tree check
+fails: clk_core's registers spread over 0.641 ns at the slow corner in func against 0.6 ns, and in shift every clock
+exceeds its insertion limit at the slow corner. Each stands in signoff/pending, with the two full-cell goals.
+`make signoff` now signs off the ECO variant, built by `make eco-twice` (the first pass on the routing stage's
+layout and one more on its result). From a clean checkout at this commit the passes run the current scripts, so they
+repeat runs 059 and 060 only in method.
 
-Run 056 (commit cec965a, run 055's routes with a fourth antenna round) was the first sign-off with no antenna net over
-the ratio and with routing and DRC clean. Its setup miss was -0.359 ns on 67 endpoints, and its verdict failed only
-on a pending row that commit 7de07f9 had already removed.
-
-Run 059 (run record 059) is the ECO on run 057's routed layout, with every net routed again from its guides on
-TopMetal1 tracks that keep clear of the power stripes. It is the first ECO whose route ended: 0 violations after 9
-iterations and after each of four antenna rounds, in 1 h 40 min at 12 threads. Sign-off's routing, LVS and electrical
-checks pass on it, and DRC finds no marker (the TM1.b markers of run 057 are gone). Hold is met (+0.017 ns at the fast corner). Setup is worse than in run 057,
--0.240 ns on 66 endpoints, since the repair sized the paths to 0.03 ns over the limit on run 057's routes and the
-routes laid again cost 0.1 to 0.2 ns on them. One antenna net is left after four rounds (Metal2, ratio 332.36). Only
-those checks were run, so `make signoff` still signs off the routing stage's layout and run 057 stays the last whole
-sign-off.
+Run 057 itself (SIGNOFF FAIL, run record 057) missed setup by 0.125 ns on 26 endpoints and hold by 0.006 ns on one,
+left one antenna net, and had a TopMetal1 wire 1.44 um from a VDD stripe (design review F21). Run 059, the first ECO
+pass, routed every net again on TopMetal1 tracks laid between the stripes, which mends F21, and met hold, but read
+setup -0.240 ns on 66 endpoints, since its sizing had not reached slow logic stages (a nor4_2 driving 110 fF in
+1.25 ns). Run 060 buffers such stages (42 buffers), which clears run 059's worst paths, and its single antenna round
+left no net over the ratio. Each pass routes the whole block again, 1 h 31 min at 12 threads, and moves a few long
+nets by more than 100 fF, so each can open new misses. A third pass on run 060's routes (run 061, sizing alone)
+was started at commit b588f0b and stopped in its first route iteration, since no sign-off could follow it in the
+time left; its repair had buffered 21 slow stages and resized 5 cells.
 
 The layout work since run 037 is in the flow. Design repair at global routing keeps 40% under the slew limit and 20%
 under the load limit, repairs slew and load again before each of the two sizing passes and after them, and releases
@@ -67,12 +67,13 @@ choice or the pick. No fourth change was tried. The sign-off goals hold the figu
 both goals stand in signoff/pending.
 
 The function figures come from the clean CI dry run of commit 7e7c12c (rc 0), which the CI dry run of commit baf1d13,
-with the bench mends of the group_stop run, repeats figure for figure (rc 0), and the layout figures from run 057
-(commit 182fed4), unless a row names another run.
+with the bench mends of the group_stop run, repeats figure for figure (rc 0), and the layout figures from run 060
+(routes of commit 182fed4's run 057 after two ECO passes, sign-off at commit 2a7d966), unless a row names another
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 7e7c12c; sign-off, run 057 |
+| Bench, twelve runs on the RTL | all pass | 18 of 18 items, twelve runs | `make ci`, commit 7e7c12c; sign-off, run 060 |
 | Cells in per 4 core cycles (saturate, 65-byte mix) | at least 2.0 | 2.04 | bench run saturate, commit 7e7c12c |
 | Cells in per 4 core cycles, full cells only | at least 2.0 (goal 1.992 for the window) | 1.991 (open) | bench run saturate_cells, commit 7e7c12c |
 | Cells out per 4 core cycles (saturate, 65-byte mix) | at least 2.0 | 2.08 | bench run saturate, commit 7e7c12c |
@@ -82,7 +83,7 @@ with the bench mends of the group_stop run, repeats figure for figure (rc 0), an
 | Stop and restart of group A | nothing lost | on the RTL: 54 stops (10 in a crossing into the core, 38 in one out, 6 at random times), each with rst_pga_n while stopped; 1,725 frames of group B, none lost or reordered; 54 of 54 next frames of group A intact; 1,024 cells free after the drain; and 60 stops without reset restarted 20.24 to 21.62 core cycles after the last edge, 35 open frames each closed by one abort beat (34 with the bench of commit 64f2065, whose model moves the run's events), 2 dequeues during a stop freed without output. On the final netlist of run 057 the same run passes from four initial register states | bench run group_stop, seed 8, commit 7e7c12c; gate-level runs, run 057 |
 | Core reset with tready low | offered beats held | 2 rounds, 6 abort beats checked, rst_core_n low 139.62 ns, tready low until 200 core cycles after the release | bench run resets (core_hold), seed 9, commit 7e7c12c |
 | Coverage, lines and branches | 90% each | 99.69% of lines, 99.164% of branches, no exclusion | `make ci`, commit 7e7c12c |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 17 of 20 | `make ci`, commit 7e7c12c; sign-off, run 057 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, control 17 of 20 | `make ci`, commit 7e7c12c; sign-off, run 060 |
 | Proofs (dequeue readiness, the mapper's read grant and port-full flags, the reader's queue index, the held-dequeue start, the reader's service order) | proved | all proved by k-induction; each fails on its spoiled RTL | `make ci`, commit 7e7c12c |
 | Synthesised cells, buffers and ties aside | at most 96,000 (1.5 times 64,000) | 84,938 (21,242 flops); sign-off's size check passes | sign-off, run 057 |
 | Die area | at most 5,236,000 um2 | 5,235,575 um2 (4,556.16 x 1,149.12 um), frozen | flow configuration |
@@ -92,18 +93,18 @@ with the bench mends of the group_stop run, repeats figure for figure (rc 0), an
 | Control outputs after reset, four-state simulation | never X or Z | none unknown | own check xcheck, run 057 |
 | Shapes on TopMetal2 | none | none | own check top-metal, run 057 |
 | Global route overflow | 0 | 0 | run 057 |
-| Detailed route violations | 0 | the router ended at 0 after 9 iterations and after each of four antenna rounds; sign-off's checker finds 1 TopMetal1 space violation against a VDD stripe (open, F21) | run 057 |
-| Setup WNS, slow corner, func | 0 | -0.125 ns, 26 endpoints, TNS -1.023 ns (open) | sign-off, run 057 |
-| Hold WNS, func / shift | 0 | -0.006 ns / -0.006 ns at the fast corner, 1 endpoint (open) | sign-off, run 057 |
-| Slew and load | Liberty limits | no pin over either at any corner (worst slew 0.553 ns against 0.595 at an SRAM's A_WEN, worst load 62.75 fF against 64) | sign-off, run 057 |
-| Antenna | no net over the ratio | 1 net on Metal3 (ratio 229.48 against 200) after four rounds of repair (446, 52, 5 and 3 nets found) (open); none in run 056 | sign-off, runs 057 and 056 |
-| DRC, LVS | clean | DRC main rules: 3 TM1.b markers at the same wire (open, F21); LVS clean | sign-off, run 057 |
+| Detailed route violations | 0 | the ECO's route ended at 0 after 12 iterations and after its one antenna round; sign-off's routing check passes | run 060 |
+| Setup WNS, slow corner, func | 0 | -0.456 ns, 11 endpoints, TNS -1.03 ns (open) | sign-off, run 060 |
+| Hold WNS, func / shift | 0 | met, worst +0.031 ns | sign-off, run 060 |
+| Slew and load | Liberty limits | no slew over its limit; 1 pin over its load limit, bank 2's SRAM A_DOUT[44] at 64.49 fF against 64 (open) | sign-off, run 060 |
+| Antenna | no net over the ratio | none, after one round of repair (34 nets found, 57 diodes) | sign-off, run 060 |
+| DRC, LVS | clean | clean | sign-off, run 060 |
 | Static IR drop | 3% per rail | 0.08% on VDD (1.02 mV), 0.10% on VSS (1.18 mV), fed over the TopMetal1 pins | sign-off, run 057 |
-| Power, typical corner | none | 101.21 mW | sign-off, run 057 |
-| Final netlist against the RTL, gate-level bench | equal, all pass | equivalence passes; 24 of 24 gate-level runs pass | sign-off, run 057 |
-| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.174 to 2.789 ns, skew 0.615 ns at the slow corner (open); clk_pga 1.850 to 2.067 ns, skew 0.217 ns; clk_pgb 1.792 to 2.028 ns, skew 0.236 ns; in shift every clock is over its insertion limit at the slow corner (open) | own check clock-tree, run 057 |
+| Power, typical corner | none | 101.28 mW | sign-off, run 060 |
+| Final netlist against the RTL, gate-level bench | equal, all pass | equivalence passes; 24 of 24 gate-level runs pass | sign-off, run 060 |
+| Insertion delay, skew | 3.0 / 2.7 ns, 0.6 / 0.5 ns | clk_core 2.158 to 2.798 ns, skew 0.641 ns at the slow corner (open); clk_pga skew 0.225 ns and clk_pgb 0.235 ns in shift; in shift every clock is over its insertion limit at the slow corner (clk_core 4.014 ns, clk_pga 3.657 ns, clk_pgb 3.695 ns) (open) | own check clock-tree, run 060 |
 | Recovery, removal | met | met in both modes at all three corners | own check reset-timing and sign-off, run 057 |
-| Hand-off views | built and checked from the signed-off layout | built from run 057's layout, which is not signed off; the check passes, and fails as it must on the spoiled views | `make signoff`, run 057 |
+| Hand-off views | built and checked from the signed-off layout | built from run 060's layout, which is not signed off; the check passes, and fails as it must on the spoiled views | `make signoff` targets, run 060 |
 
 The recovery (slow corner) and removal (fast corner) slack on every asynchronous reset pin is listed below per
 domain, mode and reset source, from the own check reset-timing on run 057's layout. A pin can be reached from more
@@ -133,24 +134,19 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
 - Full-cell throughput, a defect against the requirements: 1.991 cells in and 1.970 out every 4 core cycles with 8
   banks (CI dry run of commit 7e7c12c), 1.934 to 1.941 out with 6 (commit 73e76e5), against 2.0 (run record 050).
   Both goals are listed in signoff/pending. No mend has been found.
-- Setup at the slow corner: -0.125 ns on 26 endpoints (TNS -1.023 ns) in run 057, worst from group 0's ingress FIFO
-  rd_select[1] to writer 0's event_hot[19]. The stock repair's rebuffer chains stay in the layout (design review,
-  F12), and the reader paths cross SRAM row N twice (F9).
-- Hold at the fast corner: -0.006 ns on 1 endpoint in both modes in run 057, bank 1's pin_data[7] to its SRAM's
-  A_DIN[7].
-- Antenna: 1 net over the ratio on Metal3 after four rounds in run 057 (run 056's fourth round left none).
-- TopMetal1 against the power stripes (design review, F21): in run 057 a wire on a 3.28 um track lies 1.44 um from a
-  VDD stripe, which fails sign-off's routing check and gives 3 TM1.b markers. The tracks are now laid between the
-  stripes (commit aa13b4b). Run 059's routes on them pass the routing check and DRC, but no whole
-  sign-off has run on such a layout, and the routing stage has not yet routed with them.
-- clk_core's registers spread over 0.615 ns at the slow corner in run 057 against the limit of 0.6 ns (own check
-  clock-tree).
-- The ECO's timing (design review, F15): its route now ends (run 059), but setup after the route read 0.1 to 0.2 ns
-  worse than the repair had left it, so a repair margin of 0.03 ns is too small. The worst paths have slow stages
-  that sizing cannot mend (a nor4_2 driving 110 fF in 1.25 ns), which the ECO buffers only on paths that still miss
-  after sizing. A second pass on run 059's routes, with those stages buffered on every path near the limit, was not
-  run. The resizer's own slew, load and fanout counts on a routed layout disagree with sign-off's (antenna diodes as
-  fanout), so the ECO's electrical repair runs only on request.
+- Setup at the slow corner: -0.456 ns on 11 endpoints (TNS -1.03 ns) in run 060, from writer 1's event_hot[18] to
+  the queue table's sch_q_ready and update_valid, through a buf_1 driving 295 fF and a buf_2 driving 431 fF. The
+  ECO's sizing works only on paths under its 0.03 ns margin, and each whole route moves a few long nets by more than
+  100 fF (37 of 11,818 nets over 60 fF grew by more than 20% between runs 059 and 060), so each pass can open new
+  misses. The stock repair's rebuffer chains stay in the layout (design review, F12), and the reader paths cross SRAM
+  row N twice (F9).
+- Load: bank 2's SRAM output A_DOUT[44] drives 64.49 fF against 64 fF in run 060 (run 059 passed). The ECO's
+  electrical repair stays off, since the resizer counts antenna diodes in a net's fanout, which sign-off does not:
+  on run 060's layout it buffered 171 nets (259 cells) for that, even with set_max_fanout 1000 on the design.
+- clk_core's registers spread over 0.641 ns at the slow corner in run 060 against the limit of 0.6 ns (own check
+  clock-tree), the latest on one leaf buffer of group 1's egress FIFO entry 8 that drives 62 fF.
+- The ECO's sizing reads a path through a stage buffer as slower than before, since the driver keeps its extracted
+  wire and the buffer's net has none (design review, F15).
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
 - Nets that cross SRAM row N still detour: 234 of 1,260 run more than 100 um beyond their pins on run 044's global
   routes, 62 mm in all (design review, F9). Runs 055 to 057 were not counted.
@@ -158,7 +154,15 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
   and sign-off of run 057). The main draw's survivors are 10, 22, 27 and 32. The control draw's survivors are 94
   (reader A's start for a held dequeue, which the formal proof deliver_start shows is never needed), and 105 and 107
   (the lookup and link-read pointers of the readers, which change only the order in which a reader's waiting contexts
-  are served, proved by reader_turns but seen by no bench run).
+  are served, proved by reader_turns but seen by no bench run). A search for inputs that show the seven found none
+  that the documents judge: no run reaches writer A's restart path (22) or a link RAM read that meets its write (10),
+  the mapper's read grant never meets a busy count of 1 (27, proof bank_mapper), queue_index is never read before it
+  is written (32, proof queue_index), and Interface 4.4 leaves the order between egress contexts free (105, 107).
+  The command's own equivalence proof gets no result on any of them within its time. No test was added.
+- The link RAMs' read-write forwarding in sbm_link_ctrl is never taken in any bench run, since the queue table shows
+  a cell's successor to a lookup only after its link write has reached the RAM pins. Specification 4.6 describes
+  the forwarding and expects a case that takes it. Either the documents or the logic are out of date; neither was
+  changed. Writer B's restart condition was not reached either.
 - The group_stop run passes on seeds 1 to 40 with the bench of commit 64f2065. Its earlier failures on seeds 2, 10,
   13, 15 and 18 were the bench's own: a frame of a queue booked to a dequeue that a reset had freed, a cut-through
   frame's late cells not counted by the model, and a 30 us limit that ran while older frames of the queue still left.
@@ -210,10 +214,12 @@ flow from RTL through global and detailed placement with the project's own floor
 | `make route-resume` | finishes a stopped routing stage from its newest saved antenna round |
 | `make layer-rc` | fits the wire values per layer of the flow's estimates (flow/layer_rc.tcl) to the OpenRCX extraction of a routed layout; `LAYER_RC_SOURCE` names the layout |
 | `make eco` | repair of the routed layout (setup by sizing and buffers beside slow stages, hold, shift hold), every net routed again with the antenna rounds, finished to GDS as the variant eco |
+| `make eco-again` | the same repair and route once more on the ECO's own result |
+| `make eco-twice` | `make eco`, then `make eco-again`: the layout that `make signoff` takes |
 | `make eco-route-resume` | the ECO's route again from its saved repaired placement |
 | `make final-image` | a picture of the final GDS's metal layers (KLayout) |
 | `make report-place`, `make report-clock` | slack at placement, and clock latency and reset slack of the tree stage |
-| `make signoff` | the flow to GDS, then the whole sign-off run, the project's own layout checks and the hand-off views with their check (the ECO's layout with `SIGNOFF_VARIANT=eco`) |
+| `make signoff` | the flow to GDS, then the whole sign-off run, the project's own layout checks and the hand-off views with their check, on the ECO's layout after two passes (the routing stage's with `SIGNOFF_VARIANT=base`) |
 | `make handoff` | the hand-off views of the signed-off layout in build/handoff (GDS, abstract LEF, Liberty per mode and corner, netlists, SPEF, chip-level SDC per mode) |
 | `make check-handoff`, `make check-handoff-bad` | checks that every view exists, is not empty, names every port and has no TopMetal2 shape, and the same on spoiled views, which must fail |
 | `make rename-nets` | the finished base layout with nets named after their cell renamed, as the variant named (layouts up to run 020) |
