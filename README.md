@@ -145,6 +145,8 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
   on run 060's layout it buffered 171 nets (259 cells) for that, even with set_max_fanout 1000 on the design.
 - clk_core's registers spread over 0.641 ns at the slow corner in run 060 against the limit of 0.6 ns (own check
   clock-tree), the latest on one leaf buffer of group 1's egress FIFO entry 8 that drives 62 fF.
+- The TopMetal1 tracks between the power stripes (design review, F21) have been routed only by the ECO (runs 059 and
+  060); the routing stage itself has not yet run with them.
 - The ECO's sizing reads a path through a stage buffer as slower than before, since the driver keeps its extracted
   wire and the buffer's net has none (design review, F15).
 - The shift-mode insertion limits cannot hold, since group A's clk_scan leg alone is 3.7 mm.
