@@ -23,6 +23,16 @@ proc report_route_state {step} {
 # hook, so the first report reads them as they are.
 report_route_state "stock repair"
 
+# Slow stages within 0.3 ns of missing are strengthened before sizing, so
+# that the detailed route's detours cannot open a miss through them.
+set cells_before [cell_masters]
+global_route -start_incremental
+strengthen_slow_stages 0.3 0.4 route
+place_changed_cells $cells_before
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_route_state "slow stages"
+
 # The stock repair works on the worst tenth of the failing endpoints
 # (TNS_END_PERCENT) and leaves size-1 drivers on long nets behind the rest.
 # This pass takes every failing endpoint, by sizing and pin swaps only, so

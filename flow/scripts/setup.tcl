@@ -519,6 +519,66 @@ proc place_changed_cells {cells_before} {
 }
 
 # ----------------------------------------------------------------------------
+# Slow stages on near-critical paths
+# ----------------------------------------------------------------------------
+
+# A stage slower than slowest on a path within margin of missing is made
+# fast enough that a longer route cannot open a miss there: a buffer or an
+# inverter below x8 takes its x8 size, and a logic cell gets an x8 buffer
+# beside it. Sizing alone leaves such stages where the path still meets
+# its margin, and run 060 missed by 0.456 ns through a buf_1 and a buf_2
+# driving 295 and 431 fF after the routes were laid again.
+proc strengthen_slow_stages {margin slowest prefix} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set done [dict create]
+  set buffered 0
+  set resized 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    # The launch stage (clock to output) is left out
+    set previous_cell ""
+    set previous_arrival 0.0
+    foreach point [lrange [get_property $path_end points] 1 end] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        set cell_name ""
+      } else {
+        set cell_name [get_full_name $cell]
+      }
+      set delay [expr {$arrival - $previous_arrival}]
+      if {$cell_name ne "" && $cell_name eq $previous_cell && [get_property $pin direction] eq "output"
+          && $delay > $slowest && ![dict exists $done $cell_name]} {
+        dict set done $cell_name 1
+        set master [get_property $cell ref_name]
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
+          if {$size < 8} {
+            replace_cell $cell sg13g2_${kind}_8
+            incr resized
+            puts [format "slow stage: %s %s (%.3f ns) to x8 on the path to %s" $master $cell_name $delay $endpoint]
+          }
+        } else {
+          lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+          incr buffered
+          set index $buffered
+          while {[[ord::get_db_block] findInst ${prefix}_stage_buffer_$index] ne "NULL"} {
+            incr index 1000
+          }
+          insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${prefix}_stage_buffer_$index -net_name ${prefix}_stage_net_$index
+          puts [format "slow stage: buffer after %s %s (%.3f ns) on the path to %s" $master $cell_name $delay $endpoint]
+        }
+      }
+      set previous_cell $cell_name
+      set previous_arrival $arrival
+    }
+  }
+  puts "slow stages: $buffered buffered, $resized resized"
+  return [expr {$buffered + $resized}]
+}
+
+# ----------------------------------------------------------------------------
 # Endpoint slack
 # ----------------------------------------------------------------------------
 
