@@ -48,63 +48,44 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# The electrical repair runs only when ECO_DESIGN_REPAIR is 1, with the scan
-# controls released, since repair_design leaves a constant net alone. On a
-# routed layout the resizer counts antenna diodes in a net's fanout, which
-# sign-off does not: it buffered 133 nets for that alone on run 057, and 171
-# nets (259 buffers) on run 060's layout with set_max_fanout 1000 on the
-# design, since the library's own limit of 8 still holds on each pin.
-if {[info exists ::env(ECO_DESIGN_REPAIR)] && $::env(ECO_DESIGN_REPAIR) == 1} {
+# The electrical repair runs with the scan controls released, since
+# repair_design leaves a constant net alone. The antenna diodes leave their
+# nets for it and join them again after it: the resizer counts each diode
+# pin in the net's fanout against the library's limit of 8, which sign-off
+# does not, and it buffered 171 nets (259 cells) for that alone on run 060's
+# layout. The repair then reads each net without its diodes' 1.1 fF pins,
+# which the load margin covers for five diodes on a 64 fF SRAM output.
+if {$::env(ECO_DESIGN_REPAIR) == 1} {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      set iterm [$inst findITerm A]
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend diodes [list $inst [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "ECO: [llength $diodes] antenna diodes held out of the electrical repair"
+
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+  foreach diode $diodes {
+    lassign $diode inst net_name
+    [$inst findITerm A] connect [$block findNet $net_name]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout
 }
 
 # The resizer cannot buffer here: it builds a buffered net from the global
-# routes, which a routed net's guides do not match (RSZ-0074). A logic cell
-# that drives a long wire slowly (run 059: a nor4_2 driving 110 fF in
-# 1.25 ns and a nand2_2 driving 172 fF in 0.68 ns on the worst clk_core
-# path) therefore gets a buffer beside it on each path within the stage
-# margin of missing. Buffers and inverters are left to sizing. This comes
+# routes, which a routed net's guides do not match (RSZ-0074). Slow stages
+# on paths within the stage margin are therefore strengthened by script
 # before sizing, whose own reading is not to be trusted here: on run 057's
-# layout it read those paths at +0.03 ns, and run 059's routes gave them
-# -0.24 ns, since one net on them went from 129 to 236 fF when it was routed
-# again and a buffer that sizing had doubled (buf_8 to buf_16) slowed its
-# driver by more than it gained.
-proc buffer_slow_stages {margin slowest} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set done [dict create]
-  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-    # The launch stage (clock to output) is left out
-    set previous_cell ""
-    set previous_arrival 0.0
-    set points [lrange [get_property $path_end points] 1 end]
-    foreach point $points {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
-        set cell_name ""
-      } else {
-        set cell_name [get_full_name $cell]
-      }
-      if {$cell_name ne "" && $cell_name eq $previous_cell && [get_property $pin direction] eq "output"
-          && $arrival - $previous_arrival > $slowest && ![dict exists $done $cell_name]
-          && ![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
-        dict set done $cell_name 1
-        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-        set net [get_nets -of_objects $pin]
-        set index [dict size $done]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name eco_stage_buffer_$index -net_name eco_stage_net_$index
-        puts "ECO: buffer after $cell_name ([format %.3f [expr {$arrival - $previous_arrival}]] ns) on the path to [get_full_name [get_property $path_end endpoint]]"
-      }
-      set previous_cell $cell_name
-      set previous_arrival $arrival
-    }
-  }
-  return [dict size $done]
-}
-buffer_slow_stages $::env(ECO_STAGE_MARGIN) $::env(ECO_STAGE_SLOWEST)
+# layout it read paths at +0.03 ns that run 059's routes gave -0.24 ns.
+strengthen_slow_stages $::env(ECO_STAGE_MARGIN) $::env(ECO_STAGE_SLOWEST) eco
 
 # Note that the timing read after this is pessimistic on the buffered paths.
 # The driver's net keeps its extracted wire while it now ends at the buffer
