@@ -33,20 +33,6 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_route_state "slow stages"
 
-# The trees were balanced on the placement estimate, and the global route
-# of their nets spread clk_core's registers from 0.236 to 0.543 ns (run 037)
-# and sign-off read 0.615 ns on the detailed routes (run 057). One more pass
-# on the stage's own global routes pads the branches that these routes left
-# early, which the detailed router then follows.
-source $::env(FLOW_SCRIPTS)/balance.tcl
-set cells_before [cell_masters]
-global_route -start_incremental
-balance_clocks 1 -global_routing
-place_changed_cells $cells_before
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_route_state "clock balance"
-
 # The stock repair works on the worst tenth of the failing endpoints
 # (TNS_END_PERCENT) and leaves size-1 drivers on long nets behind the rest.
 # This pass takes every failing endpoint, by sizing and pin swaps only, so
