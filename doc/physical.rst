@@ -589,9 +589,10 @@ corner, 0.88 at the fast one), since the extraction by itself annotates no
 timing corner. ``eco-again`` repairs the ECO's own result once more, and
 ``eco-twice`` runs both, which gives the layout that ``make signoff`` takes.
 The resizer cannot buffer a routed net, since it builds the buffered net
-from global routes that the stored guides do not match (RSZ-0074). A logic
-cell slower than 0.4 ns on a path within 0.3 ns of missing therefore gets a
-buf_8 beside it first (``ECO_STAGE_SLOWEST``, ``ECO_STAGE_MARGIN``). Setup is
+from global routes that the stored guides do not match (RSZ-0074). A stage
+slower than 0.4 ns on a path within 0.3 ns of missing is therefore
+strengthened first as at global routing (``ECO_STAGE_SLOWEST``,
+``ECO_STAGE_MARGIN``). Setup is
 then repaired by sizing and pin swaps to 0.03 ns past the limit
 (``ECO_SETUP_ARGS``). Its reading of a buffered path is pessimistic, since
 the driver keeps its extracted wire and the buffer's new net has none. Hold
@@ -600,7 +601,11 @@ child sessions. Slew and load are repaired only with
 ``ECO_DESIGN_REPAIR=1``, because the resizer counts a routed net's antenna
 diodes as fanout, which sign-off does not, and set_max_fanout on the design
 does not lift the library's limit. On run 057's layout it would have
-buffered 133 nets for that alone, and on run 060's 171.
+buffered 133 nets for that alone, and on run 060's 171. The repair therefore
+takes the diodes off their nets while it runs and connects them again after
+it, and it reads each net without their 1.1 fF pins, which the load margin of
+10% covers for five diodes on a 64 fF SRAM output. That form of the repair
+has not yet been run.
 
 Cells that the repair neither added nor resized are locked while the new
 ones are legalised, and an incremental global route gives the changed nets
@@ -632,8 +637,16 @@ misses. In run 013 the same repair took 22 minutes and its first incremental
 route had not ended after 17, at the overflow that the route then left at row
 N, which the routes since run 027 no longer have.
 
-After the stock repair, the hook ``flow/scripts/route_sizing.tcl`` sizes
-every failing endpoint twice, then repeats the tree stage's shift hold
+After the stock repair, the hook ``flow/scripts/route_sizing.tcl`` first
+strengthens every stage slower than 0.4 ns on a path within 0.3 ns of
+missing. A buffer or an inverter below x8 takes its x8 size, and a logic cell
+gets an sg13g2_buf_8 beside it. Sizing alone leaves a weak driver on a long
+net wherever its path still meets the margin, and the detailed route can
+then lengthen the net (run 060 missed by 0.456 ns through a buf_1 driving
+295 fF). On run 062's tree this took the stage from -0.428 ns (TNS
+-31.3 ns) to -0.237 ns (TNS -6.5 ns) with 267 buffers and 293 resized cells,
+and the stage ended at +0.018 ns after the sizing passes.
+The hook then sizes every failing endpoint twice, then repeats the tree stage's shift hold
 repair in the same one-corner child sessions, on SPEF that the global routes
 give for each corner (``estimate_parasitics -global_routing -spef_file``).
 Each step is followed by an

@@ -77,6 +77,8 @@ Run  Commit      Stage      WNS ns  TNS ns       Hold ns    Overflow  DRC       
 058  cec965a     ECO, cut   -0.359  -4.5         +0.018     0         495, cut    n/a   85,035 (21,242)
 059  aa13b4b     ECO        -0.240  -7.7         +0.017     0         0           n/a   not read
 060  7f9d844     sign-off   -0.456  -1.0         +0.031     0         0           n/a   not read
+061  b588f0b     ECO, cut   -0.456  -1.0         +0.031     0         not read    n/a   not read
+062  24d8ada     GRT        +0.018  0.0          +0.051     0         not routed  n/a   not read
 ===  ==========  =========  ======  ===========  =========  ========  ==========  ====  =================
 
 WNS and TNS are those of clk_core, the only clock that fails at placement.
@@ -185,4 +187,9 @@ second neighbour round. Run 059 is the ECO on run 057's routed layout with
 every net routed again (record 059), read by sign-off's routing, DRC,
 antenna, LVS, electrical and slack checks only. Run 060 is a second ECO pass
 on run 059's routes with slow logic stages buffered (record 060), read by
-the whole sign-off at commit 2a7d966.
+the whole sign-off at commit 2a7d966. Run 061 is a third ECO pass on run 060's routes at commit
+b588f0b, whose figures are those of its extraction before the repair; it
+was stopped in its first route iteration. Run 062 is the release run of
+commit aefd127's RTL (record 062), whose figures are those of its
+global-route stage at commit 24d8ada; its first global-route stage, at
+commit 23502ec, stopped with EST-0104 at -0.369 ns.

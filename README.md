@@ -40,13 +40,24 @@ nets by more than 100 fF, so each can open new misses. A third pass on run 060's
 was started at commit b588f0b and stopped in its first route iteration, since no sign-off could follow it in the
 time left; its repair had buffered 21 slow stages and resized 5 cells.
 
+Run 062 (run record 062) is the release run of commit 23502ec, whose RTL is that of commit 182fed4, from synthesis
+in a clean clone, with two new steps at global routing. Strengthening the slow stages took the stage from -0.428 ns
+to -0.237 ns before its sizing passes. A clock balance pass on the stage's own global routes padded 536 branches
+toward a latest register read at 3.081 ns, cost 0.13 ns of setup and stopped the stage's next design repair with
+EST-0104, so commit 24d8ada takes it out. Started again without it, the stage ended at +0.018 ns of setup with no slew, load or hold miss and no
+overflow, the first global-route stage to meet setup, but clk_core spreads over 0.608 ns on its global routes.
+Detailed routing and sign-off were not started, since they could not end before this work landed. No layout of these
+steps was finished, so run 060 stays the last finished layout and the last whole sign-off.
+
 The layout work since run 037 is in the flow. Design repair at global routing keeps 40% under the slew limit and 20%
 under the load limit, repairs slew and load again before each of the two sizing passes and after them, and releases
 scan_en and scan_mode from their case analysis for it (design review F16 and F19). Shift hold is repaired at global
 routing after the sizing passes (F18), and the shift hold sessions read the parasitics before the SDC (F17).
 TopMetal1 tracks lie at about 3.3 um for the detailed router (F20), since the kit's 2.28 um pitch lets a 1.64 um wire
 use only every second track, and they are laid between the power stripes so that none lies within a wire's space of a
-stripe (F21).
+stripe (F21). The global-route stage
+strengthens every stage slower than 0.4 ns on a path within 0.3 ns of missing before its sizing passes (a buffer or
+inverter to x8, a buffer beside a logic cell).
 
 Four RTL defects were mended after run 037 (specification, changes since the freeze; run record 050 and run record
 057): write 2 of a configuration frame of 27 to 31 bytes was performed with stale bytes, a one-cell cut-through frame
@@ -67,7 +78,7 @@ choice or the pick. No fourth change was tried. The sign-off goals hold the figu
 both goals stand in signoff/pending.
 
 The function figures come from the clean CI dry run of commit 7e7c12c (rc 0), which the CI dry run of commit baf1d13,
-with the bench mends of the group_stop run, repeats figure for figure (rc 0), and the layout figures from run 060
+with the bench mends of the group_stop run, and the CI dry run of commit 23502ec repeat figure for figure (rc 0), and the layout figures from run 060
 (routes of commit 182fed4's run 057 after two ECO passes, sign-off at commit 2a7d966), unless a row names another
 run.
 
@@ -133,18 +144,24 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
 
 - Full-cell throughput, a defect against the requirements: 1.991 cells in and 1.970 out every 4 core cycles with 8
   banks (CI dry run of commit 7e7c12c), 1.934 to 1.941 out with 6 (commit 73e76e5), against 2.0 (run record 050).
-  Both goals are listed in signoff/pending. No mend has been found.
+  Both goals are listed in signoff/pending. No mend has been found. A fourth round of five changes (run record 062)
+  reached 1.989 to 1.999 out with 8 banks and 1.950 to 1.970 with 6, where a bank split by group fails, and none
+  was taken.
 - Setup at the slow corner: -0.456 ns on 11 endpoints (TNS -1.03 ns) in run 060, from writer 1's event_hot[18] to
   the queue table's sch_q_ready and update_valid, through a buf_1 driving 295 fF and a buf_2 driving 431 fF. The
   ECO's sizing works only on paths under its 0.03 ns margin, and each whole route moves a few long nets by more than
   100 fF (37 of 11,818 nets over 60 fF grew by more than 20% between runs 059 and 060), so each pass can open new
   misses. The stock repair's rebuffer chains stay in the layout (design review, F12), and the reader paths cross SRAM
-  row N twice (F9).
+  row N twice (F9). The global-route stage now strengthens such stages before detailed routing, and no finished
+  layout has that step yet.
 - Load: bank 2's SRAM output A_DOUT[44] drives 64.49 fF against 64 fF in run 060 (run 059 passed). The ECO's
   electrical repair stays off, since the resizer counts antenna diodes in a net's fanout, which sign-off does not:
-  on run 060's layout it buffered 171 nets (259 cells) for that, even with set_max_fanout 1000 on the design.
+  on run 060's layout it buffered 171 nets (259 cells) for that, even with set_max_fanout 1000 on the design. The
+  repair now holds the diodes out of their nets while it runs, which has not been run on a routed layout.
 - clk_core's registers spread over 0.641 ns at the slow corner in run 060 against the limit of 0.6 ns (own check
-  clock-tree), the latest on one leaf buffer of group 1's egress FIFO entry 8 that drives 62 fF.
+  clock-tree), the latest on one leaf buffer of group 1's egress FIFO entry 8 that drives 62 fF. A clock balance pass on the global
+  routes did not serve (run record 062), and no other mend was tried. Run 062's global routes already spread it over
+  0.608 ns.
 - The TopMetal1 tracks between the power stripes (design review, F21) have been routed only by the ECO (runs 059 and
   060); the routing stage itself has not yet run with them.
 - The ECO's sizing reads a path through a stage buffer as slower than before, since the driver keeps its extracted
@@ -184,8 +201,8 @@ cells take one cycle. The full-cell figures are given apart, and miss 2.0.
   in the committed run (100.73 ns against 100.87 ns) and with 0.01 ns over 26 seeds of an earlier bench.
 - The bench's twelve runs took 35.5 s together in run 057's sign-off, against the command's limit of 40 s, and were
   not timed on an idle machine.
-- CI took 30 min 34 s for commit baf1d13, partly beside a sign-off run on 12 threads, against an aim of 20 minutes. The
-  mutants take most of it.
+- CI took 30 min 3 s for commit 23502ec, beside a global-route stage on 8 threads, against an aim of 20 minutes. The
+  mutants take most of it (29 minutes).
 - Release 1.0 is not made, since no release run has signed off. Run 057 took 4 h 25 min from synthesis to the end of
   its hand-off views at 12 threads (2 hours to the end of detailed routing, 1 h 15 min of antenna rounds beside a CI
   dry run, and 1 hour of sign-off, own checks and hand-off views).
