@@ -23,7 +23,7 @@ its global routes and 0.615 ns at sign-off of run 057, since the global
 route leaves the clock nets' Steiner estimates. Commit 23502ec moved the
 balance procs to a script of their own and ran one more balance pass on the
 stage's own global routes after the slow stages, to pad the branches that
-the routes left early. Commit 24d8ada takes that pass out again (section 2).
+the routes left early. Commit 24d8ada takes that pass out again (section 2), and the procs are back in the tree stage's balance script, their only user.
 
 The ECO's electrical repair holds the antenna diodes out of their nets and
 connects them again after it, since the resizer counts each diode in the
